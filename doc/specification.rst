@@ -1,0 +1,477 @@
+Specification of the CSI tracker
+================================
+
+The CSI tracker follows the channel state of up to four component carriers
+of a 5G handset modem. Each carrier has its own partition, which turns a
+stream of per-PRB channel estimates into an orthonormal rank-1 to 4 subspace
+over 8 CSI-RS ports for each of up to 19 subbands, and refines it from slot
+to slot by Oja-style subspace iteration. The top level searches the Type I
+single-panel codebook for the precoder that best fits each carrier's
+subspaces and sends one report per carrier and slot. The block is built in
+ASAP7 for 850 MHz, with 32 scan chains, memory BIST over all 14 SRAMs and an
+IEEE 1149.1 TAP.
+
+What is seen at the ports and registers is in the interface description.
+This page gives the structure and the exact arithmetic, which the reference
+model (``model/csi_model.py``) follows bit for bit.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Memories
+   * - partition
+     - ``csi_partition``
+     - ``u_part0`` to ``u_part3``
+     - ``u_ingest_ram`` (fakeregfile_128x64), ``u_bank0`` and ``u_bank1``
+       (fakeram_256x64)
+   * - top
+     - ``csi_tracker``
+     - one
+     - ``u_metric0``, ``u_metric1`` (fakeram_256x64)
+
+The partition is hardened once and placed four times with no parameter
+override. ``LANES`` (default 2, allowed 1 to 3) is its only parameter.
+
+Number formats
+--------------
+
+All arithmetic is two's complement integer arithmetic. A value "at scale
+2^n" stands for the integer divided by 2^n. ``x >>> n`` is an arithmetic
+shift right (rounding towards minus infinity), and ``rnd(x, n)`` is
+``(x + 2^(n-1)) >>> n``. ``sat(x, w)`` clamps x to the range of a w-bit
+signed value, and ``satu(x, w)`` to that of a w-bit unsigned value. A
+complex value has real and imaginary parts of the same width and the
+operations apply to each part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width (each part)
+     - Scale
+   * - Channel sample h
+     - 12
+     - integer
+   * - Covariance entry R
+     - 32
+     - integer
+   * - Scaled covariance R'
+     - 18
+     - 2^17
+   * - Working subspace Q, normalized column q
+     - 16
+     - 2^14
+   * - Update V, projection coefficient c, residual u
+     - 20, 22, 22
+     - 2^14
+   * - Squared norm n
+     - 48 (unsigned)
+     - 2^28
+   * - Inverse square root y
+     - 16 (unsigned)
+     - 2^15
+
+Partition arithmetic
+--------------------
+
+Subbands. A slot's configuration gives the bandwidth part's offset o (0 to
+15) within the carrier's 16-PRB grid and its size N in PRBs. The slot covers
+grid PRBs o to o + N - 1, and subband k covers grid PRBs 16k to 16k + 15, so
+there are K = ceil((o + N) / 16) subbands and subband k has
+``min(16k + 16, o + N) - max(16k, o)`` PRBs, four snapshots each. With
+o + N up to 304, K is at most 19. Example: o = 15 and N = 275 give 19
+subbands, the first with one PRB and the last with two.
+
+Covariance. For each subband and each i <= j of the 8 ports,
+``R[i][j] = sum over snapshots of h[i] * conj(h[j])``, exact in 32 bits
+(diagonal entries are real). The lower triangle is ``R[j][i] =
+conj(R[i][j])``.
+
+Scaling. Let d be the largest diagonal entry and L its bit length (0 for
+d = 0). The subband exponent is ``e = max(0, L - 17)`` and
+``R'[i][j] = R[i][j] >>> e``. Every part of R' fits 18 bits.
+
+Update. The working subspace Q is loaded from the subspace store (below).
+For each column j below the slot's rank r and each row i,
+``P[i][j] = sum over k of R'[i][k] * Q[k][j]`` exactly, and
+``V[i][j] = sat(Q[i][j] + rnd(P[i][j], 17 + s), 20)``, where s is the slot's
+``STEP`` (0 to 7). Each snapshot costs 36 / ``LANES`` cycles of the
+multiply-accumulate lanes and the update 256 / ``LANES``.
+
+Orthonormalization. Classical Gram-Schmidt over columns j = 0 to r - 1, in
+order, each with the already normalized columns q_0 to q_(j-1) of the same
+subband:
+
+1. ``c_k = sat(rnd(sum over i of conj(q_k[i]) * V[i][j], 14), 22)`` for k
+   below j.
+2. ``u[i] = sat(V[i][j] - rnd(sum over k below j of c_k * q_k[i], 14), 22)``.
+3. ``n = sum over i of (re u[i])^2 + (im u[i])^2``, exact in 48 bits.
+4. If n is below 2^14, ``q_j`` is the unit column e_j (2^14 in row j, zero
+   elsewhere), so a zero or tiny residual never stops a layer.
+5. Otherwise, with p the position of the leading one of n, ``E = p - (p mod
+   2)`` and ``x = n >> (E - 14)`` (16 bits, 2^14 to 2^16 - 1), the inverse
+   square root is the seed ``y0 = SEED[x >> 12]`` followed by two Newton
+   steps, each ``t1 = (y * y) >> 15``, ``t2 = (x * t1) >> 14``,
+   ``t3 = 3 * 2^15 - t2``, ``y = satu((y * t3) >> 16, 16)``. ``SEED[a] =
+   round(2^15 / sqrt((a + 0.5) / 4))`` for a = 4 to 15 (30894, 27945,
+   25705, 23930, 22479, 21263, 20225, 19326, 18536, 17837, 17211, 16646).
+   Then ``q_j[i] = sat(rnd(u[i] * y, E / 2 + 1), 16)``. Note that t3 can be
+   negative only for a wrong seed, which the table rules out.
+
+Columns j at or above r are set to e_j, so a later slot at a higher rank
+starts its new layers from the identity.
+
+Eigenvalue estimates. For each column j below r, with n_j from step 3,
+``G = n_j - 2^28`` if positive, else zero. G is about 2^(1-s) times the
+layer's eigenvalue of R' at scale 2^28, so the eigenvalue of R is about
+``G * 2^(s + e - 12)``. It is coded in 16 bits as ``{E5, M}``: with p the
+position of G's leading one, M is the 11 bits of G from bit p down (bit 10
+of M is the leading one) and ``E5 = p + s + e - 14``. The estimate stands for
+``M * 2^(E5 - 8)``. It is zero if G is zero or E5 is below 1, and 0xFFFF if
+E5 is above 31. Columns at or above r give zero. Two subbands whose samples
+differ by a factor of 4 thus give estimates 16 times apart.
+
+Subspace store. Two fakeram_256x64 banks; subband k lives in bank k mod 2 at
+base address ``24 * (k >> 1)``. Word ``4j + (i >> 1)`` holds rows i (even)
+and i + 1 of column j as ``{im Q[i+1][j], re Q[i+1][j], im Q[i][j],
+re Q[i][j]}`` in 16-bit fields from bit 63 down, and word 16 holds the four
+eigenvalue estimates, layer j in bits 16j+15:16j. Words 17 to 23 are
+unused. Each subband has a written flag in flops. Every flag is cleared by
+``rst_n``, by a BIST run, and at the first slot a carrier takes enabled after
+a slot it took disabled (or after reset). A subband whose flag is clear
+starts from Q = I (column j is e_j); otherwise its 16 Q words are read from
+its bank.
+
+Schedule. The lanes alternate between accumulating a subband and updating
+it. Before the update of subband k can start, its Q must be loaded and the
+orthonormalizer must have finished with the V of subband k - 1; accumulation
+of subband k + 1 waits meanwhile. The load of Q for a subband waits until
+every write-back to its bank has ended. Orthonormalization and write-back of
+subband k overlap the accumulation of subband k + 1. At ``LANES`` = 2 a full
+subband takes 1,152 accumulation cycles and 128 update cycles, and the
+orthonormalization must end within 160 cycles of the update's last result.
+Short subbands can stall their successor, which costs time but never
+changes a result.
+
+Result stream. After write-back, each subband is sent to the PMI search as
+17 words on ``res_data`` in the store's order (16 words of Q, then the
+eigenvalue word), with ``res_subband`` (k), ``res_slot_last`` (the slot's
+last subband) and ``res_rank`` (r - 1 as the slot was taken) held for all
+17, and ``res_last`` on the 17th.
+
+Slots. The configuration (``CFG``) is taken when a slot's first beat is
+accepted and holds for the whole slot. Length errors, disabled carriers and
+invalid configurations are handled at the ingest write side, so the
+processing behind the ingest buffer always sees whole slots of
+``12 * BWP_SIZE`` beats, zero-padded where the slot was short. A slot's
+``IN_SLOT`` flag (the write side has accepted the first but not the last
+beat of a slot) survives a BIST run, so that the rest of an interrupted slot
+is discarded.
+
+PMI search
+----------
+
+The PMI search takes the four result streams through a round-robin arbiter,
+one subband at a time. It works on the subband's first r columns, with r
+from ``res_rank``.
+
+Beam correlation. The 16 oversampled DFT beams of the 8-port Type I
+single-panel codebook (N1 = 4, N2 = 1, O1 = 4) have elements
+``v_l[m] = W[(l * m) mod 16]`` for m = 0 to 3, with
+``W[t] = (round(2^14 cos(2 pi t / 16)), round(2^14 sin(2 pi t / 16)))``.
+For each layer j and beam l, ``a = sat(rnd(sum over m of conj(v_l[m]) *
+q_j[m], 14), 18)`` and ``b`` the same over ``q_j[4 + m]`` (the second
+polarization). Then, over the layers,
+
+- ``A(l) = (sum over j of (re a)^2 + (im a)^2 + (re b)^2 + (im b)^2) >>> 16``
+- ``C(l) = (sum over j of conj(a) * b) >>> 16`` (each part)
+
+Candidates. With ``F(n, C) = 2 re C, 2 im C, -2 re C, -2 im C`` for
+co-phasing n = 0, 1, 2, 3 (that is 2 Re(conj(j^n) C)), each candidate of
+the slot's rank has the metric below, clamped to 0 to 2^19 - 1. The
+candidate index is ``c = i11 + 16 * i13``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - i1,1 and i1,3
+     - Second beam l'
+     - i2 (n)
+     - Metric
+   * - 1
+     - 0 to 15, 0
+     - none
+     - 0 to 3
+     - ``A(l) + F(n, C(l))``
+   * - 2
+     - 0 to 15, 0 to 3
+     - ``(l + 4 i13) mod 16``
+     - 0, 1
+     - ``A(l) + A(l') + F(n, C(l)) - F(n, C(l'))``
+   * - 3
+     - 0 to 15, 0 to 2
+     - ``(l + 4 i13 + 4) mod 16``
+     - 0, 1
+     - ``2 A(l) + A(l') + F(n, C(l'))``
+   * - 4
+     - 0 to 15, 0 to 2
+     - ``(l + 4 i13 + 4) mod 16``
+     - 0, 1
+     - ``2 A(l) + 2 A(l')``
+
+For each candidate the best i2 of the subband is the n with the largest
+metric (the lowest n on a tie). Its metric is added to the candidate's
+wideband sum, which saturates at 2^24 - 1 and is cleared at the carrier's
+first subband of each slot.
+
+Choice of i1. After the slot's last subband, c* is the candidate with the
+largest wideband sum (the lowest index on a tie). The previous report's
+beams (l1, l2) of this carrier, if there was a report since ``rst_n`` or a
+BIST run, are mapped to the present rank: at rank 1 to c = l1; at rank 2 to
+c = l1 + 16 (d / 4) if d = (l2 - l1) mod 16 is a multiple of 4; at ranks 3
+and 4 to c = l1 + 16 (d / 4 - 1) if d is 4, 8 or 12. At rank 1 l2 equals
+l1. If the mapping exists and the wideband sum of c* does not exceed that of
+the mapped candidate by more than ``HYSTERESIS``, the mapped candidate is
+chosen and header bit 31 is set; otherwise c* is chosen. The chosen
+candidate's beams become the carrier's previous beams.
+
+Report. The record carries the chosen i1,1 and i1,3, the best i2 of every
+subband for the chosen candidate (zero at rank 4, where every i2 gives the
+same metric), and each subband's eigenvalue word. The metrics, best i2 and
+eigenvalue words are kept in ``u_metric0`` (carriers 0 and 1) and
+``u_metric1`` (carriers 2 and 3), with two copies by slot parity of the
+per-subband words, so that a record is read while the next slot is written.
+
+Partition ports
+---------------
+
+Every partition port except ``clk``, ``scan_en``, ``test_mode`` and the
+scan data is registered at the partition boundary (an input goes straight to
+a flop, an output comes straight from one). Handshakes that cross the
+boundary therefore see the other side's ``ready`` one cycle late: an
+output stream sends at most one word every two cycles, and the ingest buffer
+keeps ``ingest_ready`` high only while it has room for every beat that can
+still be in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - Clock, and the top's synchronized reset (pipelined again inside)
+   * - ``ingest_valid``, ``ingest_ready``, ``ingest_data[63:0]``,
+       ``ingest_last``
+     - in, out, in, in
+     - Ingest stream, as at the top
+   * - ``res_valid``, ``res_ready``, ``res_data[63:0]``, ``res_last``,
+       ``res_subband[4:0]``, ``res_slot_last``, ``res_rank[1:0]``
+     - out, in, out, out, out, out, out
+     - Result stream
+   * - ``cfg_enable``, ``cfg_rank[1:0]``, ``cfg_step[2:0]``,
+       ``cfg_bwp_offset[3:0]``, ``cfg_bwp_size[8:0]``
+     - in
+     - The carrier's ``CFG`` fields, from the ``aclk`` registers
+   * - ``cfg_perf_clear``
+     - in
+     - One-cycle pulse: clear the performance maxima
+   * - ``sts_length_error``, ``sts_config_error``
+     - out
+     - One-cycle pulses that set the sticky status bits
+   * - ``sts_in_slot``
+     - out
+     - ``IN_SLOT``
+   * - ``sts_slot_done``
+     - out
+     - One-cycle pulse per completed slot (the top counts ``SLOTS``)
+   * - ``sts_subband_cycles[11:0]``, ``sts_ortho_cycles[7:0]``
+     - out
+     - ``PERF`` fields
+   * - ``bist_start``
+     - in
+     - One-cycle pulse: run March C- on the three memories
+   * - ``bist_skip_in``, ``bist_skip_shift``
+     - in
+     - Skip count, shifted in LSB first (8 cycles) before ``bist_start``
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - Done (low from ``bist_start`` until the end), any fail
+   * - ``bist_diag_shift``, ``bist_diag_out``
+     - in, out
+     - Diagnosis chain: 450 bits, memory 0 (ingest buffer) first, then
+       bank 0 and bank 1, each as in the ``BIST_DIAG`` table of the
+       interface description, bit 0 first. Each cycle with
+       ``bist_diag_shift`` high rotates the chain by one bit, so 450 shifts
+       leave it in place. ``bist_diag_out`` shows the chain's bit 0.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - in, out, in, in
+     - Scan; ``scan_out`` is tied low in the RTL and wired by the flow
+
+While a BIST run is active (from ``bist_start`` until ``bist_done``) the
+partition holds ``ingest_ready`` and ``res_valid`` low, and the engine owns
+the three memories through the wrappers' BIST ports.
+
+Memory wrappers
+---------------
+
+``csi_sram_256x64`` wraps fakeram_256x64 (``clk``, ``ce_in``, ``we_in``,
+``addr_in[7:0]``, ``wd_in[63:0]``, ``rd_out[63:0]``): a read returns the
+word in the cycle after ``ce_in`` with ``we_in`` low, and ``rd_out`` is
+undefined after any other cycle. ``csi_sram_2p_128x64`` wraps
+fakeregfile_128x64 with its write port (``wclk``, ``wen_in``,
+``waddr_in[6:0]``, ``wdata_in[63:0]``, ``wmask_in[63:0]`` tied high) and
+read port (``rclk``, ``ren_in``, ``raddr_in[6:0]``, ``rdata_out[63:0]``),
+both on ``clk``; a read of the word being written in the same cycle is
+undefined and never made. Each wrapper holds the multiplexer between the
+functional port and its BIST port, selected by the BIST engine.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk``
+     - 1.176 ns
+     - Main clock
+   * - ``aclk``
+     - 2.352 ns
+     - ``clk`` divided by two outside, edge-aligned, synchronous
+   * - ``tck``
+     - 20 ns
+     - Asynchronous to both
+
+``aclk`` and ``clk`` paths are ordinary synchronous paths. ``tck`` meets
+``clk`` only through synchronizers: the BIST request (a level, two flops),
+the done flag (two flops), and the diagnosis word, held stable while a
+four-phase synchronized handshake qualifies it. Every such path gets
+``set_max_delay`` of one ``clk`` period and ``set_false_path -hold``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``aclk``
+     - ``tck``
+     - Held by case analysis
+   * - func
+     - 850 MHz
+     - 425 MHz
+     - 50 MHz
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - bist
+     - 850 MHz
+     - 425 MHz
+     - 50 MHz
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - shift
+     - 100 MHz
+     - 100 MHz
+     - held
+     - ``scan_en`` = 1, ``test_mode`` = 1
+   * - capture
+     - 100 MHz
+     - 100 MHz
+     - held
+     - ``scan_en`` = 0, ``test_mode`` = 1
+
+Clock gates are ICG cells behind ``csi_clock_gate``, with their test enable
+on ``scan_en``. In test mode the synchronized resets follow their ports.
+
+Unit interfaces
+---------------
+
+The units below meet at these ports. Every unit takes ``clk`` and a
+synchronous, active-low ``rst_n``; clocks and resets are left out of the
+lists. Streams are valid/ready with a transfer at a rising edge where both
+are high, and inside a level ``ready`` may depend on ``valid`` within a
+cycle.
+
+Wrappers:
+
+.. code-block:: systemverilog
+
+   module csi_sram_256x64 (clk, ce, we, addr[7:0], wdata[63:0], rdata[63:0],
+                           bist_sel, bist_ce, bist_we, bist_addr[7:0], bist_wdata[63:0]);
+   // fakeram_256x64 instance u_macro; rdata serves both sides
+   module csi_sram_2p_128x64 (clk, wen, waddr[6:0], wdata[63:0], ren, raddr[6:0], rdata[63:0],
+                              bist_sel, bist_wen, bist_waddr[6:0], bist_wdata[63:0],
+                              bist_ren, bist_raddr[6:0]);
+   // fakeregfile_128x64 instance u_macro
+   module csi_clock_gate (clk, enable, test_enable, gated_clk);   // ICGx1_ASAP7_75t_R
+   module csi_sync #(WIDTH = 1) (clk, rst_n, d[WIDTH-1:0], q[WIDTH-1:0]);  // two flops
+   module csi_reset_sync (clk, rst_n_in, test_mode, rst_n_out);   // async assert, two-flop release
+
+``csi_ingest`` (in the partition, holds ``u_ingest_ram``) takes the
+partition's ingest and ``cfg_*`` ports straight into its boundary flops and
+gives whole snapshots:
+
+.. code-block:: systemverilog
+
+   input  ingest_valid, ingest_data[63:0], ingest_last;  output ingest_ready;
+   input  cfg_enable, cfg_rank[1:0], cfg_step[2:0], cfg_bwp_offset[3:0], cfg_bwp_size[8:0];
+   output snap_valid;  input snap_ready;
+   output snap_data[191:0];      // port p in bits 24p+23:24p, I in the low 12 bits
+   output snap_first, snap_last; // first and last snapshot of a slot
+   output slot_rank[1:0], slot_step[2:0], slot_offset[3:0], slot_size[8:0], slot_fresh;
+                                 // held from the slot's first snapshot to its last;
+                                 // slot_fresh: first enabled slot after a disabled one or reset
+   output sts_length_error, sts_config_error, sts_in_slot;
+   input  bist_active;           // empties the buffer, holds ingest_ready low
+   input  bist_sel, bist_wen, bist_waddr[6:0], bist_wdata[63:0], bist_ren, bist_raddr[6:0];
+   output bist_rdata[63:0];
+
+``csi_orthonormalizer`` reads V from the update array's flops until it
+raises ``v_release``, and writes the 17 words of a subband to the store:
+
+.. code-block:: systemverilog
+
+   input  start;                 // one cycle: V is complete
+   input  rank[1:0], step[2:0], exponent[3:0];   // r - 1, s, e of the subband
+   input  v_flat[1279:0];        // V[i][j]: re at bits 40(8j+i)+19:40(8j+i), im 20 bits above
+   output busy, v_release;       // v_release: one cycle, V may now change
+   output wb_valid, wb_word[4:0], wb_data[63:0];  // one store word a cycle, word 16 last
+   output wb_column_done;        // one cycle when the last normalized column's last word is out
+   output done;                  // one cycle after word 16
+
+BIST engines. ``csi_bist_engine`` (partition, three memories) and
+``csi_metric_bist`` (top, two memories) have the partition's BIST pins
+(``bist_start``, ``bist_skip_in``, ``bist_skip_shift``, ``bist_done``,
+``bist_fail``, ``bist_diag_shift``, ``bist_diag_out``), an output
+``bist_active`` (high from start to done), and one BIST port per memory
+matching the wrapper's, with its ``rdata``. ``csi_metric_bist``'s chain is
+300 bits, ``u_metric0`` first.
+
+``csi_bist_ctrl`` (top, ``clk``) meets ``csi_tap`` (``tck``) through
+``csi_sync`` only:
+
+.. code-block:: systemverilog
+
+   // tck side to clk side
+   bist_request;                 // BIST_CTRL.RUN, a level
+   bist_skip[7:0], bist_memory[3:0];   // stable while bist_request or diag_request is high
+   diag_request;                 // four-phase with diag_ack
+   // clk side to tck side
+   bist_done, diag_ack;          // levels
+   bist_status[31:1];            // stable while bist_done is high
+   diag_word[149:0];             // stable while diag_ack is high
+
+``csi_pmi_search`` (top, holds ``u_metric0`` and ``u_metric1`` and the
+report unit) takes four result streams with the partition's ``res_*``
+signals, gives a report stream ``report_valid``, ``report_ready``,
+``report_data[63:0]``, ``report_last`` at full rate, and has inputs
+``hysteresis[23:0]`` and ``clear`` (one cycle at a BIST launch) and one BIST
+port per metric memory.
