@@ -124,8 +124,9 @@ came after; in between either is possible.
 
 Length errors. A slot whose ``ingestN_last`` comes before its
 ``12 * BWP_SIZE`` th beat is completed with zero beats, and a slot that
-reaches that count without ``ingestN_last`` is ended there, after which
-beats are discarded up to and including the next ``ingestN_last``. Both set
+reaches that count without ``ingestN_last`` is ended there (its record is
+due from that beat on), after which beats are discarded up to and including
+the next ``ingestN_last``. Both set
 ``LENGTH_ERROR`` in the carrier's status. A slot taken while the carrier is
 disabled, or with an invalid configuration (``BWP_SIZE`` of zero, or
 ``BWP_OFFSET + BWP_SIZE`` over 304), is discarded up to its
@@ -369,7 +370,7 @@ Memory BIST
 All 14 memories are tested at once with March C-, first with the solid
 background and then with the checkerboard background. The elements are
 numbered 0 to 5: ⇕(w0), ⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0),
-⇕(r0). Each operation takes one ``clk`` cycle, so a 256-word memory takes
+⇕(r0), where the elements marked ⇕ run in ascending address order. Each operation takes one ``clk`` cycle, so a 256-word memory takes
 2 x 10 x 256 = 5,120 cycles. The solid background writes all zeros as "0"
 and all ones as "1". The checkerboard writes 0x5555_5555_5555_5555 as "0" at
 even addresses and 0xAAAA_AAAA_AAAA_AAAA at odd addresses, and the

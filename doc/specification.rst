@@ -137,6 +137,15 @@ of M is the leading one) and ``E5 = p + s + e - 14``. The estimate stands for
 E5 is above 31. Columns at or above r give zero. Two subbands whose samples
 differ by a factor of 4 thus give estimates 16 times apart.
 
+Note that G also holds the square of the update, so the estimate reads high
+by a factor of about 1 + 2^-(s+1) times the layer's eigenvalue of R' (3.7
+at step 0 with a strong rank-1 channel, 1.65 at step 2). Software that
+needs the eigenvalue itself can correct for it, since it knows s. With
+e = 12 or more at steps 0 and 1 the estimate saturates at 0xFFFF.
+
+The unit-column rule keeps a layer alive, but such a column is not
+orthogonal to the earlier ones until the next slot's update.
+
 Subspace store. Two fakeram_256x64 banks; subband k lives in bank k mod 2 at
 base address ``24 * (k >> 1)``. Word ``4j + (i >> 1)`` holds rows i (even)
 and i + 1 of column j as ``{im Q[i+1][j], re Q[i+1][j], im Q[i][j],
@@ -146,7 +155,8 @@ unused. Each subband has a written flag in flops. Every flag is cleared by
 ``rst_n``, by a BIST run, and at the first slot a carrier takes enabled after
 a slot it took disabled (or after reset). A subband whose flag is clear
 starts from Q = I (column j is e_j); otherwise its 16 Q words are read from
-its bank.
+its bank. Only ``ENABLE`` decides whether a slot is taken disabled, so a slot
+with an invalid configuration leaves the flags alone.
 
 Schedule. The lanes alternate between accumulating a subband and updating
 it. Before the update of subband k can start, its Q must be loaded and the
@@ -241,6 +251,11 @@ l1. If the mapping exists and the wideband sum of c* does not exceed that of
 the mapped candidate by more than ``HYSTERESIS``, the mapped candidate is
 chosen and header bit 31 is set; otherwise c* is chosen. The chosen
 candidate's beams become the carrier's previous beams.
+
+Header bit 31 is set whenever the mapped candidate is chosen, even when it
+is also c*. The slot count in the header counts this carrier's records
+since ``rst_n`` or a BIST run, so disabled and invalid slots are not
+counted.
 
 Report. The record carries the chosen i1,1 and i1,3, the best i2 of every
 subband for the chosen candidate (zero at rank 4, where every i2 gives the

@@ -1,0 +1,328 @@
+Verification plan
+=================
+
+The tracker is verified against a bit-accurate reference model. The model
+(``model/csi_model.py``) is written from the specification and the interface
+description alone, in plain Python integers, and computes every report word
+that the block must send. A generator (``model/gen_cases.py``) builds the
+channel data of each test case, runs it through the model and writes both
+into ``tests/cases/``. The self-checking testbench drives the ingest streams,
+registers and TAP from those files and compares every report word, in
+order per carrier, with the model's.
+
+Because the report contents never depend on timing, the model has no notion
+of cycles. It follows each carrier's stream slot by slot, and the testbench
+is free to vary gaps, backpressure and arbitration without touching the
+expected words. Timing figures (subband and orthonormalization cycles, BIST
+cycles) are measured by the testbench itself against the specification's
+limits.
+
+Reference model
+---------------
+
+The model is organised like the hardware, so that a mismatch can be traced
+to one unit by calling the same function on the values that the testbench
+probes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function or class
+     - What it computes
+   * - ``unpack_snapshot(beat0, beat1, beat2)``
+     - The eight complex samples of a snapshot, as ``(re, im)`` integers
+   * - ``covariance(snapshots)``
+     - R, the full Hermitian 8x8 sum of h h^H, exact
+   * - ``scale(R)``
+     - R' and the subband exponent e
+   * - ``update(Rp, Q, rank, step)``
+     - V for the columns below the rank (the others are zero)
+   * - ``inv_sqrt(n)``
+     - The seed and two Newton steps, returning y and the even exponent E
+   * - ``orthonormalize(V, rank, step, e)``
+     - Gram-Schmidt with the unit-column rule, columns at or above the rank
+       set to e_j, and the four coded eigenvalue estimates
+   * - ``store_words(Q, eig)``, ``load_words(words)``
+     - The 17 words of a subband in store and result-stream order
+   * - ``Partition``, ``partition_results(slots)``
+     - The ingest length rules, written flags, identity starts and the
+       subband split, carried from slot to slot for one carrier
+   * - ``beam_correlation(Q, rank)``
+     - A(l) and C(l) for the 16 beams
+   * - ``candidate_metrics(A, C, rank)``
+     - The clamped metric of every candidate of the rank, per i2
+   * - ``Carrier``
+     - Best i2 per candidate, wideband sums, the choice of i1 with the
+       hysteresis mapping, and the report record
+   * - ``Tracker``
+     - Four partitions and carriers driven from a case's streams, slots and
+       events (``Tracker.run``)
+   * - ``bist_diagnosis(depth, faults, skip)``
+     - The 150-bit diagnosis of one memory after March C- with stuck-at
+       faults seen on reads
+
+Matrices are lists indexed ``[row][column]``. Every width in the number
+format table is checked where the specification says a value is exact
+(R in 32 bits, R' in 18, the squared norm in 48), so an input that broke a
+stated width would stop the generator rather than give a silently wrapped
+expectation.
+
+Readings of the specification
+-----------------------------
+
+A few points are not spelled out in the specification. The model reads them
+as follows, and the testbench must agree.
+
+- The slot count in a report header counts the records of that carrier
+  since ``rst_n`` or the last BIST run. Disabled slots and slots with an
+  invalid configuration send no record and are not counted.
+- Only ``ENABLE`` decides whether a slot is "taken disabled". A slot with
+  ``ENABLE`` set and an invalid configuration is discarded but does not
+  clear the written flags of the next valid slot.
+- When the mapped candidate is chosen, header bit 31 is set even if it is
+  also the candidate with the largest wideband sum. With ``HYSTERESIS`` at
+  zero the bit therefore shows that the previous beams were still the best.
+- A long slot ends, and its record is due, at its ``12 * BWP_SIZE`` th beat.
+  The excess beats are dropped through the next ``ingestN_last`` and never
+  start a slot of their own.
+- March C- elements marked ⇕ (0 and 5) run in ascending address order.
+  Only the order of failing reads within element 5 depends on this.
+
+Self-check of the model
+-----------------------
+
+``tests/unit/test_model.py`` runs under ``python3 -m pytest`` or plain
+``python3`` and holds facts worked out by hand:
+
+- the seed table against the twelve values listed in the specification
+- the inverse square root of 25 x 2^24 (seed 25705, then 26200 and 26214)
+- a column (0.75, 1.0) normalized to (9830, 13107), with its eigenvalue word
+  and identity columns above the rank
+- orthonormal columns from random snapshots
+- samples of 1024u and 256u giving eigenvalue words exactly 16 times apart
+- rank 2 with C(l) = 1 and C(l') = 3, where beam l alone prefers n = 0 and
+  the pair needs n = 1
+- offset 15 with 275 PRBs giving 19 subbands of 1, 16, ..., 16 and 2 PRBs
+- the March C- diagnosis of stuck-at-1 at address 37 bit 60 and stuck-at-0
+  at address 200 bit 3, with ``SKIP`` of 0, 1 and 10
+
+The script exits with a non-zero status if any check fails.
+
+Case files
+----------
+
+``python3 model/gen_cases.py`` rewrites every case directory in a few
+seconds. Its seeds are fixed and its channel synthesis uses integer
+arithmetic only, so the files are identical on every machine. Each file is a
+``$readmemh`` file whose first line is
+``// generated by model/gen_cases.py, do not edit``, followed by one
+hexadecimal value per line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Value
+   * - ``stream<N>.hex``
+     - one per beat of ingest stream N
+     - 17 digits: ``{3'b000, last, data[63:0]}``
+   * - ``slots<N>.hex``
+     - one per slot of stream N, including disabled, short, long and
+       invalid slots
+     - 8 digits: the ``CFG`` value (bits 24:0) in effect when the slot's
+       first beat is accepted. Bit 31 asks for the next slot's ``CFG`` to be
+       written about 500 ``clk`` cycles after this slot's first beat
+       instead of before the next slot.
+   * - ``hysteresis.hex``
+     - one
+     - 8 digits: ``HYSTERESIS``, written before any traffic
+   * - ``report<N>.hex``
+     - one per expected report word of carrier N
+     - 17 digits: ``{3'b000, report_last, report_data[63:0]}``
+   * - ``events.hex``
+     - one per event (none after the first line if the case has no events)
+     - 34 digits: ``{code[3:0], 4'b0, beats0[23:0] .. beats3[23:0],
+       records0[7:0] .. records3[7:0]}``
+   * - ``counts.hex``
+     - 13
+     - 8 digits: beats of streams 0 to 3, slots of 0 to 3, report words of
+       0 to 3, number of events
+
+The testbench writes ``CFG`` through AXI whenever the next slot's value
+differs from the one in effect, and then waits at least 16 ``clk`` cycles
+after the write response before the slot's first beat. At an event it sends
+each stream N until exactly ``beatsN`` beats have been accepted since the
+start of the file, waits until ``recordsN`` records of carrier N have
+arrived (the records of every slot accepted before the event) and at least
+200 more cycles have passed, performs the event and resumes all streams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Event
+     - What the model does
+   * - 1
+     - ``rst_n`` pulse of the minimum length
+     - Clears the carrier's written flags, slot count and beam history. The
+       beats of a slot accepted before the reset are lost, and the rest of
+       that slot is a new slot with the same ``CFG``, so it is short and
+       padded with zeros.
+   * - 2
+     - BIST run through the TAP, no faults
+     - Clears the same state. A slot that had started is discarded through
+       its ``ingestN_last`` and gives no record.
+   * - 3
+     - ``aresetn`` pulse of the minimum length, then ``HYSTERESIS`` and every
+       ``CFG`` written again
+     - Nothing, because no slot starts while the registers are at reset.
+
+The ``bist`` directory holds ``diag_skip0.hex`` and ``diag_skip1.hex``
+(14 lines each, memory 0 to 13, 38 digits: the 150-bit diagnosis as in the
+``BIST_DIAG`` table with ``SKIP`` 0 and 1) and ``status.hex`` (``BIST_STATUS``
+bits 15:0, 4 digits). The faults are those of the ``bist`` run below.
+
+Cases
+-----
+
+Sizes are beats per stream, records per carrier and report words per
+carrier. The channels are synthesized from beam or random spatial
+signatures with random gains per snapshot and a little noise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 30 14
+
+   * - Case
+     - Contents
+     - Covers
+     - Size
+   * - ``workload``
+     - Every carrier, two slots of offset 0 and 304 PRBs (19 full subbands),
+       rank 4, ``STEP`` 2, four layers of decreasing power whose signatures
+       drift a little from slot to slot. ``HYSTERESIS`` 0.
+     - Throughput and activity at the peak rate; rank-4 records of 21 words;
+       wideband sums over 19 subbands; kept beams
+     - 7,296 beats, 2 records, 42 words
+   * - ``ranks``
+     - Carrier N at rank N + 1, ``STEP`` 0, three slots each of offset 15
+       with 275 PRBs (19 subbands, first of one PRB, last of two), offset 0
+       with 273 PRBs (18 subbands, last of one PRB) and offset 7 with 20
+       PRBs (2 subbands), in a different order per carrier. Type I channels
+       with per-subband co-phasing, and the i1 changed in the third slot.
+       Every odd subband of the rank-2 carrier has co-phasings of 22.5 and
+       -67.5 degrees on its two beams.
+     - Partial subbands and their snapshot counts; the codebook search at
+       every rank; the rank-2 pair whose best i2 differs from beam l's own
+       preference (the generator requires at least one such subband in a
+       reported pair and finds 19)
+     - 6,816 beats, 3 records, 45 words
+   * - ``scale_banks``
+     - Carrier 0: two slots of two subbands whose snapshots are the same
+       small integer vectors times 1024 and 256. Carrier 1: back-to-back
+       slots of 1, 1, 2, 2, 19, 19 and 1 subbands at rank 3. Carrier 2: four
+       one-PRB slots (offset 15), then two slots of offset 0 and 17 PRBs.
+       Carrier 3: the same sizes the other way round at rank 1.
+     - The eigenvalue exponent (the generator checks that every layer's
+       words are exactly 16 times apart); the bank collision at the slot
+       boundary with an odd subband count and with one subband; one-PRB
+       subbands
+     - 444 to 8,640 beats, 2 to 7 records
+   * - ``rank_change``
+     - ``HYSTERESIS`` at its maximum. Carrier 0: ranks 2, 4, 2, 1 over three
+       subbands. Carrier 1: a rank-2 slot on beams l and l + 12 that reports
+       i1,3 = 3, then rank 4 and rank 2. Carrier 2: ranks 4, 2, 4 in 64-PRB
+       slots, the first two with bit 31 so that the next rank is written
+       during the slot. Carrier 3: ranks 1, 3, 4, 1 at offset 8.
+     - New layers starting from e_j; the rank in the header taken from the
+       slot and not the register; the mapping of previous beams to each rank,
+       with i1,3 = 3 mapped to 2 at rank 4 (checked by the generator) and no
+       mapping from rank 1 to rank 3
+     - 1,152 to 2,304 beats, 3 or 4 records
+   * - ``errors``
+     - Every carrier has 32-PRB slots (2 subbands) and one faulty slot after
+       its first. Carrier 0: a short slot whose ``ingestN_last`` comes with
+       beat 200, in the middle of a snapshot. Carrier 1: a long slot with 50
+       extra beats. Carrier 2: a disabled slot. Carrier 3: a slot of offset
+       15 with 290 PRBs and one of size 0.
+     - Zero padding, the end of a long slot and its discarded tail, the
+       identity start after a disabled slot, invalid configurations giving
+       no record (4, 4, 3 and 3 records)
+     - 1,282 to 1,586 beats
+   * - ``events``
+     - Six 32-PRB slots per carrier at rank N + 1. ``rst_n`` with streams at
+       beats 484, 576, 384 and 767, BIST at 1018, 1152, 769 and 1068, and
+       ``aresetn`` at 1202, 1352, 1536 and 1162. Most of these fall inside a
+       slot, some inside a snapshot, and a few on a slot boundary.
+     - The remainder of a slot cut by ``rst_n`` (down to one beat), the slot
+       discarded after BIST, slot counts from 0 after both, configuration
+       kept through ``aresetn``
+     - 2,304 beats, 5 or 6 records
+   * - ``small``
+     - One slot of 16 PRBs per carrier, carrier N at rank N + 1
+     - Quick runs (backpressure, resets, first traffic after a reset)
+     - 192 beats, 1 record
+   * - ``bist``
+     - Diagnoses and status for stuck-at-1 at address 37 bit 60 and
+       stuck-at-0 at address 200 bit 3 of memory 7, stuck-at-1 at address 5
+       bit 0 of memory 0 and stuck-at-0 at address 255 bit 63 of memory 13
+     - Diagnosis by memory, address and bit, the fail count, and the step to
+       the second failing read with ``SKIP`` 1
+     - 14 diagnoses per skip count
+
+All cases together take about 2 MB.
+
+Testbench runs
+--------------
+
+The testbench is selected by ``+test=NAME`` and reads the case of the same
+name where there is one. Each run ends with a pass or a fail line, and a run
+that cannot read its files fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Checks
+   * - ``workload``
+     - ``workload``
+     - Every report word; the ``FIGURE`` lines for subband and
+       orthonormalization cycles; the activity for power
+   * - ``ranks``
+     - ``ranks``
+     - Every report word
+   * - ``scale_banks``
+     - ``scale_banks``
+     - Every report word
+   * - ``rank_change``
+     - ``rank_change``
+     - Every report word, with the mid-slot ``CFG`` writes
+   * - ``backpressure``
+     - ``small`` and others
+     - Every report word with random ``report_ready`` and gaps on the
+       ingest streams
+   * - ``errors``
+     - ``errors``
+     - Every report word, ``LENGTH_ERROR`` and ``CONFIG_ERROR``
+   * - ``events``
+     - ``events``
+     - Every report word across the three events
+   * - ``resets``
+     - ``small``
+     - Each reset alone and together, mid-traffic, at the minimum length,
+       with the BIST request high; no launch from a reset alone; an access
+       in the first cycle after each reset
+   * - ``axi``
+     - none
+     - Register map, reset values, ``SLVERR``, strobes, RW1C and a write
+       meeting a read on one address
+   * - ``bist``
+     - ``bist``
+     - ``BIST_STATUS``, and ``BIST_DIAG`` of every memory with ``SKIP`` 0
+       and 1, through the TAP with the four faults injected; the
+       ``FIGURE`` line for BIST cycles
+
+The testbench's own description of each run, with its plusargs and any
+checks beyond this table, is kept with the testbench.
