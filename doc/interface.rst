@@ -75,10 +75,11 @@ While ``rst_n`` is low, every ``ingestN_ready`` is low and ``report_valid``
 is low. Both fall within three ``clk`` cycles of ``rst_n`` falling, and a
 beat accepted in those cycles is discarded. ``ingestN_ready`` rises no
 earlier than the second and no later than the twentieth ``clk`` cycle after
-``rst_n`` rises. While ``aresetn`` is low, ``s_axi_awready``,
-``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
-are low, and the first transfer after ``aresetn`` rises is accepted within
-eight ``aclk`` cycles.
+``rst_n`` rises. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall within two ``aclk`` cycles of
+``aresetn`` falling and stay low while it is low, and the first transfer
+after ``aresetn`` rises is accepted within eight ``aclk`` cycles. After
+``rst_n``, ``BIST_STATUS.DONE`` reads 0 until the next run ends.
 
 After ``rst_n`` the first accepted beat of each stream starts a slot. If the
 estimator was in the middle of a slot, that slot is seen as a length error
@@ -159,10 +160,11 @@ Report stream (south edge)
      - out
      - Last word of a record.
 
-Because ``report_ready`` is registered at the port, the tracker sends at most
-one word every two ``clk`` cycles, and ``report_valid`` is low in the cycle
-after every accepted word. Low ``report_ready`` stalls the PMI search, which
-in turn stalls the partitions and then the ingest streams; nothing is lost.
+Once ``report_valid`` is high it stays high, with ``report_data`` and
+``report_last`` unchanged, until the word is accepted. The tracker can send
+one word per cycle. Low ``report_ready`` stalls the PMI search, which in
+turn stalls the partitions and then the ingest streams, and nothing is
+lost.
 
 One record is sent per enabled carrier and slot, as ``K + 2`` words, where K
 is the slot's subband count. Records are never interleaved. Records of one
@@ -229,8 +231,10 @@ address with no register gives ``SLVERR`` (2'b10), writes to it are ignored
 and reads return zero. Every other access gives ``OKAY``.
 
 A write and a read accepted in the same ``aclk`` cycle to one address: the
-read returns the value from before the write. A write of 1 to a status bit
-in the same cycle as the hardware sets it leaves the bit set.
+read returns the value from before the write. A read in the cycle in which
+the hardware sets a status bit returns the value from before that cycle. A
+write of 1 to a status bit in the same cycle as the hardware sets it leaves
+the bit set. Reserved bits read as zero.
 
 .. list-table::
    :header-rows: 1

@@ -488,5 +488,12 @@ matching the wrapper's, with its ``rdata``. ``csi_metric_bist``'s chain is
 report unit) takes four result streams with the partition's ``res_*``
 signals, gives a report stream ``report_valid``, ``report_ready``,
 ``report_data[63:0]``, ``report_last`` at full rate, and has inputs
-``hysteresis[23:0]`` and ``clear`` (one cycle at a BIST launch) and one BIST
-port per metric memory.
+``hysteresis[23:0]``, ``clear`` (one cycle at a BIST launch) and
+``scan_en`` (for its clock gates), and one BIST port per metric memory.
+
+Top ports. Every top output except ``scan_out`` comes straight from a flop.
+Data inputs go straight to a flop. The handshake inputs (``report_ready``,
+the ingest ``valid`` and the AXI ``valid`` and ``ready`` inputs) also steer
+the load enables of their port's register slice, a gate or two before the
+flops, because a valid/ready port that holds its word until it is accepted
+must act on ``ready`` in the same cycle.

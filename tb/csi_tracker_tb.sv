@@ -1,0 +1,1771 @@
+// Self-checking top-level testbench of the CSI tracker
+`timescale 1ns/1ps
+
+module csi_tracker_tb;
+
+    localparam int STREAM_DEPTH = 32768;
+    localparam int REPORT_DEPTH = 4096;
+    localparam int SLOT_DEPTH = 1024;
+    localparam int EVENT_DEPTH = 64;
+    localparam int CFG_WAIT = 20;
+
+    localparam logic [11:0] ADDR_ID = 12'h000;
+    localparam logic [11:0] ADDR_HYSTERESIS = 12'h004;
+    localparam logic [31:0] ID_VALUE = 32'h4353_0100;
+    localparam logic [31:0] IDCODE_VALUE = 32'h1C5A_0001;
+    localparam logic [31:0] CFG_MASK = 32'h01FF_03FF;
+    localparam logic [31:0] HYSTERESIS_MASK = 32'h00FF_FFFF;
+
+    localparam logic [3:0] IR_IDCODE = 4'b0001;
+    localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+    localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+    localparam logic [3:0] IR_BIST_DIAG = 4'b1010;
+    localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+    function automatic logic [11:0] cfg_address(int carrier);
+        return 12'h010 + 12'(32 * carrier);
+    endfunction
+
+    function automatic logic [11:0] status_address(int carrier);
+        return 12'h014 + 12'(32 * carrier);
+    endfunction
+
+    function automatic logic [11:0] perf_address(int carrier);
+        return 12'h018 + 12'(32 * carrier);
+    endfunction
+
+    function automatic logic [11:0] slots_address(int carrier);
+        return 12'h01C + 12'(32 * carrier);
+    endfunction
+
+    // clocks and resets
+    real    period_ns = 1.176;
+    logic   clk = 1'b0;
+    logic   aclk = 1'b0;
+    logic   tck = 1'b0;
+    logic   rst_n = 1'b0;
+    logic   aresetn = 1'b0;
+    logic   trst_n = 1'b0;
+    longint cycle = 0;
+
+    // ports
+    logic [3:0]  ingest_valid = '0;
+    logic [3:0]  ingest_ready;
+    logic [3:0]  ingest_last = '0;
+    logic [63:0] ingest_data [4];
+    logic        report_valid;
+    logic        report_ready = 1'b0;
+    logic [63:0] report_data;
+    logic        report_last;
+    logic        s_axi_awvalid;
+    logic        s_axi_awready;
+    logic [11:0] s_axi_awaddr;
+    logic        s_axi_wvalid;
+    logic        s_axi_wready;
+    logic [31:0] s_axi_wdata;
+    logic [3:0]  s_axi_wstrb;
+    logic        s_axi_bvalid;
+    logic        s_axi_bready;
+    logic [1:0]  s_axi_bresp;
+    logic        s_axi_arvalid;
+    logic        s_axi_arready;
+    logic [11:0] s_axi_araddr;
+    logic        s_axi_rvalid;
+    logic        s_axi_rready;
+    logic [31:0] s_axi_rdata;
+    logic [1:0]  s_axi_rresp;
+    logic        tms;
+    logic        tdi;
+    logic        tdo;
+    logic [31:0] scan_in = '0;
+    logic [31:0] scan_out;
+    logic        scan_en = 1'b0;
+    logic        test_mode = 1'b0;
+
+    initial begin
+        for (int n = 0; n < carriers; n++) ingest_data[n] = '0;
+    end
+
+    csi_tracker dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .aclk           (aclk),
+        .aresetn        (aresetn),
+        .tck            (tck),
+        .tms            (tms),
+        .tdi            (tdi),
+        .tdo            (tdo),
+        .trst_n         (trst_n),
+        .ingest0_valid  (ingest_valid[0]),
+        .ingest0_ready  (ingest_ready[0]),
+        .ingest0_data   (ingest_data[0]),
+        .ingest0_last   (ingest_last[0]),
+        .ingest1_valid  (ingest_valid[1]),
+        .ingest1_ready  (ingest_ready[1]),
+        .ingest1_data   (ingest_data[1]),
+        .ingest1_last   (ingest_last[1]),
+        .ingest2_valid  (ingest_valid[2]),
+        .ingest2_ready  (ingest_ready[2]),
+        .ingest2_data   (ingest_data[2]),
+        .ingest2_last   (ingest_last[2]),
+        .ingest3_valid  (ingest_valid[3]),
+        .ingest3_ready  (ingest_ready[3]),
+        .ingest3_data   (ingest_data[3]),
+        .ingest3_last   (ingest_last[3]),
+        .report_valid   (report_valid),
+        .report_ready   (report_ready),
+        .report_data    (report_data),
+        .report_last    (report_last),
+        .s_axi_awvalid  (s_axi_awvalid),
+        .s_axi_awready  (s_axi_awready),
+        .s_axi_awaddr   (s_axi_awaddr),
+        .s_axi_wvalid   (s_axi_wvalid),
+        .s_axi_wready   (s_axi_wready),
+        .s_axi_wdata    (s_axi_wdata),
+        .s_axi_wstrb    (s_axi_wstrb),
+        .s_axi_bvalid   (s_axi_bvalid),
+        .s_axi_bready   (s_axi_bready),
+        .s_axi_bresp    (s_axi_bresp),
+        .s_axi_arvalid  (s_axi_arvalid),
+        .s_axi_arready  (s_axi_arready),
+        .s_axi_araddr   (s_axi_araddr),
+        .s_axi_rvalid   (s_axi_rvalid),
+        .s_axi_rready   (s_axi_rready),
+        .s_axi_rdata    (s_axi_rdata),
+        .s_axi_rresp    (s_axi_rresp),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode)
+    );
+
+    csi_axi_master u_axi (
+        .clk     (clk),
+        .aclk    (aclk),
+        .aresetn (aresetn),
+        .awvalid (s_axi_awvalid),
+        .awready (s_axi_awready),
+        .awaddr  (s_axi_awaddr),
+        .wvalid  (s_axi_wvalid),
+        .wready  (s_axi_wready),
+        .wdata   (s_axi_wdata),
+        .wstrb   (s_axi_wstrb),
+        .bvalid  (s_axi_bvalid),
+        .bready  (s_axi_bready),
+        .bresp   (s_axi_bresp),
+        .arvalid (s_axi_arvalid),
+        .arready (s_axi_arready),
+        .araddr  (s_axi_araddr),
+        .rvalid  (s_axi_rvalid),
+        .rready  (s_axi_rready),
+        .rdata   (s_axi_rdata),
+        .rresp   (s_axi_rresp)
+    );
+
+    csi_tap_driver u_tap (
+        .tck    (tck),
+        .trst_n (trst_n),
+        .tms    (tms),
+        .tdi    (tdi),
+        .tdo    (tdo)
+    );
+
+    // clock generation
+    // aclk toggles on every clk rising edge, so its rising edges fall on every
+    // second clk rising edge. tck runs from an odd offset to stay asynchronous.
+    initial begin
+        string text;
+        if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+        forever begin
+            #(period_ns / 2.0);
+            clk = 1'b1;
+            aclk = ~aclk;
+            #(period_ns / 2.0);
+            clk = 1'b0;
+        end
+    end
+
+    initial begin
+        #7.3;
+        forever begin
+            #10.0 tck = 1'b1;
+            #10.0 tck = 1'b0;
+        end
+    end
+
+    always @(posedge clk) cycle <= cycle + 1;
+
+    // bench state
+    string  test_name = "";
+    string  case_name = "";
+    string  case_root = "tests/cases";
+    int     errors = 0;
+    int     notes = 0;
+    longint seed_state = 64'h2545_f491_4f6c_dd1d;
+    bit     structure_on = 1'b0;
+
+    // Loop bounds held in variables keep the loops that wait from being unrolled
+    int     carriers = 4;
+    int     memories = 14;
+    int     probe_count = 24;
+    int     unmapped_count = 7;
+    int     passes = 2;
+    int     trst_steps = 8;
+
+    function automatic int random_below(int limit);
+        seed_state ^= seed_state << 13;
+        seed_state ^= seed_state >> 7;
+        seed_state ^= seed_state << 17;
+        return int'((seed_state >> 8) % longint'(limit));
+    endfunction
+
+    task automatic fail(string text);
+        errors++;
+        if (errors <= 40) $display("BENCH FAIL %s (at %0t ns, clk cycle %0d)", text, $realtime, cycle);
+    endtask
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    // case data
+    logic [67:0]  stream_mem [4 * STREAM_DEPTH];
+    logic [67:0]  report_mem [4 * REPORT_DEPTH];
+    logic [31:0]  slot_mem [4 * SLOT_DEPTH];
+    logic [135:0] event_mem [EVENT_DEPTH];
+    logic [31:0]  count_mem [13];
+    logic [31:0]  hysteresis_mem [1];
+    int           beats_total [4];
+    int           slots_total [4];
+    int           words_total [4];
+    int           event_total = 0;
+    int           slot_beats [4 * SLOT_DEPTH];
+    bit           slot_length_error [4 * SLOT_DEPTH];
+    bit           slot_config_error [4 * SLOT_DEPTH];
+
+    initial begin
+        for (int n = 0; n < carriers; n++) begin
+            beats_total[n] = 0;
+            slots_total[n] = 0;
+            words_total[n] = 0;
+        end
+    end
+
+    function automatic bit file_exists(string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0) return 1'b0;
+        $fclose(handle);
+        return 1'b1;
+    endfunction
+
+    task automatic load_file_check(string path);
+        if (!file_exists(path)) fail($sformatf("case file %s is missing", path));
+    endtask
+
+    task automatic do_load_case(string name);
+        string directory;
+        int    slot;
+        int    beats;
+        directory = {case_root, "/", name, "/"};
+        case_name = name;
+        load_file_check({directory, "counts.hex"});
+        if (errors != 0) return;
+        for (int i = 0; i < 13; i++) count_mem[i] = 'x;
+        $readmemh({directory, "counts.hex"}, count_mem);
+        for (int n = 0; n < carriers; n++) begin
+            beats_total[n] = int'(count_mem[n]);
+            slots_total[n] = int'(count_mem[4 + n]);
+            words_total[n] = int'(count_mem[8 + n]);
+            if ($isunknown(count_mem[n]) || $isunknown(count_mem[4 + n]) || $isunknown(count_mem[8 + n])) begin
+                fail($sformatf("counts.hex of case %s is incomplete", name));
+                return;
+            end
+            if (beats_total[n] > STREAM_DEPTH || slots_total[n] > SLOT_DEPTH || words_total[n] > REPORT_DEPTH) begin
+                fail($sformatf("case %s is larger than the bench's memories", name));
+                return;
+            end
+        end
+        event_total = int'(count_mem[12]);
+        for (int n = 0; n < carriers; n++) begin
+            load_file_check($sformatf("%sstream%0d.hex", directory, n));
+            load_file_check($sformatf("%sslots%0d.hex", directory, n));
+            load_file_check($sformatf("%sreport%0d.hex", directory, n));
+        end
+        load_file_check({directory, "hysteresis.hex"});
+        load_file_check({directory, "events.hex"});
+        if (errors != 0) return;
+        for (int i = 0; i < 4 * STREAM_DEPTH; i++) stream_mem[i] = 'x;
+        for (int i = 0; i < 4 * REPORT_DEPTH; i++) report_mem[i] = 'x;
+        for (int i = 0; i < 4 * SLOT_DEPTH; i++) slot_mem[i] = 'x;
+        for (int i = 0; i < EVENT_DEPTH; i++) event_mem[i] = 'x;
+        hysteresis_mem[0] = 'x;
+        for (int n = 0; n < carriers; n++) begin
+            if (beats_total[n] > 0) $readmemh($sformatf("%sstream%0d.hex", directory, n), stream_mem, n * STREAM_DEPTH, n * STREAM_DEPTH + beats_total[n] - 1);
+            if (slots_total[n] > 0) $readmemh($sformatf("%sslots%0d.hex", directory, n), slot_mem, n * SLOT_DEPTH, n * SLOT_DEPTH + slots_total[n] - 1);
+            if (words_total[n] > 0) $readmemh($sformatf("%sreport%0d.hex", directory, n), report_mem, n * REPORT_DEPTH, n * REPORT_DEPTH + words_total[n] - 1);
+        end
+        $readmemh({directory, "hysteresis.hex"}, hysteresis_mem);
+        if (event_total > 0) $readmemh({directory, "events.hex"}, event_mem, 0, event_total - 1);
+
+        // completeness and slot classes
+        for (int n = 0; n < carriers; n++) begin
+            for (int i = 0; i < beats_total[n]; i++) begin
+                if ($isunknown(stream_mem[n * STREAM_DEPTH + i])) begin
+                    fail($sformatf("stream%0d.hex of case %s is short", n, name));
+                    return;
+                end
+            end
+            for (int i = 0; i < words_total[n]; i++) begin
+                if ($isunknown(report_mem[n * REPORT_DEPTH + i])) begin
+                    fail($sformatf("report%0d.hex of case %s is short", n, name));
+                    return;
+                end
+            end
+            slot = 0;
+            beats = 0;
+            for (int i = 0; i < beats_total[n]; i++) begin
+                beats++;
+                if (stream_mem[n * STREAM_DEPTH + i][64]) begin
+                    if (slot < SLOT_DEPTH) slot_beats[n * SLOT_DEPTH + slot] = beats;
+                    slot++;
+                    beats = 0;
+                end
+            end
+            if (slot != slots_total[n] || beats != 0) begin
+                fail($sformatf("stream%0d.hex of case %s has %0d slots and %0d trailing beats, counts.hex says %0d slots", n, name, slot, beats, slots_total[n]));
+                return;
+            end
+            for (int s = 0; s < slots_total[n]; s++) begin
+                logic [31:0] value;
+                int          size;
+                int          offset;
+                value = slot_mem[n * SLOT_DEPTH + s];
+                if ($isunknown(value)) begin
+                    fail($sformatf("slots%0d.hex of case %s is short", n, name));
+                    return;
+                end
+                size = int'(value[24:16]);
+                offset = int'(value[9:6]);
+                slot_config_error[n * SLOT_DEPTH + s] = value[0] && (size == 0 || offset + size > 304);
+                slot_length_error[n * SLOT_DEPTH + s] = value[0] && !(size == 0 || offset + size > 304) && slot_beats[n * SLOT_DEPTH + s] != 12 * size;
+            end
+        end
+        if ($isunknown(hysteresis_mem[0])) fail($sformatf("hysteresis.hex of case %s is empty", name));
+        for (int e = 0; e < event_total; e++) begin
+            if ($isunknown(event_mem[e])) fail($sformatf("events.hex of case %s is short", name));
+        end
+        $display("case %s: beats %0d %0d %0d %0d, slots %0d %0d %0d %0d, report words %0d %0d %0d %0d, events %0d", name,
+                 beats_total[0], beats_total[1], beats_total[2], beats_total[3],
+                 slots_total[0], slots_total[1], slots_total[2], slots_total[3],
+                 words_total[0], words_total[1], words_total[2], words_total[3], event_total);
+    endtask
+
+    // register access
+    bit axi_drop_allowed = 1'b0;
+
+    task automatic register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf, logic [1:0] expected = 2'b00);
+        logic [1:0] response;
+        bit         ok;
+        u_axi.write(address, data, strobe, response, ok);
+        if (!ok) begin
+            if (!axi_drop_allowed) fail($sformatf("write to 0x%03h dropped", address));
+        end
+        else if (response !== expected) begin
+            fail($sformatf("write to 0x%03h gave response %b, expected %b", address, response, expected));
+        end
+    endtask
+
+    task automatic register_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = 2'b00);
+        logic [1:0] response;
+        bit         ok;
+        u_axi.read(address, data, response, ok);
+        if (!ok) begin
+            if (!axi_drop_allowed) fail($sformatf("read of 0x%03h dropped", address));
+        end
+        else if (response !== expected) begin
+            fail($sformatf("read of 0x%03h gave response %b, expected %b", address, response, expected));
+        end
+        else if ($isunknown(data)) begin
+            fail($sformatf("read of 0x%03h returned %h", address, data));
+        end
+    endtask
+
+    task automatic register_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+        logic [31:0] data;
+        register_read(address, data);
+        if ((data & mask) !== (expected & mask)) begin
+            fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, expected, mask));
+        end
+    endtask
+
+    // ingest streams
+    int      beat_pointer [4];
+    int      slot_pointer [4];
+    int      beat_limit [4];
+    bit      at_slot_start [4];
+    bit      slot_prepared [4];
+    bit      first_offered [4];
+    bit      preparing [4];
+    bit      mid_write_pending [4];
+    logic [24:0] cfg_effect [4];
+    longint  cfg_time [4];
+    longint  beats_accepted [4];
+    longint  last_accept_cycle [4];
+    bit      streams_run = 1'b0;
+    int      register_epoch = 0;
+    int      prepared_epoch [4];
+    int      valid_percent = 100;
+    int      stream_epoch = 0;
+    bit      stream_status_checks = 1'b0;
+    bit      stream_use_case = 1'b1;
+    logic [67:0] own_beats [4][$];
+
+    initial begin
+        for (int n = 0; n < carriers; n++) begin
+            beat_pointer[n] = 0;
+            slot_pointer[n] = 0;
+            beat_limit[n] = 0;
+            at_slot_start[n] = 1'b1;
+            slot_prepared[n] = 1'b0;
+            first_offered[n] = 1'b0;
+            preparing[n] = 1'b0;
+            mid_write_pending[n] = 1'b0;
+            cfg_effect[n] = '0;
+            cfg_time[n] = -1000;
+            prepared_epoch[n] = 0;
+            beats_accepted[n] = 0;
+            last_accept_cycle[n] = 0;
+        end
+    end
+
+    task automatic streams_restart();
+        stream_epoch++;
+        for (int n = 0; n < carriers; n++) begin
+            beat_pointer[n] = 0;
+            slot_pointer[n] = 0;
+            at_slot_start[n] = 1'b1;
+            slot_prepared[n] = 1'b0;
+            first_offered[n] = 1'b0;
+            ingest_valid[n] = 1'b0;
+        end
+    endtask
+
+    task automatic write_cfg(int n, logic [24:0] value);
+        logic [1:0] response;
+        bit         ok;
+        forever begin
+            u_axi.write(cfg_address(n), 32'(value), 4'hf, response, ok);
+            if (ok) break;
+            wait_cycles(4);
+        end
+        if (response !== 2'b00) fail($sformatf("CFG write of carrier %0d gave response %b", n, response));
+        cfg_effect[n] = value;
+        cfg_time[n] = cycle;
+    endtask
+
+    // The configuration of the next slot goes in about 500 cycles after this
+    // slot's first beat (the mid-slot rank write).
+    task automatic mid_slot_write(int n, int slot);
+        wait_cycles(500);
+        if (slot + 1 < slots_total[n]) begin
+            logic [24:0] value;
+            value = slot_mem[n * SLOT_DEPTH + slot + 1][24:0];
+            if (cfg_effect[n] !== value) write_cfg(n, value);
+        end
+        mid_write_pending[n] = 1'b0;
+    endtask
+
+    task automatic prepare_slot(int n);
+        logic [24:0] value;
+        int          epoch;
+        epoch = stream_epoch;
+        preparing[n] = 1'b1;
+        while (mid_write_pending[n]) @(negedge clk);
+        value = slot_mem[n * SLOT_DEPTH + slot_pointer[n]][24:0];
+        while (!aresetn) @(negedge clk);
+        prepared_epoch[n] = register_epoch;
+        if (cfg_effect[n] !== value) write_cfg(n, value);
+        while (cycle < cfg_time[n] + CFG_WAIT) @(negedge clk);
+        if (epoch == stream_epoch && prepared_epoch[n] == register_epoch) slot_prepared[n] = 1'b1;
+        preparing[n] = 1'b0;
+    endtask
+
+    task automatic check_status_after_slot(int n, int slot);
+        logic [31:0] data;
+        wait_cycles(64);
+        register_read(status_address(n), data);
+        if (slot_length_error[n * SLOT_DEPTH + slot] && data[0] !== 1'b1) fail($sformatf("carrier %0d slot %0d: LENGTH_ERROR not set (STATUS 0x%08h)", n, slot, data));
+        if (slot_config_error[n * SLOT_DEPTH + slot] && data[1] !== 1'b1) fail($sformatf("carrier %0d slot %0d: CONFIG_ERROR not set (STATUS 0x%08h)", n, slot, data));
+    endtask
+
+    function automatic logic [67:0] next_beat(int n);
+        if (stream_use_case) return stream_mem[n * STREAM_DEPTH + beat_pointer[n]];
+        return own_beats[n][beat_pointer[n]];
+    endfunction
+
+    task automatic beat_accepted(int n);
+        logic [67:0] beat;
+        int          slot;
+        beat = next_beat(n);
+        slot = slot_pointer[n];
+        if (at_slot_start[n]) begin
+            at_slot_start[n] = 1'b0;
+            first_offered[n] = 1'b0;
+            if (stream_use_case && slot_mem[n * SLOT_DEPTH + slot][31]) begin
+                mid_write_pending[n] = 1'b1;
+                fork
+                    mid_slot_write(n, slot);
+                join_none
+            end
+        end
+        beat_pointer[n]++;
+        beats_accepted[n]++;
+        last_accept_cycle[n] = cycle + 1;
+        if (beat[64]) begin
+            at_slot_start[n] = 1'b1;
+            slot_prepared[n] = 1'b0;
+            slot_pointer[n]++;
+            if (stream_use_case && stream_status_checks && (slot_length_error[n * SLOT_DEPTH + slot] || slot_config_error[n * SLOT_DEPTH + slot])) begin
+                fork
+                    check_status_after_slot(n, slot);
+                join_none
+            end
+        end
+    endtask
+
+    // One process per stream. Data is driven at the clk falling edge and a
+    // beat counts as accepted when ready is high there, since ready is a flop
+    // output that holds until the next rising edge.
+    task automatic stream_driver(int n);
+        bit offering;
+        int epoch;
+        offering = 1'b0;
+        epoch = stream_epoch;
+        forever begin
+            @(negedge clk);
+            if (epoch != stream_epoch) begin
+                offering = 1'b0;
+                epoch = stream_epoch;
+            end
+            if (!offering && streams_run && beat_pointer[n] < beat_limit[n]) begin
+                if (stream_use_case && at_slot_start[n] && !slot_prepared[n]) begin
+                    ingest_valid[n] = 1'b0;
+                    if (!preparing[n]) begin
+                        fork
+                            prepare_slot(n);
+                        join_none
+                    end
+                end
+                else if (valid_percent >= 100 || random_below(100) < valid_percent) begin
+                    offering = 1'b1;
+                end
+            end
+            if (offering && stream_use_case && at_slot_start[n] && prepared_epoch[n] != register_epoch) begin
+                // aresetn took the configuration before the first beat went in
+                offering = 1'b0;
+                slot_prepared[n] = 1'b0;
+                first_offered[n] = 1'b0;
+            end
+            if (offering) begin
+                logic [67:0] beat;
+                beat = next_beat(n);
+                ingest_valid[n] = 1'b1;
+                ingest_data[n] = beat[63:0];
+                ingest_last[n] = beat[64];
+                if (at_slot_start[n]) first_offered[n] = 1'b1;
+                if (ingest_ready[n] === 1'b1) begin
+                    beat_accepted(n);
+                    offering = 1'b0;
+                end
+            end
+            else begin
+                ingest_valid[n] = 1'b0;
+                ingest_data[n] = 64'(random_below(1 << 30));
+                ingest_last[n] = 1'b0;
+            end
+        end
+    endtask
+
+    // The handshakes counted at the rising edges must match the driver's count
+    longint edge_handshakes [4];
+    bit     debug = 1'b0;
+
+    initial begin
+        for (int n = 0; n < 4; n++) edge_handshakes[n] = 0;
+    end
+
+    always @(posedge clk) begin
+        for (int n = 0; n < 4; n++) begin
+            if (ingest_valid[n] === 1'b1 && ingest_ready[n] === 1'b1) begin
+                edge_handshakes[n]++;
+                if (debug && n == 0) $display("debug: beat %0d of stream 0 taken at cycle %0d, data %h last %b", edge_handshakes[n] - 1, cycle + 1, ingest_data[n], ingest_last[n]);
+            end
+        end
+    end
+
+    // report monitor
+    int     ready_percent = 100;
+    int     report_pointer [4];
+    int     records_seen [4];
+    bit     compare_on [4];
+    int     expected_slot_count [4];
+    bit     in_record = 1'b0;
+    int     record_carrier = 0;
+    int     record_index = 0;
+    int     record_subbands = 0;
+    int     record_rank = 0;
+    int     mismatches = 0;
+    int     reset_low_cycles = 0;
+    int     reset_high_cycles = 100;
+    bit     ready_seen_high [4];
+    bit     bist_quiet = 1'b0;
+
+    initial begin
+        for (int n = 0; n < carriers; n++) begin
+            report_pointer[n] = 0;
+            records_seen[n] = 0;
+            compare_on[n] = 1'b1;
+            expected_slot_count[n] = 0;
+            ready_seen_high[n] = 1'b0;
+        end
+    end
+
+    task automatic monitor_restart();
+        in_record = 1'b0;
+        for (int n = 0; n < carriers; n++) begin
+            report_pointer[n] = 0;
+            records_seen[n] = 0;
+        end
+    endtask
+
+    task automatic slot_counts_cleared();
+        in_record = 1'b0;
+        for (int n = 0; n < carriers; n++) expected_slot_count[n] = 0;
+    endtask
+
+    task automatic check_word(logic [64:0] word);
+        int n;
+        if (!in_record) begin
+            in_record = 1'b1;
+            record_carrier = int'(word[1:0]);
+            record_index = 0;
+            record_subbands = int'(word[30:26]);
+            record_rank = int'(word[19:18]) + 1;
+            if (word[63:32] !== 32'h0) fail($sformatf("header 0x%016h has bits 63:32 set", word[63:0]));
+            if (record_subbands < 1 || record_subbands > 19) fail($sformatf("header 0x%016h has subband count %0d", word[63:0], record_subbands));
+            if (record_rank == 1 && word[25:24] != 2'd0) fail($sformatf("header 0x%016h: i1,3 not zero at rank 1", word[63:0]));
+            if (record_rank >= 3 && word[25:24] == 2'd3) fail($sformatf("header 0x%016h: i1,3 of 3 at rank %0d", word[63:0], record_rank));
+            if (int'(word[17:2]) != (expected_slot_count[record_carrier] & 16'hffff)) begin
+                fail($sformatf("header 0x%016h of carrier %0d: slot count %0d, expected %0d", word[63:0], record_carrier, int'(word[17:2]), expected_slot_count[record_carrier]));
+            end
+            expected_slot_count[record_carrier]++;
+        end
+        else begin
+            record_index++;
+            if (record_index == 1) begin
+                if (record_subbands < 32 && (word[63:0] >> (2 * record_subbands)) != 64'h0) fail($sformatf("i2 word 0x%016h has bits above subband %0d", word[63:0], record_subbands));
+                if (record_rank == 4 && word[63:0] != 64'h0) fail($sformatf("i2 word 0x%016h not zero at rank 4", word[63:0]));
+            end
+            else begin
+                for (int j = record_rank; j < 4; j++) begin
+                    if (word[16 * j +: 16] != 16'h0) fail($sformatf("eigenvalue word 0x%016h has layer %0d set at rank %0d", word[63:0], j, record_rank));
+                end
+            end
+        end
+        if (word[64] !== (record_index == record_subbands + 1)) begin
+            fail($sformatf("report_last %b on word %0d of a record of %0d subbands", word[64], record_index, record_subbands));
+        end
+        n = record_carrier;
+        if (compare_on[n] && structure_on) begin
+            if (report_pointer[n] >= words_total[n]) begin
+                fail($sformatf("carrier %0d: extra report word 0x%016h (last %b)", n, word[63:0], word[64]));
+            end
+            else if ({3'b000, word} !== report_mem[n * REPORT_DEPTH + report_pointer[n]]) begin
+                mismatches++;
+                fail($sformatf("carrier %0d report word %0d: got 0x%016h last %b, expected 0x%016h last %b",
+                               n, report_pointer[n], word[63:0], word[64],
+                               report_mem[n * REPORT_DEPTH + report_pointer[n]][63:0], report_mem[n * REPORT_DEPTH + report_pointer[n]][64]));
+            end
+        end
+        report_pointer[n]++;
+        if (word[64]) begin
+            in_record = 1'b0;
+            records_seen[n]++;
+        end
+    endtask
+
+    initial begin
+        bit          stalled_before;
+        logic [64:0] word_before;
+        stalled_before = 1'b0;
+        word_before = '0;
+        forever begin
+            @(negedge clk);
+            if (!rst_n) begin
+                reset_high_cycles = 0;
+                in_record = 1'b0;
+                        stalled_before = 1'b0;
+                for (int n = 0; n < carriers; n++) ready_seen_high[n] = 1'b0;
+                if (structure_on && reset_low_cycles >= 3) begin
+                    if (report_valid !== 1'b0) fail("report_valid high while rst_n is low");
+                    if (ingest_ready !== 4'b0000) fail($sformatf("ingest ready %b while rst_n is low", ingest_ready));
+                end
+                report_ready = (ready_percent >= 100) ? 1'b1 : (random_below(100) < ready_percent);
+                continue;
+            end
+            reset_high_cycles++;
+
+            // ingest ready after reset
+            if (structure_on && reset_high_cycles == 1 && ingest_ready !== 4'b0000) fail($sformatf("ingest ready %b in the first clk cycle after rst_n rose", ingest_ready));
+            for (int n = 0; n < carriers; n++) begin
+                if (ingest_ready[n] === 1'b1) ready_seen_high[n] = 1'b1;
+                if (structure_on && reset_high_cycles == 20 && !ready_seen_high[n]) fail($sformatf("ingest%0d_ready not high within 20 clk cycles after rst_n rose", n));
+            end
+            if (structure_on && ($isunknown(report_valid) || $isunknown(ingest_ready))) fail($sformatf("report_valid %b or ingest ready %b unknown", report_valid, ingest_ready));
+            if (structure_on && scan_out !== 32'h0) fail($sformatf("scan_out 0x%08h in functional use", scan_out));
+
+            // report handshake
+            if (structure_on && stalled_before && reset_high_cycles > 4 && (report_valid !== 1'b1 || {report_last, report_data} !== word_before)) begin
+                fail("report word withdrawn or changed before it was accepted");
+            end
+            report_ready = (ready_percent >= 100) ? 1'b1 : (random_below(100) < ready_percent);
+                stalled_before = 1'b0;
+            if (report_valid === 1'b1) begin
+                if ($isunknown({report_last, report_data})) fail($sformatf("report word unknown: %b %h", report_last, report_data));
+                if (report_ready) begin
+                    if (reset_high_cycles > 1) check_word({report_last, report_data});
+                end
+                else begin
+                    stalled_before = 1'b1;
+                    word_before = {report_last, report_data};
+                end
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            if (clk) reset_low_cycles <= reset_low_cycles + 1;
+            else reset_low_cycles <= reset_low_cycles;
+        end
+        else begin
+            reset_low_cycles <= 0;
+        end
+    end
+
+    // resets
+    // Each pulse starts at a random point of the cycle, away from the rising
+    // edges, and lasts exactly its minimum length.
+    task automatic pulse_rst_n(int cycles = 8, bit restart = 1'b0);
+        real offset;
+        @(negedge clk);
+        offset = period_ns * (0.05 + 0.35 * real'(random_below(1000)) / 1000.0);
+        #(offset);
+        rst_n = 1'b0;
+        if (restart) begin
+            // The streams restart from the case's first beat, offered before
+            // rst_n rises so that a beat waits in the first cycle after it.
+            streams_run = 1'b0;
+            streams_restart();
+            #(period_ns * (cycles - 3));
+            streams_run = 1'b1;
+            #(period_ns * 3);
+        end
+        else begin
+            #(period_ns * cycles);
+        end
+        rst_n = 1'b1;
+        slot_counts_cleared();
+        if (restart) monitor_restart();
+    endtask
+
+    task automatic pulse_aresetn(int cycles = 4);
+        real offset;
+        u_axi.tick();
+        offset = period_ns * (0.05 + 0.35 * real'(random_below(1000)) / 1000.0);
+        #(offset);
+        aresetn = 1'b0;
+        register_epoch++;
+        for (int n = 0; n < carriers; n++) cfg_effect[n] = '0;
+        #(2.0 * period_ns * cycles);
+        aresetn = 1'b1;
+    endtask
+
+    task automatic pulse_trst_n(int cycles = 2);
+        real offset;
+        @(negedge tck);
+        offset = 1.0 + real'(random_below(6000)) / 1000.0;
+        #(offset);
+        trst_n = 1'b0;
+        #(20.0 * cycles);
+        u_tap.tms = 1'b0;
+        trst_n = 1'b1;
+    endtask
+
+    // All three resets together at their minimum lengths
+    task automatic initial_reset();
+        rst_n = 1'b0;
+        aresetn = 1'b0;
+        trst_n = 1'b0;
+        #(20.0 * 2 + 3.1);
+        @(negedge clk);
+        aresetn = 1'b1;
+        rst_n = 1'b1;
+        trst_n = 1'b1;
+        u_tap.check_on = 1'b1;
+        u_axi.monitor_on = 1'b1;
+        structure_on = 1'b1;
+    endtask
+
+    // TAP access
+    task automatic tap_ir(logic [3:0] code);
+        logic [3:0] captured;
+        u_tap.scan_ir(code, captured);
+        if (captured !== 4'b0101) fail($sformatf("instruction register captured %b, expected 0101", captured));
+    endtask
+
+    task automatic tap_bist_ctrl(bit run, int memory, int skip, output logic [12:0] previous);
+        logic [255:0] data_out;
+        if (u_tap.instruction != IR_BIST_CTRL) tap_ir(IR_BIST_CTRL);
+        u_tap.scan_dr(13, 256'({8'(skip), 4'(memory), run}), data_out);
+        previous = data_out[12:0];
+    endtask
+
+    task automatic tap_status(output logic [31:0] status);
+        logic [255:0] data_out;
+        if (u_tap.instruction != IR_BIST_STATUS) tap_ir(IR_BIST_STATUS);
+        u_tap.scan_dr(32, '0, data_out);
+        status = data_out[31:0];
+    endtask
+
+    task automatic tap_diag(output logic [154:0] diag);
+        logic [255:0] data_out;
+        if (u_tap.instruction != IR_BIST_DIAG) tap_ir(IR_BIST_DIAG);
+        u_tap.scan_dr(155, '0, data_out);
+        diag = data_out[154:0];
+    endtask
+
+    task automatic tap_idcode_check(string when);
+        logic [255:0] data_out;
+        tap_ir(IR_IDCODE);
+        u_tap.scan_dr(32, '0, data_out);
+        if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("%s: IDCODE 0x%08h, expected 0x%08h", when, data_out[31:0], IDCODE_VALUE));
+    endtask
+
+    // ingest ready and report_valid must stay low through the engines' run
+    // The launch may wait for a diagnosis fetch already under way, so the
+    // check starts when every ingest ready has fallen.
+    task automatic check_bist_quiet();
+        longint first;
+        longint last;
+        longint start;
+        int     count;
+        logic [4:0] seen;
+        start = cycle;
+        while (ingest_ready !== 4'b0000 && cycle < start + 1500) @(negedge clk);
+        if (ingest_ready !== 4'b0000) begin
+            fail("ingest ready still high 1,500 cycles after the BIST launch was written");
+            return;
+        end
+        first = -1;
+        last = -1;
+        count = 0;
+        seen = '0;
+        bist_quiet = 1'b1;
+        repeat (5000) begin
+            @(negedge clk);
+            if (report_valid !== 1'b0 || ingest_ready !== 4'b0000) begin
+                if (first < 0) first = cycle;
+                last = cycle;
+                count++;
+                seen |= {report_valid, ingest_ready};
+            end
+        end
+        bist_quiet = 1'b0;
+        if (count != 0) fail($sformatf("report_valid or ingest ready high (%b) in %0d cycles of a BIST run, from cycle %0d to %0d", seen, count, first, last));
+    endtask
+
+    // Launch BIST through the TAP and wait for DONE. A rerun writes RUN low first.
+    task automatic do_bist_run(int skip, output logic [31:0] status, input bit check_quiet);
+        logic [12:0] previous;
+        int          polls;
+        tap_bist_ctrl(1'b0, 0, skip, previous);
+        tap_bist_ctrl(1'b1, 0, skip, previous);
+        for (int n = 0; n < carriers; n++) expected_slot_count[n] = 0;
+        if (check_quiet) begin
+            fork
+                check_bist_quiet();
+            join_none
+        end
+        polls = 0;
+        do begin
+            u_tap.idle(20);
+            tap_status(status);
+            polls++;
+        end while (status[0] !== 1'b1 && polls < 60);
+        if (status[0] !== 1'b1) fail($sformatf("BIST not done after %0d status reads (BIST_STATUS 0x%08h)", polls, status));
+        for (int n = 0; n < carriers; n++) expected_slot_count[n] = 0;
+    endtask
+
+    // job server
+    // Long procedures run in this one process, so their code exists once.
+    bit          job_request = 1'b0;
+    bit          job_served = 1'b0;
+    int          job_kind = 0;
+    string       job_text = "";
+    int          job_first = 0;
+    int          job_second = 0;
+    logic [31:0] job_result = '0;
+    int          job_relative = 0;
+    bit          job_bit = 1'b0;
+
+    initial begin
+        forever begin
+            wait (job_request);
+            case (job_kind)
+                0: do_load_case(job_text);
+                1: do_wait_case_done(job_first, job_text);
+                2: do_check_final_status(job_first != 0);
+                3: do_status_probe(job_first != 0, job_second, job_relative, job_bit);
+                default: do_bist_run(job_first, job_result, job_second != 0);
+            endcase
+            job_request = 1'b0;
+            job_served = 1'b1;
+        end
+    end
+
+    task automatic job(int kind, string text, int first, int second);
+        job_kind = kind;
+        job_text = text;
+        job_first = first;
+        job_second = second;
+        job_served = 1'b0;
+        job_request = 1'b1;
+        wait (job_served);
+        job_served = 1'b0;
+    endtask
+
+    task automatic load_case(string name);
+        job(0, name, 0, 0);
+    endtask
+
+    task automatic wait_case_done(int limit_cycles, string what);
+        job(1, what, limit_cycles, 0);
+    endtask
+
+    task automatic check_final_status(bit check_errors);
+        job(2, "", int'(check_errors), 0);
+    endtask
+
+    task automatic status_probe(bit write_probe, int delay, output int relative, output bit result);
+        job(3, "", int'(write_probe), delay);
+        relative = job_relative;
+        result = job_bit;
+    endtask
+
+    task automatic bist_run(int skip, output logic [31:0] status, input bit check_quiet = 1'b1);
+        job(4, "", skip, int'(check_quiet));
+        status = job_result;
+    endtask
+
+    // case traffic
+    task automatic start_case(string name);
+        load_case(name);
+        register_write(ADDR_HYSTERESIS, hysteresis_mem[0]);
+        stream_use_case = 1'b1;
+        streams_restart();
+        monitor_restart();
+        for (int n = 0; n < carriers; n++) beat_limit[n] = beats_total[n];
+        streams_run = 1'b1;
+    endtask
+
+    function automatic bit all_received();
+        for (int n = 0; n < carriers; n++) begin
+            if (report_pointer[n] < words_total[n]) return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit all_sent();
+        for (int n = 0; n < carriers; n++) begin
+            if (beat_pointer[n] < beat_limit[n]) return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    task automatic do_wait_case_done(int limit_cycles, string what);
+        longint start;
+        start = cycle;
+        while (!(all_received() && all_sent()) && cycle < start + limit_cycles) @(negedge clk);
+        if (!(all_received() && all_sent())) begin
+            fail($sformatf("%s: traffic incomplete after %0d cycles: beats %0d/%0d %0d/%0d %0d/%0d %0d/%0d, report words %0d/%0d %0d/%0d %0d/%0d %0d/%0d", what, limit_cycles,
+                           beat_pointer[0], beat_limit[0], beat_pointer[1], beat_limit[1], beat_pointer[2], beat_limit[2], beat_pointer[3], beat_limit[3],
+                           report_pointer[0], words_total[0], report_pointer[1], words_total[1], report_pointer[2], words_total[2], report_pointer[3], words_total[3]));
+        end
+        wait_cycles(400);
+        for (int n = 0; n < carriers; n++) begin
+            if (edge_handshakes[n] != beats_accepted[n]) fail($sformatf("%s: stream %0d had %0d handshakes, the driver counted %0d", what, n, edge_handshakes[n], beats_accepted[n]));
+            if (report_pointer[n] > words_total[n]) fail($sformatf("%s: carrier %0d sent %0d report words, expected %0d", what, n, report_pointer[n], words_total[n]));
+        end
+    endtask
+
+    task automatic do_check_final_status(bit check_errors);
+        logic [31:0] data;
+        for (int n = 0; n < carriers; n++) begin
+            bit length_error;
+            bit config_error;
+            length_error = 1'b0;
+            config_error = 1'b0;
+            for (int s = 0; s < slots_total[n]; s++) begin
+                length_error |= slot_length_error[n * SLOT_DEPTH + s];
+                config_error |= slot_config_error[n * SLOT_DEPTH + s];
+            end
+            register_read(status_address(n), data);
+            if (data[8] !== 1'b0) fail($sformatf("carrier %0d: IN_SLOT set after the last slot (STATUS 0x%08h)", n, data));
+            if (check_errors && data[1:0] !== {config_error, length_error}) begin
+                fail($sformatf("carrier %0d: STATUS 0x%08h, expected CONFIG_ERROR %b LENGTH_ERROR %b", n, data, config_error, length_error));
+            end
+        end
+    endtask
+
+    task automatic run_case(string name, int limit_cycles);
+        start_case(name);
+        if (errors != 0) return;
+        wait_case_done(limit_cycles, name);
+    endtask
+
+    // workload
+    task automatic test_workload();
+        logic [31:0] data;
+        int          subband_cycles;
+        int          ortho_cycles;
+        run_case("workload", 150000);
+        check_final_status(1'b1);
+        subband_cycles = 0;
+        ortho_cycles = 0;
+        for (int n = 0; n < carriers; n++) begin
+            register_read(perf_address(n), data);
+            if (int'(data[11:0]) > subband_cycles) subband_cycles = int'(data[11:0]);
+            if (int'(data[23:16]) > ortho_cycles) ortho_cycles = int'(data[23:16]);
+            if (data[11:0] == 12'h0 || data[23:16] == 8'h0) fail($sformatf("carrier %0d: PERF 0x%08h has an empty field after the workload", n, data));
+            register_expect(slots_address(n), 32'hffff, 32'(slots_total[n]), $sformatf("SLOTS of carrier %0d", n));
+        end
+        $display("FIGURE subband_cycles %0d", subband_cycles);
+        $display("FIGURE ortho_cycles %0d", ortho_cycles);
+    endtask
+
+    task automatic test_case_run(string name, int limit_cycles);
+        stream_status_checks = 1'b1;
+        run_case(name, limit_cycles);
+        check_final_status(1'b1);
+    endtask
+
+    task automatic test_backpressure();
+        valid_percent = 40 + random_below(40);
+        ready_percent = 20 + random_below(50);
+        $display("backpressure: ingest valid %0d%%, report_ready %0d%%", valid_percent, ready_percent);
+        stream_status_checks = 1'b1;
+        run_case(case_name == "" ? "ranks" : case_name, 400000);
+        check_final_status(1'b1);
+    endtask
+
+    // errors: the sticky bits and their clear
+    task automatic test_errors();
+        logic [31:0] data;
+        test_case_run("errors", 200000);
+        for (int n = 0; n < carriers; n++) begin
+            register_read(status_address(n), data);
+            register_write(status_address(n), 32'h0000_0000);
+            register_expect(status_address(n), 32'h0000_0103, data, $sformatf("carrier %0d STATUS after writing zero", n));
+            register_write(status_address(n), 32'h0000_0001, 4'b0001);
+            register_expect(status_address(n), 32'h0000_0103, data & 32'hffff_fffe, $sformatf("carrier %0d STATUS after clearing LENGTH_ERROR", n));
+            register_write(status_address(n), 32'hffff_fffe);
+            register_expect(status_address(n), 32'h0000_0103, 32'h0, $sformatf("carrier %0d STATUS after clearing CONFIG_ERROR", n));
+        end
+    endtask
+
+    // events from the case file
+    task automatic test_events();
+        logic [31:0] status;
+        start_case("events");
+        if (errors != 0) return;
+        for (int e = 0; e < event_total; e++) begin
+            logic [135:0] entry;
+            int           code;
+            int           beats [4];
+            int           records [4];
+            longint       start;
+            entry = event_mem[e];
+            code = int'(entry[135:132]);
+            for (int n = 0; n < carriers; n++) begin
+                beats[n] = int'(entry[127 - 24 * n -: 24]);
+                records[n] = int'(entry[31 - 8 * n -: 8]);
+                beat_limit[n] = beats[n];
+            end
+            start = cycle;
+            while (cycle < start + 100000) begin
+                bit ready;
+                ready = 1'b1;
+                for (int n = 0; n < carriers; n++) begin
+                    if (beat_pointer[n] < beats[n] || records_seen[n] < records[n]) ready = 1'b0;
+                end
+                if (ready) break;
+                @(negedge clk);
+            end
+            if (cycle >= start + 100000) begin
+                fail($sformatf("event %0d: streams or records did not reach the event point", e));
+                return;
+            end
+            wait_cycles(200);
+            $display("event %0d: code %0d at clk cycle %0d", e, code, cycle);
+            case (code)
+                1: pulse_rst_n(8);
+                2: begin
+                    bist_run(0, status);
+                    if (status[15:1] !== 15'h0) fail($sformatf("BIST without faults reports BIST_STATUS 0x%08h", status));
+                end
+                3: begin
+                    logic [24:0] saved [4];
+                    for (int n = 0; n < carriers; n++) saved[n] = cfg_effect[n];
+                    pulse_aresetn(4);
+                    register_write(ADDR_HYSTERESIS, hysteresis_mem[0]);
+                    for (int n = 0; n < carriers; n++) write_cfg(n, saved[n]);
+                end
+                default: fail($sformatf("event %0d has unknown code %0d", e, code));
+            endcase
+            for (int n = 0; n < carriers; n++) beat_limit[n] = beats_total[n];
+        end
+        wait_case_done(400000, "events");
+    endtask
+
+    // AXI register tests
+    task automatic own_slot(int n, int beats);
+        own_beats[n].delete();
+        beat_pointer[n] = 0;
+        beat_limit[n] = 0;
+        for (int i = 0; i < beats; i++) begin
+            logic [63:0] data;
+            data = {32'(random_below(1 << 30)), 32'(random_below(1 << 30))};
+            own_beats[n].push_back({3'b000, (i == beats - 1), data});
+        end
+    endtask
+
+    task automatic send_own(int n, int count);
+        beat_limit[n] = beat_pointer[n] + count;
+        while (beat_pointer[n] < beat_limit[n]) @(negedge clk);
+    endtask
+
+    // One status probe after a short slot: the clk cycle of the last beat's
+    // acceptance is the reference for the tick at which the access is taken.
+    task automatic do_status_probe(bit write_probe, int delay, output int relative, output bit result);
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          ok;
+        longint      accepted;
+        longint      last_cycle;
+        pulse_rst_n(8);
+        wait_cycles(30);
+        streams_restart();
+        own_slot(0, 6);
+        beat_limit[0] = 6;
+        while (beat_pointer[0] < 6) @(negedge clk);
+        last_cycle = last_accept_cycle[0];
+        u_axi.lock();
+        for (int i = 0; i < delay; i++) u_axi.tick();
+        if (write_probe) u_axi.write_raw(status_address(0), 32'h1, 4'b0001, 1'b0, response, ok, accepted);
+        else u_axi.read_raw(status_address(0), 1'b0, data, response, ok, accepted);
+        u_axi.unlock();
+        relative = int'(accepted - last_cycle);
+        if (write_probe) begin
+            wait_cycles(20);
+            register_read(status_address(0), data);
+        end
+        result = data[0];
+        wait_cycles(10);
+    endtask
+
+    task automatic test_axi();
+        logic [31:0] data;
+        logic [31:0] read_data;
+        longint      write_tick;
+        longint      read_tick;
+        logic [1:0]  response;
+        bit          ok;
+        longint      accepted;
+        int          read_relative [24];
+        bit          read_result [24];
+        int          write_relative [24];
+        bit          write_result [24];
+        int          set_edge;
+        bit          collision_seen;
+
+        // identifier and reset values
+        register_expect(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID");
+        register_expect(ADDR_HYSTERESIS, HYSTERESIS_MASK, 32'h0, "HYSTERESIS reset value");
+        for (int n = 0; n < carriers; n++) begin
+            register_expect(cfg_address(n), CFG_MASK, 32'h0, $sformatf("CFG %0d reset value", n));
+            register_expect(status_address(n), 32'h0000_0103, 32'h0, $sformatf("STATUS %0d reset value", n));
+            register_expect(perf_address(n), 32'h00ff_0fff, 32'h0, $sformatf("PERF %0d reset value", n));
+            register_expect(slots_address(n), 32'h0000_ffff, 32'h0, $sformatf("SLOTS %0d reset value", n));
+        end
+
+        // unmapped addresses and ignored low bits
+        register_write(cfg_address(0), 32'h0130_0155);
+        for (int i = 0; i < unmapped_count; i++) begin
+            logic [11:0] address;
+            case (i)
+                0: address = 12'h008;
+                1: address = 12'h00c;
+                2: address = 12'h080;
+                3: address = 12'h0fc;
+                4: address = 12'h810;
+                5: address = 12'h804;
+                default: address = 12'hffc;
+            endcase
+            register_read(address, data, 2'b10);
+            if (data !== 32'h0) fail($sformatf("unmapped read of 0x%03h returned 0x%08h", address, data));
+            register_write(address, 32'hffff_ffff, 4'hf, 2'b10);
+        end
+        register_expect(cfg_address(0), CFG_MASK, 32'h0130_0155, "CFG 0 after unmapped writes");
+        register_expect(ADDR_HYSTERESIS, HYSTERESIS_MASK, 32'h0, "HYSTERESIS after unmapped writes");
+        register_expect(12'h003, 32'hffff_ffff, ID_VALUE, "ID at byte address 3");
+        register_write(12'h006, 32'h0012_3456);
+        register_expect(ADDR_HYSTERESIS, HYSTERESIS_MASK, 32'h0012_3456, "HYSTERESIS written at byte address 6");
+        register_write(ADDR_ID, 32'h0);
+        register_expect(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID after a write");
+
+        // byte strobes
+        register_write(ADDR_HYSTERESIS, 32'h00ff_ffff);
+        register_write(ADDR_HYSTERESIS, 32'h0000_00a5, 4'b0001);
+        register_expect(ADDR_HYSTERESIS, HYSTERESIS_MASK, 32'h00ff_ffa5, "HYSTERESIS after a byte 0 write");
+        register_write(ADDR_HYSTERESIS, 32'h0000_3c00, 4'b0010);
+        register_expect(ADDR_HYSTERESIS, HYSTERESIS_MASK, 32'h00ff_3ca5, "HYSTERESIS after a byte 1 write");
+        register_write(ADDR_HYSTERESIS, 32'h0042_0000, 4'b0100);
+        register_expect(ADDR_HYSTERESIS, HYSTERESIS_MASK, 32'h0042_3ca5, "HYSTERESIS after a byte 2 write");
+        register_write(ADDR_HYSTERESIS, 32'h1234_5678, 4'b0000);
+        register_expect(ADDR_HYSTERESIS, HYSTERESIS_MASK, 32'h0042_3ca5, "HYSTERESIS after a write with no strobe");
+        register_write(cfg_address(2), 32'h01ff_03ff);
+        register_write(cfg_address(2), 32'h0000_0000, 4'b0100);
+        register_expect(cfg_address(2), CFG_MASK, 32'h0100_03ff, "CFG 2 after a byte 2 write");
+        register_write(cfg_address(2), 32'h0000_0000, 4'b1001);
+        register_expect(cfg_address(2), CFG_MASK, 32'h0000_0300, "CFG 2 after a byte 0 and 3 write");
+        register_write(cfg_address(2), 32'h0000_0000);
+        for (int n = 0; n < carriers; n++) register_write(perf_address(n), 32'h0);
+
+        // a write and a read of one address offered together
+        register_write(ADDR_HYSTERESIS, 32'h0000_1111);
+        u_axi.lock();
+        u_axi.write_and_read(ADDR_HYSTERESIS, 32'h0000_2222, read_data, write_tick, read_tick);
+        u_axi.unlock();
+        if (write_tick < 0 || read_tick < 0) fail("write and read to one address were not both accepted");
+        else if (read_tick <= write_tick && read_data[23:0] !== 24'h1111) fail($sformatf("read taken with or before the write returned 0x%08h, expected the old value 0x1111", read_data));
+        else if (read_tick > write_tick && read_data[23:0] !== 24'h2222) fail($sformatf("read taken after the write returned 0x%08h", read_data));
+        if (read_tick != write_tick) begin
+            $display("note: the write and the read were taken in different aclk cycles (%0d and %0d)", write_tick, read_tick);
+            notes++;
+        end
+        register_expect(ADDR_HYSTERESIS, HYSTERESIS_MASK, 32'h0000_2222, "HYSTERESIS after the write and read");
+
+        // back-to-back accesses
+        u_axi.lock();
+        for (int i = 0; i < 8; i++) begin
+            u_axi.write_raw(i[0] ? cfg_address(3) : ADDR_HYSTERESIS, 32'(32'h0001_0101 * (i + 1)) & (i[0] ? CFG_MASK : HYSTERESIS_MASK), 4'hf, i != 0, response, ok, accepted);
+            if (!ok || response !== 2'b00) fail($sformatf("back-to-back write %0d failed", i));
+        end
+        for (int i = 0; i < 8; i++) begin
+            u_axi.read_raw(i[0] ? cfg_address(3) : ADDR_HYSTERESIS, 1'b1, data, response, ok, accepted);
+            if (!ok || response !== 2'b00) fail($sformatf("back-to-back read %0d failed", i));
+            else if ((data & (i[0] ? CFG_MASK : HYSTERESIS_MASK)) !== ((i[0] ? 32'h0008_0808 : 32'h0007_0707) & (i[0] ? CFG_MASK : HYSTERESIS_MASK))) fail($sformatf("back-to-back read %0d returned 0x%08h", i, data));
+        end
+        u_axi.unlock();
+        register_write(cfg_address(3), 32'h0);
+        register_write(ADDR_HYSTERESIS, 32'h0);
+
+        // sticky status bits from traffic, whose records are checked for structure only
+        for (int n = 0; n < carriers; n++) compare_on[n] = 1'b0;
+        stream_use_case = 1'b0;
+        streams_restart();
+        streams_run = 1'b1;
+        register_write(cfg_address(0), 32'h0001_0001);
+        register_write(cfg_address(1), 32'h0000_0001);
+        wait_cycles(CFG_WAIT);
+        own_slot(0, 8);
+        send_own(0, 4);
+        wait_cycles(20);
+        register_expect(status_address(0), 32'h0000_0103, 32'h0000_0100, "STATUS 0 in the middle of a slot");
+        register_write(status_address(0), 32'h0000_0100);
+        register_expect(status_address(0), 32'h0000_0103, 32'h0000_0100, "IN_SLOT after a write of one");
+        send_own(0, 4);
+        own_slot(1, 12);
+        send_own(1, 12);
+        wait_cycles(40);
+        register_expect(status_address(0), 32'h0000_0103, 32'h0000_0001, "STATUS 0 after a short slot");
+        register_expect(status_address(1), 32'h0000_0103, 32'h0000_0002, "STATUS 1 after a slot of size zero");
+        register_write(status_address(0), 32'h0000_0000);
+        register_expect(status_address(0), 32'h0000_0103, 32'h0000_0001, "STATUS 0 after a write of zero");
+        register_write(status_address(0), 32'h0000_0001, 4'b0010);
+        register_expect(status_address(0), 32'h0000_0103, 32'h0000_0001, "STATUS 0 after a write of one without its strobe");
+        register_write(status_address(0), 32'h0000_0003);
+        register_expect(status_address(0), 32'h0000_0103, 32'h0000_0000, "STATUS 0 after clearing");
+        register_write(status_address(1), 32'h0000_0001);
+        register_expect(status_address(1), 32'h0000_0103, 32'h0000_0002, "STATUS 1 after clearing LENGTH_ERROR");
+        register_write(status_address(1), 32'h0000_0002);
+        register_expect(status_address(1), 32'h0000_0103, 32'h0000_0000, "STATUS 1 after clearing CONFIG_ERROR");
+        register_write(cfg_address(1), 32'h0);
+        wait_cycles(3000);
+
+        // PERF and SLOTS from a two-subband slot at rank 4
+        register_write(cfg_address(0), 32'h0020_0017);
+        wait_cycles(CFG_WAIT);
+        streams_restart();
+        own_slot(0, 12 * 32);
+        send_own(0, 12 * 32);
+        wait_cycles(5000);
+        register_read(perf_address(0), data);
+        if (data[11:0] == 12'h0 || data[23:16] == 8'h0) fail($sformatf("PERF 0x%08h after a two-subband slot", data));
+        register_expect(slots_address(0), 32'h0000_ffff, 32'h0000_0002, "SLOTS 0 after two slots");
+        register_write(perf_address(0), 32'h0000_0000, 4'b0001);
+        register_expect(perf_address(0), 32'h00ff_0fff, 32'h0, "PERF after a write");
+
+        // W1C against the hardware set
+        // Reads fix the tick at which LENGTH_ERROR is set (the last read that
+        // returns zero is taken at that tick), and each write of one then
+        // clears the bit only if taken after it.
+        register_write(cfg_address(0), 32'h0001_0001);
+        for (int i = 0; i < probe_count; i++) status_probe(1'b0, i, read_relative[i], read_result[i]);
+        for (int i = 0; i < probe_count; i++) status_probe(1'b1, i, write_relative[i], write_result[i]);
+        set_edge = -1000;
+        for (int i = 0; i < probe_count; i++) begin
+            if (!read_result[i] && read_relative[i] > set_edge) set_edge = read_relative[i];
+        end
+        for (int i = 0; i < probe_count; i++) begin
+            if (read_result[i] && read_relative[i] <= set_edge) fail($sformatf("STATUS reads are not monotonic around the set (read at %0d)", read_relative[i]));
+        end
+        if (set_edge == -1000 || !read_result[23]) fail("the status probes did not bracket the LENGTH_ERROR set");
+        collision_seen = 1'b0;
+        for (int i = 0; i < probe_count; i++) begin
+            if (write_relative[i] == set_edge) collision_seen = 1'b1;
+            if (write_result[i] !== (write_relative[i] <= set_edge)) begin
+                fail($sformatf("W1C taken %0d clk cycles after the last beat (set at %0d) leaves LENGTH_ERROR %b", write_relative[i], set_edge, write_result[i]));
+            end
+        end
+        if (!collision_seen) fail("no W1C write was taken in the cycle of the hardware set");
+        $display("axi: LENGTH_ERROR set %0d clk cycles after the last beat", set_edge);
+        register_write(cfg_address(0), 32'h0);
+    endtask
+
+    // BIST through the TAP with injected faults
+    task automatic test_bist();
+        logic [255:0] data_out;
+        logic [12:0]  previous;
+        logic [31:0]  status;
+        logic [31:0]  expected_status [1];
+        logic [149:0] expected_diag [14];
+        logic [154:0] diag;
+        int           first_cycles;
+
+        // IDCODE from Test-Logic-Reset, then by instruction
+        u_tap.step(1'b0, 1'b0, data_out[0]);
+        u_tap.scan_dr(32, '0, data_out);
+        if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after trst_n 0x%08h", data_out[31:0]));
+        tap_idcode_check("IDCODE instruction");
+
+        // BYPASS, by its code and by an unused one
+        for (int i = 0; i < 2; i++) begin
+            tap_ir(i == 0 ? IR_BYPASS : 4'b0011);
+            u_tap.scan_dr(9, 256'h0b5, data_out);
+            if (data_out[8:0] !== 9'h16a) fail($sformatf("BYPASS with instruction %b shifted out %b", i == 0 ? IR_BYPASS : 4'b0011, data_out[8:0]));
+        end
+
+        // BIST_CTRL reads back
+        tap_bist_ctrl(1'b0, 9, 8'ha5, previous);
+        tap_bist_ctrl(1'b0, 0, 0, previous);
+        if (previous !== {8'ha5, 4'd9, 1'b0}) fail($sformatf("BIST_CTRL captured 0x%04h, expected 0x%04h", previous, {8'ha5, 4'd9, 1'b0}));
+
+        load_file_check({case_root, "/bist/status.hex"});
+        load_file_check({case_root, "/bist/diag_skip0.hex"});
+        load_file_check({case_root, "/bist/diag_skip1.hex"});
+        if (errors != 0) return;
+        $readmemh({case_root, "/bist/status.hex"}, expected_status);
+
+        for (int pass = 0; pass < passes; pass++) begin
+            for (int m = 0; m < memories; m++) expected_diag[m] = 'x;
+            if (pass == 0) $readmemh({case_root, "/bist/diag_skip0.hex"}, expected_diag);
+            else $readmemh({case_root, "/bist/diag_skip1.hex"}, expected_diag);
+            bist_run(pass, status);
+            if (status[15:0] !== expected_status[0][15:0]) fail($sformatf("BIST_STATUS 0x%08h with SKIP %0d, expected bits 15:0 0x%04h", status, pass, expected_status[0][15:0]));
+            if (status[31:16] < 16'd5120) fail($sformatf("BIST_STATUS cycles %0d below the 5,120 operations of March C-", status[31:16]));
+            if (pass == 0) begin
+                first_cycles = int'(status[31:16]);
+                $display("FIGURE bist_cycles %0d", first_cycles);
+            end
+            else if (int'(status[31:16]) != first_cycles) begin
+                fail($sformatf("BIST cycles %0d on the rerun, %0d on the first run", status[31:16], first_cycles));
+            end
+            for (int m = 0; m < memories; m++) begin
+                tap_bist_ctrl(1'b1, m, pass, previous);
+                u_tap.idle(40);
+                tap_diag(diag);
+                if (diag[154] !== 1'b1) fail($sformatf("BIST_DIAG of memory %0d not valid 40 tck cycles after the BIST_CTRL update", m));
+                if (diag[153:150] !== 4'(m)) fail($sformatf("BIST_DIAG shows memory %0d, selected %0d", diag[153:150], m));
+                if ($isunknown(expected_diag[m])) fail($sformatf("diag_skip%0d.hex has no line for memory %0d", pass, m));
+                else if (diag[149:0] !== expected_diag[m]) fail($sformatf("BIST_DIAG of memory %0d with SKIP %0d: got 0x%038h, expected 0x%038h", m, pass, diag[149:0], expected_diag[m]));
+            end
+        end
+
+        // functional slot after BIST: carrier 0 has a stuck bit in its ingest
+        // buffer, so only its record structure is checked.
+        compare_on[0] = 1'b0;
+        run_case("small", 60000);
+        if (report_pointer[0] != words_total[0]) fail($sformatf("carrier 0 sent %0d report words after BIST, expected %0d", report_pointer[0], words_total[0]));
+    endtask
+
+    // resets alone and together in mid-traffic
+    // A background process keeps the AXI slave and the TAP busy so that every
+    // reset meets a transfer in progress.
+    bit background_on = 1'b0;
+
+    task automatic background_axi();
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          ok;
+        longint      accepted;
+        forever begin
+            if (background_on && aresetn) begin
+                u_axi.lock();
+                u_axi.read_raw(ADDR_ID, 1'b0, data, response, ok, accepted);
+                u_axi.unlock();
+                if (ok && (data !== ID_VALUE || response !== 2'b00)) fail($sformatf("background ID read returned 0x%08h response %b", data, response));
+            end
+            wait_cycles(2 + random_below(20));
+        end
+    endtask
+
+    task automatic wait_no_slot_start();
+        bit busy;
+        do begin
+            @(negedge clk);
+            busy = 1'b0;
+            for (int n = 0; n < carriers; n++) begin
+                if (preparing[n] || first_offered[n] || mid_write_pending[n] || (at_slot_start[n] && slot_prepared[n])) busy = 1'b1;
+            end
+        end while (busy);
+    endtask
+
+    // After aresetn the first write and read are offered in the first tick
+    // and must be taken within eight aclk cycles.
+    task automatic axi_after_reset(string what);
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          ok;
+        longint      accepted;
+        longint      release_cycle;
+        longint      edges;
+        release_cycle = cycle;
+        u_axi.write_raw(ADDR_HYSTERESIS, 32'h0000_0000, 4'hf, 1'b1, response, ok, accepted);
+        edges = (accepted + 1) / 2 - (release_cycle + 1) / 2;
+        if (!ok || edges > 8) fail($sformatf("%s: first write taken at the %0dth aclk edge after aresetn rose", what, edges));
+        u_axi.read_raw(cfg_address(0), 1'b1, data, response, ok, accepted);
+        if (!ok || (data & CFG_MASK) !== 32'h0) fail($sformatf("%s: CFG 0 reads 0x%08h after aresetn", what, data));
+    endtask
+
+    task automatic tap_after_reset(string what);
+        logic [255:0] data_out;
+        logic         sampled;
+        u_tap.step(1'b0, 1'b0, sampled);
+        u_tap.scan_dr(32, '0, data_out);
+        u_tap.instruction = IR_IDCODE;
+        if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("%s: IDCODE 0x%08h after trst_n, TAP not in Test-Logic-Reset", what, data_out[31:0]));
+    endtask
+
+    task automatic reset_scenario(int which);
+        longint      start;
+        logic [31:0] slots_before [4];
+        string       what;
+        what = (which == 0) ? "rst_n alone" : (which == 1) ? "aresetn alone" : (which == 2) ? "trst_n alone" : "all resets";
+        wait_cycles(100 + random_below(1500));
+        $display("resets: %s at clk cycle %0d", what, cycle);
+        case (which)
+            0: begin
+                pulse_rst_n(8, 1'b1);
+            end
+            1: begin
+                wait_no_slot_start();
+                axi_drop_allowed = 1'b1;
+                u_axi.lock();
+                pulse_aresetn(4);
+                axi_after_reset(what);
+                u_axi.unlock();
+                register_write(ADDR_HYSTERESIS, hysteresis_mem[0]);
+                axi_drop_allowed = 1'b0;
+            end
+            2: begin
+                fork
+                    begin
+                        logic [255:0] data_out;
+                        tap_ir(IR_IDCODE);
+                        u_tap.scan_dr(200, '1, data_out);
+                    end
+                    begin
+                        #(20.0 * (14 + random_below(60)));
+                        pulse_trst_n(2);
+                    end
+                join
+                tap_after_reset(what);
+            end
+            default: begin
+                axi_drop_allowed = 1'b1;
+                u_axi.lock();
+                fork
+                    pulse_rst_n(8, 1'b1);
+                    begin
+                        #(period_ns * random_below(6));
+                        pulse_aresetn(4);
+                    end
+                    begin
+                        #(period_ns * random_below(6));
+                        pulse_trst_n(2);
+                    end
+                join
+                axi_after_reset(what);
+                u_axi.unlock();
+                register_write(ADDR_HYSTERESIS, hysteresis_mem[0]);
+                axi_drop_allowed = 1'b0;
+                tap_after_reset(what);
+            end
+        endcase
+        wait_case_done(60000, what);
+    endtask
+
+    task automatic test_resets();
+        valid_percent = 50 + random_below(50);
+        ready_percent = 30 + random_below(70);
+        $display("resets: ingest valid %0d%%, report_ready %0d%%", valid_percent, ready_percent);
+        fork
+            background_axi();
+        join_none
+        background_on = 1'b1;
+        start_case("small");
+        if (errors != 0) return;
+        for (int which = 0; which < carriers; which++) begin
+            if (which != 0) begin
+                // fresh traffic for the next scenario
+                wait_cycles(100);
+                pulse_rst_n(8, 1'b1);
+            end
+            reset_scenario(which);
+        end
+        background_on = 1'b0;
+    endtask
+
+    // Each reset alone with BIST_CTRL.RUN high, and resets through the cycles
+    // of the request and diagnosis handshakes between tck and clk
+    task automatic check_ready_steady(int cycles, string what);
+        wait_cycles(24);
+        for (int i = 0; i < cycles; i++) begin
+            @(negedge clk);
+            if (ingest_ready !== 4'b1111) begin
+                fail($sformatf("%s: ingest ready %b while idle, %0d cycles on", what, ingest_ready, i));
+                return;
+            end
+        end
+    endtask
+
+    // After a reset in the middle of a fetch the clk side may still be
+    // rotating the chains of the abandoned one, so the next fetch gets three
+    // reads before it counts as lost.
+    task automatic diag_fetch_check(int memory, string what, bit run = 1'b1);
+        logic [12:0]  previous;
+        logic [154:0] diag;
+        int           reads;
+        tap_bist_ctrl(run, memory, 0, previous);
+        u_tap.idle(40);
+        reads = 0;
+        do begin
+            tap_diag(diag);
+            reads++;
+        end while (!(diag[154] === 1'b1 && diag[153:150] === 4'(memory)) && reads < 3);
+        if (diag[154] !== 1'b1 || diag[153:150] !== 4'(memory)) fail($sformatf("%s: BIST_DIAG not valid for memory %0d after %0d reads (bits 154:150 %b)", what, memory, reads, diag[154:150]));
+        else if (reads > 1) begin
+            $display("note: %s: the next fetch took %0d reads of BIST_DIAG", what, reads);
+            notes++;
+        end
+    endtask
+
+    // rst_n for its minimum length, a given number of clk periods after the
+    // tck edge that enters Update-DR
+    task automatic reset_after_update(int delay);
+        int count;
+        count = u_tap.update_dr_count;
+        wait (u_tap.update_dr_count != count);
+        #(delay * period_ns);
+        rst_n = 1'b0;
+        #(8.0 * period_ns);
+        rst_n = 1'b1;
+        slot_counts_cleared();
+    endtask
+
+    task automatic test_handshake();
+        logic [31:0] status;
+        logic [31:0] first_status;
+        logic [12:0] previous;
+        logic [31:0] data;
+        int          launch_span;
+        int          diag_steps;
+        int          diag_stride;
+        int          stride;
+
+        launch_span = 32;
+        diag_steps = 80;
+        diag_stride = 8;
+        stride = 1;
+        void'($value$plusargs("launch_span=%d", launch_span));
+        void'($value$plusargs("diag_steps=%d", diag_steps));
+        void'($value$plusargs("diag_stride=%d", diag_stride));
+        void'($value$plusargs("stride=%d", stride));
+
+        bist_run(0, first_status);
+        if (first_status[15:1] !== 15'h0) fail($sformatf("BIST without faults reports BIST_STATUS 0x%08h", first_status));
+        run_case("small", 60000);
+
+        // aresetn alone with RUN high: SLOTS, DONE and ingest ready must stay
+        axi_drop_allowed = 1'b1;
+        pulse_aresetn(4);
+        axi_drop_allowed = 1'b0;
+        check_ready_steady(300, "aresetn with RUN high");
+        tap_status(status);
+        if (status !== first_status) fail($sformatf("aresetn with RUN high: BIST_STATUS 0x%08h, was 0x%08h", status, first_status));
+        for (int n = 0; n < carriers; n++) register_expect(slots_address(n), 32'hffff, 32'h1, $sformatf("SLOTS %0d after aresetn with RUN high", n));
+
+        // trst_n alone with RUN high
+        pulse_trst_n(2);
+        tap_after_reset("trst_n with RUN high");
+        check_ready_steady(300, "trst_n with RUN high");
+        tap_bist_ctrl(1'b0, 0, 0, previous);
+        if (previous[0] !== 1'b0) fail($sformatf("BIST_CTRL 0x%04h after trst_n, RUN not withdrawn", previous));
+        u_tap.idle(40);
+        tap_status(status);
+        if (status !== first_status) fail($sformatf("trst_n with RUN high: BIST_STATUS 0x%08h, was 0x%08h", status, first_status));
+        for (int n = 0; n < carriers; n++) register_expect(slots_address(n), 32'hffff, 32'h1, $sformatf("SLOTS %0d after trst_n with RUN high", n));
+
+        // rst_n alone with RUN high: the run is not repeated, DONE reads low
+        bist_run(0, first_status);
+        pulse_rst_n(8);
+        check_ready_steady(300, "rst_n with RUN high");
+        tap_status(status);
+        if (status[0] !== 1'b0) fail($sformatf("rst_n with RUN high: BIST_STATUS 0x%08h, DONE not cleared", status));
+        run_case("small", 60000);
+        tap_status(status);
+        if (status[0] !== 1'b0) fail($sformatf("rst_n with RUN high: BIST_STATUS 0x%08h after traffic, a run was launched", status));
+
+        // rst_n through the launch of a request
+        for (int d = 0; d < launch_span; d += stride) begin
+            tap_bist_ctrl(1'b0, 0, 0, previous);
+            fork
+                tap_bist_ctrl(1'b1, 0, 0, previous);
+                reset_after_update(d);
+            join
+            check_ready_steady(400, $sformatf("rst_n %0d cycles into a launch", d));
+            tap_status(status);
+            if (status[0] !== 1'b0) fail($sformatf("rst_n %0d cycles into a launch: BIST_STATUS 0x%08h, a run is done or continued", d, status));
+        end
+
+        // rst_n through the diagnosis fetch
+        // The offsets step by diag_stride clk periods and move one period
+        // further in each group, so every offset class is met across the
+        // whole handshake, the chain rotation included.
+        for (int i = 0; i < diag_steps; i++) begin
+            int d;
+            d = diag_stride * i + (i % diag_stride);
+            fork
+                tap_bist_ctrl(1'b1, i % 14, 0, previous);
+                reset_after_update(d);
+            join
+            if (i % 10 == 9 || i == diag_steps - 1) diag_fetch_check((i + 1) % 14, $sformatf("rst_n %0d cycles into a diagnosis fetch", d));
+        end
+        check_ready_steady(200, "after the rst_n sweeps");
+
+        // trst_n through the diagnosis fetch, one tck cycle at a time
+        // RUN stays low here, since trst_n withdraws the request and a RUN of
+        // one after it would launch a run.
+        for (int k = 0; k < trst_steps; k++) begin
+            tap_bist_ctrl(1'b0, k, 0, previous);
+            u_tap.idle(k);
+            trst_n = 1'b0;
+            #(40.0);
+            trst_n = 1'b1;
+            tap_after_reset($sformatf("trst_n %0d tck cycles into a diagnosis fetch", k));
+            diag_fetch_check(13 - k, $sformatf("trst_n %0d tck cycles into a diagnosis fetch", k), 1'b0);
+        end
+
+        // aresetn during a fetch leaves it alone
+        tap_bist_ctrl(1'b0, 5, 0, previous);
+        axi_drop_allowed = 1'b1;
+        pulse_aresetn(4);
+        axi_drop_allowed = 1'b0;
+        diag_fetch_check(6, "aresetn during a diagnosis fetch", 1'b0);
+
+        // a clean run and traffic afterwards
+        bist_run(0, status);
+        if (status[15:1] !== 15'h0) fail($sformatf("BIST after the sweeps reports BIST_STATUS 0x%08h", status));
+        run_case("small", 60000);
+        register_expect(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID at the end");
+    endtask
+
+    // watchdog
+    initial begin
+        real   limit_us;
+        string name;
+        limit_us = 500.0;
+        if ($value$plusargs("test=%s", name) && (name == "handshake" || name == "bist")) limit_us = 1000.0;
+        void'($value$plusargs("watchdog_us=%f", limit_us));
+        #(limit_us * 1000.0);
+        $display("BENCH FAIL watchdog: %0.1f us of simulated time exceeded", limit_us);
+        $finish;
+    end
+
+    // main sequence
+    initial begin
+        int seed;
+        seed = 1;
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("case_root=%s", case_root));
+        debug = $test$plusargs("debug");
+        if ($value$plusargs("seed=%d", seed)) seed_state = 64'h9e37_79b9_7f4a_7c15 * longint'(seed + 1);
+        for (int i = 0; i < 4; i++) void'(random_below(2));
+        $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+        fork
+            stream_driver(0);
+            stream_driver(1);
+            stream_driver(2);
+            stream_driver(3);
+        join_none
+        initial_reset();
+        wait_cycles(30);
+
+        case (test_name)
+            "workload":     test_workload();
+            "ranks":        test_case_run("ranks", 250000);
+            "scale_banks":  test_case_run("scale_banks", 250000);
+            "rank_change":  test_case_run("rank_change", 250000);
+            "errors":       test_errors();
+            "small":        test_case_run("small", 60000);
+            "backpressure": test_backpressure();
+            "events":       test_events();
+            "resets":       test_resets();
+            "handshake":    test_handshake();
+            "axi":          test_axi();
+            "bist":         test_bist();
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        wait_cycles(50);
+        errors += u_axi.errors + u_tap.errors;
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL %0d errors", errors);
+        $finish;
+    end
+
+endmodule
