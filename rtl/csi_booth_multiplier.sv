@@ -1,9 +1,9 @@
-// Signed sum of products in carry-save form, radix-4 Booth, one register stage
+// Signed sum of products in carry-save form, radix-4 Booth
 //
-// The result is sum + carry modulo 2^WIDTH. WIDTH must cover the true result
-// (not only one product), because the two vectors cannot be sign-extended
-// separately by the consumer. The result registers run free, so the user
-// holds the operands between operations to save power.
+// The operands are registered with load, b already Booth-encoded, and the sum
+// and carry vectors one cycle later. The result is sum + carry modulo
+// 2^WIDTH. WIDTH must cover the true result (not only one product), because
+// the two vectors cannot be sign-extended separately by the consumer.
 module csi_booth_multiplier #(
     parameter int TERMS   = 2,
     parameter int A_WIDTH = 22,
@@ -11,6 +11,7 @@ module csi_booth_multiplier #(
     parameter int WIDTH   = 48
 ) (
     input  logic                           clk,
+    input  logic                           load,
     input  logic [TERMS-1:0][A_WIDTH-1:0]  a,
     input  logic [TERMS-1:0][B_WIDTH-1:0]  b,
     input  logic [TERMS-1:0]               negate,
@@ -39,45 +40,68 @@ module csi_booth_multiplier #(
     logic [ROWS-1:0][WIDTH-1:0] rows;
     logic [WIDTH-1:0]           tree_sum;
     logic [WIDTH-1:0]           tree_carry;
+    logic [TERMS-1:0]           last_negative;
 
-    // partial products
-    // The +1 of each negated row goes into a free bit pair of the term's next
-    // row. The last digits of all terms share the constant row, whose bits
-    // below ROW_WIDTH - 1 are clear.
-    always_comb begin
-        logic [ROW_WIDTH-1:0] multiplicand;
-        logic [ROW_WIDTH-1:0] magnitude;
-        logic [ROW_WIDTH-1:0] selected;
-        logic [B_WIDTH:0]     multiplier;
-        logic [2:0]           triplet;
-        logic                 negative;
-        logic [1:0]           last_negative;
+    for (genvar term = 0; term < TERMS; term++) begin : g_term
+        logic [A_WIDTH-1:0]   multiplicand;
+        logic [ROW_WIDTH-1:0] extended;
+        logic [DIGITS-1:0]    single;
+        logic [DIGITS-1:0]    double;
+        logic [DIGITS-1:0]    negative;
 
-        rows = '0;
-        last_negative = '0;
-        for (int term = 0; term < TERMS; term++) begin
-            multiplicand = ROW_WIDTH'(signed'(a[term]));
-            multiplier = {b[term], 1'b0};
-            for (int digit = 0; digit < DIGITS; digit++) begin
-                triplet = multiplier[2*digit+:3];
-                case (triplet)
-                    3'b001, 3'b010, 3'b101, 3'b110: magnitude = multiplicand;
-                    3'b011, 3'b100:                 magnitude = multiplicand << 1;
-                    default:                        magnitude = '0;
-                endcase
-                negative = triplet[2] ^ negate[term];
-                selected = negative ? ~magnitude : magnitude;
-                rows[term*DIGITS+digit] |= WIDTH'({~selected[ROW_WIDTH-1], selected[ROW_WIDTH-2:0]}) << (2 * digit);
-                if (digit < DIGITS - 1) begin
-                    rows[term*DIGITS+digit+1][2*digit] = negative;
-                end
-                else begin
-                    last_negative = last_negative + 2'(negative);
+        // operand and Booth digits
+        always_ff @(posedge clk) begin
+            logic [B_WIDTH:0] multiplier;
+            logic [2:0]       triplet;
+
+            if (load) begin
+                multiplicand <= a[term];
+                multiplier = {b[term], 1'b0};
+                for (int digit = 0; digit < DIGITS; digit++) begin
+                    triplet = multiplier[2*digit+:3];
+                    single[digit] <= triplet[1] ^ triplet[0];
+                    double[digit] <= (triplet == 3'b011) || (triplet == 3'b100);
+                    negative[digit] <= triplet[2] ^ negate[term];
                 end
             end
         end
-        rows[ROWS-1] = OFFSETS | (WIDTH'(last_negative) << (2 * (DIGITS - 1)));
+
+        assign extended = ROW_WIDTH'(signed'(multiplicand));
+        assign last_negative[term] = negative[DIGITS-1];
+
+        // partial products
+        // The +1 of a negated row goes into the free bit pair below the
+        // term's next row.
+        for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+            logic [ROW_WIDTH-1:0] magnitude;
+            logic [ROW_WIDTH-1:0] selected;
+            logic [WIDTH-1:0]     carried;
+
+            assign magnitude = double[digit] ? extended << 1 : single[digit] ? extended : '0;
+            assign selected = negative[digit] ? ~magnitude : magnitude;
+            if (digit == 0) begin : g_first
+                assign carried = '0;
+            end
+            else begin : g_next
+                assign carried = WIDTH'(negative[digit-1]) << (2 * digit - 2);
+            end
+            assign rows[term*DIGITS+digit] = (WIDTH'({~selected[ROW_WIDTH-1], selected[ROW_WIDTH-2:0]}) << (2 * digit))
+                                           | carried;
+        end
     end
+
+    // The last digits of all terms share the constant row, whose bits below
+    // ROW_WIDTH - 1 are clear.
+    logic [WIDTH-1:0] last_count;
+
+    always_comb begin
+        last_count = '0;
+        for (int term = 0; term < TERMS; term++) begin
+            last_count = last_count + WIDTH'(last_negative[term]);
+        end
+    end
+
+    assign rows[ROWS-1] = OFFSETS | (last_count << (2 * (DIGITS - 1)));
 
     csi_carry_save_tree #(
         .INPUTS (ROWS),

@@ -1,10 +1,10 @@
 // Inverse square root of a squared norm: seed table and two Newton steps
 //
 // The norm is normalized to x = n >> (E - 14) with E even, and the seed
-// comes from x >> 12. The first step's y * y is a second table, and the other
-// five multiplies share one carry-save multiplier at two cycles apiece. The
-// root is valid 11 cycles after start and held until the next start, as are
-// E / 2 and the flag for a norm below 2^14.
+// comes from x >> 12 in the next cycle. The first step's y * y is a second
+// table, and the other five multiplies share one carry-save multiplier at two
+// cycles apiece. The root is valid 12 cycles after start and held until the
+// next start, as are E / 2 and the flag for a norm below 2^14.
 module csi_inv_sqrt (
     input  logic        clk,
     input  logic        rst_n,
@@ -15,24 +15,29 @@ module csi_inv_sqrt (
     output logic        tiny
 );
 
-    localparam logic [15:0] SEED [16] = '{
-        16'd0,     16'd0,     16'd0,     16'd0,
-        16'd30894, 16'd27945, 16'd25705, 16'd23930,
-        16'd22479, 16'd21263, 16'd20225, 16'd19326,
-        16'd18536, 16'd17837, 16'd17211, 16'd16646
-    };
+    // seed y0, and (y0 * y0) >> 15 for the first step's t1
+    function automatic logic [31:0] seed(input logic [3:0] index);
+        case (index)
+            4'd4:    return {16'd30894, 16'd29127};
+            4'd5:    return {16'd27945, 16'd23831};
+            4'd6:    return {16'd25705, 16'd20164};
+            4'd7:    return {16'd23930, 16'd17475};
+            4'd8:    return {16'd22479, 16'd15420};
+            4'd9:    return {16'd21263, 16'd13797};
+            4'd10:   return {16'd20225, 16'd12483};
+            4'd11:   return {16'd19326, 16'd11398};
+            4'd12:   return {16'd18536, 16'd10485};
+            4'd13:   return {16'd17837, 16'd9709};
+            4'd14:   return {16'd17211, 16'd9039};
+            4'd15:   return {16'd16646, 16'd8456};
+            default: return '0;
+        endcase
+    endfunction
 
-    // (SEED * SEED) >> 15, the first step's t1
-    localparam logic [15:0] SEED_SQUARE [16] = '{
-        16'd0,     16'd0,     16'd0,     16'd0,
-        16'd29127, 16'd23831, 16'd20164, 16'd17475,
-        16'd15420, 16'd13797, 16'd12483, 16'd11398,
-        16'd10485, 16'd9709,  16'd9039,  16'd8456
-    };
-
-    logic [10:1] stage;
+    logic [11:1] stage;
     logic [4:0]  half;
     logic [15:0] mantissa;
+    logic [31:0] seed_entry;
     logic [15:0] x;
     logic [15:0] y;
     logic [16:0] operand_a;
@@ -53,13 +58,15 @@ module csi_inv_sqrt (
         mantissa = 16'(norm >> (2 * (half - 5'd7)));
     end
 
+    assign seed_entry = seed(x[15:12]);
+
     // sequence
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage <= '0;
         end
         else begin
-            stage <= {stage[9:1], start};
+            stage <= {stage[10:1], start};
         end
     end
 
@@ -73,27 +80,33 @@ module csi_inv_sqrt (
     always_ff @(posedge clk) begin
         if (start) begin
             x <= mantissa;
-            y <= SEED[mantissa[15:12]];
             half_exponent <= half;
             tiny <= (norm[47:14] == '0);
-            operand_a <= {1'b0, mantissa};
-            operand_b <= SEED_SQUARE[mantissa[15:12]];
         end
-        if (stage[2] || stage[8]) begin
-            operand_a <= {1'b0, product[29:14]};
-            operand_b <= y;
+        if (stage[1]) begin
+            y <= seed_entry[31:16];
         end
-        if (stage[4]) begin
+        if (stage[5]) begin
             y <= newton;
-            operand_a <= {1'b0, newton};
-            operand_b <= newton;
         end
-        if (stage[6]) begin
-            operand_a <= {1'b0, x};
-            operand_b <= {1'b0, product[29:15]};
-        end
-        if (stage[10]) begin
+        if (stage[11]) begin
             root <= newton;
+        end
+    end
+
+    always_comb begin
+        operand_a = {1'b0, x};
+        operand_b = seed_entry[15:0];
+        if (stage[3] || stage[9]) begin
+            operand_a = {1'b0, product[29:14]};
+            operand_b = y;
+        end
+        if (stage[5]) begin
+            operand_a = {1'b0, newton};
+            operand_b = newton;
+        end
+        if (stage[7]) begin
+            operand_b = {1'b0, product[29:15]};
         end
     end
 
@@ -104,6 +117,7 @@ module csi_inv_sqrt (
         .WIDTH   (32)
     ) u_multiplier (
         .clk    (clk),
+        .load   (stage[1] || stage[3] || stage[5] || stage[7] || stage[9]),
         .a      (operand_a),
         .b      (operand_b),
         .negate (1'b0),

@@ -3,10 +3,11 @@
 //
 // Four complex multipliers take one row each per cycle, so an 8-row dot
 // product, projection, norm or scaling issues in two cycles. Column j runs
-// on a fixed 28-cycle schedule that starts when q_(j-1) is ready: its last
+// on a fixed 30-cycle schedule that starts when q_(j-1) is ready: its last
 // coefficient, the projection, the norm, the inverse square root and the
 // scaling. The coefficients and projections of the earlier columns are
 // worked ahead while the previous column waits for its inverse square root.
+// At rank 4 the last normalized word goes out 116 cycles after start.
 module csi_orthonormalizer (
     input  logic          clk,
     input  logic          rst_n,
@@ -27,15 +28,14 @@ module csi_orthonormalizer (
     localparam int LANES = 4;
 
     // schedule within a column, in cycles from q_(j-1) ready
-        // An operation issued at phase t has its operands registered at the end of
+    // An operation issued at phase t has its operands registered at the end of
     // t, its products at t + 1, and its first and second result stages at
     // t + 2 and t + 3.
-    localparam int ROOT_LATENCY = 11;
+    localparam int ROOT_LATENCY = 12;
     localparam int PHASE_DOT = 0;
     localparam int PHASE_PROJECT = PHASE_DOT + 5;
     localparam int PHASE_NORM = PHASE_PROJECT + 4;
-    localparam int PHASE_ROOT = PHASE_NORM + 5;
-    localparam int PHASE_SCALE = PHASE_ROOT + ROOT_LATENCY;
+    localparam int PHASE_SCALE = PHASE_NORM + 5 + ROOT_LATENCY;
     localparam int PERIOD = PHASE_SCALE + 4;
     localparam int PHASE_START = PHASE_NORM - 1;
     localparam int PHASE_ACCUMULATOR_LOAD = PHASE_NORM + 2;
@@ -58,16 +58,6 @@ module csi_orthonormalizer (
         logic       final_term;
     } descriptor_t;
 
-    typedef struct packed {
-        logic signed [21:0] im;
-        logic signed [21:0] re;
-    } wide_t;
-
-    typedef struct packed {
-        logic signed [15:0] im;
-        logic signed [15:0] re;
-    } narrow_t;
-
     // control
     logic        active;
     logic [4:0]  phase;
@@ -85,19 +75,20 @@ module csi_orthonormalizer (
     logic [1:0]  reduced_index;
     logic        reduced_final;
     logic [1:0]  issue_column;
-    logic [LANES-1:0][21:0] operand_re;
-    logic [LANES-1:0][21:0] operand_im;
-    logic [LANES-1:0][3:0][15:0] operand_b;
     logic [3:0]  operand_negate;
-    logic [LANES-1:0][47:0] real_sum;
-    logic [LANES-1:0][47:0] real_carry;
-    logic [LANES-1:0][41:0] imag_sum;
-    logic [LANES-1:0][41:0] imag_carry;
+    logic [47:0] real_sum [LANES];
+    logic [47:0] real_carry [LANES];
+    logic [41:0] imag_sum [LANES];
+    logic [41:0] imag_carry [LANES];
 
     // results
-    narrow_t     q [4][8];
-    wide_t       coefficient [3];
-    wide_t       residual [8];
+    // q of column j, row i at index 8j + i
+    logic [15:0] q_re [32];
+    logic [15:0] q_im [32];
+    logic [21:0] coefficient_re [3];
+    logic [21:0] coefficient_im [3];
+    logic [21:0] residual_re [8];
+    logic [21:0] residual_im [8];
     logic signed [41:0] accumulator_re [8];
     logic signed [41:0] accumulator_im [8];
     logic [41:0] dot_re_sum;
@@ -120,6 +111,16 @@ module csi_orthonormalizer (
     function automatic logic signed [19:0] v_value(input logic [1279:0] flat, input int row, input int column_index,
                                                    input logic imaginary);
         return flat[40*(8*column_index+row)+20*imaginary+:20];
+    endfunction
+
+    function automatic descriptor_t describe(input operation_t op, input logic group, input logic [1:0] index,
+                                             input logic final_term);
+        descriptor_t descriptor;
+        descriptor.op = op;
+        descriptor.group = group;
+        descriptor.index = index;
+        descriptor.final_term = final_term;
+        return descriptor;
     endfunction
 
     function automatic logic signed [21:0] saturate22(input logic signed [27:0] value);
@@ -192,34 +193,31 @@ module csi_orthonormalizer (
     always_comb begin
         logic ahead;
 
-        next_issue = '{op: OP_NONE, group: 1'b0, index: 2'd0, final_term: 1'b0};
+        next_issue = describe(OP_NONE, 1'b0, 2'd0, 1'b0);
         next_issue_column = next_column[1:0];
         ahead = (next_column != 3'd0) && (next_column + 3'd1 < next_columns);
 
         if (next_active && next_column < next_columns) begin
             if (next_column != 3'd0 && (next_phase == 5'(PHASE_DOT) || next_phase == 5'(PHASE_DOT + 1))) begin
-                next_issue = '{op: OP_DOT, group: next_phase[0], index: 2'(next_column - 3'd1), final_term: 1'b0};
+                next_issue = describe(OP_DOT, next_phase[0], 2'(next_column - 3'd1), 1'b0);
             end
             if (next_column != 3'd0 && (next_phase == 5'(PHASE_PROJECT) || next_phase == 5'(PHASE_PROJECT + 1))) begin
-                next_issue = '{op: OP_PROJECT, group: next_phase != 5'(PHASE_PROJECT), index: 2'(next_column - 3'd1),
-                               final_term: 1'b1};
+                next_issue = describe(OP_PROJECT, next_phase != 5'(PHASE_PROJECT), 2'(next_column - 3'd1), 1'b1);
             end
             if (next_phase == 5'(PHASE_NORM) || next_phase == 5'(PHASE_NORM + 1)) begin
-                next_issue = '{op: OP_NORM, group: next_phase != 5'(PHASE_NORM), index: 2'd0, final_term: 1'b0};
+                next_issue = describe(OP_NORM, next_phase != 5'(PHASE_NORM), 2'd0, 1'b0);
             end
             if (ahead && next_phase >= 5'(PHASE_AHEAD_DOT)
                 && next_phase < 5'(PHASE_AHEAD_DOT) + 2 * (next_column[1:0])) begin
-                next_issue = '{op: OP_DOT, group: next_phase[0] ^ PHASE_AHEAD_DOT[0],
-                               index: 2'((next_phase - 5'(PHASE_AHEAD_DOT)) >> 1), final_term: 1'b0};
+                next_issue = describe(OP_DOT, next_phase[0] ^ PHASE_AHEAD_DOT[0], 2'((next_phase - 5'(PHASE_AHEAD_DOT)) >> 1), 1'b0);
                 next_issue_column = next_column[1:0] + 2'd1;
             end
             if (ahead && next_phase >= 5'(PHASE_AHEAD_PROJECT)
                 && next_phase < 5'(PHASE_AHEAD_PROJECT) + 2 * (next_column[1:0])) begin
-                next_issue = '{op: OP_PROJECT, group: next_phase[0] ^ PHASE_AHEAD_PROJECT[0],
-                               index: 2'((next_phase - 5'(PHASE_AHEAD_PROJECT)) >> 1), final_term: 1'b0};
+                next_issue = describe(OP_PROJECT, next_phase[0] ^ PHASE_AHEAD_PROJECT[0], 2'((next_phase - 5'(PHASE_AHEAD_PROJECT)) >> 1), 1'b0);
             end
             if (next_phase == 5'(PHASE_SCALE) || next_phase == 5'(PHASE_SCALE + 1)) begin
-                next_issue = '{op: OP_SCALE, group: next_phase != 5'(PHASE_SCALE), index: next_column[1:0], final_term: 1'b0};
+                next_issue = describe(OP_SCALE, next_phase != 5'(PHASE_SCALE), next_column[1:0], 1'b0);
             end
         end
     end
@@ -243,44 +241,13 @@ module csi_orthonormalizer (
         accumulator_column <= next_column[1:0] + 2'd1;
     end
 
-    // operands
-    // They are held between operations, because the multipliers run free.
-    always_ff @(posedge clk) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            logic [2:0] row;
-            row = {issue.group, 2'(lane)};
-            case (issue.op)
-                OP_DOT: begin
-                    operand_re[lane] <= 22'(v_value(v_flat, row, int'(issue_column), 1'b0));
-                    operand_im[lane] <= 22'(v_value(v_flat, row, int'(issue_column), 1'b1));
-                    operand_b[lane] <= {q[issue.index][row].re, q[issue.index][row].im, q[issue.index][row].im, q[issue.index][row].re};
-                end
-                OP_PROJECT: begin
-                    operand_re[lane] <= coefficient[issue.index].re;
-                    operand_im[lane] <= coefficient[issue.index].im;
-                    operand_b[lane] <= {q[issue.index][row].re, q[issue.index][row].im, q[issue.index][row].im, q[issue.index][row].re};
-                end
-                OP_NORM: begin
-                    operand_re[lane] <= residual[row].re;
-                    operand_im[lane] <= residual[row].im;
-                    operand_b[lane] <= {16'(signed'(residual[row].im[21:15])), 16'(signed'(residual[row].re[21:15])),
-                                        {1'b0, residual[row].im[14:0]}, {1'b0, residual[row].re[14:0]}};
-                end
-                OP_SCALE: begin
-                    operand_re[lane] <= residual[row].re;
-                    operand_im[lane] <= residual[row].im;
-                    operand_b[lane] <= {root, 16'd0, 16'd0, root};
-                end
-                default: begin
-                end
-            endcase
-        end
+    // negated products: -(a_re * b2) in a dot product, -(a_re * b0), -(a_re * b2)
+    // and -(a_im * b3) in a projection
+    always_comb begin
         case (issue.op)
-            OP_DOT: operand_negate <= 4'b0100;
-            OP_PROJECT: operand_negate <= 4'b1101;
-            OP_NORM, OP_SCALE: operand_negate <= 4'b0000;
-            default: begin
-            end
+            OP_DOT: operand_negate = 4'b0100;
+            OP_PROJECT: operand_negate = 4'b1101;
+            default: operand_negate = 4'b0000;
         endcase
     end
 
@@ -308,7 +275,61 @@ module csi_orthonormalizer (
 
     // complex multipliers
     // real part: a_re * b0 and a_im * b1; imaginary part: a_re * b2 and a_im * b3
+    logic [2*LANES+1:0][41:0] dot_re_terms;
+    logic [2*LANES+1:0][41:0] dot_im_terms;
+    logic [4*LANES+1:0][47:0] norm_terms;
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        logic [2:0]  row;
+        logic [21:0] operand_re;
+        logic [21:0] operand_im;
+        logic [15:0] operand_b0;
+        logic [15:0] operand_b1;
+        logic [15:0] operand_b2;
+        logic [15:0] operand_b3;
+
+        // operands
+        // The multipliers register them on load and hold them between
+        // operations.
+        assign row = {issue.group, 2'(lane)};
+
+        always_comb begin
+            case (issue.op)
+                OP_DOT: begin
+                    operand_re = 22'(v_value(v_flat, int'(row), int'(issue_column), 1'b0));
+                    operand_im = 22'(v_value(v_flat, int'(row), int'(issue_column), 1'b1));
+                    operand_b0 = q_re[{issue.index, row}];
+                    operand_b1 = q_im[{issue.index, row}];
+                    operand_b2 = q_im[{issue.index, row}];
+                    operand_b3 = q_re[{issue.index, row}];
+                end
+                OP_PROJECT: begin
+                    operand_re = coefficient_re[issue.index];
+                    operand_im = coefficient_im[issue.index];
+                    operand_b0 = q_re[{issue.index, row}];
+                    operand_b1 = q_im[{issue.index, row}];
+                    operand_b2 = q_im[{issue.index, row}];
+                    operand_b3 = q_re[{issue.index, row}];
+                end
+                OP_NORM: begin
+                    operand_re = residual_re[row];
+                    operand_im = residual_im[row];
+                    operand_b0 = {1'b0, residual_re[row][14:0]};
+                    operand_b1 = {1'b0, residual_im[row][14:0]};
+                    operand_b2 = 16'(signed'(residual_re[row][21:15]));
+                    operand_b3 = 16'(signed'(residual_im[row][21:15]));
+                end
+                default: begin
+                    operand_re = residual_re[row];
+                    operand_im = residual_im[row];
+                    operand_b0 = root;
+                    operand_b1 = '0;
+                    operand_b2 = '0;
+                    operand_b3 = root;
+                end
+            endcase
+        end
+
         csi_booth_multiplier #(
             .TERMS   (2),
             .A_WIDTH (22),
@@ -316,8 +337,9 @@ module csi_orthonormalizer (
             .WIDTH   (48)
         ) u_real (
             .clk    (clk),
-            .a      ({operand_im[lane], operand_re[lane]}),
-            .b      ({operand_b[lane][1], operand_b[lane][0]}),
+            .load   (issue.op != OP_NONE),
+            .a      ({operand_im, operand_re}),
+            .b      ({operand_b1, operand_b0}),
             .negate (operand_negate[1:0]),
             .sum    (real_sum[lane]),
             .carry  (real_carry[lane])
@@ -330,29 +352,31 @@ module csi_orthonormalizer (
             .WIDTH   (42)
         ) u_imag (
             .clk    (clk),
-            .a      ({operand_im[lane], operand_re[lane]}),
-            .b      ({operand_b[lane][3], operand_b[lane][2]}),
+            .load   (issue.op != OP_NONE),
+            .a      ({operand_im, operand_re}),
+            .b      ({operand_b3, operand_b2}),
             .negate (operand_negate[3:2]),
             .sum    (imag_sum[lane]),
             .carry  (imag_carry[lane])
         );
+
+        assign dot_re_terms[2*lane] = real_sum[lane][41:0];
+        assign dot_re_terms[2*lane+1] = real_carry[lane][41:0];
+        assign dot_im_terms[2*lane] = imag_sum[lane];
+        assign dot_im_terms[2*lane+1] = imag_carry[lane];
+        assign norm_terms[4*lane] = real_sum[lane];
+        assign norm_terms[4*lane+1] = real_carry[lane];
+        assign norm_terms[4*lane+2] = {imag_sum[lane][32:0], 15'd0};
+        assign norm_terms[4*lane+3] = {imag_carry[lane][32:0], 15'd0};
     end
 
     // dot product accumulation
-    logic [2*LANES+1:0][41:0] dot_re_terms;
-    logic [2*LANES+1:0][41:0] dot_im_terms;
     logic [41:0] dot_re_next_sum;
     logic [41:0] dot_re_next_carry;
     logic [41:0] dot_im_next_sum;
     logic [41:0] dot_im_next_carry;
 
     always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            dot_re_terms[2*lane] = real_sum[lane][41:0];
-            dot_re_terms[2*lane+1] = real_carry[lane][41:0];
-            dot_im_terms[2*lane] = imag_sum[lane];
-            dot_im_terms[2*lane+1] = imag_carry[lane];
-        end
         if (multiplied.group) begin
             dot_re_terms[2*LANES] = dot_re_sum;
             dot_re_terms[2*LANES+1] = dot_re_carry;
@@ -399,9 +423,16 @@ module csi_orthonormalizer (
         total_re = dot_re_sum + dot_re_carry;
         total_im = dot_im_sum + dot_im_carry;
         if (reduced_op == OP_DOT && reduced_group) begin
-            coefficient[reduced_index].re <= saturate22(28'(signed'(total_re) >>> 14));
-            coefficient[reduced_index].im <= saturate22(28'(signed'(total_im) >>> 14));
+            coefficient_re[reduced_index] <= saturate22(28'(signed'(total_re) >>> 14));
+            coefficient_im[reduced_index] <= saturate22(28'(signed'(total_im) >>> 14));
         end
+    end
+
+    // The root's exponent changes only with a new norm, long before scaling.
+    logic [41:0] rounding;
+
+    always_ff @(posedge clk) begin
+        rounding <= 42'd1 << half_exponent;
     end
 
     // projection, residual and scaling
@@ -419,8 +450,8 @@ module csi_orthonormalizer (
             base_re = accumulator_re[row];
             base_im = accumulator_im[row];
             if (multiplied.op == OP_SCALE) begin
-                base_re = 42'd1 << half_exponent;
-                base_im = 42'd1 << half_exponent;
+                base_re = rounding;
+                base_im = rounding;
             end
             if (multiplied.op == OP_PROJECT || multiplied.op == OP_SCALE) begin
                 lane_total_re[lane] <= base_re + signed'(real_sum[lane][41:0]) + signed'(real_carry[lane][41:0]);
@@ -438,8 +469,8 @@ module csi_orthonormalizer (
                 accumulator_re[row] <= lane_total_re[lane];
                 accumulator_im[row] <= lane_total_im[lane];
                 if (reduced_final) begin
-                    residual[row].re <= saturate22(28'(lane_total_re[lane] >>> 14));
-                    residual[row].im <= saturate22(28'(lane_total_im[lane] >>> 14));
+                    residual_re[row] <= saturate22(28'(lane_total_re[lane] >>> 14));
+                    residual_im[row] <= saturate22(28'(lane_total_im[lane] >>> 14));
                 end
             end
         end
@@ -454,24 +485,17 @@ module csi_orthonormalizer (
 
         if (start && !active) begin
             for (int i = 0; i < 8; i++) begin
-                residual[i].re <= 22'(v_value(v_flat, i, 0, 1'b0));
-                residual[i].im <= 22'(v_value(v_flat, i, 0, 1'b1));
+                residual_re[i] <= 22'(v_value(v_flat, i, 0, 1'b0));
+                residual_im[i] <= 22'(v_value(v_flat, i, 0, 1'b1));
             end
         end
     end
 
     // squared norm
-    logic [4*LANES+1:0][47:0] norm_terms;
     logic [47:0] norm_next_sum;
     logic [47:0] norm_next_carry;
 
     always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            norm_terms[4*lane] = real_sum[lane];
-            norm_terms[4*lane+1] = real_carry[lane];
-            norm_terms[4*lane+2] = {imag_sum[lane][32:0], 15'd0};
-            norm_terms[4*lane+3] = {imag_carry[lane][32:0], 15'd0};
-        end
         if (multiplied.group) begin
             norm_terms[4*LANES] = norm_sum;
             norm_terms[4*LANES+1] = norm_carry;
@@ -530,18 +554,18 @@ module csi_orthonormalizer (
 
         for (int lane = 0; lane < LANES; lane++) begin
             row = {reduced_group, 2'(lane)};
-            shifted_re = 16'(lane_total_re[lane][37:8] >>> (half_exponent - 5'd7));
-            shifted_im = 16'(lane_total_im[lane][37:8] >>> (half_exponent - 5'd7));
+            shifted_re = 16'(signed'(lane_total_re[lane][37:8]) >>> (half_exponent - 5'd7));
+            shifted_im = 16'(signed'(lane_total_im[lane][37:8]) >>> (half_exponent - 5'd7));
             if (reduced_op == OP_SCALE) begin
                 if (tiny) begin
-                    q[reduced_index][row].re <= (row == {1'b0, reduced_index}) ? 16'sd16384 : 16'sd0;
-                    q[reduced_index][row].im <= 16'sd0;
+                    q_re[{reduced_index, row}] <= (row == {1'b0, reduced_index}) ? 16'h4000 : 16'h0000;
+                    q_im[{reduced_index, row}] <= 16'h0000;
                 end
                 // The 16-bit saturation of q is left out: |u[i]| is at most sqrt(n),
                 // so |q[i]| stays within 2^14 plus the root's error and rounding.
                 else begin
-                    q[reduced_index][row].re <= shifted_re;
-                    q[reduced_index][row].im <= shifted_im;
+                    q_re[{reduced_index, row}] <= shifted_re;
+                    q_im[{reduced_index, row}] <= shifted_im;
                 end
             end
         end
@@ -649,7 +673,8 @@ module csi_orthonormalizer (
         end
         else if (phase < 5'd4) begin
             wb_word <= 5'({column[1:0] - 2'd1, phase[1:0]});
-            wb_data <= {q[column[1:0]-2'd1][2*phase[1:0]+1], q[column[1:0]-2'd1][2*phase[1:0]]};
+            wb_data <= {q_im[{column[1:0] - 2'd1, phase[1:0], 1'b1}], q_re[{column[1:0] - 2'd1, phase[1:0], 1'b1}],
+                        q_im[{column[1:0] - 2'd1, phase[1:0], 1'b0}], q_re[{column[1:0] - 2'd1, phase[1:0], 1'b0}]};
         end
         else begin
             wb_word <= 5'd16;

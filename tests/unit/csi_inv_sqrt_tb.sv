@@ -2,7 +2,7 @@
 // 2^14 to 2^16 - 1 against the Newton steps with saturation, as specified
 module csi_inv_sqrt_tb;
 
-    localparam int LATENCY = 11;
+    localparam int LATENCY = 12;
 
     logic        clk;
     logic        rst_n;
@@ -29,15 +29,30 @@ module csi_inv_sqrt_tb;
         forever #5 clk = ~clk;
     end
 
-    localparam int SEED [16] = '{0, 0, 0, 0, 30894, 27945, 25705, 23930,
-                                 22479, 21263, 20225, 19326, 18536, 17837, 17211, 16646};
+    function automatic longint seed(input longint index);
+        case (index)
+            4: return 30894;
+            5: return 27945;
+            6: return 25705;
+            7: return 23930;
+            8: return 22479;
+            9: return 21263;
+            10: return 20225;
+            11: return 19326;
+            12: return 18536;
+            13: return 17837;
+            14: return 17211;
+            15: return 16646;
+            default: return 0;
+        endcase
+    endfunction
 
     function automatic longint reference_root(input longint x);
         longint y;
         longint t1;
         longint t2;
         longint t3;
-        y = SEED[x >> 12];
+        y = seed(x >> 12);
         for (int i = 0; i < 2; i++) begin
             t1 = (y * y) >> 15;
             t2 = (x * t1) >> 14;

@@ -25,6 +25,7 @@ module csi_orthonormalizer_tb;
     int errors;
     int cases;
     int worst_rank4;
+    int release_cycle [4];
 
     csi_orthonormalizer dut (
         .clk            (clk),
@@ -116,6 +117,7 @@ module csi_orthonormalizer_tb;
 
             if (v_release) begin
                 releases++;
+                release_cycle[rank] = cycle;
                 scramble_v();
             end
 
@@ -231,6 +233,9 @@ module csi_orthonormalizer_tb;
             $fatal(1, "no vectors read from %s", path);
         end
         $display("cases %0d, errors %0d", cases, errors);
+        for (int r = 0; r < 4; r++) begin
+            $display("rank %0d: v_release %0d cycles after start", r + 1, release_cycle[r]);
+        end
         $display("FIGURE ortho_unit_cycles %0d (start to wb_column_done at rank 4, limit %0d)", worst_rank4, RANK4_LIMIT);
         if (worst_rank4 > RANK4_LIMIT) begin
             fail("rank-4 cycle budget exceeded");

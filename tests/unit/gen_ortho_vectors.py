@@ -218,6 +218,7 @@ def check_and_count(V, rank, step, e, Q, eig, counts):
             q.append([((1 << 14) if i == j else 0, 0) for i in range(PORTS)])
             continue
         counts["odd leading one" if (n.bit_length() - 1) % 2 else "even leading one"] += 1
+        counts["norm of 2^44 or more"] += n >= 1 << 44
         y, E = model.inv_sqrt(n)
         column = []
         for a, b in u:
