@@ -214,11 +214,14 @@ blanket false path and no multicycle path.
    * - ``set_max_delay 1176 -ignore_clock_latency`` and ``set_false_path
        -hold`` between ``tck`` and ``clk``
      - top, func and bist
-     - Each first stage of the BIST request, diagnosis request, done and
-       acknowledge synchronizers, and each register that captures a held word
-       (skip count, memory number, status, diagnosis word). The words are
+     - Paths into the first stage of the request synchronizer
+       (``u_bist_ctrl``, BIST and diagnosis requests) and of the done
+       synchronizer (``u_tap``, done flag and acknowledge), and paths from the
+       registers that hold a word across (skip count and memory number in
+       ``u_tap``, status and diagnosis word in ``u_bist_ctrl``). The words are
        stable while their synchronized qualifier is high, and one ``clk``
-       period keeps the bits of a word together.
+       period keeps the bits of a word together. Any other path between the
+       two clocks is left unbounded, so that sign-off reports it.
    * - ``set_false_path -setup`` to ``scan_out``
      - top, flow file only
      - ``scan_out`` is constant in func and bist, and the shift mode times

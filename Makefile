@@ -1,0 +1,150 @@
+# CSI tracker: RTL to layout with the team's own Yosys and OpenROAD scripts.
+# Each stage reads the previous stage's checkpoint under build/LEVEL/ and reruns
+# only when the content of its inputs or settings has changed (flow/stage.sh).
+
+NUM_THREADS ?= 8
+export NUM_THREADS FLOW_HOME
+
+PARTITION := csi_partition
+TOP := csi_tracker
+LEVELS := $(PARTITION) $(TOP)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+# Synthesis: flops and clock buffers in the first Vt listed
+export SYNTH_VT ?= L R SL
+export CLOCK_VT ?= L
+export CLOCK_PERIOD_PS ?= 1176
+
+# Floorplan of the partition: core sized for the grown cell area at the target
+# utilization, wider than tall
+export UTILIZATION ?= 0.53
+export CELL_GROWTH ?= 1.20
+export ASPECT ?= 1.3125
+
+# Placement and repair
+export PLACE_DENSITY ?= 0.62
+export MAX_UTILIZATION ?= 70
+export SETUP_MARGIN ?= 0
+export MAX_FANOUT ?= 24
+
+# Per level
+SDC_$(PARTITION) ?= constraints/$(PARTITION).sdc
+SDC_$(TOP) ?= constraints/$(TOP).sdc
+BLOCKS_$(TOP) := $(PARTITION)
+BLACKBOXES_$(TOP) := $(PARTITION)
+CORNERS := SS TT FF
+
+FLOW_COMMON := flow/kit.tcl flow/common.tcl flow/reports.tcl flow/stage.sh
+sdc_files = $(SDC_$(1)) $(wildcard $(basename $(SDC_$(1)))_common.sdc)
+block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block).lef $(foreach corner,$(CORNERS),build/$(block)/$(block)_$(corner).lib))
+level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) BLOCKS="$(BLOCKS_$(1))" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)"
+
+# $(call stage,LEVEL,STAGE,INPUTS,OUTPUTS,SETTINGS,COMMAND)
+stage = $(level_env) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) flow/stage.sh $(2) build/$(1)/logs/$(2).log "$(3)" "$(4)" "$(5)" $(6)
+
+.PHONY: FORCE all cells ci-place \
+	synth-partition floorplan-partition pdn-partition place-partition abstract-partition \
+	synth-top floorplan-top pdn-top place-top
+
+all: place-top
+
+synth-partition: build/$(PARTITION)/synth.v
+floorplan-partition: build/$(PARTITION)/floorplan.odb
+pdn-partition: build/$(PARTITION)/pdn.odb
+place-partition: build/$(PARTITION)/place.odb
+abstract-partition: $(call block_views,$(TOP))
+
+synth-top: build/$(TOP)/synth.v
+floorplan-top: build/$(TOP)/floorplan.odb
+pdn-top: build/$(TOP)/pdn.odb
+place-top: build/$(TOP)/place.odb
+
+# The partition through global placement, failing on an unconstrained endpoint,
+# an SDC name that matches nothing, an illegal macro or an unconnected supply
+ci-place: build/$(PARTITION)/reports/checks.rpt
+
+# Cells per level and per unit, from the synthesized netlists
+cells: build/$(PARTITION)/synth.v build/$(TOP)/synth.v
+	python3 flow/cell_count.py $^
+
+# Stages
+build/%/synth.v: FORCE
+	$(call stage,$*,synth,$(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/stage.sh,$@,\
+		SYNTH_VT CLOCK_VT CLOCK_PERIOD_PS SYNTH_BLACKBOXES,yosys -c flow/synth.tcl)
+
+build/%/floorplan.odb: build/%/synth.v FORCE
+	$(call stage,$*,floorplan,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) \
+		flow/floorplan.tcl flow/$*_floorplan.tcl flow/scan_flops.tcl,$@,\
+		UTILIZATION CELL_GROWTH ASPECT,openroad -exit -no_init flow/floorplan.tcl)
+
+build/%/pdn.odb: build/%/floorplan.odb FORCE
+	$(call stage,$*,pdn,$< $(FLOW_COMMON) flow/pdn.tcl flow/$*_pdn.tcl,$@,,\
+		openroad -exit -no_init flow/pdn.tcl)
+
+build/%/gplace.odb: build/%/pdn.odb FORCE
+	$(call stage,$*,gplace,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/global_place.tcl,$@,\
+		PLACE_DENSITY MAX_FANOUT,openroad -exit -no_init flow/global_place.tcl)
+
+build/%/place.odb: build/%/gplace.odb FORCE
+	$(call stage,$*,place,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/place.tcl,$@,\
+		MAX_UTILIZATION SETUP_MARGIN MAX_FANOUT,openroad -exit -no_init flow/place.tcl)
+
+build/%/reports/checks.rpt: build/%/gplace.odb FORCE
+	$(call stage,$*,checks,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/checks.tcl,$@,,\
+		openroad -exit -no_init flow/checks.tcl)
+
+# Abstract of the partition for the top, from its placed database for now,
+# one corner per session
+ABSTRACT_SOURCE ?= place
+build/$(PARTITION)/$(PARTITION).lef: build/$(PARTITION)/$(ABSTRACT_SOURCE).odb FORCE
+	$(call stage,$(PARTITION),abstract_lef,$< $(FLOW_COMMON) flow/abstract.tcl,$@,,\
+		env VIEW=lef openroad -exit -no_init flow/abstract.tcl)
+
+build/$(PARTITION)/$(PARTITION)_%.lib: build/$(PARTITION)/$(ABSTRACT_SOURCE).odb FORCE
+	$(call stage,$(PARTITION),abstract_$*,$< $(call sdc_files,$(PARTITION)) $(FLOW_COMMON) flow/abstract.tcl,$@,,\
+		env VIEW=$* openroad -exit -no_init flow/abstract.tcl)
+
+FORCE:
+
+.SECONDARY:
+
+# ---------------------------------------------------------------------------
+# Continuous integration (make ci, as .ci/run calls it on a fresh clone).
+# Steps on one line of the ci recipe run side by side; the lines run in order.
+
+CI_LOGS := build/ci
+CI_CORES ?= 4
+
+.PHONY: ci ci-lock ci-rtl-files ci-floorplan-test ci-bench-partition ci-bench-top \
+	ci-early-partition ci-early-top ci-floorplan
+
+ci:
+	@bash .ci/steps $(CI_LOGS) \
+		"ci-lock ci-rtl-files ci-floorplan-test ci-bench-partition ci-bench-top ci-place synth-top" \
+		"ci-early-partition ci-early-top ci-floorplan"
+
+ci-lock:
+	signoff lock
+
+ci-rtl-files:
+	python3 scripts/rtl_files.py --check
+
+ci-floorplan-test:
+	python3 tests/floorplan/test_check_floorplan.py
+
+ci-bench-partition:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench -j $(CI_CORES) --out $(CI_LOGS)/signoff-$(PARTITION)
+
+ci-bench-top:
+	signoff run signoff/$(TOP).toml --only lock,design,bench -j $(CI_CORES) --out $(CI_LOGS)/signoff-$(TOP)
+
+ci-early-partition:
+	signoff run signoff/$(PARTITION).toml --early build/$(PARTITION)/gplace.odb -j $(CI_CORES) --out $(CI_LOGS)/early-$(PARTITION)
+
+ci-early-top:
+	signoff run signoff/$(TOP).toml --early build/$(TOP)/synth.v -j $(CI_CORES) --out $(CI_LOGS)/early-$(TOP)
+
+ci-floorplan:
+	python3 scripts/check_floorplan.py --level partition --settings Makefile --pending signoff/pending \
+		build/$(PARTITION)/gplace.odb

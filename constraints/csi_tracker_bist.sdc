@@ -1,0 +1,3 @@
+# Sign-off constraints, bist mode
+set ::sdc_mode bist
+source [file join [file dirname [info script]] csi_tracker_common.sdc]

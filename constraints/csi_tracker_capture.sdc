@@ -1,0 +1,3 @@
+# Sign-off constraints, capture mode
+set ::sdc_mode capture
+source [file join [file dirname [info script]] csi_tracker_common.sdc]

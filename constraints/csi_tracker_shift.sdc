@@ -1,0 +1,3 @@
+# Sign-off constraints, shift mode
+set ::sdc_mode shift
+source [file join [file dirname [info script]] csi_tracker_common.sdc]

@@ -1,0 +1,92 @@
+{
+  "top": "csi_partition",
+  "files": [
+    "rtl/csi_bist_march.sv",
+    "rtl/csi_bist_engine.sv",
+    "rtl/csi_carry_save_tree.sv",
+    "rtl/csi_booth_multiplier.sv",
+    "rtl/csi_clock_gate.sv",
+    "rtl/csi_cmac_lane.sv",
+    "rtl/csi_sram_2p_128x64.sv",
+    "rtl/csi_ingest.sv",
+    "rtl/csi_inv_sqrt.sv",
+    "rtl/csi_orthonormalizer.sv",
+    "rtl/csi_partition_ctrl.sv",
+    "rtl/csi_sram_256x64.sv",
+    "rtl/csi_subspace_store.sv",
+    "rtl/csi_update_array.sv",
+    "rtl/csi_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "csi_tracker_tb",
+    "files": [
+      "rtl/csi_axi_regs.sv",
+      "rtl/csi_beam_correlator.sv",
+      "rtl/csi_sync.sv",
+      "rtl/csi_bist_ctrl.sv",
+      "rtl/csi_candidate_eval.sv",
+      "rtl/csi_metric_bist.sv",
+      "rtl/csi_report.sv",
+      "rtl/csi_pmi_search.sv",
+      "rtl/csi_reg_slice.sv",
+      "rtl/csi_reset_sync.sv",
+      "rtl/csi_tap.sv",
+      "rtl/csi_tracker.sv",
+      "tb/csi_axi_master.sv",
+      "tb/csi_tap_driver.sv",
+      "tb/csi_tracker_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=ranks",
+      "+test=scale_banks",
+      "+test=rank_change",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=events",
+      "+test=resets",
+      "+test=handshake",
+      "+test=axi",
+      "+test=bist +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0"
+    ],
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/csi_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/csi_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

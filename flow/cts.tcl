@@ -1,0 +1,72 @@
+# Clock tree of the level's own registers, then setup and hold repair
+source [file dirname [info script]]/common.tcl
+source $flow_dir/reports.tcl
+
+load_checkpoint $build/place.odb
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Memory clock pins come off the clock nets while the tree is built, so that the
+# builder gives them no macro tree of their own, clocked apart from the flops.
+set memory_clocks {}
+foreach pin [get_pins -of_objects [get_cells -filter "is_macro" *] -filter "direction == input"] {
+    if {![sta::is_clock_pin $pin]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend memory_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+}
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$clock_vt \
+    -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt] \
+    -sink_clustering_enable -repair_clock_nets
+
+# Each memory clock pin joins the leaf net whose driver is nearest to it
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves $net [$iterm getInst]
+        }
+    }
+}
+foreach {iterm old_net} $memory_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach {net driver} $leaves {
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        $iterm connect $old_net
+    } else {
+        $iterm connect $best
+    }
+}
+
+# Port budgets follow the built tree, so the constraints are read again
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+write_db $build/cts.odb
+stage_reports cts
+report_clock_skew > $reports/cts_skew.rpt
