@@ -1,0 +1,283 @@
+Target checks
+=============
+
+The sign-off command judges each level of the tracker on its own: the
+partition with its own constraints, and the top with the partition as a
+Liberty and LEF abstract. Some targets of the specification are not figures
+of that command, and some only make sense with both levels together, so we
+measure them with a few short scripts of our own. Each script reads what the
+flow or the sign-off runs left in ``build/``, prints one line per item with
+``pass`` or ``FAIL``, and exits non-zero on a miss. A missing database,
+report, figure or parasitics file is a failure, never a skipped item.
+
+Floorplan and scan targets (utilization, keep-outs, pin sides, macro
+orientation, routing layers, chain balance, hop length and lockup latches)
+and the scan shift simulation have checks of their own and are not repeated
+here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Target
+     - Limit
+     - Reads
+   * - ``scripts/check_cells.py``
+     - SLVT share of the cells
+     - at most 35% of cells
+     - each level's database
+   * - ``scripts/check_cells.py``
+     - Hold buffers
+     - under 10% of cell area
+     - each level's database
+   * - ``scripts/check_channels.py``
+     - Plain channels between partitions
+     - at most 12 um
+     - the top's database
+   * - ``scripts/check_ir_drop.py``
+     - Static IR drop per rail at 1.25 times the workload's power
+     - at most 3%
+     - both levels' sign-off reports
+   * - ``scripts/flat_timing.tcl``
+     - Setup and hold across the hierarchy, per mode and corner
+     - slack of zero or more
+     - both levels' final netlists and parasitics
+   * - ``scripts/flat_timing.tcl``
+     - ``clk`` skew across the hierarchy
+     - within 100 ps
+     - as above
+   * - ``tests/fourstate/run_fourstate.py``
+     - No control output unknown after the resets
+     - no X or Z
+     - the RTL
+
+Cell mix
+--------
+
+``check_cells.py`` counts the standard cells of a database by the Vt flavour
+that ends each ASAP7 cell name (``_L``, ``_R`` or ``_SL``). Well taps,
+fillers and decaps are physical cells and are left out, and so are the
+memories and, at the top, the four partition instances. A cell whose name has
+no Vt suffix fails the check, since it cannot be counted.
+
+Hold buffers are found by name. ``repair_timing -hold`` names every buffer
+that it inserts ``holdN`` (checked on a small test design in this
+OpenROAD), so every instance whose last name component is ``hold`` followed
+by a number counts, whatever its master. Any ``HB`` delay cell of the kit
+also counts, under any name, even though the flow keeps them out of repair
+today. Their area is taken against the area of all counted cells.
+
+With ``--partition`` and ``--top`` both given, the script judges each level
+and then the whole tracker, with the partition's cells counted four times.
+Both limits must hold at every level as well as for the whole, since each
+level is closed on its own.
+
+Channels
+--------
+
+``check_channels.py`` finds the four instances of ``csi_partition`` in the
+top's database, sorts them from west to east and measures the gap between
+each neighbouring pair over the height that they share. A gap that holds a
+macro is the centre region with the PMI search and its two metric memories.
+Every other gap is a plain channel and must be at most 12 um (the floorplan
+plans 4 um). Fewer than four partitions, an unplaced one, overlapping
+outlines, or no plain channel at all fail the check.
+
+Partition utilization is held to its 53% by the floorplan check and is not
+measured again here.
+
+IR drop
+-------
+
+The specification allows 3% static drop per rail at 1.25 times the power of
+the workload (all four carriers tracking with the PMI search running). The
+sign-off runs measure drop at the workload's power, so the budget there is
+3% / 1.25 = 2.4%, which the limits files share as 0.6% for the partition
+and 1.8% for the top. The partition's drop is measured from its own M6
+supply pins, and the top's drop reaches those pins, so the two add.
+
+``check_ir_drop.py`` reads ``build/signoff/csi_partition/report.json`` and
+``build/signoff/csi_tracker/report.json``. In each, the ``ir`` check has one
+item per supply net (``drop/VDD``, ``drop/VSS``) whose text begins with the
+worst drop in percent of the supply, and the figure ``ir_drop_pct`` is the
+worst net. For each rail the script checks
+
+    1.25 x (partition drop + top drop) <= 3%
+
+It fails when a report cannot be read, is of the wrong design or of an early
+run, has no ``ir`` check, has a net whose drop was not measured, lacks the
+figure ``ir_drop_pct`` or gives one that disagrees with its items, or when a
+rail is measured at one level only.
+
+For example, drops of 0.55% in the partition and 1.62% at the top give
+1.25 x 2.17% = 2.71% and pass, while 0.55% and 1.90% give 3.06% and fail,
+although each level met its own share.
+
+Flat timing and skew
+--------------------
+
+The top's sign-off run times the partitions through their Liberty abstract,
+which hides the paths inside them, and counts skew over the top's own
+registers only. ``flat_timing.tcl`` runs OpenSTA on the whole tracker
+instead. It reads the Liberty of the SS and FF corners for the L, R and SL
+cells and the memories, the partition's final netlist and the top's, and
+links ``csi_tracker`` with the four ``csi_partition`` instances as
+hierarchical instances of the partition netlist. At each corner the top's
+SPEF and the partition's, once per instance with ``-path``, are read into
+one named set of parasitics, which that corner's scene then uses. This
+OpenSTA replaces the earlier files when a SPEF is read without a name, so the
+name matters. Every driver must have parasitics. The top's SDC of the mode is then
+sourced, every clock is propagated, and on-chip variation is on.
+
+The kit's clock gate gives its falling arc a condition on ``ENA`` and
+``SE``. With ``scan_en`` held by case analysis, that condition disables the
+arc and the gated clock stops, so the script reads copies of the sequential
+libraries, written to ``build/checks/flat/liberty``, with the condition
+removed.
+
+Setup is judged at SS and hold at SS and FF, for the mode given. Setup at FF
+is printed only. For skew, the ``clk`` latency of every register (midway
+between early and late) is split into partition flops (under ``u_part0`` to
+``u_part3``) and top flops, and the spread between the earliest and the
+latest of all of them must be within 100 ps at each corner. Memory clock
+pins are left out. The worst paths
+go to ``build/checks/flat/MODE_*.rpt``.
+
+The inputs default to what the sign-off runs write, and can be named by
+environment variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``MODE``
+     - none, one of ``func``, ``bist``, ``shift``, ``capture``
+   * - ``FLAT_PARTITION_NETLIST``
+     - ``build/signoff/csi_partition/layout/final.v``
+   * - ``FLAT_TOP_NETLIST``
+     - ``build/signoff/csi_tracker/layout/final.v``
+   * - ``FLAT_PARTITION_PARASITICS``
+     - ``build/signoff/csi_partition/parasitics`` (``SS.spef``, ``FF.spef``)
+   * - ``FLAT_TOP_PARASITICS``
+     - ``build/signoff/csi_tracker/parasitics``
+   * - ``FLAT_OUT``
+     - ``build/checks/flat``
+   * - ``FLAT_IDEAL``
+     - 0. With 1, no parasitics are read and clocks stay ideal, for a look
+       at a placed database. The script then ends with exit status 2, so such
+       a run is never taken for a pass.
+
+Four-state reset simulation
+---------------------------
+
+``tests/fourstate/`` simulates ``csi_tracker`` in Icarus with four-state
+values, the behavioural memory models and a model of the ICG cell. All three
+resets are asserted at time zero and released after exactly their minimum
+lengths from the interface description (8 ``clk``, 4 ``aclk`` and 2 ``tck``
+cycles). Every input is idle: no valid, ``report_ready`` and the AXI
+response readies high, ``tms`` high, scan controls low. From the end of the
+last reset, 600 ``clk`` cycles are sampled in mid-cycle, and each of these
+46 outputs (48 bits) must be neither X nor Z: ``ingestN_ready``, ``report_valid``,
+``report_last``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_bresp``, ``s_axi_rresp``,
+``tdo`` and ``scan_out``. Data buses are not checked. The test is
+``(^value) === 1'bx`` rather than ``$isunknown``, which Icarus does not
+evaluate reliably.
+
+Icarus 13 cannot elaborate four constructs of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Construct
+     - Icarus
+   * - ``csi_update_array``
+     - function returning an unpacked array type, used for a localparam
+     - type mismatch error
+   * - ``csi_orthonormalizer``
+     - member of an element of an unpacked array of structs
+       (``stage[0].group``)
+     - internal assertion (``elab_expr.cc``), the compiler aborts
+   * - ``csi_beam_correlator``
+     - slice of an unpacked array passed to a function
+     - not supported
+   * - ``csi_pmi_search``
+     - enum assigned from a conditional expression without a cast
+     - cast required
+
+The RTL stays as it is. The runner reads ``csi_partition`` and
+``csi_pmi_search``, each whole, through Yosys' slang front end and writes them
+back as plain Verilog (``proc`` and ``bwmuxmap``, with no optimization
+beyond removing unused wires), and Icarus simulates that text together with
+the source of every other module. Their units that Icarus parses (ingest,
+control, store, BIST engine, report, candidate evaluation, memory wrappers
+and clock gates) are kept as black boxes in that step and run from their
+source. Note that the converted logic treats X a little differently from
+the source. An ``if`` becomes a multiplexer, which passes X on where the
+source would take the ``else`` branch, while a ``case`` still falls to its
+default on an unknown select, as in the source.
+
+The runner takes ``--omit-reset NAME`` to hold one reset inactive from time
+zero. Without ``rst_n`` the four ``ingestN_ready``, ``report_valid`` and
+``report_last`` stay X; without ``aresetn`` the AXI response valids and
+codes stay X. Without ``trst_n`` the TAP still reaches Test-Logic-Reset on
+its first ``tck`` edges with ``tms`` high, so ``tdo`` is known before the
+last reset ends and the check cannot see that omission.
+
+Running the checks
+------------------
+
+From the repository root, after the levels are built and signed off:
+
+.. code-block:: sh
+
+   python3 scripts/check_cells.py --partition build/csi_partition/final.odb --top build/csi_tracker/final.odb
+   python3 scripts/check_channels.py build/csi_tracker/final.odb
+   python3 scripts/check_ir_drop.py build/signoff/csi_partition/report.json build/signoff/csi_tracker/report.json
+   for mode in func bist shift capture; do MODE=$mode sta -no_init -exit scripts/flat_timing.tcl; done
+   python3 tests/fourstate/run_fourstate.py
+
+``python3 tests/checks/test_checks.py`` runs every script on inputs that
+must pass and on inputs that must fail: databases with too many SLVT cells,
+too much hold-buffer area, a cell without Vt suffix, a wide channel, a
+missing or overlapping partition, reports with a drop over the limit, a
+missing figure, check or rail, an unmeasured net, an early run, unreadable
+or absent files, and runs of the reset simulation without ``rst_n`` and
+without ``aresetn``. Scratch files go to ``build/checks/``.
+
+Results so far
+--------------
+
+The flow has reached detailed placement of the partition, and the top has a
+synthesized netlist only. The figures below are from those databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - Cell mix
+     - partition, ``place.odb``
+     - 3.1% SLVT of 93,368 cells (L 20,435, R 70,001, SL 2,932), in
+       13,116 um2; no hold buffers yet, since hold is not repaired before
+       the clock tree
+   * - Channels
+     - none
+     - not run, no top database yet
+   * - IR drop
+     - none
+     - not run, no sign-off report with an ``ir`` check yet
+   * - Flat timing
+     - partition netlist from global placement, top synthesized netlist
+     - func mode only. Both netlists link with four hierarchical partitions
+       and the top's SDC loads. A second run read the partition's
+       placement-estimated SPEF for each instance (all but 103 of about
+       100,000 drivers per instance annotated) and measured skew over 45,672
+       partition flops and 6,605 top flops. Without a clock tree, routing or
+       top parasitics, its slacks and skew mean nothing.
+   * - Four-state
+     - RTL
+     - pass, 600 cycles, none of the 46 outputs unknown
