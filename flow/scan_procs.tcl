@@ -35,24 +35,24 @@ proc scan_is_clock_gate {master_name} {
     regexp {^ICG} $master_name
 }
 
-# The port that a clock pin's net comes from, through buffers, inverters and
-# clock gates, or "unknown"
-proc scan_clock_root {net} {
-    global scan_clock_roots
+# The input port that a net comes from, through buffers, inverters and clock
+# gates, or "unknown"
+proc scan_root_port {net} {
+    global scan_root_ports
     set start $net
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} {
             return unknown
         }
         set name [$net getName]
-        if {[info exists scan_clock_roots($name)]} {
-            set scan_clock_roots([$start getName]) $scan_clock_roots($name)
-            return $scan_clock_roots($name)
+        if {[info exists scan_root_ports($name)]} {
+            set scan_root_ports([$start getName]) $scan_root_ports($name)
+            return $scan_root_ports($name)
         }
         set bterms [$net getBTerms]
         if {[llength $bterms]} {
             set root [[lindex $bterms 0] getName]
-            set scan_clock_roots([$start getName]) $root
+            set scan_root_ports([$start getName]) $root
             return $root
         }
         set driver NULL
@@ -281,59 +281,93 @@ proc scan_repair {path limit} {
 }
 
 # Placement-ordered path: nearest neighbour, then repair of hops over 10 um and
-# over the limit, in that order, which keeps most hops short
-proc scan_path {cells anchor limit} {
-    set path [scan_nearest_path $cells $anchor]
-    set path [scan_repair $path 10.0]
-    return [scan_repair $path $limit]
-}
-
-# Groups of cells that hops within the limit can join
-proc scan_groups {cells limit} {
-    set count [llength $cells]
-    set grid [dict create]
-    for {set i 0} {$i < $count} {incr i} {
-        set parent($i) $i
-        set cell [lindex $cells $i]
-        dict lappend grid [expr {int(floor([lindex $cell 1] / $limit))}],[expr {int(floor([lindex $cell 2] / $limit))}] $i
-    }
-    dict for {key members} $grid {
-        lassign [split $key ,] column row
-        set near {}
-        foreach {u v} {1 0 -1 1 0 1 1 1} {
-            set other [expr {$column + $u}],[expr {$row + $v}]
-            if {[dict exists $grid $other]} {
-                lappend near {*}[dict get $grid $other]
+# over the limit, in that order, which keeps most hops short. When a hop over
+# the limit is left, the walk starts again from each corner of the cells'
+# bounding box in turn, and the path with the fewest such hops is kept.
+proc scan_path {cells anchor limit {corners 1}} {
+    set anchors [list $anchor]
+    if {$corners} {
+        set xs [lsort -real [lmap cell $cells {lindex $cell 1}]]
+        set ys [lsort -real [lmap cell $cells {lindex $cell 2}]]
+        foreach x [list [lindex $xs 0] [lindex $xs end]] {
+            foreach y [list [lindex $ys 0] [lindex $ys end]] {
+                lappend anchors [list $x $y]
             }
         }
-        set index 0
-        foreach i $members {
-            set cell [lindex $cells $i]
-            incr index
-            foreach j [concat [lrange $members $index end] $near] {
-                if {[scan_distance $cell [lindex $cells $j]] > $limit} {
-                    continue
+    }
+    set best {}
+    set best_long Inf
+    foreach start $anchors {
+        set path [scan_nearest_path $cells $start]
+        set path [scan_repair $path 10.0]
+        set path [scan_repair $path $limit]
+        set long 0
+        for {set i 0} {$i < [llength $path] - 1} {incr i} {
+            incr long [expr {[scan_hop $path $i] > $limit}]
+        }
+        if {$long < $best_long} {
+            set best $path
+            set best_long $long
+        }
+        if {$long == 0} {
+            break
+        }
+    }
+    return $best
+}
+
+proc scan_root {parents key} {
+    upvar $parents parent
+    while {$parent($key) ne $key} {
+        set key $parent($key)
+    }
+    return $key
+}
+
+# Groups of cells that hops within the limit can join. Cells share a bin of
+# half the limit on a side only when they are within the limit, so whole bins
+# are joined: first neighbours, then bins two apart.
+proc scan_groups {cells limit} {
+    set size [expr {$limit / 2.0}]
+    set grid [dict create]
+    foreach cell $cells {
+        dict lappend grid [expr {int(floor([lindex $cell 1] / $size))}],[expr {int(floor([lindex $cell 2] / $size))}] $cell
+    }
+    foreach key [dict keys $grid] {
+        set parent($key) $key
+    }
+    foreach {u v} {1 0 0 1 1 1 -1 1 2 0 0 2 2 1 1 2 -1 2 -2 1 2 2 -2 2} {
+        dict for {key members} $grid {
+            lassign [split $key ,] column row
+            set other [expr {$column + $u}],[expr {$row + $v}]
+            if {![dict exists $grid $other]} {
+                continue
+            }
+            set a [scan_root parent $key]
+            set b [scan_root parent $other]
+            if {$a eq $b} {
+                continue
+            }
+            set joined 0
+            foreach cell $members {
+                foreach next [dict get $grid $other] {
+                    if {[scan_distance $cell $next] <= $limit} {
+                        set joined 1
+                        break
+                    }
                 }
-                set a $i
-                while {$parent($a) != $a} {
-                    set a $parent($a)
+                if {$joined} {
+                    break
                 }
-                set b $j
-                while {$parent($b) != $b} {
-                    set b $parent($b)
-                }
+            }
+            if {$joined} {
                 set parent($a) $b
             }
         }
     }
     set groups [dict create]
-    for {set i 0} {$i < $count} {incr i} {
-        set root $i
-        while {$parent($root) != $root} {
-            set root $parent($root)
-        }
-        set parent($i) $root
-        dict lappend groups $root [lindex $cells $i]
+    dict for {key members} $grid {
+        dict lappend groups [scan_root parent $key] {*}$members
     }
     return [dict values $groups]
 }

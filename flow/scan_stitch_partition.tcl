@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
         incr excluded
         continue
     }
-    set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+    set root [scan_root_port [[$inst findITerm CLK] getNet]]
     if {$root ne "clk"} {
         error "scan flop [$inst getName] is clocked from $root, not clk"
     }

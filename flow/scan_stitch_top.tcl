@@ -39,6 +39,7 @@ if {[llength $segment_flops] != $segments} {
 # Scan flops of the top, on clk or aclk
 set flops {}
 set excluded 0
+set held 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
@@ -47,13 +48,17 @@ foreach inst [$block getInsts] {
         incr excluded
         continue
     }
-    set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+    set root [scan_root_port [[$inst findITerm CLK] getNet]]
+    if {$root eq "tck"} {
+        incr held
+        continue
+    }
     if {$root ni {clk aclk}} {
         error "scan flop [$inst getName] is clocked from $root"
     }
     lappend flops [list $inst {*}[scan_location $inst] $root]
 }
-puts "scan: [llength $flops] top flops, $excluded synchronizer flops left out"
+puts "scan: [llength $flops] top flops, $excluded synchronizer flops and $held flops on tck left out"
 
 # Top segment lengths that bring every chain to the mean length, within one flop
 set total [expr {[llength $flops] + 4 * [tcl::mathop::+ {*}$segment_flops]}]
@@ -83,16 +88,75 @@ while {[llength $groups]} {
         }
         incr index
     }
-    set piece [scan_path [lindex $groups $nearest] [lrange $anchor 1 2] $hop_limit]
+    set piece [scan_path [lindex $groups $nearest] [lrange $anchor 1 2] $hop_limit 0]
     set groups [lreplace $groups $nearest $nearest]
     lappend path {*}$piece
     set anchor [lindex $piece end]
 }
 
+# Runs of the path between hops over the limit. A run shorter than a segment
+# cannot be cut out on its own, so it is moved to the head of the segment whose
+# first flop is nearest to it. There it costs one long hop instead of two.
+set slack [expr {int(0.015 * $total / $chains)}]
+set shortest [expr {[tcl::mathfunc::min {*}$sizes] - $slack}]
+set runs {}
+set run {}
+foreach cell $path {
+    if {[llength $run] && [scan_distance [lindex $run end] $cell] > $hop_limit} {
+        lappend runs $run
+        set run {}
+    }
+    lappend run $cell
+}
+lappend runs $run
+set main {}
+set short {}
+foreach run $runs {
+    if {[llength $run] >= $shortest} {
+        lappend main {*}$run
+    } else {
+        lappend short $run
+    }
+}
+set heads [dict create]
+foreach run $short {
+    set best {}
+    set best_distance Inf
+    set start 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        if {![dict exists $heads $chain] && $start < [llength $main]} {
+            set first [lindex $main $start]
+            foreach piece [list $run [lreverse $run]] {
+                set distance [scan_distance [lindex $piece end] $first]
+                if {$distance < $best_distance} {
+                    set best [list $chain $piece]
+                    set best_distance $distance
+                }
+            }
+        }
+        incr start [lindex $sizes $chain]
+    }
+    dict set heads {*}$best
+}
+set path {}
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [lindex $sizes $chain]
+    if {[dict exists $heads $chain]} {
+        lappend path {*}[dict get $heads $chain]
+        incr length -[llength [dict get $heads $chain]]
+    }
+    lappend path {*}[lrange $main $start [expr {$start + $length - 1}]]
+    incr start $length
+}
+lappend path {*}[lrange $main $start end]
+puts "scan: [llength $short] short runs of the path moved to the heads of segments [dict keys $heads]"
+
 # Cuts of the path into the top segments, by dynamic programming. A segment may
-# miss its length by up to 1.5% of a chain, so as to end at a long hop or a
-# clock change rather than hold it: a long hop inside costs 1000, a clock change
-# 1 and each flop of miss 0.2.
+# miss its length by up to 1.5% of a chain, so as to end at a long hop rather
+# than hold it. A long hop inside costs 10^6, a clock change inside (a lockup
+# latch) 1, and a miss of n flops n squared, which spreads a shift of the cuts
+# over many segments.
 set count [llength $path]
 set long_hops {0}
 set clock_changes {0}
@@ -102,7 +166,6 @@ for {set i 0} {$i < $count - 1} {incr i} {
     lappend long_hops [expr {[lindex $long_hops end] + ([scan_distance $a $b] > $hop_limit)}]
     lappend clock_changes [expr {[lindex $clock_changes end] + ([lindex $a 3] ne [lindex $b 3])}]
 }
-set slack [expr {int(0.015 * $total / $chains)}]
 set layers [list [dict create 0 {0.0 0}]]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set size [lindex $sizes $chain]
@@ -114,15 +177,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             if {$end > $count || ($chain == $chains - 1 && $end != $count)} {
                 continue
             }
-            set inside [expr {1000 * ([lindex $long_hops [expr {$end - 1}]] - [lindex $long_hops $start]) \
+            set inside [expr {1000000 * ([lindex $long_hops [expr {$end - 1}]] - [lindex $long_hops $start]) \
                 + [lindex $clock_changes [expr {$end - 1}]] - [lindex $clock_changes $start] \
-                + 0.2 * abs($length - $size)}]
+                + ($length - $size) ** 2}]
             if {![dict exists $next $end] || $cost + $inside < [lindex [dict get $next $end] 0]} {
                 dict set next $end [list [expr {$cost + $inside}] $start]
             }
         }
     }
     lappend layers $next
+}
+if {![dict exists [lindex $layers end] $count]} {
+    error "no cut of $count top flops into $chains segments within $slack flops of their lengths"
 }
 set starts {}
 set end $count
@@ -168,12 +234,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend segment_path $cell
     }
 
-    # Top segment from the port net that fed the partition
+    # Top segment from the port net that fed the partition, after its port buffer
     set net [$part_in getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [scan_root_port $net] ne [$scan_in getName]} {
         set net [$scan_in getNet]
     }
-    $part_in disconnect
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$scan_in getName]]
+        $scan_in connect $net
+    }
+    if {[$part_in getNet] ne "NULL"} {
+        $part_in disconnect
+    }
     set previous {}
     set changes 0
     foreach cell $segment_path {

@@ -94,7 +94,7 @@ proc scan_sinks {net inverted} {
         } elseif {[regexp {^AND2} $master_name]} {
             set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
             set output [[$inst findITerm Y] getNet]
-            if {[$other getNet] ne "NULL" && [scan_clock_root [$other getNet]] eq "test_mode" && $output ne "NULL"} {
+            if {[$other getNet] ne "NULL" && [scan_root_port [$other getNet]] eq "test_mode" && $output ne "NULL"} {
                 lappend sinks {*}[scan_sinks $output $inverted]
             }
         }
@@ -133,7 +133,7 @@ foreach port [lsort -dictionary $ports] {
             set chain [dict get $block_chains $block_name [[$term getMTerm] getName]]
             foreach cell [dict get $chain cells] {
                 lassign $cell type clock level x y parity name
-                set clock [scan_clock_root [[$inst findITerm $clock] getNet]]
+                set clock [scan_root_port [[$inst findITerm $clock] getNet]]
                 lassign [block_point $inst $x $y] x y
                 lappend cells [list $type $clock [$inst getName] $x $y [expr {$parity ^ $inverted}] $name]
             }
@@ -142,7 +142,7 @@ foreach port [lsort -dictionary $ports] {
             continue
         }
         set master_name [[$inst getMaster] getName]
-        set clock [scan_clock_root [[$inst findITerm CLK] getNet]]
+        set clock [scan_root_port [[$inst findITerm CLK] getNet]]
         lassign [scan_location $inst] x y
         if {[string match SDFH* $master_name]} {
             set inverted [expr {!$inverted}]
@@ -182,7 +182,7 @@ foreach chain $chains {
 # Scan flops on no chain, the synchronizer stages among them
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
-        set clock [scan_clock_root [[$inst findITerm CLK] getNet]]
+        set clock [scan_root_port [[$inst findITerm CLK] getNet]]
         puts $file "unchained $clock - [string map {\\ {}} [$inst getName]]"
     }
 }
@@ -196,7 +196,7 @@ foreach {name dir} $blocks {
         }
         foreach line $unchained {
             lassign $line - clock - flop
-            puts $file "unchained [scan_clock_root [[$inst findITerm $clock] getNet]] [$inst getName] $flop"
+            puts $file "unchained [scan_root_port [[$inst findITerm $clock] getNet]] [$inst getName] $flop"
         }
     }
 }

@@ -1,0 +1,302 @@
+Scan design
+===========
+
+The tracker has 32 scan chains, one from each ``scan_in[k]`` to the matching
+``scan_out[k]`` on the west edge. Every chain has a part in the top level and
+a part in one partition, so the four partitions and the top are tested
+together through one set of ports. Each partition has eight chain segments of
+its own, which are stitched when the partition is hardened and are then fixed
+inside its abstract. The top stitches its own flops into 32 top segments and
+joins each of them to one partition segment.
+
+Chain k runs through these cells, in shift order:
+
+#. ``scan_in[k]`` and the top segment of chain k (about 210 top flops),
+#. the lockup latch ``scan_chain<k>_lockup`` in the top,
+#. segment ``k mod 8`` of partition ``u_part<k / 8>``, entered at its
+   ``scan_in[k mod 8]`` pin,
+#. the lockup latch ``scan_segment<k mod 8>_lockup`` inside the partition,
+   which drives the partition's ``scan_out[k mod 8]`` pin,
+#. the gate ``scan_out<k>_gate`` at the west edge and ``scan_out[k]``.
+
+For example, chain 19 enters at ``scan_in[19]``, shifts through top segment 19
+and ``scan_chain19_lockup``, then through segment 3 of ``u_part2`` and its
+``scan_segment3_lockup``, and leaves at ``scan_out[19]``.
+
+.. list-table:: Chains and partitions
+   :header-rows: 1
+
+   * - Chains
+     - Partition
+     - Partition segments
+   * - 0 to 7
+     - ``u_part0``
+     - 0 to 7
+   * - 8 to 15
+     - ``u_part1``
+     - 0 to 7
+   * - 16 to 23
+     - ``u_part2``
+     - 0 to 7
+   * - 24 to 31
+     - ``u_part3``
+     - 0 to 7
+
+Scan cells
+----------
+
+Synthesis maps the flops to ``DFFHQNx1``, or to ``DFFASRHQNx1`` where the
+reset is asynchronous, and the floorplan stage swaps each ``DFFHQNx1`` that is
+not on ``tck`` for an ``SDFHx1`` with ``SE`` on ``scan_en``
+(``flow/scan_flops.tcl``). ``SDFHx1`` has only the inverted output ``QN``, so
+every scan flop inverts the data that passes through it. A bit that enters at
+``scan_in[k]`` therefore leaves ``scan_out[k]`` inverted when the chain has an
+odd number of flops, and the pattern loaded into each flop alternates in
+polarity along the chain. The chain file gives the polarity at every cell.
+
+The lockup latches are ``DLLx1``, which is transparent while its clock is
+low. A latch clocked like the flop before it still holds the previous bit
+while the clock is high after a rising edge, and passes the new one only when
+the clock falls. The next flop thus gets half a period of hold margin, which
+covers the skew between clock branches that are balanced apart. A lockup
+latch adds no shift cycle.
+
+These flops are left off the chains:
+
+* the TAP and its synchronizers, on ``tck``, which is held in scan; they stay
+  ``DFFHQNx1``,
+* the reset synchronizers, which keep their asynchronous reset and are not
+  scan flops,
+* the first stage of each ``csi_sync`` (``u_bist_ctrl/u_sync_request``). They
+  stay ``SDFHx1`` with ``SI`` tied low, since a scan path from a first stage
+  would make it drive more than its second stage.
+
+Placement order and balance
+---------------------------
+
+Both levels are stitched after placement, on the placed database, by
+``flow/scan_stitch_partition.tcl`` and ``flow/scan_stitch_top.tcl``. A path
+through a set of flops is built in three steps: a nearest-neighbour walk, then
+2-opt and or-opt moves that remove every hop over 10 um where they can, then
+the same moves for every hop over 28 um. The 2 um below the specification's
+30 um leave room for the legalization of the new cells. When a hop over 28 um
+is left, the walk is started again from each corner of the flops' bounding
+box, and the path with the fewest long hops is kept. A hop is measured between
+cell centres, as the sum of its horizontal and vertical distance.
+
+The partition's flops are first cut into eight compact clusters of equal
+size, within one flop, by recursive bisection across the longer side of each
+cluster's bounding box. Each cluster becomes one segment, with its path
+starting at the flop nearest the segment's ``scan_in`` pin on the south edge.
+
+The top's flops do not fill a compact region. They lie in the west column,
+the centre, and the north and south bands around the partitions, and some
+groups are far from any other. The stitcher therefore finds the groups that
+hops of at most 28 um can join, builds one path through each, and joins the
+paths into one, taking the nearest group next and starting at ``scan_in[0]``.
+Where a cell on the other clock is nearer than one on the same clock, the walk
+counts it 5 um further away, which keeps the clock changes few.
+
+Each top segment k is sized so that its chain, top and partition segment
+together, comes within one flop of the mean length. The path is then cut into
+the 32 segments by dynamic programming. A segment may miss its size by up to
+1.5% of a chain, so that every cut that can fall on a hop over 28 um does. A
+miss of n flops costs n squared, which spreads the shift over many segments,
+and a clock change inside a segment costs about as much as a miss of one
+flop.
+
+A run of the path between two hops over 28 um that is shorter than a segment
+cannot be cut out on its own. It is moved to the head of the segment whose
+first flop is nearest to it, where it costs one long hop instead of two. That
+hop is longer than 30 um, and the check reports it. The cure is in the
+placement: no top scan flop should be more than 30 um from every other one.
+
+Lockup latches
+--------------
+
+Each lockup latch takes the clock pin net of the flop before it, which is the
+same leaf of the tree, gated or not. There is one at the end of every
+partition segment (8 per partition, 32 in the four copies), one at the end of
+every top segment (32), and one at each change between ``aclk`` and ``clk``
+inside a top segment (``scan_chain<k>_change<n>_lockup``). Every hop between a
+partition's clock branch and the top's, or between the two clocks, thus
+starts at a lockup latch. All their names contain ``lockup``, which is how the
+sign-off configuration allows them as latches.
+
+The scan_out gates
+------------------
+
+Each ``scan_out[k]`` is driven by an ``AND2x2`` next to its port, with
+``test_mode`` on its second input. The ports are therefore low in functional
+and BIST use, and only the shift and capture modes time the path from the
+partition's last lockup latch to the port. That path leaves the latch on the
+falling edge and can be almost 600 um long from ``u_part3``, which fits the
+100 MHz shift period but not the 850 MHz port budget.
+
+Flow
+----
+
+.. list-table:: Scan steps of the flow
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Reads
+     - Writes
+   * - Scan flops
+     - ``flow/scan_flops.tcl``, in the floorplan stage
+     - synthesized netlist
+     - ``SDFHx1`` flops with ``SI`` tied low
+   * - Partition chains
+     - ``flow/scan_stitch_partition.tcl``
+     - ``build/csi_partition/place.odb``
+     - ``scan.odb``, ``scan.v``
+   * - Partition chain file
+     - ``flow/write_chains.tcl``
+     - ``build/csi_partition/scan.odb``
+     - ``scan_chains.txt``
+   * - Top chains
+     - ``flow/scan_stitch_top.tcl``
+     - ``build/csi_tracker/place.odb``, the partition's chain file
+     - ``scan.odb``, ``scan.v``
+   * - Top chain file
+     - ``flow/write_chains.tcl``
+     - ``build/csi_tracker/scan.odb``, the partition's chain file
+     - ``scan_chains.txt``
+
+The scripts take their input and output from ``SCAN_INPUT``, ``SCAN_OUTPUT``
+and ``SCAN_CHAINS`` when these are set. The clock tree stage reads
+``scan.odb``, and the partition's abstract is written from it or a later
+stage, since the abstract must show the scan ports driven. ``write_chains.tcl``
+traces the chains through buffers and inverters, so it can be run again on the
+final database to write the hand-off file, with ``SCAN_CHAINS`` naming the
+same file in both build directories.
+
+Chain file
+----------
+
+The chain file is plain text with one record per line and fields separated
+by spaces. Lines that begin with ``#`` are comments. The first line says
+which script wrote the file and from which database.
+
+.. list-table:: Records of the chain file
+   :header-rows: 1
+
+   * - Record
+     - Fields
+   * - ``design``
+     - name of the level
+   * - ``chain``
+     - chain number, scan input port, scan output port, flops, lockup latches,
+       polarity at the scan output (1 when inverted)
+   * - ``cell``
+     - position from the scan input (from 0), ``flop`` or ``lockup``, clock
+       port, hardened block instance or ``-`` for the level's own cells, x and
+       y of the cell centre in um, polarity at the cell's output, instance name
+   * - ``unchained``
+     - clock port, block instance or ``-``, instance name of a scan flop that
+       is on no chain
+
+The ``cell`` records of a chain follow its ``chain`` record in shift order.
+The polarity of a cell is 1 when the value at its output is the inverse of the
+bit that entered at ``scan_in``. Instance names are those of the netlist of
+the level (or of the block, when the block column names one), without
+Verilog escapes. Coordinates of partition cells in the top file are in the
+top's coordinates, after the partition's placement and orientation.
+
+A short extract of a top file, from chain 19::
+
+   chain 19 scan_in[19] scan_out[19] 1531 2 1
+   cell 0 flop clk - 500.823 11.745 1 u_pmi/u_correlator.s3_re_carry[17]_reg
+   cell 1 flop clk - 500.013 12.015 0 u_pmi/u_correlator.s3_im_sum[19]_reg
+   ...
+   cell 227 lockup clk - 445.311 15.525 1 scan_chain19_lockup
+   cell 228 flop clk u_part2 656.991 101.115 0 u_update/v_flat[964]_reg
+   ...
+   cell 1532 lockup clk u_part2 645.921 155.925 1 scan_segment3_lockup
+
+Checks
+------
+
+``scripts/check_scan.py`` reads a chain file and checks the scan targets of
+the specification: the number of chains, each chain within 2% of the mean
+length, no hop over 30 um between two cells of one level, a lockup latch at
+the start of every hop that changes level or clock, each lockup latch on the
+clock of the flop before it, each chain ending on a lockup latch, chain k
+running through ``u_part<k / 8>``, and every scan flop either on a chain or a
+synchronizer stage. It prints a table of the chains and fails on any miss or
+any line that it cannot read::
+
+   python3 scripts/check_scan.py build/csi_partition/scan_chains.txt --count 8 --spread 1
+   python3 scripts/check_scan.py build/csi_tracker/scan_chains.txt --count 32
+
+``scripts/scan_shift_sim.py`` writes Verilog models of the kit's cells from
+their Liberty functions (by Yosys ``read_liberty``), adds its own model of the
+``ICGx`` clock gates, whose state table ``read_liberty`` leaves out, and
+builds the netlist of a level with ``tests/scan/scan_shift_tb.sv`` in
+Verilator. The testbench holds ``scan_en`` and ``test_mode`` high, runs
+``clk`` and ``aclk`` together at 100 MHz with ``tck`` held, drives a random
+bit into every ``scan_in`` each cycle, and reads every ``scan_out`` just
+before the rising edge. Each chain must return every bit exactly its length
+in cycles later, inverted when the chain file says so, for 200 cycles after
+the chain has filled. The top is simulated with the partition netlist below
+it::
+
+   python3 scripts/scan_shift_sim.py --level csi_partition --netlist build/csi_partition/scan.v \
+       --chains build/csi_partition/scan_chains.txt --work build/csi_partition/scan_sim
+   python3 scripts/scan_shift_sim.py --level csi_tracker --netlist build/csi_tracker/scan.v \
+       --netlist build/csi_partition/scan.v --chains build/csi_tracker/scan_chains.txt \
+       --work build/csi_tracker/scan_sim
+
+``tests/scan/test_check_scan.py`` runs the check on a generated chain file
+and on copies that break one rule each, and ``tests/scan/test_scan_shift_sim.py``
+runs the simulation on a level's chain file and on copies that misstate one
+chain's length or polarity. Each copy must fail.
+
+Results
+-------
+
+Both levels were stitched on their placed databases (``place.odb``), the top
+with the abstract and chain file of the same partition. Each level was checked
+on the chain file and the netlist written from its stitched database, the top
+with four copies of the partition's netlist below it.
+
+.. list-table:: Scan results
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Partition
+     - Top
+   * - Scan flops
+     -
+     - 11,935
+     - 7,660 and 4 x 11,935
+   * - Flops off the chains
+     - synchronizer stages only
+     - none
+     - 2 (``u_sync_request`` first stage)
+   * - Chain lengths
+     - within 2% of the mean
+     - 1,491 to 1,492
+     - 1,716 to 1,745 (0.88%)
+   * - Longest hop
+     - 30 um
+     - 27.9 um
+     - 151.3 um (2 hops over 30 um)
+   * - Lockup latches
+     -
+     - 8
+     - 73 (41 in the top, 9 of them at clock changes)
+   * - Shift simulation
+     - every chain flushes
+     - 8 of 8
+     - 32 of 32
+
+The two long hops in the top join a group of AXI registers in the west column
+that lies more than 30 um from any other top scan flop to the rest of its
+segment: 54 write address, data and strobe registers (151.3 um, 82.9 um from
+the nearest other top scan flop) and 12 read data registers (33.4 um). They
+are placed by the AXI ports, and the west column holds no other scan flops
+near them. Placing them within 30 um of other top flops, for example with the
+rest of the AXI registers, removes both hops.

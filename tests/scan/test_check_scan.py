@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""scripts/check_scan.py on a clean chain file and on broken copies of it."""
+
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CHECK = os.path.join(ROOT, "scripts", "check_scan.py")
+
+
+def chain_lines(index, top_flops, block_flops):
+    """One chain in the layout of the design: a top segment and its lockup,
+    then a partition segment and its lockup, with cells 1 um apart."""
+    block = f"u_part{index // 8}"
+    cells = []
+    y = 10.0 * index
+    for n in range(top_flops):
+        cells.append(["flop", "clk", "-", 1.0 * n, y, f"top_{index}_{n}_reg"])
+    cells.append(["lockup", "clk", "-", 1.0 * top_flops, y, f"scan_chain{index}_lockup"])
+    for n in range(block_flops):
+        cells.append(["flop", "clk", block, 200.0 + n, y, f"u_update/v_{index}_{n}_reg"])
+    cells.append(["lockup", "clk", block, 200.0 + block_flops, y, f"scan_segment{index % 8}_lockup"])
+
+    lines = []
+    inverted = 0
+    for position, (kind, clock, level, x, y, name) in enumerate(cells):
+        inverted ^= kind == "flop"
+        lines.append(f"cell {position} {kind} {clock} {level} {x:.3f} {y:.3f} {inverted} {name}")
+    flops = top_flops + block_flops
+    header = f"chain {index} scan_in[{index}] scan_out[{index}] {flops} 2 {inverted}"
+    return [header] + lines
+
+
+def chain_file(block_flops=None):
+    block_flops = block_flops or {}
+    lines = ["# Scan chains of csi_tracker, written by tests/scan/test_check_scan.py", "design csi_tracker"]
+    for index in range(32):
+        lines += chain_lines(index, 10, block_flops.get(index, 40))
+    lines.append("unchained clk - u_bist_ctrl/u_sync_request.stage1[0]_reg")
+    return lines
+
+
+def run(lines, *options):
+    with tempfile.NamedTemporaryFile("w", suffix=".txt", delete=False) as file:
+        file.write("\n".join(lines) + "\n")
+    try:
+        result = subprocess.run([sys.executable, CHECK, file.name, "--count", "32", *options],
+                                capture_output=True, text=True)
+    finally:
+        os.unlink(file.name)
+    return result.returncode, result.stdout + result.stderr
+
+
+def expect(name, lines, passes, message=None, options=()):
+    code, output = run(lines, *options)
+    if (code == 0) != passes or (message and message not in output):
+        print(output)
+        raise SystemExit(f"{name}: exit code {code}, expected {'pass' if passes else 'failure'}"
+                         + (f" with '{message}'" if message else ""))
+    print(f"{name}: {'passed' if code == 0 else 'failed'} as expected")
+
+
+def main():
+    clean = chain_file()
+    expect("clean", clean, True)
+
+    # One chain 10% long
+    expect("unbalanced", chain_file({5: 45}), False, "from the mean")
+    expect("spread", chain_file({5: 41}), False, "apart", ("--spread", "0"))
+
+    # A top flop moved 40 um away from its neighbours
+    long_hop = [line.replace(" 3.000 50.000 ", " 3.000 90.000 ") if " top_5_3_reg" in line else line
+                for line in clean]
+    expect("long hop", long_hop, False, "hop of 41.0 um")
+
+    # The top lockup latch of chain 2 replaced by a flop
+    no_lockup = []
+    for line in clean:
+        if line.endswith("scan_chain2_lockup"):
+            line = line.replace(" lockup clk ", " flop clk ").replace("scan_chain2_lockup", "top_2_x_reg")
+        if line.startswith("chain 2 "):
+            line = "chain 2 scan_in[2] scan_out[2] 51 1 1"
+        no_lockup.append(line)
+    expect("missing lockup", no_lockup, False, "has no lockup latch")
+
+    # The last lockup latch of chain 4 on the top's clock branch
+    foreign = [line.replace(" lockup clk u_part0 ", " lockup clk - ") if line.endswith("scan_segment4_lockup")
+               else line for line in clean]
+    expect("lockup clock", foreign, False, "is not on the clock of")
+
+    # A chain through the wrong partition
+    first = clean.index("chain 1 scan_in[1] scan_out[1] 50 2 0")
+    wrong_block = [line.replace(" u_part0 ", " u_part1 ") for line in clean[:first]] + clean[first:]
+    expect("wrong partition", wrong_block, False, "not u_part0")
+
+    # A synchronizer first stage on a chain and a flop left off
+    sync = [line.replace("top_7_0_reg", "u_bist_ctrl/u_sync_request.stage1[1]_reg") for line in clean]
+    expect("synchronizer", sync, False, "synchronizer flop")
+    expect("unchained", clean + ["unchained clk - u_pmi/metric_reg"], False, "is on no chain")
+    expect("tck off the chains", clean + ["unchained tck - u_tap/ir_shift_reg"], True)
+    tck = [line.replace(" flop clk - 4.000 30.000 ", " flop tck - 4.000 30.000 ") for line in clean]
+    expect("tck on a chain", tck, False, "held in scan")
+
+    # A line that is not understood
+    expect("unparsed", clean + ["cell 0 flop clk"], False, "line not understood")
+    expect("too few chains", clean[:2 + 53 * 31], False, "31 chains, 32 required")
+
+
+if __name__ == "__main__":
+    main()
