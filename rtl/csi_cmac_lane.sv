@@ -1,9 +1,9 @@
 // Complex multiply-accumulate lane of the update array.
 // A covariance term h[j]^* h[i] or an update term R'[i][k] Q[k][j] enters each cycle and
-// passes through four stages: operands, carry-save products, the complex term, and a
-// 41-bit add. Covariance sums go back to the array's R
-// entries, update sums stay in the lane's own accumulator P, which starts each dot
-// product from Q[i][j] and the rounding bit so that V needs only a shift and a clamp.
+// passes through four stages: operands, carry-save products, the complex term, and the
+// add. Covariance sums go back to the array's R entries, update sums stay in the lane's
+// own 41-bit accumulator P, which starts each dot product from Q[i][j] and the rounding
+// bit so that V needs only a shift and a clamp.
 module csi_cmac_lane #(
     parameter int TAG_WIDTH = 6
 ) (
@@ -22,11 +22,16 @@ module csi_cmac_lane #(
     input  logic [15:0]          b_im,
     input  logic [2:0]           step,
 
+    output logic [TAG_WIDTH-1:0] read_tag,
+    input  logic                 read_hold,
+    input  logic [31:0]          read_re,
+    input  logic [31:0]          read_im,
+    output logic [31:0]          held_re,
+    output logic [31:0]          held_im,
+
     output logic                 sum_valid,
     output logic                 sum_first,
     output logic [TAG_WIDTH-1:0] sum_tag,
-    input  logic [31:0]          sum_in_re,
-    input  logic [31:0]          sum_in_im,
     output logic [31:0]          sum_out_re,
     output logic [31:0]          sum_out_im,
 
@@ -38,13 +43,13 @@ module csi_cmac_lane #(
 
     localparam int TERM = 35;
     localparam int ACC = 41;
+    localparam int LOW = 20;
 
     // stage valid and tags
     logic [2:0]           stage_valid;
     logic [2:0]           stage_update;
     logic [2:0]           stage_first;
     logic [2:0]           stage_last;
-    logic                 stage_conj;
     logic [TAG_WIDTH-1:0] stage_tag [3];
 
     always_ff @(posedge clk) begin
@@ -60,29 +65,15 @@ module csi_cmac_lane #(
         stage_update <= {stage_update[1:0], issue_update};
         stage_first <= {stage_first[1:0], issue_first};
         stage_last <= {stage_last[1:0], issue_last};
-        stage_conj <= issue_conj;
         stage_tag[0] <= issue_tag;
         stage_tag[1] <= stage_tag[0];
         stage_tag[2] <= stage_tag[1];
     end
 
-    // operands
-    logic signed [17:0] op_a_re;
-    logic signed [17:0] op_a_im;
-    logic signed [15:0] op_b_re;
-    logic signed [15:0] op_b_im;
-
-    always_ff @(posedge clk) begin
-        op_a_re <= a_re;
-        op_a_im <= a_im;
-        op_b_re <= b_re;
-        op_b_im <= b_im;
-    end
-
     // products
-    // Each part of the complex term is a sum of two products, kept in carry-save form
-    // in the multipliers' own register. a * b gives p0 - p1 and p2 + p3, conj(a) * b
-    // gives p0 + p1 and p2 - p3.
+    // The multipliers register the operands on issue and keep each part of the complex
+    // term as a sum of two products in carry-save form. a * b gives p0 - p1 and p2 + p3,
+    // conj(a) * b gives p0 + p1 and p2 - p3.
     logic [TERM-1:0] real_sum;
     logic [TERM-1:0] real_carry;
     logic [TERM-1:0] imag_sum;
@@ -95,9 +86,10 @@ module csi_cmac_lane #(
         .WIDTH   (TERM)
     ) u_real (
         .clk    (clk),
-        .a      ({op_a_im, op_a_re}),
-        .b      ({op_b_im, op_b_re}),
-        .negate ({!stage_conj, 1'b0}),
+        .load   (issue_valid),
+        .a      ({a_im, a_re}),
+        .b      ({b_im, b_re}),
+        .negate ({!issue_conj, 1'b0}),
         .sum    (real_sum),
         .carry  (real_carry)
     );
@@ -109,23 +101,37 @@ module csi_cmac_lane #(
         .WIDTH   (TERM)
     ) u_imag (
         .clk    (clk),
-        .a      ({op_a_im, op_a_re}),
-        .b      ({op_b_re, op_b_im}),
-        .negate ({stage_conj, 1'b0}),
+        .load   (issue_valid),
+        .a      ({a_im, a_re}),
+        .b      ({b_re, b_im}),
+        .negate ({issue_conj, 1'b0}),
         .sum    (imag_sum),
         .carry  (imag_carry)
     );
 
     // update start value
     // Q[i][j] * 2^(17+s) + 2^(16+s) is kept as ({Q, 1} << s), placed at bit 16 when used.
-    // The first term's b operand is Q[i][j] itself.
+    // The first term's b operand is Q[i][j] itself. The lane keeps its own copy of s and
+    // shifts a cycle after issue, because s steers every bit of the start value and of
+    // the clamp.
+    logic signed [16:0] start_raw_re;
+    logic signed [16:0] start_raw_im;
+    logic [2:0]         start_step;
     logic signed [23:0] start_re;
     logic signed [23:0] start_im;
 
     always_ff @(posedge clk) begin
+        if (issue_valid && issue_update && issue_first) begin
+            start_raw_re <= {b_re, 1'b1};
+            start_raw_im <= {b_im, 1'b1};
+            start_step <= step;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (stage_valid[0] && stage_update[0] && stage_first[0]) begin
-            start_re <= 24'($signed({op_b_re, 1'b1})) <<< step;
-            start_im <= 24'($signed({op_b_im, 1'b1})) <<< step;
+            start_re <= 24'(start_raw_re) <<< start_step;
+            start_im <= 24'(start_raw_im) <<< start_step;
         end
     end
 
@@ -138,75 +144,142 @@ module csi_cmac_lane #(
         term_im <= imag_sum + imag_carry;
     end
 
-    // accumulate
-    logic signed [ACC-1:0] accumulator_re;
-    logic signed [ACC-1:0] accumulator_im;
-    logic signed [ACC-1:0] addend_re;
-    logic signed [ACC-1:0] addend_im;
-    logic signed [ACC-1:0] total_re;
-    logic signed [ACC-1:0] total_im;
+    // accumulator and addend
+    // P is kept as a low and a high half, and the carry out of the low half enters the
+    // high half one term later, so that no add in the loop is wider than 21 bits. The
+    // same register takes every other addend a cycle ahead (the start value, zero, or
+    // the R entry of read_tag, read by the array a cycle later), so the choice is made
+    // behind the add rather than in front of it. The scaling pass reads through it too.
+    localparam int HIGH = ACC - LOW;
+
+    logic [LOW-1:0]  low_re;
+    logic [LOW-1:0]  low_im;
+    logic [HIGH-1:0] high_re;
+    logic [HIGH-1:0] high_im;
+    logic            carry_re;
+    logic            carry_im;
+    logic [LOW:0]    low_sum_re;
+    logic [LOW:0]    low_sum_im;
+    logic [HIGH:0]   high_sum_re;
+    logic [HIGH:0]   high_sum_im;
+    logic [ACC-1:0]  term_wide_re;
+    logic [ACC-1:0]  term_wide_im;
+    logic [ACC-1:0]  load_re;
+    logic [ACC-1:0]  load_im;
+    logic            keep_sum;
+
+    assign read_tag = stage_tag[0];
+    assign term_wide_re = ACC'(term_re);
+    assign term_wide_im = ACC'(term_im);
+    assign low_sum_re = (LOW + 1)'(low_re) + (LOW + 1)'(term_wide_re[LOW-1:0]);
+    assign low_sum_im = (LOW + 1)'(low_im) + (LOW + 1)'(term_wide_im[LOW-1:0]);
+
+    // The carry-in sits in an extra low bit, so that each half is a single adder.
+    assign high_sum_re = {high_re, 1'b1} + {term_wide_re[ACC-1:LOW], carry_re};
+    assign high_sum_im = {high_im, 1'b1} + {term_wide_im[ACC-1:LOW], carry_im};
+
+    assign keep_sum = !read_hold && stage_update[1] && !stage_first[1];
 
     always_comb begin
-        if (stage_update[2]) begin
-            if (stage_first[2]) begin
-                addend_re = ACC'(start_re) <<< 16;
-                addend_im = ACC'(start_im) <<< 16;
-            end
-            else begin
-                addend_re = accumulator_re;
-                addend_im = accumulator_im;
-            end
+        if (!read_hold && stage_first[1]) begin
+            load_re = stage_update[1] ? ACC'(start_re) << 16 : '0;
+            load_im = stage_update[1] ? ACC'(start_im) << 16 : '0;
         end
         else begin
-            if (stage_first[2]) begin
-                addend_re = '0;
-                addend_im = '0;
-            end
-            else begin
-                addend_re = ACC'($signed(sum_in_re));
-                addend_im = ACC'($signed(sum_in_im));
-            end
+            load_re = ACC'($signed(read_re));
+            load_im = ACC'($signed(read_im));
         end
-        total_re = addend_re + ACC'(term_re);
-        total_im = addend_im + ACC'(term_im);
     end
 
+    always_ff @(posedge clk) begin
+        if (read_hold || stage_valid[1]) begin
+            if (keep_sum) begin
+                low_re <= low_sum_re[LOW-1:0];
+                low_im <= low_sum_im[LOW-1:0];
+                carry_re <= low_sum_re[LOW];
+                carry_im <= low_sum_im[LOW];
+                high_re <= high_sum_re[HIGH:1];
+                high_im <= high_sum_im[HIGH:1];
+            end
+            else begin
+                low_re <= load_re[LOW-1:0];
+                low_im <= load_im[LOW-1:0];
+                carry_re <= 1'b0;
+                carry_im <= 1'b0;
+                high_re <= load_re[ACC-1:LOW];
+                high_im <= load_im[ACC-1:LOW];
+            end
+        end
+    end
+
+    assign held_re = {high_re[31-LOW:0], low_re};
+    assign held_im = {high_im[31-LOW:0], low_im};
+
+    // covariance sum
     assign sum_valid = stage_valid[2] && !stage_update[2];
     assign sum_first = stage_first[2];
     assign sum_tag = stage_tag[2];
-    assign sum_out_re = total_re[31:0];
-    assign sum_out_im = total_im[31:0];
+    assign sum_out_re = held_re + term_re[31:0];
+    assign sum_out_im = held_im + term_im[31:0];
+
+    // last sum of a dot product, bits 17 up
+    logic [HIGH-1:0] last_high_re;
+    logic [HIGH-1:0] last_high_im;
+    logic            last_carry_re;
+    logic            last_carry_im;
+    logic [LOW-18:0] last_low_re;
+    logic [LOW-18:0] last_low_im;
 
     always_ff @(posedge clk) begin
-        if (stage_valid[2] && stage_update[2]) begin
-            accumulator_re <= total_re;
-            accumulator_im <= total_im;
+        if (stage_valid[2] && stage_update[2] && stage_last[2]) begin
+            last_high_re <= high_sum_re[HIGH:1];
+            last_high_im <= high_sum_im[HIGH:1];
+            last_carry_re <= low_sum_re[LOW];
+            last_carry_im <= low_sum_im[LOW];
+            last_low_re <= low_sum_re[LOW-1:17];
+            last_low_im <= low_sum_im[LOW-1:17];
         end
     end
 
     // V = sat(P >>> (17 + s), 20)
-    logic                 finish;
-    logic [TAG_WIDTH-1:0] finish_tag;
+    // The pending carry is added in the cycle after the last term, and the clamp
+    // follows from a register a cycle later.
+    logic                    finish;
+    logic [TAG_WIDTH-1:0]    finish_tag;
+    logic                    result;
+    logic [TAG_WIDTH-1:0]    result_tag_held;
+    logic signed [ACC-18:0]  final_re;
+    logic signed [ACC-18:0]  final_im;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             finish <= 1'b0;
+            result <= 1'b0;
         end
         else begin
             finish <= stage_valid[2] && stage_update[2] && stage_last[2];
+            result <= finish;
         end
     end
 
     always_ff @(posedge clk) begin
         finish_tag <= stage_tag[2];
+        result_tag_held <= finish_tag;
+    end
+
+    always_ff @(posedge clk) begin
+        if (finish) begin
+            final_re <= {last_high_re + HIGH'(last_carry_re), last_low_re};
+            final_im <= {last_high_im + HIGH'(last_carry_im), last_low_im};
+        end
     end
 
     localparam logic signed [ACC-18:0] V_MAX = (ACC - 17)'(524287);
     localparam logic signed [ACC-18:0] V_MIN = -(ACC - 17)'(524288);
 
-    function automatic logic [19:0] clamp(logic signed [ACC-1:0] value, logic [2:0] shift);
+    function automatic logic [19:0] clamp(logic signed [ACC-18:0] value, logic [2:0] shift);
         logic signed [ACC-18:0] scaled;
-        scaled = (ACC - 17)'(value >>> 17) >>> shift;
+        scaled = value >>> shift;
         if (scaled > V_MAX) begin
             return 20'h7FFFF;
         end
@@ -216,9 +289,9 @@ module csi_cmac_lane #(
         return scaled[19:0];
     endfunction
 
-    assign result_valid = finish;
-    assign result_tag = finish_tag;
-    assign result_re = clamp(accumulator_re, step);
-    assign result_im = clamp(accumulator_im, step);
+    assign result_valid = result;
+    assign result_tag = result_tag_held;
+    assign result_re = clamp(final_re, start_step);
+    assign result_im = clamp(final_im, start_step);
 
 endmodule

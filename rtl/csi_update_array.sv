@@ -36,7 +36,6 @@ module csi_update_array #(
     localparam int GROUPS = (4 + LANES - 1) / LANES;
     localparam int UPDATE_CYCLES = 64 * GROUPS;
     localparam int TAG = 6;
-    localparam int CYCLE_BITS = $clog2(ACC_CYCLES);
     localparam int LAST_LANE = 3 % LANES;
     localparam int LAST_ROUND = 7 * GROUPS + 3 / LANES;
 
@@ -118,6 +117,30 @@ module csi_update_array #(
     assign issue_end = accept ? subband_last : snap_last_held;
     assign scaling = phase == PHASE_SCALE;
     assign acc_done = phase == PHASE_READY;
+
+    // The scaling pass picks an entry, reads it into the lane a cycle later and writes it
+    // back shifted a cycle after that. Its last write falls in the second ready cycle,
+    // still ahead of the update's first R' read.
+    logic       scale_read;
+    logic       scale_write;
+    logic [5:0] scale_read_cycle;
+    logic [5:0] scale_cycle;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            scale_read <= 1'b0;
+            scale_write <= 1'b0;
+        end
+        else begin
+            scale_read <= scaling;
+            scale_write <= scale_read;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        scale_read_cycle <= count[5:0];
+        scale_cycle <= scale_read_cycle;
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -282,9 +305,7 @@ module csi_update_array #(
     logic           select_last;
     logic           select_lower;
     logic [TAG-1:0] select_tag;
-    logic [5:0]     select_entry;
-    logic [2:0]     select_inner;
-    logic [1:0]     select_group;
+    logic [35:0]    select_entry;
 
     assign update_round = count[7:3];
     assign update_term = count[2:0];
@@ -299,9 +320,9 @@ module csi_update_array #(
             select_last <= update_term == 3'd7;
             select_lower <= update_row > update_inner;
             select_tag <= TAG'(update_round);
-            select_entry <= ENTRY[{update_row, update_inner}];
-            select_inner <= update_inner;
-            select_group <= update_group;
+            for (int m = 0; m < 36; m++) begin
+                select_entry[m] <= ENTRY[{update_row, update_inner}] == 6'(m);
+            end
         end
         else if (issue_accumulate) begin
             select_update <= 1'b0;
@@ -321,9 +342,17 @@ module csi_update_array #(
     logic [17:0] update_a_im;
     logic        update_conj;
 
-    assign entry_im = r_im[select_entry][18:0];
+    // select_entry is one-hot, as it fans out to 37 bits of all 36 entries.
+    always_comb begin
+        entry_im = '0;
+        update_a_re = '0;
+        for (int m = 0; m < 36; m++) begin
+            entry_im = entry_im | (r_im[m][18:0] & {19{select_entry[m]}});
+            update_a_re = update_a_re | (r_re[m][17:0] & {18{select_entry[m]}});
+        end
+    end
+
     assign entry_exact = entry_im[18];
-    assign update_a_re = r_re[select_entry][17:0];
     assign update_a_im = entry_im[17:0] ^ {18{select_lower && !entry_exact}};
     assign update_conj = select_lower && entry_exact;
 
@@ -341,14 +370,22 @@ module csi_update_array #(
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         // covariance entry of this lane
-        logic       select_valid;
-        logic [2:0] select_row;
-        logic [2:0] select_column;
-        logic [5:0] entry;
-        logic [1:0] update_column;
+        logic        select_valid;
+        logic [2:0]  select_row;
+        logic [2:0]  select_column;
+        logic [5:0]  entry;
+        logic [4:0]  update_half;
+        logic [31:0] q_pick;
 
         assign entry = 6'(issue_cycle * LANES + l);
-        assign update_column = 2'(select_group * LANES + l);
+        assign update_half = {2'(update_group * LANES + l), update_inner};
+
+        // Q[k][j] is picked by a one-hot register over the 32 stored halves.
+        always_ff @(posedge clk) begin
+            if (phase == PHASE_UPDATE) begin
+                q_pick <= 32'(1) << update_half;
+            end
+        end
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -374,11 +411,14 @@ module csi_update_array #(
         logic [15:0] b_re;
         logic [15:0] b_im;
         logic        conj;
-        logic [63:0] q_pair;
         logic [31:0] q_value;
 
-        assign q_pair = q_words[{update_column, select_inner[2:1]}];
-        assign q_value = select_inner[0] ? q_pair[63:32] : q_pair[31:0];
+        always_comb begin
+            q_value = '0;
+            for (int h = 0; h < 32; h++) begin
+                q_value = q_value | (q_words[h / 2][32 * (h % 2) +: 32] & {32{q_pick[h]}});
+            end
+        end
 
         always_comb begin
             if (select_update) begin
@@ -397,32 +437,52 @@ module csi_update_array #(
             end
         end
 
-        // covariance read for the lane's add stage or the scaling pass
-        logic [31:0] own_re [ACC_CYCLES];
-        logic [31:0] own_im [ACC_CYCLES];
-        logic [5:0]  read_cycle;
-        logic [31:0] read_re;
-        logic [31:0] read_im;
-        logic [17:0] scaled_re;
-        logic [17:0] scaled_im;
-        logic        exact_im;
+        // covariance read for the lane's addend or the scaling pass
+        // The entry is picked by a one-hot register, decoded a cycle ahead, because the
+        // pick fans out to all 64 bits of 18 entries.
+        logic [31:0]           own_re [ACC_CYCLES];
+        logic [31:0]           own_im [ACC_CYCLES];
+        logic [TAG-1:0]        read_tag;
+        logic [5:0]            pick_cycle;
+        logic [ACC_CYCLES-1:0] pick;
+        logic [31:0]           read_re;
+        logic [31:0]           read_im;
+        logic [31:0]           held_re;
+        logic [31:0]           held_im;
+        logic [17:0]           scaled_re;
+        logic [17:0]           scaled_im;
+        logic                  exact_im;
 
         for (genvar c = 0; c < ACC_CYCLES; c++) begin : g_own
             assign own_re[c] = r_re[c * LANES + l];
             assign own_im[c] = r_im[c * LANES + l];
         end
 
-        assign read_cycle = scaling ? count[5:0] : sum_tag[l];
-        assign read_re = own_re[read_cycle[CYCLE_BITS-1:0]];
-        assign read_im = own_im[read_cycle[CYCLE_BITS-1:0]];
-        assign scaled_re = 18'($signed(read_re) >>> exponent);
-        assign scaled_im = 18'($signed(read_im) >>> exponent);
-        assign exact_im = (read_im & ~(32'hFFFF_FFFF << exponent)) == '0;
+        assign pick_cycle = scaling ? count[5:0] : read_tag;
 
-        assign write_valid[l] = sum_valid[l] || scaling;
-        assign write_cycle[l] = read_cycle;
-        assign write_re[l] = scaling ? 32'($signed(scaled_re)) : sum_out_re[l];
-        assign write_im[l] = scaling ? {13'd0, exact_im, scaled_im} : sum_out_im[l];
+        always_ff @(posedge clk) begin
+            for (int c = 0; c < ACC_CYCLES; c++) begin
+                pick[c] <= pick_cycle == 6'(c);
+            end
+        end
+
+        always_comb begin
+            read_re = '0;
+            read_im = '0;
+            for (int c = 0; c < ACC_CYCLES; c++) begin
+                read_re = read_re | (own_re[c] & {32{pick[c]}});
+                read_im = read_im | (own_im[c] & {32{pick[c]}});
+            end
+        end
+
+        assign scaled_re = 18'($signed(held_re) >>> exponent);
+        assign scaled_im = 18'($signed(held_im) >>> exponent);
+        assign exact_im = (held_im & ~(32'hFFFF_FFFF << exponent)) == '0;
+
+        assign write_valid[l] = sum_valid[l] || scale_write;
+        assign write_cycle[l] = scale_write ? scale_cycle : sum_tag[l];
+        assign write_re[l] = scale_write ? 32'($signed(scaled_re)) : sum_out_re[l];
+        assign write_im[l] = scale_write ? {13'd0, exact_im, scaled_im} : sum_out_im[l];
 
         // diagonal sums seen by this lane
         logic is_diagonal;
@@ -454,11 +514,15 @@ module csi_update_array #(
             .b_re         (b_re),
             .b_im         (b_im),
             .step         (step),
+            .read_tag     (read_tag),
+            .read_hold    (scale_read),
+            .read_re      (read_re),
+            .read_im      (read_im),
+            .held_re      (held_re),
+            .held_im      (held_im),
             .sum_valid    (sum_valid[l]),
             .sum_first    (sum_first[l]),
             .sum_tag      (sum_tag[l]),
-            .sum_in_re    (read_re),
-            .sum_in_im    (read_im),
             .sum_out_re   (sum_out_re[l]),
             .sum_out_im   (sum_out_im[l]),
             .result_valid (result_valid[l]),
@@ -493,13 +557,21 @@ module csi_update_array #(
         end
     end
 
+    // The exponent is registered, as it steers the scaling shifters of every lane. The
+    // drain leaves it a cycle to settle before the first scaled write.
+    logic [3:0] exponent_next;
+
     always_comb begin
-        exponent = '0;
+        exponent_next = '0;
         for (int b = 17; b < 31; b++) begin
             if (diagonal_or[b]) begin
-                exponent = 4'(b - 16);
+                exponent_next = 4'(b - 16);
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        exponent <= exponent_next;
     end
 
     // update result V
