@@ -84,15 +84,28 @@ module csi_candidate_eval (
     assign second_entry = (eval_rank == 2'd1) ? pass : pass + 2'd1;
     assign second = store[{second_entry, 2'b00}];
 
+    // Every metric is base + 2 Re(conj(j^n) D), with D = C(l) at rank 1,
+    // C(l) - C(l') at rank 2, C(l') at rank 3 and zero at rank 4. The rank
+    // picks the operands here, so that stage 2 only adds.
+    logic [22:0]        power;
+    logic signed [22:0] cross_re;
+    logic signed [22:0] cross_im;
+    logic [22:0]        power2;
+    logic signed [22:0] cross2_re;
+    logic signed [22:0] cross2_im;
+
+    assign {power, cross_re, cross_im} = store[0];
+    assign {power2, cross2_re, cross2_im} = second;
+
     logic               e1_valid;
     logic               e1_last;
     logic [5:0]         e1_index;
-    logic [22:0]        e1_power;
-    logic signed [22:0] e1_cross_re;
-    logic signed [22:0] e1_cross_im;
-    logic [22:0]        e1_power2;
-    logic signed [22:0] e1_cross2_re;
-    logic signed [22:0] e1_cross2_im;
+    logic [23:0]        e1_base_a;
+    logic [23:0]        e1_base_b;
+    logic signed [22:0] e1_cross_a_re;
+    logic signed [22:0] e1_cross_a_im;
+    logic signed [22:0] e1_cross_b_re;
+    logic signed [22:0] e1_cross_b_im;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -106,13 +119,43 @@ module csi_candidate_eval (
     always_ff @(posedge clk) begin
         e1_last <= final_step;
         e1_index <= {pass, step};
-        {e1_power, e1_cross_re, e1_cross_im} <= store[0];
-        {e1_power2, e1_cross2_re, e1_cross2_im} <= second;
+        case (eval_rank)
+            2'd0: begin
+                e1_base_a <= {1'b0, power};
+                e1_base_b <= '0;
+                e1_cross_a_re <= cross_re;
+                e1_cross_a_im <= cross_im;
+                e1_cross_b_re <= '0;
+                e1_cross_b_im <= '0;
+            end
+            2'd1: begin
+                e1_base_a <= {1'b0, power};
+                e1_base_b <= {1'b0, power2};
+                e1_cross_a_re <= cross_re;
+                e1_cross_a_im <= cross_im;
+                e1_cross_b_re <= cross2_re;
+                e1_cross_b_im <= cross2_im;
+            end
+            2'd2: begin
+                e1_base_a <= {power, 1'b0};
+                e1_base_b <= {1'b0, power2};
+                e1_cross_a_re <= cross2_re;
+                e1_cross_a_im <= cross2_im;
+                e1_cross_b_re <= '0;
+                e1_cross_b_im <= '0;
+            end
+            default: begin
+                e1_base_a <= {power, 1'b0};
+                e1_base_b <= {power2, 1'b0};
+                e1_cross_a_re <= '0;
+                e1_cross_a_im <= '0;
+                e1_cross_b_re <= '0;
+                e1_cross_b_im <= '0;
+            end
+        endcase
     end
 
     // stage 2: beam powers and the co-phased cross term
-    // Every metric is base + 2 Re(conj(j^n) D), with D = C(l) at rank 1,
-    // C(l) - C(l') at rank 2, C(l') at rank 3 and zero at rank 4.
     logic               e2_valid;
     logic               e2_last;
     logic [5:0]         e2_index;
@@ -132,55 +175,24 @@ module csi_candidate_eval (
     always_ff @(posedge clk) begin
         e2_last <= e1_last;
         e2_index <= e1_index;
-        case (eval_rank)
-            2'd0: begin
-                e2_base <= 26'(e1_power);
-                e2_cross_re <= 24'(e1_cross_re);
-                e2_cross_im <= 24'(e1_cross_im);
-            end
-            2'd1: begin
-                e2_base <= 26'(e1_power) + 26'(e1_power2);
-                e2_cross_re <= 24'(e1_cross_re) - 24'(e1_cross2_re);
-                e2_cross_im <= 24'(e1_cross_im) - 24'(e1_cross2_im);
-            end
-            2'd2: begin
-                e2_base <= {2'b00, e1_power, 1'b0} + 26'(e1_power2);
-                e2_cross_re <= 24'(e1_cross2_re);
-                e2_cross_im <= 24'(e1_cross2_im);
-            end
-            default: begin
-                e2_base <= {2'b00, e1_power, 1'b0} + {2'b00, e1_power2, 1'b0};
-                e2_cross_re <= '0;
-                e2_cross_im <= '0;
-            end
-        endcase
+        e2_base <= 26'(e1_base_a) + 26'(e1_base_b);
+        e2_cross_re <= 24'(e1_cross_a_re) - 24'(e1_cross_b_re);
+        e2_cross_im <= 24'(e1_cross_a_im) - 24'(e1_cross_b_im);
     end
 
-    // stage 3: the four co-phasings, clamped to 0 to 2^19 - 1
-    function automatic logic [18:0] clamp(input logic signed [27:0] value);
-        if (value < 0) begin
-            clamp = '0;
-        end
-        else if (value > 28'sd524287) begin
-            clamp = 19'd524287;
-        end
-        else begin
-            clamp = 19'(value);
-        end
-    endfunction
+    // stage 3: the four co-phasings
+    logic signed [26:0] base_signed;
+    logic signed [26:0] twice_re;
+    logic signed [26:0] twice_im;
 
-    logic signed [27:0] base_signed;
-    logic signed [27:0] twice_re;
-    logic signed [27:0] twice_im;
+    assign base_signed = signed'(27'(e2_base));
+    assign twice_re = 27'(e2_cross_re) <<< 1;
+    assign twice_im = 27'(e2_cross_im) <<< 1;
 
-    assign base_signed = signed'(28'(e2_base));
-    assign twice_re = 28'(e2_cross_re) <<< 1;
-    assign twice_im = 28'(e2_cross_im) <<< 1;
-
-    logic        e3_valid;
-    logic        e3_last;
-    logic [5:0]  e3_index;
-    logic [18:0] e3_metric [4];
+    logic               e3_valid;
+    logic               e3_last;
+    logic [5:0]         e3_index;
+    logic signed [26:0] e3_metric [4];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -194,16 +206,37 @@ module csi_candidate_eval (
     always_ff @(posedge clk) begin
         e3_last <= e2_last;
         e3_index <= e2_index;
-        e3_metric[0] <= clamp(base_signed + twice_re);
-        e3_metric[1] <= clamp(base_signed + twice_im);
-        e3_metric[2] <= clamp(base_signed - twice_re);
-        e3_metric[3] <= clamp(base_signed - twice_im);
+        e3_metric[0] <= base_signed + twice_re;
+        e3_metric[1] <= base_signed + twice_im;
+        e3_metric[2] <= base_signed - twice_re;
+        e3_metric[3] <= base_signed - twice_im;
     end
 
     assign ahead_valid = e3_valid;
     assign ahead_index = e3_index;
 
-    // stage 4: best of each co-phasing pair, the lower n on a tie
+    // stage 4: clamp to 0 to 2^19 - 1, then the best of each co-phasing pair
+    // with the lower n on a tie
+    function automatic logic [18:0] clamp(input logic signed [26:0] value);
+        if (value < 0) begin
+            clamp = '0;
+        end
+        else if (value > 27'sd524287) begin
+            clamp = 19'd524287;
+        end
+        else begin
+            clamp = 19'(value);
+        end
+    endfunction
+
+    logic [18:0] clamped [4];
+
+    always_comb begin
+        for (int n = 0; n < 4; n++) begin
+            clamped[n] = clamp(e3_metric[n]);
+        end
+    end
+
     logic        e4_valid;
     logic        e4_last;
     logic [5:0]  e4_index;
@@ -224,10 +257,10 @@ module csi_candidate_eval (
     always_ff @(posedge clk) begin
         e4_last <= e3_last;
         e4_index <= e3_index;
-        e4_low_n <= e3_metric[1] > e3_metric[0];
-        e4_low_metric <= (e3_metric[1] > e3_metric[0]) ? e3_metric[1] : e3_metric[0];
-        e4_high_n <= e3_metric[3] > e3_metric[2];
-        e4_high_metric <= (e3_metric[3] > e3_metric[2]) ? e3_metric[3] : e3_metric[2];
+        e4_low_n <= clamped[1] > clamped[0];
+        e4_low_metric <= (clamped[1] > clamped[0]) ? clamped[1] : clamped[0];
+        e4_high_n <= clamped[3] > clamped[2];
+        e4_high_metric <= (clamped[3] > clamped[2]) ? clamped[3] : clamped[2];
     end
 
     // stage 5: best i2, n = 2 and 3 only at rank 1

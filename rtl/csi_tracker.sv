@@ -178,9 +178,11 @@ module csi_tracker (
             .m_data  (ingest_data[65*p +: 65])
         );
 
-        // result word: {rank, slot_last, subband, last, data}
+        // result word: {rank, slot_last, subband, last, data}, one entry
+        // since the partition offers a word every other cycle at most
         csi_reg_slice #(
-            .WIDTH (73)
+            .WIDTH (73),
+            .DEPTH (1)
         ) u_result_slice (
             .clk     (clk),
             .rst_n   (flush_n),
