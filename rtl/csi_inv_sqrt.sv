@@ -2,9 +2,10 @@
 //
 // The norm is normalized to x = n >> (E - 14) with E even, and the seed
 // comes from x >> 12 in the next cycle. The first step's y * y is a second
-// table, and the other five multiplies share one carry-save multiplier at two
-// cycles apiece. The root is valid 12 cycles after start and held until the
-// next start, as are E / 2 and the flag for a norm below 2^14.
+// table, and the other five multiplies share one Booth multiplier at two
+// cycles apiece, the second cycle being the carry-propagate add that feeds
+// the next multiply. The root is valid 12 cycles after start and held until
+// the next start, as are E / 2 and the flag for a norm below 2^14.
 module csi_inv_sqrt (
     input  logic        clk,
     input  logic        rst_n,
@@ -34,18 +35,24 @@ module csi_inv_sqrt (
         endcase
     endfunction
 
+    // 3 * 2^15 * 2^14 + 2^14 - 1, plus the 2 of the two inverted vectors
+    localparam logic [31:0] T3_BIAS = 32'd1610629121;
+
     logic [11:1] stage;
     logic [4:0]  half;
     logic [15:0] mantissa;
     logic [31:0] seed_entry;
     logic [15:0] x;
     logic [15:0] y;
-    logic [16:0] operand_a;
+    logic [17:0] operand_a;
     logic [15:0] operand_b;
     logic [31:0] product_sum;
     logic [31:0] product_carry;
-    logic [31:0] product;
-    logic [15:0] newton;
+    logic [31:0] bias_sum;
+    logic [31:0] bias_carry;
+    logic [31:0] addend_sum;
+    logic [31:0] addend_carry;
+    logic [31:0] total;
 
     // normalization
     always_comb begin
@@ -71,11 +78,29 @@ module csi_inv_sqrt (
     end
 
     // Newton steps
-    // y * t3 is formed as 3 * 2^15 * y - y * t2. satu is left out: for every
-    // x from 2^14 to 2^16 - 1 the result stays below 2^15 (the unit testbench
-    // sweeps all of them).
-    assign product = product_sum + product_carry;
-    assign newton = 16'(({y, 15'd0} + {y, 16'd0} - product) >> 16);
+    // The t3 cycles add 3 * 2^15 * 2^14 + 2^14 - 1 - product, so that bits
+    // 30:14 are 3 * 2^15 - (product >> 14) without a second adder. satu is
+    // left out: for every x from 2^14 to 2^16 - 1 the root stays below 2^15
+    // (the unit testbench sweeps all of them).
+    csi_carry_save_tree #(
+        .INPUTS (3),
+        .WIDTH  (32)
+    ) u_bias (
+        .operands ({T3_BIAS, ~product_carry, ~product_sum}),
+        .sum      (bias_sum),
+        .carry    (bias_carry)
+    );
+
+    always_comb begin
+        addend_sum = product_sum;
+        addend_carry = product_carry;
+        if (stage[3] || stage[9]) begin
+            addend_sum = bias_sum;
+            addend_carry = bias_carry;
+        end
+    end
+
+    assign total = addend_sum + addend_carry;
 
     always_ff @(posedge clk) begin
         if (start) begin
@@ -87,32 +112,33 @@ module csi_inv_sqrt (
             y <= seed_entry[31:16];
         end
         if (stage[5]) begin
-            y <= newton;
+            y <= total[31:16];
         end
         if (stage[11]) begin
-            root <= newton;
+            root <= total[31:16];
         end
     end
 
+    // multiplies: x * t1, t3 * y, y * y, x * t1, t3 * y
     always_comb begin
-        operand_a = {1'b0, x};
+        operand_a = {2'b00, x};
         operand_b = seed_entry[15:0];
         if (stage[3] || stage[9]) begin
-            operand_a = {1'b0, product[29:14]};
+            operand_a = {1'b0, total[30:14]};
             operand_b = y;
         end
         if (stage[5]) begin
-            operand_a = {1'b0, newton};
-            operand_b = newton;
+            operand_a = {2'b00, total[31:16]};
+            operand_b = total[31:16];
         end
         if (stage[7]) begin
-            operand_b = {1'b0, product[29:15]};
+            operand_b = total[30:15];
         end
     end
 
     csi_booth_multiplier #(
         .TERMS   (1),
-        .A_WIDTH (17),
+        .A_WIDTH (18),
         .B_WIDTH (16),
         .WIDTH   (32)
     ) u_multiplier (

@@ -1,13 +1,14 @@
 // Classical Gram-Schmidt over the first rank columns of V, with eigenvalue
 // estimates from the column norms
 //
-// Four complex multipliers take one row each per cycle, so an 8-row dot
-// product, projection, norm or scaling issues in two cycles. Column j runs
-// on a fixed 30-cycle schedule that starts when q_(j-1) is ready: its last
-// coefficient, the projection, the norm, the inverse square root and the
-// scaling. The coefficients and projections of the earlier columns are
-// worked ahead while the previous column waits for its inverse square root.
-// At rank 4 the last normalized word goes out 116 cycles after start.
+// Two complex multipliers take one row each per cycle, so an 8-row dot
+// product, projection, norm or scaling issues in four cycles. Column j runs
+// on a fixed 39-cycle schedule that starts when the first rows of q_(j-1)
+// are ready: its last coefficient, the projection, the norm, the inverse
+// square root and the scaling. The coefficients and projections of the
+// earlier columns are worked ahead while the column waits for its inverse
+// square root, and each scaled row pair goes straight out as a store word.
+// At rank 4 the last normalized word goes out 147 cycles after start.
 module csi_orthonormalizer (
     input  logic          clk,
     input  logic          rst_n,
@@ -25,23 +26,25 @@ module csi_orthonormalizer (
     output logic          done
 );
 
-    localparam int LANES = 4;
+    localparam int LANES = 2;
 
-    // schedule within a column, in cycles from q_(j-1) ready
-    // An operation issued at phase t has its operands registered at the end of
-    // t, its products at t + 1, and its first and second result stages at
-    // t + 2 and t + 3.
+    // schedule within a column, in cycles from the first dot product issue
+    // An operation issued at phase t has its operands registered at the end
+    // of t, its products at t + 1, and its three result stages at t + 2 to
+    // t + 4. A dot product's coefficient is ready 8 cycles after its first
+    // issue, a projection's first residual rows 5 cycles after.
     localparam int ROOT_LATENCY = 12;
     localparam int PHASE_DOT = 0;
-    localparam int PHASE_PROJECT = PHASE_DOT + 5;
-    localparam int PHASE_NORM = PHASE_PROJECT + 4;
-    localparam int PHASE_SCALE = PHASE_NORM + 5 + ROOT_LATENCY;
-    localparam int PERIOD = PHASE_SCALE + 4;
-    localparam int PHASE_START = PHASE_NORM - 1;
-    localparam int PHASE_ACCUMULATOR_LOAD = PHASE_NORM + 2;
-    localparam int PHASE_AHEAD_DOT = PHASE_NORM + 2;
-    localparam int PHASE_AHEAD_PROJECT = PHASE_AHEAD_DOT + 5;
+    localparam int PHASE_PROJECT = PHASE_DOT + 8;
+    localparam int PHASE_NORM = PHASE_PROJECT + 5;
+    localparam int PHASE_AHEAD_DOT = PHASE_NORM + 4;
+    localparam int PHASE_AHEAD_PROJECT = PHASE_AHEAD_DOT + 8;
+    localparam int PHASE_ROOT = PHASE_NORM + 9;
+    localparam int PHASE_SCALE = PHASE_ROOT + ROOT_LATENCY;
+    localparam int PERIOD = PHASE_SCALE + 5;
+    localparam int PHASE_NEXT_LOAD = PHASE_AHEAD_DOT - 1;
     localparam int PHASE_IDENTITY = PHASE_NORM;
+    localparam int PHASE_EIGEN_WORD = 3;
 
     typedef enum logic [2:0] {
         OP_NONE,
@@ -53,53 +56,52 @@ module csi_orthonormalizer (
 
     typedef struct packed {
         operation_t op;
-        logic       group;
+        logic [1:0] group;
         logic [1:0] index;
         logic       final_term;
     } descriptor_t;
 
     // control
     logic        active;
-    logic [4:0]  phase;
+    logic [5:0]  phase;
     logic [2:0]  column;
     logic [2:0]  columns;
     logic [2:0]  step_q;
     logic [3:0]  exponent_q;
 
-    // operand and pipeline
-    descriptor_t issue;
-    descriptor_t issued;
-    descriptor_t multiplied;
-    operation_t  reduced_op;
-    logic        reduced_group;
-    logic [1:0]  reduced_index;
-    logic        reduced_final;
-    logic [1:0]  issue_column;
-    logic [3:0]  operand_negate;
-    logic [47:0] real_sum [LANES];
-    logic [47:0] real_carry [LANES];
-    logic [41:0] imag_sum [LANES];
-    logic [41:0] imag_carry [LANES];
+    // pipeline, from issue (0) to the last result stage (4)
+    descriptor_t stage [5];
 
     // results
-    // q of column j, row i at index 8j + i
-    logic [15:0] q_re [32];
-    logic [15:0] q_im [32];
+    // q of column j, row i at index 8j + i; q_3 is never read back
+    logic [15:0] q_re [24];
+    logic [15:0] q_im [24];
     logic [21:0] coefficient_re [3];
     logic [21:0] coefficient_im [3];
+    logic [19:0] next_re [8];
+    logic [19:0] next_im [8];
     logic [21:0] residual_re [8];
     logic [21:0] residual_im [8];
-    logic signed [41:0] accumulator_re [8];
-    logic signed [41:0] accumulator_im [8];
-    logic [41:0] dot_re_sum;
-    logic [41:0] dot_re_carry;
-    logic [41:0] dot_im_sum;
-    logic [41:0] dot_im_carry;
+    logic [39:0] accumulator_re [8];
+    logic [39:0] accumulator_im [8];
+    logic [47:0] dot_re_sum;
+    logic [47:0] dot_re_carry;
+    logic [39:0] dot_im_sum;
+    logic [39:0] dot_im_carry;
+    logic [39:0] dot_total_re;
+    logic [39:0] dot_total_im;
     logic [47:0] norm_sum;
     logic [47:0] norm_carry;
+    logic [24:0] norm_low;
+    logic [23:0] norm_high_sum;
+    logic [23:0] norm_high_carry;
     logic [47:0] norm;
-    logic signed [41:0] lane_total_re [LANES];
-    logic signed [41:0] lane_total_im [LANES];
+    logic [39:0] lane_sum_re [LANES];
+    logic [39:0] lane_carry_re [LANES];
+    logic [39:0] lane_sum_im [LANES];
+    logic [39:0] lane_carry_im [LANES];
+    logic [39:0] lane_total_re [LANES];
+    logic [39:0] lane_total_im [LANES];
     logic [15:0] eigenvalue [4];
 
     // inverse square root
@@ -113,7 +115,7 @@ module csi_orthonormalizer (
         return flat[40*(8*column_index+row)+20*imaginary+:20];
     endfunction
 
-    function automatic descriptor_t describe(input operation_t op, input logic group, input logic [1:0] index,
+    function automatic descriptor_t describe(input operation_t op, input logic [1:0] group, input logic [1:0] index,
                                              input logic final_term);
         descriptor_t descriptor;
         descriptor.op = op;
@@ -134,7 +136,7 @@ module csi_orthonormalizer (
     // The counters' next values are decoded, so that the operand selects and
     // the accumulator load come straight from flops.
     logic       next_active;
-    logic [4:0] next_phase;
+    logic [5:0] next_phase;
     logic [2:0] next_column;
     logic [2:0] next_columns;
 
@@ -145,20 +147,20 @@ module csi_orthonormalizer (
         next_columns = columns;
         if (start && !active) begin
             next_active = 1'b1;
-            next_phase = 5'(PHASE_START + 1);
+            next_phase = 6'(PHASE_NORM);
             next_column = '0;
             next_columns = {1'b0, rank} + 3'd1;
         end
         else if (active) begin
-            if (column == columns && phase == 5'd5) begin
+            if (column == columns && phase == 6'(PHASE_EIGEN_WORD + 1)) begin
                 next_active = 1'b0;
             end
-            if (phase == 5'(PERIOD - 1)) begin
+            if (phase == 6'(PERIOD - 1)) begin
                 next_phase = '0;
                 next_column = column + 3'd1;
             end
             else begin
-                next_phase = phase + 5'd1;
+                next_phase = phase + 6'd1;
             end
         end
     end
@@ -188,212 +190,216 @@ module csi_orthonormalizer (
 
     // issue decode
     descriptor_t next_issue;
-    logic [1:0]  next_issue_column;
 
     always_comb begin
-        logic ahead;
+        logic       ahead;
+        logic [5:0] offset;
 
-        next_issue = describe(OP_NONE, 1'b0, 2'd0, 1'b0);
-        next_issue_column = next_column[1:0];
+        next_issue = describe(OP_NONE, 2'd0, 2'd0, 1'b0);
+        offset = '0;
         ahead = (next_column != 3'd0) && (next_column + 3'd1 < next_columns);
 
         if (next_active && next_column < next_columns) begin
-            if (next_column != 3'd0 && (next_phase == 5'(PHASE_DOT) || next_phase == 5'(PHASE_DOT + 1))) begin
-                next_issue = describe(OP_DOT, next_phase[0], 2'(next_column - 3'd1), 1'b0);
+            if (next_column != 3'd0 && next_phase < 6'(PHASE_DOT + 4)) begin
+                offset = next_phase - 6'(PHASE_DOT);
+                next_issue = describe(OP_DOT, offset[1:0], 2'(next_column - 3'd1), 1'b0);
             end
-            if (next_column != 3'd0 && (next_phase == 5'(PHASE_PROJECT) || next_phase == 5'(PHASE_PROJECT + 1))) begin
-                next_issue = describe(OP_PROJECT, next_phase != 5'(PHASE_PROJECT), 2'(next_column - 3'd1), 1'b1);
+            if (next_column != 3'd0 && next_phase >= 6'(PHASE_PROJECT) && next_phase < 6'(PHASE_PROJECT + 4)) begin
+                offset = next_phase - 6'(PHASE_PROJECT);
+                next_issue = describe(OP_PROJECT, offset[1:0], 2'(next_column - 3'd1), 1'b1);
             end
-            if (next_phase == 5'(PHASE_NORM) || next_phase == 5'(PHASE_NORM + 1)) begin
-                next_issue = describe(OP_NORM, next_phase != 5'(PHASE_NORM), 2'd0, 1'b0);
+            if (next_phase >= 6'(PHASE_NORM) && next_phase < 6'(PHASE_NORM + 4)) begin
+                offset = next_phase - 6'(PHASE_NORM);
+                next_issue = describe(OP_NORM, offset[1:0], 2'd0, 1'b0);
             end
-            if (ahead && next_phase >= 5'(PHASE_AHEAD_DOT)
-                && next_phase < 5'(PHASE_AHEAD_DOT) + 2 * (next_column[1:0])) begin
-                next_issue = describe(OP_DOT, next_phase[0] ^ PHASE_AHEAD_DOT[0], 2'((next_phase - 5'(PHASE_AHEAD_DOT)) >> 1), 1'b0);
-                next_issue_column = next_column[1:0] + 2'd1;
+            if (ahead && next_phase >= 6'(PHASE_AHEAD_DOT)
+                && next_phase < 6'(PHASE_AHEAD_DOT) + 6'({next_column[1:0], 2'b00})) begin
+                offset = next_phase - 6'(PHASE_AHEAD_DOT);
+                next_issue = describe(OP_DOT, offset[1:0], offset[3:2], 1'b0);
             end
-            if (ahead && next_phase >= 5'(PHASE_AHEAD_PROJECT)
-                && next_phase < 5'(PHASE_AHEAD_PROJECT) + 2 * (next_column[1:0])) begin
-                next_issue = describe(OP_PROJECT, next_phase[0] ^ PHASE_AHEAD_PROJECT[0], 2'((next_phase - 5'(PHASE_AHEAD_PROJECT)) >> 1), 1'b0);
+            if (ahead && next_phase >= 6'(PHASE_AHEAD_PROJECT)
+                && next_phase < 6'(PHASE_AHEAD_PROJECT) + 6'({next_column[1:0], 2'b00})) begin
+                offset = next_phase - 6'(PHASE_AHEAD_PROJECT);
+                next_issue = describe(OP_PROJECT, offset[1:0], offset[3:2], 1'b0);
             end
-            if (next_phase == 5'(PHASE_SCALE) || next_phase == 5'(PHASE_SCALE + 1)) begin
-                next_issue = describe(OP_SCALE, next_phase != 5'(PHASE_SCALE), next_column[1:0], 1'b0);
+            if (next_phase >= 6'(PHASE_SCALE) && next_phase < 6'(PHASE_SCALE + 4)) begin
+                offset = next_phase - 6'(PHASE_SCALE);
+                next_issue = describe(OP_SCALE, offset[1:0], next_column[1:0], 1'b0);
             end
         end
     end
 
+    logic       next_load;
     logic       accumulator_load;
-    logic [1:0] accumulator_column;
+    logic [1:0] next_column_index;
+
+    // next column of V
+    // It is loaded before the coefficients of the next column are worked
+    // ahead, and serves them, the accumulator load and the next column's
+    // last coefficient, so V is read only here.
+    always_ff @(posedge clk) begin
+        if (next_load) begin
+            for (int i = 0; i < 8; i++) begin
+                next_re[i] <= v_value(v_flat, i, int'(next_column_index), 1'b0);
+                next_im[i] <= v_value(v_flat, i, int'(next_column_index), 1'b1);
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            issue.op <= OP_NONE;
+            for (int s = 0; s < 5; s++) begin
+                stage[s].op <= OP_NONE;
+            end
+            next_load <= 1'b0;
             accumulator_load <= 1'b0;
         end
         else begin
-            issue.op <= next_issue.op;
-            accumulator_load <= next_active && next_phase == 5'(PHASE_ACCUMULATOR_LOAD) && next_column + 3'd1 < next_columns;
+            stage[0].op <= next_issue.op;
+            for (int s = 1; s < 5; s++) begin
+                stage[s].op <= stage[s-1].op;
+            end
+            next_load <= next_active && next_phase == 6'(PHASE_NEXT_LOAD) && next_column + 3'd1 < next_columns;
+            accumulator_load <= next_load;
         end
-        issue.group <= next_issue.group;
-        issue.index <= next_issue.index;
-        issue.final_term <= next_issue.final_term;
-        issue_column <= next_issue_column;
-        accumulator_column <= next_column[1:0] + 2'd1;
+        stage[0].group <= next_issue.group;
+        stage[0].index <= next_issue.index;
+        stage[0].final_term <= next_issue.final_term;
+        for (int s = 1; s < 5; s++) begin
+            stage[s].group <= stage[s-1].group;
+            stage[s].index <= stage[s-1].index;
+            stage[s].final_term <= stage[s-1].final_term;
+        end
+        next_column_index <= next_column[1:0] + 2'd1;
     end
+
+    // complex multipliers
+    // real part: a_re * b0 + a_im * b1; imaginary part: a_re * b2 + a_im * b3
+    // The operands are loaded every cycle, since an idle cycle's products are
+    // never used.
+    logic [4*LANES+1:0][47:0] dot_re_terms;
+    logic [4*LANES+1:0][39:0] dot_im_terms;
+    logic [LANES-1:0][3:0][47:0] product_sum;
+    logic [LANES-1:0][3:0][47:0] product_carry;
+    logic [3:0] operand_negate;
 
     // negated products: -(a_re * b2) in a dot product, -(a_re * b0), -(a_re * b2)
     // and -(a_im * b3) in a projection
     always_comb begin
-        case (issue.op)
+        case (stage[0].op)
             OP_DOT: operand_negate = 4'b0100;
             OP_PROJECT: operand_negate = 4'b1101;
             default: operand_negate = 4'b0000;
         endcase
     end
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            issued.op <= OP_NONE;
-            multiplied.op <= OP_NONE;
-            reduced_op <= OP_NONE;
-        end
-        else begin
-            issued.op <= issue.op;
-            multiplied.op <= issued.op;
-            reduced_op <= multiplied.op;
-        end
-        issued.group <= issue.group;
-        issued.index <= issue.index;
-        issued.final_term <= issue.final_term;
-        multiplied.group <= issued.group;
-        multiplied.index <= issued.index;
-        multiplied.final_term <= issued.final_term;
-        reduced_group <= multiplied.group;
-        reduced_index <= multiplied.index;
-        reduced_final <= multiplied.final_term;
-    end
-
-    // complex multipliers
-    // real part: a_re * b0 and a_im * b1; imaginary part: a_re * b2 and a_im * b3
-    logic [2*LANES+1:0][41:0] dot_re_terms;
-    logic [2*LANES+1:0][41:0] dot_im_terms;
-    logic [4*LANES+1:0][47:0] norm_terms;
-
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         logic [2:0]  row;
         logic [21:0] operand_re;
         logic [21:0] operand_im;
-        logic [15:0] operand_b0;
-        logic [15:0] operand_b1;
-        logic [15:0] operand_b2;
-        logic [15:0] operand_b3;
+        logic [3:0][15:0] operand_b;
 
         // operands
-        // The multipliers register them on load and hold them between
-        // operations.
-        assign row = {issue.group, 2'(lane)};
+        assign row = {stage[0].group, 1'(lane)};
 
         always_comb begin
-            case (issue.op)
+            case (stage[0].op)
                 OP_DOT: begin
-                    operand_re = 22'(v_value(v_flat, int'(row), int'(issue_column), 1'b0));
-                    operand_im = 22'(v_value(v_flat, int'(row), int'(issue_column), 1'b1));
-                    operand_b0 = q_re[{issue.index, row}];
-                    operand_b1 = q_im[{issue.index, row}];
-                    operand_b2 = q_im[{issue.index, row}];
-                    operand_b3 = q_re[{issue.index, row}];
+                    operand_re = 22'(signed'(next_re[row]));
+                    operand_im = 22'(signed'(next_im[row]));
+                    operand_b[0] = q_re[{stage[0].index, row}];
+                    operand_b[1] = q_im[{stage[0].index, row}];
+                    operand_b[2] = q_im[{stage[0].index, row}];
+                    operand_b[3] = q_re[{stage[0].index, row}];
                 end
                 OP_PROJECT: begin
-                    operand_re = coefficient_re[issue.index];
-                    operand_im = coefficient_im[issue.index];
-                    operand_b0 = q_re[{issue.index, row}];
-                    operand_b1 = q_im[{issue.index, row}];
-                    operand_b2 = q_im[{issue.index, row}];
-                    operand_b3 = q_re[{issue.index, row}];
+                    operand_re = coefficient_re[stage[0].index];
+                    operand_im = coefficient_im[stage[0].index];
+                    operand_b[0] = q_re[{stage[0].index, row}];
+                    operand_b[1] = q_im[{stage[0].index, row}];
+                    operand_b[2] = q_im[{stage[0].index, row}];
+                    operand_b[3] = q_re[{stage[0].index, row}];
                 end
                 OP_NORM: begin
                     operand_re = residual_re[row];
                     operand_im = residual_im[row];
-                    operand_b0 = {1'b0, residual_re[row][14:0]};
-                    operand_b1 = {1'b0, residual_im[row][14:0]};
-                    operand_b2 = 16'(signed'(residual_re[row][21:15]));
-                    operand_b3 = 16'(signed'(residual_im[row][21:15]));
+                    operand_b[0] = {1'b0, residual_re[row][14:0]};
+                    operand_b[1] = {1'b0, residual_im[row][14:0]};
+                    operand_b[2] = 16'(signed'(residual_re[row][21:15]));
+                    operand_b[3] = 16'(signed'(residual_im[row][21:15]));
                 end
                 default: begin
                     operand_re = residual_re[row];
                     operand_im = residual_im[row];
-                    operand_b0 = root;
-                    operand_b1 = '0;
-                    operand_b2 = '0;
-                    operand_b3 = root;
+                    operand_b[0] = root;
+                    operand_b[1] = '0;
+                    operand_b[2] = '0;
+                    operand_b[3] = root;
                 end
             endcase
         end
 
-        csi_booth_multiplier #(
-            .TERMS   (2),
-            .A_WIDTH (22),
-            .B_WIDTH (16),
-            .WIDTH   (48)
-        ) u_real (
-            .clk    (clk),
-            .load   (issue.op != OP_NONE),
-            .a      ({operand_im, operand_re}),
-            .b      ({operand_b1, operand_b0}),
-            .negate (operand_negate[1:0]),
-            .sum    (real_sum[lane]),
-            .carry  (real_carry[lane])
-        );
+        // The norm needs the real part's products in 48 bits, and the
+        // imaginary part's, shifted by 15, in 33. Every other sum fits 40
+        // bits, because |q[i]| stays within 2^14 plus the root's error.
+        for (genvar term = 0; term < 4; term++) begin : g_term
+            localparam int WIDTH = term < 2 ? 48 : 40;
+            logic [WIDTH-1:0] sum;
+            logic [WIDTH-1:0] carry;
 
-        csi_booth_multiplier #(
-            .TERMS   (2),
-            .A_WIDTH (22),
-            .B_WIDTH (16),
-            .WIDTH   (42)
-        ) u_imag (
-            .clk    (clk),
-            .load   (issue.op != OP_NONE),
-            .a      ({operand_im, operand_re}),
-            .b      ({operand_b3, operand_b2}),
-            .negate (operand_negate[3:2]),
-            .sum    (imag_sum[lane]),
-            .carry  (imag_carry[lane])
-        );
+            csi_booth_multiplier #(
+                .TERMS   (1),
+                .A_WIDTH (22),
+                .B_WIDTH (16),
+                .WIDTH   (WIDTH)
+            ) u_multiplier (
+                .clk    (clk),
+                .load   (1'b1),
+                .a      (term % 2 == 0 ? operand_re : operand_im),
+                .b      (operand_b[term]),
+                .negate (operand_negate[term]),
+                .sum    (sum),
+                .carry  (carry)
+            );
 
-        assign dot_re_terms[2*lane] = real_sum[lane][41:0];
-        assign dot_re_terms[2*lane+1] = real_carry[lane][41:0];
-        assign dot_im_terms[2*lane] = imag_sum[lane];
-        assign dot_im_terms[2*lane+1] = imag_carry[lane];
-        assign norm_terms[4*lane] = real_sum[lane];
-        assign norm_terms[4*lane+1] = real_carry[lane];
-        assign norm_terms[4*lane+2] = {imag_sum[lane][32:0], 15'd0};
-        assign norm_terms[4*lane+3] = {imag_carry[lane][32:0], 15'd0};
+            assign product_sum[lane][term] = 48'(sum);
+            assign product_carry[lane][term] = 48'(carry);
+        end
+
+        assign dot_re_terms[4*lane] = product_sum[lane][0];
+        assign dot_re_terms[4*lane+1] = product_carry[lane][0];
+        assign dot_re_terms[4*lane+2] = product_sum[lane][1];
+        assign dot_re_terms[4*lane+3] = product_carry[lane][1];
+        assign dot_im_terms[4*lane] = product_sum[lane][2][39:0];
+        assign dot_im_terms[4*lane+1] = product_carry[lane][2][39:0];
+        assign dot_im_terms[4*lane+2] = product_sum[lane][3][39:0];
+        assign dot_im_terms[4*lane+3] = product_carry[lane][3][39:0];
     end
 
-    // dot product accumulation
-    logic [41:0] dot_re_next_sum;
-    logic [41:0] dot_re_next_carry;
-    logic [41:0] dot_im_next_sum;
-    logic [41:0] dot_im_next_carry;
+    // dot product accumulation, and the first reduction of a norm
+    // A dot product's first rows start from 2^13 for the rounding, a norm's
+    // rows from zero, as the norm accumulates further down.
+    logic [47:0] dot_re_next_sum;
+    logic [47:0] dot_re_next_carry;
+    logic [39:0] dot_im_next_sum;
+    logic [39:0] dot_im_next_carry;
 
     always_comb begin
-        if (multiplied.group) begin
-            dot_re_terms[2*LANES] = dot_re_sum;
-            dot_re_terms[2*LANES+1] = dot_re_carry;
-            dot_im_terms[2*LANES] = dot_im_sum;
-            dot_im_terms[2*LANES+1] = dot_im_carry;
-        end
-        else begin
-            dot_re_terms[2*LANES] = 42'd8192;
-            dot_re_terms[2*LANES+1] = '0;
-            dot_im_terms[2*LANES] = 42'd8192;
-            dot_im_terms[2*LANES+1] = '0;
+        dot_re_terms[4*LANES] = dot_re_sum;
+        dot_re_terms[4*LANES+1] = dot_re_carry;
+        dot_im_terms[4*LANES] = dot_im_sum;
+        dot_im_terms[4*LANES+1] = dot_im_carry;
+        if (stage[2].op != OP_DOT || stage[2].group == 2'd0) begin
+            dot_re_terms[4*LANES] = (stage[2].op == OP_DOT) ? 48'd8192 : 48'd0;
+            dot_re_terms[4*LANES+1] = '0;
+            dot_im_terms[4*LANES] = (stage[2].op == OP_DOT) ? 40'd8192 : 40'd0;
+            dot_im_terms[4*LANES+1] = '0;
         end
     end
 
     csi_carry_save_tree #(
-        .INPUTS (2 * LANES + 2),
-        .WIDTH  (42)
+        .INPUTS (4 * LANES + 2),
+        .WIDTH  (48)
     ) u_dot_re (
         .operands (dot_re_terms),
         .sum      (dot_re_next_sum),
@@ -401,8 +407,8 @@ module csi_orthonormalizer (
     );
 
     csi_carry_save_tree #(
-        .INPUTS (2 * LANES + 2),
-        .WIDTH  (42)
+        .INPUTS (4 * LANES + 2),
+        .WIDTH  (40)
     ) u_dot_im (
         .operands (dot_im_terms),
         .sum      (dot_im_next_sum),
@@ -410,53 +416,74 @@ module csi_orthonormalizer (
     );
 
     always_ff @(posedge clk) begin
-        logic [41:0] total_re;
-        logic [41:0] total_im;
-
-        if (multiplied.op == OP_DOT) begin
-            dot_re_sum <= dot_re_next_sum;
-            dot_re_carry <= dot_re_next_carry;
-            dot_im_sum <= dot_im_next_sum;
-            dot_im_carry <= dot_im_next_carry;
+        dot_re_sum <= dot_re_next_sum;
+        dot_re_carry <= dot_re_next_carry;
+        dot_im_sum <= dot_im_next_sum;
+        dot_im_carry <= dot_im_next_carry;
+        dot_total_re <= dot_re_sum[39:0] + dot_re_carry[39:0];
+        dot_total_im <= dot_im_sum + dot_im_carry;
+        if (stage[4].op == OP_DOT && stage[4].group == 2'd3) begin
+            coefficient_re[stage[4].index] <= saturate22(28'(signed'(dot_total_re) >>> 14));
+            coefficient_im[stage[4].index] <= saturate22(28'(signed'(dot_total_im) >>> 14));
         end
-
-        total_re = dot_re_sum + dot_re_carry;
-        total_im = dot_im_sum + dot_im_carry;
-        if (reduced_op == OP_DOT && reduced_group) begin
-            coefficient_re[reduced_index] <= saturate22(28'(signed'(total_re) >>> 14));
-            coefficient_im[reduced_index] <= saturate22(28'(signed'(total_im) >>> 14));
-        end
-    end
-
-    // The root's exponent changes only with a new norm, long before scaling.
-    logic [41:0] rounding;
-
-    always_ff @(posedge clk) begin
-        rounding <= 42'd1 << half_exponent;
     end
 
     // projection, residual and scaling
-    // One adder per lane and part serves both. A projection adds the product
-    // to the row's accumulator, which is written back in the next cycle. A
-    // scaling adds the rounding bit E/2, since the product is rounded at bit
-    // E/2 + 1.
-    always_ff @(posedge clk) begin
-        logic signed [41:0] base_re;
-        logic signed [41:0] base_im;
-        logic [2:0] row;
+    // One tree and adder per lane and part serve both. A projection adds the
+    // products to the row's accumulator, which is written back two cycles
+    // later. A scaling adds the rounding bit E/2, since the product is
+    // rounded at bit E/2 + 1.
+    logic [39:0] rounding;
+    logic [4:0]  shift;
 
-        for (int lane = 0; lane < LANES; lane++) begin
-            row = {multiplied.group, 2'(lane)};
-            base_re = accumulator_re[row];
-            base_im = accumulator_im[row];
-            if (multiplied.op == OP_SCALE) begin
-                base_re = rounding;
-                base_im = rounding;
-            end
-            if (multiplied.op == OP_PROJECT || multiplied.op == OP_SCALE) begin
-                lane_total_re[lane] <= base_re + signed'(real_sum[lane][41:0]) + signed'(real_carry[lane][41:0]);
-                lane_total_im[lane] <= base_im + signed'(imag_sum[lane]) + signed'(imag_carry[lane]);
-            end
+    // The root's exponent changes only with a new norm, long before scaling.
+    always_ff @(posedge clk) begin
+        rounding <= 40'd1 << half_exponent;
+        shift <= half_exponent - 5'd7;
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_sum
+        logic [2:0]       row;
+        logic [4:0][39:0] terms_re;
+        logic [4:0][39:0] terms_im;
+        logic [39:0]      next_sum_re;
+        logic [39:0]      next_carry_re;
+        logic [39:0]      next_sum_im;
+        logic [39:0]      next_carry_im;
+
+        assign row = {stage[2].group, 1'(lane)};
+        assign terms_re = {(stage[2].op == OP_SCALE) ? rounding : accumulator_re[row],
+                           product_carry[lane][1][39:0], product_sum[lane][1][39:0],
+                           product_carry[lane][0][39:0], product_sum[lane][0][39:0]};
+        assign terms_im = {(stage[2].op == OP_SCALE) ? rounding : accumulator_im[row],
+                           product_carry[lane][3][39:0], product_sum[lane][3][39:0],
+                           product_carry[lane][2][39:0], product_sum[lane][2][39:0]};
+
+        csi_carry_save_tree #(
+            .INPUTS (5),
+            .WIDTH  (40)
+        ) u_lane_re (
+            .operands (terms_re),
+            .sum      (next_sum_re),
+            .carry    (next_carry_re)
+        );
+
+        csi_carry_save_tree #(
+            .INPUTS (5),
+            .WIDTH  (40)
+        ) u_lane_im (
+            .operands (terms_im),
+            .sum      (next_sum_im),
+            .carry    (next_carry_im)
+        );
+
+        always_ff @(posedge clk) begin
+            lane_sum_re[lane] <= next_sum_re;
+            lane_carry_re[lane] <= next_carry_re;
+            lane_sum_im[lane] <= next_sum_im;
+            lane_carry_im[lane] <= next_carry_im;
+            lane_total_re[lane] <= lane_sum_re[lane] + lane_carry_re[lane];
+            lane_total_im[lane] <= lane_sum_im[lane] + lane_carry_im[lane];
         end
     end
 
@@ -464,13 +491,13 @@ module csi_orthonormalizer (
         logic [2:0] row;
 
         for (int lane = 0; lane < LANES; lane++) begin
-            row = {reduced_group, 2'(lane)};
-            if (reduced_op == OP_PROJECT) begin
+            row = {stage[4].group, 1'(lane)};
+            if (stage[4].op == OP_PROJECT) begin
                 accumulator_re[row] <= lane_total_re[lane];
                 accumulator_im[row] <= lane_total_im[lane];
-                if (reduced_final) begin
-                    residual_re[row] <= saturate22(28'(lane_total_re[lane] >>> 14));
-                    residual_im[row] <= saturate22(28'(lane_total_im[lane] >>> 14));
+                if (stage[4].final_term) begin
+                    residual_re[row] <= saturate22(28'(signed'(lane_total_re[lane]) >>> 14));
+                    residual_im[row] <= saturate22(28'(signed'(lane_total_im[lane]) >>> 14));
                 end
             end
         end
@@ -478,8 +505,8 @@ module csi_orthonormalizer (
         // V * 2^14 + 2^13 - 1, so that flooring the total gives V - rnd(sum, 14)
         if (accumulator_load) begin
             for (int i = 0; i < 8; i++) begin
-                accumulator_re[i] <= 42'(signed'({v_value(v_flat, i, int'(accumulator_column), 1'b0), 14'h1FFF}));
-                accumulator_im[i] <= 42'(signed'({v_value(v_flat, i, int'(accumulator_column), 1'b1), 14'h1FFF}));
+                accumulator_re[i] <= 40'(signed'({next_re[i], 14'h1FFF}));
+                accumulator_im[i] <= 40'(signed'({next_im[i], 14'h1FFF}));
             end
         end
 
@@ -492,22 +519,27 @@ module csi_orthonormalizer (
     end
 
     // squared norm
-    logic [47:0] norm_next_sum;
-    logic [47:0] norm_next_carry;
+    // The real part's rows give the low products of each square, the
+    // imaginary part's the high ones.
+    logic [5:0][47:0] norm_terms;
+    logic [47:0]      norm_next_sum;
+    logic [47:0]      norm_next_carry;
 
     always_comb begin
-        if (multiplied.group) begin
-            norm_terms[4*LANES] = norm_sum;
-            norm_terms[4*LANES+1] = norm_carry;
-        end
-        else begin
-            norm_terms[4*LANES] = '0;
-            norm_terms[4*LANES+1] = '0;
+        norm_terms[0] = dot_re_sum;
+        norm_terms[1] = dot_re_carry;
+        norm_terms[2] = {dot_im_sum[32:0], 15'd0};
+        norm_terms[3] = {dot_im_carry[32:0], 15'd0};
+        norm_terms[4] = norm_sum;
+        norm_terms[5] = norm_carry;
+        if (stage[3].group == 2'd0) begin
+            norm_terms[4] = '0;
+            norm_terms[5] = '0;
         end
     end
 
     csi_carry_save_tree #(
-        .INPUTS (4 * LANES + 2),
+        .INPUTS (6),
         .WIDTH  (48)
     ) u_norm (
         .operands (norm_terms),
@@ -515,14 +547,14 @@ module csi_orthonormalizer (
         .carry    (norm_next_carry)
     );
 
+    // The final add is split at bit 24 over two cycles.
     always_ff @(posedge clk) begin
-        if (multiplied.op == OP_NORM) begin
-            norm_sum <= norm_next_sum;
-            norm_carry <= norm_next_carry;
-        end
-        if (reduced_op == OP_NORM && reduced_group) begin
-            norm <= norm_sum + norm_carry;
-        end
+        norm_sum <= norm_next_sum;
+        norm_carry <= norm_next_carry;
+        norm_low <= 25'(norm_sum[23:0]) + 25'(norm_carry[23:0]);
+        norm_high_sum <= norm_sum[47:24];
+        norm_high_carry <= norm_carry[47:24];
+        norm <= {norm_high_sum + norm_high_carry + 24'(norm_low[24]), norm_low[23:0]};
     end
 
     always_ff @(posedge clk) begin
@@ -530,7 +562,7 @@ module csi_orthonormalizer (
             root_start <= 1'b0;
         end
         else begin
-            root_start <= reduced_op == OP_NORM && reduced_group;
+            root_start <= active && column < columns && phase == 6'(PHASE_ROOT - 1);
         end
     end
 
@@ -546,27 +578,30 @@ module csi_orthonormalizer (
 
     // normalized column
     // The low 8 bits of the rounded product always go, since E/2 + 1 is at
-    // least 8.
-    always_ff @(posedge clk) begin
-        logic [15:0] shifted_re;
-        logic [15:0] shifted_im;
+    // least 8. The 16-bit saturation of q is left out: |u[i]| is at most
+    // sqrt(n), so |q[i]| stays within 2^14 plus the root's error and rounding.
+    logic [LANES-1:0][15:0] scaled_re;
+    logic [LANES-1:0][15:0] scaled_im;
+
+    always_comb begin
         logic [2:0] row;
 
         for (int lane = 0; lane < LANES; lane++) begin
-            row = {reduced_group, 2'(lane)};
-            shifted_re = 16'(signed'(lane_total_re[lane][37:8]) >>> (half_exponent - 5'd7));
-            shifted_im = 16'(signed'(lane_total_im[lane][37:8]) >>> (half_exponent - 5'd7));
-            if (reduced_op == OP_SCALE) begin
-                if (tiny) begin
-                    q_re[{reduced_index, row}] <= (row == {1'b0, reduced_index}) ? 16'h4000 : 16'h0000;
-                    q_im[{reduced_index, row}] <= 16'h0000;
-                end
-                // The 16-bit saturation of q is left out: |u[i]| is at most sqrt(n),
-                // so |q[i]| stays within 2^14 plus the root's error and rounding.
-                else begin
-                    q_re[{reduced_index, row}] <= shifted_re;
-                    q_im[{reduced_index, row}] <= shifted_im;
-                end
+            row = {stage[4].group, 1'(lane)};
+            scaled_re[lane] = 16'(signed'(lane_total_re[lane][37:8]) >>> shift);
+            scaled_im[lane] = 16'(signed'(lane_total_im[lane][37:8]) >>> shift);
+            if (tiny) begin
+                scaled_re[lane] = (row == {1'b0, stage[4].index}) ? 16'h4000 : 16'h0000;
+                scaled_im[lane] = 16'h0000;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (stage[4].op == OP_SCALE && stage[4].index != 2'd3) begin
+                q_re[{stage[4].index, stage[4].group, 1'(lane)}] <= scaled_re[lane];
+                q_im[{stage[4].index, stage[4].group, 1'(lane)}] <= scaled_im[lane];
             end
         end
     end
@@ -627,8 +662,8 @@ module csi_orthonormalizer (
 
     // write-back
     // Words of the identity columns go out early, while column 0 is still in
-    // its norm. Each normalized column follows in the first four cycles after
-    // its last rows are ready, and the eigenvalue word comes last.
+    // its norm. Each scaled row pair is one word of its column, and the
+    // eigenvalue word comes last.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             wb_valid <= 1'b0;
@@ -639,18 +674,18 @@ module csi_orthonormalizer (
         else begin
             wb_valid <= 1'b0;
             wb_column_done <= 1'b0;
-            done <= active && column == columns && phase == 5'd5;
+            done <= active && column == columns && phase == 6'(PHASE_EIGEN_WORD + 1);
             v_release <= (start && !active && rank == 2'd0)
-                      || (active && column + 3'd1 == columns && columns != 3'd1 && phase == 5'(PHASE_DOT + 1));
-            if (active && column == 3'd0 && phase >= 5'(PHASE_IDENTITY)
-                && phase < 5'(PHASE_IDENTITY) + 5'({3'd4 - columns, 2'b00})) begin
+                      || (next_load && next_column_index == 2'(columns - 3'd1));
+            if (active && column == 3'd0 && phase >= 6'(PHASE_IDENTITY)
+                && phase < 6'(PHASE_IDENTITY) + 6'({3'd4 - columns, 2'b00})) begin
                 wb_valid <= 1'b1;
             end
-            if (active && column != 3'd0 && column <= columns && phase < 5'd4) begin
+            if (stage[4].op == OP_SCALE) begin
                 wb_valid <= 1'b1;
-                wb_column_done <= column == columns && phase == 5'd3;
+                wb_column_done <= 3'(stage[4].index) + 3'd1 == columns && stage[4].group == 2'd3;
             end
-            if (active && column == columns && phase == 5'd4) begin
+            if (active && column == columns && phase == 6'(PHASE_EIGEN_WORD)) begin
                 wb_valid <= 1'b1;
             end
         end
@@ -661,8 +696,12 @@ module csi_orthonormalizer (
         logic [1:0] pair;
         logic [1:0] identity_column;
 
-        if (active && column == 3'd0) begin
-            word = 5'({columns, 2'b00}) + (phase - 5'(PHASE_IDENTITY));
+        if (stage[4].op == OP_SCALE) begin
+            wb_word <= {1'b0, stage[4].index, stage[4].group};
+            wb_data <= {scaled_im[1], scaled_re[1], scaled_im[0], scaled_re[0]};
+        end
+        else if (active && column == 3'd0) begin
+            word = 5'({columns, 2'b00}) + 5'(phase - 6'(PHASE_IDENTITY));
             identity_column = word[3:2];
             pair = word[1:0];
             wb_word <= word;
@@ -670,11 +709,6 @@ module csi_orthonormalizer (
             if (identity_column[1] == pair[0] && pair[1] == 1'b0) begin
                 wb_data <= identity_column[0] ? 64'h0000_4000_0000_0000 : 64'h0000_0000_0000_4000;
             end
-        end
-        else if (phase < 5'd4) begin
-            wb_word <= 5'({column[1:0] - 2'd1, phase[1:0]});
-            wb_data <= {q_im[{column[1:0] - 2'd1, phase[1:0], 1'b1}], q_re[{column[1:0] - 2'd1, phase[1:0], 1'b1}],
-                        q_im[{column[1:0] - 2'd1, phase[1:0], 1'b0}], q_re[{column[1:0] - 2'd1, phase[1:0], 1'b0}]};
         end
         else begin
             wb_word <= 5'd16;
