@@ -305,8 +305,14 @@ module csi_pmi_search (
             i2_word <= '0;
         end
         else if (result_valid) begin
+            // The 2-bit field is decoded because Yosys writes a variable part-select
+            // as a select starting below bit 0, which Verilator simulates wrongly.
             if (eval_rank == 2'd0) begin
-                i2_word[{1'b0, result_index[3:0], 1'b0} +: 2] <= result_i2;
+                for (int candidate = 0; candidate < 16; candidate++) begin
+                    if (result_index[3:0] == 4'(candidate)) begin
+                        i2_word[2*candidate +: 2] <= result_i2;
+                    end
+                end
             end
             else begin
                 i2_word[result_index] <= result_i2[0];

@@ -122,8 +122,14 @@ module csi_report (
             report_last <= 1'b0;
             i2_bits <= '0;
         end
+        // The 2-bit field is decoded because Yosys writes a variable part-select
+        // as a select starting below bit 0, which Verilator simulates wrongly.
         if (state == I2_READ && in_flight[2]) begin
-            i2_bits[{subband - 5'd1, 1'b0} +: 2] <= i2_value;
+            for (int k = 0; k < 19; k++) begin
+                if (subband == 5'(k + 1)) begin
+                    i2_bits[2*k +: 2] <= i2_value;
+                end
+            end
         end
         if (state == I2_SEND && send_free) begin
             report_data <= {26'd0, i2_bits};
