@@ -7,7 +7,6 @@ export NUM_THREADS FLOW_HOME
 
 PARTITION := csi_partition
 TOP := csi_tracker
-LEVELS := $(PARTITION) $(TOP)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 # Synthesis: flops and clock buffers in the first Vt listed
@@ -22,10 +21,22 @@ export CELL_GROWTH ?= 1.20
 export ASPECT ?= 1.3125
 
 # Placement and repair
+# Repair stops at this utilization; the top's counts its partitions.
 export PLACE_DENSITY ?= 0.62
-export MAX_UTILIZATION ?= 70
+MAX_UTILIZATION_$(PARTITION) ?= 70
+MAX_UTILIZATION_$(TOP) ?= 95
 export SETUP_MARGIN ?= 0
 export MAX_FANOUT ?= 24
+
+# Clock tree and hold, in ps. The tree is built on the placed database, or on
+# the scan-stitched one once chains are in (CTS_INPUT = scan).
+export HOLD_MARGIN ?= 10
+export CTS_INPUT ?= place
+
+# Routing: partitions up to M6, the top up to M7
+TOP_LAYER_$(PARTITION) := M6
+TOP_LAYER_$(TOP) := M7
+export LAYER_ADJUSTMENT ?= 0.25
 
 # Per level
 SDC_$(PARTITION) ?= constraints/$(PARTITION).sdc
@@ -34,18 +45,20 @@ BLOCKS_$(TOP) := $(PARTITION)
 BLACKBOXES_$(TOP) := $(PARTITION)
 CORNERS := SS TT FF
 
-FLOW_COMMON := flow/kit.tcl flow/common.tcl flow/reports.tcl flow/stage.sh
+# Report formatting is left out, so that a change to it reruns nothing.
+FLOW_COMMON := flow/kit.tcl flow/common.tcl flow/stage.sh
 sdc_files = $(SDC_$(1)) $(wildcard $(basename $(SDC_$(1)))_common.sdc)
 block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block).lef $(foreach corner,$(CORNERS),build/$(block)/$(block)_$(corner).lib))
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) BLOCKS="$(BLOCKS_$(1))" \
+	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) TOP_LAYER=$(TOP_LAYER_$(1)) \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)"
 
 # $(call stage,LEVEL,STAGE,INPUTS,OUTPUTS,SETTINGS,COMMAND)
 stage = $(level_env) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) flow/stage.sh $(2) build/$(1)/logs/$(2).log "$(3)" "$(4)" "$(5)" $(6)
 
 .PHONY: FORCE all cells ci-place \
-	synth-partition floorplan-partition pdn-partition place-partition abstract-partition \
-	synth-top floorplan-top pdn-top place-top
+	synth-partition floorplan-partition pdn-partition place-partition abstract-partition cts-partition \
+	route-partition gds-partition synth-top floorplan-top pdn-top place-top
 
 all: place-top
 
@@ -54,6 +67,9 @@ floorplan-partition: build/$(PARTITION)/floorplan.odb
 pdn-partition: build/$(PARTITION)/pdn.odb
 place-partition: build/$(PARTITION)/place.odb
 abstract-partition: $(call block_views,$(TOP))
+cts-partition: build/$(PARTITION)/cts.odb
+route-partition: build/$(PARTITION)/route.odb
+gds-partition: build/$(PARTITION)/final.gds
 
 synth-top: build/$(TOP)/synth.v
 floorplan-top: build/$(TOP)/floorplan.odb
@@ -69,11 +85,12 @@ cells: build/$(PARTITION)/synth.v build/$(TOP)/synth.v
 	python3 flow/cell_count.py $^
 
 # Stages
+.SECONDEXPANSION:
 build/%/synth.v: FORCE
 	$(call stage,$*,synth,$(RTL_FILES) flow/synth.tcl flow/kit.tcl flow/stage.sh,$@,\
 		SYNTH_VT CLOCK_VT CLOCK_PERIOD_PS SYNTH_BLACKBOXES,yosys -c flow/synth.tcl)
 
-build/%/floorplan.odb: build/%/synth.v FORCE
+build/%/floorplan.odb: build/%/synth.v $$(call block_views,$$*) FORCE
 	$(call stage,$*,floorplan,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) \
 		flow/floorplan.tcl flow/$*_floorplan.tcl flow/scan_flops.tcl,$@,\
 		UTILIZATION CELL_GROWTH ASPECT,openroad -exit -no_init flow/floorplan.tcl)
@@ -82,13 +99,33 @@ build/%/pdn.odb: build/%/floorplan.odb FORCE
 	$(call stage,$*,pdn,$< $(FLOW_COMMON) flow/pdn.tcl flow/$*_pdn.tcl,$@,,\
 		openroad -exit -no_init flow/pdn.tcl)
 
-build/%/gplace.odb: build/%/pdn.odb FORCE
+build/%/gplace.odb: build/%/pdn.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,gplace,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/global_place.tcl,$@,\
 		PLACE_DENSITY MAX_FANOUT,openroad -exit -no_init flow/global_place.tcl)
 
-build/%/place.odb: build/%/gplace.odb FORCE
+build/%/place.odb: build/%/gplace.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,place,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/place.tcl,$@,\
 		MAX_UTILIZATION SETUP_MARGIN MAX_FANOUT,openroad -exit -no_init flow/place.tcl)
+
+build/%/cts.odb: build/%/$(CTS_INPUT).odb $$(call block_views,$$*) FORCE
+	$(call stage,$*,cts,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/cts.tcl,$@,\
+		MAX_UTILIZATION SETUP_MARGIN HOLD_MARGIN MAX_FANOUT CTS_INPUT,openroad -exit -no_init flow/cts.tcl)
+
+build/%/groute.odb: build/%/cts.odb $$(call block_views,$$*) FORCE
+	$(call stage,$*,groute,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/groute.tcl,$@,\
+		TOP_LAYER LAYER_ADJUSTMENT,openroad -exit -no_init flow/groute.tcl)
+
+build/%/route.odb: build/%/groute.odb $$(call block_views,$$*) FORCE
+	$(call stage,$*,route,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/route.tcl,$@,\
+		TOP_LAYER,openroad -exit -no_init flow/route.tcl)
+
+build/%/final.odb: build/%/route.odb $$(call block_views,$$*) FORCE
+	$(call stage,$*,final,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/final.tcl,\
+		$@ build/$*/final.def build/$*/final.v,,openroad -exit -no_init flow/final.tcl)
+
+build/%/final.gds: build/%/final.odb $$(foreach block,$$(BLOCKS_$$*),build/$$(block)/final.gds) FORCE
+	$(call stage,$*,gds,build/$*/final.def $(foreach block,$(BLOCKS_$*),build/$(block)/final.gds) flow/gds.py,$@,,\
+		klayout -zz -r flow/gds.py)
 
 build/%/reports/checks.rpt: build/%/gplace.odb FORCE
 	$(call stage,$*,checks,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/checks.tcl,$@,,\

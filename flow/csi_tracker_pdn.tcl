@@ -17,7 +17,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 supply pins meet the M7 straps
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells csi_partition -halo {0 0 0 0}
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells csi_partition -halo {1 1 1 1}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Metric memories: M4 supply bars to the M5 straps

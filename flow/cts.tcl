@@ -2,41 +2,54 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/reports.tcl
 
-load_checkpoint $build/place.odb
+load_checkpoint $build/$::env(CTS_INPUT).odb
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # Memory clock pins come off the clock nets while the tree is built, so that the
 # builder gives them no macro tree of their own, clocked apart from the flops.
 set memory_clocks {}
-foreach pin [get_pins -of_objects [get_cells -filter "is_macro" *] -filter "direction == input"] {
-    if {![sta::is_clock_pin $pin]} {
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] || $master ni $kit_macros} {
         continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    lappend memory_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+    set names {}
+    foreach port [get_lib_pins -quiet -filter "is_clock" */$master/*] {
+        lappend names [get_name $port]
+    }
+    foreach name [lsort -unique $names] {
+        set iterm [$inst findITerm $name]
+        lappend memory_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
 }
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$clock_vt \
     -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt] \
     -sink_clustering_enable -repair_clock_nets
 
-# Each memory clock pin joins the leaf net whose driver is nearest to it
+# Each memory clock pin joins the leaf net, one that clocks flops, whose driver
+# is nearest to it
 set leaves {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
+    set driver ""
+    set clocks_flops 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves $net [$iterm getInst]
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
+            set clocks_flops 1
         }
+    }
+    if {$driver ne "" && $clocks_flops} {
+        lappend leaves $net $driver
     }
 }
 foreach {iterm old_net} $memory_clocks {
     lassign [$iterm getAvgXY] found x y
-    set best ""
+    set best $old_net
     set best_distance 1e12
     foreach {net driver} $leaves {
         lassign [$driver getLocation] dx dy
@@ -46,11 +59,7 @@ foreach {iterm old_net} $memory_clocks {
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        $iterm connect $old_net
-    } else {
-        $iterm connect $best
-    }
+    $iterm connect $best
 }
 
 # Port budgets follow the built tree, so the constraints are read again

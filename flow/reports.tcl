@@ -6,8 +6,9 @@ proc vt_of {master_name} {
     return -
 }
 
+# Unit: the first level of the name; an escaped slash belongs to a cell's own name
 proc unit_of {inst_name} {
-    if {[regexp {^([^/]+)/} $inst_name -> unit]} {
+    if {[regexp {^((?:[^/\\]|\\.)+)/} $inst_name -> unit]} {
         return $unit
     }
     return (top)
@@ -84,6 +85,18 @@ proc stage_reports {stage {timing 1}} {
         puts $file [format "hold TNS       %s ps" [sta::format_time [sta::total_negative_slack_cmd min] 1]]
         puts $file [format "setup failing  %d endpoints" [sta::endpoint_violation_count max]]
         puts $file [format "hold failing   %d endpoints" [sta::endpoint_violation_count min]]
+
+        # Functional mode: the scan controls held low, as the func constraints do
+        set controls [get_ports -quiet {scan_en test_mode}]
+        if {[llength $controls]} {
+            set_case_analysis 0 $controls
+            puts $file ""
+            puts $file [format "func setup WNS %s ps" [sta::format_time [sta::worst_slack_cmd max] 1]]
+            puts $file [format "func setup TNS %s ps" [sta::format_time [sta::total_negative_slack_cmd max] 1]]
+            puts $file [format "func failing   %d endpoints" [sta::endpoint_violation_count max]]
+            report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_func_setup.rpt
+            unset_case_analysis $controls
+        }
     }
     close $file
 

@@ -69,6 +69,14 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$clock_vt H -locell TIELOx1_ASAP7_7
 insbuf -buf BUFx2_ASAP7_75t_$clock_vt A Y
 opt_clean -purge
 
+# Hardened blocks are instantiated without parameters, as their views have none
+foreach module $::env(SYNTH_BLACKBOXES) {
+    set cells [tee -q -s result.string dump */t:$module]
+    foreach {- parameter} [regexp -all -inline {parameter \\(\S+)} $cells] {
+        setparam -unset $parameter */t:$module
+    }
+}
+
 # Reports and netlist
 tee -o $reports/synth_check.txt check -mapped
 tee -o $reports/synth_stat.txt stat {*}$liberty_args -liberty [lindex [kit_macro_libs] 0] -liberty [lindex [kit_macro_libs] 1]

@@ -1,0 +1,99 @@
+Sizes and floorplan
+===================
+
+This page derives the block's main sizes from the synthesized netlists and
+the specification's targets: the lane count, the partition outline at 53%
+utilization, and the die outline of the strip. The flow scripts
+(``flow/csi_partition_floorplan.tcl`` and ``flow/floorplan.tcl``) compute the
+same figures from the netlist they are given, so the numbers below are those
+of the runs named with them.
+
+Lane count
+----------
+
+``LANES`` sets how many complex multiply-accumulate lanes a partition has.
+A snapshot takes 36 / ``LANES`` cycles and the update of a subband 256 /
+``LANES``, so a full subband of 64 snapshots takes about 2,304 + 256 cycles
+with one lane, 1,152 + 128 with two and 768 + 86 with three, plus about 25
+cycles of drain. Only two or three lanes meet the specification's 1,600
+cycles. The partition test measured 2,602, 1,304 and 914 cycles.
+
+Each lane costs about 6,400 cells, so two lanes are nearest the planned
+26,000 cells per partition, and ``LANES`` is 2. The partition is still well
+above that plan (table below), because its multipliers are larger in this
+library than the plan assumed.
+
+Cells per unit
+--------------
+
+.. list-table:: Synthesized cells at the RTL of commit ac59fdf
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Cells
+     - Area (um2)
+   * - partition
+     - orthonormalizer (``u_ortho``)
+     - 34,698
+     - 4,610
+   * - partition
+     - update array (``u_update``)
+     - 25,904
+     - 3,940
+   * - partition
+     - BIST engine (``u_bist``)
+     - 3,545
+     - 513
+   * - partition
+     - ingest (``u_ingest``)
+     - 2,801
+     - 647
+   * - partition
+     - sequencer (``u_ctrl``)
+     - 1,196
+     - 153
+   * - partition
+     - subspace store (``u_store``)
+     - 808
+     - 1,460
+   * - partition
+     - total
+     - 68,978
+     - 11,326
+   * - top
+     - PMI search (``u_pmi``)
+     - 29,358
+     -
+   * - top
+     - total of its own
+     - 39,510
+     -
+
+Areas include the memories (ingest RAM 281 um2, each bank 702 um2). The
+partition counts come from ``yosys -c flow/synth.tcl`` run on that commit;
+the top's are from the quick placement run recorded with the top's timing
+fixes. The first synthesis (run synth-1) had 90,347 partition cells, most of
+the difference in the orthonormalizer, which went from four complex
+multipliers to two.
+
+Partition outline
+-----------------
+
+The core holds the standard cells and taps plus the three memories at 53%
+utilization. The flow grows the synthesized cell area by 20% for scan, the
+clock tree and repair before it sizes the core, and keeps the plan's aspect
+ratio of about 1.31. With the netlist of commit ac59fdf this gives a core of
+181.7 x 138.2 um (25,112 um2), against the plan's 126 x 96 um, and 48.8%
+utilization once placed (run place-p4 in ``runs/``).
+
+Strip
+-----
+
+The die is a row of, from west to east: an 18 um column for the AXI slave,
+the TAP and the BIST controller; ``u_part0`` and ``u_part1`` with a 4 um
+plain channel; the centre region of about 60 um for the PMI search and its
+two memories; ``u_part2`` and ``u_part3``, mirrored, with a 4 um channel. A
+3 um band runs along the north edge and a 15 um band along the south edge.
+The partition's width thus sets the strip's length, and its height the
+strip's height.

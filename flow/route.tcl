@@ -1,0 +1,14 @@
+# Detailed routing
+source [file dirname [info script]]/common.tcl
+source $flow_dir/reports.tcl
+
+# Port budgets count from the built tree's arrival
+set ::clock_tree_built 1
+load_checkpoint $build/groute.odb
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+write_db $build/route.odb
+stage_reports route 0

@@ -1,0 +1,105 @@
+Implementation runs
+===================
+
+Each run that decided something has a record here, named after the run. The
+figures come from ``build/LEVEL/reports/STAGE.rpt`` of that run, at SS with 5%
+derates, under the flow SDC (``scan_en`` and ``test_mode`` free) and ideal
+clocks before the tree. Func is the same with both controls held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - synth-1
+     - both
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 90,347 and 41,485 cells, 11,901 and 5,452 um2
+   * - place-p1
+     - partition
+     - global placement
+     - -1,127
+     - -3,608,079
+     - -5.5
+     - -
+     - -
+     - 199 x 151 um core, 48.8%
+   * - place-p2
+     - partition
+     - detailed placement
+     - +2.5
+     - 0
+     - +4.4
+     - -
+     - -
+     - 184.7 x 140.9 um core, 48.8%
+   * - place-p3
+     - partition
+     - detailed placement
+     - -11.3
+     - -492
+     - +0.8
+     - -
+     - -
+     - 200.2 x 152.6 um core, 48.8%
+   * - place-p4
+     - partition
+     - detailed placement
+     - -4.6 (func +22.3)
+     - -58.5
+     - +4.1
+     - -
+     - -
+     - 181.2 x 138.0 um core, 48.8%
+   * - cts-p1
+     - partition
+     - clock tree, hold repair
+     - -0.8 (func +0.9)
+     - -2.0
+     - +9.3
+     - -
+     - -
+     - 51.2%, 1,491 hold buffers
+   * - groute-p1
+     - partition
+     - global routing
+     - -27.2 (func -26.9)
+     - -594
+     - +5.4
+     - 0
+     - -
+     - 571,495 um of wire
+   * - place-t1
+     - top
+     - detailed placement
+     - -685 (func +54.6)
+     - -269,907
+     - +13.1
+     - -
+     - -
+     - 822.5 x 160.7 um die
+   * - ci-checks
+     - partition
+     - global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - each check fails on a bad input
+
+Runs are started with make from a clean checkout, for example
+``make place-partition``, and the settings in the Makefile apply unless the
+record says otherwise.

@@ -1,0 +1,89 @@
+# broadbill-csi: subband CSI tracker
+
+The CSI tracker follows the channel state of up to four component carriers of
+a 5G handset modem. Each carrier has a hardened partition (`csi_partition`,
+placed four times) that turns per-PRB channel estimates into a rank-1 to 4
+subspace over 8 CSI-RS ports for up to 19 subbands, refined from slot to slot
+by Oja-style subspace iteration. The top (`csi_tracker`) searches the Type I
+codebook for each carrier's precoder and sends one report per carrier and
+slot. It also holds the AXI4-Lite registers, the TAP and the BIST controller.
+The block is built in ASAP7 for 850 MHz, with 32 scan chains, memory BIST over
+its 14 SRAMs and an IEEE 1149.1 TAP.
+
+![Placed top level](doc/images/csi_tracker_place.png)
+
+*The top level as placed in run place-t1 (822.5 x 160.7 um), drawn by
+`flow/layout_picture.py`: the four partitions (grey), the two metric memories
+(dark blue) and the top's own cells coloured by unit, with the PMI search in
+orange.*
+
+**Not signed off.** The design is placed at both levels and the partition is
+globally routed; no level has been through the whole sign-off run yet. The
+figures below come from commit FIGURE_COMMIT unless a row names another run.
+
+## Targets and results
+
+| Target (specification) | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Subband time at LANES = 2 | 1,600 cycles | 1,304 | bench, workload | met |
+| Orthonormalization | 160 cycles | 150 | bench, workload | met |
+| BIST run, launch to done | 10,000 cycles | 5,135 | bench, bist | met on RTL |
+| Setup at SS, func, partition | 0 ps | +22.3 placed, +0.9 after tree, -26.9 at global route | place-p4, cts-p1, groute-p1 | open |
+| Setup at SS, func, top | 0 ps | +54.6 placed | place-t1 | open |
+| Setup and hold in every mode, SS and FF | 0 ps | not run | | open |
+| Partition utilization | 53% | 48.8% placed, 51.2% after the tree | place-p4, cts-p1 | open |
+| Plain channels | at most 12 um | 4 um as drawn | place-t1 | not checked by script |
+| Scan chains | 32, within 2% of the mean | 32, within 0.88% | scan trial (doc/dft.rst) | not in the flow yet |
+| Scan hops | at most 30 um off partition boundaries | 2 hops of 151 and 33 um | scan trial | open |
+| clk skew across the hierarchy | 100 ps | not run | | open |
+| Hold buffers | under 10% of cell area | 0.9% (partition) | cts-p1 | partition only |
+| SLVT share | at most 35% of cells | 2.8% partition, 2.5% top | cts-p1, place-t1 | met so far |
+| Static IR drop at 1.25 x power | 3% per rail | not run | | open |
+| BIST through the TAP on the final netlists | pass | passes on RTL only | bench, bist | open |
+| Synthesized cells, partition | about 26,000 (ceiling 52,000) | 68,631 | place-p4 | over the plan |
+| Synthesized cells, top's own | about 16,000 (ceiling 32,000) | 41,576 | place-t1 | over the ceiling |
+
+## What is closed and what is open
+
+Closed: the specification and interface description, the reference model and
+its cases, the RTL of every unit with the testbench passing all eleven runs at
+both levels, the constraints of all four modes with their exceptions'
+reasons, the flow through placement at both levels and through global
+routing at the partition, and CI.
+
+Open: the clock tree and routing of the top, detailed routing and GDS of both
+levels, scan stitching inside the flow, the whole sign-off run of each level,
+and the checks that need final netlists (flat timing and skew, IR drop, the
+scan shift and the BIST run on final netlists). Every miss stands in
+`signoff/pending` with its figure. Both levels are well above the planned
+cell counts (see `doc/floorplan.rst`), so the partition's outline is about
+181 x 138 um instead of the planned 126 x 96 um.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: lock, design and testbench at both levels, mutants, the partition through global placement, the early sign-off checks and the floorplan check, as `.ci/run` calls it |
+| `make place-partition`, `make place-top` | The flow of one level through placement |
+| `make route-partition` | The partition through global routing |
+| `make cells` | Cells per level and per unit |
+| `python3 model/gen_cases.py` | Regenerates the test cases from the reference model |
+
+The project needs the tools of this machine: Yosys with read_slang, OpenROAD
+and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy, the
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff`
+command, which is the project's sign-off. Only its SIGNOFF PASS counts as
+signed off. Build results go to `build/`.
+
+## Documents
+
+- `doc/specification.rst`: structure, arithmetic, clocks and modes
+- `doc/interface.rst`: ports, registers, TAP and BIST as seen from outside
+- `doc/floorplan.rst`: lane count, cell counts and outlines
+- `doc/constraints.rst`: clocks, modes, port budgets and exceptions
+- `doc/dft.rst`: scan chains, lockup latches and the chain file
+- `doc/verification.rst`: the model, the cases and the testbench runs
+- `doc/checks.rst`: the project's own checks of targets the sign-off command does not measure
+- `doc/design_review.rst`: review findings and what covers them
+- `doc/integration.rst`: notes for the modem integration owner
+- `runs/README.rst`: the table of runs and a record of each run that decided something
