@@ -90,6 +90,15 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - 822.5 x 160.7 um die
+   * - modes-1
+     - both
+     - placement, every mode
+     - func +24.2 and +54.6, shift +2,824 and +6,010
+     - 0
+     - +4.2 and -6.4 (top shift)
+     - -
+     - -
+     - -
    * - ci-checks
      - partition
      - global placement
