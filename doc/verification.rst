@@ -178,10 +178,11 @@ arrived (the records of every slot accepted before the event) and at least
        ``CFG`` written again
      - Nothing, because no slot starts while the registers are at reset.
 
-The ``bist`` directory holds ``diag_skip0.hex`` and ``diag_skip1.hex``
-(14 lines each, memory 0 to 13, 38 digits: the 150-bit diagnosis as in the
-``BIST_DIAG`` table with ``SKIP`` 0 and 1) and ``status.hex`` (``BIST_STATUS``
-bits 15:0, 4 digits). The faults are those of the ``bist`` run below.
+The ``bist`` directory holds ``diag_skip0.hex``, ``diag_skip1.hex`` and
+``diag_skip9.hex`` (14 lines each, memory 0 to 13, 38 digits: the 150-bit
+diagnosis as in the ``BIST_DIAG`` table with ``SKIP`` 0, 1 and 9) and
+``status.hex`` (``BIST_STATUS`` bits 15:0, 4 digits). The faults are those of
+the ``bist`` run below.
 
 Cases
 -----
@@ -223,12 +224,16 @@ signatures with random gains per snapshot and a little noise.
        small integer vectors times 1024 and 256. Carrier 1: back-to-back
        slots of 1, 1, 2, 2, 19, 19 and 1 subbands at rank 3. Carrier 2: four
        one-PRB slots (offset 15), then two slots of offset 0 and 17 PRBs.
-       Carrier 3: the same sizes the other way round at rank 1.
+       Carrier 3: the same sizes the other way round at rank 1. Carriers 2
+       and 3 then take four one-PRB slots at rank 1 and four at rank 4, with
+       a new channel in every slot.
      - The eigenvalue exponent (the generator checks that every layer's
        words are exactly 16 times apart); the bank collision at the slot
        boundary with an odd subband count and with one subband; one-PRB
-       subbands
-     - 444 to 8,640 beats, 2 to 7 records
+       subbands; an update that must wait for its Q load, because the
+       previous slot's write-back holds the bank and a stale Q would give
+       other words
+     - 540 to 8,640 beats, 2 to 14 records
    * - ``rank_change``
      - ``HYSTERESIS`` at its maximum. Carrier 0: ranks 2, 4, 2, 1 over three
        subbands. Carrier 1: a rank-2 slot on beams l and l + 12 that reports
@@ -266,9 +271,12 @@ signatures with random gains per snapshot and a little noise.
    * - ``bist``
      - Diagnoses and status for stuck-at-1 at address 37 bit 60 and
        stuck-at-0 at address 200 bit 3 of memory 7, stuck-at-1 at address 5
-       bit 0 of memory 0 and stuck-at-0 at address 255 bit 63 of memory 13
-     - Diagnosis by memory, address and bit, the fail count, and the step to
-       the second failing read with ``SKIP`` 1
+       bit 0 of memory 0, stuck-at-0 at address 255 bit 62 of memory 12 and
+       stuck-at-0 at address 255 bit 63 of memory 13
+     - Diagnosis by memory, address and bit, the fail count, the step to
+       the second failing read with ``SKIP`` 1, and the tenth and last
+       failing read of memory 7 with ``SKIP`` 9. Memory 12 fails only on
+       reads of "1", in both backgrounds.
      - 14 diagnoses per skip count
 
 All cases together take about 2 MB.
@@ -316,13 +324,13 @@ that cannot read its files fails.
        in the first cycle after each reset
    * - ``axi``
      - none
-     - Register map, reset values, ``SLVERR``, strobes, RW1C and a write
-       meeting a read on one address
+     - Register map, reset values, ``SLVERR``, strobes, RW1C, a write
+       meeting a read on one address, and ``SLOTS`` cleared by ``rst_n``
    * - ``bist``
      - ``bist``
-     - ``BIST_STATUS``, and ``BIST_DIAG`` of every memory with ``SKIP`` 0
-       and 1, through the TAP with the four faults injected; the
-       ``FIGURE`` line for BIST cycles
+     - ``BIST_STATUS``, ``BIST_DIAG`` of every memory with ``SKIP`` 0 and
+       1 and of the failing memories with ``SKIP`` 9, through the TAP with
+       the five faults injected; the ``FIGURE`` line for BIST cycles
 
 The testbench's own description of each run, with its plusargs and any
 checks beyond this table, is kept with the testbench.

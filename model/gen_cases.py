@@ -289,6 +289,14 @@ def scale_banks():
         cfg = model.encode_cfg(1, 1, 0, offset, size)
         case.add_slot(3, cfg, slot_beats(rng, cfg, lambda k: layers, 30))
 
+    # carriers 2 and 3: one-PRB slots at ranks 1 and 4 whose channel changes every slot
+    for carrier in (2, 3):
+        for rank in (1, 4):
+            cfg = model.encode_cfg(1, rank, 0, 15, 1)
+            for _ in range(4):
+                layers = list(zip([random_signature(rng) for _ in range(rank)], [900, 600, 400, 250]))
+                case.add_slot(carrier, cfg, slot_beats(rng, cfg, lambda k: layers, 30))
+
     case.expected()
     for record in records(case.reports[0]):
         large, small = record[2], record[3]
@@ -406,14 +414,16 @@ def small():
 BIST_FAULTS = {
     7: [(37, 60, 1), (200, 3, 0)],
     0: [(5, 0, 1)],
+    12: [(255, 62, 0)],
     13: [(255, 63, 0)],
 }
+BIST_SKIPS = (0, 1, 9)
 
 
 def bist():
     directory = os.path.join(ROOT, "bist")
     os.makedirs(directory, exist_ok=True)
-    for skip in (0, 1):
+    for skip in BIST_SKIPS:
         lines = ["%038x" % model.bist_diagnosis(depth, BIST_FAULTS.get(memory, []), skip)
                  for memory, depth in enumerate(model.MEMORY_DEPTHS)]
         write_lines(directory, "diag_skip%d.hex" % skip, lines)
@@ -429,7 +439,7 @@ def main():
         print("%s: beats %s, report words %s" % (
             case.name, [len(s) for s in case.streams], [len(r) for r in case.reports]))
     bist()
-    print("bist: diagnoses with SKIP 0 and 1, status")
+    print("bist: diagnoses with SKIP %s, status" % ", ".join(str(skip) for skip in BIST_SKIPS))
 
 
 if __name__ == "__main__":

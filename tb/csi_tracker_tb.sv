@@ -209,7 +209,7 @@ module csi_tracker_tb;
     int     memories = 14;
     int     probe_count = 24;
     int     unmapped_count = 7;
-    int     passes = 2;
+    int     passes = 3;
     int     trst_steps = 8;
 
     function automatic int random_below(int limit);
@@ -1353,9 +1353,18 @@ module csi_tracker_tb;
         if (!collision_seen) fail("no W1C write was taken in the cycle of the hardware set");
         $display("axi: LENGTH_ERROR set %0d clk cycles after the last beat", set_edge);
         register_write(cfg_address(0), 32'h0);
+
+        // SLOTS after rst_n
+        // Every probe began with an rst_n pulse, so only the last probe's slot is counted.
+        wait_cycles(3000);
+        for (int n = 0; n < carriers; n++) register_expect(slots_address(n), 32'h0000_ffff, (n == 0) ? 32'h1 : 32'h0, $sformatf("SLOTS %0d after the status probes", n));
     endtask
 
     // BIST through the TAP with injected faults
+    function automatic int bist_skip(int pass);
+        return (pass == 0) ? 0 : (pass == 1) ? 1 : 9;
+    endfunction
+
     task automatic test_bist();
         logic [255:0] data_out;
         logic [12:0]  previous;
@@ -1384,33 +1393,35 @@ module csi_tracker_tb;
         if (previous !== {8'ha5, 4'd9, 1'b0}) fail($sformatf("BIST_CTRL captured 0x%04h, expected 0x%04h", previous, {8'ha5, 4'd9, 1'b0}));
 
         load_file_check({case_root, "/bist/status.hex"});
-        load_file_check({case_root, "/bist/diag_skip0.hex"});
-        load_file_check({case_root, "/bist/diag_skip1.hex"});
+        for (int pass = 0; pass < passes; pass++) load_file_check($sformatf("%s/bist/diag_skip%0d.hex", case_root, bist_skip(pass)));
         if (errors != 0) return;
         $readmemh({case_root, "/bist/status.hex"}, expected_status);
 
+        // The last rerun uses a SKIP with bit 3 set and checks the failing memories only
         for (int pass = 0; pass < passes; pass++) begin
+            int skip;
+            skip = bist_skip(pass);
             for (int m = 0; m < memories; m++) expected_diag[m] = 'x;
-            if (pass == 0) $readmemh({case_root, "/bist/diag_skip0.hex"}, expected_diag);
-            else $readmemh({case_root, "/bist/diag_skip1.hex"}, expected_diag);
-            bist_run(pass, status);
-            if (status[15:0] !== expected_status[0][15:0]) fail($sformatf("BIST_STATUS 0x%08h with SKIP %0d, expected bits 15:0 0x%04h", status, pass, expected_status[0][15:0]));
+            $readmemh($sformatf("%s/bist/diag_skip%0d.hex", case_root, skip), expected_diag);
+            bist_run(skip, status);
+            if (status[15:0] !== expected_status[0][15:0]) fail($sformatf("BIST_STATUS 0x%08h with SKIP %0d, expected bits 15:0 0x%04h", status, skip, expected_status[0][15:0]));
             if (status[31:16] < 16'd5120) fail($sformatf("BIST_STATUS cycles %0d below the 5,120 operations of March C-", status[31:16]));
             if (pass == 0) begin
                 first_cycles = int'(status[31:16]);
                 $display("FIGURE bist_cycles %0d", first_cycles);
             end
             else if (int'(status[31:16]) != first_cycles) begin
-                fail($sformatf("BIST cycles %0d on the rerun, %0d on the first run", status[31:16], first_cycles));
+                fail($sformatf("BIST cycles %0d on the rerun with SKIP %0d, %0d on the first run", status[31:16], skip, first_cycles));
             end
             for (int m = 0; m < memories; m++) begin
-                tap_bist_ctrl(1'b1, m, pass, previous);
+                if (pass == passes - 1 && expected_status[0][2 + m] !== 1'b1) continue;
+                tap_bist_ctrl(1'b1, m, skip, previous);
                 u_tap.idle(40);
                 tap_diag(diag);
                 if (diag[154] !== 1'b1) fail($sformatf("BIST_DIAG of memory %0d not valid 40 tck cycles after the BIST_CTRL update", m));
                 if (diag[153:150] !== 4'(m)) fail($sformatf("BIST_DIAG shows memory %0d, selected %0d", diag[153:150], m));
-                if ($isunknown(expected_diag[m])) fail($sformatf("diag_skip%0d.hex has no line for memory %0d", pass, m));
-                else if (diag[149:0] !== expected_diag[m]) fail($sformatf("BIST_DIAG of memory %0d with SKIP %0d: got 0x%038h, expected 0x%038h", m, pass, diag[149:0], expected_diag[m]));
+                if ($isunknown(expected_diag[m])) fail($sformatf("diag_skip%0d.hex has no line for memory %0d", skip, m));
+                else if (diag[149:0] !== expected_diag[m]) fail($sformatf("BIST_DIAG of memory %0d with SKIP %0d: got 0x%038h, expected 0x%038h", m, skip, diag[149:0], expected_diag[m]));
             end
         end
 
