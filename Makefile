@@ -22,16 +22,19 @@ export ASPECT ?= 1.3125
 
 # Placement and repair
 # Repair stops at this utilization; the top's counts its partitions.
-export PLACE_DENSITY ?= 0.62
+# The top's centre holds the PMI search at 60%, which padded cells fill to
+# about 0.75.
+PLACE_DENSITY_$(PARTITION) ?= 0.62
+PLACE_DENSITY_$(TOP) ?= 0.80
 MAX_UTILIZATION_$(PARTITION) ?= 70
 MAX_UTILIZATION_$(TOP) ?= 95
 export SETUP_MARGIN ?= 0
 export MAX_FANOUT ?= 24
 
-# Clock tree and hold, in ps. The tree is built on the placed database, or on
-# the scan-stitched one once chains are in (CTS_INPUT = scan).
+# Clock tree and hold, in ps. The tree is built on the scan-stitched database
+# (CTS_INPUT = place skips the chains).
 export HOLD_MARGIN ?= 10
-export CTS_INPUT ?= place
+export CTS_INPUT ?= scan
 
 # Routing: partitions up to M6, the top up to M7
 TOP_LAYER_$(PARTITION) := M6
@@ -45,12 +48,20 @@ BLOCKS_$(TOP) := $(PARTITION)
 BLACKBOXES_$(TOP) := $(PARTITION)
 CORNERS := SS TT FF
 
+# Scan chains: eight segments in the partition, 32 chains through the top
+SCAN_SCRIPT_$(PARTITION) := flow/scan_stitch_partition.tcl
+SCAN_SCRIPT_$(TOP) := flow/scan_stitch_top.tcl
+SCAN_CHECK_$(PARTITION) := --count 8 --spread 1
+SCAN_CHECK_$(TOP) := --count 32
+
 # Report formatting is left out, so that a change to it reruns nothing.
 FLOW_COMMON := flow/kit.tcl flow/common.tcl flow/stage.sh
 sdc_files = $(SDC_$(1)) $(wildcard $(basename $(SDC_$(1)))_common.sdc)
+block_chains = $(foreach block,$(BLOCKS_$(1)),build/$(block)/scan_chains.txt)
+block_netlists = $(foreach block,$(BLOCKS_$(1)),build/$(block)/scan.v)
 block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block).lef $(foreach corner,$(CORNERS),build/$(block)/$(block)_$(corner).lib))
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) BLOCKS="$(BLOCKS_$(1))" \
-	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) TOP_LAYER=$(TOP_LAYER_$(1)) \
+	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOP_LAYER=$(TOP_LAYER_$(1)) \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)"
 
 # $(call stage,LEVEL,STAGE,INPUTS,OUTPUTS,SETTINGS,COMMAND)
@@ -58,7 +69,8 @@ stage = $(level_env) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) flow/stage.sh $(2) build
 
 .PHONY: FORCE all cells ci-place \
 	synth-partition floorplan-partition pdn-partition place-partition abstract-partition cts-partition \
-	route-partition gds-partition synth-top floorplan-top pdn-top place-top
+	route-partition gds-partition synth-top floorplan-top pdn-top place-top \
+	scan-partition scan-top check-scan-partition check-scan-top scan-sim-partition scan-sim-top picture
 
 all: place-top
 
@@ -66,6 +78,7 @@ synth-partition: build/$(PARTITION)/synth.v
 floorplan-partition: build/$(PARTITION)/floorplan.odb
 pdn-partition: build/$(PARTITION)/pdn.odb
 place-partition: build/$(PARTITION)/place.odb
+scan-partition: build/$(PARTITION)/scan_chains.txt
 abstract-partition: $(call block_views,$(TOP))
 cts-partition: build/$(PARTITION)/cts.odb
 route-partition: build/$(PARTITION)/route.odb
@@ -75,6 +88,20 @@ synth-top: build/$(TOP)/synth.v
 floorplan-top: build/$(TOP)/floorplan.odb
 pdn-top: build/$(TOP)/pdn.odb
 place-top: build/$(TOP)/place.odb
+scan-top: build/$(TOP)/scan_chains.txt
+
+# Chain checks and the shift simulation, each printing its table
+check-scan-partition: build/$(PARTITION)/logs/check_scan.log
+	@cat $<
+check-scan-top: build/$(TOP)/logs/check_scan.log
+	@cat $<
+scan-sim-partition: build/$(PARTITION)/logs/scan_sim.log
+	@tail -n 5 $<
+scan-sim-top: build/$(TOP)/logs/scan_sim.log
+	@tail -n 5 $<
+
+# Placed layouts of both levels, in build/LEVEL/reports/place.png
+picture: build/$(PARTITION)/reports/place.png build/$(TOP)/reports/place.png
 
 # The partition through global placement, failing on an unconstrained endpoint,
 # an SDC name that matches nothing, an illegal macro or an unconnected supply
@@ -107,6 +134,29 @@ build/%/place.odb: build/%/gplace.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,place,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/place.tcl,$@,\
 		MAX_UTILIZATION SETUP_MARGIN MAX_FANOUT,openroad -exit -no_init flow/place.tcl)
 
+# The partition's chain file comes first, since the top's segments are sized
+# to join the partition's own.
+build/%/scan.odb: build/%/place.odb $$(call block_chains,$$*) FORCE
+	$(call stage,$*,scan,$< $(call block_chains,$*) $(FLOW_COMMON) flow/scan_procs.tcl $(SCAN_SCRIPT_$*),\
+		$@ build/$*/scan.v,,openroad -exit -no_init $(SCAN_SCRIPT_$*))
+
+build/%/scan_chains.txt: build/%/scan.odb $$(call block_chains,$$*) FORCE
+	$(call stage,$*,scan_chains,$< $(call block_chains,$*) $(FLOW_COMMON) flow/scan_procs.tcl flow/write_chains.tcl,\
+		$@,,openroad -exit -no_init flow/write_chains.tcl)
+
+build/%/logs/check_scan.log: build/%/scan_chains.txt FORCE
+	$(call stage,$*,check_scan,$< scripts/check_scan.py flow/stage.sh,$@,,\
+		python3 scripts/check_scan.py $< $(SCAN_CHECK_$*))
+
+build/%/logs/scan_sim.log: build/%/scan_chains.txt $$(call block_chains,$$*) FORCE
+	$(call stage,$*,scan_sim,$< build/$*/scan.v $(call block_netlists,$*) scripts/scan_shift_sim.py \
+		tests/scan/scan_shift_tb.sv flow/stage.sh,$@,,python3 scripts/scan_shift_sim.py --level $* \
+		$(foreach netlist,build/$*/scan.v $(call block_netlists,$*),--netlist $(netlist)) \
+		--chains $< --work build/$*/scan_sim --threads $(NUM_THREADS))
+
+build/%/reports/place.png: build/%/place.odb FORCE
+	$(call stage,$*,picture,$< flow/layout_picture.py,$@,,openroad -python -exit flow/layout_picture.py $< $@ 1600)
+
 build/%/cts.odb: build/%/$(CTS_INPUT).odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,cts,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/cts.tcl,$@,\
 		MAX_UTILIZATION SETUP_MARGIN HOLD_MARGIN MAX_FANOUT CTS_INPUT,openroad -exit -no_init flow/cts.tcl)
@@ -131,9 +181,9 @@ build/%/reports/checks.rpt: build/%/gplace.odb FORCE
 	$(call stage,$*,checks,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/checks.tcl,$@,,\
 		openroad -exit -no_init flow/checks.tcl)
 
-# Abstract of the partition for the top, from its placed database for now,
-# one corner per session
-ABSTRACT_SOURCE ?= place
+# Abstract of the partition for the top, one corner per session. It is written
+# from the stitched database, where the scan ports have their timing arcs.
+ABSTRACT_SOURCE ?= scan
 build/$(PARTITION)/$(PARTITION).lef: build/$(PARTITION)/$(ABSTRACT_SOURCE).odb FORCE
 	$(call stage,$(PARTITION),abstract_lef,$< $(FLOW_COMMON) flow/abstract.tcl,$@,,\
 		env VIEW=lef openroad -exit -no_init flow/abstract.tcl)
@@ -154,12 +204,13 @@ CI_LOGS := build/ci
 CI_CORES ?= 4
 
 .PHONY: ci ci-lock ci-rtl-files ci-floorplan-test ci-bench-partition ci-bench-top \
-	ci-early-partition ci-early-top ci-floorplan
+	ci-early-partition ci-early-top ci-floorplan ci-checks-test ci-model ci-units \
+	ci-mutants-partition ci-mutants-top
 
 ci:
 	@bash .ci/steps $(CI_LOGS) \
-		"ci-lock ci-rtl-files ci-floorplan-test ci-bench-partition ci-bench-top ci-place synth-top" \
-		"ci-early-partition ci-early-top ci-floorplan"
+		"ci-lock ci-rtl-files ci-floorplan-test ci-checks-test ci-model ci-bench-partition ci-bench-top ci-place synth-top" \
+		"ci-mutants-partition ci-mutants-top ci-early-partition ci-early-top ci-floorplan ci-units"
 
 ci-lock:
 	signoff lock
@@ -185,3 +236,24 @@ ci-early-top:
 ci-floorplan:
 	python3 scripts/check_floorplan.py --level partition --settings Makefile --pending signoff/pending \
 		build/$(PARTITION)/gplace.odb
+
+# The project's own checks and scan checks against bad inputs, and the four-state run
+ci-checks-test:
+	python3 tests/checks/test_checks.py
+	python3 tests/scan/test_check_scan.py
+
+ci-model:
+	python3 tests/unit/test_model.py
+
+# Unit testbenches against the reference model
+ci-units:
+	python3 tests/unit/test_pmi_search.py
+	python3 tests/unit/test_axi_regs.py
+	python3 tests/unit/test_ingest.py
+	python3 tests/unit/test_bist.py
+
+ci-mutants-partition:
+	signoff run signoff/$(PARTITION).toml --only mutants -j $(CI_CORES) --out $(CI_LOGS)/mutants-$(PARTITION)
+
+ci-mutants-top:
+	signoff run signoff/$(TOP).toml --only mutants -j $(CI_CORES) --out $(CI_LOGS)/mutants-$(TOP)
