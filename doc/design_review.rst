@@ -79,7 +79,7 @@ First review
      - medium
      - Failing-bit vector ORed over every failing read, and a skip count
        that selects the recorded read.
-     - Run ``bist``: both faults, SKIP 0 and 1.
+     - Run ``bist``: both faults, SKIP 0, 1 and 9.
    * - DR-9
      - At 850 MHz a chain's last lockup latch leaves about 0.15 ns for up to
        590 um of wire to scan_out.
@@ -147,4 +147,4 @@ Second review
      - high
      - Serial skip-count pins (``bist_skip_in``, ``bist_skip_shift``)
        loaded before ``bist_start``.
-     - Run ``bist``: the second fault of memory 7 found with SKIP 1.
+     - Run ``bist``: the second fault of memory 7 found with SKIP 1, and its tenth failing read with SKIP 9.

@@ -28,9 +28,10 @@ figures below come from commit FIGURE_COMMIT unless a row names another run.
 | Subband time at LANES = 2 | 1,600 cycles | 1,304 | bench, workload | met |
 | Orthonormalization | 160 cycles | 150 | bench, workload | met |
 | BIST run, launch to done | 10,000 cycles | 5,135 | bench, bist | met on RTL |
-| Setup at SS, func, partition | 0 ps | +22.3 placed, +0.9 after tree, -26.9 at global route | place-p4, cts-p1, groute-p1 | open |
-| Setup at SS, func, top | 0 ps | +54.6 placed | place-t1 | open |
-| Setup and hold in every mode, SS and FF | 0 ps | not run | | open |
+| Setup at SS, func, partition | 0 ps | +24.2 placed, +0.9 after the tree, -26.9 at global route | modes-1, cts-p1, groute-p1 | open |
+| Setup at SS, func, top | 0 ps | +54.6 placed | modes-1 | open |
+| Setup in shift and capture, placed | 0 ps | +2,824 partition, +6,010 top | modes-1 | met so far |
+| Hold in every mode, SS and FF, routed | 0 ps | not run | | open |
 | Partition utilization | 53% | 48.8% placed, 51.2% after the tree | place-p4, cts-p1 | open |
 | Plain channels | at most 12 um | 4 um as drawn | place-t1 | not checked by script |
 | Scan chains | 32, within 2% of the mean | 32, within 0.88% | scan trial (doc/dft.rst) | not in the flow yet |
@@ -40,6 +41,7 @@ figures below come from commit FIGURE_COMMIT unless a row names another run.
 | SLVT share | at most 35% of cells | 2.8% partition, 2.5% top | cts-p1, place-t1 | met so far |
 | Static IR drop at 1.25 x power | 3% per rail | not run | | open |
 | BIST through the TAP on the final netlists | pass | passes on RTL only | bench, bist | open |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 and 19, partition 30 and 18 | signoff --only mutants | met |
 | Synthesized cells, partition | about 26,000 (ceiling 52,000) | 68,631 | place-p4 | over the plan |
 | Synthesized cells, top's own | about 16,000 (ceiling 32,000) | 41,576 | place-t1 | over the ceiling |
 
