@@ -20,12 +20,16 @@ export UTILIZATION ?= 0.53
 export CELL_GROWTH ?= 1.20
 export ASPECT ?= 1.3125
 
+# Fences of the top's west column and PMI centre (run place-t2)
+export FENCES ?= 0
+
 # Placement and repair
-# Repair stops at this utilization; the top's counts its partitions.
-# The top's centre holds the PMI search at 60%, which padded cells fill to
-# about 0.75.
+# The top's centre fence holds the PMI search at about 65% of its free area,
+# which is 0.83 with the placer's padding, so with fences the top is placed
+# at 0.90.
 PLACE_DENSITY_$(PARTITION) ?= 0.62
-PLACE_DENSITY_$(TOP) ?= 0.80
+PLACE_DENSITY_$(TOP) ?= $(if $(filter 1,$(FENCES)),0.90,0.62)
+# Repair stops at this utilization; the top's counts its partitions.
 MAX_UTILIZATION_$(PARTITION) ?= 70
 MAX_UTILIZATION_$(TOP) ?= 95
 export SETUP_MARGIN ?= 0
@@ -120,7 +124,7 @@ build/%/synth.v: FORCE
 build/%/floorplan.odb: build/%/synth.v $$(call block_views,$$*) FORCE
 	$(call stage,$*,floorplan,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) \
 		flow/floorplan.tcl flow/$*_floorplan.tcl flow/scan_flops.tcl,$@,\
-		UTILIZATION CELL_GROWTH ASPECT,openroad -exit -no_init flow/floorplan.tcl)
+		UTILIZATION CELL_GROWTH ASPECT FENCES,openroad -exit -no_init flow/floorplan.tcl)
 
 build/%/pdn.odb: build/%/floorplan.odb FORCE
 	$(call stage,$*,pdn,$< $(FLOW_COMMON) flow/pdn.tcl flow/$*_pdn.tcl,$@,,\

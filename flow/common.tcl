@@ -70,3 +70,85 @@ proc load_checkpoint {odb} {
     set_dont_use_cells
     set_parasitic_rc
 }
+
+# Fences are exclusive, and the buffers that repair and the tree add join no
+# group, so detailed placement would push those inside a fence out of it. Each
+# one that lies in a fence joins the fence's group first.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set regions {}
+    foreach region [$block getRegions] {
+        if {[llength [$region getGroups]]} {
+            lappend regions $region [lindex [$region getGroups] 0]
+        }
+    }
+    if {![llength $regions]} {
+        return
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach {region group} $regions {
+            foreach rect [$region getBoundaries] {
+                if {$x >= [$rect xMin] && $x < [$rect xMax] && $y >= [$rect yMin] && $y < [$rect yMax]} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+            if {[$inst getGroup] ne "NULL"} {
+                break
+            }
+        }
+    }
+    puts "fences: $joined new cells joined"
+}
+
+# Legalizing a fenced level moves a few cells across the fence's far side,
+# beyond the default reach of 500 sites and 100 rows.
+proc legalize {} {
+    if {[llength [[ord::get_db_block] getRegions]]} {
+        detailed_placement -max_displacement {3000 600}
+    } else {
+        detailed_placement
+    }
+}
+
+# Members of each fence placed outside it, with the farthest distance in um
+proc report_fences {path} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $path w]
+    foreach region [$block getRegions] {
+        set boxes [$region getBoundaries]
+        set outside 0
+        set farthest 0.0
+        set members 0
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                incr members
+                set bbox [$inst getBBox]
+                set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+                set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+                set distance 1e12
+                foreach rect $boxes {
+                    set dx [expr {max([$rect xMin] - $x, 0, $x - [$rect xMax])}]
+                    set dy [expr {max([$rect yMin] - $y, 0, $y - [$rect yMax])}]
+                    set distance [expr {min($distance, double($dx + $dy) / $dbu)}]
+                }
+                if {$distance > 0} {
+                    incr outside
+                    set farthest [expr {max($farthest, $distance)}]
+                }
+            }
+        }
+        puts $file [format "%-12s %6d members, %4d outside, farthest %.1f um" [$region getName] $members $outside $farthest]
+    }
+    close $file
+    puts [exec cat $path]
+}

@@ -109,3 +109,72 @@ set_io_pin_constraint -pin_names [dict get $groups south] \
 set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.192}
 place_pins -hor_layers M4 -ver_layers M5 -exclude right:*
+
+# Fences, with FENCES = 1. Detailed placement cannot yet legalize the top with
+# them after repair (DPL-0017 on cells of the PMI fence), so they are off by
+# default.
+if {[info exists ::env(FENCES)] && $::env(FENCES)} {
+    # Fences: the west column for the AXI slave, the TAP, the BIST controller and
+    # the aclk reset, and the centre for the PMI search with the metric BIST, the
+    # report slice and the clk reset beside it. Each fence is one rectangle, since
+    # global placement spreads a group over the bounding box of its region. Both
+    # are exclusive, and new buffers join no group, so each keeps 2 um clear along
+    # the die edge for port buffers and the scan_out gates.
+    set core_bottom $margin
+    set core_top [expr {$margin + $core_height}]
+    set edge_clearance 2.0
+    set part_clearance 0.5
+    set fences [dict create]
+    dict set fences west_column members {u_axi_regs u_tap u_bist_ctrl u_aclk_reset}
+    dict set fences west_column boxes [list \
+        [list [expr {$margin + $edge_clearance}] $core_bottom [expr {[lindex $part_x 0] - $part_clearance}] $core_top]]
+    dict set fences pmi_centre members {u_pmi u_metric_bist u_report_slice u_clk_reset}
+    dict set fences pmi_centre boxes [list \
+        [list [expr {$centre_left + $part_clearance}] [expr {$core_bottom + $edge_clearance}] \
+            [expr {$centre_right - $part_clearance}] $core_top]]
+
+    foreach name [dict keys $fences] {
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType EXCLUSIVE
+        set area 0.0
+        foreach box [dict get $fences $name boxes] {
+            lassign $box x0 y0 x1 y1
+            odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+            set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+        }
+        dict set fences $name group [odb::dbGroup_create $region $name]
+        dict set fences $name area $area
+        dict set fences $name cell_area 0.0
+    }
+
+    # The memories join the PMI fence too, since global placement sees only the
+    # fixed cells of a fence's own group as obstacles inside it.
+    foreach inst [$block getInsts] {
+        set unit [unit_of [$inst getName]]
+        dict for {name fence} $fences {
+            if {$unit in [dict get $fence members]} {
+                [dict get $fence group] addInst $inst
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                dict set fences $name cell_area [expr {[dict get $fences $name cell_area] + \
+                    double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            }
+        }
+    }
+
+    # Fill of each fence, the memories taken out of the centre
+    foreach inst $memories {
+        set master [$inst getMaster]
+        dict set fences pmi_centre area [expr {[dict get $fences pmi_centre area] - \
+            double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    dict for {name fence} $fences {
+        dict with fence {
+            puts [format "fence %s: %.1f um2 of cells in %.1f um2 (%.0f%%)" $name $cell_area $area \
+                [expr {100.0 * $cell_area / $area}]]
+        }
+    }
+}

@@ -69,11 +69,16 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+set scan_controls [get_ports -quiet {scan_en test_mode}]
+set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+unset_case_analysis $scan_controls
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 global_connect
-detailed_placement
+join_fences
+legalize
 check_placement -verbose
+report_fences $reports/cts_fences.rpt
 
 estimate_parasitics -placement
 write_db $build/cts.odb

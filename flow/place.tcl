@@ -9,14 +9,20 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_$clock_vt
 repair_design -max_utilization $::env(MAX_UTILIZATION)
 
-# Setup at the slow corner
+# Setup at the slow corner, as func times it. scan_en and test_mode change at
+# speed in no mode, so their paths are left to the shift and capture modes.
+set scan_controls [get_ports -quiet {scan_en test_mode}]
+set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+unset_case_analysis $scan_controls
 
 # Legalize
 global_connect
-detailed_placement
+join_fences
+legalize
 optimize_mirroring
 check_placement -verbose
+report_fences $reports/place_fences.rpt
 
 estimate_parasitics -placement
 write_db $build/place.odb

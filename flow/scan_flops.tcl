@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -42,6 +43,9 @@ foreach inst [$block getInsts] {
     }
     [$scan findITerm SE] connect $scan_enable
     [$scan findITerm SI] connect $tie_net
+    if {$group ne "NULL"} {
+        $group addInst $scan
+    }
     incr swapped
 }
 # The tie net is rewired by the chain stitching, so repair leaves it alone.

@@ -93,7 +93,8 @@ if {$tie ne "NULL"} {
 }
 
 # Legalize the lockup latches
-detailed_placement
+join_fences
+legalize
 check_placement -verbose
 global_connect
 

@@ -298,7 +298,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 puts "scan: $lockups lockup latches in the top"
 
 # Legalize the new cells
-detailed_placement
+join_fences
+legalize
 check_placement -verbose
 global_connect
 

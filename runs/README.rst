@@ -99,6 +99,24 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - -
+   * - scan-p1
+     - partition
+     - scan stitching
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8 chains of 1,500 to 1,501 flops, longest hop 26.6 um
+   * - place-t2
+     - top
+     - global placement (legalization failed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fences kept by global placement, off by default
    * - ci-checks
      - partition
      - global placement
