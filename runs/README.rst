@@ -117,6 +117,15 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - fences kept by global placement, off by default
+   * - route-p1
+     - partition
+     - detailed routing, stopped in iteration 1
+     - -
+     - -
+     - -
+     - 0
+     - 6,475 violations at 80% of iteration 1
+     - -
    * - ci-checks
      - partition
      - global placement
