@@ -126,6 +126,15 @@ clocks before the tree. Func is the same with both controls held low.
      - 0
      - 6,475 violations at 80% of iteration 1
      - -
+   * - place-t3
+     - both
+     - top placed, partition stitched
+     - -508 (func +5.4 top, +24.2 partition)
+     - -860,256
+     - +13.0
+     - -
+     - -
+     - 822.1 x 158.8 um top core; 8 chains of 1,500 to 1,501
    * - ci-checks
      - partition
      - global placement

@@ -12,14 +12,17 @@ its 14 SRAMs and an IEEE 1149.1 TAP.
 
 ![Placed top level](doc/images/csi_tracker_place.png)
 
-*The top level as placed in run place-t1 (822.5 x 160.7 um), drawn by
+*The top level as placed in run place-t3 (core 822.1 x 158.8 um), drawn by
 `flow/layout_picture.py`: the four partitions (grey), the two metric memories
 (dark blue) and the top's own cells coloured by unit, with the PMI search in
-orange.*
+orange. The west-column units still spread along the south band, which is
+open.*
 
-**Not signed off.** The design is placed at both levels and the partition is
-globally routed; no level has been through the whole sign-off run yet. The
-figures below come from commit FIGURE_COMMIT unless a row names another run.
+**Not signed off.** The design is placed at both levels, the partition's
+scan chains are stitched, and the partition has been through the clock tree
+and global routing; no level has been through the whole sign-off run yet.
+The figures below are from the RTL of commit 8987617 (the last RTL change),
+in the runs that each row names; the run records are in `runs/`.
 
 ## Targets and results
 
@@ -28,38 +31,41 @@ figures below come from commit FIGURE_COMMIT unless a row names another run.
 | Subband time at LANES = 2 | 1,600 cycles | 1,304 | bench, workload | met |
 | Orthonormalization | 160 cycles | 150 | bench, workload | met |
 | BIST run, launch to done | 10,000 cycles | 5,135 | bench, bist | met on RTL |
-| Setup at SS, func, partition | 0 ps | +24.2 placed, +0.9 after the tree, -26.9 at global route | modes-1, cts-p1, groute-p1 | open |
-| Setup at SS, func, top | 0 ps | +54.6 placed | modes-1 | open |
-| Setup in shift and capture, placed | 0 ps | +2,824 partition, +6,010 top | modes-1 | met so far |
+| Setup at SS, func and bist, partition | 0 ps | +24.2 placed, +0.9 after the tree, -26.9 at global route | modes-1, cts-p1, groute-p1 | open |
+| Setup at SS, func and bist, top | 0 ps | +5.4 placed | place-t3 | open |
+| Setup in shift and capture, placed | 0 ps | +2,824 partition, +5,883 top | modes-1, place-t3 | met so far |
 | Hold in every mode, SS and FF, routed | 0 ps | not run | | open |
 | Partition utilization | 53% | 48.8% placed, 51.2% after the tree | place-p4, cts-p1 | open |
-| Plain channels | at most 12 um | 4 um as drawn | place-t1 | not checked by script |
-| Scan chains | 32, within 2% of the mean | 32, within 0.88% | scan trial (doc/dft.rst) | not in the flow yet |
-| Scan hops | at most 30 um off partition boundaries | 2 hops of 151 and 33 um | scan trial | open |
+| Plain channels | at most 12 um | 4 um as drawn | place-t3 | not checked by script |
+| Scan chains | 32, within 2% of the mean | partition 8 segments of 1,500 to 1,501; top trial 32 within 0.88% | place-t3, scan trial (doc/dft.rst) | top not stitched in the flow yet |
+| Scan hops | at most 30 um off partition boundaries | partition 26.6 um; top trial 2 hops of 151 and 33 um | place-t3, scan trial | open at the top |
 | clk skew across the hierarchy | 100 ps | not run | | open |
 | Hold buffers | under 10% of cell area | 0.9% (partition) | cts-p1 | partition only |
-| SLVT share | at most 35% of cells | 2.8% partition, 2.5% top | cts-p1, place-t1 | met so far |
+| SLVT share | at most 35% of cells | 2.8% partition, 2.1% top | cts-p1, place-t3 | met so far |
 | Static IR drop at 1.25 x power | 3% per rail | not run | | open |
 | BIST through the TAP on the final netlists | pass | passes on RTL only | bench, bist | open |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 and 19, partition 30 and 18 | signoff --only mutants | met |
-| Synthesized cells, partition | about 26,000 (ceiling 52,000) | 68,631 | place-p4 | over the plan |
-| Synthesized cells, top's own | about 16,000 (ceiling 32,000) | 41,576 | place-t1 | over the ceiling |
+| Synthesized cells, partition | about 26,000 (ceiling 52,000) | 68,978 | doc/floorplan.rst | over the plan and the ceiling |
+| Synthesized cells, top's own | about 16,000 (ceiling 32,000) | 41,470 placed | place-t3 | over the ceiling |
+| Detailed routing, partition | no violations | 6,475 at 80% of the first repair iteration, stopped | route-p1 | open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the reference model and
 its cases, the RTL of every unit with the testbench passing all eleven runs at
-both levels, the constraints of all four modes with their exceptions'
-reasons, the flow through placement at both levels and through global
-routing at the partition, and CI.
+both levels and the mutant bars met, the constraints of all four modes with
+their exceptions' reasons, the flow through placement at both levels with
+setup met in every mode once placed, the partition's scan stitching, and CI
+(about 20 minutes).
 
-Open: the clock tree and routing of the top, detailed routing and GDS of both
-levels, scan stitching inside the flow, the whole sign-off run of each level,
-and the checks that need final netlists (flat timing and skew, IR drop, the
-scan shift and the BIST run on final netlists). Every miss stands in
-`signoff/pending` with its figure. Both levels are well above the planned
-cell counts (see `doc/floorplan.rst`), so the partition's outline is about
-181 x 138 um instead of the planned 126 x 96 um.
+Open: the top's placement of its west-column units and its scan stitching,
+the designed clk trunk of the top, detailed routing and GDS of both levels,
+the whole sign-off run of each level, and the checks that need final
+netlists (flat timing and skew, IR drop, the scan shift and the BIST run on
+final netlists). The RTL is not frozen yet. Every miss that a check reports
+stands in `signoff/pending` with its figure. Both levels are well above the
+planned cell counts (see `doc/floorplan.rst`), so the partition's outline is
+about 182 x 138 um instead of the planned 126 x 96 um.
 
 ## Using the repository
 
@@ -67,7 +73,9 @@ cell counts (see `doc/floorplan.rst`), so the partition's outline is about
 |---|---|
 | `make ci` | The test command: lock, design and testbench at both levels, mutants, the partition through global placement, the early sign-off checks and the floorplan check, as `.ci/run` calls it |
 | `make place-partition`, `make place-top` | The flow of one level through placement |
-| `make route-partition` | The partition through global routing |
+| `make route-partition` | The partition through detailed routing |
+| `make check-scan-partition` | Stitches the partition's chains and checks them |
+| `make picture` | Draws both placed levels into `build/LEVEL/reports/place.png` |
 | `make cells` | Cells per level and per unit |
 | `python3 model/gen_cases.py` | Regenerates the test cases from the reference model |
 
