@@ -135,6 +135,15 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - 822.1 x 158.8 um top core; 8 chains of 1,500 to 1,501
+   * - cts-p2
+     - partition
+     - clock tree on the stitched database
+     - -190.4 (func, scan_out only)
+     - -494
+     - +6.2
+     - -
+     - -
+     - 52.5%, 5,989 hold buffers
    * - ci-checks
      - partition
      - global placement
