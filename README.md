@@ -31,7 +31,7 @@ in the runs that each row names; the run records are in `runs/`.
 | Subband time at LANES = 2 | 1,600 cycles | 1,304 | bench, workload | met |
 | Orthonormalization | 160 cycles | 150 | bench, workload | met |
 | BIST run, launch to done | 10,000 cycles | 5,135 | bench, bist | met on RTL |
-| Setup at SS, func and bist, partition | 0 ps | +24.2 placed, +0.9 after the tree, -26.9 at global route | modes-1, cts-p1, groute-p1 | open |
+| Setup at SS, func and bist, partition | 0 ps | +24.2 placed; after the tree on the stitched database -190.4 on six scan_out ports, met elsewhere | modes-1, cts-p2 | open |
 | Setup at SS, func and bist, top | 0 ps | +5.4 placed | place-t3 | open |
 | Setup in shift and capture, placed | 0 ps | +2,824 partition, +5,883 top | modes-1, place-t3 | met so far |
 | Hold in every mode, SS and FF, routed | 0 ps | not run | | open |
@@ -40,8 +40,8 @@ in the runs that each row names; the run records are in `runs/`.
 | Scan chains | 32, within 2% of the mean | partition 8 segments of 1,500 to 1,501; top trial 32 within 0.88% | place-t3, scan trial (doc/dft.rst) | top not stitched in the flow yet |
 | Scan hops | at most 30 um off partition boundaries | partition 26.6 um; top trial 2 hops of 151 and 33 um | place-t3, scan trial | open at the top |
 | clk skew across the hierarchy | 100 ps | not run | | open |
-| Hold buffers | under 10% of cell area | 0.9% (partition) | cts-p1 | partition only |
-| SLVT share | at most 35% of cells | 2.8% partition, 2.1% top | cts-p1, place-t3 | met so far |
+| Hold buffers | under 10% of cell area | 3.8% (partition, 5,989 buffers, scripts/check_cells.py) | cts-p2 | partition only |
+| SLVT share | at most 35% of cells | 2.6% partition, 2.1% top | cts-p2, place-t3 | met so far |
 | Static IR drop at 1.25 x power | 3% per rail | not run | | open |
 | BIST through the TAP on the final netlists | pass | passes on RTL only | bench, bist | open |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 and 19, partition 30 and 18 | signoff --only mutants | met |
