@@ -15,8 +15,9 @@ Chain k runs through these cells, in shift order:
 #. the lockup latch ``scan_chain<k>_lockup`` in the top,
 #. segment ``k mod 8`` of partition ``u_part<k / 8>``, entered at its
    ``scan_in[k mod 8]`` pin,
-#. the lockup latch ``scan_segment<k mod 8>_lockup`` inside the partition,
-   which drives the partition's ``scan_out[k mod 8]`` pin,
+#. the lockup latch ``scan_segment<k mod 8>_lockup`` inside the partition
+   and the partition's gate ``scan_out<k mod 8>_gate``, which drives its
+   ``scan_out[k mod 8]`` pin,
 #. the gate ``scan_out<k>_gate`` at the west edge and ``scan_out[k]``.
 
 For example, chain 19 enters at ``scan_in[19]``, shifts through top segment 19
@@ -132,6 +133,13 @@ and BIST use, and only the shift and capture modes time the path from the
 partition's last lockup latch to the port. That path leaves the latch on the
 falling edge and can be almost 600 um long from ``u_part3``, which fits the
 100 MHz shift period but not the 850 MHz port budget.
+
+The partition gates its own ``scan_out`` pins the same way. Without the gate,
+the partition's func mode timed the latch output against the 30% scan budget
+of its pins and missed by 190 ps (run cts-p2), since a falling-edge launch
+after 340 ps of tree leaves less than a fifth of the period. The pins have no
+functional reader at the top, so the gate makes them constant in func and bist
+instead of taking an exception.
 
 Flow
 ----

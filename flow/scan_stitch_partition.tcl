@@ -1,12 +1,13 @@
 # Scan chains of the partition: eight segments in placement order, each closed
-# by a lockup latch that drives its scan_out port
+# by a lockup latch whose output reaches its scan_out port through a test_mode
+# gate, so that the port is constant in func and bist
 source [file dirname [info script]]/common.tcl
 
 set input $build/place.odb
 if {[info exists ::env(SCAN_INPUT)]} {
     set input $::env(SCAN_INPUT)
 }
-read_db $input
+load_checkpoint $input
 source $flow_dir/scan_procs.tcl
 
 set db [ord::get_db]
@@ -51,8 +52,24 @@ for {set segment 0} {$segment < $segments} {incr segment} {
 }
 set clusters [scan_split $flops $sizes]
 
+# scan_out gates take test_mode after its port buffer
+set test_mode [[$block findBTerm test_mode] getNet]
+set loads {}
+foreach iterm [$test_mode getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+    }
+}
+if {[llength $loads] == 1} {
+    set port_buffer [[lindex $loads 0] getInst]
+    if {[scan_is_buffer [[$port_buffer getMaster] getName]]} {
+        set test_mode [[$port_buffer findITerm Y] getNet]
+    }
+}
+
 # Stitching
 set latch_master [$db findMaster DLLx1_ASAP7_75t_$clock_vt]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_$clock_vt]
 for {set segment 0} {$segment < $segments} {incr segment} {
     set scan_in [$block findBTerm "scan_in\[$segment\]"]
     set scan_out [$block findBTerm "scan_out\[$segment\]"]
@@ -74,9 +91,19 @@ for {set segment 0} {$segment < $segments} {incr segment} {
     scan_place_near $lockup [scan_location $last]
     [$lockup findITerm D] connect $net
     [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
+    set net [odb::dbNet_create $block scan_segment${segment}_lockup_q]
+    [$lockup findITerm Q] connect $net
+
+    # Gate at the port: the lockup latch launches on the falling edge, which
+    # no func-mode budget at the port could meet, and the port has no
+    # functional reader (doc/dft.rst)
+    set gate [odb::dbInst_create $block $gate_master scan_out${segment}_gate]
+    scan_place_near $gate [scan_port_location $scan_out]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
     scan_release_output $scan_out
     set net [odb::dbNet_create $block [$scan_out getName]]
-    [$lockup findITerm Q] connect $net
+    [$gate findITerm Y] connect $net
     $scan_out connect $net
 
     puts [format "scan: segment %d, %d flops, longest hop %.1f um" $segment [llength $path] [scan_longest_hop $path]]
@@ -92,7 +119,10 @@ if {$tie ne "NULL"} {
     }
 }
 
-# Legalize the lockup latches
+# The chains' new nets (latch outputs, gates, long hops) get their slew and
+# capacitance repair before the tree, then the new cells are legalized
+estimate_parasitics -placement
+repair_design -max_utilization $::env(MAX_UTILIZATION)
 join_fences
 legalize
 check_placement -verbose

@@ -6,7 +6,7 @@ set input $build/place.odb
 if {[info exists ::env(SCAN_INPUT)]} {
     set input $::env(SCAN_INPUT)
 }
-read_db $input
+load_checkpoint $input
 source $flow_dir/scan_procs.tcl
 
 set db [ord::get_db]
@@ -297,7 +297,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "scan: $lockups lockup latches in the top"
 
-# Legalize the new cells
+# The chains' new nets (latch outputs, gates, long hops) get their slew and
+# capacitance repair before the tree, then the new cells are legalized
+estimate_parasitics -placement
+repair_design -max_utilization $::env(MAX_UTILIZATION)
 join_fences
 legalize
 check_placement -verbose
