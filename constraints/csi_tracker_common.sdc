@@ -154,3 +154,18 @@ if {$mode eq "flow"} {
     # mode times its setup at 10 ns. Hold stays timed so that the flow repairs it.
     set_false_path -setup -to $scan_out
 }
+
+# Scan data in functional timing
+if {$mode in {flow func bist}} {
+    # The SDFH views give SI a setup check with no SE condition, so every shift hop would be timed at
+    # 850 MHz, the lockup latches' half-cycle hops and the partitions' scan_in pins included. SI reaches
+    # the flop only while SE is high, and every SE pin follows scan_en, which func and bist hold low; the
+    # shift mode times the same hops at 10 ns. Hold stays timed so that the flow repairs it. The
+    # synthesized netlist has no scan flops yet, only the partitions' pins.
+    set scan_data [get_pins u_part*/scan_in*]
+    set scan_flop_data [get_pins -quiet -hierarchical */SI]
+    if {[llength $scan_flop_data]} {
+        set scan_data [concat $scan_data $scan_flop_data]
+    }
+    set_false_path -setup -to $scan_data
+}

@@ -190,7 +190,8 @@ Exceptions
 ----------
 
 Every exception below has its reason above it in the SDC. There is no
-blanket false path and no multicycle path.
+blanket false path and no multicycle path. The one false path inside a clock
+(setup to the scan data inputs) is proved below the table.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +227,24 @@ blanket false path and no multicycle path.
      - top, flow file only
      - ``scan_out`` is constant in func and bist, and the shift mode times
        its setup at 10 ns. Hold stays timed so that the flow repairs it.
+   * - ``set_false_path -setup`` to every ``SI`` pin and to the partitions'
+       ``scan_in`` pins
+     - top, flow, func and bist
+     - Scan data is captured only while ``scan_en`` is high, which these
+       modes hold low. The shift mode times the same hops at 10 ns, and hold
+       stays timed.
+
+The scan data exception is needed because the SDFHx1 views check setup on
+``SI`` under every value of ``SE``. At 850 MHz that times each shift hop,
+including the half-cycle hop after each lockup latch and the 180 um hops of
+the AXI registers, and the top missed by up to 685 ps on them after its
+clock tree. The exception is safe for this reason. The flop's function in its
+Liberty view is ``IQN = !(D & !SE | SI & SE)``, so ``SI`` has no effect while
+``SE`` is 0. Every ``SE`` pin, at the top and inside the partitions, is driven
+from the ``scan_en`` port through buffers only (``flow/scan_flops.tcl``), and
+func and bist set case analysis 0 on that port. Each partition's
+``scan_in[k]`` pin leads only to the ``SI`` pin of the first flop of segment
+k (the chain file). Hold on these pins stays timed in every mode.
 
 The limit on the longest maximum delay is the specification's: one ``clk``
 period, 1,176 ps.
