@@ -71,7 +71,7 @@ estimate_parasitics -placement
 
 set scan_controls [get_ports -quiet {scan_en test_mode}]
 set_case_analysis 0 $scan_controls
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 unset_case_analysis $scan_controls
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 global_connect

@@ -1,4 +1,4 @@
-# Global routing
+# Global routing, antenna repair and the routed-estimate timing report
 source [file dirname [info script]]/common.tcl
 source $flow_dir/reports.tcl
 
@@ -9,9 +9,23 @@ set_propagated_clock [all_clocks]
 
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer $::env(LAYER_ADJUSTMENT)
+
+# Capacity kept back per layer. The lower layers carry the cells' pins, and
+# a flat 0.25 left 46% of M2 in use against 3 to 4% of M5 and M6 (run
+# groute-p1), which the detailed router then had to move off M2.
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    if {[[ord::get_db_tech] findLayer $layer] ne "NULL" && \
+        [lsearch -exact {M2 M3 M4 M5 M6 M7} $layer] <= [lsearch -exact {M2 M3 M4 M5 M6 M7} $top_layer]} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+
+# Antennas: diodes where a long lower-layer run ends on a gate
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement
 
 estimate_parasitics -global_routing
 write_db $build/groute.odb
+write_guides $build/groute.guide
 stage_reports groute

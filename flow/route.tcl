@@ -8,7 +8,8 @@ load_checkpoint $build/groute.odb
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
+check_antennas -report_file $reports/route_antenna.rpt
 write_db $build/route.odb
 stage_reports route 0
