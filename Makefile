@@ -38,12 +38,22 @@ export MAX_FANOUT ?= 24
 # Clock tree and hold, in ps. The tree is built on the scan-stitched database
 # (CTS_INPUT = place skips the chains).
 export HOLD_MARGIN ?= 10
+# Setup repair after the tree aims this far past zero, for what global
+# routing's wire estimate takes back (27 ps in run groute-p1)
+export CTS_SETUP_MARGIN ?= 30
 export CTS_INPUT ?= scan
 
 # Routing: partitions up to M6, the top up to M7
 TOP_LAYER_$(PARTITION) := M6
 TOP_LAYER_$(TOP) := M7
-export LAYER_ADJUSTMENT ?= 0.25
+# Global-route capacity kept back on each layer (run groute-p1 for why the
+# lower layers keep more), and the detailed router's iteration limit
+export LAYER_ADJUSTMENTS ?= M2 0.55 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15
+export ROUTE_ITERATIONS ?= 40
+
+# Timing ECO on the routed database, with extracted parasitics, in ps
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5
 
 # Per level
 SDC_$(PARTITION) ?= constraints/$(PARTITION).sdc
@@ -140,9 +150,10 @@ build/%/place.odb: build/%/gplace.odb $$(call block_views,$$*) FORCE
 
 # The partition's chain file comes first, since the top's segments are sized
 # to join the partition's own.
-build/%/scan.odb: build/%/place.odb $$(call block_chains,$$*) FORCE
-	$(call stage,$*,scan,$< $(call block_chains,$*) $(FLOW_COMMON) flow/scan_procs.tcl $(SCAN_SCRIPT_$*),\
-		$@ build/$*/scan.v,,openroad -exit -no_init $(SCAN_SCRIPT_$*))
+build/%/scan.odb: build/%/place.odb $$(call block_chains,$$*) $$(call block_views,$$*) FORCE
+	$(call stage,$*,scan,$< $(call block_chains,$*) $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) \
+		flow/scan_procs.tcl $(SCAN_SCRIPT_$*),$@ build/$*/scan.v,MAX_UTILIZATION MAX_FANOUT,\
+		openroad -exit -no_init $(SCAN_SCRIPT_$*))
 
 build/%/scan_chains.txt: build/%/scan.odb $$(call block_chains,$$*) FORCE
 	$(call stage,$*,scan_chains,$< $(call block_chains,$*) $(FLOW_COMMON) flow/scan_procs.tcl flow/write_chains.tcl,\
@@ -163,17 +174,21 @@ build/%/reports/place.png: build/%/place.odb FORCE
 
 build/%/cts.odb: build/%/$(CTS_INPUT).odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,cts,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/cts.tcl,$@,\
-		MAX_UTILIZATION SETUP_MARGIN HOLD_MARGIN MAX_FANOUT CTS_INPUT,openroad -exit -no_init flow/cts.tcl)
+		MAX_UTILIZATION CTS_SETUP_MARGIN HOLD_MARGIN MAX_FANOUT CTS_INPUT,openroad -exit -no_init flow/cts.tcl)
 
 build/%/groute.odb: build/%/cts.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,groute,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/groute.tcl,$@,\
-		TOP_LAYER LAYER_ADJUSTMENT,openroad -exit -no_init flow/groute.tcl)
+		TOP_LAYER LAYER_ADJUSTMENTS,openroad -exit -no_init flow/groute.tcl)
 
 build/%/route.odb: build/%/groute.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,route,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/route.tcl,$@,\
-		TOP_LAYER,openroad -exit -no_init flow/route.tcl)
+		TOP_LAYER ROUTE_ITERATIONS,openroad -exit -no_init flow/route.tcl)
 
-build/%/final.odb: build/%/route.odb $$(call block_views,$$*) FORCE
+build/%/eco.odb: build/%/route.odb $$(call block_views,$$*) FORCE
+	$(call stage,$*,eco,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/eco.tcl,$@,\
+		MAX_UTILIZATION ECO_SETUP_MARGIN ECO_HOLD_MARGIN TOP_LAYER ROUTE_ITERATIONS,openroad -exit -no_init flow/eco.tcl)
+
+build/%/final.odb: build/%/eco.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,final,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/final.tcl,\
 		$@ build/$*/final.def build/$*/final.v,,openroad -exit -no_init flow/final.tcl)
 
@@ -185,9 +200,10 @@ build/%/reports/checks.rpt: build/%/gplace.odb FORCE
 	$(call stage,$*,checks,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/checks.tcl,$@,,\
 		openroad -exit -no_init flow/checks.tcl)
 
-# Abstract of the partition for the top, one corner per session. It is written
-# from the stitched database, where the scan ports have their timing arcs.
-ABSTRACT_SOURCE ?= scan
+# Abstract of the partition for the top, one corner per session, written from
+# the finished partition so that the top's tree balances against the routed
+# latency and its router sees the final pins.
+ABSTRACT_SOURCE ?= final
 build/$(PARTITION)/$(PARTITION).lef: build/$(PARTITION)/$(ABSTRACT_SOURCE).odb FORCE
 	$(call stage,$(PARTITION),abstract_lef,$< $(FLOW_COMMON) flow/abstract.tcl,$@,,\
 		env VIEW=lef openroad -exit -no_init flow/abstract.tcl)
@@ -195,6 +211,78 @@ build/$(PARTITION)/$(PARTITION).lef: build/$(PARTITION)/$(ABSTRACT_SOURCE).odb F
 build/$(PARTITION)/$(PARTITION)_%.lib: build/$(PARTITION)/$(ABSTRACT_SOURCE).odb FORCE
 	$(call stage,$(PARTITION),abstract_$*,$< $(call sdc_files,$(PARTITION)) $(FLOW_COMMON) flow/abstract.tcl,$@,,\
 		env VIEW=$* openroad -exit -no_init flow/abstract.tcl)
+
+# ---------------------------------------------------------------------------
+# Sign-off (make signoff): both levels to GDS, the sign-off command on each,
+# and the project's own checks on the final databases and netlists. Steps on
+# one line run side by side; every step runs, and the target fails when any
+# step failed. Logs and results go to build/signoff-steps/.
+
+SIGNOFF_LOGS := build/signoff-steps
+SIGNOFF_CORES ?= 7
+FINAL_NETLISTS := build/$(TOP)/final.v build/$(PARTITION)/final.v
+
+.PHONY: signoff layouts signoff-partition signoff-top flat-timing scan-sim-final-partition \
+	scan-sim-final-top gate-bist check-cells check-channels check-ir check-floorplan-final \
+	fourstate gds-top
+
+gds-top: build/$(TOP)/final.gds
+
+signoff:
+	@bash .ci/steps $(SIGNOFF_LOGS) \
+		"layouts" \
+		"signoff-partition signoff-top scan-sim-final-partition check-scan-partition check-scan-top fourstate" \
+		"flat-timing check-ir check-cells check-channels check-floorplan-final scan-sim-final-top gate-bist"
+
+# The partition's routing and the top's run side by side
+layouts:
+	$(MAKE) -j2 gds-partition gds-top
+
+signoff-partition:
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --out build/signoff/$(PARTITION)
+
+signoff-top:
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)
+
+# Flat timing and clk skew across the hierarchy, from the sign-off runs'
+# netlists and parasitics, one session a mode
+flat-timing:
+	status=0; for mode in func bist shift capture; do \
+		MODE=$$mode FLAT_OUT=build/checks/flat/$$mode sta -no_init -exit scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
+
+scan-sim-final-partition: build/$(PARTITION)/final.v build/$(PARTITION)/scan_chains.txt
+	python3 scripts/scan_shift_sim.py --level $(PARTITION) --netlist build/$(PARTITION)/final.v \
+		--chains build/$(PARTITION)/scan_chains.txt --work build/checks/scan_final/$(PARTITION) --threads 4
+
+scan-sim-final-top: $(FINAL_NETLISTS) build/$(TOP)/scan_chains.txt
+	python3 scripts/scan_shift_sim.py --level $(TOP) $(foreach netlist,$(FINAL_NETLISTS),--netlist $(netlist)) \
+		--chains build/$(TOP)/scan_chains.txt --work build/checks/scan_final/$(TOP) --threads 4
+
+# Memory BIST through the TAP on both final netlists together
+gate-bist: $(FINAL_NETLISTS)
+	python3 scripts/gate_bist_sim.py $(foreach netlist,$(FINAL_NETLISTS),--netlist $(netlist)) \
+		--work build/checks/gate_bist --threads 4
+
+check-cells: build/$(PARTITION)/final.odb build/$(TOP)/final.odb
+	python3 scripts/check_cells.py --partition build/$(PARTITION)/final.odb --top build/$(TOP)/final.odb
+
+check-channels: build/$(TOP)/final.odb
+	python3 scripts/check_channels.py build/$(TOP)/final.odb
+
+check-ir:
+	python3 scripts/check_ir_drop.py build/signoff/$(PARTITION)/report.json build/signoff/$(TOP)/report.json
+
+check-floorplan-final: build/$(PARTITION)/final.odb build/$(TOP)/final.odb
+	status=0; \
+	python3 scripts/check_floorplan.py --level partition --settings Makefile --pending signoff/pending \
+		--stitched --final build/$(PARTITION)/final.odb || status=1; \
+	python3 scripts/check_floorplan.py --level top --settings Makefile --pending signoff/pending \
+		--stitched --final build/$(TOP)/final.odb || status=1; \
+	exit $$status
+
+fourstate:
+	python3 tests/fourstate/run_fourstate.py
 
 FORCE:
 

@@ -5,11 +5,16 @@ source [file dirname [info script]]/common.tcl
 
 set view $::env(VIEW)
 set source $build/$::env(ABSTRACT_SOURCE).odb
+set out_dir $build
+if {[info exists ::env(VIEW_DIR)]} {
+    set out_dir $::env(VIEW_DIR)
+    file mkdir $out_dir
+}
 
 if {$view eq "lef"} {
     read_lefs
     read_db $source
-    write_abstract_lef -bloat_occupied_layers $build/$design.lef
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
     exit
 }
 
@@ -22,8 +27,22 @@ read_db $source
 # read with set_driving_cell turned into a no-op.
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
-read_sdc $::env(SDC_FILE)
-set_parasitic_rc
-estimate_parasitics -placement
 
-write_timing_model -library_name ${design}_$view -cell_name $design $build/${design}_$view.lib
+# From a database with its tree, the clock pin's arcs carry the built
+# latency, which the top's tree builder balances against
+set built [expr {$::env(ABSTRACT_SOURCE) ni {place scan}}]
+if {$built} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+if {$built} {
+    set_propagated_clock [all_clocks]
+}
+set_parasitic_rc
+if {$::env(ABSTRACT_SOURCE) in {route final}} {
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib

@@ -4,7 +4,7 @@ source $flow_dir/reports.tcl
 
 # Port budgets count from the built tree's arrival
 set ::clock_tree_built 1
-load_checkpoint $build/route.odb
+load_checkpoint $build/eco.odb
 set_propagated_clock [all_clocks]
 
 set fillers {}

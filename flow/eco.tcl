@@ -1,0 +1,109 @@
+# Timing ECO on the routed database: setup and hold repair with extracted
+# parasitics, legalizing only the new and resized cells, and rerouting the
+# nets that they touch
+source [file dirname [info script]]/common.tcl
+source $flow_dir/reports.tcl
+
+set ::clock_tree_built 1
+load_checkpoint $build/route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+
+# Cells as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# Pin shapes that place_pin centred on the die edge are moved inside it, and
+# their nets are routed again
+set die [$block getDieArea]
+set moved_nets {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        set outside 0
+        foreach box [$bpin getBoxes] {
+            set dx [expr {max(0, [$die xMin] - [$box xMin]) - max(0, [$box xMax] - [$die xMax])}]
+            set dy [expr {max(0, [$die yMin] - [$box yMin]) - max(0, [$box yMax] - [$die yMax])}]
+            if {$dx != 0 || $dy != 0} {
+                set outside 1
+            }
+            lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+        }
+        if {!$outside} {
+            continue
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $bpin {*}$box
+        }
+        $bpin setPlacementStatus $status
+        lappend moved_nets [$bterm getNet]
+        puts "eco: pin [$bterm getName] moved inside the die"
+    }
+}
+
+set scan_controls [get_ports -quiet {scan_en test_mode}]
+set_case_analysis 0 $scan_controls
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+unset_case_analysis $scan_controls
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+
+# New and resized cells move; every other cell is locked in place
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } elseif {![[$inst getMaster] isBlock]} {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] new or resized cells"
+join_fences
+legalize
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_connect
+
+# Their nets lose their wires and are routed again
+set nets {}
+foreach net $moved_nets {
+    dict set nets [$net getName] $net
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $nets] nets rerouted"
+global_route -end_incremental
+
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
+
+write_db $build/eco.odb
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+stage_reports eco
