@@ -2,11 +2,15 @@
 # partitions in a row, the PMI search in the centre, a north band for the ingest
 # ports and a south band for the result buses, clock trunk, scan and BIST lines
 
+# The bands and channels are wider than first planned (4 um channels, 60 um
+# centre, 3 and 15 um bands): the top's own logic is three times the planned
+# cell count, and its global route overflowed in the bands and across the
+# partitions (run groute-t1).
 set west_column 18.0
-set channel 4.0
-set centre 60.0
-set north_band 3.0
-set south_band 15.0
+set channel 12.0
+set centre 80.0
+set north_band 8.0
+set south_band 24.0
 set margin 1.08
 
 # Partitions, found by master. u_part2 and u_part3 are mirrored so that their
@@ -107,7 +111,9 @@ foreach carrier {0 1 2 3} {
 set_io_pin_constraint -pin_names [dict get $groups south] \
     -region [format "bottom:%.3f-%.3f" [expr {$centre_left + 2.0}] [expr {$centre_right - 2.0}]]
 set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
-place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.192}
+# place_pin centres the shape on its location, so clk sits half its height up
+# to keep it inside the die
+place_pin -pin_name clk -layer M5 -location [list $middle 0.096] -pin_size {0.024 0.192}
 place_pins -hor_layers M4 -ver_layers M5 -exclude right:*
 
 # Fences, with FENCES = 1. Detailed placement cannot yet legalize the top with
