@@ -36,7 +36,8 @@ model = ["tb/models/csi_memory_map.sv", "tb/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/csi_memory_map.sv", "tb/models/fakeregfile_128x64.sv"]
 
-# The partition, hardened once and placed four times
+# The partition, hardened once and placed four times. Its timing views are
+# written from the routed partition, one corner per session.
 [[macro]]
 name = "csi_partition"
 lef = "build/csi_partition/csi_partition.lef"
@@ -100,42 +101,36 @@ reason = "status and diagnosis words, held stable while the synchronized done fl
 [power]
 workload = "test=workload"
 
-# Bumps on the M9 mesh, 50 um apart on each rail, staggered by 25 um between VDD and VSS.
-# They follow the present top outline (915.4 x 179.0 um); a point off its strap stops the ir check.
+# Bumps on the M9 mesh, 50 um apart on each rail, staggered by 25 um between VDD and VSS,
+# on the straps of the present top outline (860.5 x 174.7 um die); a point off its strap stops the ir check.
 [power.sources]
 VDD = [
-    ["M9", 14.38, 25], ["M9", 14.38, 75], ["M9", 14.38, 125], ["M9", 14.38, 175],
-    ["M9", 64.38, 25], ["M9", 64.38, 75], ["M9", 64.38, 125], ["M9", 64.38, 175],
-    ["M9", 114.38, 25], ["M9", 114.38, 75], ["M9", 114.38, 125], ["M9", 114.38, 175],
-    ["M9", 164.38, 25], ["M9", 164.38, 75], ["M9", 164.38, 125], ["M9", 164.38, 175],
-    ["M9", 214.38, 25], ["M9", 214.38, 75], ["M9", 214.38, 125], ["M9", 214.38, 175],
-    ["M9", 264.38, 25], ["M9", 264.38, 75], ["M9", 264.38, 125], ["M9", 264.38, 175],
-    ["M9", 314.38, 25], ["M9", 314.38, 75], ["M9", 314.38, 125], ["M9", 314.38, 175],
-    ["M9", 364.38, 25], ["M9", 364.38, 75], ["M9", 364.38, 125], ["M9", 364.38, 175],
-    ["M9", 414.38, 25], ["M9", 414.38, 75], ["M9", 414.38, 125], ["M9", 414.38, 175],
-    ["M9", 464.38, 25], ["M9", 464.38, 75], ["M9", 464.38, 125], ["M9", 464.38, 175],
-    ["M9", 514.38, 25], ["M9", 514.38, 75], ["M9", 514.38, 125], ["M9", 514.38, 175],
-    ["M9", 564.38, 25], ["M9", 564.38, 75], ["M9", 564.38, 125], ["M9", 564.38, 175],
-    ["M9", 614.38, 25], ["M9", 614.38, 75], ["M9", 614.38, 125], ["M9", 614.38, 175],
-    ["M9", 664.38, 25], ["M9", 664.38, 75], ["M9", 664.38, 125], ["M9", 664.38, 175],
-    ["M9", 714.38, 25], ["M9", 714.38, 75], ["M9", 714.38, 125], ["M9", 714.38, 175],
-    ["M9", 764.38, 25], ["M9", 764.38, 75], ["M9", 764.38, 125], ["M9", 764.38, 175],
-    ["M9", 814.38, 25], ["M9", 814.38, 75], ["M9", 814.38, 125], ["M9", 814.38, 175],
-    ["M9", 864.38, 25], ["M9", 864.38, 75], ["M9", 864.38, 125], ["M9", 864.38, 175],
+    ["M9", 38.58, 25], ["M9", 38.58, 75], ["M9", 38.58, 125], ["M9", 88.58, 25],
+    ["M9", 88.58, 75], ["M9", 88.58, 125], ["M9", 138.58, 25], ["M9", 138.58, 75],
+    ["M9", 138.58, 125], ["M9", 188.58, 25], ["M9", 188.58, 75], ["M9", 188.58, 125],
+    ["M9", 238.58, 25], ["M9", 238.58, 75], ["M9", 238.58, 125], ["M9", 288.58, 25],
+    ["M9", 288.58, 75], ["M9", 288.58, 125], ["M9", 338.58, 25], ["M9", 338.58, 75],
+    ["M9", 338.58, 125], ["M9", 388.58, 25], ["M9", 388.58, 75], ["M9", 388.58, 125],
+    ["M9", 438.58, 25], ["M9", 438.58, 75], ["M9", 438.58, 125], ["M9", 488.58, 25],
+    ["M9", 488.58, 75], ["M9", 488.58, 125], ["M9", 538.58, 25], ["M9", 538.58, 75],
+    ["M9", 538.58, 125], ["M9", 588.58, 25], ["M9", 588.58, 75], ["M9", 588.58, 125],
+    ["M9", 638.58, 25], ["M9", 638.58, 75], ["M9", 638.58, 125], ["M9", 688.58, 25],
+    ["M9", 688.58, 75], ["M9", 688.58, 125], ["M9", 738.58, 25], ["M9", 738.58, 75],
+    ["M9", 738.58, 125], ["M9", 788.58, 25], ["M9", 788.58, 75], ["M9", 788.58, 125],
+    ["M9", 838.58, 25], ["M9", 838.58, 75], ["M9", 838.58, 125],
 ]
 VSS = [
-    ["M9", 39.38, 50], ["M9", 39.38, 100], ["M9", 39.38, 150], ["M9", 89.38, 50],
-    ["M9", 89.38, 100], ["M9", 89.38, 150], ["M9", 139.38, 50], ["M9", 139.38, 100],
-    ["M9", 139.38, 150], ["M9", 189.38, 50], ["M9", 189.38, 100], ["M9", 189.38, 150],
-    ["M9", 239.38, 50], ["M9", 239.38, 100], ["M9", 239.38, 150], ["M9", 289.38, 50],
-    ["M9", 289.38, 100], ["M9", 289.38, 150], ["M9", 339.38, 50], ["M9", 339.38, 100],
-    ["M9", 339.38, 150], ["M9", 389.38, 50], ["M9", 389.38, 100], ["M9", 389.38, 150],
-    ["M9", 439.38, 50], ["M9", 439.38, 100], ["M9", 439.38, 150], ["M9", 489.38, 50],
-    ["M9", 489.38, 100], ["M9", 489.38, 150], ["M9", 539.38, 50], ["M9", 539.38, 100],
-    ["M9", 539.38, 150], ["M9", 589.38, 50], ["M9", 589.38, 100], ["M9", 589.38, 150],
-    ["M9", 639.38, 50], ["M9", 639.38, 100], ["M9", 639.38, 150], ["M9", 689.38, 50],
-    ["M9", 689.38, 100], ["M9", 689.38, 150], ["M9", 739.38, 50], ["M9", 739.38, 100],
-    ["M9", 739.38, 150], ["M9", 789.38, 50], ["M9", 789.38, 100], ["M9", 789.38, 150],
-    ["M9", 839.38, 50], ["M9", 839.38, 100], ["M9", 839.38, 150], ["M9", 889.38, 50],
-    ["M9", 889.38, 100], ["M9", 889.38, 150],
+    ["M9", 13.58, 50], ["M9", 13.58, 100], ["M9", 13.58, 150], ["M9", 63.58, 50],
+    ["M9", 63.58, 100], ["M9", 63.58, 150], ["M9", 113.58, 50], ["M9", 113.58, 100],
+    ["M9", 113.58, 150], ["M9", 163.58, 50], ["M9", 163.58, 100], ["M9", 163.58, 150],
+    ["M9", 213.58, 50], ["M9", 213.58, 100], ["M9", 213.58, 150], ["M9", 263.58, 50],
+    ["M9", 263.58, 100], ["M9", 263.58, 150], ["M9", 313.58, 50], ["M9", 313.58, 100],
+    ["M9", 313.58, 150], ["M9", 363.58, 50], ["M9", 363.58, 100], ["M9", 363.58, 150],
+    ["M9", 413.58, 50], ["M9", 413.58, 100], ["M9", 413.58, 150], ["M9", 463.58, 50],
+    ["M9", 463.58, 100], ["M9", 463.58, 150], ["M9", 513.58, 50], ["M9", 513.58, 100],
+    ["M9", 513.58, 150], ["M9", 563.58, 50], ["M9", 563.58, 100], ["M9", 563.58, 150],
+    ["M9", 613.58, 50], ["M9", 613.58, 100], ["M9", 613.58, 150], ["M9", 663.58, 50],
+    ["M9", 663.58, 100], ["M9", 663.58, 150], ["M9", 713.58, 50], ["M9", 713.58, 100],
+    ["M9", 713.58, 150], ["M9", 763.58, 50], ["M9", 763.58, 100], ["M9", 763.58, 150],
+    ["M9", 813.58, 50], ["M9", 813.58, 100], ["M9", 813.58, 150],
 ]
