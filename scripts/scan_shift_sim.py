@@ -76,23 +76,19 @@ def cell_models(work, netlists):
     return [models, extra_models]
 
 
-def build(work, level, netlists, chains, cycles, threads):
-    """Verilator model of the testbench, rebuilt when a source changes."""
-    sources = cell_models(work, netlists) + MEMORY_MODELS + netlists + [TESTBENCH]
-    defines = [f"-DCHAINS={chains}", f"-DCYCLES={cycles}"]
-    if level == "csi_tracker":
-        defines.append("-DTRACKER")
+def verilate(work, top, sources, defines, threads):
+    """Verilator model of a testbench, rebuilt when a source changes."""
     digest = hashlib.sha256(" ".join(defines).encode())
     for source in sources:
         with open(source, "rb") as file:
             digest.update(file.read())
     stamp = os.path.join(work, "model.sha256")
-    binary = os.path.abspath(os.path.join(work, "model", "scan_shift_tb"))
+    binary = os.path.abspath(os.path.join(work, "model", top))
     if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
         return binary
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-PINMISSING", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--top-module", "scan_shift_tb",
-               "-j", str(threads), "--Mdir", os.path.join(work, "model"), "-o", "scan_shift_tb",
+               "-Wno-PINMISSING", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "--top-module", top,
+               "-j", str(threads), "--Mdir", os.path.join(work, "model"), "-o", top,
                "-CFLAGS", "-O1", *defines, *sources]
     with open(os.path.join(work, "verilator.log"), "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
@@ -100,6 +96,15 @@ def build(work, level, netlists, chains, cycles, threads):
     with open(stamp, "w") as file:
         file.write(digest.hexdigest())
     return binary
+
+
+def build(work, level, netlists, chains, cycles, threads):
+    """Scan shift testbench on the level's netlists."""
+    sources = cell_models(work, netlists) + MEMORY_MODELS + netlists + [TESTBENCH]
+    defines = [f"-DCHAINS={chains}", f"-DCYCLES={cycles}"]
+    if level == "csi_tracker":
+        defines.append("-DTRACKER")
+    return verilate(work, "scan_shift_tb", sources, defines, threads)
 
 
 def main():
