@@ -436,3 +436,37 @@ proc scan_place_near {inst location} {
     $inst setLocation [expr {int([lindex $location 0] * $scan_dbu)}] [expr {int([lindex $location 1] * $scan_dbu)}]
     $inst setPlacementStatus PLACED
 }
+
+# A buffer between a scan port and the logic, placed at the port, unless the
+# port already meets a single buffer
+proc scan_buffer_port {bterm master} {
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lappend loads $iterm
+    }
+    if {[llength $loads] == 1} {
+        set master_name [[[[lindex $loads 0] getInst] getMaster] getName]
+        if {[scan_is_buffer $master_name]} {
+            return
+        }
+    }
+    regsub -all {[][]} [$bterm getName] {} name
+    set buffer [odb::dbInst_create $block $master ${name}_port_buffer]
+    set port_net [odb::dbNet_create $block ${name}_port]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $port_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    } else {
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+    scan_place_near $buffer [scan_port_location $bterm]
+}

@@ -119,6 +119,14 @@ if {$tie ne "NULL"} {
     }
 }
 
+# Port buffers on the scan ports, which the stitching joined straight to
+# flops and gates
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_$clock_vt]
+for {set index 0} {$index < $segments} {incr index} {
+    scan_buffer_port [$block findBTerm "scan_in\[$index\]"] $port_buffer
+    scan_buffer_port [$block findBTerm "scan_out\[$index\]"] $port_buffer
+}
+
 # The chains' new nets (latch outputs, gates, long hops) get their slew and
 # capacitance repair before the tree, then the new cells are legalized
 estimate_parasitics -placement

@@ -297,6 +297,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "scan: $lockups lockup latches in the top"
 
+# Port buffers on the scan ports, which the stitching joined straight to
+# flops and gates
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_$clock_vt]
+for {set index 0} {$index < $chains} {incr index} {
+    scan_buffer_port [$block findBTerm "scan_in\[$index\]"] $port_buffer
+    scan_buffer_port [$block findBTerm "scan_out\[$index\]"] $port_buffer
+}
+
 # The chains' new nets (latch outputs, gates, long hops) get their slew and
 # capacitance repair before the tree, then the new cells are legalized
 estimate_parasitics -placement
