@@ -29,8 +29,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$clock_vt \
     -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt] \
     -sink_clustering_enable -repair_clock_nets
 
-# Each memory clock pin joins the leaf net, one that clocks flops, whose driver
-# is nearest to it
+# Each memory clock pin gets a buffer of its own beside it, fed from the
+# input of the leaf buffer nearest to it, so that it is clocked like that
+# leaf's flops. Hung on the leaf net itself, the memory's pin capacitance
+# slowed that leaf's clock slew to 70 ps at TT (run route-p2).
 set leaves {}
 foreach net [$block getNets] {
     set driver ""
@@ -47,20 +49,38 @@ foreach net [$block getNets] {
         lappend leaves $net $driver
     }
 }
+set memory_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
+set count 0
 foreach {iterm old_net} $memory_clocks {
     lassign [$iterm getAvgXY] found x y
-    set best $old_net
+    set best_driver ""
     set best_distance 1e12
     foreach {net driver} $leaves {
         lassign [$driver getLocation] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best_driver $driver
             set best_distance $distance
         }
     }
-    $iterm connect $best
+    if {$best_driver eq ""} {
+        $iterm connect $old_net
+        continue
+    }
+    incr count
+    set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$count]
+    set net [odb::dbNet_create $block clknet_memory_$count]
+    [$buffer findITerm A] connect [[$best_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
 }
+
+# The tree's buffers are legal before repair, so that the repair sees the
+# latencies that stay
+legalize
+estimate_parasitics -placement
 
 # Port budgets follow the built tree, so the constraints are read again
 set_propagated_clock [all_clocks]
