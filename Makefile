@@ -43,15 +43,18 @@ export HOLD_MARGIN ?= 10
 export CTS_SETUP_MARGIN ?= 30
 export CTS_INPUT ?= scan
 
-# Routing: partitions up to M6, the top up to M7
-TOP_LAYER_$(PARTITION) := M6
-TOP_LAYER_$(TOP) := M7
+# Routing: partitions up to M6, the top up to M7, both from M2
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER_csi_partition := M6
+MAX_ROUTING_LAYER_csi_tracker := M7
+export MIN_ROUTING_LAYER
 # Global-route capacity kept back on each layer (run groute-p1 for why the
 # lower layers keep more), and the detailed router's iteration limit
 export LAYER_ADJUSTMENTS ?= M2 0.55 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export ROUTE_ITERATIONS ?= 40
 
-# Timing ECO on the routed database, with extracted parasitics, in ps
+# Fixes on the routed database; the timing repair there is off (flow/eco.tcl)
+export ECO_REPAIR ?= 0
 export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 5
 
@@ -75,7 +78,7 @@ block_chains = $(foreach block,$(BLOCKS_$(1)),build/$(block)/scan_chains.txt)
 block_netlists = $(foreach block,$(BLOCKS_$(1)),build/$(block)/scan.v)
 block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block).lef $(foreach corner,$(CORNERS),build/$(block)/$(block)_$(corner).lib))
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) BLOCKS="$(BLOCKS_$(1))" \
-	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOP_LAYER=$(TOP_LAYER_$(1)) \
+	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOP_LAYER=$(MAX_ROUTING_LAYER_$(1)) \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)"
 
 # $(call stage,LEVEL,STAGE,INPUTS,OUTPUTS,SETTINGS,COMMAND)
@@ -178,15 +181,15 @@ build/%/cts.odb: build/%/$(CTS_INPUT).odb $$(call block_views,$$*) FORCE
 
 build/%/groute.odb: build/%/cts.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,groute,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/groute.tcl,$@,\
-		TOP_LAYER LAYER_ADJUSTMENTS,openroad -exit -no_init flow/groute.tcl)
+		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS,openroad -exit -no_init flow/groute.tcl)
 
 build/%/route.odb: build/%/groute.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,route,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/route.tcl,$@,\
-		TOP_LAYER ROUTE_ITERATIONS,openroad -exit -no_init flow/route.tcl)
+		MIN_ROUTING_LAYER TOP_LAYER ROUTE_ITERATIONS,openroad -exit -no_init flow/route.tcl)
 
 build/%/eco.odb: build/%/route.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,eco,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/eco.tcl,$@,\
-		MAX_UTILIZATION ECO_SETUP_MARGIN ECO_HOLD_MARGIN TOP_LAYER ROUTE_ITERATIONS,openroad -exit -no_init flow/eco.tcl)
+		MAX_UTILIZATION ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN TOP_LAYER ROUTE_ITERATIONS,openroad -exit -no_init flow/eco.tcl)
 
 build/%/final.odb: build/%/eco.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,final,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/final.tcl,\
@@ -297,12 +300,12 @@ CI_CORES ?= 4
 
 .PHONY: ci ci-lock ci-rtl-files ci-floorplan-test ci-bench-partition ci-bench-top \
 	ci-early-partition ci-early-top ci-floorplan ci-checks-test ci-model ci-units \
-	ci-mutants-partition ci-mutants-top
+	ci-mutants-partition ci-mutants-top ci-coverage
 
 ci:
 	@bash .ci/steps $(CI_LOGS) \
 		"ci-lock ci-rtl-files ci-floorplan-test ci-checks-test ci-model ci-bench-partition ci-bench-top ci-place synth-top" \
-		"ci-mutants-partition ci-mutants-top ci-early-partition ci-early-top ci-floorplan ci-units"
+		"ci-mutants-partition ci-mutants-top ci-coverage ci-early-partition ci-early-top ci-floorplan ci-units"
 
 ci-lock:
 	signoff lock
@@ -349,3 +352,7 @@ ci-mutants-partition:
 
 ci-mutants-top:
 	signoff run signoff/$(TOP).toml --only mutants -j $(CI_CORES) --out $(CI_LOGS)/mutants-$(TOP)
+
+# Line and branch coverage of the whole RTL, from the RTL freeze on
+ci-coverage:
+	signoff run signoff/$(TOP).toml --only coverage -j $(CI_CORES) --out $(CI_LOGS)/coverage-$(TOP)

@@ -103,5 +103,7 @@ set_io_pin_constraint -pin_names $south_pins \
     -region [format "bottom:%.3f-%.3f" [expr {$core_left + $bank_clearance}] [expr {$middle - 1.0}]]
 set_io_pin_constraint -pin_names $result_pins \
     -region [format "bottom:%.3f-%.3f" [expr {$middle + 1.0}] [expr {$core_right - $bank_clearance}]]
-place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.192}
+# place_pin centres the shape on its location, so clk sits half its height up
+# to keep it inside the die
+place_pin -pin_name clk -layer M5 -location [list $middle 0.096] -pin_size {0.024 0.192}
 place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:*

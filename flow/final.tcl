@@ -7,9 +7,12 @@ set ::clock_tree_built 1
 load_checkpoint $build/eco.odb
 set_propagated_clock [all_clocks]
 
+# Fill of every Vt flavour, since the filler must match its neighbours' implant
 set fillers {}
-foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${name}_ASAP7_75t_$clock_vt
+foreach vt $vts {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
 }
 filler_placement $fillers
 global_connect

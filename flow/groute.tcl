@@ -8,7 +8,7 @@ load_checkpoint $build/cts.odb
 set_propagated_clock [all_clocks]
 
 set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
 
 # Capacity kept back per layer. The lower layers carry the cells' pins, and
 # a flat 0.25 left 46% of M2 in use against 3 to 4% of M5 and M6 (run

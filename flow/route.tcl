@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 load_checkpoint $build/groute.odb
 set_propagated_clock [all_clocks]
 
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 check_antennas -report_file $reports/route_antenna.rpt
