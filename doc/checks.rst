@@ -226,10 +226,37 @@ codes stay X. Without ``trst_n`` the TAP still reaches Test-Logic-Reset on
 its first ``tck`` edges with ``tms`` high, so ``tdo`` is known before the
 last reset ends and the check cannot see that omission.
 
+BIST through the TAP on the final netlists
+------------------------------------------
+
+``scripts/gate_bist_sim.py`` builds the top's final netlist with the
+partition's (four instances) and the memories' behavioural models in
+Verilator, with cells from the kit's Liberty functions and the clock gate
+written by hand, and runs ``tests/gate/bist_tap_tb.sv``. The testbench holds
+``scan_en`` and ``test_mode`` low, reads IDCODE after ``trst_n`` and again by
+instruction, launches BIST by ``BIST_CTRL`` and polls ``BIST_STATUS`` until
+``DONE``. A clean run must end with ``FAIL`` low, no memory flagged and at
+least 5,120 cycles, and reads one memory's ``BIST_DIAG``. Then one run per
+BIST engine injects a stuck bit (memories 0, 4, 8, 9 and 13) and must see
+``FAIL``, that memory's flag alone, and the address, bit, count, March
+element and background that March C- gives for it.
+
+The script reads the testbench's status and diagnosis lines itself and
+fails on a missing line, a non-zero exit or a time-out.
+``tests/gate/test_gate_bist_sim.py`` shows it failing on an expected but
+absent fault, an injected but unexpected one, the wrong memory, both
+time-outs and a clean run read as a fault run, and, with
+``--broken-netlist``, on a top netlist whose ``u_part2/bist_fail`` is tied
+low. One fault per engine matters here: the per-memory flags come from the
+diagnosis chain, so a broken fail output shows only in ``FAIL``.
+
 Running the checks
 ------------------
 
-From the repository root, after the levels are built and signed off:
+``make signoff`` builds both levels and runs the sign-off command and every
+check below, side by side where they are independent, with logs in
+``build/signoff-steps/``. By hand, from the repository root, after the levels
+are built and signed off:
 
 .. code-block:: sh
 
@@ -238,6 +265,8 @@ From the repository root, after the levels are built and signed off:
    python3 scripts/check_ir_drop.py build/signoff/csi_partition/report.json build/signoff/csi_tracker/report.json
    for mode in func bist shift capture; do MODE=$mode sta -no_init -exit scripts/flat_timing.tcl; done
    python3 tests/fourstate/run_fourstate.py
+   python3 scripts/gate_bist_sim.py --netlist build/csi_tracker/final.v --netlist build/csi_partition/final.v --work build/checks/gate_bist
+   python3 scripts/scan_shift_sim.py --level csi_tracker --netlist build/csi_tracker/final.v --netlist build/csi_partition/final.v --chains build/csi_tracker/scan_chains.txt --work build/checks/scan_final/csi_tracker
 
 ``python3 tests/checks/test_checks.py`` runs every script on inputs that
 must pass and on inputs that must fail: databases with too many SLVT cells,

@@ -91,9 +91,17 @@ Strip
 -----
 
 The die is a row of, from west to east: an 18 um column for the AXI slave,
-the TAP and the BIST controller; ``u_part0`` and ``u_part1`` with a 4 um
-plain channel; the centre region of about 60 um for the PMI search and its
-two memories; ``u_part2`` and ``u_part3``, mirrored, with a 4 um channel. A
-3 um band runs along the north edge and a 15 um band along the south edge.
+the TAP and the BIST controller; ``u_part0`` and ``u_part1`` with a 12 um
+plain channel; the centre region of 80 um for the PMI search and its two
+memories; ``u_part2`` and ``u_part3``, mirrored, with a 12 um channel. An
+8 um band runs along the north edge and a 24 um band along the south edge.
 The partition's width thus sets the strip's length, and its height the
-strip's height.
+strip's height. With the partition of run route-p2 (183.8 x 140.4 um) the die
+is 860.5 x 174.7 um (150,330 um2).
+
+The first plan had 4 um channels, a 60 um centre and bands of 3 and 15 um,
+sized for 16,000 top cells. The top has three times that, and its global
+route at that outline (824.3 x 160.9 um) overflowed in 36,316 gcells, most of
+them on nets that crossed a partition between the two bands because the
+channels could not carry them (run groute-t1). The wider channels and bands
+removed the overflow. Channels stay at the specification's 12 um at most.
