@@ -172,10 +172,15 @@ Flow
      - ``build/csi_tracker/scan.odb``, the partition's chain file
      - ``scan_chains.txt``
 
+Both stitching scripts end the same way. A BUFx4 goes beside every scan port
+that meets anything but a single buffer, since the sign-off command wants a
+buffer between each switching port and the logic, and ``repair_design`` then
+mends slew and capacitance on the new nets before the clock tree.
+
 The scripts take their input and output from ``SCAN_INPUT``, ``SCAN_OUTPUT``
 and ``SCAN_CHAINS`` when these are set. The clock tree stage reads
-``scan.odb``, and the partition's abstract is written from it or a later
-stage, since the abstract must show the scan ports driven. ``write_chains.tcl``
+``scan.odb``, and the partition's abstract is written from the finished
+partition, since the abstract must show the scan ports driven. ``write_chains.tcl``
 traces the chains through buffers and inverters, so it can be run again on the
 final database to write the hand-off file, with ``SCAN_CHAINS`` naming the
 same file in both build directories.

@@ -144,6 +144,42 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - 52.5%, 5,989 hold buffers
+   * - route-p2
+     - partition
+     - routed, fill and GDS
+     - +36.2 at sign-off (func -16.3 at global route)
+     - 0
+     - -1.1 at sign-off
+     - 0
+     - 0 router violations
+     - 76,881 cells, 52.5%, 5,989 hold buffers
+   * - signoff-p1
+     - partition
+     - whole sign-off run, FAIL
+     - +36.2
+     - 0
+     - -1.1 (one endpoint, scan_in[4])
+     - -
+     - 0 (drc), lvs clean
+     - 24 checks passed; rtl, slack, clocks, electrical, record failed
+   * - groute-t1
+     - top
+     - global route, stopped with overflow
+     - -45.9 (func, after the tree)
+     - -91.5
+     - -27.3
+     - 36,316 gcells
+     - -
+     - 824.3 x 160.9 um die
+   * - route-t1
+     - top
+     - detailed routing, stopped in iteration 1
+     - -93.8 (func, global route)
+     - -842
+     - -98.7 (flow SDC)
+     - 0
+     - 5,781 at 50% of iteration 1
+     - 860.5 x 174.7 um die
    * - ci-checks
      - partition
      - global placement
