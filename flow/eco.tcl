@@ -39,6 +39,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# A net that bears a port's name without being on that port (the scan stage
+# names a gate's output after the port it drove before its port buffer) would
+# merge with the port in the written netlist, so it is renamed
+foreach net [$block getNets] {
+    set bterm [$block findBTerm [$net getName]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+        regsub -all {[][]} [$net getName] {} name
+        set old_name [$net getName]
+        $net rename ${name}_internal
+        puts "eco: net $old_name renamed ${name}_internal"
+    }
+}
+
 # The incremental detailed route after a repair here took up every net of the
 # partition again (810,279 violations half way through its first pass, run
 # route-p2), so repair stays off until that is understood.
