@@ -10,10 +10,12 @@ blocks = os.environ.get("BLOCKS", "").split()
 
 # LEF paths are given whole: the technology file finds them relative to the
 # DEF otherwise, and a DEF read from elsewhere loses its vias without an error.
+# A block whose LEF is not found becomes an empty macro, and its mirrored
+# instances then land one block width off.
 lefs = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(kit, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts]
 lefs += [os.path.join(kit, "lef", f"{macro}.lef") for macro in ("fakeram_256x64", "fakeregfile_128x64")]
-lefs += [os.path.join(os.path.dirname(build), block, f"{block}.lef") for block in blocks]
+lefs += [os.path.abspath(os.path.join(os.path.dirname(build), block, f"{block}.lef")) for block in blocks]
 
 technology = pya.Technology()
 technology.load(os.path.join(kit, "KLayout", "asap7.lyt"))
@@ -26,7 +28,7 @@ layout = pya.Layout()
 layout.read(os.path.join(build, "final.def"), options)
 
 gds_files = [os.path.join(kit, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in vts]
-gds_files += [os.path.join(os.path.dirname(build), block, "final.gds") for block in blocks]
+gds_files += [os.path.abspath(os.path.join(os.path.dirname(build), block, "final.gds")) for block in blocks]
 for path in gds_files:
     layout.read(path)
 
