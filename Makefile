@@ -276,11 +276,12 @@ check-channels: build/$(TOP)/final.odb
 check-ir:
 	python3 scripts/check_ir_drop.py build/signoff/$(PARTITION)/report.json build/signoff/$(TOP)/report.json
 
+# The final databases are held to every item, with no open row
 check-floorplan-final: build/$(PARTITION)/final.odb build/$(TOP)/final.odb
 	status=0; \
-	python3 scripts/check_floorplan.py --level partition --settings Makefile --pending signoff/pending \
+	python3 scripts/check_floorplan.py --level partition --settings Makefile \
 		--stitched --final build/$(PARTITION)/final.odb || status=1; \
-	python3 scripts/check_floorplan.py --level top --settings Makefile --pending signoff/pending \
+	python3 scripts/check_floorplan.py --level top --settings Makefile \
 		--stitched --final build/$(TOP)/final.odb || status=1; \
 	exit $$status
 

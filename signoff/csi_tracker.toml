@@ -58,13 +58,13 @@ reason = "DLLx1 lockup latches between top and partition segments and between ac
 
 [[allow]]
 what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
-reason = "the slave answers only OKAY (2'b00) or SLVERR (2'b10), and no register has a bit above 25, since reserved bits read as zero"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "the slave answers only OKAY (2'b00) or SLVERR (2'b10) on both response channels, and bits 31 and 29:26 belong to no register field, so they read as reserved zeros"
 
 [[allow]]
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "registers are 32-bit words at byte addresses, so address bits 1:0 are ignored, and no register takes a written bit above 24"
+reason = "registers are 32-bit words at byte addresses, so address bits 1:0 are ignored, and no writable register field lies above bit 24"
 
 # Resets in functional use
 [[crossing]]
@@ -89,7 +89,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 # TAP and BIST controller
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap*control*", "u_tap*bist_request*", "u_tap*diag_request*"]
+from = ["u_tap*bist_request*", "u_tap*diag_request*"]
 reason = "BIST request and diagnosis request levels from the tck side, each through two flops"
 
 [[crossing]]
