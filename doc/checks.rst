@@ -279,34 +279,40 @@ without ``aresetn``. Scratch files go to ``build/checks/``.
 Results so far
 --------------
 
-The flow has reached detailed placement of the partition, and the top has a
-synthesized netlist only. The figures below are from those databases.
+From the routed databases of runs route-p3 (partition) and route-t2 (top)
+and the sign-off runs signoff-p3 and signoff-t1.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Input
      - Result
-   * - Cell mix
-     - partition, ``place.odb``
-     - 3.1% SLVT of 93,368 cells (L 20,435, R 70,001, SL 2,932), in
-       13,116 um2; no hold buffers yet, since hold is not repaired before
-       the clock tree
-   * - Channels
-     - none
-     - not run, no top database yet
-   * - IR drop
-     - none
-     - not run, no sign-off report with an ``ir`` check yet
-   * - Flat timing
-     - partition netlist from global placement, top synthesized netlist
-     - func mode only. Both netlists link with four hierarchical partitions
-       and the top's SDC loads. A second run read the partition's
-       placement-estimated SPEF for each instance (all but 103 of about
-       100,000 drivers per instance annotated) and measured skew over 45,672
-       partition flops and 6,605 top flops. Without a clock tree, routing or
-       top parasitics, its slacks and skew mean nothing.
-   * - Four-state
-     - RTL
-     - pass, 600 cycles, none of the 46 outputs unknown
+   * - Cell mix (``make check-cells``)
+     - pass: 2.5% SLVT over the 355,540 cells of the tracker (partition
+       2.6%, top 2.0%); hold buffers 4.14% of cell area over the tracker
+       (29,943 buffers), 6.98% at the top
+   * - Channels (``make check-channels``)
+     - fail: the channel between ``u_part2`` and ``u_part3`` is 12.31 um;
+       the one between ``u_part0`` and ``u_part1`` passes
+   * - Floorplan on the final databases (``make check-floorplan-final``)
+     - pass: 22 items for the partition, 21 for the top
+   * - Chains (``make check-scan-partition``, ``check-scan-top``)
+     - partition pass (8 segments of 1,500 to 1,501 flops, longest hop
+       27.9 um); top fail on six hops of 136 to 308 um, with the 32 chains
+       of 1,735 to 1,736 flops within 0.05% of the mean
+   * - Scan shift on the final netlists
+     - pass: 8 of 8 partition chains (3.4 minutes) and 32 of 32 tracker chains
+       with the four partitions (12.5 minutes)
+   * - BIST through the TAP on the final netlists (``make gate-bist``)
+     - pass: the clean run and five fault runs, 5,135 cycles each (15.6
+       minutes, most of it the model's build)
+   * - Four-state reset simulation
+     - pass, 11 s
+   * - Flat timing and skew (``make flat-timing``)
+     - fail: the partitions' SPEF annotates none of their nets in the flat
+       netlist (308,617 drivers), so the script stops short of a sign-off
+       figure; unannotated, it read clk skew of 389 ps at SS across 48,040
+       partition flops and 7,353 top flops
+   * - IR drop (``make check-ir``)
+     - fail at the top (7.43% on VDD at the workload's power against a 1.8%
+       share); the partition drops 0.53%

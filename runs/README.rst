@@ -180,6 +180,42 @@ clocks before the tree. Func is the same with both controls held low.
      - 0
      - 5,781 at 50% of iteration 1
      - 860.5 x 174.7 um die
+   * - route-p3
+     - partition
+     - routed, fill and GDS
+     - +37.4 at sign-off
+     - 0
+     - +1.4 at sign-off (FF)
+     - 0
+     - 0 router violations
+     - 76,590 cells, 52.4%, 5,800 hold buffers
+   * - signoff-p3
+     - partition
+     - whole sign-off run, FAIL on rtl alone
+     - +37.4
+     - 0
+     - +1.4
+     - -
+     - 0 (drc), lvs clean
+     - 27 checks passed
+   * - route-t2
+     - top
+     - routed, fill and GDS
+     - +35.1 (func, extracted, flow SDC)
+     - 0
+     - -
+     - 0
+     - 0 router violations
+     - 49,180 cells, 860.5 x 174.7 um die
+   * - signoff-t1
+     - top
+     - whole sign-off run, FAIL
+     - -167.3 (28 endpoints)
+     - -1,129
+     - -137.1 (FF, 478 endpoints)
+     - -
+     - lvs clean
+     - electrical, slack, clocks, constrained, equiv, rtl, ir failed
    * - ci-checks
      - partition
      - global placement
