@@ -314,5 +314,5 @@ and the sign-off runs signoff-p3 and signoff-t1.
        figure; unannotated, it read clk skew of 389 ps at SS across 48,040
        partition flops and 7,353 top flops
    * - IR drop (``make check-ir``)
-     - fail at the top (7.43% on VDD at the workload's power against a 1.8%
-       share); the partition drops 0.53%
+     - fail: 1.25 x (0.532% + 7.425%) = 9.95% on VDD and 9.78% on VSS
+       against 3%; the partition's own drop is 0.53%, the top's 7.43%

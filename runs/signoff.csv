@@ -14,3 +14,19 @@ csi_partition,setup_slack_ns,0.037402
 csi_partition,synth_cells,68975
 csi_partition,timed_endpoints,97724
 csi_partition,wire_length_um,463541
+csi_tracker,bench_bist_cycles,5135
+csi_tracker,bench_ortho_cycles,150
+csi_tracker,bench_subband_cycles,1304
+csi_tracker,cell_area_um2,7040
+csi_tracker,core_area_um2,148097
+csi_tracker,die_area_um2,150328
+csi_tracker,excepted_endpoints,16682
+csi_tracker,exceptions,18
+csi_tracker,hold_slack_ns,-0.137065
+csi_tracker,max_delays_ns,1.176
+csi_tracker,period_ns,1.176
+csi_tracker,power_mw,187.839
+csi_tracker,setup_slack_ns,-0.167291
+csi_tracker,synth_cells,39530
+csi_tracker,timed_endpoints,48564
+csi_tracker,wire_length_um,458645
