@@ -25,6 +25,16 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Register arrays become flops word by word before any memory pass, as the
+# RTL names them (array[word][bit]). Left to the coarse synthesis, memory
+# sharing widened two-port arrays (the orthonormalizer's q_re into 12 words of
+# 32 bits) and merged output registers into read ports, so the final
+# netlist's register names no longer matched the RTL's (run signoff-p3, rtl).
+yosys proc -norom
+memory_collect
+memory_map
+opt_clean
+
 # Coarse synthesis, one module kept per unit
 synth -top $design -run :fine
 set units [tee -q -s result.string select -list-mod $design %M A:blackbox %d]
