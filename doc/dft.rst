@@ -18,6 +18,8 @@ Chain k runs through these cells, in shift order:
 #. the lockup latch ``scan_segment<k mod 8>_lockup`` inside the partition
    and the partition's gate ``scan_out<k mod 8>_gate``, which drives its
    ``scan_out[k mod 8]`` pin,
+#. on some chains, a tail of top flops and its lockup latch
+   ``scan_chain<k>_tail_lockup``,
 #. the gate ``scan_out<k>_gate`` at the west edge and ``scan_out[k]``.
 
 For example, chain 19 enters at ``scan_in[19]``, shifts through top segment 19
@@ -106,11 +108,19 @@ miss of n flops costs n squared, which spreads the shift over many segments,
 and a clock change inside a segment costs about as much as a miss of one
 flop.
 
-A run of the path between two hops over 28 um that is shorter than a segment
-cannot be cut out on its own. It is moved to the head of the segment whose
-first flop is nearest to it, where it costs one long hop instead of two. That
-hop is longer than 30 um, and the check reports it. The cure is in the
-placement: no top scan flop should be more than 30 um from every other one.
+A run of the path between two hops over 28 um that is shorter than a top
+segment cannot be cut out on its own. The ingest slices in the north band are
+such runs (133 flops each, far from the other top flops across a partition).
+Each short run becomes the tail of one chain instead: it is shifted in from
+the partition's ``scan_out`` pin and out to the chain's gate at the west edge.
+Both of its outer hops then cross a partition boundary or meet a port, so no
+hop inside a level is long. A tail goes to a chain of the partition whose
+``scan_out`` pin is nearest to one of its ends, and it starts at that end. The
+chain's top segment is shorter by the tail's length, so the chain keeps its
+balance. The cuts and the choice of chain for each tail are one dynamic
+program, in which a tail costs 0.1 per um from the pin to its first flop.
+Before tails, such a run was put at the head of a segment and left a hop of
+136 to 308 um inside it (run route-t2).
 
 Lockup latches
 --------------
@@ -118,8 +128,9 @@ Lockup latches
 Each lockup latch takes the clock pin net of the flop before it, which is the
 same leaf of the tree, gated or not. There is one at the end of every
 partition segment (8 per partition, 32 in the four copies), one at the end of
-every top segment (32), and one at each change between ``aclk`` and ``clk``
-inside a top segment (``scan_chain<k>_change<n>_lockup``). Every hop between a
+every top segment (32), one at the end of every tail, and one at each change
+between ``aclk`` and ``clk`` inside a top segment or tail
+(``scan_chain<k>_change<n>_lockup``). Every hop between a
 partition's clock branch and the top's, or between the two clocks, thus
 starts at a lockup latch. All their names contain ``lockup``, which is how the
 sign-off configuration allows them as latches.

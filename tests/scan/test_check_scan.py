@@ -10,9 +10,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 CHECK = os.path.join(ROOT, "scripts", "check_scan.py")
 
 
-def chain_lines(index, top_flops, block_flops):
+def chain_lines(index, top_flops, block_flops, tail_flops=0):
     """One chain in the layout of the design: a top segment and its lockup,
-    then a partition segment and its lockup, with cells 1 um apart."""
+    then a partition segment and its lockup, and a tail of top flops with its
+    own lockup when asked for, with cells 1 um apart."""
     block = f"u_part{index // 8}"
     cells = []
     y = 10.0 * index
@@ -22,22 +23,29 @@ def chain_lines(index, top_flops, block_flops):
     for n in range(block_flops):
         cells.append(["flop", "clk", block, 200.0 + n, y, f"u_update/v_{index}_{n}_reg"])
     cells.append(["lockup", "clk", block, 200.0 + block_flops, y, f"scan_segment{index % 8}_lockup"])
+    if tail_flops:
+        for n in range(tail_flops):
+            cells.append(["flop", "clk", "-", 400.0 + n, y + 150.0, f"tail_{index}_{n}_reg"])
+        cells.append(["lockup", "clk", "-", 400.0 + tail_flops, y + 150.0, f"scan_chain{index}_tail_lockup"])
 
     lines = []
     inverted = 0
     for position, (kind, clock, level, x, y, name) in enumerate(cells):
         inverted ^= kind == "flop"
         lines.append(f"cell {position} {kind} {clock} {level} {x:.3f} {y:.3f} {inverted} {name}")
-    flops = top_flops + block_flops
-    header = f"chain {index} scan_in[{index}] scan_out[{index}] {flops} 2 {inverted}"
+    flops = top_flops + block_flops + tail_flops
+    lockups = 3 if tail_flops else 2
+    header = f"chain {index} scan_in[{index}] scan_out[{index}] {flops} {lockups} {inverted}"
     return [header] + lines
 
 
-def chain_file(block_flops=None):
+def chain_file(block_flops=None, tails=None):
     block_flops = block_flops or {}
+    tails = tails or {}
     lines = ["# Scan chains of csi_tracker, written by tests/scan/test_check_scan.py", "design csi_tracker"]
     for index in range(32):
-        lines += chain_lines(index, 10, block_flops.get(index, 40))
+        tail = tails.get(index, 0)
+        lines += chain_lines(index, 10, block_flops.get(index, 40 - tail), tail)
     lines.append("unchained clk - u_bist_ctrl/u_sync_request.stage1[0]_reg")
     return lines
 
@@ -102,6 +110,19 @@ def main():
     expect("tck off the chains", clean + ["unchained tck - u_tap/ir_shift_reg"], True)
     tck = [line.replace(" flop clk - 4.000 30.000 ", " flop tck - 4.000 30.000 ") for line in clean]
     expect("tck on a chain", tck, False, "held in scan")
+
+    # A tail of top flops after the partition segment of chain 3, 150 um from
+    # the partition's last cell
+    tail = chain_file(tails={3: 6})
+    expect("tail", tail, True)
+    tail_hop = [line.replace(" 402.000 180.000 ", " 402.000 220.000 ") if " tail_3_2_reg" in line else line
+                for line in tail]
+    expect("long hop in a tail", tail_hop, False, "hop of 41.0 um")
+    end = tail.index("chain 4 scan_in[4] scan_out[4] 50 2 0")
+    open_tail = tail[:end - 1] + tail[end:]
+    open_tail = [line.replace("chain 3 scan_in[3] scan_out[3] 50 3 0", "chain 3 scan_in[3] scan_out[3] 50 2 0")
+                 for line in open_tail]
+    expect("tail without its lockup", open_tail, False, "not on a lockup latch")
 
     # A line that is not understood
     expect("unparsed", clean + ["cell 0 flop clk"], False, "line not understood")
