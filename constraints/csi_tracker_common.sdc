@@ -140,7 +140,15 @@ if {!$scan_test} {
     # rst_n, aresetn and trst_n are asserted at any time and reach only their synchronizers and the TAP's
     # asynchronous clears. Bound them by one clk period and drop hold, since the release is synchronized.
     set_max_delay 1176 -ignore_clock_latency -from $resets
-    set_false_path -hold -from $resets
+    if {$mode eq "flow"} {
+        # The scan modes time the removal of rst_n and aresetn from the tester's edge, and missed it by
+        # 75 ps after the tree (run signoff-t1). The flow times it the same way, so that hold repair sees it.
+        set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+        set_input_delay {*}$aclk_outside -min 0 [get_ports aresetn]
+        set_false_path -hold -from [get_ports trst_n]
+    } else {
+        set_false_path -hold -from $resets
+    }
 }
 
 # TAP and BIST controller crossings
@@ -161,11 +169,15 @@ if {$mode in {flow func bist}} {
     # 850 MHz, the lockup latches' half-cycle hops and the partitions' scan_in pins included. SI reaches
     # the flop only while SE is high, and every SE pin follows scan_en, which func and bist hold low; the
     # shift mode times the same hops at 10 ns. Hold stays timed so that the flow repairs it. The
-    # synthesized netlist has no scan flops yet, only the partitions' pins.
+    # synthesized netlist has no scan flops yet, only the partitions' pins. The false path covers hops
+    # within one clock. A hop between clk and aclk, through a lockup latch, stays timed as the two clocks
+    # relate (run signoff-t1 found such hops unbounded under a false path to every clock).
     set scan_data [get_pins u_part*/scan_in*]
     set scan_flop_data [get_pins -quiet -hierarchical */SI]
     if {[llength $scan_flop_data]} {
         set scan_data [concat $scan_data $scan_flop_data]
     }
-    set_false_path -setup -to $scan_data
+    foreach scan_clock {clk aclk tck} {
+        set_false_path -setup -from [get_clocks $scan_clock] -through $scan_data -to [get_clocks $scan_clock]
+    }
 }

@@ -212,6 +212,12 @@ blanket false path and no multicycle path. The one false path inside a clock
        synchronizers and the TAP's asynchronous clears, and the release is
        synchronized, so one ``clk`` period bounds the assertion and hold has
        no meaning.
+   * - ``set_input_delay -min 0`` on ``rst_n`` (``clk``) and ``aresetn``
+       (``aclk``), in place of their hold exception
+     - top, flow file only
+     - Shift and capture time the removal of these resets from the tester's
+       edge. The flow times it the same way, so that its hold repair covers
+       it.
    * - ``set_max_delay 1176 -ignore_clock_latency`` and ``set_false_path
        -hold`` between ``tck`` and ``clk``
      - top, func and bist
@@ -227,12 +233,14 @@ blanket false path and no multicycle path. The one false path inside a clock
      - top, flow file only
      - ``scan_out`` is constant in func and bist, and the shift mode times
        its setup at 10 ns. Hold stays timed so that the flow repairs it.
-   * - ``set_false_path -setup`` to every ``SI`` pin and to the partitions'
-       ``scan_in`` pins
+   * - ``set_false_path -setup`` through every ``SI`` pin and the
+       partitions' ``scan_in`` pins, from a clock to the same clock
      - top, flow, func and bist
      - Scan data is captured only while ``scan_en`` is high, which these
        modes hold low. The shift mode times the same hops at 10 ns, and hold
-       stays timed.
+       stays timed. A hop from one clock to the other, which passes a
+       lockup latch, stays timed as ``clk`` and ``aclk`` relate, so that no
+       crossing between them is left unbounded.
 
 The scan data exception is needed because the SDFHx1 views check setup on
 ``SI`` under every value of ``SE``. At 850 MHz that times each shift hop,
