@@ -126,8 +126,15 @@ hierarchical instances of the partition netlist. At each corner the top's
 SPEF and the partition's, once per instance with ``-path``, are read into
 one named set of parasitics, which that corner's scene then uses. This
 OpenSTA replaces the earlier files when a SPEF is read without a name, so the
-name matters. Every driver must have parasitics. The top's SDC of the mode is then
-sourced, every clock is propagated, and on-chip variation is on.
+name matters. The path divider stays at ``/`` while the files are read: the
+reader takes the files' own divider (``|``) from their header and escapes the
+slashes inside the flat layouts' instance names, which a divider set by hand
+had broken, so that no partition net was annotated (run signoff-t1). Every
+driver must have parasitics on all its loads. The only ones excused are
+drivers with no net or with no load at all (the tree's dummy loads, unused
+AXI address and data bits), and each of them is listed with its reason in
+``MODE_CORNER_unannotated.rpt``. The top's SDC of the mode is then sourced,
+every clock is propagated, and on-chip variation is on.
 
 The kit's clock gate gives its falling arc a condition on ``ENA`` and
 ``SE``. With ``scan_en`` held by case analysis, that condition disables the
@@ -140,8 +147,14 @@ is printed only. For skew, the ``clk`` latency of every register (midway
 between early and late) is split into partition flops (under ``u_part0`` to
 ``u_part3``) and top flops, and the spread between the earliest and the
 latest of all of them must be within 100 ps at each corner. Memory clock
-pins are left out. The worst paths
-go to ``build/checks/flat/MODE_*.rpt``.
+pins and clock gates are left out, and a lockup latch counts at the falling
+edge, when it opens. The arrivals are read per pin from ``report_arrival``,
+and a report line that does not parse fails the item. The script first
+used a procedure that prints each path's tag, and with the top's SI
+exceptions every tag names thousands of pins, which would have taken hours
+on the flat design. ``FLAT_SKEW_MOST_PS`` can tighten the limit, never widen
+it. The worst paths and the earliest and latest sinks go to
+``build/checks/flat/MODE_*.rpt``.
 
 The inputs default to what the sign-off runs write, and can be named by
 environment variables:
@@ -163,6 +176,8 @@ environment variables:
      - ``build/signoff/csi_tracker/parasitics``
    * - ``FLAT_OUT``
      - ``build/checks/flat``
+   * - ``FLAT_SKEW_MOST_PS``
+     - 100, the specification's limit; a smaller value only, for a test
    * - ``FLAT_IDEAL``
      - 0. With 1, no parasitics are read and clocks stay ideal, for a look
        at a placed database. The script then ends with exit status 2, so such

@@ -31,7 +31,15 @@ if {!$ideal} {
 foreach file $inputs {
     if {![file readable $file]} { error "$file does not exist" }
 }
-set skew_most 100e-12
+
+# The skew limit is the specification's 100 ps. A tighter one can be set to
+# see the item fail, a looser one never.
+set skew_most_ps [setting FLAT_SKEW_MOST_PS 100]
+if {![string is double -strict $skew_most_ps] || $skew_most_ps <= 0 || $skew_most_ps > 100} {
+    error "FLAT_SKEW_MOST_PS is '$skew_most_ps', not a limit above 0 and at most 100 ps"
+}
+set skew_most [expr {$skew_most_ps * 1e-12}]
+
 set passed 0
 set failed 0
 
@@ -95,18 +103,35 @@ foreach instance $partitions {
 }
 
 # Parasitics
-# Each corner's SPEF files are read into one named set, the top's and then
-# the partition's once per instance, and the corner's scene takes that set.
-# A read without a name would replace the files read before it. Where a flat
-# layout has slashes in its names, the extracted SPEF divides with | instead,
-# so the divider is taken from each file's header.
-proc read_parasitics {name file args} {
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-    sta::set_path_divider $divider
-    read_spef -name $name {*}$args $file
-    sta::set_path_divider /
+# A driver with no load has no net in the SPEF, so it is listed as
+# unannotated. Such drivers (CTS dummy loads, unused inputs) are named in the
+# report and excused, and every other listed driver fails the item.
+proc unloaded {name} {
+    set driver [get_pins -quiet $name]
+    if {[llength $driver]} {
+        set net [get_nets -quiet -of_objects $driver]
+    } else {
+        set driver [get_ports -quiet $name]
+        if {![llength $driver]} { return "" }
+        set net [get_nets -quiet $name]
+    }
+    if {![llength $net] || $net eq "NULL"} { return "not connected" }
+    set others 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        if {[get_full_name [$pins next]] ne [get_full_name $driver]} { incr others }
+    }
+    $pins finish
+    return [expr {$others ? "" : "no load on [get_full_name $net]"}]
 }
 
+# Each corner's SPEF files are read into one named set, the top's and then
+# the partition's once per instance, and the corner's scene takes that set.
+# A read without a name would replace the files read before it.
+# The flat layouts' SPEF divides with | because their instance names hold
+# slashes. Leave the path divider at / for the reads: the reader takes the
+# divider from the file header and escapes those slashes to match the
+# netlist, while a divider of | makes every such name unknown.
 if {$ideal} {
     puts "note: FLAT_IDEAL is set, so no parasitics are read and clocks stay ideal; the result is never a pass"
     foreach corner $corners {
@@ -114,20 +139,40 @@ if {$ideal} {
     }
 } else {
     foreach corner $corners {
-        read_parasitics flat_$corner $top_parasitics/$corner.spef
+        read_spef -name flat_$corner $top_parasitics/$corner.spef
         foreach instance $partitions {
-            read_parasitics flat_$corner $partition_parasitics/$corner.spef -path $instance
+            read_spef -name flat_$corner -path $instance $partition_parasitics/$corner.spef
         }
         define_scene $corner -liberty $libs($corner) -spef flat_$corner
         sta::redirect_string_begin
         report_parasitic_annotation -report_unannotated -name flat_$corner
         set annotation [sta::redirect_string_end]
+        set unannotated -1
+        set partial -1
+        regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+        regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+
+        set listed 0
+        set excused {}
+        set section ""
+        foreach line [split $annotation \n] {
+            if {[string match "Found *" $line]} {
+                set section $line
+            } elseif {[regexp {^ (\S+)$} $line -> name] && [regexp {^Found \d+ unannotated} $section]} {
+                incr listed
+                set reason [unloaded $name]
+                if {$reason ne ""} { lappend excused "$name: $reason" }
+            }
+        }
         set file [open $out/${mode}_${corner}_unannotated.rpt w]
         puts $file $annotation
+        puts $file "Drivers excused for having no load ([llength $excused]):"
+        puts $file [join $excused \n]
         close $file
-        set unannotated -1
-        regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-        item parasitics/$corner [expr {$unannotated == 0}] "$unannotated drivers without parasitics"
+        set good [expr {$unannotated >= 0 && $listed == $unannotated && $partial == 0 \
+            && [llength $excused] == $unannotated}]
+        item parasitics/$corner $good \
+            "$unannotated drivers without parasitics ([llength $excused] of them with no load), $partial with some loads missing"
     }
 }
 
@@ -166,32 +211,118 @@ report_checks -path_delay min_max -scenes {SS FF} -fields {slew capacitance fano
 # Skew across the hierarchy
 # The clk latency of every register, midway between early and late, is split
 # into partition flops and top flops, and the spread of all of them is judged.
-# Memory clock pins are left out.
-if {!$ideal} {
-    set latencies [::clock_arrival::latencies $kit_macros]
-    if {![dict exists $latencies clk]} {
-        item skew/$mode false "no register is clocked by clk"
-    } else {
-        foreach corner $corners {
-            set inside {}
-            set outside {}
-            dict for {pin times} [dict get $latencies clk] {
-                if {![dict exists $times $corner]} continue
-                if {[regexp {^u_part[0-3]/} [get_full_name $pin]]} {
-                    lappend inside [dict get $times $corner]
-                } else {
-                    lappend outside [dict get $times $corner]
-                }
-            }
-            if {![llength $inside] || ![llength $outside]} {
-                item skew/$mode/$corner false "[llength $inside] partition flops and [llength $outside] top flops on clk"
+# Memory clock pins are left out, and so are clock gates and dividers, whose
+# output is a clock.
+# A register counts at its active edge: a flop at the rise of CLK and a lockup
+# latch at the fall of CLK, when it opens. Each arrival is measured from the
+# clk edge that launched it, so a latch is timed from the falling edge of clk.
+# The arrivals are read with report_arrival, one scene at a time. Reading them
+# from the path tags takes about 0.1 s per tag on the flat design, because
+# each clk tag prints the scan-data false path with every SI pin in it.
+proc active_edge {vertex} {
+    set active ""
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q" combinational}} continue
+        if {[sta::is_clock [$edge to_pin]]} {
+            set active ""
+            break
+        }
+        set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+    $edges finish
+    return $active
+}
+
+# Midpoint in seconds, or "" where clk does not reach the pin at that edge.
+# A line of the report that does not parse is kept in unparsed.
+proc clk_latency {pin edge scene} {
+    global clk_edge_time unparsed
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 6 $pin
+    set report [sta::redirect_string_end]
+    set early {}
+    set late {}
+    foreach line [split $report \n] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock mark rise_min rise_max fall_min fall_max]} {
+            lappend unparsed "[get_full_name $pin] $scene: $line"
+            continue
+        }
+        if {$clock ne "clk"} continue
+        set pair [expr {$edge eq "rise" ? [list $rise_min $rise_max] : [list $fall_min $fall_max]}]
+        foreach time $pair list {early late} {
+            if {$time eq "---"} continue
+            if {![string is double -strict $time]} {
+                lappend unparsed "[get_full_name $pin] $scene: $line"
                 continue
             }
-            set all [concat $inside $outside]
-            set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-            item skew/$mode/$corner [expr {$spread <= $skew_most}] \
-                "[ps $spread] ps (at most [ps $skew_most]); [llength $inside] partition flops from [ps [tcl::mathfunc::min {*}$inside]] to [ps [tcl::mathfunc::max {*}$inside]] ps, [llength $outside] top flops from [ps [tcl::mathfunc::min {*}$outside]] to [ps [tcl::mathfunc::max {*}$outside]] ps"
+            lappend $list [expr {[sta::time_ui_sta $time] - $clk_edge_time($mark)}]
         }
+    }
+    if {![llength $early] || ![llength $late]} { return "" }
+    return [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2}]
+}
+
+if {!$ideal} {
+    set clk [sta::find_clock clk]
+    set clk_edge_time(^) [$clk time rise]
+    set clk_edge_time(v) [$clk time fall]
+    set unparsed {}
+    foreach corner $corners {
+        set inside($corner) {}
+        set outside($corner) {}
+    }
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[$pin instance] cell] name] in $kit_macros} continue
+        set edge [active_edge [lindex [$pin vertices] 0]]
+        if {$edge eq ""} continue
+        set name [get_full_name $pin]
+        set group [expr {[regexp {^u_part[0-3]/} $name] ? "inside" : "outside"}]
+        foreach corner $corners {
+            set latency [clk_latency $pin $edge $corner]
+            if {$latency eq ""} continue
+            lappend ${group}($corner) $latency
+            lappend sinks($corner) [list $latency $name]
+        }
+    }
+
+    # Earliest and latest sinks
+    set file [open $out/${mode}_skew.rpt w]
+    foreach corner $corners {
+        if {![info exists sinks($corner)]} continue
+        set sorted [lsort -real -index 0 $sinks($corner)]
+        foreach {title first last} {earliest 0 9 latest end-9 end} {
+            puts $file "$corner, $title clk sinks:"
+            foreach sink [lrange $sorted $first $last] {
+                puts $file [format "%10.1f ps  %s" [expr {[lindex $sink 0] * 1e12}] [lindex $sink 1]]
+            }
+        }
+    }
+    close $file
+
+    if {[llength $unparsed]} {
+        set file [open $out/${mode}_skew_unparsed.rpt w]
+        puts $file [join $unparsed \n]
+        close $file
+    }
+    foreach corner $corners {
+        set inside_times $inside($corner)
+        set outside_times $outside($corner)
+        if {[llength $unparsed]} {
+            item skew/$mode/$corner false "[llength $unparsed] report_arrival lines not understood, listed in ${mode}_skew_unparsed.rpt"
+            continue
+        }
+        if {![llength $inside_times] || ![llength $outside_times]} {
+            item skew/$mode/$corner false "[llength $inside_times] partition flops and [llength $outside_times] top flops on clk"
+            continue
+        }
+        set all [concat $inside_times $outside_times]
+        set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+        item skew/$mode/$corner [expr {$spread <= $skew_most}] \
+            "[ps $spread] ps (at most [ps $skew_most]); [llength $inside_times] partition flops from [ps [tcl::mathfunc::min {*}$inside_times]] to [ps [tcl::mathfunc::max {*}$inside_times]] ps, [llength $outside_times] top flops from [ps [tcl::mathfunc::min {*}$outside_times]] to [ps [tcl::mathfunc::max {*}$outside_times]] ps"
     }
 }
 
