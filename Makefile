@@ -36,18 +36,31 @@ export SETUP_MARGIN ?= 0
 export MAX_FANOUT ?= 24
 
 # Clock tree and hold, in ps. The tree is built on the scan-stitched database
-# (CTS_INPUT = place skips the chains).
+# (CTS_INPUT_<level> = place would skip the chains).
 export HOLD_MARGIN ?= 10
 # Setup repair after the tree aims this far past zero, for what global
 # routing's wire estimate takes back (27 ps in run groute-p1)
 export CTS_SETUP_MARGIN ?= 30
-export CTS_INPUT ?= scan
+# The top's tree starts from the database in which the north band has its own
+# clk net (flow/clock_split.tcl).
+CTS_INPUT_$(PARTITION) ?= scan
+CTS_INPUT_$(TOP) ?= clock_split
+# Tree builder options per level. The top's register tree spans the strip, and
+# its leaves past the partitions were fed through wires of up to 53 fF (clock
+# slew 0.47 ns at a leaf input, run signoff-t1): its buffers stand at most
+# CTS_BUFFER_DISTANCE_csi_tracker um apart.
+CTS_BUFFER_DISTANCE_$(PARTITION) ?=
+CTS_BUFFER_DISTANCE_$(TOP) ?= 60
 
 # Routing: partitions up to M6, the top up to M7, both from M2
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER_csi_partition := M6
 MAX_ROUTING_LAYER_csi_tracker := M7
 export MIN_ROUTING_LAYER
+# Repair on the global routes' parasitics, with its margins in ps
+export GROUTE_REPAIR ?= 1
+export GROUTE_SETUP_MARGIN ?= 10
+export GROUTE_HOLD_MARGIN ?= 10
 # Global-route capacity kept back on each layer (run groute-p1 for why the
 # lower layers keep more), and the detailed router's iteration limit
 export LAYER_ADJUSTMENTS ?= M2 0.55 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15
@@ -79,7 +92,7 @@ block_netlists = $(foreach block,$(BLOCKS_$(1)),build/$(block)/scan.v)
 block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block).lef $(foreach corner,$(CORNERS),build/$(block)/$(block)_$(corner).lib))
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) BLOCKS="$(BLOCKS_$(1))" \
 	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOP_LAYER=$(MAX_ROUTING_LAYER_$(1)) \
-	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)"
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" CTS_BUFFER_DISTANCE="$(CTS_BUFFER_DISTANCE_$(1))" CTS_INPUT="$(CTS_INPUT_$(1))"
 
 # $(call stage,LEVEL,STAGE,INPUTS,OUTPUTS,SETTINGS,COMMAND)
 stage = $(level_env) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) flow/stage.sh $(2) build/$(1)/logs/$(2).log "$(3)" "$(4)" "$(5)" $(6)
@@ -175,13 +188,18 @@ build/%/logs/scan_sim.log: build/%/scan_chains.txt $$(call block_chains,$$*) FOR
 build/%/reports/place.png: build/%/place.odb FORCE
 	$(call stage,$*,picture,$< flow/layout_picture.py,$@,,openroad -python -exit flow/layout_picture.py $< $@ 1600)
 
-build/%/cts.odb: build/%/$(CTS_INPUT).odb $$(call block_views,$$*) FORCE
+build/$(TOP)/clock_split.odb: build/$(TOP)/scan.odb $(call block_views,$(TOP)) FORCE
+	$(call stage,$(TOP),clock_split,$< $(call sdc_files,$(TOP)) $(call block_views,$(TOP)) $(FLOW_COMMON) \
+		flow/clock_split.tcl,$@,,openroad -exit -no_init flow/clock_split.tcl)
+
+build/%/cts.odb: build/%/$$(CTS_INPUT_$$*).odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,cts,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/cts.tcl,$@,\
-		MAX_UTILIZATION CTS_SETUP_MARGIN HOLD_MARGIN MAX_FANOUT CTS_INPUT,openroad -exit -no_init flow/cts.tcl)
+		MAX_UTILIZATION CTS_SETUP_MARGIN HOLD_MARGIN MAX_FANOUT CTS_INPUT CTS_BUFFER_DISTANCE,openroad -exit -no_init flow/cts.tcl)
 
 build/%/groute.odb: build/%/cts.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,groute,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/groute.tcl,$@,\
-		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS,openroad -exit -no_init flow/groute.tcl)
+		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS MAX_UTILIZATION GROUTE_REPAIR GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN,\
+		openroad -exit -no_init flow/groute.tcl)
 
 build/%/route.odb: build/%/groute.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,route,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/route.tcl,$@,\
@@ -333,10 +351,11 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py --level partition --settings Makefile --pending signoff/pending \
 		build/$(PARTITION)/gplace.odb
 
-# The project's own checks and scan checks against bad inputs, and the four-state run
+# The project's own checks and scan checks against bad inputs, and the supply sources against their generator
 ci-checks-test:
 	python3 tests/checks/test_checks.py
 	python3 tests/scan/test_check_scan.py
+	python3 scripts/bump_sources.py | diff -u signoff/csi_tracker_bumps.toml -
 
 ci-model:
 	python3 tests/unit/test_model.py

@@ -83,9 +83,10 @@ Partition outline
 The core holds the standard cells and taps plus the three memories at 53%
 utilization. The flow grows the synthesized cell area by 20% for scan, the
 clock tree and repair before it sizes the core, and keeps the plan's aspect
-ratio of about 1.31. With the netlist of commit ac59fdf this gives a core of
-181.7 x 138.2 um (25,112 um2), against the plan's 126 x 96 um, and 48.8%
-utilization once placed (run place-p4 in ``runs/``).
+ratio of about 1.31. With the netlist of run synth-2 this gives a core of
+181.2 x 138.2 um (25,052 um2) and a die of 183.4 x 140.4 um (25,747 um2),
+against the plan's 126 x 96 um core, and 52.6% utilization once routed (run
+route-p5 in ``runs/``).
 
 Strip
 -----
@@ -93,11 +94,13 @@ Strip
 The die is a row of, from west to east: an 18 um column for the AXI slave,
 the TAP and the BIST controller; ``u_part0`` and ``u_part1`` with a 12 um
 plain channel; the centre region of 80 um for the PMI search and its two
-memories; ``u_part2`` and ``u_part3``, mirrored, with a 12 um channel. An
-8 um band runs along the north edge and a 24 um band along the south edge.
+memories; ``u_part2`` and ``u_part3``, mirrored, with a 12 um channel. A
+10 um band runs along the north edge and a 24 um band along the south edge.
 The partition's width thus sets the strip's length, and its height the
-strip's height. With the partition of run route-p2 (183.8 x 140.4 um) the die
-is 860.5 x 174.7 um (150,330 um2).
+strip's height. The partitions stand on a 0.432 um grid, the one after each
+channel rounded down so that no channel is wider than 12 um. With the
+partition of run route-p5 (183.4 x 140.4 um) the die is 858.0 x 176.9 um
+(151,729 um2).
 
 The first plan had 4 um channels, a 60 um centre and bands of 3 and 15 um,
 sized for 16,000 top cells. The top has three times that, and its global
@@ -105,3 +108,23 @@ route at that outline (824.3 x 160.9 um) overflowed in 36,316 gcells, most of
 them on nets that crossed a partition between the two bands because the
 channels could not carry them (run groute-t1). The wider channels and bands
 removed the overflow. Channels stay at the specification's 12 um at most.
+The north band grew from 8 to 10 um when the ingest slice above ``u_part3``
+overflowed with its hold buffers (run groute-t3).
+
+Power grid
+----------
+
+The partition has M1 and M2 rails under M5 and M6 straps at a 5.4 um pitch,
+and its supply pins are the M6 straps. The top adds its own rails and M5 and
+M6 straps, M7 straps of 0.544 um at a 10.8 um pitch over everything, and a
+mesh of M8 and M9 straps under the bumps. M8 and M9 have 0.4 ohm a square,
+and the kit allows them at most 2 um wide, so the mesh has 2 um straps at a
+10 um pitch for each rail, VDD and VSS alternating 5 um apart. Bumps stand on
+a 50 um pitch for each rail, with VSS 25 um west and 25 um north of VDD, so
+each bump lands on a strap of its own rail.
+
+For the IR check each bump is a 16 um pad that feeds the strap of its rail
+under it, at points 2 um apart (``scripts/bump_sources.py`` writes them).
+With the first mesh, 1.6 um straps at the 50 um bump pitch fed at one point
+a bump, the top dropped 7.4% against its 1.8% share (run signoff-t1), and
+most of that lay along M8 and M9.

@@ -5,11 +5,12 @@
 # The bands and channels are wider than first planned (4 um channels, 60 um
 # centre, 3 and 15 um bands): the top's own logic is three times the planned
 # cell count, and its global route overflowed in the bands and across the
-# partitions (run groute-t1).
+# partitions (run groute-t1). The north band went from 8 to 10 um when the
+# ingest slice above u_part3 overflowed with its hold buffers (run groute-t3).
 set west_column 18.0
 set channel 12.0
 set centre 80.0
-set north_band 8.0
+set north_band 10.0
 set south_band 24.0
 set margin 1.08
 
@@ -36,17 +37,23 @@ proc on_grid {value} {
     global grid
     return [expr {$grid * ceil($value / $grid - 1e-9)}]
 }
+# A partition after a channel snaps down, so that no channel is wider than
+# its 12 um (up, it was 12.31 um in run route-t2).
+proc on_grid_below {value} {
+    global grid
+    return [expr {$grid * floor($value / $grid + 1e-9)}]
+}
 set part_y [expr {$margin + $row_height * ceil($south_band / $row_height)}]
 set x [on_grid [expr {$margin + $west_column}]]
 set part_x {}
 lappend part_x $x
-set x [on_grid [expr {$x + $part_width + $channel}]]
+set x [on_grid_below [expr {$x + $part_width + $channel}]]
 lappend part_x $x
 set centre_left [expr {$x + $part_width}]
 set x [on_grid [expr {$centre_left + $centre}]]
 set centre_right $x
 lappend part_x $x
-set x [on_grid [expr {$x + $part_width + $channel}]]
+set x [on_grid_below [expr {$x + $part_width + $channel}]]
 lappend part_x $x
 
 set core_width [expr {$site_width * ceil(($x + $part_width - $margin) / $site_width)}]

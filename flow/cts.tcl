@@ -25,9 +25,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+set cts_args {}
+if {$::env(CTS_BUFFER_DISTANCE) ne ""} {
+    lappend cts_args -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$clock_vt \
     -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt] \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets {*}$cts_args
 
 # Each memory clock pin gets a buffer of its own beside it, fed from the
 # input of the leaf buffer nearest to it, so that it is clocked like that

@@ -21,6 +21,30 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
+# Repair on the global routes' parasitics. Hold was repaired only on placement
+# estimates before, and the top's routed clock nets then missed it by up to
+# 132 ps (run signoff-t1). Each repair is routed incrementally, with the
+# legalization that it needs.
+if {$::env(GROUTE_REPAIR)} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design -max_utilization $::env(MAX_UTILIZATION)
+    legalize
+    global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
+
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set scan_controls [get_ports -quiet {scan_en test_mode}]
+    set_case_analysis 0 $scan_controls
+    repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    unset_case_analysis $scan_controls
+    repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    global_connect
+    join_fences
+    legalize
+    global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
+}
+
 # Antennas: diodes where a long lower-layer run ends on a gate
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement

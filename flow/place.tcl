@@ -3,6 +3,15 @@ source [file dirname [info script]]/common.tcl
 source $flow_dir/reports.tcl
 
 load_checkpoint $build/gplace.odb
+
+# Tie cells: synthesis gives each module one per constant, which at the top
+# drove 87 pins across the die at 0.81 ns of slew (run signoff-t1). Each pin
+# gets a tie cell of its own beside it.
+foreach {cell port} [list TIELOx1_ASAP7_75t_$clock_vt L TIEHIx1_ASAP7_75t_$clock_vt H] {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 estimate_parasitics -placement
 
 # Port buffers, then slew, load and fanout
