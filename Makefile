@@ -249,10 +249,13 @@ FINAL_NETLISTS := build/$(TOP)/final.v build/$(PARTITION)/final.v
 
 gds-top: build/$(TOP)/final.gds
 
+# The top's sign-off run has the machine to itself: beside the partition's
+# run and the scan simulations it was killed for want of memory (47 GB).
 signoff:
 	@bash .ci/steps $(SIGNOFF_LOGS) \
 		"layouts" \
-		"signoff-partition signoff-top scan-sim-final-partition check-scan-partition check-scan-top fourstate" \
+		"signoff-partition scan-sim-final-partition check-scan-partition check-scan-top fourstate" \
+		"signoff-top" \
 		"flat-timing check-ir check-cells check-channels check-floorplan-final scan-sim-final-top gate-bist"
 
 # The partition's routing and the top's run side by side

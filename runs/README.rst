@@ -216,6 +216,60 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - lvs clean
      - electrical, slack, clocks, constrained, equiv, rtl, ir failed
+   * - synth-2
+     - both
+     - synthesis, arrays mapped word by word
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68,672 and 39,369 cells, 11,300 and 6,864 um2
+   * - cts-t4, cts-t5
+     - top
+     - trial trees, latencies only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - port registers 519 to 687 ps (one tree), 545 to 587 ps (north band split)
+   * - groute-t3
+     - top
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 4 (north band above u_part3)
+     - -
+     - 8 um north band
+   * - route-p4
+     - partition
+     - detailed routing, killed by the kernel (out of memory)
+     - -
+     - -
+     - -
+     - 0
+     - 5,321 at 80% of iteration 1
+     - -
+   * - route-p5
+     - partition
+     - routed, fill and GDS
+     - +110.6 (func, extracted, flow SDC)
+     - 0
+     - -16.2 (flow SDC)
+     - 0
+     - 0 router violations
+     - 76,771 cells, 52.6%, 183.4 x 140.4 um die
+   * - route-t3
+     - top
+     - routed, fill and GDS
+     - +96.3 (func, extracted, flow SDC)
+     - 0
+     - -94.2 (flow SDC, 3 endpoints)
+     - 0
+     - 0 router violations
+     - 45,434 cells, 858.0 x 176.9 um die
    * - ci-checks
      - partition
      - global placement
