@@ -294,8 +294,8 @@ without ``aresetn``. Scratch files go to ``build/checks/``.
 Results so far
 --------------
 
-From the routed databases of runs route-p3 (partition) and route-t2 (top)
-and the sign-off runs signoff-p3 and signoff-t1.
+From the routed databases of runs route-p5 (partition) and route-t3 (top),
+in ``make signoff`` (run signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -303,31 +303,32 @@ and the sign-off runs signoff-p3 and signoff-t1.
    * - Check
      - Result
    * - Cell mix (``make check-cells``)
-     - pass: 2.5% SLVT over the 355,540 cells of the tracker (partition
-       2.6%, top 2.0%); hold buffers 4.14% of cell area over the tracker
-       (29,943 buffers), 6.98% at the top
+     - pass: 2.8% SLVT over the 352,518 cells of the tracker; hold buffers
+       3.85% of cell area over the tracker (27,676 buffers)
    * - Channels (``make check-channels``)
-     - fail: the channel between ``u_part2`` and ``u_part3`` is 12.31 um;
-       the one between ``u_part0`` and ``u_part1`` passes
+     - pass: 11.88 um between ``u_part2`` and ``u_part3``, and the channel
+       between ``u_part0`` and ``u_part1`` within 12 um
    * - Floorplan on the final databases (``make check-floorplan-final``)
-     - pass: 22 items for the partition, 21 for the top
+     - pass at both levels
    * - Chains (``make check-scan-partition``, ``check-scan-top``)
-     - partition pass (8 segments of 1,500 to 1,501 flops, longest hop
-       27.9 um); top fail on six hops of 136 to 308 um, with the 32 chains
-       of 1,735 to 1,736 flops within 0.05% of the mean
+     - pass: partition 8 segments of 1,496 to 1,497 flops, longest hop
+       27.9 um; top 32 chains of 1,729 to 1,738 flops (0.37%), longest hop
+       27.9 um, 80 lockup latches
    * - Scan shift on the final netlists
-     - pass: 8 of 8 partition chains (3.4 minutes) and 32 of 32 tracker chains
-       with the four partitions (12.5 minutes)
+     - pass: 8 of 8 partition chains (4.9 minutes) and 32 of 32 tracker
+       chains with the four partitions (7.2 minutes)
    * - BIST through the TAP on the final netlists (``make gate-bist``)
-     - pass: the clean run and five fault runs, 5,135 cycles each (15.6
-       minutes, most of it the model's build)
+     - pass: the clean run and five fault runs, 5,135 cycles each (9.7
+       minutes)
    * - Four-state reset simulation
-     - pass, 11 s
+     - pass, 8 s
    * - Flat timing and skew (``make flat-timing``)
-     - fail: the partitions' SPEF annotates none of their nets in the flat
-       netlist (308,617 drivers), so the script stops short of a sign-off
-       figure; unannotated, it read clk skew of 389 ps at SS across 48,040
-       partition flops and 7,353 top flops
+     - fail: every driver annotated but the 5,564 with no load; func setup
+       -218.2 ps at SS (partition status registers into ``u_axi_regs`` read
+       data), hold -29.7 ps at SS and -72.7 ps at FF (``u_axi_regs``
+       configuration registers into the partitions' port registers); clk
+       skew 210.4 ps at SS and 181.8 ps at FF across 47,912 partition flops
+       and 7,355 top flops
    * - IR drop (``make check-ir``)
-     - fail: 1.25 x (0.532% + 7.425%) = 9.95% on VDD and 9.78% on VSS
-       against 3%; the partition's own drop is 0.53%, the top's 7.43%
+     - fail on VDD: 1.25 x (0.532% + 2.341%) = 3.59% against 3%; VSS
+       1.25 x (0.526% + 1.829%) = 2.94% passes

@@ -228,16 +228,16 @@ the level (or of the block, when the block column names one), without
 Verilog escapes. Coordinates of partition cells in the top file are in the
 top's coordinates, after the partition's placement and orientation.
 
-A short extract of a top file, from chain 19::
+A short extract of a top file, from chain 19 (run route-t3)::
 
-   chain 19 scan_in[19] scan_out[19] 1531 2 1
-   cell 0 flop clk - 500.823 11.745 1 u_pmi/u_correlator.s3_re_carry[17]_reg
-   cell 1 flop clk - 500.013 12.015 0 u_pmi/u_correlator.s3_im_sum[19]_reg
+   chain 19 scan_in[19] scan_out[19] 1729 2 1
+   cell 0 flop clk - 436.563 77.085 1 u_pmi/u_correlator.square_carry[37]_reg
+   cell 1 flop clk - 437.049 76.815 0 u_pmi/u_report.candidate[2]_reg
    ...
-   cell 227 lockup clk - 445.311 15.525 1 scan_chain19_lockup
-   cell 228 flop clk u_part2 656.991 101.115 0 u_update/v_flat[964]_reg
+   cell 232 lockup clk - 445.257 73.575 0 scan_chain19_lockup
+   cell 233 flop clk u_part2 606.339 100.035 1 u_update/v_flat[600]_reg
    ...
-   cell 1532 lockup clk u_part2 645.921 155.925 1 scan_segment3_lockup
+   cell 1730 lockup clk u_part2 583.551 136.755 1 scan_segment3_lockup
 
 Checks
 ------
@@ -280,10 +280,11 @@ chain's length or polarity. Each copy must fail.
 Results
 -------
 
-Both levels were stitched on their placed databases (``place.odb``), the top
-with the abstract and chain file of the same partition. Each level was checked
-on the chain file and the netlist written from its stitched database, the top
-with four copies of the partition's netlist below it.
+Both levels were stitched in their flows (runs route-p5 and route-t3), the
+top with the abstract and chain file of the same partition. The chain checks
+ran on each level's chain file, and the shift simulation on the final
+netlists, the top with four copies of the partition's netlist below it (run
+signoff-2).
 
 .. list-table:: Scan results
    :header-rows: 1
@@ -294,33 +295,30 @@ with four copies of the partition's netlist below it.
      - Top
    * - Scan flops
      -
-     - 11,935
-     - 7,660 and 4 x 11,935
+     - 11,970
+     - 7,531 and 4 x 11,970
    * - Flops off the chains
      - synchronizer stages only
      - none
      - 2 (``u_sync_request`` first stage)
    * - Chain lengths
      - within 2% of the mean
-     - 1,491 to 1,492
-     - 1,716 to 1,745 (0.88%)
+     - 1,496 to 1,497
+     - 1,729 to 1,738 (0.37%)
    * - Longest hop
      - 30 um
      - 27.9 um
-     - 151.3 um (2 hops over 30 um)
+     - 27.9 um
    * - Lockup latches
      -
      - 8
-     - 73 (41 in the top, 9 of them at clock changes)
+     - 80 (48 in the top: 32 into the partitions, 7 at the ends of tails, 9
+       at clock changes)
+   * - Tails
+     -
+     -
+     - 7 (133 flops on chains 0, 15, 17 and 24; 62, 38 and 1 flops)
    * - Shift simulation
      - every chain flushes
      - 8 of 8
      - 32 of 32
-
-The two long hops in the top join a group of AXI registers in the west column
-that lies more than 30 um from any other top scan flop to the rest of its
-segment: 54 write address, data and strobe registers (151.3 um, 82.9 um from
-the nearest other top scan flop) and 12 read data registers (33.4 um). They
-are placed by the AXI ports, and the west column holds no other scan flops
-near them. Placing them within 30 um of other top flops, for example with the
-rest of the AXI registers, removes both hops.

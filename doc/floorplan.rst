@@ -127,4 +127,6 @@ For the IR check each bump is a 16 um pad that feeds the strap of its rail
 under it, at points 2 um apart (``scripts/bump_sources.py`` writes them).
 With the first mesh, 1.6 um straps at the 50 um bump pitch fed at one point
 a bump, the top dropped 7.4% against its 1.8% share (run signoff-t1), and
-most of that lay along M8 and M9.
+most of that lay along M8 and M9. With the present mesh it drops 2.34% on
+VDD and 1.83% on VSS (run signoff-2), worst in the middle of the partitions,
+where the current comes down the M7 straps into their M6 pins.

@@ -270,6 +270,15 @@ clocks before the tree. Func is the same with both controls held low.
      - 0
      - 0 router violations
      - 45,434 cells, 858.0 x 176.9 um die
+   * - signoff-2
+     - both
+     - make signoff, the top's run again on its own
+     - partition +36.6; top -69.4 (5 endpoints)
+     - top -143
+     - partition +1.4 (FF); top -14.2 (FF, 11 endpoints)
+     - -
+     - 0 (drc) at both, lvs clean
+     - partition OPEN (rtl); top FAIL on slack, electrical, clocks, ir, record
    * - ci-checks
      - partition
      - global placement
