@@ -59,8 +59,9 @@ Cause of what is left, as far as read:
 Flat timing (``make flat-timing``), func: every driver annotated but the
 5,564 with no load; setup -218.2 ps at SS, hold -29.7 ps at SS and -72.7 ps
 at FF, all on the same ``aclk``-to-``clk`` paths, with the partitions' own
-latency seen; clk skew 210.4 ps at SS and 181.8 ps at FF. Bist reads the same. Shift meets setup (+453.1 ps) and misses hold by 3.6
-ps at SS and 72.7 ps at FF, on the same paths.
+latency seen; clk skew 210.4 ps at SS and 181.8 ps at FF. Bist reads the same. Shift and capture meet setup (+453.1 ps) and miss hold
+by 3.6 ps at SS and 72.7 ps at FF, on the same paths. The four modes took 24
+minutes.
 
 The scan shift on the final netlists (8 of 8 and 32 of 32 chains), the BIST
 through the TAP (six runs), the four-state run, the cell mix, the channels
