@@ -113,25 +113,26 @@ module csi_cmac_lane #(
     // Q[i][j] * 2^(17+s) + 2^(16+s) is kept as ({Q, 1} << s), placed at bit 16 when used.
     // The first term's b operand is Q[i][j] itself. The lane keeps its own copy of s and
     // shifts a cycle after issue, because s steers every bit of the start value and of
-    // the clamp.
-    logic signed [16:0] start_raw_re;
-    logic signed [16:0] start_raw_im;
+    // the clamp. The rounding 1 is appended at the shift, not registered, so that no
+    // flop holds a constant.
+    logic signed [15:0] start_raw_re;
+    logic signed [15:0] start_raw_im;
     logic [2:0]         start_step;
     logic signed [23:0] start_re;
     logic signed [23:0] start_im;
 
     always_ff @(posedge clk) begin
         if (issue_valid && issue_update && issue_first) begin
-            start_raw_re <= {b_re, 1'b1};
-            start_raw_im <= {b_im, 1'b1};
+            start_raw_re <= b_re;
+            start_raw_im <= b_im;
             start_step <= step;
         end
     end
 
     always_ff @(posedge clk) begin
         if (stage_valid[0] && stage_update[0] && stage_first[0]) begin
-            start_re <= 24'(start_raw_re) <<< start_step;
-            start_im <= 24'(start_raw_im) <<< start_step;
+            start_re <= 24'($signed({start_raw_re, 1'b1})) <<< start_step;
+            start_im <= 24'($signed({start_raw_im, 1'b1})) <<< start_step;
         end
     end
 
