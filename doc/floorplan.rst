@@ -116,17 +116,37 @@ Power grid
 
 The partition has M1 and M2 rails under M5 and M6 straps at a 5.4 um pitch,
 and its supply pins are the M6 straps. The top adds its own rails and M5 and
-M6 straps, M7 straps of 0.544 um at a 10.8 um pitch over everything, and a
-mesh of M8 and M9 straps under the bumps. M8 and M9 have 0.4 ohm a square,
-and the kit allows them at most 2 um wide, so the mesh has 2 um straps at a
-10 um pitch for each rail, VDD and VSS alternating 5 um apart. Bumps stand on
-a 50 um pitch for each rail, with VSS 25 um west and 25 um north of VDD, so
-each bump lands on a strap of its own rail.
+M6 straps, M7 straps of 0.544 um (the widest M7 that the kit allows) at a
+5.4 um pitch for each rail over everything, and a mesh of M8 and M9 straps
+under the bumps. M7, M8 and M9 have 0.4 ohm a square, and the kit allows M8
+and M9 at most 2 um wide, so the mesh has 2 um straps at a 5 um pitch for
+each rail, VDD and VSS alternating 2.5 um apart. Bumps stand on a 50 um pitch
+for each rail, with VSS 25 um west and 25 um north of VDD.
 
-For the IR check each bump is a 16 um pad that feeds the strap of its rail
-under it, at points 2 um apart (``scripts/bump_sources.py`` writes them).
-With the first mesh, 1.6 um straps at the 50 um bump pitch fed at one point
-a bump, the top dropped 7.4% against its 1.8% share (run signoff-t1), and
-most of that lay along M8 and M9. With the present mesh it drops 2.34% on
-VDD and 1.83% on VSS (run signoff-2), worst in the middle of the partitions,
-where the current comes down the M7 straps into their M6 pins.
+For the IR check each bump is a 16 um pad that feeds the two or three straps
+of its rail under it, at points 2 um apart (``scripts/bump_sources.py``
+writes them). The grid got there in three steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - Run
+   * - M8 and M9 straps of 1.6 um at the 50 um bump pitch, one point a bump
+     - 7.4%
+     - signoff-t1
+   * - M8 and M9 at 10 um, M7 at 10.8 um
+     - 2.34%
+     - signoff-2
+   * - M8 and M9 at 5 um, M7 at 10.8 um
+     - 1.75%
+     - ir-t1
+   * - M8 and M9 at 5 um, M7 at 5.4 um
+     - 1.22%
+     - ir-t1
+
+The drop lies in the middle of the partitions, where their current spreads
+from the bumps through the mesh and comes down the M7 straps into the
+partitions' M6 pins. M7 carries 0.1% of the top's signal routing, so its
+denser straps take no track that the router needs.

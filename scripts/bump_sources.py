@@ -16,10 +16,10 @@ PAD = 16.0
 STEP = 2.0
 # First bump of each rail, in um
 BUMPS = {"VDD": (38.58, 25.0), "VSS": (13.58, 50.0)}
-# M9 straps: 2 um wide at a 10 um pitch per rail, centres at these phases, from
-# y = 1.071 to 175.779 um (flow/csi_tracker_pdn.tcl, run pdn of the top)
-STRAP_PITCH = 10.0
-STRAP_PHASE = {"VDD": 8.58, "VSS": 3.58}
+# M9 straps: 2 um wide at a 5 um pitch per rail, centres at these phases, from
+# y = 1.071 to 175.779 um (flow/csi_tracker_pdn.tcl, run ir-t1)
+STRAP_PITCH = 5.0
+STRAP_PHASE = {"VDD": 1.08, "VSS": 3.58}
 STRAP_Y = (1.071, 175.779)
 
 
