@@ -34,6 +34,11 @@ MAX_UTILIZATION_$(PARTITION) ?= 70
 MAX_UTILIZATION_$(TOP) ?= 95
 export SETUP_MARGIN ?= 0
 export MAX_FANOUT ?= 24
+# Slew margin of design repair, in percent. The top's long nets, buffered on
+# placement estimates, reached 0.42 to 0.48 ns of slew at SS once routed
+# (limit 0.32, run signoff-2).
+REPAIR_SLEW_MARGIN_$(PARTITION) ?= 0
+REPAIR_SLEW_MARGIN_$(TOP) ?= 30
 
 # Clock tree and hold, in ps. The tree is built on the scan-stitched database
 # (CTS_INPUT_<level> = place would skip the chains).
@@ -61,6 +66,10 @@ export MIN_ROUTING_LAYER
 export GROUTE_REPAIR ?= 1
 export GROUTE_SETUP_MARGIN ?= 10
 export GROUTE_HOLD_MARGIN ?= 10
+# The top's clk branches and aclk are balanced against the partitions' flops
+# on the global routes (flow/csi_tracker_clock_balance.tcl).
+CLOCK_BALANCE_SCRIPT_$(PARTITION) :=
+CLOCK_BALANCE_SCRIPT_$(TOP) := flow/csi_tracker_clock_balance.tcl
 # Global-route capacity kept back on each layer (run groute-p1 for why the
 # lower layers keep more), and the detailed router's iteration limit
 export LAYER_ADJUSTMENTS ?= M2 0.55 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15
@@ -92,7 +101,7 @@ block_netlists = $(foreach block,$(BLOCKS_$(1)),build/$(block)/scan.v)
 block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block).lef $(foreach corner,$(CORNERS),build/$(block)/$(block)_$(corner).lib))
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) BLOCKS="$(BLOCKS_$(1))" \
 	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOP_LAYER=$(MAX_ROUTING_LAYER_$(1)) \
-	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" CTS_BUFFER_DISTANCE="$(CTS_BUFFER_DISTANCE_$(1))" CTS_INPUT="$(CTS_INPUT_$(1))"
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" CTS_BUFFER_DISTANCE="$(CTS_BUFFER_DISTANCE_$(1))" CTS_INPUT="$(CTS_INPUT_$(1))" REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN_$(1)) CLOCK_BALANCE_SCRIPT="$(CLOCK_BALANCE_SCRIPT_$(1))"
 
 # $(call stage,LEVEL,STAGE,INPUTS,OUTPUTS,SETTINGS,COMMAND)
 stage = $(level_env) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) flow/stage.sh $(2) build/$(1)/logs/$(2).log "$(3)" "$(4)" "$(5)" $(6)
@@ -162,7 +171,7 @@ build/%/gplace.odb: build/%/pdn.odb $$(call block_views,$$*) FORCE
 
 build/%/place.odb: build/%/gplace.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,place,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/place.tcl,$@,\
-		MAX_UTILIZATION SETUP_MARGIN MAX_FANOUT,openroad -exit -no_init flow/place.tcl)
+		MAX_UTILIZATION SETUP_MARGIN MAX_FANOUT REPAIR_SLEW_MARGIN,openroad -exit -no_init flow/place.tcl)
 
 # The partition's chain file comes first, since the top's segments are sized
 # to join the partition's own.
@@ -197,8 +206,8 @@ build/%/cts.odb: build/%/$$(CTS_INPUT_$$*).odb $$(call block_views,$$*) FORCE
 		MAX_UTILIZATION CTS_SETUP_MARGIN HOLD_MARGIN MAX_FANOUT CTS_INPUT CTS_BUFFER_DISTANCE,openroad -exit -no_init flow/cts.tcl)
 
 build/%/groute.odb: build/%/cts.odb $$(call block_views,$$*) FORCE
-	$(call stage,$*,groute,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/groute.tcl,$@,\
-		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS MAX_UTILIZATION GROUTE_REPAIR GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN,\
+	$(call stage,$*,groute,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/groute.tcl $(CLOCK_BALANCE_SCRIPT_$*),$@,\
+		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS MAX_UTILIZATION GROUTE_REPAIR GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN REPAIR_SLEW_MARGIN CLOCK_BALANCE_SCRIPT,\
 		openroad -exit -no_init flow/groute.tcl)
 
 build/%/route.odb: build/%/groute.odb $$(call block_views,$$*) FORCE
@@ -241,11 +250,13 @@ build/$(PARTITION)/$(PARTITION)_%.lib: build/$(PARTITION)/$(ABSTRACT_SOURCE).odb
 
 SIGNOFF_LOGS := build/signoff-steps
 SIGNOFF_CORES ?= 7
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 FINAL_NETLISTS := build/$(TOP)/final.v build/$(PARTITION)/final.v
 
 .PHONY: signoff layouts signoff-partition signoff-top flat-timing scan-sim-final-partition \
 	scan-sim-final-top gate-bist check-cells check-channels check-ir check-floorplan-final \
-	fourstate gds-top
+	fourstate gds-top handoff
 
 gds-top: build/$(TOP)/final.gds
 
@@ -263,10 +274,10 @@ layouts:
 	$(MAKE) -j2 gds-partition gds-top
 
 signoff-partition:
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --out build/signoff/$(PARTITION)
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --out build/signoff/$(PARTITION) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP) $(SIGNOFF_FLAGS)
 
 # Flat timing and clk skew across the hierarchy, from the sign-off runs'
 # netlists and parasitics, one session a mode
@@ -308,6 +319,33 @@ check-floorplan-final: build/$(PARTITION)/final.odb build/$(TOP)/final.odb
 
 fourstate:
 	python3 tests/fourstate/run_fourstate.py
+
+# Views for the integrator, from the final databases and the sign-off runs'
+# parasitics (make signoff first)
+HANDOFF := build/handoff
+MODES := func shift capture bist
+handoff: build/$(PARTITION)/final.gds build/$(TOP)/final.gds $(call block_views,$(TOP))
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
+	for level in $(PARTITION) $(TOP); do \
+		cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+		cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+		cp build/$$level/scan_chains.txt $(HANDOFF)/$$level/$${level}_chains.txt && \
+		for corner in SS FF; do \
+			cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+		done || exit 1; \
+	done
+	cp $(call block_views,$(TOP)) $(HANDOFF)/$(PARTITION)/
+	for view in lef SS FF; do \
+		$(call level_env,$(TOP)) ABSTRACT_SOURCE=final VIEW=$$view VIEW_DIR=$(HANDOFF)/$(TOP) \
+			openroad -exit -no_init flow/abstract.tcl > $(HANDOFF)/$(TOP)/abstract_$$view.log 2>&1 || exit 1; \
+	done
+	for mode in $(MODES); do \
+		cp constraints/$(TOP)_$$mode.sdc $(HANDOFF)/$(TOP)/ && \
+		cp constraints/$(PARTITION)_$$mode.sdc $(HANDOFF)/$(PARTITION)/ || exit 1; \
+	done
+	cp constraints/$(TOP)_common.sdc constraints/$(TOP)_crossings.sdc $(HANDOFF)/$(TOP)/
+	cp constraints/$(PARTITION)_common.sdc $(HANDOFF)/$(PARTITION)/
 
 FORCE:
 

@@ -150,3 +150,43 @@ The drop lies in the middle of the partitions, where their current spreads
 from the bumps through the mesh and comes down the M7 straps into the
 partitions' M6 pins. M7 carries 0.1% of the top's signal routing, so its
 denser straps take no track that the router needs.
+
+Clock trees
+-----------
+
+The partition's tree is built by the tree builder from its ``clk`` pin, with
+sink clustering and BUFx4 to BUFx12 buffers in the clock Vt, and each memory
+clock pin gets a buffer of its own beside the nearest leaf buffer. The
+partition's Liberty views carry the built tree as the ``clk`` pin's minimum
+and maximum clock tree paths, which the top's tree builder balances against.
+Those views are timed on the partition's extracted parasitics, read back
+through SPEF so that the coupling capacitance counts. Without it, the views
+gave 138 to 210 ps at SS where the sign-off parasitics give about 255 ps
+(run signoff-2).
+
+At the top the tree builder sees each partition as one pin with that
+insertion delay, balances each clock alone, and keeps its buffers at most
+60 um apart. The registers above each partition have a ``clk`` net and root
+buffer of their own (``flow/clock_split.tcl``). The builder's balance comes
+from placement estimates, and in run signoff-2 it left the top's ``clk``
+flops 450 to 645 ps from the port at SS, the partitions' flops 511 to 660 ps
+and ``aclk`` 300 to 450 ps ahead of ``clk``.
+
+After global routing, ``flow/csi_tracker_clock_balance.tcl`` measures the
+arrivals on the global routes' parasitics and adds chains of the tree's own
+buffer types, so that the corners track:
+
+1. Registers on a branch net that also feeds buffers get a leaf buffer of
+   their own.
+2. Each partition's ``clk`` pin is brought to the latest of the four, with
+   BUFx12 chains.
+3. The target is the partitions' mean flop latency, the pins' mean arrival
+   plus the mean of the view's two clock tree paths.
+4. ``aclk`` gets one chain at its root for the delay that all its leaf
+   groups lack.
+5. Every leaf group of ``clk`` and ``aclk`` more than 12 ps early gets a
+   BUFx4 chain ahead of its driver, in up to four passes.
+
+Setup and hold repair on the global routes follows. The flat timing script
+then measures the skew across the hierarchy on the sign-off parasitics
+(see the checks document).

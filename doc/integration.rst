@@ -82,7 +82,39 @@ hand-off chain file.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``:
-GDS, LEF, Liberty for the slow and fast corners, the scan-inserted netlist,
-SPEF, the SDC of every mode, and the chain definitions. The SRAM timing in
-those views comes from typical-only macro models and is an estimate.
+``make handoff`` writes the views of both levels into ``build/handoff/``,
+one folder a level, after ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Source
+   * - Layout
+     - ``NAME.gds``
+     - final database of the level
+   * - Netlist, scan-inserted
+     - ``NAME.v``
+     - final database
+   * - Abstract
+     - ``NAME.lef``
+     - final database
+   * - Timing, slow and fast corners
+     - ``NAME_SS.lib``, ``NAME_FF.lib`` (and ``_TT`` for the partition)
+     - final database with its extracted parasitics, one corner a session
+   * - Parasitics
+     - ``NAME_SS.spef``, ``NAME_FF.spef``
+     - the sign-off run's extraction
+   * - Constraints
+     - ``NAME_MODE.sdc`` for func, shift, capture and bist, with the files
+       that they source
+     - ``constraints/``
+   * - Scan chains
+     - ``NAME_chains.txt``
+     - the scan stage
+
+The SRAM timing in those views comes from typical-only macro models and is
+an estimate. The top's constraints take each port budget from the mean clock
+arrival at the registers with ``at_mean_arrival``, a procedure of the
+sign-off tools, so a timer without it needs that arrival set by hand.

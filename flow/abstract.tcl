@@ -21,6 +21,9 @@ if {$view eq "lef"} {
 foreach lib [concat [kit_cell_libs $view $vts] [kit_macro_libs]] {
     read_liberty $lib
 }
+foreach {block dir} $blocks {
+    read_liberty $dir/${block}_$view.lib
+}
 read_db $source
 
 # write_timing_model would count the port driver into every arc, so the SDC is
@@ -40,7 +43,16 @@ if {$built} {
 }
 set_parasitic_rc
 if {$::env(ABSTRACT_SOURCE) in {route final}} {
+    # The extractor's parasitics go to the timer through SPEF. Taken straight
+    # from the extractor, they leave out the coupling capacitance, which in
+    # this partition is about half of each clock net's load: the view gave
+    # 138 to 210 ps of clock tree path at SS, where the sign-off parasitics
+    # give about 255 ps (run signoff-2).
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    set spef $out_dir/${design}_$view.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
     estimate_parasitics -placement
 }

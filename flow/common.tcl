@@ -119,6 +119,19 @@ proc legalize {} {
     }
 }
 
+# Setup repair runs with the scan controls held at 0, so that it works on the
+# functional paths and leaves the shift paths to hold repair.
+proc repair_setup_and_hold {setup_margin hold_margin} {
+    set scan_controls [get_ports -quiet {scan_en test_mode}]
+    set_case_analysis 0 $scan_controls
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $::env(MAX_UTILIZATION)
+    unset_case_analysis $scan_controls
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
+    global_connect
+    join_fences
+    legalize
+}
+
 # Members of each fence placed outside it, with the farthest distance in um
 proc report_fences {path} {
     set block [ord::get_db_block]

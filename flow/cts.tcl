@@ -93,14 +93,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set scan_controls [get_ports -quiet {scan_en test_mode}]
-set_case_analysis 0 $scan_controls
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-unset_case_analysis $scan_controls
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-global_connect
-join_fences
-legalize
+repair_setup_and_hold $::env(CTS_SETUP_MARGIN) $::env(HOLD_MARGIN)
 check_placement -verbose
 report_fences $reports/cts_fences.rpt
 

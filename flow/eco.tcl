@@ -57,6 +57,8 @@ foreach net [$block getNets] {
 # route-p2), so repair stays off until that is understood.
 if {$::env(ECO_REPAIR)} {
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build/eco_routed.spef
+    read_spef $build/eco_routed.spef
     set routed [dict create]
     foreach inst [$block getInsts] {
         dict set routed [$inst getName] [[$inst getMaster] getName]
@@ -116,5 +118,9 @@ if {$::env(ECO_REPAIR)} {
 }
 
 write_db $build/eco.odb
+
+# Through SPEF, so that the timer sees the coupling capacitance (flow/abstract.tcl)
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
 stage_reports eco

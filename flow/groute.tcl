@@ -21,6 +21,11 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
+# Level's own clock balancing, on the global routes' parasitics
+if {$::env(CLOCK_BALANCE_SCRIPT) ne ""} {
+    source $::env(CLOCK_BALANCE_SCRIPT)
+}
+
 # Repair on the global routes' parasitics. Hold was repaired only on placement
 # estimates before, and the top's routed clock nets then missed it by up to
 # 132 ps (run signoff-t1). Each repair is routed incrementally, with the
@@ -28,20 +33,13 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 if {$::env(GROUTE_REPAIR)} {
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design -max_utilization $::env(MAX_UTILIZATION)
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
     legalize
     global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
 
     estimate_parasitics -global_routing
     global_route -start_incremental
-    set scan_controls [get_ports -quiet {scan_en test_mode}]
-    set_case_analysis 0 $scan_controls
-    repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-    unset_case_analysis $scan_controls
-    repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-    global_connect
-    join_fences
-    legalize
+    repair_setup_and_hold $::env(GROUTE_SETUP_MARGIN) $::env(GROUTE_HOLD_MARGIN)
     global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
 }
 

@@ -303,6 +303,16 @@ if {!$ideal} {
     }
     close $file
 
+    # Every sink, for the tree's own analysis
+    foreach corner $corners {
+        if {![info exists sinks($corner)]} continue
+        set file [open $out/${mode}_latency_$corner.txt w]
+        foreach sink $sinks($corner) {
+            puts $file [format "%.1f %s" [expr {[lindex $sink 0] * 1e12}] [lindex $sink 1]]
+        }
+        close $file
+    }
+
     if {[llength $unparsed]} {
         set file [open $out/${mode}_skew_unparsed.rpt w]
         puts $file [join $unparsed \n]

@@ -1,0 +1,272 @@
+# Top clock balancing: clk branches and aclk against the partitions' flops
+# The tree builder balances each clock alone and sees a partition as one pin
+# with the view's insertion delay. It left the top's clk flops 450 to 645 ps
+# and the partitions' flops 511 to 660 ps at SS, and aclk 300 to 450 ps ahead
+# of clk (run signoff-2). Here each early group of sinks gets a chain of the
+# tree's own buffers ahead of its driver, so that the corners track: first
+# the partitions' clk pins, to the latest of them, then every top group of
+# clk and aclk, to the partitions' mean flop latency. aclk first gets one
+# chain at its root for the delay that all its groups share.
+# Sourced by flow/groute.tcl after global routing, before repair, so that
+# the arrivals come from the global routes' parasitics.
+
+set block [ord::get_db_block]
+# A partition's clk pin carries its clock net's wire, so its chain ends in the
+# tree's largest buffer; a BUFx4 there added 62 ps where 29 were meant.
+set group_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
+set pin_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
+set chain_count 0
+set tolerance 12.0
+estimate_parasitics -global_routing
+
+# Partition flops lie between the view's min and max clock tree paths after
+# the clk pin; the mean of the two at SS stands for them.
+proc view_insertion {lib_path} {
+    set file [open $lib_path]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach kind {min max} {
+        set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+        if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
+            error "no ${kind}_clock_tree_path in $lib_path"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+set insertion [view_insertion [file dirname $build]/csi_partition/csi_partition_SS.lib]
+
+# Latest clock arrival at a pin, in ps, at SS
+proc arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return $value
+}
+
+# A chain of count buffers ahead of an input pin, placed at the pin
+proc insert_chain {iterm count master} {
+    global_route_begin
+    global block chain_count
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    for {set i 0} {$i < $count} {incr i} {
+        incr chain_count
+        set buffer [odb::dbInst_create $block $master clkbuf_balance_$chain_count]
+        set next [odb::dbNet_create $block clknet_balance_$chain_count]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+    $iterm connect $net
+}
+
+# Chains are inserted between these two, with the routes kept up to date
+set routes_open 0
+proc global_route_begin {} {
+    global routes_open
+    if {!$routes_open} {
+        global_route -start_incremental
+        set routes_open 1
+    }
+}
+proc global_route_end {} {
+    global routes_open
+    if {$routes_open} {
+        legalize
+        global_route -end_incremental
+        set routes_open 0
+    }
+    estimate_parasitics -global_routing
+}
+
+# Register groups of a clock: each net that drives flop clock pins, with its
+# driver's clock input and the flops' mean arrival
+proc clock_groups {clock} {
+    set groups [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set inst [$pin instance]
+        if {![regexp {^(SDF|DFF|fakeram)} [[$inst cell] name]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        dict lappend groups [$net getName] [arrival $pin]
+    }
+    set result {}
+    foreach name [dict keys $groups] {
+        set net [[ord::get_db_block] findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match BUF* $master]} {
+                set driver [[$iterm getInst] findITerm A]
+            } elseif {[string match ICG* $master]} {
+                set driver [[$iterm getInst] findITerm CLK]
+            }
+        }
+        set times [dict get $groups $name]
+        set mean [expr {[tcl::mathfunc::sum {*}$times] / [llength $times]}]
+        lappend result [list $name $driver $mean [llength $times]]
+    }
+    return $result
+}
+proc tcl::mathfunc::sum {args} {
+    set total 0.0
+    foreach value $args { set total [expr {$total + $value}] }
+    return $total
+}
+
+# Registers on a net that also feeds the tree's buffers get a leaf buffer of
+# their own. One such flop on a 57 um aclk branch had 88 ps of clock slew at
+# TT (run signoff-2), and a chain ahead of that branch would delay the
+# leaves under it as well.
+set split 0
+foreach clock {clk aclk} {
+    set shared [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set feeds_buffers 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+                set feeds_buffers 1
+                break
+            }
+        }
+        if {$feeds_buffers} {
+            dict lappend shared [$net getName] $iterm
+        }
+    }
+    dict for {name sinks} $shared {
+        global_route_begin
+        set x_sum 0
+        set y_sum 0
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
+        }
+        incr split
+        set buffer [odb::dbInst_create $block $group_master clkbuf_leaf_split_$split]
+        set leaf [odb::dbNet_create $block clknet_leaf_split_$split]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect [$block findNet $name]
+        [$buffer findITerm Y] connect $leaf
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        $buffer setLocation [expr {int($x_sum / [llength $sinks])}] [expr {int($y_sum / [llength $sinks])}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+global_route_end
+puts "clock balance: $split registers' nets split from branch nets"
+
+# Delay of one chain buffer at SS, measured on the partitions' chains
+set buffer_delay 20.0
+
+# Partitions' clk pins, to the latest of them
+set partition_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "csi_partition"} {
+        lappend partition_pins [$inst findITerm clk]
+    }
+}
+proc pin_arrival {iterm} {
+    return [arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    set times {}
+    foreach iterm $partition_pins {
+        lappend times [pin_arrival $iterm]
+    }
+    set latest [tcl::mathfunc::max {*}$times]
+    set moved 0
+    set chained {}
+    foreach iterm $partition_pins time $times {
+        set count [expr {int(round(($latest - $time) / $buffer_delay))}]
+        if {$latest - $time > $tolerance && $count > 0} {
+            insert_chain $iterm $count $pin_master
+            lappend chained $iterm $time $count
+            incr moved
+        }
+    }
+    global_route_end
+    set delays {}
+    foreach {iterm time count} $chained {
+        lappend delays [expr {([pin_arrival $iterm] - $time) / $count}]
+    }
+    if {[llength $delays]} {
+        set buffer_delay [expr {[tcl::mathfunc::sum {*}$delays] / [llength $delays]}]
+        puts [format "clock balance: %.1f ps per chain buffer" $buffer_delay]
+    }
+    puts [format "clock balance: partition pins pass %d, %s ps, %d chains" $pass \
+        [join [lmap time $times {format %.1f $time}] " "] $moved]
+    if {!$moved} break
+}
+
+set pin_times [lmap iterm $partition_pins {pin_arrival $iterm}]
+set target [expr {[tcl::mathfunc::sum {*}$pin_times] / [llength $pin_times] + $insertion}]
+puts [format "clock balance: partition flops at %.1f ps (pins plus %.1f ps)" $target $insertion]
+
+# aclk root: the delay that every aclk group lacks
+set aclk_groups [clock_groups aclk]
+set aclk_latest [tcl::mathfunc::max {*}[lmap group $aclk_groups {lindex $group 2}]]
+set root_count [expr {int(floor(($target - $aclk_latest) / $buffer_delay))}]
+if {$root_count > 0} {
+    set root_net [$block findNet aclk]
+    set root_loads {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend root_loads $iterm }
+    }
+    if {[llength $root_loads] != 1} {
+        error "aclk port drives [llength $root_loads] pins, not one root buffer"
+    }
+    set root_load [lindex $root_loads 0]
+    set before [pin_arrival $root_load]
+    insert_chain $root_load $root_count $group_master
+    global_route_end
+    set buffer_delay [expr {([pin_arrival $root_load] - $before) / $root_count}]
+    puts [format "clock balance: %.1f ps per group chain buffer" $buffer_delay]
+    puts [format "clock balance: aclk root chain of %d buffers, latest group %.1f ps" $root_count $aclk_latest]
+}
+
+# Top groups of both clocks, to the partitions' flops
+foreach clock {clk aclk} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        set early 0
+        set late 0
+        foreach group [clock_groups $clock] {
+            lassign $group name driver mean count
+            if {$mean > $target + $tolerance} { incr late }
+            if {$mean >= $target - $tolerance} continue
+            incr early
+            if {$driver eq ""} {
+                puts "clock balance: $clock group $name has no buffer or clock gate to delay"
+                continue
+            }
+            set buffers [expr {int(round(($target - $mean) / $buffer_delay))}]
+            if {$buffers > 0} {
+                insert_chain $driver $buffers $group_master
+                incr moved
+            }
+        }
+        global_route_end
+        puts [format "clock balance: %s pass %d, %d groups early, %d late, %d chains" $clock $pass $early $late $moved]
+        if {!$moved} break
+    }
+}
+puts "clock balance: $chain_count buffers in chains"
+foreach clock {clk aclk} {
+    set means [lsort -real [lmap group [clock_groups $clock] {lindex $group 2}]]
+    puts [format "clock balance: %s groups from %.1f to %.1f ps, median %.1f, target %.1f" $clock \
+        [lindex $means 0] [lindex $means end] [lindex $means [expr {[llength $means] / 2}]] $target]
+}
