@@ -181,7 +181,9 @@ buffer types, so that the corners track:
 2. Each partition's ``clk`` pin is brought to the latest of the four, with
    BUFx12 chains.
 3. The target is the partitions' mean flop latency, the pins' mean arrival
-   plus the mean of the view's two clock tree paths.
+   plus the mean of the view's two clock tree paths. Where the top's median
+   ``clk`` leaf group is later than that, all four pins are delayed to it
+   first, since a chain can only add delay.
 4. ``aclk`` gets one chain at its root for the delay that all its leaf
    groups lack.
 5. Every leaf group of ``clk`` and ``aclk`` more than 12 ps early gets a

@@ -4,9 +4,10 @@
 # and the partitions' flops 511 to 660 ps at SS, and aclk 300 to 450 ps ahead
 # of clk (run signoff-2). Here each early group of sinks gets a chain of the
 # tree's own buffers ahead of its driver, so that the corners track: first
-# the partitions' clk pins, to the latest of them, then every top group of
-# clk and aclk, to the partitions' mean flop latency. aclk first gets one
-# chain at its root for the delay that all its groups share.
+# the partitions' clk pins, to the latest of them and to the top's median
+# clk group if that is later, then every top group of clk and aclk, to the
+# partitions' mean flop latency. aclk first gets one chain at its root for
+# the delay that all its groups share.
 # Sourced by flow/groute.tcl after global routing, before repair, so that
 # the arrivals come from the global routes' parasitics.
 
@@ -212,30 +213,64 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {!$moved} break
 }
 
-set pin_times [lmap iterm $partition_pins {pin_arrival $iterm}]
-set target [expr {[tcl::mathfunc::sum {*}$pin_times] / [llength $pin_times] + $insertion}]
+# Where most top clk groups are later than the partitions' flops, the
+# partitions are delayed to them, since a chain can only add delay
+proc partition_flops {} {
+    global partition_pins insertion
+    set times [lmap iterm $partition_pins {pin_arrival $iterm}]
+    return [expr {[tcl::mathfunc::sum {*}$times] / [llength $times] + $insertion}]
+}
+proc median_group {clock} {
+    set means [lsort -real [lmap group [clock_groups $clock] {lindex $group 2}]]
+    return [lindex $means [expr {[llength $means] / 2}]]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    set target [partition_flops]
+    set top_median [median_group clk]
+    set count [expr {int(round(($top_median - $target) / $buffer_delay))}]
+    if {$top_median - $target <= $tolerance || $count <= 0} break
+    foreach iterm $partition_pins {
+        insert_chain $iterm $count $pin_master
+    }
+    global_route_end
+    puts [format "clock balance: partition pins %d buffers later, for top clk groups at %.1f ps" $count $top_median]
+}
+set target [partition_flops]
 puts [format "clock balance: partition flops at %.1f ps (pins plus %.1f ps)" $target $insertion]
 
-# aclk root: the delay that every aclk group lacks
-set aclk_groups [clock_groups aclk]
-set aclk_latest [tcl::mathfunc::max {*}[lmap group $aclk_groups {lindex $group 2}]]
-set root_count [expr {int(floor(($target - $aclk_latest) / $buffer_delay))}]
-if {$root_count > 0} {
-    set root_net [$block findNet aclk]
-    set root_loads {}
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm isInputSignal]} { lappend root_loads $iterm }
+# aclk root: the delay that every aclk group lacks. The chain's first four
+# buffers measure the delay of one BUFx4, which sizes the rest of it.
+set root_net [$block findNet aclk]
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend root_loads $iterm }
+}
+if {[llength $root_loads] != 1} {
+    error "aclk port drives [llength $root_loads] pins, not one root buffer"
+}
+set root_load [lindex $root_loads 0]
+set root_count 0
+set group_delay ""
+foreach step {calibrate rest} {
+    set aclk_latest [tcl::mathfunc::max {*}[lmap group [clock_groups aclk] {lindex $group 2}]]
+    if {$step eq "calibrate"} {
+        set count [expr {($target - $aclk_latest) > 6 * $buffer_delay ? 4 : 0}]
+    } else {
+        set count [expr {int(floor(($target - $aclk_latest) / $group_delay))}]
     }
-    if {[llength $root_loads] != 1} {
-        error "aclk port drives [llength $root_loads] pins, not one root buffer"
-    }
-    set root_load [lindex $root_loads 0]
+    if {$count <= 0} break
     set before [pin_arrival $root_load]
-    insert_chain $root_load $root_count $group_master
+    insert_chain $root_load $count $group_master
     global_route_end
-    set buffer_delay [expr {([pin_arrival $root_load] - $before) / $root_count}]
-    puts [format "clock balance: %.1f ps per group chain buffer" $buffer_delay]
-    puts [format "clock balance: aclk root chain of %d buffers, latest group %.1f ps" $root_count $aclk_latest]
+    incr root_count $count
+    if {$step eq "calibrate"} {
+        set group_delay [expr {([pin_arrival $root_load] - $before) / $count}]
+        puts [format "clock balance: %.1f ps per BUFx4 in a chain" $group_delay]
+    }
+}
+puts [format "clock balance: aclk root chain of %d buffers" $root_count]
+if {$group_delay ne ""} {
+    set buffer_delay $group_delay
 }
 
 # Top groups of both clocks, to the partitions' flops
