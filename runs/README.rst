@@ -288,6 +288,15 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - each check fails on a bad input
+   * - ir-t1
+     - top
+     - grid built again on the signoff-2 layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - VDD drop 2.34% to 1.22% with M8 and M9 at 5 um and M7 at 5.4 um
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the
