@@ -67,9 +67,10 @@ export GROUTE_REPAIR ?= 1
 export GROUTE_SETUP_MARGIN ?= 10
 export GROUTE_HOLD_MARGIN ?= 10
 # The top's clk branches and aclk are balanced against the partitions' flops
-# on the global routes (flow/csi_tracker_clock_balance.tcl).
-CLOCK_BALANCE_SCRIPT_$(PARTITION) :=
-CLOCK_BALANCE_SCRIPT_$(TOP) := flow/csi_tracker_clock_balance.tcl
+# on global routes of their own (flow/csi_tracker_clock_balance.tcl) before
+# its global routing.
+GROUTE_INPUT_$(PARTITION) ?= cts
+GROUTE_INPUT_$(TOP) ?= clock_balance
 # Global-route capacity kept back on each layer (run groute-p1 for why the
 # lower layers keep more), and the detailed router's iteration limit
 export LAYER_ADJUSTMENTS ?= M2 0.55 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15
@@ -101,7 +102,7 @@ block_netlists = $(foreach block,$(BLOCKS_$(1)),build/$(block)/scan.v)
 block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block).lef $(foreach corner,$(CORNERS),build/$(block)/$(block)_$(corner).lib))
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) BLOCKS="$(BLOCKS_$(1))" \
 	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOP_LAYER=$(MAX_ROUTING_LAYER_$(1)) \
-	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" CTS_BUFFER_DISTANCE="$(CTS_BUFFER_DISTANCE_$(1))" CTS_INPUT="$(CTS_INPUT_$(1))" REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN_$(1)) CLOCK_BALANCE_SCRIPT="$(CLOCK_BALANCE_SCRIPT_$(1))"
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" CTS_BUFFER_DISTANCE="$(CTS_BUFFER_DISTANCE_$(1))" CTS_INPUT="$(CTS_INPUT_$(1))" REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN_$(1)) GROUTE_INPUT=$(GROUTE_INPUT_$(1))
 
 # $(call stage,LEVEL,STAGE,INPUTS,OUTPUTS,SETTINGS,COMMAND)
 stage = $(level_env) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) flow/stage.sh $(2) build/$(1)/logs/$(2).log "$(3)" "$(4)" "$(5)" $(6)
@@ -205,9 +206,14 @@ build/%/cts.odb: build/%/$$(CTS_INPUT_$$*).odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,cts,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/cts.tcl,$@,\
 		MAX_UTILIZATION CTS_SETUP_MARGIN HOLD_MARGIN MAX_FANOUT CTS_INPUT CTS_BUFFER_DISTANCE,openroad -exit -no_init flow/cts.tcl)
 
-build/%/groute.odb: build/%/cts.odb $$(call block_views,$$*) FORCE
-	$(call stage,$*,groute,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/groute.tcl $(CLOCK_BALANCE_SCRIPT_$*),$@,\
-		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS MAX_UTILIZATION GROUTE_REPAIR GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN REPAIR_SLEW_MARGIN CLOCK_BALANCE_SCRIPT,\
+build/$(TOP)/clock_balance.odb: build/$(TOP)/cts.odb $(call block_views,$(TOP)) FORCE
+	$(call stage,$(TOP),clock_balance,$< $(call sdc_files,$(TOP)) $(call block_views,$(TOP)) $(FLOW_COMMON) \
+		flow/csi_tracker_clock_balance.tcl,$@,MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS,\
+		openroad -exit -no_init flow/csi_tracker_clock_balance.tcl)
+
+build/%/groute.odb: build/%/$$(GROUTE_INPUT_$$*).odb $$(call block_views,$$*) FORCE
+	$(call stage,$*,groute,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/groute.tcl,$@,\
+		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS MAX_UTILIZATION GROUTE_REPAIR GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN REPAIR_SLEW_MARGIN GROUTE_INPUT,\
 		openroad -exit -no_init flow/groute.tcl)
 
 build/%/route.odb: build/%/groute.odb $$(call block_views,$$*) FORCE

@@ -8,10 +8,24 @@
 # clk group if that is later, then every top group of clk and aclk, to the
 # partitions' mean flop latency. aclk first gets one chain at its root for
 # the delay that all its groups share.
-# Sourced by flow/groute.tcl after global routing, before repair, so that
-# the arrivals come from the global routes' parasitics.
+# A stage of its own between the tree and global routing, which routes the
+# design again after it: the arrivals here come from global routes, and
+# repair in the same session after these edits failed ("inconsistent
+# parasitics state", run route-t4).
+source [file dirname [info script]]/common.tcl
 
+set ::clock_tree_built 1
+load_checkpoint $build/cts.odb
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set top_layer $::env(TOP_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    if {[[ord::get_db_tech] findLayer $layer] ne "NULL" && [string compare $layer $top_layer] <= 0} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+global_route
 # A partition's clk pin carries its clock net's wire, so its chain ends in the
 # tree's largest buffer; a BUFx4 there added 62 ps where 29 were meant.
 set group_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
@@ -305,3 +319,5 @@ foreach clock {clk aclk} {
     puts [format "clock balance: %s groups from %.1f to %.1f ps, median %.1f, target %.1f" $clock \
         [lindex $means 0] [lindex $means end] [lindex $means [expr {[llength $means] / 2}]] $target]
 }
+
+write_db $build/clock_balance.odb

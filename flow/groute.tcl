@@ -4,7 +4,7 @@ source $flow_dir/reports.tcl
 
 # Port budgets count from the built tree's arrival
 set ::clock_tree_built 1
-load_checkpoint $build/cts.odb
+load_checkpoint $build/$::env(GROUTE_INPUT).odb
 set_propagated_clock [all_clocks]
 
 set top_layer $::env(TOP_LAYER)
@@ -20,11 +20,6 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     }
 }
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
-
-# Level's own clock balancing, on the global routes' parasitics
-if {$::env(CLOCK_BALANCE_SCRIPT) ne ""} {
-    source $::env(CLOCK_BALANCE_SCRIPT)
-}
 
 # Repair on the global routes' parasitics. Hold was repaired only on placement
 # estimates before, and the top's routed clock nets then missed it by up to
