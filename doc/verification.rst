@@ -325,7 +325,8 @@ that cannot read its files fails.
    * - ``axi``
      - none
      - Register map, reset values, ``SLVERR``, strobes, RW1C, a write
-       meeting a read on one address, and ``SLOTS`` cleared by ``rst_n``
+       meeting a read on one address, ``SLOTS`` cleared by ``rst_n``, and
+       ``ORTHO_CYCLES`` of every carrier while the result port is stalled
    * - ``bist``
      - ``bist``
      - ``BIST_STATUS``, ``BIST_DIAG`` of every memory with ``SKIP`` 0 and
@@ -334,3 +335,75 @@ that cannot read its files fails.
 
 The testbench's own description of each run, with its plusargs and any
 checks beyond this table, is kept with the testbench.
+
+Surviving mutants
+-----------------
+
+The sign-off mutants check plants mutants in the RTL and runs the testbench
+runs above. A mutant that survives gets a better test, and the RTL is never
+changed to remove one. Where a survivor changes nothing that can be seen at
+the ports, the registers, the TAP or the report stream, the table says why.
+Each of those was also planted by hand in a scratch copy of the RTL, and
+every run above still passes with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Mutant
+     - Location
+     - Finding
+   * - partition 94
+     - ``csi_ingest``, ``!bist_active`` stuck at 1 in ``slot_start``
+     - Not observable. During BIST the slot state is held by its own
+       branch, so ``slot_start`` can only write the configuration of a slot
+       FIFO entry. The FIFO pointers are held at zero during BIST, so the
+       first slot taken after the run writes that entry again before it can
+       be read.
+   * - partition 107
+     - ``csi_orthonormalizer``, ``next_load`` stuck at 1 in ``v_release``
+     - Not observable. ``v_release`` then comes when column r - 2 starts
+       instead of when column r - 1 is loaded, at most 15 cycles early, and
+       the update that it lets start changes columns 2 and 3 of V no
+       earlier than 23 cycles after its start (columns 0 and 1 after 15).
+       Between ``rst_n`` and the first start it can also be high while the
+       unit is idle, but that orthonormalization starts as soon as its
+       update ends, and the next update needs at least 94 cycles of
+       accumulation and scaling first. We measured the figures at
+       ``LANES`` = 2 with a probe in a scratch build, where a stalled result
+       port with two-subband slots let updates start early without V
+       changing before its last load.
+   * - top 2
+     - ``csi_partition_ctrl`` of ``u_part3``, ``v_age[2]`` inverted at the
+       hold input of the age's saturation multiplexer
+     - Not observable. The inversion acts only once the age has saturated
+       at 255, and then makes it cycle from 251 to 255. Only the
+       orthonormalizer's start samples the age, and ``ortho_age`` saturates
+       within three cycles of it, long before the first column is done, so
+       ``ORTHO_CYCLES`` reads 255 either way. The ``axi`` run now checks
+       ``ORTHO_CYCLES`` while the result port is stalled, which catches the
+       same inversion on the increment (209 to 206 read as 213, 216, 211
+       and 206).
+   * - top 18
+     - ``csi_sram_2p_128x64`` of ``u_part3.u_ingest``, ``ren`` stuck at 1
+       in ``macro_ren``
+     - Not observable. The buffer is then read at the read pointer in every
+       cycle. The ingest uses the read data only in the cycle after a read
+       that it issued (a padding beat replaces it with zero), and BIST has
+       its own read enable, so the extra reads are never used.
+   * - top 24
+     - ``csi_reset_sync`` of ``u_tap``, ``stage2`` stuck at 1
+     - Not observable. The TAP's synchronizers of the BIST done flag and the
+       diagnosis acknowledge are then not cleared by ``trst_n``. They follow
+       levels from the ``clk`` side and agree with the design from the
+       fourth tck cycle after ``trst_n`` rises, while the first Capture-DR
+       of ``BIST_STATUS`` or ``BIST_DIAG`` needs an IR scan and comes later.
+       A diagnosis fetch started by ``DONE`` after ``trst_n`` begins a few
+       tck cycles earlier, well within the 40 allowed.
+   * - top 95
+     - ``csi_beam_correlator``, ``x_valid`` stuck at 1
+     - Not observable. Between subbands the issue counters rest at the
+       first layer and half, so the extra cycles give squares marked as a
+       beam's first, which only restart the power sum before the next beam
+       restarts it again. The cross products and ``beam_valid`` also need
+       ``x_half``, which stays low, so no beam result changes.

@@ -211,6 +211,7 @@ module csi_tracker_tb;
     int     unmapped_count = 7;
     int     passes = 3;
     int     trst_steps = 8;
+    int     stall_passes = 4;
 
     function automatic int random_below(int limit);
         seed_state ^= seed_state << 13;
@@ -606,6 +607,7 @@ module csi_tracker_tb;
 
     // report monitor
     int     ready_percent = 100;
+    bit     report_hold = 1'b0;
     int     report_pointer [4];
     int     records_seen [4];
     bit     compare_on [4];
@@ -711,7 +713,7 @@ module csi_tracker_tb;
                     if (report_valid !== 1'b0) fail("report_valid high while rst_n is low");
                     if (ingest_ready !== 4'b0000) fail($sformatf("ingest ready %b while rst_n is low", ingest_ready));
                 end
-                report_ready = (ready_percent >= 100) ? 1'b1 : (random_below(100) < ready_percent);
+                report_ready = !report_hold && ((ready_percent >= 100) ? 1'b1 : (random_below(100) < ready_percent));
                 continue;
             end
             reset_high_cycles++;
@@ -729,7 +731,7 @@ module csi_tracker_tb;
             if (structure_on && stalled_before && reset_high_cycles > 4 && (report_valid !== 1'b1 || {report_last, report_data} !== word_before)) begin
                 fail("report word withdrawn or changed before it was accepted");
             end
-            report_ready = (ready_percent >= 100) ? 1'b1 : (random_below(100) < ready_percent);
+            report_ready = !report_hold && ((ready_percent >= 100) ? 1'b1 : (random_below(100) < ready_percent));
                 stalled_before = 1'b0;
             if (report_valid === 1'b1) begin
                 if ($isunknown({report_last, report_data})) fail($sformatf("report word unknown: %b %h", report_last, report_data));
@@ -1156,6 +1158,58 @@ module csi_tracker_tb;
         while (beat_pointer[n] < beat_limit[n]) @(negedge clk);
     endtask
 
+    // One-PRB slots at rank 4 go in while report_ready is held low, until the
+    // PMI search stops taking results and the fifth slot's subband waits in
+    // the result port. The orthonormalization of a sixth slot then waits for
+    // that port until report_ready rises. Each pass starts from rst_n with the
+    // same beats and sends the sixth slot one cycle later, which must take
+    // exactly one cycle off ORTHO_CYCLES. report_ready rises about 60 cycles
+    // after the sixth slot's update ends, well short of the field's
+    // saturation at 255. A latency change that removes the wait or saturates
+    // the field fails this check, and STALL_RELEASE must then be set again.
+    localparam int STALL_SLOTS = 5;
+    localparam int STALL_PROBE = 2500;
+    localparam int STALL_RELEASE = 2582;
+
+    task automatic ortho_stall_sweep(int n);
+        logic [31:0] data;
+        int          first;
+        longint      start;
+        register_write(cfg_address(n), 32'h0001_0007);
+        wait_cycles(CFG_WAIT);
+        own_beats[n].delete();
+        for (int i = 0; i < 12 * (STALL_SLOTS + 1); i++) begin
+            logic [63:0] beat;
+            beat = {32'(random_below(1 << 30)), 32'(random_below(1 << 30))};
+            own_beats[n].push_back({3'b000, (i % 12 == 11), beat});
+        end
+        first = 0;
+        for (int pass = 0; pass < stall_passes; pass++) begin
+            pulse_rst_n();
+            monitor_restart();
+            wait_cycles(40);
+            report_hold = 1'b1;
+            streams_restart();
+            start = cycle;
+            beat_limit[n] = 12 * STALL_SLOTS;
+            while (cycle < start + STALL_PROBE + pass) @(negedge clk);
+            beat_limit[n] = 12 * (STALL_SLOTS + 1);
+            while (cycle < start + STALL_RELEASE) @(negedge clk);
+            report_hold = 1'b0;
+            wait_cycles(3000);
+            if (records_seen[n] != STALL_SLOTS + 1 || beat_pointer[n] != beat_limit[n]) begin
+                fail($sformatf("carrier %0d: %0d records and %0d beats after the stalled slots", n, records_seen[n], beat_pointer[n]));
+            end
+            register_read(perf_address(n), data);
+            if (pass == 0) first = int'(data[23:16]);
+            else if (int'(data[23:16]) != first - pass) begin
+                fail($sformatf("carrier %0d: ORTHO_CYCLES %0d with the last slot %0d cycles late, %0d with it on time", n, data[23:16], pass, first));
+            end
+        end
+        $display("axi: carrier %0d ORTHO_CYCLES %0d with the result port stalled", n, first);
+        register_write(cfg_address(n), 32'h0);
+    endtask
+
     // One status probe after a short slot: the clk cycle of the last beat's
     // acceptance is the reference for the tick at which the access is taken.
     task automatic do_status_probe(bit write_probe, int delay, output int relative, output bit result);
@@ -1327,6 +1381,9 @@ module csi_tracker_tb;
         register_expect(slots_address(0), 32'h0000_ffff, 32'h0000_0002, "SLOTS 0 after two slots");
         register_write(perf_address(0), 32'h0000_0000, 4'b0001);
         register_expect(perf_address(0), 32'h00ff_0fff, 32'h0, "PERF after a write");
+
+        // ORTHO_CYCLES of every carrier against a stalled report stream
+        for (int n = 0; n < carriers; n++) ortho_stall_sweep(n);
 
         // W1C against the hardware set
         // Reads fix the tick at which LENGTH_ERROR is set (the last read that
