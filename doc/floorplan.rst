@@ -172,9 +172,10 @@ from placement estimates, and in run signoff-2 it left the top's ``clk``
 flops 450 to 645 ps from the port at SS, the partitions' flops 511 to 660 ps
 and ``aclk`` 300 to 450 ps ahead of ``clk``.
 
-After global routing, ``flow/csi_tracker_clock_balance.tcl`` measures the
-arrivals on the global routes' parasitics and adds chains of the tree's own
-buffer types, so that the corners track:
+A stage of its own between the tree and global routing,
+``flow/csi_tracker_clock_balance.tcl``, routes the design globally, measures
+the arrivals on the global routes' parasitics and adds chains of the tree's
+own buffer types, so that the corners track:
 
 1. Registers on a branch net that also feeds buffers get a leaf buffer of
    their own.
@@ -189,6 +190,11 @@ buffer types, so that the corners track:
 5. Every leaf group of ``clk`` and ``aclk`` more than 12 ps early gets a
    BUFx4 chain ahead of its driver, in up to four passes.
 
-Setup and hold repair on the global routes follows. The flat timing script
+Global routing then starts afresh on the balanced database, with its repair
+of slew, setup and hold. In run route-t4 the balancing brought the top's
+``clk`` leaf groups to 712 to 786 ps (median 737 ps) and ``aclk`` to 713 to
+749 ps, against the partitions' flops at 727 ps on the global routes'
+estimates, with 456 leaf buffers split off branch nets and 239 buffers in
+chains. The flat timing script
 then measures the skew across the hierarchy on the sign-off parasitics
 (see the checks document).
