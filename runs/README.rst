@@ -297,6 +297,33 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - VDD drop 2.34% to 1.22% with M8 and M9 at 5 um and M7 at 5.4 um
+   * - route-p6
+     - partition
+     - GDS
+     - +37.8 (func)
+     - 0.0
+     - +0.1
+     - 0
+     - 0
+     - 77,398 cells, 11,463 um2, 52.8%
+   * - route-t4
+     - top
+     - GDS
+     - +21.1 (func)
+     - 0.0
+     - -4.4
+     - 0
+     - 0
+     - 48,270 cells, 7,057 um2, 74.7%; clocks balanced
+   * - signoff-3
+     - both
+     - sign-off, steps run one by one
+     - partition +37.8; top met in every mode
+     - 0.0
+     - partition -6.0 (SS, 2 endpoints); top -1.0 (FF, 1 endpoint)
+     - -
+     - 0 (drc) at both, lvs clean
+     - partition FAIL (slack); top open on slack, electrical, levels
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the
