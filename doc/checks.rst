@@ -294,8 +294,8 @@ without ``aresetn``. Scratch files go to ``build/checks/``.
 Results so far
 --------------
 
-From the routed databases of runs route-p5 (partition) and route-t3 (top),
-in ``make signoff`` (run signoff-2).
+From the routed databases of runs route-p6 (partition) and route-t4 (top),
+with the steps of ``make signoff`` run one by one (run signoff-3).
 
 .. list-table::
    :header-rows: 1
@@ -303,32 +303,29 @@ in ``make signoff`` (run signoff-2).
    * - Check
      - Result
    * - Cell mix (``make check-cells``)
-     - pass: 2.8% SLVT over the 352,518 cells of the tracker; hold buffers
-       3.85% of cell area over the tracker (27,676 buffers)
+     - pass: 2.7% SLVT over the 357,862 cells of the tracker; hold buffers
+       4.29% of cell area over the tracker (31,157 buffers)
    * - Channels (``make check-channels``)
-     - pass: 11.88 um between ``u_part2`` and ``u_part3``, and the channel
-       between ``u_part0`` and ``u_part1`` within 12 um
+     - pass: 11.88 um between ``u_part0`` and ``u_part1`` and between
+       ``u_part2`` and ``u_part3``
    * - Floorplan on the final databases (``make check-floorplan-final``)
      - pass at both levels
    * - Chains (``make check-scan-partition``, ``check-scan-top``)
-     - pass: partition 8 segments of 1,496 to 1,497 flops, longest hop
-       27.9 um; top 32 chains of 1,729 to 1,738 flops (0.37%), longest hop
-       27.9 um, 80 lockup latches
+     - pass: partition 8 segments of 1,496 to 1,497 flops; top 32 chains of
+       1,730 to 1,733 flops (0.09%), longest hop 27.5 um, 77 lockup latches
    * - Scan shift on the final netlists
-     - pass: 8 of 8 partition chains (4.9 minutes) and 32 of 32 tracker
-       chains with the four partitions (7.2 minutes)
+     - pass: 8 of 8 partition chains and 32 of 32 tracker chains with the
+       four partitions
    * - BIST through the TAP on the final netlists (``make gate-bist``)
-     - pass: the clean run and five fault runs, 5,135 cycles each (9.7
-       minutes)
+     - pass: the clean run and five fault runs
    * - Four-state reset simulation
-     - pass, 8 s
+     - pass: 0 of 46 outputs unknown over 600 cycles
    * - Flat timing and skew (``make flat-timing``)
-     - fail: every driver annotated but the 5,564 with no load; func setup
-       -218.2 ps at SS (partition status registers into ``u_axi_regs`` read
-       data), hold -29.7 ps at SS and -72.7 ps at FF (``u_axi_regs``
-       configuration registers into the partitions' port registers); clk
-       skew 210.4 ps at SS and 181.8 ps at FF across 47,912 partition flops
-       and 7,355 top flops
+     - fail: every driver annotated but those with no load; setup met in
+       every mode (+31.8 ps in func at SS); hold +6.9 ps at SS and -0.8 ps
+       at FF (the ingest slice above ``u_part0`` into that partition); clk
+       skew 202.1 ps at SS and 119.6 ps at FF across 47,912 partition and
+       7,353 top registers, of which the flops alone span 111 ps and 97 ps
    * - IR drop (``make check-ir``)
-     - fail on VDD: 1.25 x (0.532% + 2.341%) = 3.59% against 3%; VSS
-       1.25 x (0.526% + 1.829%) = 2.94% passes
+     - pass: VDD 1.25 x (0.532% + 1.217%) = 2.19% and VSS
+       1.25 x (0.526% + 0.673%) = 1.50%, against 3%

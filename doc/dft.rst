@@ -280,11 +280,11 @@ chain's length or polarity. Each copy must fail.
 Results
 -------
 
-Both levels were stitched in their flows (runs route-p5 and route-t3), the
+Both levels were stitched in their flows (runs route-p6 and route-t4), the
 top with the abstract and chain file of the same partition. The chain checks
 ran on each level's chain file, and the shift simulation on the final
 netlists, the top with four copies of the partition's netlist below it (run
-signoff-2).
+signoff-3).
 
 .. list-table:: Scan results
    :header-rows: 1
@@ -304,20 +304,20 @@ signoff-2).
    * - Chain lengths
      - within 2% of the mean
      - 1,496 to 1,497
-     - 1,729 to 1,738 (0.37%)
+     - 1,730 to 1,733 (0.09%)
    * - Longest hop
      - 30 um
      - 27.9 um
-     - 27.9 um
+     - 27.5 um
    * - Lockup latches
      -
      - 8
-     - 80 (48 in the top: 32 into the partitions, 7 at the ends of tails, 9
-       at clock changes)
+     - 77 (45 in the top: 32 into the partitions, the rest at the ends of
+       tails and at clock changes)
    * - Tails
      -
      -
-     - 7 (133 flops on chains 0, 15, 17 and 24; 62, 38 and 1 flops)
+     - 6 (133 flops on chains 0, 15, 17 and 24; 63 and 38 flops)
    * - Shift simulation
      - every chain flushes
      - 8 of 8
