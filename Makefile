@@ -76,10 +76,12 @@ GROUTE_INPUT_$(TOP) ?= clock_balance
 export LAYER_ADJUSTMENTS ?= M2 0.55 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export ROUTE_ITERATIONS ?= 40
 
-# Fixes on the routed database; the timing repair there is off (flow/eco.tcl)
-export ECO_REPAIR ?= 0
-export ECO_SETUP_MARGIN ?= 5
-export ECO_HOLD_MARGIN ?= 5
+# Hold repair on the routed database, to this margin in ps on the extracted
+# parasitics. Sign-off found hold 6 ps worse than the flow's routed estimate
+# (run signoff-3), and flat timing finds a partition's paths some ps worse
+# than the partition alone.
+export ECO_REPAIR ?= 1
+export ECO_HOLD_MARGIN ?= 8
 
 # Per level
 SDC_$(PARTITION) ?= constraints/$(PARTITION).sdc
@@ -100,6 +102,7 @@ sdc_files = $(SDC_$(1)) $(wildcard $(basename $(SDC_$(1)))_common.sdc)
 block_chains = $(foreach block,$(BLOCKS_$(1)),build/$(block)/scan_chains.txt)
 block_netlists = $(foreach block,$(BLOCKS_$(1)),build/$(block)/scan.v)
 block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block).lef $(foreach corner,$(CORNERS),build/$(block)/$(block)_$(corner).lib))
+block_clocks = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block)_SS_clock.txt)
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) BLOCKS="$(BLOCKS_$(1))" \
 	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOP_LAYER=$(MAX_ROUTING_LAYER_$(1)) \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" CTS_BUFFER_DISTANCE="$(CTS_BUFFER_DISTANCE_$(1))" CTS_INPUT="$(CTS_INPUT_$(1))" REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN_$(1)) GROUTE_INPUT=$(GROUTE_INPUT_$(1))
@@ -208,7 +211,7 @@ build/%/cts.odb: build/%/$$(CTS_INPUT_$$*).odb $$(call block_views,$$*) FORCE
 
 build/$(TOP)/clock_balance.odb: build/$(TOP)/cts.odb $(call block_views,$(TOP)) FORCE
 	$(call stage,$(TOP),clock_balance,$< $(call sdc_files,$(TOP)) $(call block_views,$(TOP)) $(FLOW_COMMON) \
-		flow/csi_tracker_clock_balance.tcl,$@,MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS,\
+		flow/clock_procs.tcl flow/csi_tracker_clock_balance.tcl,$@,MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS,\
 		openroad -exit -no_init flow/csi_tracker_clock_balance.tcl)
 
 build/%/groute.odb: build/%/$$(GROUTE_INPUT_$$*).odb $$(call block_views,$$*) FORCE
@@ -220,9 +223,10 @@ build/%/route.odb: build/%/groute.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,route,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/route.tcl,$@,\
 		MIN_ROUTING_LAYER TOP_LAYER ROUTE_ITERATIONS,openroad -exit -no_init flow/route.tcl)
 
-build/%/eco.odb: build/%/route.odb $$(call block_views,$$*) FORCE
-	$(call stage,$*,eco,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/eco.tcl,$@,\
-		MAX_UTILIZATION ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN TOP_LAYER ROUTE_ITERATIONS,openroad -exit -no_init flow/eco.tcl)
+build/%/eco.odb: build/%/route.odb $$(call block_views,$$*) $$(call block_clocks,$$*) FORCE
+	$(call stage,$*,eco,$< $(call sdc_files,$*) $(call block_views,$*) $(call block_clocks,$*) $(FLOW_COMMON) \
+		flow/eco.tcl $(wildcard flow/$*_eco.tcl) $(if $(wildcard flow/$*_eco.tcl),flow/clock_procs.tcl),$@,\
+		MAX_UTILIZATION ECO_REPAIR ECO_HOLD_MARGIN MIN_ROUTING_LAYER TOP_LAYER ROUTE_ITERATIONS,openroad -exit -no_init flow/eco.tcl)
 
 build/%/final.odb: build/%/eco.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,final,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/final.tcl,\
@@ -244,8 +248,9 @@ build/$(PARTITION)/$(PARTITION).lef: build/$(PARTITION)/$(ABSTRACT_SOURCE).odb F
 	$(call stage,$(PARTITION),abstract_lef,$< $(FLOW_COMMON) flow/abstract.tcl,$@,,\
 		env VIEW=lef openroad -exit -no_init flow/abstract.tcl)
 
-build/$(PARTITION)/$(PARTITION)_%.lib: build/$(PARTITION)/$(ABSTRACT_SOURCE).odb FORCE
-	$(call stage,$(PARTITION),abstract_$*,$< $(call sdc_files,$(PARTITION)) $(FLOW_COMMON) flow/abstract.tcl,$@,,\
+build/$(PARTITION)/$(PARTITION)_%.lib build/$(PARTITION)/$(PARTITION)_%_clock.txt: build/$(PARTITION)/$(ABSTRACT_SOURCE).odb FORCE
+	$(call stage,$(PARTITION),abstract_$*,$< $(call sdc_files,$(PARTITION)) $(FLOW_COMMON) flow/abstract.tcl,\
+		build/$(PARTITION)/$(PARTITION)_$*.lib build/$(PARTITION)/$(PARTITION)_$*_clock.txt,,\
 		env VIEW=$* openroad -exit -no_init flow/abstract.tcl)
 
 # ---------------------------------------------------------------------------

@@ -143,12 +143,16 @@ libraries, written to ``build/checks/flat/liberty``, with the condition
 removed.
 
 Setup is judged at SS and hold at SS and FF, for the mode given. Setup at FF
-is printed only. For skew, the ``clk`` latency of every register (midway
+is printed only. For skew, the ``clk`` latency of every flop (midway
 between early and late) is split into partition flops (under ``u_part0`` to
 ``u_part3``) and top flops, and the spread between the earliest and the
-latest of all of them must be within 100 ps at each corner. Memory clock
-pins and clock gates are left out, and a lockup latch counts at the falling
-edge, when it opens. The arrivals are read per pin from ``report_arrival``,
+latest of all of them must be within 100 ps at each corner, which is how the
+specification measures it. Memory clock pins and clock gates are left out.
+The lockup latches are listed apart, at the falling edge at which they open,
+and are not judged: they exist to take a half cycle of skew between clock
+branches, and their paths are timed in shift and capture. Run signoff-3
+counted them in the spread, at 202.1 ps against 111 ps over the flops. The
+arrivals are read per pin from ``report_arrival``,
 and a report line that does not parse fails the item. The script first
 used a procedure that prints each path's tag, and with the top's SI
 exceptions every tag names thousands of pins, which would have taken hours

@@ -198,3 +198,35 @@ estimates, with 456 leaf buffers split off branch nets and 239 buffers in
 chains. The flat timing script
 then measures the skew across the hierarchy on the sign-off parasitics
 (see the checks document).
+
+Once routed, the estimates proved off by up to 38 ps at a partition pin: in
+run signoff-3 ``u_part0``'s flops came 36 ps after ``u_part3``'s, and the
+ingest slices of carrier 0 about 50 ps before the other top flops. The ECO
+stage therefore corrects the tree on the routed database
+(``flow/csi_tracker_eco.tcl``, sourced by ``flow/eco.tcl``). It extracts the
+parasitics, reads the late arrival of every flop at SS, and fits every flop
+into one window of 95 ps that ends at the latest top flop. That is about
+90 ps of the midway latency that the skew limit counts. Nothing in the ECO
+can make a top flop earlier, so the window ends there.
+
+- The partitions' flops follow from their pin arrival and the partition's
+  own flop latency after the pin, which its view session writes to
+  ``csi_partition_SS_clock.txt`` (221.9 to 273.8 ps late at SS in run
+  route-p6). Each pin goes to the arrival that puts the partition's earliest
+  flop at the window's start: a late pin loses BUFx12 buffers of its
+  balancing chain, an early one gains some.
+- Each top leaf group whose earliest flop lies before the window gets a chain
+  of BUFx4 ahead of its driver, as far as its latest flop stays inside.
+
+The ECO stage at both levels then repairs slew, capacitance and hold on the
+same extraction, to a hold margin of 8 ps. The port budgets there count from
+the routed clock arrival, since the SDC is read after the extracted
+parasitics. Read before them, as in the stages up to routing, the budgets
+counted from another register, and the partition's scan input paths, which
+the flow had at +0.1 ps, failed sign-off by 6.0 ps (run signoff-3). New
+cells are legalized with every other cell locked. The detailed router can't
+keep the existing wires while it routes a few changed nets: given only those,
+it routed every net again over the old wires and stood at 1.3 million
+violations halfway through its first pass. So every signal net loses its
+wires and is routed again from new global routes, which takes as long as
+the route stage.

@@ -58,3 +58,24 @@ if {$::env(ABSTRACT_SOURCE) in {route final}} {
 }
 
 write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib
+
+# Clock latency of the flops from the clk pin at this corner, late and early,
+# which the top's clock correction balances against (flow/csi_tracker_eco.tcl).
+# Latches, memories and clock gates are left out.
+set late {}
+set early {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![regexp {^(SDF|DFF)} [[[$pin instance] cell] name]]} continue
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+}
+if {![llength $late]} {
+    error "no flop clock pins found for the latency file"
+}
+set file [open $out_dir/${design}_${view}_clock.txt w]
+foreach name {late early} {
+    set values [lsort -real [set $name]]
+    puts $file [format "%s min %.1f median %.1f max %.1f flops %d" $name [lindex $values 0] \
+        [lindex $values [expr {[llength $values] / 2}]] [lindex $values end] [llength $values]]
+}
+close $file

@@ -13,6 +13,7 @@
 # repair in the same session after these edits failed ("inconsistent
 # parasitics state", run route-t4).
 source [file dirname [info script]]/common.tcl
+source $flow_dir/clock_procs.tcl
 
 set ::clock_tree_built 1
 load_checkpoint $build/cts.odb
@@ -30,7 +31,6 @@ global_route
 # tree's largest buffer; a BUFx4 there added 62 ps where 29 were meant.
 set group_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
 set pin_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
-set chain_count 0
 set tolerance 12.0
 estimate_parasitics -global_routing
 
@@ -52,34 +52,10 @@ proc view_insertion {lib_path} {
 }
 set insertion [view_insertion [file dirname $build]/csi_partition/csi_partition_SS.lib]
 
-# Latest clock arrival at a pin, in ps, at SS
-proc arrival {pin} {
-    set value [get_property $pin arrival_max_rise]
-    if {![string is double -strict $value]} {
-        error "no clock arrival at [get_full_name $pin]"
-    }
-    return $value
-}
-
-# A chain of count buffers ahead of an input pin, placed at the pin
-proc insert_chain {iterm count master} {
+# A chain goes in with the routes kept up to date
+proc balance_chain {iterm count master} {
     global_route_begin
-    global block chain_count
-    set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
-    $iterm disconnect
-    for {set i 0} {$i < $count} {incr i} {
-        incr chain_count
-        set buffer [odb::dbInst_create $block $master clkbuf_balance_$chain_count]
-        set next [odb::dbNet_create $block clknet_balance_$chain_count]
-        $next setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $next
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        set net $next
-    }
-    $iterm connect $net
+    insert_chain $iterm $count $master balance
 }
 
 # Chains are inserted between these two, with the routes kept up to date
@@ -114,27 +90,12 @@ proc clock_groups {clock} {
     }
     set result {}
     foreach name [dict keys $groups] {
-        set net [[ord::get_db_block] findNet $name]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match BUF* $master]} {
-                set driver [[$iterm getInst] findITerm A]
-            } elseif {[string match ICG* $master]} {
-                set driver [[$iterm getInst] findITerm CLK]
-            }
-        }
+        set driver [group_driver [[ord::get_db_block] findNet $name]]
         set times [dict get $groups $name]
         set mean [expr {[tcl::mathfunc::sum {*}$times] / [llength $times]}]
         lappend result [list $name $driver $mean [llength $times]]
     }
     return $result
-}
-proc tcl::mathfunc::sum {args} {
-    set total 0.0
-    foreach value $args { set total [expr {$total + $value}] }
-    return $total
 }
 
 # Registers on a net that also feeds the tree's buffers get a leaf buffer of
@@ -194,13 +155,10 @@ foreach inst [$block getInsts] {
         lappend partition_pins [$inst findITerm clk]
     }
 }
-proc pin_arrival {iterm} {
-    return [arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-}
 for {set pass 0} {$pass < 3} {incr pass} {
     set times {}
     foreach iterm $partition_pins {
-        lappend times [pin_arrival $iterm]
+        lappend times [iterm_arrival $iterm]
     }
     set latest [tcl::mathfunc::max {*}$times]
     set moved 0
@@ -208,7 +166,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach iterm $partition_pins time $times {
         set count [expr {int(round(($latest - $time) / $buffer_delay))}]
         if {$latest - $time > $tolerance && $count > 0} {
-            insert_chain $iterm $count $pin_master
+            balance_chain $iterm $count $pin_master
             lappend chained $iterm $time $count
             incr moved
         }
@@ -216,7 +174,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     global_route_end
     set delays {}
     foreach {iterm time count} $chained {
-        lappend delays [expr {([pin_arrival $iterm] - $time) / $count}]
+        lappend delays [expr {([iterm_arrival $iterm] - $time) / $count}]
     }
     if {[llength $delays]} {
         set buffer_delay [expr {[tcl::mathfunc::sum {*}$delays] / [llength $delays]}]
@@ -231,7 +189,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # partitions are delayed to them, since a chain can only add delay
 proc partition_flops {} {
     global partition_pins insertion
-    set times [lmap iterm $partition_pins {pin_arrival $iterm}]
+    set times [lmap iterm $partition_pins {iterm_arrival $iterm}]
     return [expr {[tcl::mathfunc::sum {*}$times] / [llength $times] + $insertion}]
 }
 proc median_group {clock} {
@@ -244,7 +202,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set count [expr {int(round(($top_median - $target) / $buffer_delay))}]
     if {$top_median - $target <= $tolerance || $count <= 0} break
     foreach iterm $partition_pins {
-        insert_chain $iterm $count $pin_master
+        balance_chain $iterm $count $pin_master
     }
     global_route_end
     puts [format "clock balance: partition pins %d buffers later, for top clk groups at %.1f ps" $count $top_median]
@@ -273,12 +231,12 @@ foreach step {calibrate rest} {
         set count [expr {int(floor(($target - $aclk_latest) / $group_delay))}]
     }
     if {$count <= 0} break
-    set before [pin_arrival $root_load]
-    insert_chain $root_load $count $group_master
+    set before [iterm_arrival $root_load]
+    balance_chain $root_load $count $group_master
     global_route_end
     incr root_count $count
     if {$step eq "calibrate"} {
-        set group_delay [expr {([pin_arrival $root_load] - $before) / $count}]
+        set group_delay [expr {([iterm_arrival $root_load] - $before) / $count}]
         puts [format "clock balance: %.1f ps per BUFx4 in a chain" $group_delay]
     }
 }
@@ -304,7 +262,7 @@ foreach clock {clk aclk} {
             }
             set buffers [expr {int(round(($target - $mean) / $buffer_delay))}]
             if {$buffers > 0} {
-                insert_chain $driver $buffers $group_master
+                balance_chain $driver $buffers $group_master
                 incr moved
             }
         }
@@ -313,7 +271,7 @@ foreach clock {clk aclk} {
         if {!$moved} break
     }
 }
-puts "clock balance: $chain_count buffers in chains"
+puts "clock balance: [dict get $chain_count balance] buffers in chains"
 foreach clock {clk aclk} {
     set means [lsort -real [lmap group [clock_groups $clock] {lindex $group 2}]]
     puts [format "clock balance: %s groups from %.1f to %.1f ps, median %.1f, target %.1f" $clock \

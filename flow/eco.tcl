@@ -1,12 +1,14 @@
-# Routed database fixes: pins moved inside the die, and with ECO_REPAIR = 1 a
-# timing repair with extracted parasitics, which legalizes only the new and
-# resized cells and reroutes the nets that they touch
+# Routed database fixes: pins moved inside the die, the level's own clock
+# correction (flow/LEVEL_eco.tcl, where it exists), and slew and hold repair
+# on the extracted parasitics. Only new cells move.
 source [file dirname [info script]]/common.tcl
 source $flow_dir/reports.tcl
 
 set ::clock_tree_built 1
-load_checkpoint $build/route.odb
-set_propagated_clock [all_clocks]
+read_libs
+read_db $build/route.odb
+set_dont_use_cells
+set_parasitic_rc
 set block [ord::get_db_block]
 
 # Pin shapes that place_pin centred on the die edge are moved inside it. The
@@ -52,26 +54,45 @@ foreach net [$block getNets] {
     }
 }
 
-# The incremental detailed route after a repair here took up every net of the
-# partition again (810,279 violations half way through its first pass, run
-# route-p2), so repair stays off until that is understood.
-if {$::env(ECO_REPAIR)} {
+# Extracted parasitics for every corner. The SPEF goes in both before and
+# after the SDC: before, so that the port budgets count from the routed clock
+# arrival as in sign-off; after, since a load that the SDC sets later is
+# timed wrongly until the SPEF is read again.
+proc read_extracted {name} {
+    global build kit_dir corners
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $build/eco_routed.spef
-    read_spef $build/eco_routed.spef
-    set routed [dict create]
-    foreach inst [$block getInsts] {
-        dict set routed [$inst getName] [[$inst getMaster] getName]
+    write_spef $build/$name.spef
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner $build/$name.spef
     }
-    global_route -start_incremental
+}
 
-    set scan_controls [get_ports -quiet {scan_en test_mode}]
-    set_case_analysis 0 $scan_controls
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-    unset_case_analysis $scan_controls
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+proc read_constraints {name} {
+    global build corners
+    read_sdc $::env(SDC_FILE)
+    set_max_fanout $::env(MAX_FANOUT) [current_design]
+    set_propagated_clock [all_clocks]
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner $build/$name.spef
+    }
+}
 
-    # New and resized cells move; every other cell is locked in place
+proc hold_endpoints {margin} {
+    set count 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $margin] {
+        incr count
+    }
+    return $count
+}
+
+# New and resized cells are legalized with every other cell locked. The
+# detailed router can't keep the existing wires: run on a routed database
+# with only the changed nets cleared, it routed every net again over its old
+# wires and stood at 1.3 million violations halfway through its first pass
+# (partition, this stage). So every signal net loses its wires and is routed
+# again from the new global routes, which costs as much as the route stage.
+proc route_changes {} {
+    global block routed reports
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -83,7 +104,10 @@ if {$::env(ECO_REPAIR)} {
             lappend changed $inst
         }
     }
-    puts "eco: [llength $changed] new or resized cells"
+    puts "eco: [llength $changed] new or resized cells, [dict size $routed] cells before"
+    if {![llength $changed] && [llength [$block getInsts]] == [dict size $routed]} {
+        return
+    }
     join_fences
     legalize
     foreach inst [$block getInsts] {
@@ -92,35 +116,51 @@ if {$::env(ECO_REPAIR)} {
         }
     }
     global_connect
+    global_route -end_incremental
 
-    # Their nets lose their wires and are routed again
-    set nets {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    foreach net [dict values $nets] {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr cleared
         }
     }
-    puts "eco: [dict size $nets] nets rerouted"
-    global_route -end_incremental
-
+    puts "eco: $cleared nets routed again"
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-    check_antennas -report_file $reports/eco_antenna.rpt
 }
 
+read_extracted eco_routed
+read_constraints eco_routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# Level's own clock correction. The nets that it changes lose their
+# parasitics, so the repairs below see those clock arrivals a few ps early,
+# which the hold margin covers.
+if {[file exists $flow_dir/${design}_eco.tcl]} {
+    source $flow_dir/${design}_eco.tcl
+}
+
+# Slew, capacitance and hold on the extracted parasitics, the hold repair for
+# the endpoints within the margin
+set margin $::env(ECO_HOLD_MARGIN)
+puts "eco: [hold_endpoints $margin] hold endpoints within $margin ps before repair"
+if {$::env(ECO_REPAIR)} {
+    repair_design -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -hold -hold_margin $margin -max_utilization $::env(MAX_UTILIZATION)
+}
+route_changes
+check_antennas -report_file $reports/eco_antenna.rpt
 write_db $build/eco.odb
 
-# Through SPEF, so that the timer sees the coupling capacitance (flow/abstract.tcl)
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef $build/eco.spef
+# Timing after the ECO, on a new extraction
+read_extracted eco
+puts "eco: [hold_endpoints 0] hold endpoints failing after the ECO"
+file delete $build/eco_routed.spef
 stage_reports eco

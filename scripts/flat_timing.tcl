@@ -209,10 +209,12 @@ report_checks -path_delay min -scenes {SS FF} -group_path_count 20 -format end >
 report_checks -path_delay min_max -scenes {SS FF} -fields {slew capacitance fanout} > $out/${mode}_paths.rpt
 
 # Skew across the hierarchy
-# The clk latency of every register, midway between early and late, is split
-# into partition flops and top flops, and the spread of all of them is judged.
-# Memory clock pins are left out, and so are clock gates and dividers, whose
-# output is a clock.
+# The clk latency of every flop, midway between early and late, is split into
+# partition flops and top flops, and the spread of all of them is judged, as
+# the specification measures it. Lockup latches open on the other edge, and
+# their paths are timed as such in shift and capture, so they are listed
+# apart and not judged. Memory clock pins are left out, and so are clock
+# gates and dividers, whose output is a clock.
 # A register counts at its active edge: a flop at the rise of CLK and a lockup
 # latch at the fall of CLK, when it opens. Each arrival is measured from the
 # clk edge that launched it, so a latch is timed from the falling edge of clk.
@@ -220,7 +222,9 @@ report_checks -path_delay min_max -scenes {SS FF} -fields {slew capacitance fano
 # from the path tags takes about 0.1 s per tag on the flat design, because
 # each clk tag prints the scan-data false path with every SI pin in it.
 proc active_edge {vertex} {
+    global latch_role
     set active ""
+    set latch_role 0
     set edges [$vertex out_edge_iterator]
     while {[$edges has_next]} {
         set edge [$edges next]
@@ -230,6 +234,7 @@ proc active_edge {vertex} {
             break
         }
         set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+        set latch_role [expr {[$edge role] eq "Latch En to Q"}]
     }
     $edges finish
     return $active
@@ -274,6 +279,7 @@ if {!$ideal} {
     foreach corner $corners {
         set inside($corner) {}
         set outside($corner) {}
+        set latches($corner) {}
     }
     foreach pin [sta::all_registers -clock_pins] {
         if {[[[$pin instance] cell] name] in $kit_macros} continue
@@ -281,11 +287,14 @@ if {!$ideal} {
         if {$edge eq ""} continue
         set name [get_full_name $pin]
         set group [expr {[regexp {^u_part[0-3]/} $name] ? "inside" : "outside"}]
+        if {$latch_role} {
+            set group latches
+        }
         foreach corner $corners {
             set latency [clk_latency $pin $edge $corner]
             if {$latency eq ""} continue
             lappend ${group}($corner) $latency
-            lappend sinks($corner) [list $latency $name]
+            lappend sinks($corner) [list $latency [expr {$latch_role ? "$name (lockup latch)" : $name}]]
         }
     }
 
@@ -331,6 +340,9 @@ if {!$ideal} {
         }
         set all [concat $inside_times $outside_times]
         set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+        if {[llength $latches($corner)]} {
+            puts "note: latches/$mode/$corner [llength $latches($corner)] lockup latches from [ps [tcl::mathfunc::min {*}$latches($corner)]] to [ps [tcl::mathfunc::max {*}$latches($corner)]] ps at their falling edge, not judged"
+        }
         item skew/$mode/$corner [expr {$spread <= $skew_most}] \
             "[ps $spread] ps (at most [ps $skew_most]); [llength $inside_times] partition flops from [ps [tcl::mathfunc::min {*}$inside_times]] to [ps [tcl::mathfunc::max {*}$inside_times]] ps, [llength $outside_times] top flops from [ps [tcl::mathfunc::min {*}$outside_times]] to [ps [tcl::mathfunc::max {*}$outside_times]] ps"
     }
