@@ -219,6 +219,14 @@ build/%/groute.odb: build/%/$$(GROUTE_INPUT_$$*).odb $$(call block_views,$$*) FO
 		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS MAX_UTILIZATION GROUTE_REPAIR GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN REPAIR_SLEW_MARGIN GROUTE_INPUT,\
 		openroad -exit -no_init flow/groute.tcl)
 
+# The top's detailed route only measures its routed clock for the ECO stage,
+# which routes the whole design again, so it stops after the router's first
+# pass. In run route-t4 that pass took 18 of the 45 minutes.
+TOP_ROUTE_ITERATIONS ?= 1
+build/$(TOP)/route.odb: build/$(TOP)/groute.odb $(call block_views,$(TOP)) FORCE
+	$(call stage,$(TOP),route,$< $(call sdc_files,$(TOP)) $(call block_views,$(TOP)) $(FLOW_COMMON) flow/route.tcl,$@,\
+		MIN_ROUTING_LAYER TOP_LAYER TOP_ROUTE_ITERATIONS,env ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) openroad -exit -no_init flow/route.tcl)
+
 build/%/route.odb: build/%/groute.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,route,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/route.tcl,$@,\
 		MIN_ROUTING_LAYER TOP_LAYER ROUTE_ITERATIONS,openroad -exit -no_init flow/route.tcl)
