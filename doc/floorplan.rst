@@ -211,8 +211,8 @@ can make a top flop earlier, so the window ends there.
 
 - The partitions' flops follow from their pin arrival and the partition's
   own flop latency after the pin, which its view session writes to
-  ``csi_partition_SS_clock.txt`` (221.9 to 273.8 ps late at SS in run
-  route-p6). Each pin goes to the arrival that puts the partition's earliest
+  ``csi_partition_SS_clock.txt`` (222.3 to 274.1 ps late at SS in run
+  eco-p1). Each pin goes to the arrival that puts the partition's earliest
   flop at the window's start: a late pin loses BUFx12 buffers of its
   balancing chain, an early one gains some.
 - Each top leaf group whose earliest flop lies before the window gets a chain

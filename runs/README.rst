@@ -324,6 +324,15 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - 0 (drc) at both, lvs clean
      - partition FAIL (slack); top open on slack, electrical, levels
+   * - eco-p1
+     - partition
+     - GDS, hold ECO
+     - +39.7 (func)
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 77,422 cells, 11,465 um2, 52.8%; 24 hold buffers
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the
