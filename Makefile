@@ -220,8 +220,10 @@ build/%/groute.odb: build/%/$$(GROUTE_INPUT_$$*).odb $$(call block_views,$$*) FO
 		openroad -exit -no_init flow/groute.tcl)
 
 # The top's detailed route only measures its routed clock for the ECO stage,
-# which routes the whole design again, so it stops after the router's first
-# pass. In run route-t4 that pass took 18 of the 45 minutes.
+# which routes the whole design again, so it stops after the router's passes
+# 0 and 1 (an end iteration of 1 runs both). In run route-t4 those took 39 of
+# the 45 minutes; the rest, which takes the last few hundred violations out,
+# is left to the ECO stage.
 TOP_ROUTE_ITERATIONS ?= 1
 build/$(TOP)/route.odb: build/$(TOP)/groute.odb $(call block_views,$(TOP)) FORCE
 	$(call stage,$(TOP),route,$< $(call sdc_files,$(TOP)) $(call block_views,$(TOP)) $(FLOW_COMMON) flow/route.tcl,$@,\
