@@ -124,9 +124,14 @@ foreach iterm $partition_pins time $pin_times {
             remove_chain_buffer $inst
         }
         puts [format "eco clock: %s at %.1f ps, %d of %d chain buffers removed (%.1f ps each)" $name $time $count [llength $chain] $step]
-    } elseif {$time < $pin_target - $tolerance} {
-        set count [expr {int(ceil(($pin_target - $time - $tolerance) / $step))}]
-        insert_chain $iterm $count $pin_master eco
+    } elseif {$time + $view_min < $earliest_allowed} {
+        # An early pin gains buffers until its earliest flop is inside the
+        # window, as far as its latest stays inside
+        set count [expr {int(ceil(($earliest_allowed - $view_min - $time) / $step))}]
+        set count [expr {min($count, int(floor(($latest - $view_max - $time) / $step)))}]
+        if {$count > 0} {
+            insert_chain $iterm $count $pin_master eco
+        }
         puts [format "eco clock: %s at %.1f ps, %d chain buffers added (%.1f ps each)" $name $time $count $step]
     }
 }
