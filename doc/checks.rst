@@ -298,8 +298,8 @@ without ``aresetn``. Scratch files go to ``build/checks/``.
 Results so far
 --------------
 
-From the routed databases of runs route-p6 (partition) and route-t4 (top),
-with the steps of ``make signoff`` run one by one (run signoff-3).
+From the routed databases of runs eco-p1 (partition) and route-t5 (top),
+with the steps of ``make signoff`` run one by one (run signoff-4).
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +307,8 @@ with the steps of ``make signoff`` run one by one (run signoff-3).
    * - Check
      - Result
    * - Cell mix (``make check-cells``)
-     - pass: 2.7% SLVT over the 357,862 cells of the tracker; hold buffers
-       4.29% of cell area over the tracker (31,157 buffers)
+     - pass: 2.7% SLVT over the 358,190 cells of the tracker; hold buffers
+       4.32% of cell area over the tracker (31,360 buffers)
    * - Channels (``make check-channels``)
      - pass: 11.88 um between ``u_part0`` and ``u_part1`` and between
        ``u_part2`` and ``u_part3``
@@ -316,7 +316,7 @@ with the steps of ``make signoff`` run one by one (run signoff-3).
      - pass at both levels
    * - Chains (``make check-scan-partition``, ``check-scan-top``)
      - pass: partition 8 segments of 1,496 to 1,497 flops; top 32 chains of
-       1,730 to 1,733 flops (0.09%), longest hop 27.5 um, 77 lockup latches
+       1,728 to 1,734 flops (0.21%), longest hop 27.8 um, 79 lockup latches
    * - Scan shift on the final netlists
      - pass: 8 of 8 partition chains and 32 of 32 tracker chains with the
        four partitions
@@ -325,11 +325,12 @@ with the steps of ``make signoff`` run one by one (run signoff-3).
    * - Four-state reset simulation
      - pass: 0 of 46 outputs unknown over 600 cycles
    * - Flat timing and skew (``make flat-timing``)
-     - fail: every driver annotated but those with no load; setup met in
-       every mode (+31.8 ps in func at SS); hold +6.9 ps at SS and -0.8 ps
-       at FF (the ingest slice above ``u_part0`` into that partition); clk
-       skew 202.1 ps at SS and 119.6 ps at FF across 47,912 partition and
-       7,353 top registers, of which the flops alone span 111 ps and 97 ps
+     - pass in every mode: every driver annotated but those with no load;
+       setup +39.7 ps in func and bist and +485.8 ps in shift and capture at
+       SS; hold +21.3 ps at SS and +7.1 ps at FF; clk skew 90.9 ps at SS
+       (flops from 627.2 to 718.1 ps) and 81.2 ps at FF across 47,880
+       partition and 7,314 top flops, with the 72 lockup latches listed
+       apart (704.2 to 810.3 ps at SS)
    * - IR drop (``make check-ir``)
      - pass: VDD 1.25 x (0.532% + 1.217%) = 2.19% and VSS
        1.25 x (0.526% + 0.673%) = 1.50%, against 3%

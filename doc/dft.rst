@@ -280,11 +280,12 @@ chain's length or polarity. Each copy must fail.
 Results
 -------
 
-Both levels were stitched in their flows (runs route-p6 and route-t4), the
-top with the abstract and chain file of the same partition. The chain checks
-ran on each level's chain file, and the shift simulation on the final
-netlists, the top with four copies of the partition's netlist below it (run
-signoff-3).
+Both levels were stitched in their flows (runs route-p6 and route-t5), the
+top with the abstract and chain file of the same partition. The ECOs that
+followed (runs eco-p1 and route-t5) added hold buffers and clock buffers but
+touched no scan cell. The chain checks ran on each level's chain file, and
+the shift simulation on the final netlists, the top with four copies of the
+partition's netlist below it (run signoff-4).
 
 .. list-table:: Scan results
    :header-rows: 1
@@ -304,20 +305,20 @@ signoff-3).
    * - Chain lengths
      - within 2% of the mean
      - 1,496 to 1,497
-     - 1,730 to 1,733 (0.09%)
+     - 1,728 to 1,734 (0.21%)
    * - Longest hop
      - 30 um
      - 27.9 um
-     - 27.5 um
+     - 27.8 um
    * - Lockup latches
      -
      - 8
-     - 77 (45 in the top: 32 into the partitions, the rest at the ends of
-       tails and at clock changes)
+     - 79 (47 in the top: 32 into the partitions, 9 at clock changes and 6
+       at the ends of tails)
    * - Tails
      -
      -
-     - 6 (133 flops on chains 0, 15, 17 and 24; 63 and 38 flops)
+     - 6
    * - Shift simulation
      - every chain flushes
      - 8 of 8

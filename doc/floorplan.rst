@@ -218,6 +218,13 @@ can make a top flop earlier, so the window ends there.
 - Each top leaf group whose earliest flop lies before the window gets a chain
   of BUFx4 ahead of its driver, as far as its latest flop stays inside.
 
+In run route-t5 the routed partition pins lay 33 ps apart, where the
+balancing had put them within 4 ps on its estimates. The correction took one
+buffer from the chains of ``u_part0`` and ``u_part1``, added one to
+``u_part2`` and gave 29 early top groups a chain. Flat timing then found the
+flops within 90.9 ps at SS (627.2 to 718.1 ps) and 81.2 ps at FF (run
+signoff-4).
+
 The ECO stage at both levels then repairs slew, capacitance and hold on the
 same extraction, to a hold margin of 8 ps. The port budgets there count from
 the routed clock arrival, since the SDC is read after the extracted

@@ -333,6 +333,24 @@ clocks before the tree. Func is the same with both controls held low.
      - 0
      - 0
      - 77,422 cells, 11,465 um2, 52.8%; 24 hold buffers
+   * - route-t5
+     - top
+     - GDS, clock correction and hold ECO
+     - -2.8 (func, 1 endpoint)
+     - -2.8
+     - +7.1
+     - 0
+     - 0
+     - 48,502 cells, 7,075 um2, 74.7%; 45 hold buffers
+   * - signoff-4
+     - both
+     - sign-off, steps run one by one
+     - partition +39.7; top -2.8 (func and bist, 1 endpoint)
+     - -
+     - partition +7.2 (FF); top +7.1 (FF)
+     - -
+     - 0 (drc) at both, lvs clean
+     - partition PASS; top open on slack and electrical (levels failed on its stale row)
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the
