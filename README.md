@@ -21,9 +21,10 @@ orange in the centre. The routed partition (run eco-p1) is in
 **The partition is signed off; the top is not.** Both levels are routed to
 GDS from the frozen RTL, and their ECO stages repaired hold on the extracted
 parasitics (runs eco-p1 and route-t5). In run signoff-4 the partition's
-sign-off run gives SIGNOFF PASS. The top's run is open on two items: setup
-by 2.8 ps on one scan hop in func and bist, which flat timing on the
-partition's netlist finds met, and slew on five pins at SS. Flat timing
+sign-off run gives SIGNOFF PASS. The top's run failed its levels check only
+on a pending row made stale by that pass; without the row it is open on two
+items: setup by 2.8 ps on one scan hop in func and bist, which flat timing
+on the partition's netlist finds met, and slew on five pins at SS. Flat timing
 across the hierarchy meets setup, hold and the 100 ps clk skew in every
 mode. The RTL is frozen at commit d38dccd. The figures come from that RTL
 and the flow of commit 80da638, in the runs that each row names; the run
