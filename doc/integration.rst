@@ -113,6 +113,17 @@ one folder a level, after ``make signoff``:
    * - Scan chains
      - ``NAME_chains.txt``
      - the scan stage
+   * - Flop clock latency after the ``clk`` pin
+     - ``NAME_SS_clock.txt``, ``NAME_FF_clock.txt``
+     - the session of each timing view
+
+The clock latency files give the late and early latency of the level's flops
+after its ``clk`` pin, which the top's clock correction balances against.
+Note that the partition's view is pessimistic on the ``scan_out`` pins, which
+a lockup latch drives: it gives the ``clk`` to ``scan_out[7]`` arc 552 ps at
+SS, while flat timing of the same hop into the top finds 175 ps or more to
+spare (run signoff-4). Timing at the top with the views alone therefore reads
+those hops tighter than they are.
 
 The SRAM timing in those views comes from typical-only macro models and is
 an estimate. The top's constraints take each port budget from the mean clock
