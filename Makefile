@@ -356,7 +356,8 @@ handoff: build/$(PARTITION)/final.gds build/$(TOP)/final.gds $(call block_views,
 			cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 		done || exit 1; \
 	done
-	cp $(call block_views,$(TOP)) $(HANDOFF)/$(PARTITION)/
+	cp $(call block_views,$(TOP)) $(foreach corner,$(CORNERS),build/$(PARTITION)/$(PARTITION)_$(corner)_clock.txt) \
+		$(HANDOFF)/$(PARTITION)/
 	for view in lef SS FF; do \
 		$(call level_env,$(TOP)) ABSTRACT_SOURCE=final VIEW=$$view VIEW_DIR=$(HANDOFF)/$(TOP) \
 			openroad -exit -no_init flow/abstract.tcl > $(HANDOFF)/$(TOP)/abstract_$$view.log 2>&1 || exit 1; \

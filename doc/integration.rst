@@ -114,7 +114,7 @@ one folder a level, after ``make signoff``:
      - ``NAME_chains.txt``
      - the scan stage
    * - Flop clock latency after the ``clk`` pin
-     - ``NAME_SS_clock.txt``, ``NAME_FF_clock.txt``
+     - ``NAME_SS_clock.txt``, ``NAME_FF_clock.txt`` (and ``_TT`` for the partition)
      - the session of each timing view
 
 The clock latency files give the late and early latency of the level's flops
