@@ -41,3 +41,8 @@ max = 1600
 [[goal]]
 figure = "bench_ortho_cycles"
 max = 160
+
+# Outline fixed at RTL freeze by the 53% utilization: a die of 183.384 x 140.4 um.
+[[goal]]
+figure = "die_area_um2"
+max = 25750

@@ -111,3 +111,9 @@ max = 160
 [[goal]]
 figure = "bench_bist_cycles"
 max = 10000
+
+# Outline of the strip fixed at RTL freeze, from the partitions at 53%
+# utilization, 12 um channels and the top's bands: a die of 857.952 x 176.85 um.
+[[goal]]
+figure = "die_area_um2"
+max = 151730
