@@ -277,7 +277,7 @@ FINAL_NETLISTS := build/$(TOP)/final.v build/$(PARTITION)/final.v
 
 .PHONY: signoff layouts signoff-partition signoff-top flat-timing scan-sim-final-partition \
 	scan-sim-final-top gate-bist check-cells check-channels check-ir check-floorplan-final \
-	fourstate gds-top handoff
+	check-scan-final fourstate gds-top handoff
 
 gds-top: build/$(TOP)/final.gds
 
@@ -288,7 +288,7 @@ signoff:
 		"layouts" \
 		"signoff-partition scan-sim-final-partition check-scan-partition check-scan-top fourstate" \
 		"signoff-top" \
-		"flat-timing check-ir check-cells check-channels check-floorplan-final scan-sim-final-top gate-bist"
+		"flat-timing check-ir check-cells check-channels check-floorplan-final check-scan-final scan-sim-final-top gate-bist"
 
 # The partition's routing and the top's run side by side
 layouts:
@@ -307,13 +307,20 @@ flat-timing:
 		MODE=$$mode FLAT_OUT=build/checks/flat/$$mode sta -no_init -exit scripts/flat_timing.tcl || status=1; \
 	done; exit $$status
 
+# The shift simulations read the STIL files that the hand-off delivers
 scan-sim-final-partition: build/$(PARTITION)/final.v build/$(PARTITION)/scan_chains.txt
+	python3 scripts/write_stil.py build/$(PARTITION)/scan_chains.txt --netlist build/$(PARTITION)/final.v \
+		--output build/$(PARTITION)/$(PARTITION).stil
 	python3 scripts/scan_shift_sim.py --level $(PARTITION) --netlist build/$(PARTITION)/final.v \
-		--chains build/$(PARTITION)/scan_chains.txt --work build/checks/scan_final/$(PARTITION) --threads 4
+		--stil build/$(PARTITION)/$(PARTITION).stil --chains build/$(PARTITION)/scan_chains.txt \
+		--work build/checks/scan_final/$(PARTITION) --threads 4
 
 scan-sim-final-top: $(FINAL_NETLISTS) build/$(TOP)/scan_chains.txt
+	python3 scripts/write_stil.py build/$(TOP)/scan_chains.txt --netlist build/$(TOP)/final.v \
+		--output build/$(TOP)/$(TOP).stil
 	python3 scripts/scan_shift_sim.py --level $(TOP) $(foreach netlist,$(FINAL_NETLISTS),--netlist $(netlist)) \
-		--chains build/$(TOP)/scan_chains.txt --work build/checks/scan_final/$(TOP) --threads 4
+		--stil build/$(TOP)/$(TOP).stil --chains build/$(TOP)/scan_chains.txt \
+		--work build/checks/scan_final/$(TOP) --threads 4
 
 # Memory BIST through the TAP on both final netlists together
 gate-bist: $(FINAL_NETLISTS)
@@ -338,6 +345,16 @@ check-floorplan-final: build/$(PARTITION)/final.odb build/$(TOP)/final.odb
 		--stitched --final build/$(TOP)/final.odb || status=1; \
 	exit $$status
 
+# The chain files again, with every scan flop's SE traced to scan_en on the
+# final netlists. The top's netlist needs the partition's pin directions.
+check-scan-final: $(FINAL_NETLISTS) build/$(PARTITION)/scan_chains.txt build/$(TOP)/scan_chains.txt
+	status=0; \
+	python3 scripts/check_scan.py build/$(PARTITION)/scan_chains.txt $(SCAN_CHECK_$(PARTITION)) \
+		--netlist build/$(PARTITION)/final.v || status=1; \
+	python3 scripts/check_scan.py build/$(TOP)/scan_chains.txt $(SCAN_CHECK_$(TOP)) \
+		--netlist build/$(TOP)/final.v --liberty build/$(PARTITION)/$(PARTITION)_TT.lib || status=1; \
+	exit $$status
+
 fourstate:
 	python3 tests/fourstate/run_fourstate.py
 
@@ -352,6 +369,9 @@ handoff: build/$(PARTITION)/final.gds build/$(TOP)/final.gds $(call block_views,
 		cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
 		cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
 		cp build/$$level/scan_chains.txt $(HANDOFF)/$$level/$${level}_chains.txt && \
+		python3 scripts/write_stil.py build/$$level/scan_chains.txt --netlist build/$$level/final.v \
+			--output $(HANDOFF)/$$level/$$level.stil && \
+		cmp $(HANDOFF)/$$level/$$level.stil build/$$level/$$level.stil && \
 		for corner in SS FF; do \
 			cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 		done || exit 1; \
@@ -418,6 +438,7 @@ ci-floorplan:
 ci-checks-test:
 	python3 tests/checks/test_checks.py
 	python3 tests/scan/test_check_scan.py
+	python3 tests/scan/test_write_stil.py
 	python3 scripts/bump_sources.py | diff -u signoff/csi_tracker_bumps.toml -
 
 ci-model:

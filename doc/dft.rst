@@ -272,10 +272,162 @@ it::
        --netlist build/csi_partition/scan.v --chains build/csi_tracker/scan_chains.txt \
        --work build/csi_tracker/scan_sim
 
+Given the level's STIL file with ``--stil`` in place of the chain file, the
+simulation takes the chains, their cells and the shift vector from it, so the
+file that goes to the tester is the one simulated. It then also compares every
+scan flop of the file in the last 32 vectors. Flop k from ``scan_in`` must
+hold the bit shifted in k + 1 vectors earlier, inverted by the file's marks up
+to it, so a cell out of place or a wrong mark fails the chain. With both
+``--stil`` and ``--chains`` the two files must also agree chain by chain and
+cell by cell.
+
 ``tests/scan/test_check_scan.py`` runs the check on a generated chain file
-and on copies that break one rule each, and ``tests/scan/test_scan_shift_sim.py``
-runs the simulation on a level's chain file and on copies that misstate one
-chain's length or polarity. Each copy must fail.
+and on copies that break one rule each, and the scan enable check on a small
+netlist and on copies of it with one ``SE`` pin moved off the tree.
+``tests/scan/test_scan_shift_sim.py`` runs the simulation on a level's chain
+file and on copies that misstate one chain's length or polarity, and, given
+``--stil``, on the STIL file and on copies with two cells swapped or one mark
+flipped. ``tests/scan/test_write_stil.py`` writes a STIL file from a small
+chain file, reads it back, and feeds the writer broken chain files. Each
+broken copy must fail.
+
+Scan enable
+-----------
+
+The func and bist constraints declare the setup paths into the ``SI`` pins
+false within one clock (Timing constraints, Exceptions). That holds only if
+every scan flop's ``SE`` follows ``scan_en``, which both modes hold low. The
+repair steps of the flow buffer the ``scan_en`` net like any other, so we
+check the final netlist of each level rather than the stitched one.
+
+``scripts/check_scan_enable.py`` reads a level's Verilog netlist and the
+kit's Liberty files, for the pin directions, and walks back from the ``SE``
+pin of every ``SDFH`` cell to its driver, and on from there. Only buffers
+(``BUFx*`` and ``HB*``) and inverters (``INVx*`` and ``CKINVDCx*``) may stand
+on the way, and inverters only in pairs. The walk must end at the level's own
+``scan_en`` port, so the partition's netlist is checked from its
+``scan_en`` pin. At the top, the ``scan_en`` pins of the four partitions are
+walked the same way, which closes the path from the top's port to every
+partition flop. The check fails, naming the instance, on an ``SE`` pin that
+is unconnected, tied to a constant or a tie cell, driven by any other cell or
+port, or on a net with no driver or two. A cell without a Liberty view fails
+too, so the top needs the partition's view::
+
+   python3 scripts/check_scan.py build/csi_partition/scan_chains.txt --count 8 --spread 1 \
+       --netlist build/csi_partition/final.v
+   python3 scripts/check_scan.py build/csi_tracker/scan_chains.txt --count 32 \
+       --netlist build/csi_tracker/final.v --liberty build/csi_partition/csi_partition_TT.lib
+
+With ``--netlist``, the chain check also requires the netlist to have as many
+scan flops as the chain file lists for the level's own cells, chained and
+unchained. ``make check-scan-final`` runs both commands in the last group of
+``make signoff``.
+
+STIL file
+---------
+
+``scripts/write_stil.py`` writes a level's chains and shift protocol in IEEE
+1450 STIL for the test engineer, from the chain file and the final netlist,
+whose ports it lists::
+
+   python3 scripts/write_stil.py build/csi_tracker/scan_chains.txt \
+       --netlist build/csi_tracker/final.v --output csi_tracker.stil
+
+The file holds the ``Signals`` of every port, ``SignalGroups`` for the scan
+clocks, scan inputs and outputs and the inputs held in test, the shift's
+``WaveformTable``, one ``ScanChain`` per chain, the ``load_unload`` procedure
+and the ``test_setup`` macro. It has no patterns, which come from the ATPG
+tool. Its first lines name the script and the chain file it came from.
+
+Each ``ScanChain`` gives the chain's ``ScanLength`` in flops, its
+``ScanIn`` and ``ScanOut`` ports, its ``ScanInversion`` from the chain file
+and its ``ScanMasterClock`` ports. ``ScanCells`` lists the flops from
+``scan_in`` to ``scan_out``. A partition's flops in the top's file carry the
+partition's instance name and a slash (``u_part2/u_update/v_flat[600]_reg``).
+A ``!`` before a flop means that the value it holds is inverted against the
+flop before it, or against ``scan_in`` for the first. Since ``SDFHx1`` only
+has ``QN``, every flop after the first carries one. Lockup latches add no
+shift cycle, so they are not scan cells. They stand as comments
+(``// lockup latch scan_chain19_lockup on clk``) where they sit in the
+chain, which the reader in ``write_stil.py`` picks up.
+
+The shift vector is 10 ns long and pulses ``clk`` and ``aclk`` with the same
+waveform, as the shift mode constraints have them. Those constraints give the
+tester 3 ns after each rising edge to change an input and want outputs to be
+read no sooner than 7 ns after it. A pulse inside a 10 ns vector with a 50%
+duty cycle would leave at least 5 ns between the previous rising edge and the
+inputs, so the rising edge is placed late in the vector and the clock falls
+in the next one.
+
+.. list-table:: Shift vector
+   :header-rows: 1
+
+   * - Event
+     - Time
+     - Against the previous rising edge
+   * - Inputs forced
+     - 0 ns
+     - 2 ns, inside the 3 ns input budget
+   * - ``clk`` and ``aclk`` fall
+     - 3 ns
+     - 5 ns, half the period
+   * - Outputs strobed
+     - 7 ns
+     - 9 ns, 2 ns after outputs are valid and 1 ns before the next edge
+   * - ``clk`` and ``aclk`` rise
+     - 8 ns
+     - 10 ns
+
+A vector with the clocks at 0 still has the fall at 3 ns, so the last pulse of
+a shift is 5 ns wide as well. At the strobe the clocks are low, so the last
+lockup latch of each chain is transparent and ``scan_out`` shows the last
+flop.
+
+.. list-table:: Inputs in test
+   :header-rows: 1
+
+   * - Port
+     - ``test_setup``
+     - ``load_unload``
+     - Reason
+   * - ``test_mode``
+     - 1
+     - 1
+     - Test mode, which opens the ``scan_out`` gates
+   * - ``scan_en``
+     - 0
+     - 1
+     - Shift in ``load_unload`` only
+   * - ``rst_n``, ``aresetn``
+     - 1
+     - 1
+     - Released. In test mode they reach the logic without their
+       synchronizers.
+   * - ``trst_n``
+     - 0
+     - 0
+     - Holds the TAP, which is not scanned, in Test-Logic-Reset
+   * - ``tck``
+     - 0
+     - 0
+     - Held, as the shift and capture constraints assume
+   * - ``clk``, ``aclk``
+     - 0
+     - pulsed
+     - Scan clocks
+   * - ``scan_in``
+     - 0
+     - chain data
+     -
+   * - every other input
+     - 0
+     - 0
+     - Not used in the shift
+
+The partition's file has the same setup for the ports it has (``clk``,
+``rst_n``, ``scan_en``, ``test_mode``). The shift simulation reads the
+vector and the held values of ``load_unload`` from the file and fails when a
+held value differs from what its testbench applies.
 
 Results
 -------
@@ -285,7 +437,9 @@ top with the abstract and chain file of the same partition. The ECOs that
 followed (runs eco-p1 and route-t5) added hold buffers and clock buffers but
 touched no scan cell. The chain checks ran on each level's chain file, and
 the shift simulation on the final netlists, the top with four copies of the
-partition's netlist below it (run signoff-4).
+partition's netlist below it (run signoff-4). The scan enable check, the STIL
+files and the shift simulation from them were run by hand on the same final
+netlists and chain files.
 
 .. list-table:: Scan results
    :header-rows: 1
@@ -323,3 +477,12 @@ partition's netlist below it (run signoff-4).
      - every chain flushes
      - 8 of 8
      - 32 of 32
+   * - ``SE`` pins reaching ``scan_en`` through buffers only
+     - every scan flop
+     - 11,970 of 11,970, 2 to 7 buffers deep
+     - 7,533 of 7,533 (the 2 synchronizer stages included), 3 to 18 buffers
+       deep, and the 4 partitions' ``scan_en`` pins, 3 to 14 deep
+   * - Shift simulation from the STIL file
+     - every chain flushes, every flop in place
+     - 8 of 8, 11,970 flops compared
+     - 32 of 32, 55,411 flops compared

@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+import check_scan_enable
+
 # Flops that must stay off the chains, besides those on tck: the first stage of
 # a csi_sync and the reset synchronizers
 EXCLUDED = re.compile(r"u_sync[^/]*[./]stage1|_reset(_sync)?[./]stage")
@@ -82,6 +84,11 @@ def main():
                         help="longest hop between scan cells of one level, in um")
     parser.add_argument("--segments", type=int, default=8,
                         help="chains per hardened block: chain k runs through u_part<k / segments>")
+    parser.add_argument("--netlist",
+                        help="netlist of the level, on which every scan flop's SE is traced to the scan enable port")
+    parser.add_argument("--scan-enable", default="scan_en", help="scan enable port of the level")
+    parser.add_argument("--liberty", action="append", default=[],
+                        help="Liberty view of a hardened block in the netlist, for its pin directions")
     args = parser.parse_args()
 
     design, chains, unchained = read_chains(args.chains)
@@ -152,6 +159,18 @@ def main():
         if clock != "tck" and not EXCLUDED.search(name):
             errors.append(f"scan flop {level} {name} on {clock} is on no chain")
 
+    # Scan enable of every scan flop, and the level's own scan flops against the file
+    enable_summary = []
+    if args.netlist:
+        enable_errors, enable_summary, scan_flops = check_scan_enable.check(
+            args.netlist, args.scan_enable, args.liberty)
+        errors += enable_errors
+        listed = sum(cell.level == "-" and cell.kind == "flop" for chain in chains for cell in chain.cells)
+        listed += sum(level == "-" for _, level, _ in unchained)
+        if scan_flops != listed:
+            errors.append(f"{args.netlist} has {scan_flops} scan flops, the chain file lists {listed} "
+                          f"of the level's own")
+
     # Summary
     hops = [hop(a, b) for chain in chains for a, b in zip(chain.cells, chain.cells[1:])
             if a.level == b.level]
@@ -167,6 +186,8 @@ def main():
                       default=0.0)
         print(f"{chain.index:>5} {chain.scan_in:>12} {chain.flops:>6} {chain.lockups:>7} "
               f"{longest:>6.1f}  {chain.inverted}")
+    for line in enable_summary:
+        print(line)
     for error in errors:
         print(f"FAIL: {error}")
     print("scan check " + ("FAILED" if errors else "passed"))

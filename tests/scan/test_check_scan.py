@@ -2,6 +2,7 @@
 """scripts/check_scan.py on a clean chain file and on broken copies of it."""
 
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -48,6 +49,60 @@ def chain_file(block_flops=None, tails=None):
         lines += chain_lines(index, 10, block_flops.get(index, 40 - tail), tail)
     lines.append("unchained clk - u_bist_ctrl/u_sync_request.stage1[0]_reg")
     return lines
+
+
+# A hardened block with a scan enable pin, as the top's netlist sees it
+BLOCK_LIBERTY = """library (block) {
+  cell ("csi_partition") {
+    pin ("scan_en") { direction : input; }
+    bus ("scan_out") { pin ("scan_out[1]") { direction : output; } pin ("scan_out[0]") { direction : output; } }
+  }
+}
+"""
+
+
+def netlist_lines(flop_names):
+    """The top's scan enable tree: a port buffer, four branches of one buffer
+    each and one of an inverter pair, with the flops of the chain file spread
+    over the five, and a partition on the first branch. The tie cell, the
+    gate and the spare inverter output are there for the broken copies."""
+    lines = ["module csi_tracker (clk, scan_en, test_mode, scan_in, scan_out);",
+             " input clk;", " input scan_en;", " input test_mode;", " input [1:0] scan_in;",
+             " output [1:0] scan_out;", " wire [1:0] block_out;",
+             " BUFx4_ASAP7_75t_L input1 (.A(scan_en),", "    .Y(scan_en_buffered));"]
+    for branch in range(4):
+        lines.append(f" BUFx2_ASAP7_75t_R enable_branch{branch} (.A(scan_en_buffered), .Y(enable_{branch}));")
+    lines += [" INVx2_ASAP7_75t_R enable_invert0 (.A(scan_en_buffered), .Y(enable_n));",
+              " INVx2_ASAP7_75t_R enable_invert1 (.A(enable_n), .Y(enable_4));",
+              " TIEHIx1_ASAP7_75t_R tie_high (.H(tied_high));",
+              " AND2x2_ASAP7_75t_R enable_gate (.A(scan_en_buffered), .B(test_mode), .Y(gated_enable));",
+              " csi_partition u_part0 (.scan_en(enable_0), .scan_out({block_out[1], block_out[0]}));"]
+    for index, name in enumerate(flop_names):
+        escaped = f"\\{name} " if re.search(r"[^\w]", name) else name
+        lines += [f" SDFHx1_ASAP7_75t_L {escaped} (.CLK(clk),", f"    .QN(q_{index}),", "    .D(scan_in[0]),",
+                  f"    .SE(enable_{index % 5}),", "    .SI(scan_in[1]));"]
+    lines += [" assign scan_out = block_out;", "endmodule"]
+    return lines
+
+
+def own_flops(lines):
+    """Names of the level's own scan flops in a chain file."""
+    names = [line.split()[8] for line in lines if line.startswith("cell ") and " flop " in line
+             and line.split()[4] == "-"]
+    return names + [line.split()[3] for line in lines if line.startswith("unchained ") and line.split()[2] == "-"]
+
+
+def edit_flop(lines, name, pin, net):
+    """Copy of the netlist with one pin of one flop moved to another net."""
+    edited = []
+    inside = False
+    for line in lines:
+        if line.startswith(" SDFH"):
+            inside = line.split()[1].lstrip("\\") == name
+        if inside and line.strip().startswith(f".{pin}("):
+            line = f"    .{pin}({net}),"
+        edited.append(line)
+    return edited
 
 
 def run(lines, *options):
@@ -127,6 +182,55 @@ def main():
     # A line that is not understood
     expect("unparsed", clean + ["cell 0 flop clk"], False, "line not understood")
     expect("too few chains", clean[:2 + 53 * 31], False, "31 chains, 32 required")
+
+    # Scan enable on a small netlist with the chain file's own flops
+    with tempfile.TemporaryDirectory() as work:
+        liberty = os.path.join(work, "block.lib")
+        with open(liberty, "w") as file:
+            file.write(BLOCK_LIBERTY)
+
+        def netlist_case(name, lines, passes, message=None, chains=clean, block=True):
+            path = os.path.join(work, "netlist.v")
+            with open(path, "w") as file:
+                file.write("\n".join(lines) + "\n")
+            options = ("--netlist", path) + (("--liberty", liberty) if block else ())
+            expect(name, chains, passes, message, options)
+
+        flops = own_flops(clean)
+        netlist = netlist_lines(flops)
+        netlist_case("scan enable", netlist, True,
+                     f"{len(flops)} SE pins of scan flops checked, {len(flops)} reach scan_en "
+                     "through buffers only (2 to 3 cells deep)")
+        netlist_case("scan enable, no view of the block", netlist, False, "no Liberty cell csi_partition",
+                     block=False)
+        netlist_case("scan enable, flop not in the chain file", netlist_lines(flops + ["spare_reg"]), False,
+                     "the chain file lists")
+
+        # One SE moved off the tree, to a tie cell, a gate, another port, a
+        # constant, nothing, a net without driver, and the inverter's output
+        victim = "top_5_3_reg"
+        netlist_case("SE on a tie cell", edit_flop(netlist, victim, "SE", "tied_high"), False,
+                     f"{victim} (SDFHx1_ASAP7_75t_L): SE tied by tie_high")
+        netlist_case("SE on another net", edit_flop(netlist, victim, "SE", "gated_enable"), False,
+                     "SE driven by enable_gate (AND2x2_ASAP7_75t_R) pin Y, which is not a buffer")
+        netlist_case("SE on another port", edit_flop(netlist, victim, "SE", "test_mode"), False,
+                     "SE driven from port test_mode, not scan_en")
+        netlist_case("SE on a constant", edit_flop(netlist, victim, "SE", "1'b1"), False,
+                     "SE tied to constant 1")
+        netlist_case("SE unconnected", edit_flop(netlist, victim, "SE", ""), False, "SE unconnected")
+        netlist_case("SE undriven", edit_flop(netlist, victim, "SE", "floating"), False,
+                     "net floating has no driver")
+        netlist_case("SE inverted", edit_flop(netlist, victim, "SE", "enable_n"), False,
+                     "is scan_en inverted")
+
+        # A second driver on a branch, the block's pin on the gate, and a line not understood
+        doubled = netlist[:-1] + [" BUFx2_ASAP7_75t_R extra (.A(scan_en), .Y(enable_2));", "endmodule"]
+        netlist_case("branch with two drivers", doubled, False, "net enable_2 has 2 drivers")
+        gated_block = [line.replace(".scan_en(enable_0)", ".scan_en(gated_enable)") for line in netlist]
+        netlist_case("block scan_en on a gate", gated_block, False,
+                     "u_part0 (csi_partition): scan_en driven by enable_gate")
+        netlist_case("netlist line not understood", netlist[:-1] + [" reg broken;", "endmodule"], False,
+                     "instance not understood")
 
 
 if __name__ == "__main__":
