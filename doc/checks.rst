@@ -260,6 +260,13 @@ BIST engine injects a stuck bit (memories 0, 4, 8, 9 and 13) and must see
 ``FAIL``, that memory's flag alone, and the address, bit, count, March
 element and background that March C- gives for it.
 
+Five more runs inject each stuck bit of the bench's ``bist`` case alone, and
+one injects all five and reads every diagnosis with ``SKIP`` 0, 1 and 9
+against the case's expected status and diagnoses. Every diagnosis word is
+compared with the reference model's. The run with memory 12's fault is
+compared scan by scan, TDI and TDO, with the worked example in the interface
+description.
+
 The script reads the testbench's status and diagnosis lines itself and
 fails on a missing line, a non-zero exit or a time-out.
 ``tests/gate/test_gate_bist_sim.py`` shows it failing on an expected but

@@ -65,8 +65,8 @@ Each reset acts on its own domain only.
      - 2 ``tck`` cycles
      - The TAP controller (Test-Logic-Reset, IDCODE selected) and
        ``BIST_CTRL`` (so the BIST request is withdrawn).
-     - A BIST run in progress, which completes. Its status can be read
-       after the next ``BIST_CTRL`` write.
+     - A BIST run in progress, which completes. ``BIST_STATUS`` shows its
+       result without a new ``BIST_CTRL`` write.
 
 No reset alone ever launches BIST: the ``clk`` side launches only on a
 request that it has seen low since its own reset or its last launch.
@@ -289,56 +289,173 @@ Status and performance fields are in the ``clk`` domain and are cleared by
 TAP (west edge)
 ---------------
 
-Ports ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``. ``tdi`` and ``tms``
-are sampled on the rising edge of ``tck``; ``tdo`` changes on the falling
-edge and is driven low outside the Shift-IR and Shift-DR states. The
-controller is the standard 16-state machine. The instruction register is 4
-bits and captures 4'b0101.
+The TAP lets a tester run the memory BIST and read its results with only
+``clk``, ``rst_n`` and the five TAP pins. Its controller is the standard
+16-state machine of IEEE 1149.1. There is no boundary-scan register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``tck``
+     - in
+     - Test clock, up to 50 MHz
+   * - ``tms``
+     - in
+     - Mode select, sampled on the rising edge of ``tck``
+   * - ``tdi``
+     - in
+     - Serial data in, sampled on the rising edge of ``tck``
+   * - ``tdo``
+     - out
+     - Serial data out, changing on the falling edge of ``tck``. It is
+       driven low, not left floating, outside Shift-IR and Shift-DR.
+   * - ``trst_n``
+     - in
+     - TAP reset, active low, asynchronous
+
+The instruction register is 4 bits long and captures 4'b0101, so every IR
+scan shifts out 1, 0, 1, 0. Test-Logic-Reset and ``trst_n`` select
+``IDCODE``. Every register shifts least significant bit first: the n-th bit
+shifted, counting from 0, is bit n both on ``tdi`` and on ``tdo``. Bits
+shifted into a read-only register are dropped.
 
 .. list-table::
    :header-rows: 1
 
    * - Instruction
      - Code
+     - ``tdi`` in shift order
      - Data register
+     - Length
+     - Access
    * - ``IDCODE``
      - 4'b0001
-     - 32 bits, 0x1C5A_0001 (version 1, part 0xC5A0, manufacturer field
-       zero until the integrator assigns it, bit 0 set)
+     - 1000
+     - Device identification
+     - 32
+     - read
    * - ``BIST_CTRL``
      - 4'b1000
-     - 13 bits, read and write
+     - 0001
+     - BIST launch, skip count and memory selection
+     - 13
+     - read and write
    * - ``BIST_STATUS``
      - 4'b1001
-     - 32 bits, read only
+     - 1001
+     - BIST result
+     - 32
+     - read
    * - ``BIST_DIAG``
      - 4'b1010
-     - 155 bits, read only
+     - 0101
+     - Diagnosis of the selected memory
+     - 155
+     - read
    * - ``BYPASS``
      - 4'b1111 and every other code
-     - 1 bit
+     - 1111
+     - Bypass, captures 0
+     - 1
+     - none
 
-Data registers shift least significant bit first: the bit nearest ``tdo``
-is bit 0.
+``IDCODE`` reads 0x1C5A_0001.
 
-``BIST_CTRL``: bit 0 ``RUN`` (the BIST request, a level), bits 4:1
-``MEMORY`` (0 to 13, the memory whose diagnosis ``BIST_DIAG`` shows), bits
-12:5 ``SKIP`` (the number of failing reads of each memory to pass over before
-the one that is recorded). Capture-DR loads its present value. BIST is
-launched when ``RUN`` is 1 and was seen 0 since the ``clk`` side's reset or
-its last launch, so a rerun writes 0 and then 1. ``SKIP`` is taken at launch.
+.. list-table::
+   :header-rows: 1
 
-``BIST_STATUS``: bit 0 ``DONE``, bit 1 ``FAIL`` (any memory), bits 15:2 the
-fail flag of memory 0 to 13, bits 31:16 the number of ``clk`` cycles from
-the synchronized launch to the last engine's done (saturating). Bits 31:1
-are meaningful once ``DONE`` is 1. ``DONE`` falls at a launch.
+   * - Bits
+     - Field
+     - Value
+   * - 31:28
+     - Version
+     - 1
+   * - 27:12
+     - Part number
+     - 0xC5A0
+   * - 11:1
+     - Manufacturer identity
+     - 0, until the integrator assigns one
+   * - 0
+     - Fixed
+     - 1
 
-``BIST_DIAG``: bits 149:0 the diagnosis of the memory selected by
-``MEMORY``, bits 153:150 that memory's number, and bit 154 ``VALID``. The
-diagnosis is fetched from the ``clk`` side after every Update-DR of
-``BIST_CTRL`` and whenever ``DONE`` rises, by a four-phase handshake, and
-``VALID`` is set when the fetch has completed (within 40 ``tck`` cycles at
-50 MHz). ``VALID`` falls at the next Update-DR of ``BIST_CTRL``.
+``BIST_CTRL`` is the only register that is written. Capture-DR loads its
+present value, so a write shifts out what was there before, and Update-DR
+loads the new value. Only ``trst_n`` resets it. Test-Logic-Reset reached
+through ``tms`` leaves it, and a run, alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Description
+   * - 0
+     - ``RUN``
+     - 0
+     - BIST request, a level. BIST is launched when ``RUN`` is 1 and the
+       ``clk`` side has seen it at 0 since ``rst_n`` or its last launch, so
+       a rerun writes 0 and then 1.
+   * - 4:1
+     - ``MEMORY``
+     - 0
+     - Memory whose diagnosis ``BIST_DIAG`` shows, 0 to 13 (table below).
+       14 and 15 give a diagnosis of zero.
+   * - 12:5
+     - ``SKIP``
+     - 0
+     - Failing reads of each memory passed over before the one that is
+       recorded. It is passed on at each update made while ``RUN`` reads
+       0, so a run uses the value written with its rising ``RUN``. A
+       ``SKIP`` written while ``RUN`` stays 1 reads back but is not used.
+
+``BIST_STATUS`` is cleared by ``rst_n``. Bits 31:1 read 0 while ``DONE`` is
+0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 0
+     - ``DONE``
+     - The last run has ended and its fail flags are collected. Falls at a
+       launch.
+   * - 1
+     - ``FAIL``
+     - Some memory had a failing read
+   * - 15:2
+     - Memory fail flags
+     - Bit 2 + m is set when memory m had a failing read
+   * - 31:16
+     - ``CYCLES``
+     - ``clk`` cycles from the launch to the last engine's done, saturating
+       at 65,535
+
+``BIST_DIAG`` holds the diagnosis of one memory, fetched from the ``clk``
+side. Its diagnosis bits read 0 while ``VALID`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 149:0
+     - Diagnosis
+     - Fields in the next table. Cleared at a launch and by ``rst_n``.
+   * - 153:150
+     - Memory
+     - The ``MEMORY`` value that the diagnosis was fetched for
+   * - 154
+     - ``VALID``
+     - The fetch has completed
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +481,38 @@ diagnosis is fetched from the ``clk`` side after every Update-DR of
      - A failing read was recorded (the memory had more than ``SKIP``
        failing reads)
 
-Memory numbers: memory ``3p`` is the ingest buffer of partition p,
-``3p + 1`` its bank 0 and ``3p + 2`` its bank 1 (p = 0 to 3), 12 is
-``u_metric0`` and 13 is ``u_metric1``.
+.. list-table::
+   :header-rows: 1
+
+   * - Memory number
+     - Instance
+     - Words of 64 bits
+   * - 3p (p = 0 to 3)
+     - ``u_partP/u_ingest/u_ingest_ram``, the ingest buffer
+     - 128
+   * - 3p + 1
+     - ``u_partP/u_store/u_bank0``
+     - 256
+   * - 3p + 2
+     - ``u_partP/u_store/u_bank1``
+     - 256
+   * - 12
+     - ``u_pmi/u_metric0``
+     - 256
+   * - 13
+     - ``u_pmi/u_metric1``
+     - 256
+
+The diagnosis of the memory in ``MEMORY`` is fetched after every Update-DR
+of ``BIST_CTRL`` and whenever ``DONE`` rises, by a four-phase handshake.
+``VALID`` falls when a fetch is asked for and is set when it completes. A
+fetch turns the diagnosis chains of every engine once, which takes 454
+``clk`` cycles (0.53 us), so ``VALID`` is set within 40 ``tck`` cycles at
+50 MHz of the Update-DR. Fetches are served one at a time, and one asked
+for while another is under way, or during a run, waits for it. A launch
+that reaches the ``clk`` side during a fetch also waits for the fetch to
+end. A tester should check ``VALID`` in every diagnosis it reads and read
+again if it is 0.
 
 Memory BIST
 -----------
@@ -374,18 +520,252 @@ Memory BIST
 All 14 memories are tested at once with March C-, first with the solid
 background and then with the checkerboard background. The elements are
 numbered 0 to 5: ⇕(w0), ⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0),
-⇕(r0), where the elements marked ⇕ run in ascending address order. Each operation takes one ``clk`` cycle, so a 256-word memory takes
-2 x 10 x 256 = 5,120 cycles. The solid background writes all zeros as "0"
-and all ones as "1". The checkerboard writes 0x5555_5555_5555_5555 as "0" at
-even addresses and 0xAAAA_AAAA_AAAA_AAAA at odd addresses, and the
-complement as "1". The recorded failing read is the (``SKIP`` + 1)th
-failing read of that memory, in the order of the test.
+⇕(r0), where the elements marked ⇕ run in ascending address order. Each
+operation takes one ``clk`` cycle, so a 256-word memory takes
+2 x 10 x 256 = 5,120 cycles and a 128-word memory half of that. The solid
+background writes all zeros as "0" and all ones as "1". The checkerboard
+writes 0x5555_5555_5555_5555 as "0" at even addresses and
+0xAAAA_AAAA_AAAA_AAAA at odd addresses, and the complement as "1".
+
+Each engine counts the failing reads of its memory and ORs their
+differences into the failing-bit vector. It records the address, element,
+background and difference of one failing read only, the (``SKIP`` + 1)th
+in the order of the test. A run with ``SKIP`` 0 therefore records the first
+failing read, and a tester that wants the others runs BIST again with
+``SKIP`` 1, 2 and so on, up to the count minus one. The count, the vector,
+the fail flags and ``CYCLES`` are the same in every run. For example,
+memory 7 of the bench's ``bist`` run has bit 60 of address 37 stuck at 1
+and bit 3 of address 200 stuck at 0, which give 10 failing reads. With
+``SKIP`` 0 it records address 37 in element 1, with ``SKIP`` 1 address 200
+in element 2, and with ``SKIP`` 9 address 37 in element 5 with the
+checkerboard, the last failing read.
 
 A launch stops every tracker: the ingest buffers are emptied, ``ingestN_ready``
 and ``report_valid`` stay low until every engine is done, and afterwards
 every subband counts as unwritten, the PMI search's beam history and slot
 counts are cleared, and normal operation resumes. The memories then hold
 test patterns, which are never read as data.
+
+Run time
+~~~~~~~~
+
+The bench's ``bist`` run measures 5,135 ``clk`` cycles from the launch to
+the last engine's done (``FIGURE bist_cycles 5135``, run signoff-4), which
+is 6.04 us at 850 MHz. ``CYCLES`` reads the same on the final netlists, and
+it does not depend on the faults or on ``SKIP``. Of the 5,135 cycles,
+5,120 are the March C- operations of the 256-word memories. The other 15
+shift ``SKIP`` to the engines (8), start them (3), drain the read pipeline
+(2) and return their done flags (2). ``DONE`` follows when one turn of the
+diagnosis chains has collected the fail flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - ``clk`` cycles
+     - Time at 850 MHz
+   * - Update-DR of ``RUN`` = 1 to the launch (synchronizer)
+     - 2 to 3
+     - 3.5 ns at most
+   * - Wait for a diagnosis fetch under way, if any
+     - up to 455
+     - 0.54 us at most
+   * - Launch to the last engine's done (``CYCLES``)
+     - 5,135
+     - 6.04 us
+   * - Last engine's done to ``DONE``
+     - 454
+     - 0.53 us
+   * - Launch to ``DONE``
+     - 5,589
+     - 6.58 us
+
+The TAP sees ``DONE`` two ``tck`` cycles after it rises. A tester that
+writes ``RUN`` = 0 and then ``RUN`` = 1 straight away, as below, meets the
+fetch that the first write started, which delays the launch by up to 0.54
+us. Waiting 40 ``tck`` cycles between the two writes avoids that.
+
+Running BIST from a tester
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+BIST needs ``clk`` running, ``rst_n`` released, and ``test_mode`` and
+``scan_en`` low. Neither ``aclk`` nor the AXI slave takes part. Every TAP
+operation starts and ends in Run-Test/Idle, and ``tms`` follows a fixed
+pattern in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - ``tms`` in order
+     - ``tck`` cycles
+   * - TAP reset
+     - 1 1 1 1 1, then 0 (or ``trst_n`` low for two cycles, then 0)
+     - 6
+   * - IR scan
+     - 1 1 0 0, then 0 0 0 1 while the code shifts, then 1 0
+     - 10
+   * - DR scan of n bits
+     - 1 0 0, then n - 1 zeros and a 1 while the bits shift, then 1 0
+     - n + 5
+   * - Wait
+     - 0 in every cycle
+     - as given
+
+A full run, with the ``tck`` cycles of each step at 50 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - TAP operations
+     - ``tck`` cycles
+   * - Reset
+     - TAP reset. ``tms`` alone leaves ``BIST_CTRL`` as it was, which the
+       launch's first write takes care of.
+     - 6
+   * - Launch
+     - IR scan of ``BIST_CTRL``. ``BIST_CTRL`` with ``RUN`` 0 and the
+       chosen ``SKIP``, then with ``RUN`` 1 and the same ``SKIP``.
+     - 10 + 18 + 18 = 46
+   * - Poll
+     - IR scan of ``BIST_STATUS``, then a wait of 20 and a ``BIST_STATUS``
+       scan until ``DONE`` reads 1, about 6.6 us after the launch
+     - 10, then 57 per poll
+   * - Status
+     - The scan that reads ``DONE`` at 1 also gives ``FAIL``, the memory
+       fail flags and ``CYCLES``.
+     - 0
+   * - Diagnosis of one memory
+     - IR scan of ``BIST_CTRL``. ``BIST_CTRL`` with ``RUN`` 1, the memory
+       in ``MEMORY`` and the same ``SKIP``. A wait of 40. IR scan of
+       ``BIST_DIAG`` and a ``BIST_DIAG`` scan, checking ``VALID`` and the
+       memory number.
+     - 10 + 18 + 40 + 10 + 160 = 238
+   * - Diagnosis of every memory
+     - The step above for memories 0 to 13
+     - 14 x 238 = 3,332
+   * - Next failing read
+     - Launch again with ``SKIP`` one higher, poll, and read the failing
+       memories
+     - as above
+
+At 50 MHz a run with ``SKIP`` 0 and the diagnosis of all 14 memories take
+about 3,800 ``tck`` cycles, or 76 us. Keeping ``RUN`` at 1 in the
+diagnosis writes matters, because a 0 there followed by a 1 would launch
+BIST again.
+
+Worked example
+~~~~~~~~~~~~~~
+
+We take memory 12 (``u_pmi/u_metric0``) with bit 62 of address 255 stuck
+at 0, one of the five faults of the bench's ``bist`` run, and follow the
+steps above with ``SKIP`` 0. The block lists every scan from the launch to
+the end of the diagnosis read. Each heading gives the ``tck`` cycles of
+waiting in Run-Test/Idle before the scan, the cycles of the scan itself,
+and how many times it was repeated. TDI and TDO are written in shift
+order, the first bit on the left, with spaces between fields. Where a scan
+has no TDI line, ``tdi`` is held at 0.
+
+.. code-block:: text
+
+   IR scan, BIST_CTRL                                  0 + 10 tck
+      TDI  0001
+      TDO  1010
+   BIST_CTRL with RUN 0, MEMORY 0, SKIP 0              0 + 18 tck
+      TDI  0 0000 00000000
+      TDO  0 0000 00000000
+   BIST_CTRL with RUN 1, MEMORY 0, SKIP 0 (launch)     0 + 18 tck
+      TDI  1 0000 00000000
+      TDO  0 0000 00000000
+   IR scan, BIST_STATUS                                0 + 10 tck
+      TDI  1001
+      TDO  1010
+   BIST_STATUS, not done                              20 + 37 tck, 6 times
+      TDO  0 0 00000000000000 0000000000000000
+   BIST_STATUS, done                                  20 + 37 tck
+      TDO  1 1 00000000000010 1111000000101000
+   IR scan, BIST_CTRL                                  0 + 10 tck
+      TDI  0001
+      TDO  1010
+   BIST_CTRL with RUN 1, MEMORY 12, SKIP 0             0 + 18 tck
+      TDI  1 0011 00000000
+      TDO  1 0000 00000000
+   IR scan, BIST_DIAG                                 40 + 10 tck
+      TDI  0101
+      TDO  1010
+   BIST_DIAG                                           0 + 160 tck
+      TDO  1 00100000
+           0000000000000000000000000000000000000000000000000000000000000010
+           11111111 010 0
+           0000000000000000000000000000000000000000000000000000000000000010
+           1 0011 1
+
+The seventh poll reads ``BIST_STATUS`` = 0x140F_4003: ``DONE`` and
+``FAIL`` set, memory 12's flag alone (bit 14), and ``CYCLES`` 0x140F, which
+is 5,135. The write that selects memory 12 shifts out the launch value of
+``BIST_CTRL``. The diagnosis decodes as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - TDO in shift order
+     - Value
+   * - 0
+     - Fail flag
+     - 1
+     - Failed
+   * - 8:1
+     - Failing reads
+     - 00100000
+     - 4
+   * - 72:9
+     - Failing-bit vector
+     - 1 in place 62 of 64
+     - Bit 62
+   * - 80:73
+     - Address
+     - 11111111
+     - 255
+   * - 83:81
+     - March element
+     - 010
+     - 2, ⇑(r1, w0)
+   * - 84
+     - Background
+     - 0
+     - Solid
+   * - 148:85
+     - Expected XOR read
+     - 1 in place 62 of 64
+     - Bit 62 read 0 where 1 was written
+   * - 149
+     - Recorded
+     - 1
+     - A failing read was recorded
+   * - 153:150
+     - Memory
+     - 0011
+     - 12
+   * - 154
+     - ``VALID``
+     - 1
+     - Fetch complete
+
+The diagnosis bits 149:0 are 0x28_0000_0000_0000_0005_FE80_0000_0000_0000_0009,
+the word that the model gives for memory 12 in the ``bist`` case. A bit
+stuck at 0 fails on every read of "1". At the odd address 255 the
+checkerboard's "1" is 0x5555_5555_5555_5555, which has bit 62 set, so the
+reads of "1" fail in both backgrounds, in elements 2 and 4 each time. That
+makes four failing reads, and the first of them is element 2 reaching the
+last address with the solid background.
+
+``scripts/gate_bist_sim.py`` checks this block against the gate-level run
+with this fault on the final netlists. The testbench prints every scan's
+``tdi`` and ``tdo`` as seen at the pins, and the script compares them, the
+cycle counts and the repeats with the block, scan by scan.
 
 Scan ports (west edge)
 ----------------------

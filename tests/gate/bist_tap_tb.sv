@@ -124,13 +124,16 @@ module bist_tap_tb;
     // expected faults
     // +expectK=MEM,ADDR,BIT,VALUE (K = 0 to 7) names a stuck bit that the run
     // must find. It is read apart from the models' +memfaultK, so that a fault
-    // can be expected without being injected.
+    // can be expected without being injected. +case=DIR replaces them with
+    // runs at SKIP 0, 1 and 9 checked against DIR's status.hex and
+    // diag_skipN.hex.
     int          errors = 0;
     bit          faulty [MEMORIES];
     int          fault_address [MEMORIES];
     int          fault_bit [MEMORIES];
     int          fault_value [MEMORIES];
     int          diag_memory = 7;
+    string       case_dir = "";
 
     task automatic fail(string message);
         errors++;
@@ -158,6 +161,7 @@ module bist_tap_tb;
             fault_value[memory] = value;
         end
         void'($value$plusargs("diag_memory=%d", diag_memory));
+        void'($value$plusargs("case=%s", case_dir));
     endtask
 
     function automatic int depth(int memory);
@@ -192,60 +196,200 @@ module bist_tap_tb;
         return diag;
     endfunction
 
+    // TAP scan trace
+    // Each scan from Run-Test/Idle back to Run-Test/Idle is printed with the
+    // idle cycles before it, its length and the tdi and tdo bits of its shift
+    // states in shift order, as seen at the pins on the rising tck edge.
+    bit    trace_on = 1'b0;
+    bit    in_scan = 1'b0;
+    string scan_label = "";
+    string trace_label;
+    string trace_tdi;
+    string trace_tdo;
+    int    trace_idle = 0;
+    int    trace_tck;
+
+    function automatic string bit_text(logic value);
+        return value === 1'b1 ? "1" : value === 1'b0 ? "0" : "x";
+    endfunction
+
+    always @(posedge tck) begin
+        string state;
+        state = u_tap.state.name();
+        if (!trace_on || !trst_n) begin
+            in_scan = 1'b0;
+            trace_idle = 0;
+        end
+        else if (!in_scan && state == "RUN_TEST_IDLE") begin
+            if (!tms) begin
+                trace_idle++;
+            end
+            else begin
+                in_scan = 1'b1;
+                trace_label = scan_label;
+                trace_tck = 0;
+                trace_tdi = "";
+                trace_tdo = "";
+            end
+        end
+        if (in_scan) begin
+            trace_tck++;
+            if (state == "SHIFT_DR" || state == "SHIFT_IR") begin
+                trace_tdi = {trace_tdi, bit_text(tdi)};
+                trace_tdo = {trace_tdo, bit_text(tdo)};
+            end
+            if ((state == "UPDATE_DR" || state == "UPDATE_IR") && !tms) begin
+                $display("TAP scan %s: idle %0d, %0d tck, tdi %s, tdo %s", trace_label, trace_idle, trace_tck, trace_tdi, trace_tdo);
+                in_scan = 1'b0;
+                trace_idle = 0;
+            end
+        end
+    end
+
+    // The scan tasks return on the scan's last rising edge, which may come
+    // before the trace has printed it.
+    task automatic trace_wait();
+        wait (!in_scan);
+    endtask
+
     // TAP access
-    task automatic tap_ir(logic [3:0] code);
+    task automatic tap_ir(logic [3:0] code, string name);
         logic [3:0] captured;
+        scan_label = {"IR ", name};
         u_tap.scan_ir(code, captured);
+        trace_wait();
         if (captured !== 4'b0101) fail($sformatf("instruction register captured %b, expected 0101", captured));
     endtask
 
-    task automatic tap_bist_ctrl(bit run, int memory);
+    task automatic tap_bist_ctrl(bit run, int memory, int skip);
         logic [255:0] data_out;
-        if (u_tap.instruction != IR_BIST_CTRL) tap_ir(IR_BIST_CTRL);
-        u_tap.scan_dr(13, 256'({8'd0, 4'(memory), run}), data_out);
+        if (u_tap.instruction != IR_BIST_CTRL) tap_ir(IR_BIST_CTRL, "BIST_CTRL");
+        scan_label = $sformatf("BIST_CTRL RUN %0d MEMORY %0d SKIP %0d", run, memory, skip);
+        u_tap.scan_dr(13, 256'({8'(skip), 4'(memory), run}), data_out);
+        trace_wait();
     endtask
 
     task automatic tap_status(output logic [31:0] status);
         logic [255:0] data_out;
-        if (u_tap.instruction != IR_BIST_STATUS) tap_ir(IR_BIST_STATUS);
+        if (u_tap.instruction != IR_BIST_STATUS) tap_ir(IR_BIST_STATUS, "BIST_STATUS");
+        scan_label = "BIST_STATUS";
         u_tap.scan_dr(32, '0, data_out);
+        trace_wait();
         status = data_out[31:0];
     endtask
 
     task automatic tap_diag(output logic [154:0] diag);
         logic [255:0] data_out;
-        if (u_tap.instruction != IR_BIST_DIAG) tap_ir(IR_BIST_DIAG);
+        if (u_tap.instruction != IR_BIST_DIAG) tap_ir(IR_BIST_DIAG, "BIST_DIAG");
+        scan_label = "BIST_DIAG";
         u_tap.scan_dr(155, '0, data_out);
+        trace_wait();
         diag = data_out[154:0];
     endtask
 
+    // launch and poll
+    // The IR scan comes ahead of the first wait, so that every poll is the
+    // same 20 idle cycles and status scan.
+    task automatic launch_and_poll(int skip, output logic [31:0] status);
+        int polls;
+        tap_bist_ctrl(1'b0, 0, skip);
+        tap_bist_ctrl(1'b1, 0, skip);
+        if (u_tap.instruction != IR_BIST_STATUS) tap_ir(IR_BIST_STATUS, "BIST_STATUS");
+        polls = 0;
+        do begin
+            u_tap.idle(20);
+            tap_status(status);
+            polls++;
+        end while (status[0] !== 1'b1 && polls < POLLS);
+        $display("BIST_STATUS 0x%08h after %0d polls, skip %0d: done %b, fail %b, memories %014b, cycles %0d",
+                 status, polls, skip, status[0], status[1], status[15:2], status[31:16]);
+        if (status[0] !== 1'b1) begin
+            fail($sformatf("BIST not done after %0d status reads", polls));
+        end
+        else begin
+            $display("BIST cycles %0d", status[31:16]);
+            if (status[31:16] < 16'd5120 || status[31:16] === 16'hffff) fail($sformatf("BIST cycles %0d, expected at least the 5,120 operations of March C- and no saturation", status[31:16]));
+        end
+    endtask
+
     // diagnosis of one memory
-    task automatic check_diag(int memory);
+    task automatic read_diag(int memory, int skip, logic [149:0] expected);
         logic [154:0] diag;
-        logic [149:0] expected;
-        tap_bist_ctrl(1'b1, memory);
+        tap_bist_ctrl(1'b1, memory, skip);
         u_tap.idle(40);
         tap_diag(diag);
-        expected = expected_diag(memory);
         $display("BIST_DIAG memory %0d: valid %b, fail %b, reads %0d, bits 0x%016h, address %0d, element %0d, background %0d, recorded %b",
                  diag[153:150], diag[154], diag[0], diag[8:1], diag[72:9], diag[80:73], diag[83:81], diag[84], diag[149]);
+        $display("BIST_DIAG word memory %0d skip %0d: %038h", diag[153:150], skip, diag[149:0]);
         if (diag[154] !== 1'b1) fail($sformatf("BIST_DIAG of memory %0d not valid 40 tck cycles after the BIST_CTRL update", memory));
         if (diag[153:150] !== 4'(memory)) fail($sformatf("BIST_DIAG shows memory %0d, selected %0d", diag[153:150], memory));
-        if (diag[149:0] !== expected) fail($sformatf("BIST_DIAG of memory %0d is 0x%038h, expected 0x%038h", memory, diag[149:0], expected));
+        if ($isunknown(expected)) fail($sformatf("no expected diagnosis of memory %0d with SKIP %0d", memory, skip));
+        else if (diag[149:0] !== expected) fail($sformatf("BIST_DIAG of memory %0d with SKIP %0d is 0x%038h, expected 0x%038h", memory, skip, diag[149:0], expected));
+    endtask
+
+    // one run with SKIP 0 against the stuck bits of +expectK
+    task automatic run_expected();
+        logic [31:0] status;
+        logic [13:0] expected_flags;
+        int          faults;
+        expected_flags = '0;
+        for (int m = 0; m < MEMORIES; m++) expected_flags[m] = faulty[m];
+        faults = $countones(expected_flags);
+        launch_and_poll(0, status);
+        if (status[0] !== 1'b1) return;
+        if (status[1] !== (faults != 0)) fail($sformatf("FAIL is %b with %0d faults expected", status[1], faults));
+        for (int m = 0; m < MEMORIES; m++) begin
+            if (status[2 + m] !== expected_flags[m]) fail($sformatf("memory %0d fail flag %b, expected %b", m, status[2 + m], expected_flags[m]));
+        end
+        if (faults == 0) begin
+            read_diag(diag_memory, 0, '0);
+        end
+        else begin
+            for (int m = 0; m < MEMORIES; m++) begin
+                if (faulty[m]) read_diag(m, 0, expected_diag(m));
+            end
+        end
+        $display("BIST through the TAP: %0d faults expected, %0d found", faults, $countones(status[15:2]));
+    endtask
+
+    // runs with SKIP 0, 1 and 9 against a case directory's diagnoses
+    // As in the RTL bench, the SKIP 9 run reads the failing memories only.
+    task automatic run_case();
+        logic [31:0]  status;
+        logic [31:0]  expected_status [1];
+        logic [149:0] expected [MEMORIES];
+        int           skips [3] = '{0, 1, 9};
+        int           handle;
+        foreach (skips[pass]) begin
+            handle = $fopen($sformatf("%s/diag_skip%0d.hex", case_dir, skips[pass]), "r");
+            if (handle == 0) $fatal(1, "no diag_skip%0d.hex in %s", skips[pass], case_dir);
+            $fclose(handle);
+        end
+        handle = $fopen({case_dir, "/status.hex"}, "r");
+        if (handle == 0) $fatal(1, "no status.hex in %s", case_dir);
+        $fclose(handle);
+        expected_status[0] = 'x;
+        $readmemh({case_dir, "/status.hex"}, expected_status);
+        if ($isunknown(expected_status[0][15:0])) $fatal(1, "%s/status.hex holds no status", case_dir);
+
+        foreach (skips[pass]) begin
+            for (int m = 0; m < MEMORIES; m++) expected[m] = 'x;
+            $readmemh($sformatf("%s/diag_skip%0d.hex", case_dir, skips[pass]), expected);
+            launch_and_poll(skips[pass], status);
+            if (status[0] !== 1'b1) return;
+            if (status[15:0] !== expected_status[0][15:0]) fail($sformatf("BIST_STATUS 0x%08h with SKIP %0d, expected bits 15:0 0x%04h", status, skips[pass], expected_status[0][15:0]));
+            for (int m = 0; m < MEMORIES; m++) begin
+                if (skips[pass] == 9 && expected_status[0][2 + m] !== 1'b1) continue;
+                read_diag(m, skips[pass], expected[m]);
+            end
+        end
     endtask
 
     // run
     initial begin
         logic [255:0] data_out;
-        logic [31:0]  status;
-        logic [13:0]  expected_flags;
-        int           polls;
-        int           faults;
 
         read_expectations();
-        expected_flags = '0;
-        for (int m = 0; m < MEMORIES; m++) expected_flags[m] = faulty[m];
-        faults = $countones(expected_flags);
 
         // resets
         #100.0;
@@ -260,46 +404,19 @@ module bist_tap_tb;
         u_tap.scan_dr(32, '0, data_out);
         $display("IDCODE 0x%08h after trst_n", data_out[31:0]);
         if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after trst_n 0x%08h, expected 0x%08h", data_out[31:0], IDCODE_VALUE));
-        tap_ir(IR_IDCODE);
+        tap_ir(IR_IDCODE, "IDCODE");
         u_tap.scan_dr(32, '0, data_out);
         $display("IDCODE 0x%08h by instruction", data_out[31:0]);
         if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE by instruction 0x%08h, expected 0x%08h", data_out[31:0], IDCODE_VALUE));
 
-        // launch and wait for DONE
-        tap_bist_ctrl(1'b0, 0);
-        tap_bist_ctrl(1'b1, 0);
-        polls = 0;
-        do begin
-            u_tap.idle(20);
-            tap_status(status);
-            polls++;
-        end while (status[0] !== 1'b1 && polls < POLLS);
-        $display("BIST_STATUS 0x%08h after %0d polls: done %b, fail %b, memories %014b, cycles %0d",
-                 status, polls, status[0], status[1], status[15:2], status[31:16]);
-
-        if (status[0] !== 1'b1) begin
-            fail($sformatf("BIST not done after %0d status reads", polls));
-        end
-        else begin
-            $display("BIST cycles %0d", status[31:16]);
-            if (status[1] !== (faults != 0)) fail($sformatf("FAIL is %b with %0d faults expected", status[1], faults));
-            for (int m = 0; m < MEMORIES; m++) begin
-                if (status[2 + m] !== expected_flags[m]) fail($sformatf("memory %0d fail flag %b, expected %b", m, status[2 + m], expected_flags[m]));
-            end
-            if (status[31:16] < 16'd5120 || status[31:16] === 16'hffff) fail($sformatf("BIST cycles %0d, expected at least the 5,120 operations of March C- and no saturation", status[31:16]));
-            if (faults == 0) begin
-                check_diag(diag_memory);
-            end
-            else begin
-                for (int m = 0; m < MEMORIES; m++) begin
-                    if (faulty[m]) check_diag(m);
-                end
-            end
-        end
+        // BIST, every scan traced
+        trace_on = 1'b1;
+        if (case_dir != "") run_case();
+        else run_expected();
 
         if (u_tap.errors != 0) fail($sformatf("%0d TAP protocol errors", u_tap.errors));
         if (errors == 0) begin
-            $display("BIST through the TAP: PASS (%0d faults expected, %0d found)", faults, $countones(status[15:2]));
+            $display("BIST through the TAP: PASS");
             $finish;
         end
         else begin
