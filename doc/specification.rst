@@ -13,7 +13,8 @@ IEEE 1149.1 TAP.
 
 What is seen at the ports and registers is in the interface description.
 This page gives the structure and the exact arithmetic, which the reference
-model (``model/csi_model.py``) follows bit for bit.
+model (``model/csi_model.py``) follows bit for bit, and the floorplan and
+clock distribution as built.
 
 Levels
 ------
@@ -405,6 +406,157 @@ four-phase synchronized handshake qualifies it. Every such path gets
 
 Clock gates are ICG cells behind ``csi_clock_gate``, with their test enable
 on ``scan_en``. In test mode the synchronized resets follow their ports.
+
+Floorplan
+---------
+
+This section and the next describe the layout as built. Their figures come
+from run signoff-4, which signed off the partition of run eco-p1 and left
+the top of run route-t5 open on two items. Since then the flow has gained two placement
+settings that this layout predates: the fences of the top's west column and
+PMI centre, now on by default (``FENCES`` in the Makefile), and a 2 um
+placement keep-out around each memory (``flow/floorplan.tcl``). No layout
+with them has been through sign-off yet.
+
+The partition's die is 183.384 x 140.4 um, with a core of 181.2 x 138.2 um.
+The flow sizes the core for the synthesized cell area grown by 20% (for
+scan, the clock tree and repair) at 53% utilization, with an aspect ratio of
+about 1.31, and the routed partition fills 52.8% of it. The ingest buffer
+stands in the north-west corner under the ingest pins, and the two subspace
+banks in the south corners. Each memory is turned so that its pins face the
+logic. The ingest stream's pins are on the north edge. On the south edge
+``clk`` is at the middle, the result stream east of it, and the other ports
+west of it, clear of the banks. Signal pins are on M5 and the supply pins
+are the M6 straps.
+
+The top's die is a strip of 857.952 x 176.85 um. The partitions stand in a
+row at 25.11 um from the south edge, on a 0.432 um grid so that their pins
+land on the top's tracks in both orientations. ``u_part2`` and ``u_part3``
+are mirrored, so that the result pins of all four face the centre.
+
+.. list-table:: Regions of the top, west to east (run signoff-4)
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Contents
+   * - West column
+     - 0 to 19.44
+     - ``u_axi_regs``, ``u_tap``, ``u_bist_ctrl``, ``u_aclk_reset``
+   * - ``u_part0``, ``u_part1``
+     - 19.44 to 202.82, 214.70 to 398.09
+     - partitions in R0, with an 11.88 um plain channel between them
+   * - Centre
+     - 398.09 to 478.22
+     - ``u_pmi``, ``u_metric_bist``, ``u_report_slice``, ``u_clk_reset``,
+       and ``u_metric0`` above ``u_metric1`` at the east side, pins facing
+       west
+   * - ``u_part2``, ``u_part3``
+     - 478.22 to 661.61, 673.49 to 856.87
+     - partitions mirrored (MY), with an 11.88 um plain channel
+
+A 24 um band along the south edge carries the partitions' result,
+configuration, scan and BIST wires to the centre and the west column, and a
+10 um band along the north edge carries each ingest stream to its partition
+and holds the ingest register slices. The ``clk``, ``rst_n`` and report ports
+are at the middle of the south edge, the ingest ports on the north edge at
+the end of their partition nearest the centre, and all other ports on the
+west edge. The sizes of the channels, bands and centre are derived in
+"Sizes and floorplan", which also gives how they grew from the first plan.
+
+With ``FENCES`` = 1 the flow fences the west column and the centre as two
+exclusive regions of one rectangle each, with the members listed in the
+table (the centre also takes the metric memories). Their edges lie on the
+site and row grid, and each keeps 2 um clear along the die edge for the port
+buffers and the ``scan_out`` gates. The keep-out around each memory is a hard
+placement blockage 2 um wide at both levels, so that the floorplan check's
+1 um keep-out already holds after global placement.
+
+Partitions route signals on M2 to M6 and the top on M2 to M7, with clock
+nets on M4 and above. The partition has M1 and M2 rails under M5 and M6
+straps at a 5.4 um pitch. The top adds M7 straps at a 5.4 um pitch for each
+rail over everything, and under the bumps a mesh of 2 um M8 and M9 straps at
+a 5 um pitch for each rail. M8 and M9 carry power only. The bumps stand on a
+50 um pitch for each rail.
+
+Clock distribution
+------------------
+
+``clk`` enters the top at the middle of its south edge, and ``aclk`` and
+``tck`` at its west edge. Every tree is built by the tree builder of the
+flow, with sink clustering and BUFx4 to BUFx12 buffers in the clock Vt, and
+each memory clock pin gets a buffer of its own beside the nearest leaf
+buffer.
+
+In the partition the tree starts at the ``clk`` pin. Its flops sit 222.3 to
+274.1 ps after the pin in late arrival at SS (run eco-p1). The partition's
+Liberty views carry this tree as the ``clk`` pin's minimum and maximum clock
+tree paths, and its clock latency files give the flops' latency at each
+corner.
+
+The first plan drew the top's ``clk`` as a trunk placed by hand along the
+south band, which holds the ``clk`` port and the partitions' ``clk`` pins.
+That trunk was not built. The top's tree is the tree builder's, followed by
+two corrections on measured arrivals:
+
+1. The registers above each partition get a ``clk`` net and root buffer of
+   their own (``flow/clock_split.tcl``). The tree builder then balances each
+   clock alone, sees each partition as one pin with the view's insertion
+   delay, and keeps its buffers at most 60 um apart.
+2. A balancing stage between the tree and global routing
+   (``flow/csi_tracker_clock_balance.tcl``) measures the arrivals on global
+   routes and adds chains of the tree's buffer types: BUFx12 ahead of the
+   partitions' ``clk`` pins, one chain at the ``aclk`` root, and BUFx4 ahead
+   of each early leaf group, all aimed at the partitions' mean flop latency.
+   Since the chains use the same cells as the tree, the corners track, which
+   is what finding DR-10 of the design review asked for.
+3. The ECO stage corrects the tree on the routed database with extracted
+   parasitics (``flow/csi_tracker_eco.tcl``). It fits all ``clk`` and
+   ``aclk`` flops into one window of 95 ps in late arrival at SS, which ends
+   at the latest top flop because nothing there can make a top flop earlier.
+   Each partition pin loses or gains BUFx12 chain buffers until the
+   partition's earliest flop, read from its SS latency file, starts the
+   window, and each top group whose earliest flop is early gets a BUFx4
+   chain.
+
+The tree builder alone left the top's ``clk`` flops 450 to 645 ps from the
+port at SS, the partitions' flops 511 to 660 ps, and ``aclk`` 300 to 450 ps
+ahead of ``clk`` (run signoff-2). The balancing stage works on estimates,
+which were off by up to 38 ps at a partition pin once routed (run
+signoff-3), so the correction on the routed database is needed whichever
+tree it starts from. In run route-t5 it found the routed partition pins at
+472.3, 470.2, 439.2 and 454.9 ps, took one chain buffer from ``u_part0`` and
+``u_part1``, added one to ``u_part2``, and gave 29 early top groups a chain.
+
+The result meets the specification's 100 ps of ``clk`` skew across the
+hierarchy. Flat timing reads both levels' netlists and extracted parasitics
+and measures the midway latency of each ``clk`` flop. The lockup latches on
+``clk`` open at the falling edge, exist to absorb a half cycle of skew
+between branches, and are listed apart.
+
+.. list-table:: Clock figures of run signoff-4
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``clk`` skew over 47,880 partition and 7,314 top flops, flat timing,
+       in every mode
+     - 90.9 ps (627.2 to 718.1 ps)
+     - 81.2 ps
+   * - The 72 lockup latches on ``clk``, at their falling edge, not judged
+     - 704.2 to 810.3 ps
+     - -
+   * - Partition alone, skew and mean latency from its ``clk`` pin
+     - 60.6 ps, 268 ps
+     - -
+   * - Top alone, skew and mean latency over its own registers, lockup
+       latches included
+     - 183.1 ps, 652 ps
+     - -
+
+``tck`` is asynchronous to the other two clocks and is not balanced with
+them.
 
 Unit interfaces
 ---------------
