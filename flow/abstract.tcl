@@ -57,14 +57,59 @@ if {$::env(ABSTRACT_SOURCE) in {route final}} {
     estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib
+set lib_file $out_dir/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $lib_file
 
-# Clock latency of the flops from the clk pin at this corner, late and early,
+# Outputs that test_mode = 0 holds constant (the scan_out gates) keep their
+# clock arcs only while test_mode is high. The model has no logic function, so
+# without the condition the top's func and bist modes time the lockup latch at
+# the end of each segment into the next scan cell, a path that the partition
+# itself does not have (run signoff-4: -2.8 ps on u_part0/scan_out[7]).
+set condition test_mode
+set gated {}
+if {[llength [get_ports -quiet $condition]]} {
+    set_case_analysis 0 [get_ports $condition]
+    foreach port [all_outputs] {
+        if {[sta::pin_sim_logic_value [sta::find_pin [get_full_name $port]]] in {0 1}} {
+            lappend gated [get_full_name $port]
+        }
+    }
+    unset_case_analysis [get_ports $condition]
+}
+set file [open $lib_file]
+set lines [split [read $file] \n]
+close $file
+set pin ""
+set conditioned 0
+set text {}
+foreach line $lines {
+    lappend text $line
+    if {[regexp {^(\s*)direction : input;} $line -> indent]} {
+        # The kit's slew limit holds at the block's inputs too. Without it the
+        # top's long nets reached 0.74 ns at partition pins unseen by repair
+        # and sign-off (run signoff-4).
+        lappend text "${indent}max_transition : $kit_max_transition;"
+    } elseif {[regexp {^\s*pin\("(.+)"\)} $line -> name]} {
+        set pin $name
+    } elseif {$pin in $gated && [regexp {^(\s*)related_pin : "(.+)";} $line -> indent related] && $related ne $condition} {
+        lappend text "${indent}when : \"$condition\";" "${indent}sdf_cond : \"$condition == 1'b1\";"
+        incr conditioned
+    }
+}
+if {[llength $gated] && $conditioned < [llength $gated]} {
+    error "only $conditioned arcs conditioned on $condition for [llength $gated] gated outputs"
+}
+set file [open $lib_file w]
+puts -nonewline $file [join $text \n]
+close $file
+puts "view: [llength $gated] outputs held by $condition = 0, $conditioned arcs conditioned on it"
+
+# Clock latency of the clk flops from the clk pin at this corner, late and early,
 # which the top's clock correction balances against (flow/csi_tracker_eco.tcl).
 # Latches, memories and clock gates are left out.
 set late {}
 set early {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
     if {![regexp {^(SDF|DFF)} [[[$pin instance] cell] name]]} continue
     lappend late [get_property $pin arrival_max_rise]
     lappend early [get_property $pin arrival_min_rise]

@@ -26,6 +26,9 @@ proc kit_seq_lib {corner vt} {
     return $kit_lib_dir/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib
 }
 
+# Slew limit of every cell pin in ps (the libraries' default_max_transition)
+set kit_max_transition 320
+
 # The memories have one typical view, used at every corner
 set kit_macros {fakeram_256x64 fakeregfile_128x64}
 

@@ -351,6 +351,15 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - 0 (drc) at both, lvs clean
      - partition PASS; top open on slack and electrical (levels failed on its stale row)
+   * - views-1
+     - both
+     - timing of signoff-4's top with the old and new partition view
+     - top func: hop from u_part0/scan_out[7] -2.8 old, untimed new; shift unchanged
+     - -
+     - -
+     - -
+     - -
+     - scan_out arcs conditioned on test_mode; inputs carry 320 ps max_transition
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the
