@@ -559,6 +559,131 @@ and corner lists it. A new layout can move it.
      - ``u_ortho/q_im[5][15]_reg/CLK``
      - ``u_update/g_lane[0].u_lane.last_high_re[20]_reg/CLK``
 
+The top's timing view against flat timing
+-----------------------------------------
+
+The top's Liberty view times each partition through the partition's own
+view. To see how far that takes it from the partition's netlist, we wrote
+the top's view twice at SS and at FF with ``scripts/check_view.tcl`` and
+compared the two arc by arc with ``scripts/compare_views.py``. The
+hierarchical view reads the top's netlist, the partition's view and the
+top's parasitics, as ``flow/abstract.tcl`` does. The flat view reads the
+partition's netlist under each of ``u_part0`` to ``u_part3`` instead, with
+the partition's sign-off parasitics on each instance beside the top's. Both
+read ``constraints/csi_tracker.sdc`` with ``set_driving_cell`` turned off
+and every clock propagated, both read the constraints before the
+parasitics, and both are written by ``write_timing_model`` in a session of
+one corner. The hierarchical view equals the one that ``flow/abstract.tcl``
+writes from the top's database on every table value, before that script
+adds its conditions and slew limits.
+
+The inputs were the databases of run signoff-4: the top's routed netlist and
+sign-off parasitics, and the partition's final netlist and sign-off
+parasitics, with the partition's views written from its final database by
+``flow/abstract.tcl``. Both views have the same 899 arcs at each corner and
+the same table indices, so every value was compared. The table gives the
+largest difference of the hierarchical view from the flat one over all
+points of all tables, in ps. A negative figure means that the view gives
+less delay, or asks for less setup or hold, than the partition's netlist.
+
+.. list-table:: Hierarchical view against flat view, run signoff-4
+   :header-rows: 1
+
+   * - Arcs
+     - Count
+     - SS
+     - FF
+     - Largest at
+   * - Input setup
+     - 362
+     - -34.8
+     - -47.0
+     - ``test_mode`` against ``clk``
+   * - Input hold
+     - 360
+     - +10.4
+     - +7.5
+     - ``test_mode`` against ``clk``
+   * - Clock to output
+     - 104
+     - 0.0
+     - 0.0
+     - every output
+   * - Falling ``clk`` or ``aclk`` edge to ``scan_out``
+     - 33
+     - -6.2
+     - -4.3
+     - ``scan_out[5]`` from ``clk``
+   * - ``test_mode`` to ``scan_out``
+     - 32
+     - -69.7
+     - -48.6
+     - ``scan_out[31]`` (SS), ``scan_out[29]`` (FF)
+   * - Late clock insertion delay
+     - 4
+     - -289.7
+     - -188.2
+     - ``clk``
+   * - Early clock insertion delay
+     - 4
+     - -218.0
+     - 0.0
+     - ``clk``
+
+Output transitions agree to 0.01 ps, and every other arc of the ports that
+the top registers itself to 0.02 ps. The differences are on the
+``scan_out`` ports behind the partitions and on three inputs that reach
+into all four partitions over the top's long nets. Besides ``test_mode``,
+these are ``rst_n`` and ``scan_en``, whose setup differs by 17.8 ps and
+11.7 ps at SS. On the ``test_mode`` path that we traced, the difference
+comes from the slew at the partition's pin. The partition's view is written
+with an ideal transition at its inputs, and its tables depend on the output
+load alone. The top's ``test_mode`` net, though, reaches
+``u_part3/test_mode`` with up to 400 ps of slew at SS, and the partition's
+first cells are slower with that slew in flat timing. The
+falling-edge arcs to ``scan_out`` differ by up to 6.2 ps, which we have not
+traced further. On all these ports the view is optimistic in setup and
+delay and pessimistic in hold. ``test_mode`` and ``scan_en`` are held
+static in functional use, while ``rst_n`` is bounded by one ``clk`` period,
+so its 17.8 ps counts there.
+
+The clock insertion delay arcs of the hierarchical view leave out the
+partitions' own trees. At SS the view's late rise (408 ps) is even below
+its early rise (581 ps). The flat view gives 581 to 697 ps for the rising
+``clk`` edge at SS and 358 to 463 ps at FF, and those are the figures to
+balance the SoC's ``clk`` against, not the hierarchical view's.
+
+The top's view leaves out, as the partition's does, the slew at its own
+inputs. Its constraint tables are single values and its delay tables vary
+with the output load only, so the SoC's own input transitions add delay
+that the view doesn't show. Note also that the order of the session
+matters. Read with the parasitics before the constraints, the same files
+gave output arcs up to 35 ps longer at SS (``scan_out[7]``, and 17 ps for
+the registered outputs) in both views alike, so the differences between
+the two views stayed as in the table. On the one path that we traced
+(``s_axi_rresp[1]``), the whole change was in the stage that drives the
+port. We have not found which order the timer gets right, and
+``flow/abstract.tcl`` reads the constraints first. TT was not
+compared.
+
+Writing the flat view takes about 3.5 minutes and 4.3 GB at each corner,
+and the hierarchical one about 40 s. By default the script reads the files
+of ``build/handoff/``, so that after ``make handoff`` the top's view is
+checked with:
+
+.. code-block:: sh
+
+   VIEW_KIND=flat VIEW_CORNER=SS VIEW_OUT=build/checks/view/flat_SS.lib \
+       sta -no_init -exit scripts/check_view.tcl
+   python3 scripts/compare_views.py build/checks/view/flat_SS.lib \
+       build/handoff/csi_tracker/csi_tracker_SS.lib --ignore-conditions
+
+The comparer exits with 2 on a file that it can't parse or an arc type
+that one file lacks, and with 1 over the limits that ``--max-difference``
+(in ps) and ``--max-uncompared`` set. Arcs found in one file only, tables
+with unequal indices and arcs whose ``timing_sense`` differs are listed,
+never skipped.
+
 Open items
 ----------
 

@@ -65,16 +65,26 @@ write_timing_model -library_name ${design}_$view -cell_name $design $lib_file
 # without the condition the top's func and bist modes time the lockup latch at
 # the end of each segment into the next scan cell, a path that the partition
 # itself does not have (run signoff-4: -2.8 ps on u_part0/scan_out[7]).
+# Outputs that are constant either way (tied AXI response bits at the top)
+# have no arcs to condition.
 set condition test_mode
 set gated {}
 if {[llength [get_ports -quiet $condition]]} {
-    set_case_analysis 0 [get_ports $condition]
-    foreach port [all_outputs] {
-        if {[sta::pin_sim_logic_value [sta::find_pin [get_full_name $port]]] in {0 1}} {
-            lappend gated [get_full_name $port]
+    foreach value {0 1} {
+        set_case_analysis $value [get_ports $condition]
+        set constant($value) {}
+        foreach port [all_outputs] {
+            if {[sta::pin_sim_logic_value [sta::find_pin [get_full_name $port]]] in {0 1}} {
+                lappend constant($value) [get_full_name $port]
+            }
+        }
+        unset_case_analysis [get_ports $condition]
+    }
+    foreach port $constant(0) {
+        if {$port ni $constant(1)} {
+            lappend gated $port
         }
     }
-    unset_case_analysis [get_ports $condition]
 }
 set file [open $lib_file]
 set lines [split [read $file] \n]
