@@ -20,15 +20,14 @@ export UTILIZATION ?= 0.53
 export CELL_GROWTH ?= 1.20
 export ASPECT ?= 1.3125
 
-# Fences of the top's west column and PMI centre (run place-t2)
-export FENCES ?= 0
+# Fences of the top's west column and PMI centre. The 80 um centre holds
+# the PMI search at about 40% of its free area before repair, under the
+# placement density.
+export FENCES ?= 1
 
 # Placement and repair
-# The top's centre fence holds the PMI search at about 65% of its free area,
-# which is 0.83 with the placer's padding, so with fences the top is placed
-# at 0.90.
 PLACE_DENSITY_$(PARTITION) ?= 0.62
-PLACE_DENSITY_$(TOP) ?= $(if $(filter 1,$(FENCES)),0.90,0.62)
+PLACE_DENSITY_$(TOP) ?= 0.62
 # Repair stops at this utilization; the top's counts its partitions.
 MAX_UTILIZATION_$(PARTITION) ?= 70
 MAX_UTILIZATION_$(TOP) ?= 95
@@ -39,6 +38,13 @@ export MAX_FANOUT ?= 24
 # (limit 0.32, run signoff-2).
 REPAIR_SLEW_MARGIN_$(PARTITION) ?= 0
 REPAIR_SLEW_MARGIN_$(TOP) ?= 30
+# Repeater pitch in um for the top's band nets, 0 for none. With the 30%
+# margin alone, nets of 220 to 230 um to partition pins reached 0.34 ns at
+# their BUFx3 drivers and up to 0.74 ns at the pins once routed (run
+# signoff-4), since the estimates leave out the bands' coupling capacitance.
+# At 100 um the estimate is about 150 ps.
+REPAIR_MAX_WIRE_$(PARTITION) ?= 0
+REPAIR_MAX_WIRE_$(TOP) ?= 100
 
 # Clock tree and hold, in ps. The tree is built on the scan-stitched database
 # (CTS_INPUT_<level> = place would skip the chains).
@@ -105,7 +111,7 @@ block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block).lef $(forea
 block_clocks = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block)_SS_clock.txt)
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) BLOCKS="$(BLOCKS_$(1))" \
 	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOP_LAYER=$(MAX_ROUTING_LAYER_$(1)) \
-	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" CTS_BUFFER_DISTANCE="$(CTS_BUFFER_DISTANCE_$(1))" CTS_INPUT="$(CTS_INPUT_$(1))" REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN_$(1)) GROUTE_INPUT=$(GROUTE_INPUT_$(1))
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" CTS_BUFFER_DISTANCE="$(CTS_BUFFER_DISTANCE_$(1))" CTS_INPUT="$(CTS_INPUT_$(1))" REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN_$(1)) REPAIR_MAX_WIRE=$(REPAIR_MAX_WIRE_$(1)) GROUTE_INPUT=$(GROUTE_INPUT_$(1))
 
 # $(call stage,LEVEL,STAGE,INPUTS,OUTPUTS,SETTINGS,COMMAND)
 stage = $(level_env) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) flow/stage.sh $(2) build/$(1)/logs/$(2).log "$(3)" "$(4)" "$(5)" $(6)
@@ -175,7 +181,7 @@ build/%/gplace.odb: build/%/pdn.odb $$(call block_views,$$*) FORCE
 
 build/%/place.odb: build/%/gplace.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,place,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/place.tcl,$@,\
-		MAX_UTILIZATION SETUP_MARGIN MAX_FANOUT REPAIR_SLEW_MARGIN,openroad -exit -no_init flow/place.tcl)
+		MAX_UTILIZATION SETUP_MARGIN MAX_FANOUT REPAIR_SLEW_MARGIN REPAIR_MAX_WIRE,openroad -exit -no_init flow/place.tcl)
 
 # The partition's chain file comes first, since the top's segments are sized
 # to join the partition's own.
@@ -199,7 +205,7 @@ build/%/logs/scan_sim.log: build/%/scan_chains.txt $$(call block_chains,$$*) FOR
 		--chains $< --work build/$*/scan_sim --threads $(NUM_THREADS))
 
 build/%/reports/place.png: build/%/place.odb FORCE
-	$(call stage,$*,picture,$< flow/layout_picture.py,$@,,openroad -python -exit flow/layout_picture.py $< $@ 1600)
+	$(call stage,$*,picture,$< flow/layout_picture.py,$@,,openroad -python -exit flow/layout_picture.py $< $@ 1600 --no-clock-tree)
 
 build/$(TOP)/clock_split.odb: build/$(TOP)/scan.odb $(call block_views,$(TOP)) FORCE
 	$(call stage,$(TOP),clock_split,$< $(call sdc_files,$(TOP)) $(call block_views,$(TOP)) $(FLOW_COMMON) \
@@ -216,7 +222,7 @@ build/$(TOP)/clock_balance.odb: build/$(TOP)/cts.odb $(call block_views,$(TOP)) 
 
 build/%/groute.odb: build/%/$$(GROUTE_INPUT_$$*).odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,groute,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/groute.tcl,$@,\
-		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS MAX_UTILIZATION GROUTE_REPAIR GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN REPAIR_SLEW_MARGIN GROUTE_INPUT,\
+		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS MAX_UTILIZATION GROUTE_REPAIR GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN REPAIR_SLEW_MARGIN REPAIR_MAX_WIRE GROUTE_INPUT,\
 		openroad -exit -no_init flow/groute.tcl)
 
 # The top's detailed route only measures its routed clock for the ECO stage,
@@ -388,6 +394,15 @@ handoff: build/$(PARTITION)/final.gds build/$(TOP)/final.gds $(call block_views,
 	done
 	cp constraints/$(TOP)_common.sdc constraints/$(TOP)_crossings.sdc $(HANDOFF)/$(TOP)/
 	cp constraints/$(PARTITION)_common.sdc $(HANDOFF)/$(PARTITION)/
+	mkdir -p build/checks/view
+	for corner in SS FF; do \
+		VIEW_KIND=flat VIEW_CORNER=$$corner VIEW_OUT=build/checks/view/flat_$$corner.lib NUM_THREADS=$(NUM_THREADS) \
+			sta -no_init -exit scripts/check_view.tcl > build/checks/view/flat_$$corner.log 2>&1 || exit 1; \
+		python3 scripts/compare_views.py build/checks/view/flat_$$corner.lib $(HANDOFF)/$(TOP)/$(TOP)_$$corner.lib \
+			--ignore-conditions --max-uncompared 0 --max-difference 75 \
+			--report-only max_clock_tree_path --report-only min_clock_tree_path \
+			> build/checks/view/compare_$$corner.rpt || exit 1; \
+	done
 
 FORCE:
 
@@ -398,16 +413,23 @@ FORCE:
 # Steps on one line of the ci recipe run side by side; the lines run in order.
 
 CI_LOGS := build/ci
-CI_CORES ?= 4
+CI_CORES ?= 2
+CI_MUTANT_CORES ?= 5
 
 .PHONY: ci ci-lock ci-rtl-files ci-floorplan-test ci-bench-partition ci-bench-top \
 	ci-early-partition ci-early-top ci-floorplan ci-checks-test ci-model ci-units \
 	ci-mutants-partition ci-mutants-top ci-coverage
 
+# One group: the checks that need the placed partition or the top's netlist
+# follow their stage in a chain. Threads are sized so that the longest
+# chains, the partition's placement and the top's mutants, share the 15 cores
+# with the rest.
+ci: NUM_THREADS = 4
 ci:
 	@bash .ci/steps $(CI_LOGS) \
-		"ci-lock ci-rtl-files ci-floorplan-test ci-checks-test ci-model ci-bench-partition ci-bench-top ci-place synth-top" \
-		"ci-mutants-partition ci-mutants-top ci-coverage ci-early-partition ci-early-top ci-floorplan ci-units"
+		"ci-lock+ci-rtl-files+ci-model+ci-floorplan-test ci-checks-test ci-bench-partition+ci-units \
+		ci-bench-top+ci-coverage ci-place+ci-floorplan+ci-early-partition synth-top+ci-early-top \
+		ci-mutants-partition ci-mutants-top"
 
 ci-lock:
 	signoff lock
@@ -439,6 +461,7 @@ ci-checks-test:
 	python3 tests/checks/test_checks.py
 	python3 tests/scan/test_check_scan.py
 	python3 tests/scan/test_write_stil.py
+	python3 tests/checks/test_compare_views.py
 	python3 scripts/bump_sources.py | diff -u signoff/csi_tracker_bumps.toml -
 
 ci-model:
@@ -452,10 +475,10 @@ ci-units:
 	python3 tests/unit/test_bist.py
 
 ci-mutants-partition:
-	signoff run signoff/$(PARTITION).toml --only mutants -j $(CI_CORES) --out $(CI_LOGS)/mutants-$(PARTITION)
+	signoff run signoff/$(PARTITION).toml --only mutants -j $(CI_MUTANT_CORES) --out $(CI_LOGS)/mutants-$(PARTITION)
 
 ci-mutants-top:
-	signoff run signoff/$(TOP).toml --only mutants -j $(CI_CORES) --out $(CI_LOGS)/mutants-$(TOP)
+	signoff run signoff/$(TOP).toml --only mutants -j $(CI_MUTANT_CORES) --out $(CI_LOGS)/mutants-$(TOP)
 
 # Line and branch coverage of the whole RTL, from the RTL freeze on
 ci-coverage:

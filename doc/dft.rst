@@ -70,9 +70,11 @@ These flops are left off the chains:
   ``DFFHQNx1``,
 * the reset synchronizers, which keep their asynchronous reset and are not
   scan flops,
-* the first stage of each ``csi_sync`` (``u_bist_ctrl/u_sync_request``). They
-  stay ``SDFHx1`` with ``SI`` tied low, since a scan path from a first stage
-  would make it drive more than its second stage.
+* the first stage of each ``csi_sync`` (``u_bist_ctrl/u_sync_request``, two
+  flops), since a scan path from a first stage would make it drive more than
+  its second stage. The floorplan's scan swap leaves them plain
+  ``DFFHQNx1``, so no scan flop stands off a chain. Run signoff-4 predates
+  that and still had them as ``SDFHx1`` with ``SI`` tied low.
 
 Placement order and balance
 ---------------------------
@@ -452,10 +454,11 @@ netlists and chain files.
      -
      - 11,970
      - 7,531 and 4 x 11,970
-   * - Flops off the chains
-     - synchronizer stages only
+   * - Scan flops off the chains
      - none
-     - 2 (``u_sync_request`` first stage)
+     - none
+     - 2 (``u_sync_request`` first stage, as ``SDFHx1``; plain flops in the
+       flow since)
    * - Chain lengths
      - within 2% of the mean
      - 1,496 to 1,497

@@ -111,6 +111,46 @@ removed the overflow. Channels stay at the specification's 12 um at most.
 The north band grew from 8 to 10 um when the ingest slice above ``u_part3``
 overflowed with its hold buffers (run groute-t3).
 
+Regions and keep-outs
+---------------------
+
+Two exclusive fences hold the top's units where the strip plans them. The
+west column fence takes ``u_axi_regs``, ``u_tap``, ``u_bist_ctrl`` and
+``u_aclk_reset`` beside their ports, and the centre fence takes ``u_pmi``,
+``u_metric_bist``, ``u_report_slice`` and ``u_clk_reset``. Each fence is one
+rectangle with its edges on the site and row grid, 2 um clear of the die
+edge for the port buffers and 0.5 um clear of the partitions. With the
+netlist of run synth-2 the west column is 19% full of synthesized cells and
+the centre 37%, so both are placed at the partition's density of 0.62.
+
+The fences guide global placement only. Detailed placement in this
+OpenROAD could not legalize the fenced groups: it stopped on PMI cells near
+the centre's south end (DPL-0017) with the fences exclusive and with them
+suggested, at a reach of 40 um and of 27 um, and had not finished after 10
+minutes with an unbounded reach. With the groups removed it took 2 s and
+moved no unit's cell out of its fence (run place-t6). So the global
+placement stage writes each fence into a block property (``fences``) and
+removes its region. Every later stage reports the cells of each fenced unit
+that lie outside its fence (``reports/STAGE_fences.rpt``), and the cells
+that repair, the tree and the ECO add stand beside their drivers.
+
+Every memory, at both levels, has a 2 um hard placement blockage around it
+from the floorplan on, and its rows are cut 2 um from it by the tap
+insertion. Global placement stops at 10% overflow and still leaves a few
+cells over the blockage, so its stage moves each of them to the nearest edge
+of the blockage before it writes its database. That keeps the 1 um keep-out
+of the floorplan check true from global placement on.
+
+The top's long nets get a repeater at least every 100 um in design repair
+(``REPAIR_MAX_WIRE``), besides the 30% slew margin. With the margin alone,
+nets of 220 to 230 um reached 0.34 ns of slew at their drivers and up to
+0.74 ns at the partition pins once routed (run signoff-4), because the
+placement and global-route estimates leave out the coupling capacitance of
+the crowded bands. The ECO stage then takes each driver whose net is still
+within 5% of the slew limit on the extracted parasitics and gives it the
+first LVT cell of its function, of the same size or larger, that brings the
+net under that target.
+
 Power grid
 ----------
 

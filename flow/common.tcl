@@ -71,52 +71,34 @@ proc load_checkpoint {odb} {
     set_parasitic_rc
 }
 
-# Fences are exclusive, and the buffers that repair and the tree add join no
-# group, so detailed placement would push those inside a fence out of it. Each
-# one that lies in a fence joins the fence's group first.
-proc join_fences {} {
+# Global placement keeps the fences' units inside them. Detailed placement
+# cannot legalize a fenced group here: it stopped on cells of the PMI fence
+# (DPL-0017) at every reach, exclusive or suggested, and ran for 10 minutes
+# unbounded, where it takes 2 s without groups (run place-t6). So each fence is
+# written into a block property and its region removed once global placement
+# is done; every later stage reports its units against the property.
+proc release_fences {} {
     set block [ord::get_db_block]
-    set regions {}
+    set fences {}
     foreach region [$block getRegions] {
-        if {[llength [$region getGroups]]} {
-            lappend regions $region [lindex [$region getGroups] 0]
+        set units {}
+        set group [lindex [$region getGroups] 0]
+        foreach inst [$group getInsts] {
+            lappend units [unit_of [$inst getName]]
+            $group removeInst $inst
         }
+        set rect [lindex [$region getBoundaries] 0]
+        lappend fences [$region getName] [concat [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] [lsort -unique $units]]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
     }
-    if {![llength $regions]} {
-        return
+    if {[llength $fences]} {
+        odb::dbStringProperty_create $block fences $fences
     }
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach {region group} $regions {
-            foreach rect [$region getBoundaries] {
-                if {$x >= [$rect xMin] && $x < [$rect xMax] && $y >= [$rect yMin] && $y < [$rect yMax]} {
-                    $group addInst $inst
-                    incr joined
-                    break
-                }
-            }
-            if {[$inst getGroup] ne "NULL"} {
-                break
-            }
-        }
-    }
-    puts "fences: $joined new cells joined"
 }
 
-# Legalizing a fenced level moves a few cells across the fence's far side,
-# beyond the default reach of 500 sites and 100 rows.
 proc legalize {} {
-    if {[llength [[ord::get_db_block] getRegions]]} {
-        detailed_placement -max_displacement {3000 600}
-    } else {
-        detailed_placement
-    }
+    detailed_placement
 }
 
 # Setup repair runs with the scan controls held at 0, so that it works on the
@@ -128,39 +110,66 @@ proc repair_setup_and_hold {setup_margin hold_margin} {
     unset_case_analysis $scan_controls
     repair_timing -hold -hold_margin $hold_margin -max_utilization $::env(MAX_UTILIZATION)
     global_connect
-    join_fences
     legalize
 }
 
-# Members of each fence placed outside it, with the farthest distance in um
+# Slew, load and fanout, with the level's repeater pitch for long nets
+proc repair_nets {} {
+    set options [list -slew_margin $::env(REPAIR_SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)]
+    if {$::env(REPAIR_MAX_WIRE) > 0} {
+        lappend options -max_wire_length $::env(REPAIR_MAX_WIRE)
+    }
+    repair_design {*}$options
+}
+
+# Cells of each fence's units placed outside it, with the farthest distance in
+# um. Repeaters, repair and tree buffers take their driver's unit in their
+# names but stand along the nets they drive, so they are counted apart.
 proc report_fences {path} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set file [open $path w]
+    set fences {}
+    set property [odb::dbStringProperty_find $block fences]
+    if {$property ne "NULL"} {
+        set fences [$property getValue]
+    }
     foreach region [$block getRegions] {
-        set boxes [$region getBoundaries]
+        set rect [lindex [$region getBoundaries] 0]
+        set units {}
+        foreach inst [[lindex [$region getGroups] 0] getInsts] {
+            lappend units [unit_of [$inst getName]]
+        }
+        lappend fences [$region getName] [concat [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] [lsort -unique $units]]
+    }
+    set file [open $path w]
+    foreach {name value} $fences {
+        lassign $value x0 y0 x1 y1
+        set units [lrange $value 4 end]
         set outside 0
         set farthest 0.0
         set members 0
-        foreach group [$region getGroups] {
-            foreach inst [$group getInsts] {
-                incr members
-                set bbox [$inst getBBox]
-                set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-                set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-                set distance 1e12
-                foreach rect $boxes {
-                    set dx [expr {max([$rect xMin] - $x, 0, $x - [$rect xMax])}]
-                    set dy [expr {max([$rect yMin] - $y, 0, $y - [$rect yMax])}]
-                    set distance [expr {min($distance, double($dx + $dy) / $dbu)}]
-                }
-                if {$distance > 0} {
-                    incr outside
-                    set farthest [expr {max($farthest, $distance)}]
-                }
+        set buffers 0
+        foreach inst [$block getInsts] {
+            if {[unit_of [$inst getName]] ni $units || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[regexp {/(wire|max_length|rebuffer|split|hold|place|clkbuf|clkload|delaybuf)[_0-9]} [$inst getName]]} {
+                incr buffers
+                continue
+            }
+            incr members
+            set bbox [$inst getBBox]
+            set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+            set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+            set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+            set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+            if {$dx + $dy > 0} {
+                incr outside
+                set farthest [expr {max($farthest, double($dx + $dy) / $dbu)}]
             }
         }
-        puts $file [format "%-12s %6d members, %4d outside, farthest %.1f um" [$region getName] $members $outside $farthest]
+        puts $file [format "%-12s %6d cells of %s, %4d outside, farthest %.1f um; %d buffers apart" \
+            $name $members [join $units ", "] $outside $farthest $buffers]
     }
     close $file
     puts [exec cat $path]

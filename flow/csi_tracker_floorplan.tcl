@@ -123,28 +123,39 @@ set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
 place_pin -pin_name clk -layer M5 -location [list $middle 0.096] -pin_size {0.024 0.192}
 place_pins -hor_layers M4 -ver_layers M5 -exclude right:*
 
-# Fences, with FENCES = 1. Detailed placement cannot yet legalize the top with
-# them after repair (DPL-0017 on cells of the PMI fence), so they are off by
-# default.
-if {[info exists ::env(FENCES)] && $::env(FENCES)} {
-    # Fences: the west column for the AXI slave, the TAP, the BIST controller and
-    # the aclk reset, and the centre for the PMI search with the metric BIST, the
-    # report slice and the clk reset beside it. Each fence is one rectangle, since
-    # global placement spreads a group over the bounding box of its region. Both
-    # are exclusive, and new buffers join no group, so each keeps 2 um clear along
-    # the die edge for port buffers and the scan_out gates.
+# Fences: the west column for the AXI slave, the TAP, the BIST controller and
+# the aclk reset, and the centre for the PMI search with the metric BIST, the
+# report slice and the clk reset beside it. Each fence is one rectangle, since
+# global placement spreads a group over the bounding box of its region. Both
+# are exclusive, and each keeps 2 um clear along the die edge for port buffers
+# and the scan_out gates. They guide global placement, which releases them
+# (flow/common.tcl, release_fences). Their edges lie on the site and row grid.
+if {$::env(FENCES)} {
     set core_bottom $margin
     set core_top [expr {$margin + $core_height}]
     set edge_clearance 2.0
     set part_clearance 0.5
+    proc site_below {x} {
+        global site_width
+        return [expr {$site_width * floor($x / $site_width + 1e-9)}]
+    }
+    proc site_above {x} {
+        global site_width
+        return [expr {$site_width * ceil($x / $site_width - 1e-9)}]
+    }
+    proc row_above {y} {
+        global row_height
+        return [expr {$row_height * ceil($y / $row_height - 1e-9)}]
+    }
     set fences [dict create]
     dict set fences west_column members {u_axi_regs u_tap u_bist_ctrl u_aclk_reset}
     dict set fences west_column boxes [list \
-        [list [expr {$margin + $edge_clearance}] $core_bottom [expr {[lindex $part_x 0] - $part_clearance}] $core_top]]
+        [list [site_above [expr {$margin + $edge_clearance}]] $core_bottom \
+            [site_below [expr {[lindex $part_x 0] - $part_clearance}]] $core_top]]
     dict set fences pmi_centre members {u_pmi u_metric_bist u_report_slice u_clk_reset}
     dict set fences pmi_centre boxes [list \
-        [list [expr {$centre_left + $part_clearance}] [expr {$core_bottom + $edge_clearance}] \
-            [expr {$centre_right - $part_clearance}] $core_top]]
+        [list [site_above [expr {$centre_left + $part_clearance}]] [row_above [expr {$core_bottom + $edge_clearance}]] \
+            [site_below [expr {$centre_right - $part_clearance}]] $core_top]]
 
     foreach name [dict keys $fences] {
         set region [odb::dbRegion_create $block $name]

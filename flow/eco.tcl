@@ -108,7 +108,6 @@ proc route_changes {} {
     if {![llength $changed] && [llength [$block getInsts]] == [dict size $routed]} {
         return
     }
-    join_fences
     legalize
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -132,6 +131,70 @@ proc route_changes {} {
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 
+# Drivers whose nets are still over the slew limit, less a margin, on the
+# extracted parasitics. repair_design reports them but changes no cell there
+# (run signoff-4), so each driver takes the first cell of its function that
+# brings its net under the target: the same size in LVT first, which keeps
+# the footprint, then larger LVT sizes.
+proc size_slew_drivers {target} {
+    global reports
+    set_max_transition $target [current_design]
+    report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
+    set drivers {}
+    foreach line [split [exec cat $reports/eco_slew_before.rpt] \n] {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    foreach inst_name [lsort -unique $drivers] {
+        set inst [get_cells $inst_name]
+        set cell [get_lib_cells -of_objects $inst]
+        set area [get_property $cell area]
+        set candidates {}
+        regexp {^([A-Za-z0-9]+?)x} [get_name $cell] -> family
+        foreach equivalent [get_lib_cells -quiet */${family}x*_ASAP7_75t_L] {
+            if {[get_property $equivalent dont_use] || ![sta::equiv_cells $cell $equivalent]} {
+                continue
+            }
+            if {[get_property $equivalent area] >= $area - 1e-6} {
+                lappend candidates [list [get_property $equivalent area] [get_name $equivalent] $equivalent]
+            }
+        }
+        set old [get_name $cell]
+        set before [net_slew [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
+        set slew $before
+        foreach candidate [lsort -real -index 0 $candidates] {
+            replace_cell $inst [lindex $candidate 2]
+            set slew [net_slew [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
+            if {$slew <= $target} {
+                break
+            }
+        }
+        puts [format "eco: slew of %s %.1f ps as %s, %.1f ps as %s" $inst_name $before $old $slew \
+            [get_name [get_lib_cells -of_objects $inst]]]
+    }
+    set_max_transition $::kit_max_transition [current_design]
+}
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
 read_extracted eco_routed
 read_constraints eco_routed
 set routed [dict create]
@@ -147,12 +210,13 @@ if {[file exists $flow_dir/${design}_eco.tcl]} {
     source $flow_dir/${design}_eco.tcl
 }
 
-# Slew, capacitance and hold on the extracted parasitics, the hold repair for
-# the endpoints within the margin
+# Slew, capacitance and hold on the extracted parasitics, slew to 5% under
+# the limit and the hold repair for the endpoints within the margin
 set margin $::env(ECO_HOLD_MARGIN)
 puts "eco: [hold_endpoints $margin] hold endpoints within $margin ps before repair"
 if {$::env(ECO_REPAIR)} {
     repair_design -max_utilization $::env(MAX_UTILIZATION)
+    size_slew_drivers [expr {0.95 * $kit_max_transition}]
     repair_timing -hold -hold_margin $margin -max_utilization $::env(MAX_UTILIZATION)
 }
 route_changes

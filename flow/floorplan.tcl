@@ -17,6 +17,21 @@ set row_height 0.270
 # Outline, memories and pins of this level
 source $flow_dir/${design}_floorplan.tcl
 
+# Keep-out around each memory, as a hard placement blockage that every
+# placement and legalization step respects. It is 2 um wide so that the 1 um
+# keep-out holds already after global placement, whose cells still overlap a
+# blockage's edge: with none, a cell stood within 1 um of two partition
+# memories (run route-p6), and with 1 um, two cells came 0.5 um from them.
+set keep_out [expr {round(2.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $kit_macros} {
+        continue
+    }
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+        [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
+}
+
 # Taps, also at the ends of the rows cut by the memories
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$clock_vt -endcap_master TAPCELL_ASAP7_75t_$clock_vt \
     -halo_width_x 2 -halo_width_y 2

@@ -28,7 +28,7 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 if {$::env(GROUTE_REPAIR)} {
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    repair_nets
     legalize
     global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
 

@@ -16,7 +16,7 @@ estimate_parasitics -placement
 
 # Port buffers, then slew, load and fanout
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_$clock_vt
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_nets
 
 # Setup at the slow corner, as func times it. scan_en and test_mode change at
 # speed in no mode, so their paths are left to the shift and capture modes.
@@ -27,7 +27,6 @@ unset_case_analysis $scan_controls
 
 # Legalize
 global_connect
-join_fences
 legalize
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,6 @@
 # Scan flops: each plain flop becomes an SDFHx1 with SE on scan_en. SI is tied low
 # until the chains are stitched in placement order. Flops on a clock that is held
-# in scan (tck) stay plain.
+# in scan (tck) and the synchronizers' first stages stay plain.
 set db [ord::get_db]
 set scan_master [$db findMaster SDFHx1_ASAP7_75t_$clock_vt]
 set scan_enable [$block findNet scan_en]
@@ -29,6 +29,13 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+
+    # The first stage of a csi_sync stays a plain flop off the chains, since a
+    # scan path from it would load it beyond its second stage
+    if {[regexp {u_sync[^/]*[./]stage1} $name]} {
+        incr kept
+        continue
+    }
     set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
@@ -50,4 +57,4 @@ foreach inst [$block getInsts] {
 }
 # The tie net is rewired by the chain stitching, so repair leaves it alone.
 set_dont_touch [get_nets scan_si_tied]
-puts "scan flops: $swapped swapped to [$scan_master getName], $kept on held clocks kept"
+puts "scan flops: $swapped swapped to [$scan_master getName], $kept kept plain"

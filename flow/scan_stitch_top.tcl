@@ -353,7 +353,6 @@ for {set index 0} {$index < $chains} {incr index} {
 # capacitance repair before the tree, then the new cells are legalized
 estimate_parasitics -placement
 repair_design -max_utilization $::env(MAX_UTILIZATION)
-join_fences
 legalize
 check_placement -verbose
 global_connect
