@@ -281,24 +281,22 @@ SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 FINAL_NETLISTS := build/$(TOP)/final.v build/$(PARTITION)/final.v
 
-.PHONY: signoff layouts signoff-partition signoff-top flat-timing scan-sim-final-partition \
+.PHONY: signoff signoff-partition signoff-top flat-timing scan-sim-final-partition \
 	scan-sim-final-top gate-bist check-cells check-channels check-ir check-floorplan-final \
 	check-scan-final fourstate gds-top handoff
 
 gds-top: build/$(TOP)/final.gds
 
-# The top's sign-off run has the machine to itself: beside the partition's
-# run and the scan simulations it was killed for want of memory (47 GB).
+# The partition's sign-off run goes beside the top's layout, which needs its
+# views only. The top's sign-off run has the machine to itself: beside the
+# partition's run and the scan simulations it was killed for want of memory
+# (47 GB).
 signoff:
 	@bash .ci/steps $(SIGNOFF_LOGS) \
-		"layouts" \
-		"signoff-partition scan-sim-final-partition check-scan-partition check-scan-top fourstate" \
-		"signoff-top" \
+		"gds-partition" \
+		"gds-top signoff-partition+scan-sim-final-partition+check-scan-partition fourstate" \
+		"check-scan-top signoff-top" \
 		"flat-timing check-ir check-cells check-channels check-floorplan-final check-scan-final scan-sim-final-top gate-bist"
-
-# The partition's routing and the top's run side by side
-layouts:
-	$(MAKE) -j2 gds-partition gds-top
 
 signoff-partition:
 	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --out build/signoff/$(PARTITION) $(SIGNOFF_FLAGS)

@@ -162,7 +162,9 @@ proc size_slew_drivers {target} {
         set cell [get_lib_cells -of_objects $inst]
         set area [get_property $cell area]
         set candidates {}
-        regexp {^([A-Za-z0-9]+?)x} [get_name $cell] -> family
+        if {![regexp {^([A-Za-z0-9]+?)x\d.*_ASAP7_75t_(R|L|SL)$} [get_name $cell] -> family]} {
+            continue
+        }
         foreach equivalent [get_lib_cells -quiet */${family}x*_ASAP7_75t_L] {
             if {[get_property $equivalent dont_use] || ![sta::equiv_cells $cell $equivalent]} {
                 continue
