@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=handshake",
       "+test=axi",
-      "+test=bist +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0"
+      "+test=bist +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0",
+    "+test=reset_sweep +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,7 +79,8 @@ earlier than the second and no later than the twentieth ``clk`` cycle after
 ``s_axi_bvalid`` and ``s_axi_rvalid`` fall within two ``aclk`` cycles of
 ``aresetn`` falling and stay low while it is low, and the first transfer
 after ``aresetn`` rises is accepted within eight ``aclk`` cycles. After
-``rst_n``, ``BIST_STATUS.DONE`` reads 0 until the next run ends.
+``rst_n``, ``BIST_STATUS.DONE`` reads 0 until the next run ends, from the
+third ``tck`` edge on, since ``DONE`` crosses a two-flop synchronizer.
 
 After ``rst_n`` the first accepted beat of each stream starts a slot. If the
 estimator was in the middle of a slot, that slot is seen as a length error
@@ -415,7 +416,10 @@ through ``tms`` leaves it, and a run, alone.
        ``SKIP`` written while ``RUN`` stays 1 reads back but is not used.
 
 ``BIST_STATUS`` is cleared by ``rst_n``. Bits 31:1 read 0 while ``DONE`` is
-0.
+0. The TAP keeps its own copy of bits 31:1, taken once as ``DONE`` rises, so
+a read while ``DONE`` is 1 returns the finished run's status whole, also in
+the two ``tck`` cycles after ``rst_n`` before ``DONE`` reads 0. The diagnosis
+word of ``BIST_DIAG`` is likewise the copy taken as ``VALID`` is set.
 
 .. list-table::
    :header-rows: 1

@@ -332,9 +332,265 @@ that cannot read its files fails.
      - ``BIST_STATUS``, ``BIST_DIAG`` of every memory with ``SKIP`` 0 and
        1 and of the failing memories with ``SKIP`` 9, through the TAP with
        the five faults injected; the ``FIGURE`` line for BIST cycles
+   * - ``reset_sweep``
+     - ``bist``
+     - Each reset alone and all three together, at their minimum lengths,
+       across the cycles of every transfer between clocks, with the
+       ``bist`` run's faults (section "Reset sweeps")
 
 The testbench's own description of each run, with its plusargs and any
 checks beyond this table, is kept with the testbench.
+
+Reset sweeps
+------------
+
+Three kinds of transfer cross between the tracker's clocks. The AXI slave
+runs on ``aclk`` and hands the configuration to the ``clk`` side, and its
+reads return the status, ``PERF`` and ``SLOTS`` fields of the ``clk`` side.
+These are ordinary synchronous paths, but the two sides have their own
+resets. The TAP sends the BIST request (``BIST_CTRL.RUN``, a level) to the
+``clk`` side through two flops, with the skip count and memory number held
+beside it. The ``clk`` side answers with the done flag and the diagnosis
+acknowledge through two ``tck`` flops, and the TAP captures the status and
+diagnosis words directly while those synchronized flags say that the words
+are stable.
+
+The ``reset_sweep`` run cuts each of these transfers with each reset. A
+sample starts the transfer, asserts ``rst_n``, ``aresetn`` or ``trst_n``
+alone, or all three at the same instant, a given number of ``clk`` periods
+after a fixed point of the transfer (its reference), and holds each reset
+for exactly its minimum length from the interface description (8 ``clk``, 4
+``aclk`` and 2 ``tck`` cycles). The reset goes low between a ``clk`` falling
+edge and the next rising edge, clear of the ``tck`` edges, and ``tms`` is high
+when ``trst_n`` rises. Each sample starts from a state drawn from the run's
+seed: random ``HYSTERESIS`` and ``CFG`` contents, a random skip count and
+memory number in ``BIST_CTRL``, and a random wait that moves the ``clk``
+edges against ``tck``. For ``rst_n`` in the AXI transfers, a short slot is
+in flight and its ``LENGTH_ERROR`` is set, so that the reset has work to
+cut and bits to clear. The run injects the five faults of the ``bist`` run,
+so every BIST status and most diagnoses are non-zero and each memory's
+diagnosis differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 12 42
+
+   * - Transfer
+     - Reference (offset 0)
+     - Offsets
+     - Where the transfer's steps fall
+   * - AXI write and read
+     - The ``aclk`` tick before the access is offered
+     - 0 to 15
+     - Offered at 2, ``awready`` or ``arready`` at 2.5, the register
+       written or read at 4.5, the response at 6.5 and taken at 8.5. A
+       ``PERF`` clear reaches the ``clk`` side at 7.5.
+   * - BIST request
+     - The ``tck`` edge that enters Update-DR of a ``BIST_CTRL`` write
+       with ``RUN`` high
+     - -10 to 36
+     - ``RUN`` rises at 17, passes the two flops at 17.8 and 18.8 and
+       launches at 19.8. The skip count is shifted in and the engines start
+       at 28.8. The fetch that the same update asks for crosses at 34 to
+       35.8.
+   * - Done flag and the fetch it starts
+     - The cycle in which every ``ingestN_ready`` rises at the end of the
+       engines' run
+     - 0 to 1,100
+     - The chains turn to collect the fail flags until 452.5, where
+       ``DONE`` rises and then passes the ``tck`` flops by 473. The fetch
+       that it starts runs from 541 to 997.5, ``VALID`` is set at 1,034
+       and the handshake is at rest at 1,068.
+   * - Diagnosis fetch
+     - The Update-DR edge of a ``BIST_CTRL`` write with ``RUN`` low
+     - 0 to 600
+     - The request crosses at 34 to 35.3, the chains turn until 490.3,
+       ``VALID`` is set at 527 and the handshake is at rest at 561.
+   * - ``BIST_STATUS`` capture
+     - The ``tck`` edge of Capture-DR
+     - -60 to 6
+     - ``rst_n`` clears the status in the ``clk`` cycle after it falls,
+       and the TAP's synchronized ``DONE`` follows two ``tck`` edges
+       later, up to 34 periods.
+
+We read the positions in the last column in a scratch build with probes on
+the synchronizers, with a reset that leaves the transfer alone (``trst_n``
+for the AXI transfers, ``aresetn`` for the others).
+
+After each reset the run checks these points:
+
+- Every register reads what a model of the resets expects. ``aresetn``
+  clears ``HYSTERESIS`` and ``CFG``, and ``rst_n`` clears ``STATUS``,
+  ``PERF`` and ``SLOTS``. A write that ``aresetn`` cut after its address
+  was taken may read as written or not.
+- An AXI access cut by ``rst_n`` or ``trst_n`` completes with ``OKAY``, and
+  a read returns the register's value, or zero for a field that ``rst_n``
+  cleared. A write offered in the first tick after ``aresetn`` is taken
+  within eight ``aclk`` cycles.
+- The first access after ``trst_n`` reads ``IDCODE`` from
+  Test-Logic-Reset.
+- A ``BIST_STATUS`` read with ``DONE`` set returns the case's whole status
+  and the cycle count of the run's first BIST run. ``DONE`` reads 0 after
+  ``rst_n`` and keeps its value after the other resets.
+- A diagnosis read has ``VALID``, the memory number and the case's 150
+  bits, or zero once ``rst_n`` has cleared the engines.
+- No BIST run starts unless the rule below allows it. Launches are watched
+  at the ingest ports, where a launch takes every ``ingestN_ready`` low.
+- The next full transfer of the same kind completes. This is a register
+  write read back, a BIST run with its status (and the diagnosis fetched
+  at ``DONE``), or a diagnosis fetch of another memory.
+
+``RUN`` may rise anywhere in Update-DR: at the falling ``tck`` edge (offset
+8.5) as IEEE 1149.1 has it, or at the rising edge that leaves the state
+(offset 17) as this TAP does. A launch must follow the ``RUN`` write when
+the reset is ``aresetn``, when ``rst_n`` is asserted at offset -6 or less
+(it has then ended 5 periods or more before offset 8.5), and when
+``trst_n`` comes at offset 21 or more (``RUN`` has been high for about 4
+periods). No launch may follow ``rst_n`` at offset 10 or more, which ends
+with ``RUN`` already high, nor ``trst_n`` before Update-DR, nor all three
+resets together. Between those offsets either outcome is accepted, and the
+run checks the one it sees.
+
+.. list-table:: Transfers by reset, and the runs that sweep them
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Transfer
+     - ``rst_n``
+     - ``aresetn``
+     - ``trst_n``
+     - All three
+   * - AXI write and read
+     - ``reset_sweep``, every offset
+     - ``reset_sweep``, every offset
+     - ``reset_sweep``, 4 offsets
+     - ``reset_sweep``, every offset
+   * - BIST request
+     - ``reset_sweep``, every second offset from 4 to 22 and 2 more.
+       ``handshake``, every offset from 0 to 31.
+     - ``reset_sweep``, 1 offset
+     - ``reset_sweep``, every second offset from 16 to 22 and 2 more
+     - ``reset_sweep``, 2 offsets
+   * - Done flag and its fetch
+     - ``reset_sweep``, 3 offsets
+     - ``reset_sweep``, 1 offset
+     - ``reset_sweep``, 2 offsets
+     - ``reset_sweep``, 1 offset
+   * - Diagnosis fetch
+     - ``reset_sweep``, 2 offsets. ``handshake``, 80 offsets, every
+       residue of 8 from 0 to 639.
+     - ``reset_sweep``, 1 offset
+     - ``reset_sweep``, 2 offsets. ``handshake``, 8 ``tck`` steps.
+     - ``reset_sweep``, 1 offset
+   * - ``BIST_STATUS`` capture
+     - ``reset_sweep``, every eighth offset
+     - ``reset_sweep``, 1 offset
+     - ``reset_sweep``, 1 offset
+     - ``reset_sweep``, 1 offset
+
+The counts are those of the default run, which is sized to the bench's
+time. Offsets that the table does not list are drawn from the seed, one
+from each equal part of the window (``+sweep_scale=N`` draws N times as
+many). ``+sweep_full`` takes every offset of every window for every reset
+instead, and ``+sweep_stride=N`` every Nth. ``+sweep_transfer=N`` (0 AXI
+write, 1 AXI read, 2 request, 3 done, 4 fetch, 5 status capture) and
+``+sweep_kind=N`` (0 ``rst_n``, 1 ``aresetn``, 2 ``trst_n``, 3 all three)
+select one part, so that the full sweep can be split into jobs. The run
+needs the five ``+memfault`` plusargs of the ``bist`` run and fails
+without them.
+
+Before this run, ``resets`` met each reset once at a random point of
+traffic, and ``handshake`` swept ``rst_n`` through the request and the
+fetch and ``trst_n`` through the first eight ``tck`` cycles of a fetch. The
+``handshake`` sweep through the request checks ``ingestN_ready`` for 400
+cycles after each reset. At offsets 0 to 6 the request is seen low after
+the reset and a run launches, but only after the chain turn of the fetch
+that the previous ``BIST_CTRL`` write started, about 450 cycles on, so it
+falls outside that check. ``reset_sweep`` covers these offsets with the rule
+above.
+
+Results
+~~~~~~~
+
+Both sweeps were first run on the RTL of commit d38dccd with seed 1. Every
+sample passed except those that capture ``BIST_STATUS`` shortly after
+``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 24 38
+
+   * - Sweep
+     - Samples
+     - Time
+     - Result
+   * - Default
+     - 150
+     - 15.4 s (739 us simulated)
+     - Fails at offsets -28, -20, -12 and -4 of the status capture with
+       ``rst_n``
+   * - Full, in twelve jobs run one after another
+     - 7,392
+     - 2,475 s, of which 1,942 s for the done transfer
+     - Fails at every offset from -34 to -1 of the status capture with
+       ``rst_n`` (34 samples)
+
+The failing reads return ``BIST_STATUS`` = 0x0000_0001, where the run's
+status is 0x140F_C207. ``csi_bist_ctrl`` clears ``bist_status`` together
+with ``bist_done`` in the first ``clk`` cycle of ``rst_n``, but the TAP
+captures ``bist_status`` under its synchronized copy of ``DONE``, which
+stays high for two more ``tck`` edges. A Capture-DR in that time reads
+``DONE`` with a zero status, which the interface description rules out
+(bits 31:1 are meaningful once ``DONE`` is 1, and ``DONE`` reads 0 after
+``rst_n``), and on silicon it can meet the status bits as they change. This
+was a design fault, and it is the reason for the RTL change after the freeze.
+
+The TAP now takes ``BIST_STATUS`` into the ``tck`` domain once, at the
+``tck`` edge where its synchronized ``DONE`` rises, and captures that copy.
+The clk side holds the status stable from the cycle that sets ``DONE``, so
+the copy is whole, and ``rst_n`` no longer reaches the captured bits. A read
+in the two ``tck`` periods after ``rst_n`` returns ``DONE`` with the status of
+the finished run, and the next reads return 0.
+
+``BIST_DIAG`` had a milder form of the same thing. ``rst_n`` cleared
+``diag_word`` while the TAP kept ``VALID`` until the next ``BIST_CTRL``
+update, so a later read returned ``VALID`` with a zero word, and a capture
+could meet the word as it changed. The run accepted that, since ``rst_n``
+clears the engines' diagnoses as well. The TAP now takes the word into the
+``tck`` domain as it sets ``VALID``, in the same way as the status, and a
+read returns the fetched word until the next fetch.
+
+The checks were seen to fail on scratch copies of the RTL, each with one
+change, through the default run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Default run
+   * - ``csi_bist_ctrl`` takes the request synchronizer's first outputs
+       after reset as a sample (``synced`` tied high)
+     - Fails with 40 errors, among them 19 BIST launches after ``rst_n``
+       with ``RUN`` high in the request, done and status transfers
+   * - ``csi_axi_regs`` clears the sticky ``STATUS`` bits on ``aresetn``
+       instead of ``rst_n``
+     - Fails with 112 errors in the register checks after both resets
+   * - ``csi_bist_march`` keeps its diagnosis through ``rst_n``
+     - Fails with 6 errors, the 4 of the open fault and 2 diagnoses read
+       non-zero after all three resets
+   * - ``csi_bist_ctrl`` keeps ``DONE`` through ``rst_n``
+     - Fails with 36 errors, all reads of ``DONE`` with a zero status
+       after ``rst_n``, in four of the transfers (the open fault alone
+       gives 4)
+   * - ``csi_sync`` with one flop
+     - Not caught. It gives 2 errors of the open fault instead of 4, since
+       at the ports it only shortens each crossing by a cycle
+
+The sweep judges what the ports and registers show. It does not see a
+synchronizer's depth, metastability, or a reset released close to a clock
+edge, since every reset edge is placed away from the ``clk`` and ``tck``
+edges.
 
 Surviving mutants
 -----------------

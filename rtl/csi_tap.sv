@@ -246,6 +246,34 @@ module csi_tap (
         .q     ({ack_sync, done_sync})
     );
 
+    // BIST_STATUS is taken into the tck domain once, as the synchronized done
+    // flag rises. rst_n clears the status and the flag together on the clk
+    // side, and the flag reaches here two tck edges later, so a capture in
+    // between read DONE with a cleared status.
+    logic [31:1] status_held;
+    logic        done_seen;
+
+    always_ff @(posedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            status_held <= '0;
+        end
+        else if (done_sync && !done_seen) begin
+            status_held <= bist_status;
+        end
+    end
+
+    // The diagnosis word is taken the same way, as VALID is set, since rst_n
+    // clears it on the clk side while VALID stays.
+    logic [149:0] diag_held;
+    logic         fetch_trigger;
+    logic         fetch_pending;
+
+    always_ff @(posedge tck) begin
+        if (!fetch_trigger && diag_request && ack_sync && !fetch_pending) begin
+            diag_held <= diag_word;
+        end
+    end
+
     // data registers
     logic [154:0] dr;
     logic [12:0]  control;
@@ -259,8 +287,8 @@ module csi_tap (
             case (instruction)
                 IDCODE:      dr[31:0] <= IDCODE_VALUE;
                 BIST_CTRL:   dr[12:0] <= control;
-                BIST_STATUS: dr[31:0] <= {done_sync ? bist_status : 31'd0, done_sync};
-                BIST_DIAG:   dr <= {diag_valid, bist_memory, diag_valid ? diag_word : 150'd0};
+                BIST_STATUS: dr[31:0] <= {done_sync ? status_held : 31'd0, done_sync};
+                BIST_DIAG:   dr <= {diag_valid, bist_memory, diag_valid ? diag_held : 150'd0};
                 default:     dr[0] <= 1'b0;
             endcase
         end
@@ -294,9 +322,6 @@ module csi_tap (
     assign bist_request = control[0];
 
     // diagnosis fetch
-    logic done_seen;
-    logic fetch_trigger;
-    logic fetch_pending;
 
     assign fetch_trigger = control_update || (done_sync && !done_seen);
 

@@ -1781,12 +1781,816 @@ module csi_tracker_tb;
         register_expect(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID at the end");
     endtask
 
+    // Reset sweeps across the clock crossings
+    // A sample starts one transfer, asserts one reset or all three at a set
+    // number of clk periods from a fixed point of that transfer, then checks
+    // what was kept or cleared, that no BIST run started on its own, and
+    // that the next full transfer of the same kind completes.
+    localparam int SWEEP_AXI_WRITE = 0;
+    localparam int SWEEP_AXI_READ = 1;
+    localparam int SWEEP_REQUEST = 2;
+    localparam int SWEEP_DONE = 3;
+    localparam int SWEEP_FETCH = 4;
+    localparam int SWEEP_STATUS = 5;
+    localparam int SWEEP_ALL = 3;
+
+    // csi_tap_driver numbers its states in the standard's order
+    localparam int TAP_CAPTURE_DR = 3;
+
+    // From the tck rising edge that a DR scan starts after, the driver
+    // enters Update-DR of a 13-bit scan on the 17th rising edge, and the
+    // TAP loads a 32-bit register on the 3rd.
+    localparam real UPDATE_DR_NS = 340.0;
+    localparam real CAPTURE_NS = 60.0;
+
+    int      sweep_transfers = 6;
+    int      sweep_kinds = 4;
+    int      sweep_registers = 18;
+    int      sweep_memories = 14;
+    bit      sweep_on = 1'b0;
+    bit      sweep_full = 1'b0;
+    int      sweep_stride = 1;
+    int      sweep_scale = 1;
+    int      sweep_only_transfer = -1;
+    int      sweep_only_kind = -1;
+    int      sweep_samples = 0;
+    int      sweep_notes = 0;
+    int      sweep_list [$];
+    realtime sweep_assert_time = 0.0;
+    longint  sweep_rst_release = 0;
+    longint  sweep_aresetn_release = 0;
+
+    function automatic string transfer_name(int transfer);
+        case (transfer)
+            SWEEP_AXI_WRITE: return "AXI write";
+            SWEEP_AXI_READ:  return "AXI read";
+            SWEEP_REQUEST:   return "BIST request";
+            SWEEP_DONE:      return "BIST done and fetch";
+            SWEEP_FETCH:     return "diagnosis fetch";
+            default:         return "BIST_STATUS capture";
+        endcase
+    endfunction
+
+    function automatic string kind_name(int kind);
+        return (kind == 0) ? "rst_n" : (kind == 1) ? "aresetn" : (kind == 2) ? "trst_n" : "all resets";
+    endfunction
+
+    // reset 0 is rst_n, 1 aresetn and 2 trst_n
+    function automatic bit kind_has(int kind, int reset);
+        return kind == reset || kind == SWEEP_ALL;
+    endfunction
+
+    // BIST launches seen at the ingest ports
+    // With the streams idle, only a launch takes every ingest ready low
+    // together, or keeps them low past the 20th cycle after rst_n.
+    int      launches_seen = 0;
+    longint  launch_seen_cycle = -1;
+    longint  engines_done_cycle = -1;
+    realtime engines_done_time = 0.0;
+
+    initial begin
+        int         since_reset;
+        logic [3:0] previous;
+        since_reset = 0;
+        previous = '0;
+        wait (sweep_on);
+        forever begin
+            @(negedge clk);
+            if (rst_n !== 1'b1) begin
+                since_reset = 0;
+            end
+            else begin
+                since_reset++;
+                if ((since_reset > 24 && previous === 4'b1111 && ingest_ready === 4'b0000) || (since_reset == 24 && ingest_ready === 4'b0000)) begin
+                    launches_seen++;
+                    launch_seen_cycle = cycle;
+                end
+                if (since_reset > 24 && previous === 4'b0000 && ingest_ready === 4'b1111) begin
+                    engines_done_cycle = cycle;
+                    engines_done_time = $realtime;
+                end
+            end
+            previous = ingest_ready;
+        end
+    end
+
+    // Waits for the given number of clk periods after the reference, then
+    // for the next clk falling edge and a random point before the rising
+    // edge, clear of the tck edges.
+    task automatic sweep_wait_offset(realtime reference, int offset);
+        realtime target;
+        real     fraction;
+        target = reference + period_ns * (real'(offset) - 0.25);
+        if (target > $realtime) #(target - $realtime);
+        @(negedge clk);
+        fraction = 0.2 * period_ns;
+        for (int attempt = 0; attempt < 8; attempt++) begin
+            real phase;
+            fraction = period_ns * (0.05 + 0.35 * real'(random_below(1000)) / 1000.0);
+
+            // tck's edges fall at 7.3 ns plus multiples of 10 ns
+            phase = $realtime + fraction - 7.3;
+            phase = phase - 10.0 * $floor(phase / 10.0);
+            if (phase > 0.15 && phase < 9.85) break;
+        end
+        #(fraction);
+    endtask
+
+    // Every reset of the kind goes low now and stays low for its minimum
+    // length. tms is high when trst_n rises, so the TAP stays in
+    // Test-Logic-Reset.
+    task automatic sweep_reset(int kind);
+        sweep_assert_time = $realtime;
+        fork
+            begin
+                if (kind_has(kind, 0)) begin
+                    rst_n = 1'b0;
+                    #(8.0 * period_ns);
+                    rst_n = 1'b1;
+                    sweep_rst_release = cycle;
+                    slot_counts_cleared();
+                end
+            end
+            begin
+                if (kind_has(kind, 1)) begin
+                    aresetn = 1'b0;
+                    register_epoch++;
+                    #(8.0 * period_ns);
+                    aresetn = 1'b1;
+                    sweep_aresetn_release = cycle;
+                end
+            end
+            begin
+                if (kind_has(kind, 2)) begin
+                    trst_n = 1'b0;
+                    #(40.0);
+                    u_tap.tms = 1'b1;
+                    trst_n = 1'b1;
+                end
+            end
+        join
+    endtask
+
+    // register model
+    // Index 0 is ID, 1 HYSTERESIS, then CFG, STATUS, PERF and SLOTS of
+    // carriers 0 to 3. STATUS is judged on its two sticky bits, since
+    // IN_SLOT follows the traffic.
+    logic [31:0] sweep_model [18];
+    int          sweep_either_index = -1;
+    logic [31:0] sweep_either_value = '0;
+
+    function automatic logic [11:0] sweep_address(int index);
+        if (index == 0) return ADDR_ID;
+        if (index == 1) return ADDR_HYSTERESIS;
+        return 12'h010 + 12'(32 * ((index - 2) % 4)) + 12'(4 * ((index - 2) / 4));
+    endfunction
+
+    function automatic logic [31:0] sweep_mask(int index);
+        if (index == 0) return 32'hffff_ffff;
+        if (index == 1) return HYSTERESIS_MASK;
+        if (index < 6) return CFG_MASK;
+        if (index < 10) return 32'h0000_0003;
+        if (index < 14) return 32'h00ff_0fff;
+        return 32'h0000_ffff;
+    endfunction
+
+    function automatic logic [31:0] sweep_written(int index, logic [31:0] old, logic [31:0] data);
+        if (index >= 1 && index < 6) return data & sweep_mask(index);
+        if (index >= 6 && index < 10) return old & ~(data & 32'h3);
+        if (index >= 10 && index < 14) return 32'h0;
+        return old;
+    endfunction
+
+    function automatic bit sweep_cleared_by(int index, int kind);
+        return (kind_has(kind, 1) && index >= 1 && index < 6) || (kind_has(kind, 0) && index >= 6);
+    endfunction
+
+    task automatic sweep_model_reset(int kind);
+        for (int i = 1; i < sweep_registers; i++) begin
+            if (sweep_cleared_by(i, kind)) sweep_model[i] = '0;
+        end
+        if (sweep_either_index >= 0 && sweep_cleared_by(sweep_either_index, kind)) sweep_either_index = -1;
+    endtask
+
+    task automatic sweep_check_registers(string what);
+        for (int i = 0; i < sweep_registers; i++) begin
+            logic [31:0] data;
+            logic [31:0] mask;
+            register_read(sweep_address(i), data);
+            mask = sweep_mask(i);
+            if ((data & mask) !== (sweep_model[i] & mask) && !(i == sweep_either_index && (data & mask) === (sweep_either_value & mask))) begin
+                if (i == sweep_either_index) fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h or 0x%08h", what, sweep_address(i), data & mask, sweep_model[i] & mask, sweep_either_value & mask));
+                else fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, sweep_address(i), data & mask, sweep_model[i] & mask));
+            end
+            sweep_model[i] = data & mask;
+        end
+        sweep_either_index = -1;
+    endtask
+
+    task automatic sweep_random_write(int index);
+        logic [31:0] value;
+        value = {16'(random_below(1 << 16)), 16'(random_below(1 << 16))};
+        register_write(sweep_address(index), value);
+        sweep_model[index] = sweep_written(index, sweep_model[index], value);
+    endtask
+
+    // BIST model
+    // With the run's faults injected, every run gives the case's status and
+    // diagnoses. Once rst_n has cleared the engines, a diagnosis reads zero.
+    logic [31:0]  sweep_status_file [1];
+    logic [149:0] sweep_diag_file [42];
+    int           sweep_cycles = 0;
+    bit           sweep_done_model = 1'b0;
+    int           sweep_skip_index = 0;
+    int           sweep_skip_other = -1;
+    bit           sweep_diag_cleared = 1'b1;
+
+    function automatic logic [31:0] sweep_status_value();
+        return {16'(sweep_cycles), sweep_status_file[0][15:1], 1'b1};
+    endfunction
+
+    // a status read while DONE may be either level judges only a DONE of 1
+    task automatic sweep_status_check(logic [31:0] status, bit done_known, string what);
+        if ($isunknown(status)) fail($sformatf("%s: BIST_STATUS 0x%08h", what, status));
+        else if (status[0] && status !== sweep_status_value()) fail($sformatf("%s: BIST_STATUS 0x%08h, expected 0x%08h once DONE is set", what, status, sweep_status_value()));
+        else if (done_known && status[0] !== sweep_done_model) fail($sformatf("%s: BIST_STATUS 0x%08h, DONE should be %b", what, status, sweep_done_model));
+    endtask
+
+    // cleared: 0 exact, 1 zero, 2 either
+    task automatic sweep_diag_check(logic [154:0] diag, int memory, int cleared, string what);
+        bit exact;
+        bit zero;
+        exact = diag[149:0] === sweep_diag_file[14 * sweep_skip_index + memory];
+        if (sweep_skip_other >= 0 && diag[149:0] === sweep_diag_file[14 * sweep_skip_other + memory]) exact = 1'b1;
+        zero = diag[149:0] === 150'h0;
+        if (diag[154] !== 1'b1 || diag[153:150] !== 4'(memory)) begin
+            fail($sformatf("%s: BIST_DIAG bits 154:150 %b, expected VALID and memory %0d", what, diag[154:150], memory));
+        end
+        else if ((cleared == 0 && !exact) || (cleared == 1 && !zero) || (cleared == 2 && !exact && !zero)) begin
+            fail($sformatf("%s: BIST_DIAG of memory %0d reads 0x%038h, expected 0x%038h%s", what, memory, diag[149:0],
+                           (cleared == 1) ? 150'h0 : sweep_diag_file[14 * sweep_skip_index + memory], (cleared == 2) ? " or zero" : ""));
+        end
+    endtask
+
+    // A fetch after a reset may wait for the clk side to finish turning the
+    // chains for one that the reset cut, so it gets three reads.
+    task automatic sweep_fetch(int memory, int cleared, string what);
+        logic [12:0]  previous;
+        logic [154:0] diag;
+        int           reads;
+        tap_bist_ctrl(1'b0, memory, random_below(256), previous);
+        u_tap.idle(40);
+        reads = 0;
+        do begin
+            tap_diag(diag);
+            reads++;
+        end while (!(diag[154] === 1'b1 && diag[153:150] === 4'(memory)) && reads < 3);
+        if (reads > 1) begin
+            $display("note: %s: the fetch took %0d reads of BIST_DIAG", what, reads);
+            sweep_notes++;
+        end
+        sweep_diag_check(diag, memory, cleared, what);
+    endtask
+
+    task automatic sweep_wait_launch(int launches, string what, output bit launched);
+        longint start;
+        start = cycle;
+        while (launches_seen == launches && cycle < start + 2000) @(negedge clk);
+        launched = launches_seen != launches;
+        if (!launched) fail($sformatf("%s: no BIST launch", what));
+    endtask
+
+    task automatic sweep_wait_engines(string what);
+        longint start;
+        start = cycle;
+        while (engines_done_cycle < launch_seen_cycle && cycle < start + 8000) @(negedge clk);
+        if (engines_done_cycle < launch_seen_cycle) fail($sformatf("%s: ingest ready still low 8,000 cycles after the launch", what));
+    endtask
+
+    // Waits for the run launched after the given launch count to end, and
+    // checks its status. The first run sets the expected cycle count.
+    task automatic sweep_wait_run(int launches, string what);
+        logic [31:0] status;
+        int          polls;
+        bit          launched;
+        sweep_wait_launch(launches, what, launched);
+        if (!launched) return;
+        sweep_wait_engines(what);
+        wait_cycles(520);
+        polls = 0;
+        do begin
+            tap_status(status);
+            polls++;
+            if (status[0] !== 1'b1) u_tap.idle(10);
+        end while (status[0] !== 1'b1 && polls < 8);
+        if (launches_seen != launches + 1) fail($sformatf("%s: %0d BIST launches, expected one", what, launches_seen - launches));
+        if (sweep_cycles == 0 && status[0] === 1'b1) begin
+            sweep_cycles = int'(status[31:16]);
+            if (sweep_cycles < 5120) fail($sformatf("%s: BIST_STATUS cycles %0d below the 5,120 operations of March C-", what, sweep_cycles));
+        end
+        if (status[0] !== 1'b1) fail($sformatf("%s: BIST not done (BIST_STATUS 0x%08h)", what, status));
+        else sweep_status_check(status, 1'b0, what);
+        sweep_done_model = 1'b1;
+        sweep_diag_cleared = 1'b0;
+    endtask
+
+    // DONE and the diagnoses as the reset of the kind left them
+    task automatic sweep_status_after(int kind, string what);
+        logic [31:0] status;
+        if (kind_has(kind, 0)) begin
+            sweep_done_model = 1'b0;
+            sweep_diag_cleared = 1'b1;
+        end
+        tap_status(status);
+        sweep_status_check(status, 1'b1, what);
+    endtask
+
+    // A full run: RUN low, RUN high, DONE with its status, and the
+    // diagnosis that DONE fetches
+    task automatic sweep_full_run(string what, bit read_diag);
+        logic [12:0]  previous;
+        logic [154:0] diag;
+        int           skip_index;
+        int           memory;
+        int           launches;
+        skip_index = random_below(3);
+        memory = random_below(sweep_memories);
+        tap_bist_ctrl(1'b0, memory, bist_skip(skip_index), previous);
+        u_tap.idle(40);
+        launches = launches_seen;
+        tap_bist_ctrl(1'b1, memory, bist_skip(skip_index), previous);
+        sweep_wait_run(launches, what);
+        sweep_skip_index = skip_index;
+        sweep_skip_other = -1;
+        if (read_diag) begin
+            tap_diag(diag);
+            sweep_diag_check(diag, memory, 0, $sformatf("%s, fetch at DONE", what));
+        end
+    endtask
+
+    // A BIST_CTRL write, cut by the resets at an offset from the edge that
+    // enters Update-DR
+    task automatic sweep_cut_control(bit run, int memory, int skip, int kind, int offset, string what);
+        realtime     reference;
+        logic [12:0] previous;
+        if (u_tap.instruction != IR_BIST_CTRL) tap_ir(IR_BIST_CTRL);
+        @(posedge tck);
+        reference = $realtime + UPDATE_DR_NS;
+        fork
+            tap_bist_ctrl(run, memory, skip, previous);
+            begin
+                sweep_wait_offset(reference, offset);
+                sweep_reset(kind);
+            end
+        join
+        if (!(kind_has(kind, 2) && sweep_assert_time < reference) && (u_tap.update_dr_time < reference - 0.001 || u_tap.update_dr_time > reference + 0.001)) begin
+            fail($sformatf("%s: Update-DR at %0.3f ns, the sweep's reference is %0.3f ns", what, u_tap.update_dr_time, reference));
+        end
+        sweep_model_reset(kind);
+    endtask
+
+    task automatic sweep_sample(int transfer, int kind, int offset);
+        string        what;
+        realtime      reference;
+        int           launches;
+        int           index;
+        int           memory;
+        int           skip_index;
+        int           carrier;
+        int           stage;
+        logic [31:0]  data;
+        logic [31:0]  value;
+        logic [31:0]  status;
+        logic [12:0]  previous;
+        logic [154:0] diag;
+        logic [1:0]   response;
+        bit           ok;
+        longint       accepted;
+        longint       edges;
+        bit           launched;
+        bit           required;
+        bit           forbidden;
+        bit           need_run;
+
+        what = $sformatf("%s, %s at %0d", transfer_name(transfer), kind_name(kind), offset);
+        sweep_samples++;
+        need_run = 1'b0;
+
+        // random start state
+        wait_cycles(1 + random_below(17));
+        sweep_random_write(1);
+        sweep_random_write(2 + random_below(4));
+        launches = launches_seen;
+
+        // RUN low first, and its fetch done, so that RUN high launches at once
+        if (transfer == SWEEP_REQUEST || transfer == SWEEP_DONE) begin
+            skip_index = random_below(3);
+            memory = random_below(sweep_memories);
+            tap_bist_ctrl(1'b0, memory, bist_skip(skip_index), previous);
+            u_tap.idle(40);
+            launches = launches_seen;
+        end
+
+        case (transfer)
+            SWEEP_AXI_WRITE, SWEEP_AXI_READ: begin
+                // rst_n meets a slot in flight and sticky bits to clear
+                if (kind_has(kind, 0)) begin
+                    carrier = random_below(4);
+                    value = 32'h0010_0001 | 32'(random_below(4) << 1) | 32'(random_below(8) << 3);
+                    register_write(cfg_address(carrier), value);
+                    sweep_model[2 + carrier] = value;
+                    wait_cycles(CFG_WAIT);
+                    own_slot(carrier, 2);
+                    send_own(carrier, 2);
+                    stage = 0;
+                    do begin
+                        register_read(status_address(carrier), data);
+                        stage++;
+                    end while (data[0] !== 1'b1 && stage < 20);
+                    if (data[0] !== 1'b1) fail($sformatf("%s: LENGTH_ERROR of carrier %0d not set by a short slot", what, carrier));
+                    sweep_model[6 + carrier] |= 32'h1;
+                end
+
+                index = random_below(sweep_registers);
+                value = {16'(random_below(1 << 16)), 16'(random_below(1 << 16))};
+                axi_drop_allowed = 1'b1;
+                u_axi.lock();
+                u_axi.tick();
+                reference = $realtime;
+                fork
+                    begin
+                        if (transfer == SWEEP_AXI_WRITE) u_axi.write_raw(sweep_address(index), value, 4'hf, 1'b0, response, ok, accepted);
+                        else u_axi.read_raw(sweep_address(index), 1'b0, data, response, ok, accepted);
+                    end
+                    begin
+                        sweep_wait_offset(reference, offset);
+                        sweep_reset(kind);
+                    end
+                join
+
+                // the cut transfer
+                if (!ok && !kind_has(kind, 1)) fail($sformatf("%s: access to 0x%03h dropped without aresetn", what, sweep_address(index)));
+                if (ok && response !== 2'b00) fail($sformatf("%s: access to 0x%03h gave response %b", what, sweep_address(index), response));
+                if (transfer == SWEEP_AXI_READ && ok) begin
+                    if ((data & sweep_mask(index)) !== (sweep_model[index] & sweep_mask(index)) && !(sweep_cleared_by(index, kind) && (data & sweep_mask(index)) === 32'h0)) begin
+                        fail($sformatf("%s: read of 0x%03h returned 0x%08h, expected 0x%08h", what, sweep_address(index), data & sweep_mask(index), sweep_model[index] & sweep_mask(index)));
+                    end
+                end
+                if (transfer == SWEEP_AXI_WRITE) begin
+                    if (ok) begin
+                        sweep_model[index] = sweep_written(index, sweep_model[index], value);
+                    end
+                    else if (accepted >= 0) begin
+                        sweep_either_index = index;
+                        sweep_either_value = sweep_written(index, sweep_model[index], value);
+                    end
+                end
+
+                // first access after the resets: a write offered in the first tick
+                u_axi.tick();
+                value = {16'(random_below(1 << 16)), 16'(random_below(1 << 16))};
+                u_axi.write_raw(ADDR_HYSTERESIS, value, 4'hf, 1'b1, response, ok, accepted);
+                edges = (accepted + 1) / 2 - (sweep_aresetn_release + 1) / 2;
+                if (!ok || response !== 2'b00) fail($sformatf("%s: write after the resets not completed", what));
+                else if (kind == 1 && edges > 8) fail($sformatf("%s: first write taken at the %0dth aclk edge after aresetn rose", what, edges));
+                u_axi.unlock();
+                axi_drop_allowed = 1'b0;
+                sweep_model_reset(kind);
+                if (ok) sweep_model[1] = sweep_written(1, sweep_model[1], value);
+                if (sweep_either_index == 1) sweep_either_index = -1;
+                if (kind_has(kind, 2)) tap_after_reset(what);
+            end
+
+            SWEEP_REQUEST: begin
+                sweep_cut_control(1'b1, memory, bist_skip(skip_index), kind, offset, what);
+
+                // The request rises within Update-DR (up to 17 clk periods
+                // after its first edge) and crosses in two flops. A launch
+                // must follow a reset that ended well before that, and none
+                // may follow a reset that ended after it or withdrew it.
+                case (kind)
+                    0: begin
+                        required = offset <= -6;
+                        forbidden = offset >= 10;
+                    end
+                    1: begin
+                        required = 1'b1;
+                        forbidden = 1'b0;
+                    end
+                    2: begin
+                        required = offset >= 21;
+                        forbidden = offset < 0;
+                    end
+                    default: begin
+                        required = 1'b0;
+                        forbidden = 1'b1;
+                    end
+                endcase
+
+                if (kind_has(kind, 2)) tap_after_reset(what);
+                wait_cycles(1000);
+                launched = launches_seen > launches && (!kind_has(kind, 0) || launch_seen_cycle > sweep_rst_release);
+                if (required && !launched) fail($sformatf("%s: no BIST launch", what));
+                if (forbidden && launched) fail($sformatf("%s: BIST launched after the reset", what));
+                if (launched) begin
+                    sweep_wait_run(launches_seen - 1, what);
+                    sweep_skip_index = skip_index;
+                    sweep_skip_other = kind_has(kind, 2) ? 0 : -1;
+                end
+                else begin
+                    sweep_status_after(kind, what);
+                    need_run = 1'b1;
+                end
+            end
+
+            SWEEP_DONE: begin
+                tap_bist_ctrl(1'b1, memory, bist_skip(skip_index), previous);
+                tap_ir(IR_BIST_STATUS);
+                sweep_wait_launch(launches, what, launched);
+                launches = launches_seen;
+                sweep_wait_engines(what);
+                reference = engines_done_time;
+                sweep_wait_offset(reference, offset);
+                sweep_reset(kind);
+                sweep_skip_index = skip_index;
+                sweep_skip_other = -1;
+                sweep_model_reset(kind);
+
+                // first access after the resets
+                if (kind_has(kind, 2)) tap_after_reset(what);
+                tap_status(status);
+                sweep_status_check(status, 1'b0, $sformatf("%s, first status read", what));
+
+                // the done flag and the fetch it starts have had time to cross
+                while (cycle < engines_done_cycle + 1300) @(negedge clk);
+                if (kind_has(kind, 0)) begin
+                    sweep_done_model = 1'b0;
+                    sweep_diag_cleared = 1'b1;
+                end
+                else begin
+                    sweep_done_model = 1'b1;
+                    sweep_diag_cleared = 1'b0;
+                end
+                tap_status(status);
+                sweep_status_check(status, 1'b1, what);
+                if (launches_seen != launches) fail($sformatf("%s: BIST launched after the reset", what));
+                if (kind == 1) begin
+                    tap_diag(diag);
+                    sweep_diag_check(diag, memory, 0, $sformatf("%s, fetch at DONE", what));
+                end
+                else begin
+                    sweep_fetch(random_below(sweep_memories), sweep_diag_cleared ? 1 : 0, what);
+                end
+                need_run = kind_has(kind, 0);
+            end
+
+            SWEEP_FETCH: begin
+                memory = random_below(sweep_memories);
+                sweep_cut_control(1'b0, memory, random_below(256), kind, offset, what);
+                if (kind_has(kind, 2)) tap_after_reset(what);
+
+                // the cut fetch completes where the TAP kept it
+                if (!kind_has(kind, 2)) begin
+                    u_tap.idle(40);
+                    tap_diag(diag);
+                    if (diag[154] !== 1'b1) begin
+                        u_tap.idle(40);
+                        tap_diag(diag);
+                    end
+                    sweep_diag_check(diag, memory, kind_has(kind, 0) ? 2 : (sweep_diag_cleared ? 1 : 0), $sformatf("%s, cut fetch", what));
+                end
+                sweep_status_after(kind, what);
+                if (kind != 1) sweep_fetch(random_below(sweep_memories), sweep_diag_cleared ? 1 : 0, what);
+                if (launches_seen != launches) fail($sformatf("%s: BIST launched", what));
+            end
+
+            default: begin
+                if (!sweep_done_model) sweep_full_run($sformatf("%s, run before the capture", what), 1'b0);
+                launches = launches_seen;
+                if (u_tap.instruction != IR_BIST_STATUS) tap_ir(IR_BIST_STATUS);
+                @(posedge tck);
+                reference = $realtime + 20.0 + CAPTURE_NS;
+                stage = -1;
+                fork
+                    begin
+                        @(posedge tck);
+                        tap_status(status);
+                    end
+                    begin
+                        sweep_wait_offset(reference, offset);
+                        sweep_reset(kind);
+                    end
+                    begin
+                        #(10.0 + CAPTURE_NS);
+                        stage = int'(u_tap.state);
+                    end
+                join
+                if (!(kind_has(kind, 2) && sweep_assert_time < reference) && stage != TAP_CAPTURE_DR) begin
+                    fail($sformatf("%s: the TAP is not in Capture-DR before the sweep's reference", what));
+                end
+                sweep_model_reset(kind);
+
+                // a capture that the reset could reach reads either DONE
+                // with the run's whole status, or not DONE
+                if (kind_has(kind, 2)) begin
+                    tap_after_reset(what);
+                end
+                else begin
+                    sweep_status_check(status, !kind_has(kind, 0), $sformatf("%s, cut capture", what));
+                end
+                sweep_status_after(kind, what);
+                if (launches_seen != launches) fail($sformatf("%s: BIST launched", what));
+                need_run = kind_has(kind, 0);
+            end
+        endcase
+
+        // registers, and the next full transfer
+        sweep_check_registers(what);
+        if (transfer <= SWEEP_AXI_READ) begin
+            if (launches_seen != launches) fail($sformatf("%s: BIST launched", what));
+            index = 1 + random_below(5);
+            sweep_random_write(index);
+            register_expect(sweep_address(index), sweep_mask(index), sweep_model[index], $sformatf("%s, write read back", what));
+        end
+        if (need_run) sweep_full_run($sformatf("%s, next run", what), transfer != SWEEP_REQUEST);
+    endtask
+
+    // Offsets in clk periods from each transfer's reference. The full sweep
+    // takes every offset of every window (or every stride-th). To stay within
+    // the bench's time, the default takes every offset of the AXI transfers,
+    // every second one where the BIST request's outcome turns on one cycle,
+    // every eighth across the TAP's two-flop delay before a status capture,
+    // and one random offset from each stretch of the other windows.
+    task automatic sweep_plan(int transfer, int kind);
+        int low;
+        int high;
+        int band_low;
+        int band_high;
+        int band_step;
+        int strata;
+        sweep_list.delete();
+        band_low = 0;
+        band_high = -1;
+        band_step = 2;
+        case (transfer)
+            SWEEP_AXI_WRITE, SWEEP_AXI_READ: begin
+                low = 0;
+                high = 15;
+                if (kind != 2) begin
+                    band_low = low;
+                    band_high = high;
+                    band_step = 1;
+                end
+                strata = (kind == 2) ? 4 : 0;
+            end
+            SWEEP_REQUEST: begin
+                low = -10;
+                high = 36;
+                if (kind == 0) begin
+                    band_low = 4;
+                    band_high = 22;
+                end
+                else if (kind == 2) begin
+                    band_low = 16;
+                    band_high = 22;
+                end
+                strata = (kind == 1) ? 1 : 2;
+            end
+            SWEEP_DONE: begin
+                low = 0;
+                high = 1100;
+                strata = (kind == 0) ? 3 : (kind == 2) ? 2 : 1;
+            end
+            SWEEP_FETCH: begin
+                low = 0;
+                high = 600;
+                strata = (kind == 0 || kind == 2) ? 2 : 1;
+            end
+            default: begin
+                low = -60;
+                high = 6;
+                if (kind == 0) begin
+                    band_low = low;
+                    band_high = high;
+                    band_step = 8;
+                end
+                strata = (kind == 0) ? 0 : 1;
+            end
+        endcase
+        if (sweep_full) begin
+            for (int offset = low; offset <= high; offset += sweep_stride) sweep_list.push_back(offset);
+            return;
+        end
+        for (int offset = band_low; offset <= band_high; offset += band_step) sweep_list.push_back(offset);
+        strata *= sweep_scale;
+        for (int part = 0; part < strata; part++) begin
+            int from;
+            int to;
+            from = low + (high - low + 1) * part / strata;
+            to = low + (high - low + 1) * (part + 1) / strata;
+            sweep_list.push_back(from + random_below(to - from));
+        end
+    endtask
+
+    task automatic test_reset_sweep();
+        logic [31:0] data;
+        int          order [4];
+        int          count [6];
+        longint      start_cycle;
+
+        sweep_full = $test$plusargs("sweep_full");
+        void'($value$plusargs("sweep_stride=%d", sweep_stride));
+        void'($value$plusargs("sweep_scale=%d", sweep_scale));
+        void'($value$plusargs("sweep_transfer=%d", sweep_only_transfer));
+        void'($value$plusargs("sweep_kind=%d", sweep_only_kind));
+        if (sweep_stride < 1) sweep_stride = 1;
+        if (sweep_scale < 1) sweep_scale = 1;
+        $display("reset_sweep: %s, stride %0d, scale %0d", sweep_full ? "every offset" : "default offsets", sweep_stride, sweep_scale);
+        sweep_on = 1'b1;
+
+        // expected BIST results of the injected faults
+        if (!$test$plusargs("memfault0=")) fail("reset_sweep needs the faults of the bist case (+memfault0 to +memfault4)");
+        load_file_check({case_root, "/bist/status.hex"});
+        for (int pass = 0; pass < passes; pass++) load_file_check($sformatf("%s/bist/diag_skip%0d.hex", case_root, bist_skip(pass)));
+        if (errors != 0) return;
+        sweep_status_file[0] = 'x;
+        for (int i = 0; i < 42; i++) sweep_diag_file[i] = 'x;
+        $readmemh({case_root, "/bist/status.hex"}, sweep_status_file);
+        for (int pass = 0; pass < passes; pass++) $readmemh($sformatf("%s/bist/diag_skip%0d.hex", case_root, bist_skip(pass)), sweep_diag_file, 14 * pass, 14 * pass + 13);
+        for (int i = 0; i < 42; i++) begin
+            if ($isunknown(sweep_diag_file[i])) fail($sformatf("the bist case has no diagnosis %0d of skip count %0d", i % 14, bist_skip(i / 14)));
+        end
+        if ($isunknown(sweep_status_file[0])) fail("the bist case has no status");
+        if (errors != 0) return;
+
+        // traffic for the sticky bits, counts and PERF: short slots on
+        // carriers 0 to 2, and a slot of size zero on carrier 3
+        for (int n = 0; n < carriers; n++) compare_on[n] = 1'b0;
+        stream_use_case = 1'b0;
+        streams_restart();
+        streams_run = 1'b1;
+        for (int n = 0; n < carriers; n++) register_write(cfg_address(n), (n == 3) ? 32'h0000_0001 : 32'h0010_0001);
+        wait_cycles(CFG_WAIT);
+        for (int n = 0; n < carriers; n++) begin
+            own_slot(n, 2);
+            send_own(n, 2);
+        end
+        start_cycle = cycle;
+        while ((records_seen[0] < 1 || records_seen[1] < 1 || records_seen[2] < 1) && cycle < start_cycle + 10000) @(negedge clk);
+        wait_cycles(100);
+        sweep_model[0] = ID_VALUE;
+        for (int i = 1; i < sweep_registers; i++) begin
+            register_read(sweep_address(i), data);
+            sweep_model[i] = data & sweep_mask(i);
+        end
+        for (int n = 0; n < carriers; n++) begin
+            if (sweep_model[6 + n] !== ((n == 3) ? 32'h2 : 32'h1)) fail($sformatf("STATUS of carrier %0d reads 0x%08h after its first slot", n, sweep_model[6 + n]));
+            if (n != 3 && (sweep_model[14 + n] !== 32'h1 || sweep_model[10 + n] === 32'h0)) fail($sformatf("carrier %0d has PERF 0x%08h and SLOTS %0d after one slot", n, sweep_model[10 + n], sweep_model[14 + n]));
+        end
+
+        // aresetn and trst_n first, while the clk side still holds its state
+        order[0] = 1;
+        order[1] = 2;
+        order[2] = 0;
+        order[3] = SWEEP_ALL;
+        for (int transfer = 0; transfer < sweep_transfers; transfer++) begin
+            count[transfer] = 0;
+            if (sweep_only_transfer >= 0 && transfer != sweep_only_transfer) continue;
+            if (sweep_cycles == 0 && transfer >= SWEEP_REQUEST) begin
+                // The BIST phase starts with the clk side's counts at zero,
+                // since a launch also clears them.
+                pulse_rst_n(8);
+                for (int i = 6; i < sweep_registers; i++) sweep_model[i] = '0;
+                wait_cycles(30);
+                sweep_full_run("first run", 1'b1);
+            end
+            for (int k = 0; k < sweep_kinds; k++) begin
+                if (sweep_only_kind >= 0 && order[k] != sweep_only_kind) continue;
+                sweep_plan(transfer, order[k]);
+                foreach (sweep_list[i]) begin
+                    sweep_sample(transfer, order[k], sweep_list[i]);
+                    count[transfer]++;
+                end
+            end
+            $display("reset_sweep: %s, %0d samples, %0d errors so far, at clk cycle %0d", transfer_name(transfer), count[transfer], errors, cycle);
+        end
+
+        // everything once more after the last reset
+        sweep_check_registers("after the sweeps");
+        sweep_full_run("last run", 1'b0);
+        for (int m = 0; m < sweep_memories; m++) begin
+            if (sweep_full || sweep_status_file[0][2 + m]) sweep_fetch(m, 0, "after the sweeps");
+        end
+        $display("reset_sweep: %0d samples, %0d BIST launches, %0d notes", sweep_samples, launches_seen, sweep_notes);
+    endtask
+
     // watchdog
     initial begin
         real   limit_us;
         string name;
         limit_us = 500.0;
         if ($value$plusargs("test=%s", name) && (name == "handshake" || name == "bist")) limit_us = 1000.0;
+        if (name == "reset_sweep") limit_us = $test$plusargs("sweep_full") ? 400000.0 : 3000.0;
         void'($value$plusargs("watchdog_us=%f", limit_us));
         #(limit_us * 1000.0);
         $display("BENCH FAIL watchdog: %0.1f us of simulated time exceeded", limit_us);
@@ -1826,6 +2630,7 @@ module csi_tracker_tb;
             "handshake":    test_handshake();
             "axi":          test_axi();
             "bist":         test_bist();
+            "reset_sweep":  test_reset_sweep();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
