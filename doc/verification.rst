@@ -534,6 +534,16 @@ sample passed except those that capture ``BIST_STATUS`` shortly after
      - 2,475 s, of which 1,942 s for the done transfer
      - Fails at every offset from -34 to -1 of the status capture with
        ``rst_n`` (34 samples)
+   * - Default, after the fix
+     - 150
+     - 16 s
+     - Passes (bench run of the sign-off command, 17 of 17 items)
+   * - Full, after the fix, in 24 jobs (one per transfer and reset), four
+       at a time
+     - 7,392
+     - 3,151 s of CPU, of which 1,672 s for the done transfer with
+       ``rst_n`` and with all three
+     - Passes: every job ends with ``BENCH PASS`` and 0 errors
 
 The failing reads return ``BIST_STATUS`` = 0x0000_0001, where the run's
 status is 0x140F_C207. ``csi_bist_ctrl`` clears ``bist_status`` together
