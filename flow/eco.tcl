@@ -91,6 +91,8 @@ proc hold_endpoints {margin} {
 # wires and stood at 1.3 million violations halfway through its first pass
 # (partition, this stage). So every signal net loses its wires and is routed
 # again from the new global routes, which costs as much as the route stage.
+# Those come from a full global route, since the incremental one leaves any
+# overflow that it meets (see flow/groute.tcl).
 proc route_changes {} {
     global block routed reports
     set changed {}
@@ -115,7 +117,8 @@ proc route_changes {} {
         }
     }
     global_connect
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
+    global_route -congestion_report_file $reports/eco_congestion.rpt
 
     set cleared 0
     foreach net [$block getNets] {

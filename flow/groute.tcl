@@ -30,12 +30,18 @@ if {$::env(GROUTE_REPAIR)} {
     global_route -start_incremental
     repair_nets
     legalize
-    global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
+    global_route -end_incremental -allow_congestion
 
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_setup_and_hold $::env(GROUTE_SETUP_MARGIN) $::env(GROUTE_HOLD_MARGIN)
-    global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
+    global_route -end_incremental -allow_congestion
+
+    # An incremental route does not remove overflow: after the top's 2,033
+    # hold buffers it stopped with GRT-0116, where a full route of the same
+    # database had none (run groute-t6). So the repaired database is routed
+    # again in full, which must end without overflow.
+    global_route -congestion_report_file $reports/groute_congestion_repaired.rpt
 }
 
 # Antennas: diodes where a long lower-layer run ends on a gate
