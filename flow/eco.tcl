@@ -215,13 +215,21 @@ if {[file exists $flow_dir/${design}_eco.tcl]} {
     source $flow_dir/${design}_eco.tcl
 }
 
-# Slew, capacitance and hold on the extracted parasitics, slew to 5% under
-# the limit and the hold repair for the endpoints within the margin
+# Slew, capacitance, setup and hold on the extracted parasitics: slew to 5%
+# under the limit, and hold for the endpoints within the margin
 set margin $::env(ECO_HOLD_MARGIN)
 puts "eco: [hold_endpoints $margin] hold endpoints within $margin ps before repair"
 if {$::env(ECO_REPAIR)} {
     repair_design -max_utilization $::env(MAX_UTILIZATION)
     size_slew_drivers [expr {0.95 * $kit_max_transition}]
+
+    # Setup, with the scan controls held low as func holds them. The top's
+    # paths between the west column and u_part3 run 800 um and stood at
+    # -68.8 ps after global routing (run groute-t6).
+    set scan_controls [get_ports -quiet {scan_en test_mode}]
+    set_case_analysis 0 $scan_controls
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    unset_case_analysis $scan_controls
     repair_timing -hold -hold_margin $margin -max_utilization $::env(MAX_UTILIZATION)
 }
 route_changes

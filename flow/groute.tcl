@@ -41,7 +41,7 @@ if {$::env(GROUTE_REPAIR)} {
     # hold buffers it stopped with GRT-0116, where a full route of the same
     # database had none (run groute-t6). So the repaired database is routed
     # again in full, which must end without overflow.
-    global_route -congestion_report_file $reports/groute_congestion_repaired.rpt
+    global_route -verbose -congestion_report_file $reports/groute_congestion_repaired.rpt
 }
 
 # Antennas: diodes where a long lower-layer run ends on a gate

@@ -13,22 +13,24 @@ its 14 SRAMs and an IEEE 1149.1 TAP.
 ![Routed top level](doc/images/csi_tracker_route.png)
 
 *The top level as routed in run route-t5 (die 858.0 x 176.9 um), drawn by
-`flow/layout_picture.py`: the four partitions (grey), the two metric memories
-(dark blue) and the top's own cells coloured by unit, with the PMI search in
-orange in the centre. The routed partition (run eco-p1) is in
-`doc/images/csi_partition_route.png`.*
+`flow/layout_picture.py` with a key of the units. That layout predates the
+fences: the AXI slave, the TAP and the BIST controller sit along the south
+band, and the PMI search spills out of the centre. Run place-t6 shows the
+fenced placement that the flow now makes
+(`doc/images/csi_tracker_place_t6.png`). The routed partition (run eco-p1)
+is in `doc/images/csi_partition_route.png`.*
 
-**The partition is signed off; the top is not.** Both levels are routed to
-GDS from the frozen RTL, and their ECO stages repaired hold on the extracted
-parasitics (runs eco-p1 and route-t5). In run signoff-4 the partition's
-sign-off run gives SIGNOFF PASS. The top's run failed its levels check only
-on a pending row made stale by that pass; without the row it is open on two
-items: setup by 2.8 ps on one scan hop in func and bist, which flat timing
-on the partition's netlist finds met, and slew on five pins at SS. Flat timing
-across the hierarchy meets setup, hold and the 100 ps clk skew in every
-mode. The RTL is frozen at commit d38dccd. The figures come from that RTL
-and the flow of commit 80da638, in the runs that each row names; the run
-records are in `runs/`.
+**Neither level is signed off on this commit.** Run signoff-4 gave the
+partition SIGNOFF PASS and left the top open on one setup endpoint and five
+slew pins. Since then the RTL changed once after its freeze (a reset fault
+in the TAP's BIST status capture, found by the new reset sweep), and the
+flow gained the fences, the memory keep-out, repeaters on the top's long
+nets, a slew sizing step in the ECO and a truer partition view. The
+partition was rebuilt with them through its ECO in run route-p7; the top was
+taken through global routing in a scratch build (runs place-t6 and
+groute-t6). The sign-off of both levels from one `make signoff` on a clean
+checkout is the next step, and the figures below name their runs, most of
+them signoff-4 on the RTL of commit d38dccd and the flow of commit 80da638.
 
 ## Targets and results
 
@@ -68,69 +70,76 @@ power is 188.9 mW at the top and 40.1 mW in one partition (signoff-4).
 
 ## RTL freeze
 
-The RTL is frozen at commit d38dccd, which made the start value's rounding
+The RTL was frozen at commit d38dccd, which made the start value's rounding
 bit in `csi_cmac_lane` a constant for the rtl check. A later RTL change needs
-a reason from a report, a review or a failing test.
+a reason from a report, a review or a failing test. One has come since, at
+commit 5aa09c8: the bench run `reset_sweep` found that `rst_n` 1 to 34 clk
+cycles before a Capture-DR of `BIST_STATUS` read `DONE` with a cleared
+status, so the TAP now takes the status, and the diagnosis word, into the
+`tck` domain once (doc/verification.rst, "Reset sweeps"). The RTL stands
+frozen again at that commit.
 
 ## What is closed and what is open
 
-Closed: the specification and interface description, the reference model and
-its cases, the RTL of every unit (frozen) with the testbench passing all
-eleven runs at both levels and the mutant and coverage bars met, the
-constraints of all four modes with their exceptions' reasons and proofs, and
-the flow of both levels from synthesis to GDS, with the scan chains stitched
-in it, the top's clocks balanced against the partitions and corrected on the
-routed database, and a hold ECO on each level's routed database. The
-partition is signed off (SIGNOFF PASS in run signoff-4). At the top every
-check passes but slack and electrical, by the margins below. Flat timing
-across the hierarchy meets setup, hold and the clk skew limit in every mode
-at both corners, which closes DR-10's measure. Both levels' chains meet the
-balance and hop targets and flush on the final netlists, memory BIST runs
-through the TAP on the final netlists of both levels together, and the IR
-drop, cell mix, channel and floorplan checks pass. `make signoff` runs every
+Closed: the specification and interface description (now with the TAP and
+BIST register map for a tester, checked bit for bit on the gates), the
+reference model and its cases, the RTL of every unit with the testbench
+passing all twelve runs at both levels (the new `reset_sweep` run among
+them) and the mutant and coverage bars met in CI, the constraints of all
+four modes with their exceptions' reasons and proofs (the SI false path now
+backed by a check that every SE pin reaches `scan_en` through buffers
+only), and the flow of both levels from synthesis to GDS. In run signoff-4
+the partition gave SIGNOFF PASS, and flat timing met setup, hold and the
+100 ps clk skew across the hierarchy in every mode at both corners. The
+chains meet the balance and hop targets and flush on the final netlists
+from the STIL file that the hand-off delivers. `make signoff` runs every
 level's sign-off and every check of the project's own, and `make handoff`
-writes the integrator's views; CI runs the lock, design, bench, mutants and
-coverage at both levels, the partition through global placement with its
-checks, and the early sign-off runs (`make ci`).
+writes the integrator's package and checks the top's view against flat
+timing.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Top setup: -2.8 ps at SS in func and bist on one endpoint, the scan hop
-  from the lockup latch behind `u_part0/scan_out[7]` into
-  `u_axi_regs/write_data[7]_reg/SI` on `aclk`. The partition's view gives
-  that latch output 552 ps of the half `clk` cycle. Flat timing, which
-  times the partition's own netlist, has every `aclk` endpoint at +175 ps or
-  more, so the view is pessimistic here. The hop carries data only in
-  shift, where it has +478 ps. A buffer on the net, placed by the top's ECO
-  ahead of its routing, is the fix.
-- Top slew: five placement buffers on long band nets drive up to 0.338 ns
-  at SS against 0.32. The ECO stage's `repair_design` found the five on the
-  extracted parasitics and changed no cell, so the fix needs a sizing step
-  of the ECO's own.
-- The top's sign-off run of signoff-4 also failed levels, on its own stale
-  pending row (the partition now passes); the row is gone, and
-  `signoff run --only levels` passes.
+- Sign-off of both levels on this commit. The RTL changed after its freeze
+  at commit d38dccd (the TAP fault below), and the flow changed, so every
+  figure of run signoff-4 is from an older design. One `make signoff` on a
+  clean checkout is the next step.
+- Top setup, -2.8 ps in run signoff-4 on the hop from `u_part0/scan_out[7]`
+  into `u_axi_regs/write_data[7]_reg/SI`. The cause was the partition's
+  view, whose clk-to-`scan_out` arcs had no `test_mode` condition; the view
+  now carries it, and with it the hop is untimed in func and every hop
+  keeps its shift slack (run views-1). Not yet through a top sign-off run.
+- Top slew: five pins over 0.32 ns in run signoff-4, and 87 pins up to
+  0.74 ns once the partition's inputs carry the kit's limit (run views-1).
+  The flow now places a repeater every 100 um on the top's long nets and
+  sizes the ECO's remaining slew drivers (runs views-1 and groute-t6). Not
+  yet through a top sign-off run.
+- The top's fences guide global placement only, because detailed placement
+  cannot legalize the fenced groups (run place-t6); every later stage
+  reports the fenced units against the fences instead.
+- The west column puts the AXI slave and the BIST controller up to 800 um
+  from `u_part3`. Global routing repair closed those paths from -532 ps to
+  within the flow's margin in run groute-t6, which has not been routed yet.
+- `BIST_DIAG` and `BIST_STATUS` after `rst_n`: the TAP now keeps its own
+  copy of each. A read in the two `tck` cycles after `rst_n` returns the
+  finished run's status with `DONE`, before `DONE` falls. The sweep does not
+  model metastability or a reset released close to a clock edge.
 - The clk tree is the tree builder's, with the balancing stage and the ECO's
-  correction on it, not the designed trunk of the plan (doc/floorplan.rst).
-  The skew it gives meets the limit.
-- Global placement leaves one cell within 1 um of two partition memories;
-  legalization moves them clear, and the final database passes. A halo
-  needs a new partition from global placement.
+  correction on it, not the trunk the plan first drew (doc/specification.rst).
 - The detailed router can't keep existing wires in an ECO, so each ECO
-  routes its level again in full (39 minutes for the partition, 26 for the
-  top).
+  routes its level again in full (57 minutes for the partition on 10
+  threads in run route-p7, 26 for the top in route-t5).
 - Cell counts are well over the plan (doc/floorplan.rst), which is why the
   top's outline grew from the plan's channels and bands.
-- The partition's router needs up to 33 GB and the machine has 47 GB, so
-  nothing large may run beside it.
+- The partition's router needs up to 31 GB and the machine has 47 GB, so
+  only the top's flow or a sign-off run may go beside it.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage at both levels, the partition through global placement, the early sign-off checks and the floorplan check, as `.ci/run` calls it |
+| `make ci` | The test command: lock, design, bench, mutants and coverage at both levels, the partition through global placement, the early sign-off checks and the floorplan check, side by side, as `.ci/run` calls it |
 | `make signoff` | Both levels to GDS, the sign-off command on each, and every check of the project's own on the final databases and netlists (hours) |
-| `make handoff` | The integrator's views of both levels into `build/handoff/`, after `make signoff` (doc/integration.rst) |
+| `make handoff` | The integrator's package of both levels into `build/handoff/` (GDS, netlists, LEF, Liberty and SPEF at SS and FF, the SDC of every mode, STIL chains, clock latency files) and the check of the top's view against flat timing, after `make signoff` (doc/integration.rst) |
 | `make gds-partition`, `make gds-top` | One level through routing, fill and GDS |
 | `make place-partition`, `make place-top` | One level through placement |
 | `make check-scan-partition`, `make check-scan-top` | The chain checks on each level's chain file |
