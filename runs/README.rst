@@ -360,6 +360,33 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - scan_out arcs conditioned on test_mode; inputs carry 320 ps max_transition
+   * - place-t6
+     - top
+     - placement with fences, scratch build
+     - func -111.9 (3 endpoints, ideal clocks)
+     - -113.9
+     - -5.0
+     - -
+     - -
+     - fences kept by global placement; legalization only without the groups; 10 of 4,107 west-column cells outside by at most 1.2 um
+   * - route-p7
+     - partition
+     - GDS, hold ECO, memory keep-out
+     - +38.9 (func)
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - 77,430 cells, 11,466 um2, 52.8%; 32 hold buffers
+   * - groute-t6
+     - top
+     - global routing with fences, scratch build
+     - func -68.8 (19 endpoints)
+     - -310.5
+     - -37.2
+     - 0 after a full route (GRT-0116 in the incremental one)
+     - -
+     - 55,473 cells, 75.4%; 4,178 + 2,033 hold buffers
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the
