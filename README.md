@@ -38,19 +38,20 @@ them signoff-4 on the RTL of commit d38dccd and the flow of commit 80da638.
 |---|---|---|---|---|
 | Subband time at LANES = 2 | 1,600 cycles | 1,304 | bench, workload | met |
 | Orthonormalization | 160 cycles | 150 | bench, workload | met |
-| BIST run, launch to done | 10,000 cycles | 5,135 on RTL; clean run and five fault runs pass on the final netlists through the TAP | bench; gate BIST, signoff-4 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-4 | met |
-| Setup at SS, partition (func, bist / shift, capture) | 0 ps | +39.7 / +1,398.6 | signoff-4 | met |
-| Hold at SS, TT and FF, partition | 0 ps | +22.0, +14.4 and +7.2 in every mode | signoff-4 | met |
+| BIST run, launch to done | 10,000 cycles | 5,135 on RTL; through the TAP on the signoff-4 netlists, the clean run, five engine faults, the five faults of the `bist` case alone and all five together pass (12 of 12), the worked example of doc/interface.rst compared bit by bit | bench; gate BIST on signoff-4 netlists | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the rebuilt partition with the memory keep-out | signoff-5 (route-p7) | met |
+| Setup at SS, partition (func, bist / shift, capture) | 0 ps | +38.9 / +1,393.9 | signoff-5 | met |
+| Hold at SS, TT and FF, partition | 0 ps | +22.7, +14.6 and +7.3 in every mode | signoff-5 | met |
 | Setup at SS, top (func, bist / shift, capture) | 0 ps | -2.8 on 1 endpoint (the scan hop from `u_part0/scan_out[7]` into `u_axi_regs/write_data[7]_reg/SI`) / +478.4; met at TT and FF | signoff-4 | open |
 | Hold at SS, TT and FF, top | 0 ps | +21.3, +12.8 and +7.1 in every mode | signoff-4 | met |
 | Slew and capacitance, top | Liberty's | slew over on 5 pins at SS, worst 0.338 ns against 0.32; TT, FF and capacitance met | signoff-4 | open |
 | Clock slew and port-register skew, top | 60 ps; 5% of the period | met | signoff-4 | met |
-| Partition utilization | 53% | 52.8% routed | signoff-4 | met |
+| Partition utilization | 53% | 52.8% routed | signoff-5 | met |
 | Plain channels | at most 12 um | 11.88 um (u_part0 to u_part1, u_part2 to u_part3) | route-t5 | met |
 | Scan chains | 32, within 2% of the mean | 32 of 1,728 to 1,734 flops (0.21%), 79 lockup latches; partition segments 1,496 to 1,497 | route-t5, eco-p1 | met |
-| Scan hops | at most 30 um off partition boundaries | top 27.8 um; partition 27.9 um | route-t5, eco-p1 | met |
-| Scan shift on the final netlists | every chain flushes | partition 8 of 8; tracker 32 of 32 | signoff-4 | met |
+| Scan hops | at most 30 um off partition boundaries | top 27.8 um (route-t5); partition 27.0 um (route-p7) | route-t5, route-p7 | met |
+| Scan shift on the final netlists | every chain flushes | partition 8 of 8 from the STIL file, every one of 11,970 scan cells in place (route-p7); tracker 32 of 32 (signoff-4) | route-p7, signoff-4 | met |
+| SE pins from `scan_en` through buffers only | every scan flop | partition 11,970 of 11,970 (route-p7); top 7,533 of 7,533 (signoff-4 netlist) | route-p7, signoff-4 | met |
 | clk skew across the hierarchy | 100 ps | 90.9 ps at SS (flops 627.2 to 718.1 ps) and 81.2 ps at FF, in every mode; the 72 lockup latches on clk are listed apart and not judged | flat timing, signoff-4 | met |
 | Flat setup and hold across the hierarchy | 0 ps | setup +39.7 ps (func and bist, SS) and +485.8 ps (shift); hold +21.3 ps at SS and +7.1 ps at FF | flat timing, signoff-4 | met |
 | Clock skew inside each level, SS | - | partition 60.6 ps with 268 ps latency; top 183.1 ps with 652 ps latency, lockup latches included | signoff-4 | - |
@@ -60,7 +61,7 @@ them signoff-4 on the RTL of commit d38dccd and the flow of commit 80da638.
 | Four-state reset simulation | no control output unknown | 0 of 46 outputs unknown over 600 cycles | fourstate | met |
 | Coverage, lines and branches | 90% | partition 99.3% and 98.3%; top 97.7% and 95.9% | signoff-4 | met |
 | Mutants caught (all, control) | 85% and 70% | partition 30 of 30 and 18 of 20; top 27 of 30 and 19 of 20 (survivors explained in `doc/verification.rst`) | signoff-4 | met |
-| DRC and LVS | no error beyond a stock block's | partition 0 (on 57 of 285 windows) and clean; top 0 (on 310 of its 1,548 windows) and LVS clean | signoff-4 | met |
+| DRC and LVS | no error beyond a stock block's | partition 0 (on 57 of 285 windows) and clean (signoff-5); top 0 (on 310 of its 1,548 windows) and LVS clean (signoff-4) | signoff-5, signoff-4 | met |
 | Synthesized cells, partition | about 26,000 (ceiling 52,000) | 68,758 (63,673 logic) | signoff-4 | over the plan, inside the size bar |
 
 Outlines (proposed locked goals): the partition's die is 183.384 x 140.4 um,
