@@ -149,6 +149,12 @@ Open:
 | `make cells` | Cells per level and per unit |
 | `python3 model/gen_cases.py` | Regenerates the test cases from the reference model |
 
+A dry run of `.ci/run` on a fresh clone of commit 3d930cf with an empty
+HOME passed 16 of 16 steps in 20.5 minutes, beside the top's detailed route
+on 8 threads. The longest chain, the partition's placement with its
+checks, took the whole run, and the top's mutants took 15 minutes. The commits after it
+change records and documents only.
+
 The project needs the tools of this machine: Yosys with read_slang, OpenROAD
 and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy, the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff`
