@@ -50,6 +50,15 @@ here.
      - No control output unknown after the resets
      - no X or Z
      - the RTL
+   * - ``scripts/check_scan.py --netlist``
+     - Every scan flop's SE reaches ``scan_en`` through buffers only, which
+       the SI false path within one clock rests on
+     - every SE pin
+     - each level's final netlist and chain file
+   * - ``scripts/check_view.tcl``, ``scripts/compare_views.py``
+     - The top's Liberty view against the same arcs timed flat
+     - 75 ps, clock insertion arcs listed only
+     - the hand-off views, both levels' netlists and parasitics
 
 Cell mix
 --------
