@@ -387,6 +387,24 @@ clocks before the tree. Func is the same with both controls held low.
      - 0 after a full route (GRT-0116 in the incremental one)
      - -
      - 55,473 cells, 75.4%; 4,178 + 2,033 hold buffers
+   * - route-t6
+     - top
+     - detailed route and ECO repairs, scratch build (ECO route stopped)
+     - func -55.4 extracted; +6.0 after the ECO's setup repair
+     - -
+     - +8.0 after 1,319 hold buffers
+     - -
+     - -
+     - 1 slew driver sized (325.2 to 265.1 ps); clock window 842 to 937 ps at SS
+   * - signoff-5
+     - partition
+     - sign-off of run route-p7
+     - +38.9 (func, SS)
+     - -
+     - +7.3 (FF)
+     - -
+     - 0 (drc), lvs clean
+     - SIGNOFF PASS, 29 checks (the first try failed drc and lvs on a stale GDS)
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the

@@ -118,8 +118,13 @@ Open:
   cannot legalize the fenced groups (run place-t6); every later stage
   reports the fenced units against the fences instead.
 - The west column puts the AXI slave and the BIST controller up to 800 um
-  from `u_part3`. Global routing repair closed those paths from -532 ps to
-  within the flow's margin in run groute-t6, which has not been routed yet.
+  from `u_part3`. Routed and extracted, those paths stood at -55.4 ps, and
+  the ECO's new setup repair brought them to +6.0 ps (run route-t6), whose
+  ECO route was stopped at the end of the session. The top's clock window
+  now ends at 937 ps at SS, against 652 ps of latency in run signoff-4,
+  since the west column's flops sit far from the `clk` root.
+- Top slew on the fenced top of run route-t6: one driver over the ECO's
+  target, sized from 325.2 to 265.1 ps; the worst partition input 246.4 ps.
 - `BIST_DIAG` and `BIST_STATUS` after `rst_n`: the TAP now keeps its own
   copy of each. A read in the two `tck` cycles after `rst_n` returns the
   finished run's status with `DONE`, before `DONE` falls. The sweep does not
