@@ -17,20 +17,25 @@ its 14 SRAMs and an IEEE 1149.1 TAP.
 fences: the AXI slave, the TAP and the BIST controller sit along the south
 band, and the PMI search spills out of the centre. Run place-t6 shows the
 fenced placement that the flow now makes
-(`doc/images/csi_tracker_place_t6.png`). The routed partition (run eco-p1)
-is in `doc/images/csi_partition_route.png`.*
+(`doc/images/csi_tracker_place_t6.png`). The routed partition of run
+route-p7, with the 2 um keep-out clear around its three memories, is in
+`doc/images/csi_partition_route.png`.*
 
-**Neither level is signed off on this commit.** Run signoff-4 gave the
+**The top is not signed off on this commit.** Run signoff-4 gave the
 partition SIGNOFF PASS and left the top open on one setup endpoint and five
 slew pins. Since then the RTL changed once after its freeze (a reset fault
 in the TAP's BIST status capture, found by the new reset sweep), and the
 flow gained the fences, the memory keep-out, repeaters on the top's long
-nets, a slew sizing step in the ECO and a truer partition view. The
-partition was rebuilt with them through its ECO in run route-p7; the top was
-taken through global routing in a scratch build (runs place-t6 and
-groute-t6). The sign-off of both levels from one `make signoff` on a clean
-checkout is the next step, and the figures below name their runs, most of
-them signoff-4 on the RTL of commit d38dccd and the flow of commit 80da638.
+nets, setup repair and slew sizing in the ECO, and a truer partition view.
+The partition was rebuilt with them and gives SIGNOFF PASS again (runs
+route-p7 and signoff-5), on the flow as it stood when each stage started;
+run route-p7 names the changes that came after. The top was taken through
+placement, global and detailed routing and its ECO's repairs in a scratch
+build (runs place-t6, groute-t6 and route-t6), where the ECO met setup and
+left one slew driver to size, but its final route was stopped at the end of
+the session. The sign-off of both levels from one `make signoff` on a clean
+checkout is the next step. The figures below name their runs, most of them
+signoff-4 on the RTL of commit d38dccd and the flow of commit 80da638.
 
 ## Targets and results
 
