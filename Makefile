@@ -243,7 +243,7 @@ build/%/route.odb: build/%/groute.odb $$(call block_views,$$*) FORCE
 build/%/eco.odb: build/%/route.odb $$(call block_views,$$*) $$(call block_clocks,$$*) FORCE
 	$(call stage,$*,eco,$< $(call sdc_files,$*) $(call block_views,$*) $(call block_clocks,$*) $(FLOW_COMMON) \
 		flow/eco.tcl $(wildcard flow/$*_eco.tcl) $(if $(wildcard flow/$*_eco.tcl),flow/clock_procs.tcl),$@,\
-		MAX_UTILIZATION ECO_REPAIR ECO_HOLD_MARGIN ECO_SETUP_MARGIN MIN_ROUTING_LAYER TOP_LAYER ROUTE_ITERATIONS,openroad -exit -no_init flow/eco.tcl)
+		MAX_UTILIZATION ECO_REPAIR ECO_HOLD_MARGIN ECO_SETUP_MARGIN MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,openroad -exit -no_init flow/eco.tcl)
 
 build/%/final.odb: build/%/eco.odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,final,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/final.tcl,\

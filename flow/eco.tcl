@@ -90,9 +90,9 @@ proc hold_endpoints {margin} {
 # with only the changed nets cleared, it routed every net again over its old
 # wires and stood at 1.3 million violations halfway through its first pass
 # (partition, this stage). So every signal net loses its wires and is routed
-# again from the new global routes, which costs as much as the route stage.
-# Those come from a full global route, since the incremental one leaves any
-# overflow that it meets (see flow/groute.tcl).
+# again from a full global route, which costs as much as the route stage.
+# The incremental global route is not used: after the fenced top's 3,664
+# changed cells it stopped with an internal range error (run route-t6).
 proc route_changes {} {
     global block routed reports
     set changed {}
@@ -117,8 +117,6 @@ proc route_changes {} {
         }
     }
     global_connect
-    global_route -end_incremental -allow_congestion
-    global_route -congestion_report_file $reports/eco_congestion.rpt
 
     set cleared 0
     foreach net [$block getNets] {
@@ -131,6 +129,12 @@ proc route_changes {} {
     }
     puts "eco: $cleared nets routed again"
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+    foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+        if {[lsearch -exact {M2 M3 M4 M5 M6 M7} $layer] <= [lsearch -exact {M2 M3 M4 M5 M6 M7} $::env(TOP_LAYER)]} {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    }
+    global_route -verbose -congestion_report_file $reports/eco_congestion.rpt
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 
@@ -206,7 +210,6 @@ set routed [dict create]
 foreach inst [$block getInsts] {
     dict set routed [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
 # Level's own clock correction. The nets that it changes lose their
 # parasitics, so the repairs below see those clock arrivals a few ps early,

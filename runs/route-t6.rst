@@ -8,8 +8,8 @@ that of run eco-p1, and its flop latency after ``clk`` moved by at most
 1.6 ps). The first attempt of the route was killed by the kernel for want
 of memory at 50% of its first pass (21.4 GB), beside the partition's
 sign-off run and a CI dry run; the second ran alone with the sign-off run
-and finished. The ECO's detailed route was stopped at the end of the
-session, so this run has no final database and no sign-off run.
+and finished. The ECO then stopped in its incremental global route (below),
+so this run has no final database and no sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,10 @@ session, so this run has no final database and no sign-off run.
    * - hold repair
      - 1,319 buffers, -39.6 ps to +8.0 ps
    * - routing again
-     - 3,664 new or resized cells legalized; stopped during detailed route
+     - 3,664 new or resized cells legalized, then the incremental global
+       route stopped the session: ``Error: eco.tcl, 235
+       vector::_M_range_check: __n (which is 0) >= this->size() (which is
+       0)``
 
 Slew at the partitions' inputs on the routed database, before the ECO's
 sizing, SS, flow extraction, with the views' 320 ps limit. Before is the
@@ -99,3 +102,9 @@ from the ``clk`` root at the south edge's centre, the latest top flop is at
 signoff-4 had 652 ps of latency at the top. The derates act on that
 latency, so the next run has to show whether hold and setup still close
 at sign-off, and whether the skew across the hierarchy stays within 100 ps.
+
+The ECO no longer uses the incremental global route. Since it routes every
+signal net again anyway, it now clears the wires after legalization and
+takes a full global route with the level's layer adjustments, as the global
+routing stage does. A second ECO on the same routed database was started
+with that change at the end of the session; see the closing lines below.
