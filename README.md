@@ -162,8 +162,9 @@ Open:
 A dry run of `.ci/run` on a fresh clone of commit 3d930cf with an empty
 HOME passed 16 of 16 steps in 20.5 minutes, beside the top's detailed route
 on 8 threads. The longest chain, the partition's placement with its
-checks, took the whole run, and the top's mutants took 15 minutes. The commits after it
-change records and documents only.
+checks, took the whole run, and the top's mutants took 15 minutes. The
+commits after it change records, documents and the ECO stage, which CI does
+not run.
 
 The project needs the tools of this machine: Yosys with read_slang, OpenROAD
 and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy, the
