@@ -106,5 +106,9 @@ at sign-off, and whether the skew across the hierarchy stays within 100 ps.
 The ECO no longer uses the incremental global route. Since it routes every
 signal net again anyway, it now clears the wires after legalization and
 takes a full global route with the level's layer adjustments, as the global
-routing stage does. A second ECO on the same routed database was started
-with that change at the end of the session; see the closing lines below.
+routing stage does. A second ECO on the same routed database, with that
+change, repeated the repairs to the same figures (one driver sized, setup
++6.0 ps, 1,319 hold buffers), cleared 55,699 nets and routed them globally
+with no overflow on any layer (M2 33.6%, M4 22.5%, M6 10.2%). Its detailed
+route was stopped in its first pass at the end of the session, so the
+routed result of the ECO is still to come.
