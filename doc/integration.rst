@@ -715,8 +715,9 @@ not. The rows of ``signoff/pending`` are below with their figures.
      - One cell within 1 um of ``u_ingest_ram`` and one of ``u_bank0`` in
        the partition (run route-p6). Legalization moves them clear, and the
        final database passes.
-     - The flow now sets a 2 um keep-out around every memory. No layout
-       with it has been checked.
+     - The flow now sets a 2 um keep-out around every memory. The
+       partition rebuilt with it passes the check after global placement
+       and gives SIGNOFF PASS (runs route-p7 and signoff-5).
 
 The layout of run signoff-4 also predates the top's fences, which are now on
 by default. The next ``make signoff`` builds both levels with the fences,
