@@ -402,6 +402,11 @@ handoff: build/$(PARTITION)/final.gds build/$(TOP)/final.gds $(call block_views,
 			--report-only max_clock_tree_path --report-only min_clock_tree_path \
 			> build/checks/view/compare_$$corner.rpt || exit 1; \
 	done
+	mkdir -p $(HANDOFF)/doc
+	cp doc/interface.rst doc/integration.rst $(HANDOFF)/doc/
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | while read -r file; do \
+		printf '%12d  %s  %s\n' "$$(stat -c %s "$$file")" "$$(sha256sum < "$$file" | cut -c1-64)" "$${file#./}"; \
+	done > MANIFEST.txt
 
 FORCE:
 

@@ -56,7 +56,8 @@ here.
      - every SE pin
      - each level's final netlist and chain file
    * - ``scripts/check_view.tcl``, ``scripts/compare_views.py``
-     - The top's Liberty view against the same arcs timed flat
+     - The top's Liberty view against the same arcs timed flat, in
+       ``make handoff``
      - 75 ps, clock insertion arcs listed only
      - the hand-off views, both levels' netlists and parasitics
 
@@ -290,8 +291,10 @@ Running the checks
 
 ``make signoff`` builds both levels and runs the sign-off command and every
 check below, side by side where they are independent, with logs in
-``build/signoff-steps/``. By hand, from the repository root, after the levels
-are built and signed off:
+``build/signoff-steps/``. It also runs the floorplan check on both final
+databases and the chain checks with the ``SE`` trace. The view comparison
+needs the hand-off views and runs in ``make handoff``. By hand, from the
+repository root, after the levels are built and signed off:
 
 .. code-block:: sh
 
@@ -301,7 +304,8 @@ are built and signed off:
    for mode in func bist shift capture; do MODE=$mode sta -no_init -exit scripts/flat_timing.tcl; done
    python3 tests/fourstate/run_fourstate.py
    python3 scripts/gate_bist_sim.py --netlist build/csi_tracker/final.v --netlist build/csi_partition/final.v --work build/checks/gate_bist
-   python3 scripts/scan_shift_sim.py --level csi_tracker --netlist build/csi_tracker/final.v --netlist build/csi_partition/final.v --chains build/csi_tracker/scan_chains.txt --work build/checks/scan_final/csi_tracker
+   python3 scripts/write_stil.py build/csi_tracker/scan_chains.txt --netlist build/csi_tracker/final.v --output build/csi_tracker/csi_tracker.stil
+   python3 scripts/scan_shift_sim.py --level csi_tracker --netlist build/csi_tracker/final.v --netlist build/csi_partition/final.v --stil build/csi_tracker/csi_tracker.stil --chains build/csi_tracker/scan_chains.txt --work build/checks/scan_final/csi_tracker
 
 ``python3 tests/checks/test_checks.py`` runs every script on inputs that
 must pass and on inputs that must fail: databases with too many SLVT cells,
@@ -314,33 +318,54 @@ without ``aresetn``. Scratch files go to ``build/checks/``.
 Results so far
 --------------
 
-From the routed databases of runs eco-p1 (partition) and route-t5 (top),
-with the steps of ``make signoff`` run one by one (run signoff-4).
+The figures below come from the routed databases of runs eco-p1 (partition)
+and route-t5 (top), with the steps of ``make signoff`` run one by one (run
+signoff-4). The partition was then built again with the memory keep-out
+(run route-p7) and signed off in run signoff-5, and its own checks ran by
+hand on that database. The top has not been through these checks since
+run signoff-4, so every figure of the tracker or of the top below is of the
+unfenced top, and the next ``make signoff`` renews them.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
+     - Run
      - Result
    * - Cell mix (``make check-cells``)
+     - signoff-4
      - pass: 2.7% SLVT over the 358,190 cells of the tracker; hold buffers
        4.32% of cell area over the tracker (31,360 buffers)
    * - Channels (``make check-channels``)
+     - signoff-4
      - pass: 11.88 um between ``u_part0`` and ``u_part1`` and between
        ``u_part2`` and ``u_part3``
    * - Floorplan on the final databases (``make check-floorplan-final``)
-     - pass at both levels
+     - signoff-4 and signoff-5
+     - pass at both levels; the partition of run route-p7 passes 22 of 22
    * - Chains (``make check-scan-partition``, ``check-scan-top``)
+     - signoff-4
      - pass: partition 8 segments of 1,496 to 1,497 flops; top 32 chains of
        1,728 to 1,734 flops (0.21%), longest hop 27.8 um, 79 lockup latches
+   * - Chains with the ``SE`` trace, partition of run route-p7
+     - signoff-5
+     - pass: 8 segments of 1,496 to 1,497 flops, longest hop 27.0 um, every
+       one of 11,970 ``SE`` pins reaching ``scan_en`` through 2 to 7 buffers
    * - Scan shift on the final netlists
+     - signoff-4
      - pass: 8 of 8 partition chains and 32 of 32 tracker chains with the
        four partitions
+   * - Scan shift from the STIL file, partition of run route-p7
+     - signoff-5
+     - pass: 8 of 8 chains flush, every scan cell in place
    * - BIST through the TAP on the final netlists (``make gate-bist``)
+     - signoff-4
      - pass: the clean run and five fault runs
    * - Four-state reset simulation
+     - signoff-4
      - pass: 0 of 46 outputs unknown over 600 cycles
    * - Flat timing and skew (``make flat-timing``)
+     - signoff-4
      - pass in every mode: every driver annotated but those with no load;
        setup +39.7 ps in func and bist and +485.8 ps in shift and capture at
        SS; hold +21.3 ps at SS and +7.1 ps at FF; clk skew 90.9 ps at SS
@@ -348,5 +373,11 @@ with the steps of ``make signoff`` run one by one (run signoff-4).
        partition and 7,314 top flops, with the 72 lockup latches listed
        apart (704.2 to 810.3 ps at SS)
    * - IR drop (``make check-ir``)
+     - signoff-4
      - pass: VDD 1.25 x (0.532% + 1.217%) = 2.19% and VSS
        1.25 x (0.526% + 0.673%) = 1.50%, against 3%
+
+No run of ``make handoff`` with the view comparison is recorded. The
+comparison was run by hand on the databases of run signoff-4, and its
+figures are in the integration notes ("The top's timing view against flat
+timing").

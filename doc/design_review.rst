@@ -4,9 +4,15 @@ Design review
 The plan was reviewed twice before the RTL, each time by reviewers who had
 not written it and who worked concrete cases through it. Every finding
 below was shown with a failing case, and the plan was changed as the fix
-column says. No requirement was eased. The last column names the test or
-run that covers the finding; the testbench runs are those of
+column says. No requirement was eased.
+
+The last column names the test or check that covers each finding and the
+run in which it last passed. The testbench runs are those of
 ``design.json``, and their cases are described in the verification plan.
+Every testbench run named below passed the bench check on the RTL and the
+gatesim check on the partition's final netlist in run signoff-5, on the RTL
+that stands frozen now. They passed the same checks at both levels in run
+signoff-4, on the RTL before the TAP's status fix.
 
 First review
 ------------
@@ -50,8 +56,9 @@ First review
      - high
      - A(l) and C(l) per beam, every candidate of the rank by additions,
        best i2 per candidate, wideband sums per candidate.
-     - Run ``ranks``; the model's own test holds the C(l) = 1, C(l') = 3
-       case.
+     - Run ``ranks``, and the model's own test
+       (``tests/unit/test_model.py``, in CI) with the C(l) = 1,
+       C(l') = 3 case.
    * - DR-5
      - 273 PRBs at offset 0: 18 subbands, the last of one PRB, but a fixed
        192 beats per subband expects 3,456 beats.
@@ -86,15 +93,29 @@ First review
      - high
      - scan_out gated by test_mode at the west edge, constant in func and
        bist.
-     - Sign-off timing of func and shift; the scan shift simulation.
+     - The slack check in func and shift. The partition met it in run
+       signoff-5 (+38.9 ps in func and +1,393.9 ps in shift at SS). At the
+       top shift was met in run signoff-4 (worst +478.4 ps, a path to
+       ``scan_out[29]``), and func failed there by 2.8 ps on a hop that the
+       partition's view timed without its ``test_mode`` condition. The
+       view now carries it (run views-1), which no top sign-off run has
+       used yet. The scan shift simulation flushed 32 of 32 chains on the
+       top's final netlist (run signoff-4) and 8 of 8 from the partition's
+       STIL file (run route-p7).
    * - DR-10
      - The partition's own tree adds 200 to 250 ps after its clk pin, so a
        south-band register slice is clocked up to 210 ps before the
        partition flop that feeds it.
      - high
      - Top clusters get the partition's insertion delay on top of the pin
-       latency, per corner, from the same buffer types.
-     - The flat skew script at SS and FF (after the clock tree).
+       latency, per corner, from the same buffer types. As built, the fix
+       is the tree builder's tree with a balancing stage and a correction
+       on the routed database, both aimed at the SS figures (the
+       specification, "Clock distribution").
+     - Flat timing (``make flat-timing``): ``clk`` skew over the flops
+       90.9 ps at SS and 81.2 ps at FF in run signoff-4. The fenced top,
+       whose clock window ends at 937.3 ps at SS (run route-t6), has not
+       been measured.
 
 Second review
 -------------

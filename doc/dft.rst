@@ -154,6 +154,16 @@ after 340 ps of tree leaves less than a fifth of the period. The pins have no
 functional reader at the top, so the gate makes them constant in func and bist
 instead of taking an exception.
 
+The partition's Liberty view has no logic function, so it can't show the top
+that these pins are constant. The view session therefore finds the outputs
+that ``test_mode`` = 0 holds constant and gives their clock arcs the
+condition ``when : "test_mode"`` (``flow/abstract.tcl``). The top's case
+analysis then disables the arcs in func and bist, and shift and capture time
+them as before. Without the condition the top timed the hop from
+``u_part0/scan_out[7]`` into ``u_axi_regs/write_data[7]_reg/SI`` in func, a
+path that the partition does not have, at -2.8 ps (runs signoff-4 and
+views-1).
+
 Flow
 ----
 
@@ -434,22 +444,24 @@ held value differs from what its testbench applies.
 Results
 -------
 
-Both levels were stitched in their flows (runs route-p6 and route-t5), the
-top with the abstract and chain file of the same partition. The ECOs that
-followed (runs eco-p1 and route-t5) added hold buffers and clock buffers but
-touched no scan cell. The chain checks ran on each level's chain file, and
-the shift simulation on the final netlists, the top with four copies of the
-partition's netlist below it (run signoff-4). The scan enable check, the STIL
-files and the shift simulation from them were run by hand on the same final
-netlists and chain files.
+The top's chains were stitched in its flow in run route-t5, with the
+abstract and chain file of the partition of run eco-p1. Its ECO added hold
+and clock buffers but touched no scan cell. The chain checks ran on its chain
+file, and the shift simulation on its final netlist with four copies of the
+partition's netlist below it (run signoff-4). The scan enable check, the
+STIL file and the shift simulation from it were run by hand on the same
+final netlists and chain files. The partition was stitched again in run
+route-p7, with the memory keep-out, and its checks ran on that final
+netlist and chain file (runs route-p7 and signoff-5). The fenced top of run
+groute-t6 was stitched too, and no check of its chains is recorded.
 
 .. list-table:: Scan results
    :header-rows: 1
 
    * - Item
      - Target
-     - Partition
-     - Top
+     - Partition (run route-p7)
+     - Top (run signoff-4)
    * - Scan flops
      -
      - 11,970
@@ -465,7 +477,7 @@ netlists and chain files.
      - 1,728 to 1,734 (0.21%)
    * - Longest hop
      - 30 um
-     - 27.9 um
+     - 27.0 um
      - 27.8 um
    * - Lockup latches
      -
@@ -478,7 +490,7 @@ netlists and chain files.
      - 6
    * - Shift simulation
      - every chain flushes
-     - 8 of 8
+     - 8 of 8, from the STIL file
      - 32 of 32
    * - ``SE`` pins reaching ``scan_en`` through buffers only
      - every scan flop
@@ -487,5 +499,5 @@ netlists and chain files.
        deep, and the 4 partitions' ``scan_en`` pins, 3 to 14 deep
    * - Shift simulation from the STIL file
      - every chain flushes, every flop in place
-     - 8 of 8, 11,970 flops compared
+     - 8 of 8, every one of 11,970 flops in place
      - 32 of 32, 55,411 flops compared

@@ -73,9 +73,11 @@ Cells per unit
 Areas include the memories (ingest RAM 281 um2, each bank 702 um2). The
 partition counts come from ``yosys -c flow/synth.tcl`` run on that commit;
 the top's are from the quick placement run recorded with the top's timing
-fixes. The first synthesis (run synth-1) had 90,347 partition cells, most of
-the difference in the orthonormalizer, which went from four complex
-multipliers to two.
+fixes. The partition's total is that of run synth-2 before it mapped the
+register arrays word by word, which left 68,672 partition cells and 39,369
+of the top's own. The first synthesis (run synth-1) had 90,347 partition
+cells, most of the difference in the orthonormalizer, which went from four
+complex multipliers to two.
 
 Partition outline
 -----------------
@@ -85,8 +87,9 @@ utilization. The flow grows the synthesized cell area by 20% for scan, the
 clock tree and repair before it sizes the core, and keeps the plan's aspect
 ratio of about 1.31. With the netlist of run synth-2 this gives a core of
 181.2 x 138.2 um (25,052 um2) and a die of 183.4 x 140.4 um (25,747 um2),
-against the plan's 126 x 96 um core, and 52.6% utilization once routed (run
-route-p5 in ``runs/``).
+against the plan's 126 x 96 um core. Routed, the partition filled 52.6% of
+the core in run route-p5, and 52.8% in run route-p7, the partition that
+signed off in run signoff-5.
 
 Strip
 -----
@@ -100,7 +103,8 @@ The partition's width thus sets the strip's length, and its height the
 strip's height. The partitions stand on a 0.432 um grid, the one after each
 channel rounded down so that no channel is wider than 12 um. With the
 partition of run route-p5 (183.4 x 140.4 um) the die is 858.0 x 176.9 um
-(151,729 um2).
+(151,729 um2). Every later partition kept that outline, so the top of runs
+route-t5 and place-t6 has the same die.
 
 The first plan had 4 um channels, a 60 um centre and bands of 3 and 15 um,
 sized for 16,000 top cells. The top has three times that, and its global
@@ -114,42 +118,58 @@ overflowed with its hold buffers (run groute-t3).
 Regions and keep-outs
 ---------------------
 
-Two exclusive fences hold the top's units where the strip plans them. The
+Two exclusive fences place the top's units where the strip plans them. The
 west column fence takes ``u_axi_regs``, ``u_tap``, ``u_bist_ctrl`` and
 ``u_aclk_reset`` beside their ports, and the centre fence takes ``u_pmi``,
 ``u_metric_bist``, ``u_report_slice`` and ``u_clk_reset``. Each fence is one
 rectangle with its edges on the site and row grid, 2 um clear of the die
-edge for the port buffers and 0.5 um clear of the partitions. With the
-netlist of run synth-2 the west column is 19% full of synthesized cells and
-the centre 37%, so both are placed at the partition's density of 0.62.
+edge for the port buffers and 0.5 um clear of the partitions. In run
+place-t6 the west column was 19% full of synthesized cells and the centre
+37%, so both are placed at the partition's density of 0.62.
 
 The fences guide global placement only. Detailed placement in this
-OpenROAD could not legalize the fenced groups: it stopped on PMI cells near
+OpenROAD could not legalize the fenced groups. It stopped on PMI cells near
 the centre's south end (DPL-0017) with the fences exclusive and with them
 suggested, at a reach of 40 um and of 27 um, and had not finished after 10
-minutes with an unbounded reach. With the groups removed it took 2 s and
-moved no unit's cell out of its fence (run place-t6). So the global
-placement stage writes each fence into a block property (``fences``) and
-removes its region. Every later stage reports the cells of each fenced unit
-that lie outside its fence (``reports/STAGE_fences.rpt``), and the cells
-that repair, the tree and the ECO add stand beside their drivers.
+minutes with an unbounded reach. With the groups removed it took 2 s (run
+place-t6). So the global placement stage writes each fence into a block
+property (``fences``) and removes its region. The global placement,
+placement and tree stages report the cells of each fenced unit that lie
+outside its fence (``reports/STAGE_fences.rpt``). Repeaters, hold buffers
+and tree buffers carry their driver's unit in their names and are counted
+apart, since they stand along the nets that leave the fence. After repair
+and legalization in run place-t6, 10 of the west column's 4,107 cells stood
+outside it, by at most 1.2 um, and 2 of the centre's 31,932, by at most
+0.3 um.
 
 Every memory, at both levels, has a 2 um hard placement blockage around it
 from the floorplan on, and its rows are cut 2 um from it by the tap
 insertion. Global placement stops at 10% overflow and still leaves a few
 cells over the blockage, so its stage moves each of them to the nearest edge
 of the blockage before it writes its database. That keeps the 1 um keep-out
-of the floorplan check true from global placement on.
+of the floorplan check true from global placement on. Run route-p7 built
+the partition with the blockage before the stage moved any cell, and its
+global placement left two cells within 1 um of a memory (0.57 and 0.49 um).
+The move takes 9 cells out of the blockages of that database, after which
+the floorplan check passes.
 
 The top's long nets get a repeater at least every 100 um in design repair
 (``REPAIR_MAX_WIRE``), besides the 30% slew margin. With the margin alone,
-nets of 220 to 230 um reached 0.34 ns of slew at their drivers and up to
-0.74 ns at the partition pins once routed (run signoff-4), because the
-placement and global-route estimates leave out the coupling capacitance of
-the crowded bands. The ECO stage then takes each driver whose net is still
-within 5% of the slew limit on the extracted parasitics and gives it the
-first LVT cell of its function, of the same size or larger, that brings the
-net under that target.
+nets of 220 to 230 um reached 0.34 ns of slew at their drivers (run
+signoff-4), because the placement and global-route estimates leave out the
+coupling capacitance of the crowded bands. The same layout reached up to
+0.74 ns at the partition pins (run views-1), where the views then set no
+limit. Each input pin of the partition's views now carries the kit's
+``max_transition`` of 320 ps, so repair and sign-off at the top judge those
+pins too.
+
+The ECO stage then takes each driver whose net is still within 5% of the
+slew limit on the extracted parasitics and gives it the first LVT cell of
+its function, of the same size or larger, that brings the net under that
+target. On the fenced top of run route-t6, with the repeaters, the worst
+partition input stood at 246.4 ps, and the ECO found one driver over its
+target of 304 ps and sized it from 325.2 to 265.1 ps. The layout of run
+signoff-4 had 92 pins over 304 ps.
 
 Power grid
 ----------
@@ -188,21 +208,25 @@ writes them). The grid got there in three steps:
 
 The drop lies in the middle of the partitions, where their current spreads
 from the bumps through the mesh and comes down the M7 straps into the
-partitions' M6 pins. M7 carries 0.1% of the top's signal routing, so its
-denser straps take no track that the router needs.
+partitions' M6 pins. M7 carried 0.1% of the top's signal routing in run
+route-t1, so its denser straps take no track that the router needs.
 
 Clock trees
 -----------
 
 The partition's tree is built by the tree builder from its ``clk`` pin, with
-sink clustering and BUFx4 to BUFx12 buffers in the clock Vt, and each memory
-clock pin gets a buffer of its own beside the nearest leaf buffer. The
-partition's Liberty views carry the built tree as the ``clk`` pin's minimum
-and maximum clock tree paths, which the top's tree builder balances against.
-Those views are timed on the partition's extracted parasitics, read back
+sink clustering and BUFx4 to BUFx12 buffers in the clock Vt. Each memory
+clock pin gets a buffer of its own beside it, fed from the input of the
+nearest leaf buffer. The partition's Liberty views carry the built tree as
+the ``clk`` pin's minimum and maximum clock tree paths, which the top's tree
+builder balances against. Each view is written in a session of one corner,
+because with several corners loaded every view takes the slow
+clock-to-output, and from the SDC with ``set_driving_cell`` turned off,
+because the model would otherwise count the port's driver into every arc.
+The views are timed on the partition's extracted parasitics, read back
 through SPEF so that the coupling capacitance counts. Without it, the views
-gave 138 to 210 ps at SS where the sign-off parasitics give about 255 ps
-(run signoff-2).
+of run route-p5 gave 138 to 210 ps of clock tree path at SS, and those of
+run route-p6, read through SPEF, give 200 to 289 ps.
 
 At the top the tree builder sees each partition as one pin with that
 insertion delay, balances each clock alone, and keeps its buffers at most
@@ -235,14 +259,14 @@ of slew, setup and hold. In run route-t4 the balancing brought the top's
 ``clk`` leaf groups to 712 to 786 ps (median 737 ps) and ``aclk`` to 713 to
 749 ps, against the partitions' flops at 727 ps on the global routes'
 estimates, with 456 leaf buffers split off branch nets and 239 buffers in
-chains. The flat timing script
-then measures the skew across the hierarchy on the sign-off parasitics
-(see the checks document).
+chains. The flat timing script then measures the skew across the hierarchy
+on the sign-off parasitics (Target checks, "Flat timing and skew").
 
-Once routed, the estimates proved off by up to 38 ps at a partition pin: in
-run signoff-3 ``u_part0``'s flops came 36 ps after ``u_part3``'s, and the
-ingest slices of carrier 0 about 50 ps before the other top flops. The ECO
-stage therefore corrects the tree on the routed database
+Once routed, the estimates proved off. In run signoff-3 the balancing had
+brought the four ``clk`` pins within 10 ps of each other on the global
+routes, and the routed parasitics spread them again, so that ``u_part0``'s
+flops were clocked 19 to 44 ps after the other partitions' (medians at SS
+and FF). The ECO stage therefore corrects the tree on the routed database
 (``flow/csi_tracker_eco.tcl``, sourced by ``flow/eco.tcl``). It extracts the
 parasitics, reads the late arrival of every flop at SS, and fits every flop
 into one window of 95 ps that ends at the latest top flop. That is about
@@ -252,9 +276,10 @@ can make a top flop earlier, so the window ends there.
 - The partitions' flops follow from their pin arrival and the partition's
   own flop latency after the pin, which its view session writes to
   ``csi_partition_SS_clock.txt`` (222.3 to 274.1 ps late at SS in run
-  eco-p1). Each pin goes to the arrival that puts the partition's earliest
-  flop at the window's start: a late pin loses BUFx12 buffers of its
-  balancing chain, an early one gains some.
+  eco-p1, 221.9 to 272.5 ps in run route-p7). Each pin goes to the arrival
+  that puts the partition's earliest flop at the window's start. A late pin
+  loses BUFx12 buffers of its balancing chain, and an early one gains
+  some.
 - Each top leaf group whose earliest flop lies before the window gets a chain
   of BUFx4 ahead of its driver, as far as its latest flop stays inside.
 
@@ -263,17 +288,32 @@ balancing had put them within 4 ps on its estimates. The correction took one
 buffer from the chains of ``u_part0`` and ``u_part1``, added one to
 ``u_part2`` and gave 29 early top groups a chain. Flat timing then found the
 flops within 90.9 ps at SS (627.2 to 718.1 ps) and 81.2 ps at FF (run
-signoff-4).
+signoff-4). On the fenced top the west column's flops end the window much
+later, and the correction delays everything else towards them (run
+route-t6, given in "Clock distribution" of the specification). That top has
+not been through flat timing yet.
 
-The ECO stage at both levels then repairs slew, capacitance and hold on the
-same extraction, to a hold margin of 8 ps. The port budgets there count from
-the routed clock arrival, since the SDC is read after the extracted
-parasitics. Read before them, as in the stages up to routing, the budgets
-counted from another register, and the partition's scan input paths, which
-the flow had at +0.1 ps, failed sign-off by 6.0 ps (run signoff-3). New
-cells are legalized with every other cell locked. The detailed router can't
-keep the existing wires while it routes a few changed nets: given only those,
-it routed every net again over the old wires and stood at 1.3 million
-violations halfway through its first pass. So every signal net loses its
-wires and is routed again from new global routes, which takes as long as
-the route stage.
+The ECO stage at both levels then works on the same extraction. It
+repairs slew and capacitance, sizes the drivers of nets that are still near
+the slew limit (above), repairs setup to a margin of 5 ps with ``scan_en``
+and ``test_mode`` held low, and repairs hold to a margin of 8 ps. The setup
+repair came with the fenced top, whose paths between the west column and
+``u_part3`` run 800 um. On the extracted parasitics of run route-t6 they
+stood at -55.4 ps, and the repair brought them to +6.0 ps with 37 cells
+resized. The port budgets count from the routed clock arrival, since the
+SDC is read after the extracted parasitics. Read before them, as in the
+stages up to routing, the budgets counted from another register, and the
+partition's scan input paths, which the flow had at +0.1 ps, failed
+sign-off by 6.0 ps (run signoff-3).
+
+New cells are legalized with every other cell locked. The detailed router
+can't keep the existing wires while it routes a few changed nets. Given only
+those, it routed every net again over the old wires and stood at 1.3
+million violations at 60% of its first pass (run eco-p1). So every
+signal net loses its wires and is routed again from a full global route
+with the level's layer adjustments, which takes as long as the route stage.
+The incremental global route is not used, because it stopped with an
+internal range error after the fenced top's 3,664 changed cells (run
+route-t6). The ECO of run route-t6, started again with the full global
+route, routed its 55,699 nets globally without overflow, and its detailed
+route was stopped in the first pass at the end of the session.

@@ -410,31 +410,41 @@ on ``scan_en``. In test mode the synchronized resets follow their ports.
 Floorplan
 ---------
 
-This section and the next describe the layout as built. Their figures come
-from run signoff-4, which signed off the partition of run eco-p1 and left
-the top of run route-t5 open on two items. Since then the flow has gained two placement
-settings that this layout predates: the fences of the top's west column and
-PMI centre, now on by default (``FENCES`` in the Makefile), and a 2 um
-placement keep-out around each memory (``flow/floorplan.tcl``). No layout
-with them has been through sign-off yet.
+This section and the next describe the layout that the flow builds now. The
+partition was built this way in run route-p7 and signed off in run
+signoff-5. The top has been through the present flow only in a scratch
+build, from placement to the ECO's repairs (runs place-t6, groute-t6 and
+route-t6), and the ECO's final route did not finish there. The top's
+sign-off figures below are therefore still those of run signoff-4, on the
+layout of run route-t5, which predates the fences, the memory keep-out, the
+repeater pitch and the ECO's setup repair and slew sizing.
 
 The partition's die is 183.384 x 140.4 um, with a core of 181.2 x 138.2 um.
 The flow sizes the core for the synthesized cell area grown by 20% (for
 scan, the clock tree and repair) at 53% utilization, with an aspect ratio of
-about 1.31, and the routed partition fills 52.8% of it. The ingest buffer
-stands in the north-west corner under the ingest pins, and the two subspace
-banks in the south corners. Each memory is turned so that its pins face the
-logic. The ingest stream's pins are on the north edge. On the south edge
-``clk`` is at the middle, the result stream east of it, and the other ports
-west of it, clear of the banks. Signal pins are on M5 and the supply pins
-are the M6 straps.
+about 1.31, and the routed partition of run route-p7 fills 52.8% of it. The
+ingest buffer stands in the north-west corner under the ingest pins, and the
+two subspace banks in the south corners. Each memory is turned so that its
+pins face the logic. The ingest stream's pins are on the north edge. On the
+south edge ``clk`` is at the middle, the result stream east of it, and the
+other ports west of it, clear of the banks. Signal pins are on M5 and the
+supply pins are the M6 straps.
+
+.. figure:: images/csi_partition_route.png
+   :width: 70%
+
+   The routed partition of run route-p7, drawn by
+   ``flow/layout_picture.py``. The 2 um keep-out stays clear around its
+   three memories.
 
 The top's die is a strip of 857.952 x 176.85 um. The partitions stand in a
 row at 25.11 um from the south edge, on a 0.432 um grid so that their pins
 land on the top's tracks in both orientations. ``u_part2`` and ``u_part3``
-are mirrored, so that the result pins of all four face the centre.
+are mirrored, so that the result pins of all four face the centre. The
+regions below are set by the floorplan script and are the same in the
+layouts of runs route-t5 and place-t6.
 
-.. list-table:: Regions of the top, west to east (run signoff-4)
+.. list-table:: Regions of the top, west to east
    :header-rows: 1
 
    * - Region
@@ -464,13 +474,37 @@ the end of their partition nearest the centre, and all other ports on the
 west edge. The sizes of the channels, bands and centre are derived in
 "Sizes and floorplan", which also gives how they grew from the first plan.
 
-With ``FENCES`` = 1 the flow fences the west column and the centre as two
-exclusive regions of one rectangle each, with the members listed in the
-table (the centre also takes the metric memories). Their edges lie on the
-site and row grid, and each keeps 2 um clear along the die edge for the port
-buffers and the ``scan_out`` gates. The keep-out around each memory is a hard
-placement blockage 2 um wide at both levels, so that the floorplan check's
-1 um keep-out already holds after global placement.
+The units of the west column and the centre are held there by two fences,
+one rectangle each, which are on by default (``FENCES`` = 1). The centre's
+fence also takes the metric memories. The fence edges lie on the site and
+row grid, and each fence keeps 2 um clear along the die edge for the port
+buffers and the ``scan_out`` gates. The fences guide global placement only.
+Detailed placement could not legalize the fenced groups in any form that we
+tried (run place-t6), so the global placement stage records each fence in a
+block property and removes the regions. The placement and tree stages then
+report every fenced unit's cells against the recorded fence. Without the
+fences, as in the layout of run signoff-4, the AXI slave, the TAP and the
+BIST controller sat along the south band, and the PMI search spilled out of
+the centre.
+
+.. figure:: images/csi_tracker_place_t6.png
+   :width: 100%
+
+   The fenced top as placed in run place-t6, drawn by
+   ``flow/layout_picture.py``.
+
+Every memory at both levels has a hard placement blockage 2 um wide around
+it, so that the floorplan check's 1 um keep-out already holds after global
+placement. Global placement still leaves a few cells over the edge of a
+blockage, and its stage moves each of them to the nearest edge before it
+writes its database.
+
+On the top's long nets, design repair places a repeater at least every
+100 um (``REPAIR_MAX_WIRE``), besides its 30% slew margin. The partition's
+views give every input pin the kit's slew limit of 320 ps, so that repair
+and sign-off at the top see that limit at the partition pins (run views-1).
+The derivation and the slew that the fenced top reached with both are in
+"Sizes and floorplan".
 
 Partitions route signals on M2 to M6 and the top on M2 to M7, with clock
 nets on M4 and above. The partition has M1 and M2 rails under M5 and M6
@@ -484,74 +518,145 @@ Clock distribution
 
 ``clk`` enters the top at the middle of its south edge, and ``aclk`` and
 ``tck`` at its west edge. Every tree is built by the tree builder of the
-flow, with sink clustering and BUFx4 to BUFx12 buffers in the clock Vt, and
-each memory clock pin gets a buffer of its own beside the nearest leaf
-buffer.
+flow, with sink clustering and BUFx4 to BUFx12 buffers in the clock Vt. Each
+memory clock pin gets a buffer of its own beside it, fed from the input of
+the nearest leaf buffer, so that the memory is clocked like that leaf's
+flops.
 
-In the partition the tree starts at the ``clk`` pin. Its flops sit 222.3 to
-274.1 ps after the pin in late arrival at SS (run eco-p1). The partition's
+In the partition the tree starts at the ``clk`` pin. Its flops sit 221.9 to
+272.5 ps after the pin in late arrival at SS (run route-p7). The partition's
 Liberty views carry this tree as the ``clk`` pin's minimum and maximum clock
 tree paths, and its clock latency files give the flops' latency at each
-corner.
+corner. Each view is written in a session of its own corner, from the
+partition's SDC with ``set_driving_cell`` turned off, and on the extracted
+parasitics read back through SPEF (``flow/abstract.tcl``). The views have no
+logic function, so the arcs to the eight ``scan_out`` pins carry the
+condition ``when : "test_mode"``. The top's case analysis then disables
+them in func and bist, as the partition's own ``scan_out`` gates do (run
+views-1).
 
-The first plan drew the top's ``clk`` as a trunk placed by hand along the
-south band, which holds the ``clk`` port and the partitions' ``clk`` pins.
-That trunk was not built. The top's tree is the tree builder's, followed by
-two corrections on measured arrivals:
+The plan drew the top's ``clk`` as a balanced trunk, laid out by a script
+of its own along the south band, from the root at the port to the four
+partition pins and the top's register clusters. Each cluster's branch was
+to get the partition's insertion delay on top of the pin latency, per
+corner, so that top flops line up with partition flops rather than with
+partition pins (finding DR-10 of the design review). ``aclk`` was to be
+balanced to the same latency in the west column.
+
+That trunk was not built. The top's tree is the tree builder's, keeping its
+buffers at most 60 um apart, with three corrections on measured arrivals:
 
 1. The registers above each partition get a ``clk`` net and root buffer of
-   their own (``flow/clock_split.tcl``). The tree builder then balances each
-   clock alone, sees each partition as one pin with the view's insertion
-   delay, and keeps its buffers at most 60 um apart.
+   their own (``flow/clock_split.tcl``), so that the tree builder gives each
+   ingest slice a compact tree and balances it against the rest.
 2. A balancing stage between the tree and global routing
    (``flow/csi_tracker_clock_balance.tcl``) measures the arrivals on global
-   routes and adds chains of the tree's buffer types: BUFx12 ahead of the
-   partitions' ``clk`` pins, one chain at the ``aclk`` root, and BUFx4 ahead
-   of each early leaf group, all aimed at the partitions' mean flop latency.
-   Since the chains use the same cells as the tree, the corners track, which
-   is what finding DR-10 of the design review asked for.
+   routes and adds chains of the tree's buffer types. BUFx12 chains go
+   ahead of the partitions' ``clk`` pins, one chain at the ``aclk`` root,
+   and BUFx4 chains ahead of each early leaf group, all aimed at the
+   partitions' mean flop latency.
 3. The ECO stage corrects the tree on the routed database with extracted
    parasitics (``flow/csi_tracker_eco.tcl``). It fits all ``clk`` and
    ``aclk`` flops into one window of 95 ps in late arrival at SS, which ends
-   at the latest top flop because nothing there can make a top flop earlier.
-   Each partition pin loses or gains BUFx12 chain buffers until the
-   partition's earliest flop, read from its SS latency file, starts the
+   at the latest top flop because nothing there can make a top flop
+   earlier. Each partition pin loses or gains BUFx12 chain buffers until
+   the partition's earliest flop, read from its SS latency file, starts the
    window, and each top group whose earliest flop is early gets a BUFx4
    chain.
 
-The tree builder alone left the top's ``clk`` flops 450 to 645 ps from the
-port at SS, the partitions' flops 511 to 660 ps, and ``aclk`` 300 to 450 ps
-ahead of ``clk`` (run signoff-2). The balancing stage works on estimates,
-which were off by up to 38 ps at a partition pin once routed (run
-signoff-3), so the correction on the routed database is needed whichever
-tree it starts from. In run route-t5 it found the routed partition pins at
-472.3, 470.2, 439.2 and 454.9 ps, took one chain buffer from ``u_part0`` and
-``u_part1``, added one to ``u_part2``, and gave 29 early top groups a chain.
+.. list-table:: The top's clock tree, planned and built
+   :header-rows: 1
 
-The result meets the specification's 100 ps of ``clk`` skew across the
-hierarchy. Flat timing reads both levels' netlists and extracted parasitics
-and measures the midway latency of each ``clk`` flop. The lockup latches on
-``clk`` open at the falling edge, exist to absorb a half cycle of skew
-between branches, and are listed apart.
+   * - Plan
+     - As built
+     - What the runs showed
+   * - A trunk laid out by script in the south band
+     - The tree builder's tree
+     - The builder reads each partition's insertion delay from its view and
+       clocks the partition pins earlier than the top's flops by about that
+       much (pins at 354 to 377 ps, top flops at 667 to 872 ps in run
+       groute-t1). That is the balance of flops, not pins, that DR-10 asked
+       for.
+   * - The top's registers as clusters along the south band
+     - The top's registers in the west column, the centre and the north
+       band, with a ``clk`` net of its own for each ingest slice
+     - The ingest slices stand in the north band, above the partitions. On
+       one register tree they were clocked late, through leaves fed across
+       the partitions, and one net along the whole band still spread them
+       over 105 ps (runs cts-t4 and cts-t5).
+   * - ``aclk`` balanced in the west column
+     - The balancing stage's chain at the ``aclk`` root and on early
+       ``aclk`` groups, and the ECO's window over ``aclk`` flops too
+     - The builder balances each clock alone and left ``aclk`` 300 to
+       450 ps ahead of ``clk`` (run signoff-2).
+   * - Branch delays chosen when the tree is built, before routing
+     - Set on global routes, then corrected on the routed database
+     - The balancing put the partition pins within 4 ps of each other on
+       global routes, and once routed they lay 33 ps apart (run route-t5).
+       Run signoff-3, before the correction, found ``u_part0``'s flops 19
+       to 44 ps after the other partitions'.
+   * - The partition's insertion delay per corner
+     - The SS figures alone, in chains of the tree's own buffer types
+     - The corners track, since the chains use the tree's cells. The flops
+       spread over 90.9 ps at SS and 81.2 ps at FF (run signoff-4).
 
-.. list-table:: Clock figures of run signoff-4
+The ECO's correction on the routed top moved with the fences, since the
+west column's flops sit about 430 um from the ``clk`` root and the latest
+top flop ends the window:
+
+.. list-table:: The ECO's clock correction at SS
+   :header-rows: 1
+
+   * - Figure
+     - Run route-t5, no fences
+     - Run route-t6, fences
+   * - Window, late arrival
+     - 666.3 to 761.3 ps
+     - 842.3 to 937.3 ps
+   * - Partition ``clk`` pins before the correction
+     - 439.2 to 472.3 ps
+     - 542.6 to 583.0 ps
+   * - Partition chain buffers
+     - one taken from ``u_part0`` and from ``u_part1``, one added to
+       ``u_part2``
+     - 2 or 3 added at each pin
+   * - Early top groups given a chain
+     - 29 of ``clk``
+     - 736 of ``clk`` and 22 of ``aclk``
+
+The derates act on that longer latency. Whether hold, setup and the 100 ps
+skew still close on the fenced top is for its first sign-off run to show,
+since run route-t6 ended before its final route.
+
+On the unfenced top of run signoff-4 the tree met the specification's
+100 ps of ``clk`` skew across the hierarchy. Flat timing reads both levels'
+netlists and extracted parasitics and measures the midway latency of each
+``clk`` flop. The lockup latches on ``clk`` open at the falling edge, exist
+to absorb a half cycle of skew between branches, and are listed apart.
+
+.. list-table:: Clock figures of runs signoff-4 and signoff-5
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - ``clk`` skew over 47,880 partition and 7,314 top flops, flat timing,
-       in every mode
+       in every mode (signoff-4)
      - 90.9 ps (627.2 to 718.1 ps)
      - 81.2 ps
    * - The 72 lockup latches on ``clk``, at their falling edge, not judged
+       (signoff-4)
      - 704.2 to 810.3 ps
      - -
    * - Partition alone, skew and mean latency from its ``clk`` pin
+       (signoff-4, partition of run eco-p1)
      - 60.6 ps, 268 ps
      - -
+   * - Partition alone, the same (signoff-5, partition of run route-p7)
+     - 61.2 ps, 268 ps
+     - -
    * - Top alone, skew and mean latency over its own registers, lockup
-       latches included
+       latches included (signoff-4)
      - 183.1 ps, 652 ps
      - -
 
