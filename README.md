@@ -32,16 +32,17 @@ route-p7 and signoff-5), on the flow as it stood when each stage started;
 run route-p7 names the changes that came after. The top was taken through
 placement, global and detailed routing and its ECO's repairs in a scratch
 build (runs place-t6, groute-t6 and route-t6), where the ECO met setup and
-left one slew driver to size, but its final route was stopped at the end of
-the session. The sign-off of both levels from one `make signoff` on a clean
-checkout is the next step. The figures below name their runs, most of them
-signoff-4 on the RTL of commit d38dccd and the flow of commit 80da638.
+left one slew driver to size, but its final route was stopped before it
+finished, so the top has no routed database on this flow. The sign-off of both levels from one `make signoff` on a clean
+checkout was started at commit b233e96 and had not finished when this README
+was written. The figures below name their runs, most of them signoff-4 on
+the RTL of commit d38dccd and the flow of commit 80da638.
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Subband time at LANES = 2 | 1,600 cycles | 1,304 | bench, workload | met |
+| Subband time at LANES = 2 (multiply-accumulate lanes per partition) | 1,600 cycles | 1,304 | bench, workload | met |
 | Orthonormalization | 160 cycles | 150 | bench, workload | met |
 | BIST run, launch to done | 10,000 cycles | 5,135 on RTL; through the TAP on the signoff-4 netlists, the clean run, five engine faults, the five faults of the `bist` case alone and all five together pass (12 of 12), the worked example of doc/interface.rst compared bit by bit | bench; gate BIST on signoff-4 netlists | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the rebuilt partition with the memory keep-out | signoff-5 (route-p7) | met |
@@ -59,17 +60,17 @@ signoff-4 on the RTL of commit d38dccd and the flow of commit 80da638.
 | SE pins from `scan_en` through buffers only | every scan flop | partition 11,970 of 11,970 (route-p7); top 7,533 of 7,533 (signoff-4 netlist) | route-p7, signoff-4 | met |
 | clk skew across the hierarchy | 100 ps | 90.9 ps at SS (flops 627.2 to 718.1 ps) and 81.2 ps at FF, in every mode; the 72 lockup latches on clk are listed apart and not judged | flat timing, signoff-4 | met |
 | Flat setup and hold across the hierarchy | 0 ps | setup +39.7 ps (func and bist, SS) and +485.8 ps (shift); hold +21.3 ps at SS and +7.1 ps at FF | flat timing, signoff-4 | met |
-| Clock skew inside each level, SS | - | partition 60.6 ps with 268 ps latency; top 183.1 ps with 652 ps latency, lockup latches included | signoff-4 | - |
+| Clock skew inside each level, SS | - | partition 61.2 ps with 268 ps latency (signoff-5); top 183.1 ps with 652 ps latency, lockup latches included | signoff-4 | - |
 | Hold buffers | under 10% of cell area | 4.32% over the tracker (31,360 buffers) | check_cells, signoff-4 | met |
 | SLVT share | at most 35% of cells | 2.7% over the tracker | check_cells, signoff-4 | met |
 | Static IR drop at 1.25 x power | 3% per rail | VDD 1.25 x (0.53% + 1.22%) = 2.19%, VSS 1.50%; the top alone 1.22% and 0.67% against its 1.8% | check_ir_drop, signoff-4 | met |
-| Four-state reset simulation | no control output unknown | 0 of 46 outputs unknown over 600 cycles | fourstate | met |
+| Four-state reset simulation | no control output unknown | 0 of 46 outputs unknown over 600 cycles | `make fourstate`, signoff-3; passed again in signoff-4 | met |
 | Coverage, lines and branches | 90% | partition 99.3% and 98.3%; top 97.7% and 95.9% | signoff-4 | met |
 | Mutants caught (all, control) | 85% and 70% | partition 30 of 30 and 18 of 20; top 27 of 30 and 19 of 20 (survivors explained in `doc/verification.rst`) | signoff-4 | met |
-| DRC and LVS | no error beyond a stock block's | partition 0 (on 57 of 285 windows) and clean (signoff-5); top 0 (on 310 of its 1,548 windows) and LVS clean (signoff-4) | signoff-5, signoff-4 | met |
+| DRC and LVS | no error beyond a stock block's | partition 0 on 57 of 285 windows, with the 14 rules that stock blocks also break not judged, and connectivity clean (the kit has no LVS deck) (signoff-5); top 0 on 310 of its 1,548 windows and connectivity clean (signoff-4) | signoff-5, signoff-4 | met |
 | Synthesized cells, partition | about 26,000 (ceiling 52,000) | 68,758 (63,673 logic) | signoff-4 | over the plan, inside the size bar |
 
-Outlines (proposed locked goals): the partition's die is 183.384 x 140.4 um,
+Outlines (now locked as die area limits of 25,750 and 151,730 um2): the partition's die is 183.384 x 140.4 um,
 **25,747 um2** (core 181.2 x 138.2 um at 53% utilization once grown by 20%),
 and the top's die is 857.952 x 176.85 um, **151,729 um2**. The workload's
 power is 188.9 mW at the top and 40.1 mW in one partition (signoff-4).
@@ -77,7 +78,7 @@ power is 188.9 mW at the top and 40.1 mW in one partition (signoff-4).
 ## RTL freeze
 
 The RTL was frozen at commit d38dccd, which made the start value's rounding
-bit in `csi_cmac_lane` a constant for the rtl check. A later RTL change needs
+bit in `csi_cmac_lane` a constant for the sign-off command's rtl check. A later RTL change needs
 a reason from a report, a review or a failing test. One has come since, at
 commit 5aa09c8: the bench run `reset_sweep` found that `rst_n` 1 to 34 clk
 cycles before a Capture-DR of `BIST_STATUS` read `DONE` with a cleared
@@ -90,11 +91,12 @@ frozen again at that commit.
 Closed: the specification and interface description (now with the TAP and
 BIST register map for a tester, checked bit for bit on the gates), the
 reference model and its cases, the RTL of every unit with the testbench
-passing all twelve runs at both levels (the new `reset_sweep` run among
-them) and the mutant and coverage bars met in CI, the constraints of all
+passing its twelve runs at the top and eleven at the partition (the new
+`reset_sweep` run is the top's) and the mutant and coverage bars met in CI, the constraints of all
 four modes with their exceptions' reasons and proofs (the SI false path now
 backed by a check that every SE pin reaches `scan_en` through buffers
-only), and the flow of both levels from synthesis to GDS. In run signoff-4
+only), and the flow of both levels from synthesis to GDS (the top last
+reached GDS in run signoff-4, before the fences and the ECO's new repairs). In run signoff-4
 the partition gave SIGNOFF PASS, and flat timing met setup, hold and the
 100 ps clk skew across the hierarchy in every mode at both corners. The
 chains meet the balance and hop targets and flush on the final netlists
@@ -125,52 +127,74 @@ Open:
 - The west column puts the AXI slave and the BIST controller up to 800 um
   from `u_part3`. Routed and extracted, those paths stood at -55.4 ps, and
   the ECO's new setup repair brought them to +6.0 ps (run route-t6), whose
-  ECO route was stopped at the end of the session. The top's clock window
-  now ends at 937 ps at SS, against 652 ps of latency in run signoff-4,
-  since the west column's flops sit far from the `clk` root.
-- Top slew on the fenced top of run route-t6: one driver over the ECO's
-  target, sized from 325.2 to 265.1 ps; the worst partition input 246.4 ps.
+  ECO route was stopped before it finished. In run route-t6 the top's clock
+  window ends at 937 ps at SS, against 652 ps of latency in run signoff-4,
+  since the west column's flops sit far from the `clk` root and the ECO
+  delays every other top group and the partition pins into that window.
+  On the routed database of run route-t6 before its ECO, flat timing with
+  the sign-off command's extraction gave 201.6 ps of clk skew across the
+  hierarchy at SS (top flops 681.4 to 882.9 ps, partition flops 720.0 to
+  807.1 ps), which the ECO's correction has to bring within 100 ps.
+- Top slew on the fenced top of run route-t6: one driver was over the
+  ECO's target. The ECO sized it from 325.2 to 265.1 ps, but its route did
+  not finish. The worst partition input was 246.4 ps.
 - `BIST_DIAG` and `BIST_STATUS` after `rst_n`: the TAP now keeps its own
   copy of each. A read in the two `tck` cycles after `rst_n` returns the
   finished run's status with `DONE`, before `DONE` falls. The sweep does not
   model metastability or a reset released close to a clock edge.
 - The clk tree is the tree builder's, with the balancing stage and the ECO's
-  correction on it, not the trunk the plan first drew (doc/specification.rst).
+  correction on it, not the trunk first drawn in the specification's plan
+  (doc/specification.rst, "Clock distribution").
 - The detailed router can't keep existing wires in an ECO, so each ECO
   routes its level again in full (57 minutes for the partition on 10
   threads in run route-p7, 26 for the top in route-t5).
 - Cell counts are well over the plan (doc/floorplan.rst), which is why the
   top's outline grew from the plan's channels and bands.
 - The partition's router needs up to 31 GB and the machine has 47 GB, so
-  only the top's flow or a sign-off run may go beside it.
+  only the top's flow or a sign-off run may go beside it on this machine.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage at both levels, the partition through global placement, the early sign-off checks and the floorplan check, side by side, as `.ci/run` calls it |
+| `make ci` | The test command, as `.ci/run` calls it: the lock, design and bench checks and the mutants at both levels, coverage over the whole RTL from the top's bench, the unit testbenches, the project's own checks on bad inputs, the partition through global placement with the floorplan check, and the early sign-off checks (the partition on its global placement, the top on its synthesized netlist without the partition's Liberty) |
 | `make signoff` | Both levels to GDS, the sign-off command on each, and every check of the project's own on the final databases and netlists (hours) |
-| `make handoff` | The integrator's package of both levels into `build/handoff/` (GDS, netlists, LEF, Liberty and SPEF at SS and FF, the SDC of every mode, STIL chains, clock latency files) and the check of the top's view against flat timing, after `make signoff` (doc/integration.rst) |
-| `make gds-partition`, `make gds-top` | One level through routing, fill and GDS |
-| `make place-partition`, `make place-top` | One level through placement |
+| `make handoff` | The integrator's package of both levels into `build/handoff/` (GDS, netlists, LEF, Liberty and SPEF at SS and FF, the SDC of every mode, STIL chains, clock latency files, the interface and integration notes and a manifest with sizes and SHA-256), and the check of the top's view against flat timing, after `make signoff` (doc/integration.rst) |
+| `make gds-partition` | The partition through routing, its ECO, fill and GDS |
+| `make gds-top` | The top through routing, its ECO, fill and GDS, after the partition's final database and views |
+| `make place-partition` | The partition through placement |
+| `make place-top` | The top through placement, after the partition has been taken to its final database and views (hours, and the partition router's memory); a bare `make` runs this |
 | `make check-scan-partition`, `make check-scan-top` | The chain checks on each level's chain file |
-| `make gate-bist`, `make scan-sim-final-top` | BIST through the TAP and the scan shift on the final netlists |
-| `make picture` | Draws both placed levels into `build/LEVEL/reports/place.png` |
+| `make gate-bist`, `make scan-sim-final-top` | BIST through the TAP and the scan shift on the final netlists, after `make signoff` |
+| `make picture` | Draws both placed levels into `build/csi_partition/reports/place.png` and `build/csi_tracker/reports/place.png` (needs the top's placement) |
 | `make cells` | Cells per level and per unit |
 | `python3 model/gen_cases.py` | Regenerates the test cases from the reference model |
 
-A dry run of `.ci/run` on a fresh clone of commit 3d930cf with an empty
-HOME passed 16 of 16 steps in 20.5 minutes, beside the top's detailed route
-on 8 threads. The longest chain, the partition's placement with its
-checks, took the whole run, and the top's mutants took 15 minutes. The
-commits after it change records, documents and the ECO stage, which CI does
-not run.
+`make ci` runs its steps in chains side by side, sized for the 15 cores of
+the build machine. It prints one line a step and a closing count, which it
+also writes to `build/ci/summary`, and each step's log is
+`build/ci/STEP.log`. The lock step compares the project's copies of the
+locked limits with the locked set beside the checkout. Where that set is
+absent, as in a clone elsewhere, `signoff lock` reports N/A and compares
+nothing, and the step passes.
 
-The project needs the tools of this machine: Yosys with read_slang, OpenROAD
-and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11 with NumPy, the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff`
-command, which is the project's sign-off. Only its SIGNOFF PASS counts as
-signed off. Build results go to `build/`.
+A run of `make ci` on a fresh clone of commit b233e96, with an empty HOME
+as `.ci/run` sets it, passed 16 of 16 steps in 19.4 minutes beside a layout
+run on 10 threads. The longest chain, the partition's placement with its
+checks (874, 2 and 288 s), set the time, and the top's mutants took 13.4
+minutes.
+
+The project needs GNU make, git, bc and coreutils, Yosys with read_slang
+(0.69 here), OpenROAD and OpenSTA (26Q2), Verilator (5.046), Icarus Verilog
+(13.0), KLayout (0.30.8), Python 3.11 with NumPy, the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`, and the `signoff` command (1.6d),
+which is the project's sign-off. Only its SIGNOFF PASS counts as signed
+off. `.ci/run` installs make, git, bc and coreutils with apt-get where they
+are missing, so on a bare machine it must run as root, and the EDA tools
+must already be on PATH. Build results go to `build/`, which git ignores.
+It may be a symbolic link to a larger disk (`ln -s DIR build` before the
+first make). `make ci` leaves about 1.3 GB there, and a build of both levels
+with sign-off over 20 GB.
 
 ## Documents
 
