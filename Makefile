@@ -90,6 +90,16 @@ export ECO_REPAIR ?= 1
 export ECO_HOLD_MARGIN ?= 8
 export ECO_SETUP_MARGIN ?= 5
 
+# The top's ECO routes the whole level again after its repairs, so its final
+# parasitics are not those it repaired against. It repairs setup with more
+# margin, and the trim stage then takes the last setup and slew misses on the
+# final routes by Vt swaps alone, which keep every wire.
+ECO_SETUP_MARGIN_$(PARTITION) ?= $(ECO_SETUP_MARGIN)
+ECO_SETUP_MARGIN_$(TOP) ?= 15
+export TRIM_SETUP_MARGIN ?= 2
+FINAL_INPUT_$(PARTITION) ?= eco
+FINAL_INPUT_$(TOP) ?= trim
+
 # Per level
 SDC_$(PARTITION) ?= constraints/$(PARTITION).sdc
 SDC_$(TOP) ?= constraints/$(TOP).sdc
@@ -112,7 +122,8 @@ block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block).lef $(forea
 block_clocks = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block)_SS_clock.txt)
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) BLOCKS="$(BLOCKS_$(1))" \
 	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOP_LAYER=$(MAX_ROUTING_LAYER_$(1)) \
-	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" CTS_BUFFER_DISTANCE="$(CTS_BUFFER_DISTANCE_$(1))" CTS_INPUT="$(CTS_INPUT_$(1))" REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN_$(1)) REPAIR_MAX_WIRE=$(REPAIR_MAX_WIRE_$(1)) GROUTE_INPUT=$(GROUTE_INPUT_$(1))
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" CTS_BUFFER_DISTANCE="$(CTS_BUFFER_DISTANCE_$(1))" CTS_INPUT="$(CTS_INPUT_$(1))" REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN_$(1)) REPAIR_MAX_WIRE=$(REPAIR_MAX_WIRE_$(1)) GROUTE_INPUT=$(GROUTE_INPUT_$(1)) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) FINAL_INPUT=$(FINAL_INPUT_$(1))
 
 # $(call stage,LEVEL,STAGE,INPUTS,OUTPUTS,SETTINGS,COMMAND)
 stage = $(level_env) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) flow/stage.sh $(2) build/$(1)/logs/$(2).log "$(3)" "$(4)" "$(5)" $(6)
@@ -245,9 +256,13 @@ build/%/eco.odb: build/%/route.odb $$(call block_views,$$*) $$(call block_clocks
 		flow/eco.tcl $(wildcard flow/$*_eco.tcl) $(if $(wildcard flow/$*_eco.tcl),flow/clock_procs.tcl),$@,\
 		MAX_UTILIZATION ECO_REPAIR ECO_HOLD_MARGIN ECO_SETUP_MARGIN MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,openroad -exit -no_init flow/eco.tcl)
 
-build/%/final.odb: build/%/eco.odb $$(call block_views,$$*) FORCE
+build/%/trim.odb: build/%/eco.odb $$(call block_views,$$*) FORCE
+	$(call stage,$*,trim,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/trim.tcl,$@,\
+		TRIM_SETUP_MARGIN,openroad -exit -no_init flow/trim.tcl)
+
+build/%/final.odb: build/%/$$(FINAL_INPUT_$$*).odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,final,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/final.tcl,\
-		$@ build/$*/final.def build/$*/final.v,,openroad -exit -no_init flow/final.tcl)
+		$@ build/$*/final.def build/$*/final.v,FINAL_INPUT,openroad -exit -no_init flow/final.tcl)
 
 build/%/final.gds: build/%/final.odb $$(foreach block,$$(BLOCKS_$$*),build/$$(block)/final.gds) FORCE
 	$(call stage,$*,gds,build/$*/final.def $(foreach block,$(BLOCKS_$*),build/$(block)/final.gds) flow/gds.py,$@,,\

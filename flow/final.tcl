@@ -4,7 +4,7 @@ source $flow_dir/reports.tcl
 
 # Port budgets count from the built tree's arrival
 set ::clock_tree_built 1
-load_checkpoint $build/eco.odb
+load_checkpoint $build/$::env(FINAL_INPUT).odb
 set_propagated_clock [all_clocks]
 
 # Fill of every Vt flavour, since the filler must match its neighbours' implant

@@ -396,6 +396,15 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - 1 slew driver sized (325.2 to 265.1 ps); clock window 842 to 937 ps at SS
+   * - trim-t1
+     - top
+     - Vt swaps on the routed database of run route-t6 before its ECO, scratch build
+     - func -71.2 before, +14.5 after
+     - -
+     - -39.6 before and after
+     - -
+     - -
+     - 139 cells swapped to a faster flavour, 1 slew driver
    * - signoff-5
      - partition
      - sign-off of run route-p7

@@ -1,0 +1,194 @@
+# Last setup and slew misses on the routed ECO database, by Vt swaps alone.
+# The kit's L, R and SL flavours of a cell share every pin shape and
+# obstruction but the implant layer, so a swap leaves the routing as it is.
+# The ECO repairs on the routes it found and then routes the whole level
+# again, so its final parasitics are not the ones it repaired against.
+source [file dirname [info script]]/common.tcl
+source $flow_dir/reports.tcl
+
+set ::clock_tree_built 1
+load_checkpoint $build/eco.odb
+set block [ord::get_db_block]
+
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/trim.spef
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/trim.spef
+}
+set_propagated_clock [all_clocks]
+
+# Footprint of every cell before, to prove afterwards that no swap moved a pin
+proc footprints {} {
+    set result [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        dict set result [$inst getName] [list [$master getWidth] [$master getHeight] [$master getName]]
+    }
+    return $result
+}
+set before [footprints]
+
+proc worst {kind} {
+    set worst Inf
+    foreach corner [dict keys $::corners] {
+        foreach path [find_timing_paths -corner $corner -path_delay $kind -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+set hold_before [worst min]
+
+# Same cell in another flavour, fastest first
+proc flavours {cell} {
+    if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [get_name $cell] -> base]} {
+        return {}
+    }
+    set result {}
+    foreach vt {SL L R} {
+        set other [get_lib_cells -quiet */${base}_ASAP7_75t_$vt]
+        if {[llength $other] && ![get_property [lindex $other 0] dont_use]} {
+            lappend result [lindex $other 0]
+        }
+    }
+    return $result
+}
+
+# Slew: each driver of a net over the target tries the faster flavours of its own cell
+proc trim_slew {target} {
+    global reports
+    set_max_transition $target [current_design]
+    report_check_types -max_slew -violators > $reports/trim_slew_before.rpt
+    set drivers {}
+    foreach line [split [exec cat $reports/trim_slew_before.rpt] \n] {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {![llength $net] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    foreach name [lsort -unique $drivers] {
+        set inst [get_cells $name]
+        set old [get_name [get_lib_cells -of_objects $inst]]
+        set output [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        set slew [net_slew $output]
+        foreach cell [lreverse [flavours [get_lib_cells -of_objects $inst]]] {
+            replace_cell $inst $cell
+            set slew [net_slew $output]
+            if {$slew <= $target} {
+                break
+            }
+        }
+        puts [format "trim: slew of %s %.1f ps as %s" $name $slew [get_name [get_lib_cells -of_objects $inst]]]
+    }
+    set_max_transition $::kit_max_transition [current_design]
+}
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Setup: every cell on a path within the margin takes the next faster
+# flavour of itself, a round at a time. repair_timing's own Vt swap stops
+# the session here (a segmentation fault in the global router's callback on
+# swapMaster), where replace_cell does not.
+proc faster {cell} {
+    if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [get_name $cell] -> base vt]} {
+        return ""
+    }
+    set next [dict get {R L L SL SL ""} $vt]
+    if {$next eq ""} {
+        return ""
+    }
+    set other [get_lib_cells -quiet */${base}_ASAP7_75t_$next]
+    if {![llength $other] || [get_property [lindex $other 0] dont_use]} {
+        return ""
+    }
+    return [lindex $other 0]
+}
+
+proc trim_setup {margin rounds} {
+    set swapped 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $margin]
+        set seen [dict create]
+        set changed 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set inst [get_cells -quiet -of_objects $pin]
+                if {![llength $inst] || [dict exists $seen [get_full_name $inst]]} {
+                    continue
+                }
+                dict set seen [get_full_name $inst] 1
+                set cell [get_lib_cells -quiet -of_objects $inst]
+                if {![llength $cell]} {
+                    continue
+                }
+                set next [faster $cell]
+                if {$next ne ""} {
+                    replace_cell $inst $next
+                    incr changed
+                }
+            }
+        }
+        puts [format "trim: round %d, %d paths within %.1f ps, %d cells swapped" $round [llength $paths] $margin $changed]
+        if {!$changed} {
+            break
+        }
+        incr swapped $changed
+    }
+    return $swapped
+}
+
+trim_slew [expr {0.95 * $kit_max_transition}]
+
+# Setup with the scan controls held low as func holds them
+set scan_controls [get_ports -quiet {scan_en test_mode}]
+set_case_analysis 0 $scan_controls
+set setup_before [worst max]
+trim_setup $::env(TRIM_SETUP_MARGIN) 4
+set setup_after [worst max]
+unset_case_analysis $scan_controls
+puts [format "trim: func setup %.1f ps before, %.1f ps after" $setup_before $setup_after]
+
+# Every swap must keep its cell's footprint; a hold miss that the swaps made
+# undoes them all, since only new cells could repair it
+set swapped 0
+foreach inst [$block getInsts] {
+    lassign [dict get $before [$inst getName]] width height old
+    set master [$inst getMaster]
+    if {[$master getName] eq $old} {
+        continue
+    }
+    if {[$master getWidth] != $width || [$master getHeight] != $height} {
+        error "trim: [$inst getName] changed footprint from $old to [$master getName]"
+    }
+    incr swapped
+}
+set hold_after [worst min]
+if {$hold_after < min(0.0, $hold_before)} {
+    puts [format "trim: hold fell to %.1f ps, so the %d swaps are undone" $hold_after $swapped]
+    foreach inst [$block getInsts] {
+        set old [lindex [dict get $before [$inst getName]] 2]
+        if {[[$inst getMaster] getName] ne $old} {
+            $inst swapMaster [[ord::get_db] findMaster $old]
+        }
+    }
+    set swapped 0
+}
+puts [format "trim: %d cells swapped; hold %.1f ps before, %.1f ps after" $swapped $hold_before [worst min]]
+
+write_db $build/trim.odb
+file delete $build/trim.spef
+stage_reports trim
