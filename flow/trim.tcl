@@ -116,30 +116,39 @@ proc faster {cell} {
     return [lindex $other 0]
 }
 
+# Instances on the paths, each once, taken before any swap, since a swap
+# leaves the other paths' objects stale
+proc path_cells {paths skip} {
+    set names {}
+    set seen [dict create]
+    foreach path $paths {
+        foreach point [lrange [get_property $path points] $skip end] {
+            set inst [get_cells -quiet -of_objects [get_property $point pin]]
+            if {[llength $inst] && ![dict exists $seen [get_full_name $inst]]} {
+                dict set seen [get_full_name $inst] 1
+                lappend names [get_full_name $inst]
+            }
+        }
+    }
+    return $names
+}
+
 proc trim_setup {margin rounds} {
     set swapped 0
     for {set round 0} {$round < $rounds} {incr round} {
         set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
             -endpoint_path_count 1 -slack_max $margin]
-        set seen [dict create]
         set changed 0
-        foreach path $paths {
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                set inst [get_cells -quiet -of_objects $pin]
-                if {![llength $inst] || [dict exists $seen [get_full_name $inst]]} {
-                    continue
-                }
-                dict set seen [get_full_name $inst] 1
-                set cell [get_lib_cells -quiet -of_objects $inst]
-                if {![llength $cell]} {
-                    continue
-                }
-                set next [faster $cell]
-                if {$next ne ""} {
-                    replace_cell $inst $next
-                    incr changed
-                }
+        foreach name [path_cells $paths 0] {
+            set inst [get_cells $name]
+            set cell [get_lib_cells -quiet -of_objects $inst]
+            if {![llength $cell]} {
+                continue
+            }
+            set next [faster $cell]
+            if {$next ne ""} {
+                replace_cell $inst $next
+                incr changed
             }
         }
         puts [format "trim: round %d, %d paths within %.1f ps, %d cells swapped" $round [llength $paths] $margin $changed]
@@ -162,8 +171,67 @@ set setup_after [worst max]
 unset_case_analysis $scan_controls
 puts [format "trim: func setup %.1f ps before, %.1f ps after" $setup_before $setup_after]
 
+# Hold: each cell after the start of a path that misses hold takes the next
+# slower flavour of itself, where the setup slack at its output leaves room
+proc slower {cell} {
+    if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [get_name $cell] -> base vt]} {
+        return ""
+    }
+    set next [dict get {SL L L R R ""} $vt]
+    if {$next eq ""} {
+        return ""
+    }
+    set other [get_lib_cells -quiet */${base}_ASAP7_75t_$next]
+    if {![llength $other] || [get_property [lindex $other 0] dont_use]} {
+        return ""
+    }
+    return [lindex $other 0]
+}
+
+proc trim_hold {room rounds} {
+    set swaps {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max 0]
+        set changed 0
+        foreach name [path_cells $paths 1] {
+            set inst [get_cells $name]
+            set cell [get_lib_cells -quiet -of_objects $inst]
+            set output [get_pins -quiet -of_objects $inst -filter "direction == output"]
+            if {![llength $cell] || [llength $output] != 1} {
+                continue
+            }
+            set next [slower $cell]
+            set slack [get_property $output slack_max]
+            if {$next eq "" || ![string is double -strict $slack] || $slack < $room} {
+                continue
+            }
+            lappend swaps [list $name [get_name $cell]]
+            replace_cell $inst $next
+            incr changed
+        }
+        puts [format "trim: hold round %d, %d paths failing, %d cells swapped" $round [llength $paths] $changed]
+        if {!$changed} {
+            break
+        }
+    }
+    return $swaps
+}
+
+set hold_swaps [trim_hold 30.0 4]
+set_case_analysis 0 $scan_controls
+set setup_held [worst max]
+unset_case_analysis $scan_controls
+if {[llength $hold_swaps] && $setup_held < min(0.0, $setup_after)} {
+    puts [format "trim: func setup fell to %.1f ps, so the %d hold swaps are undone" $setup_held [llength $hold_swaps]]
+    foreach swap [lreverse $hold_swaps] {
+        lassign $swap name cell
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+    }
+}
+
 # Every swap must keep its cell's footprint; a hold miss that the swaps made
-# undoes them all, since only new cells could repair it
+# worse undoes them all
 set swapped 0
 foreach inst [$block getInsts] {
     lassign [dict get $before [$inst getName]] width height old
