@@ -295,8 +295,9 @@ not been through flat timing yet.
 
 The ECO stage at both levels then works on the same extraction. It
 repairs slew and capacitance, sizes the drivers of nets that are still near
-the slew limit (above), repairs setup to a margin of 5 ps with ``scan_en``
-and ``test_mode`` held low, and repairs hold to a margin of 8 ps. The setup
+the slew limit (above), repairs setup with ``scan_en`` and ``test_mode``
+held low, to a margin of 5 ps in the partition and 15 ps at the top, and
+repairs hold to a margin of 8 ps. The setup
 repair came with the fenced top, whose paths between the west column and
 ``u_part3`` run 800 um. On the extracted parasitics of run route-t6 they
 stood at -55.4 ps, and the repair brought them to +6.0 ps with 37 cells
@@ -316,4 +317,17 @@ The incremental global route is not used, because it stopped with an
 internal range error after the fenced top's 3,664 changed cells (run
 route-t6). The ECO of run route-t6, started again with the full global
 route, routed its 55,699 nets globally without overflow, and its detailed
-route was stopped in the first pass at the end of the session.
+route was stopped in its first pass.
+
+Since the ECO repairs against routes that it then replaces, the top has one
+more stage after it (``flow/trim.tcl``) that works on the final routes and
+moves no wire. The kit's L, R and SL flavours of a cell differ only in their
+implant layer, so a cell can take another flavour of itself in place. The
+stage gives each slew driver over 95% of the limit a faster flavour, swaps
+every cell on a func path within 2 ps of failing to its next faster flavour
+a round at a time, and slows cells on failing hold paths where their setup
+slack leaves 30 ps. It stops with an error if a swap changed a footprint,
+and undoes its swaps if they made hold or setup worse. On the routed top of
+run route-t6 before its ECO it took func setup from -71.2 to +14.5 ps with
+139 swaps, with hold unchanged (run trim-t1). The flow's extraction and the
+sign-off command's gave that path the same slack to 0.1 ps there.
