@@ -329,5 +329,5 @@ a round at a time, and slows cells on failing hold paths where their setup
 slack leaves 30 ps. It stops with an error if a swap changed a footprint,
 and undoes its swaps if they made hold or setup worse. On the routed top of
 run route-t6 before its ECO it took func setup from -71.2 to +14.5 ps with
-139 swaps, with hold unchanged (run trim-t1). The flow's extraction and the
+139 swaps, and its hold step took 81 failing hold endpoints to 66 (run trim-t1). The flow's extraction and the
 sign-off command's gave that path the same slack to 0.1 ps there.

@@ -56,3 +56,13 @@ drivers that the stage could swap. The ECO's design repair ahead of the
 stage buffered that net in run route-t6. The stage runs with a 2 ps margin
 in the flow. The top's ECO also repairs setup to 15 ps now, against 5 ps
 before and in the partition, since its routes change after the repair.
+
+The stage then gained the hold step. Run again on the same database with
+it, the setup swaps came out as above, and the hold swaps (92 cells in the
+first round, 4 in the second) took the failing hold endpoints from 81 to
+66, worst -39.6 to -39.0 ps, with setup held at +14.5 ps. Misses of that
+size need the ECO's buffers; the step is for the few picoseconds that new
+routes can take. A first version read each path's points after swapping
+cells of the paths before it and stopped the session in
+``sta::Path::prevArc``, so the stage now takes every path's cells before it
+swaps any.
