@@ -1,4 +1,4 @@
-# Top plan: a strip with the west column (registers, TAP, BIST controller), the
+# Top plan: a strip with the west column (registers and TAP), the
 # partitions in a row, the PMI search in the centre, a north band for the ingest
 # ports and a south band for the result buses, clock trunk, scan and BIST lines
 
@@ -123,9 +123,14 @@ set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
 place_pin -pin_name clk -layer M5 -location [list $middle 0.096] -pin_size {0.024 0.192}
 place_pins -hor_layers M4 -ver_layers M5 -exclude right:*
 
-# Fences: the west column for the AXI slave, the TAP, the BIST controller and
-# the aclk reset, and the centre for the PMI search with the metric BIST, the
-# report slice and the clk reset beside it. Each fence is one rectangle, since
+# Fences: the west column for the AXI slave, the TAP and the aclk reset, and
+# the centre for the PMI search with the metric BIST, the BIST controller, the
+# report slice and the clk reset beside it. The BIST controller runs on clk
+# alone and talks to the four partitions' engines and the metric BIST; in the
+# west column its flops were the latest of the top's clk tree, 400 um from the
+# root, and its paths to u_part3 ran 800 um (run route-t6). With the TAP's
+# tck copies of its status, the west column also no longer held it at global
+# placement's cell padding (GPL-0301, 107%). Each fence is one rectangle, since
 # global placement spreads a group over the bounding box of its region. Both
 # are exclusive, and each keeps 2 um clear along the die edge for port buffers
 # and the scan_out gates. They guide global placement, which releases them
@@ -148,11 +153,11 @@ if {$::env(FENCES)} {
         return [expr {$row_height * ceil($y / $row_height - 1e-9)}]
     }
     set fences [dict create]
-    dict set fences west_column members {u_axi_regs u_tap u_bist_ctrl u_aclk_reset}
+    dict set fences west_column members {u_axi_regs u_tap u_aclk_reset}
     dict set fences west_column boxes [list \
         [list [site_above [expr {$margin + $edge_clearance}]] $core_bottom \
             [site_below [expr {[lindex $part_x 0] - $part_clearance}]] $core_top]]
-    dict set fences pmi_centre members {u_pmi u_metric_bist u_report_slice u_clk_reset}
+    dict set fences pmi_centre members {u_pmi u_metric_bist u_bist_ctrl u_report_slice u_clk_reset}
     dict set fences pmi_centre boxes [list \
         [list [site_above [expr {$centre_left + $part_clearance}]] [row_above [expr {$core_bottom + $edge_clearance}]] \
             [site_below [expr {$centre_right - $part_clearance}]] $core_top]]
