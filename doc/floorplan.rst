@@ -119,13 +119,26 @@ Regions and keep-outs
 ---------------------
 
 Two exclusive fences place the top's units where the strip plans them. The
-west column fence takes ``u_axi_regs``, ``u_tap``, ``u_bist_ctrl`` and
-``u_aclk_reset`` beside their ports, and the centre fence takes ``u_pmi``,
-``u_metric_bist``, ``u_report_slice`` and ``u_clk_reset``. Each fence is one
-rectangle with its edges on the site and row grid, 2 um clear of the die
-edge for the port buffers and 0.5 um clear of the partitions. In run
-place-t6 the west column was 19% full of synthesized cells and the centre
-37%, so both are placed at the partition's density of 0.62.
+west column fence takes ``u_axi_regs``, ``u_tap`` and ``u_aclk_reset``
+beside their ports, and the centre fence takes ``u_pmi``,
+``u_metric_bist``, ``u_bist_ctrl``, ``u_report_slice`` and ``u_clk_reset``.
+Each fence is one rectangle with its edges on the site and row grid, 2 um
+clear of the die edge for the port buffers and 0.5 um clear of the
+partitions. In run place-t6 the west column was 19% full of synthesized
+cells and the centre 37%, so both are placed at the partition's density of
+0.62.
+
+The BIST controller was first planned in the west column beside the TAP. It
+runs on ``clk`` alone and talks to the four partitions' BIST engines and the
+metric BIST, and only its request, status and diagnosis words cross to the
+TAP, under the crossing constraints. In the west column its flops were the
+latest of the top's ``clk`` tree (881 to 926 ps at SS before the ECO, 400 um
+from the root), so the ECO delayed 736 other leaf groups to meet them, and
+its paths to ``u_part3`` ran 800 um (run route-t6). Once the TAP took its
+own ``tck`` copies of the status and diagnosis word (commit 5aa09c8), the
+west column no longer held its four units at global placement's cell
+padding (GPL-0301, 107% of the free area, in the clean run). It now sits in
+the centre fence, which is 38% full with it.
 
 The fences guide global placement only. Detailed placement in this
 OpenROAD could not legalize the fenced groups. It stopped on PMI cells near

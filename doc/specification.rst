@@ -441,8 +441,10 @@ The top's die is a strip of 857.952 x 176.85 um. The partitions stand in a
 row at 25.11 um from the south edge, on a 0.432 um grid so that their pins
 land on the top's tracks in both orientations. ``u_part2`` and ``u_part3``
 are mirrored, so that the result pins of all four face the centre. The
-regions below are set by the floorplan script and are the same in the
-layouts of runs route-t5 and place-t6.
+regions below are set by the floorplan script. The BIST controller moved
+from the west column to the centre after run route-t6 ("Sizes and
+floorplan", section "Regions and
+keep-outs", gives why).
 
 .. list-table:: Regions of the top, west to east
    :header-rows: 1
@@ -452,13 +454,15 @@ layouts of runs route-t5 and place-t6.
      - Contents
    * - West column
      - 0 to 19.44
-     - ``u_axi_regs``, ``u_tap``, ``u_bist_ctrl``, ``u_aclk_reset``
+     - ``u_axi_regs``, ``u_tap``, ``u_aclk_reset`` (``u_bist_ctrl`` until
+       the clean run, now in the centre)
    * - ``u_part0``, ``u_part1``
      - 19.44 to 202.82, 214.70 to 398.09
      - partitions in R0, with an 11.88 um plain channel between them
    * - Centre
      - 398.09 to 478.22
-     - ``u_pmi``, ``u_metric_bist``, ``u_report_slice``, ``u_clk_reset``,
+     - ``u_pmi``, ``u_metric_bist``, ``u_bist_ctrl``, ``u_report_slice``,
+       ``u_clk_reset``,
        and ``u_metric0`` above ``u_metric1`` at the east side, pins facing
        west
    * - ``u_part2``, ``u_part3``
