@@ -442,9 +442,8 @@ row at 25.11 um from the south edge, on a 0.432 um grid so that their pins
 land on the top's tracks in both orientations. ``u_part2`` and ``u_part3``
 are mirrored, so that the result pins of all four face the centre. The
 regions below are set by the floorplan script. The BIST controller moved
-from the west column to the centre after run route-t6 ("Sizes and
-floorplan", section "Regions and
-keep-outs", gives why).
+from the west column to the centre after run route-t6, for the reasons in
+"Sizes and floorplan", section "Regions and keep-outs".
 
 .. list-table:: Regions of the top, west to east
    :header-rows: 1
