@@ -21,22 +21,18 @@ fenced placement that the flow now makes
 route-p7, with the 2 um keep-out clear around its three memories, is in
 `doc/images/csi_partition_route.png`.*
 
-**The top is not signed off on this commit.** Run signoff-4 gave the
-partition SIGNOFF PASS and left the top open on one setup endpoint and five
-slew pins. Since then the RTL changed once after its freeze (a reset fault
+**The top is not signed off on this commit.** One `make signoff` on a
+clean checkout (run signoff-6, started at commit b233e96 and restarted
+twice in the same build, at c5779c1 and 0e3b6b3) gave the partition
+SIGNOFF PASS with every own check of the partition passing. The top's
+layout on the present flow was still running when this README was written,
+so its last sign-off figures are those of run signoff-4, on an older RTL and
+flow. Since signoff-4 the RTL changed once after its freeze (a reset fault
 in the TAP's BIST status capture, found by the new reset sweep), and the
-flow gained the fences, the memory keep-out, repeaters on the top's long
-nets, setup repair and slew sizing in the ECO, and a truer partition view.
-The partition was rebuilt with them and gives SIGNOFF PASS again (runs
-route-p7 and signoff-5), on the flow as it stood when each stage started;
-run route-p7 names the changes that came after. The top was taken through
-placement, global and detailed routing and its ECO's repairs in a scratch
-build (runs place-t6, groute-t6 and route-t6), where the ECO met setup and
-left one slew driver to size, but its final route was stopped before it
-finished, so the top has no routed database on this flow. The sign-off of both levels from one `make signoff` on a clean
-checkout was started at commit b233e96 and had not finished when this README
-was written. The figures below name their runs, most of them signoff-4 on
-the RTL of commit d38dccd and the flow of commit 80da638.
+top's flow gained the fences, the memory keep-out, repeaters on its long
+nets, setup repair and slew sizing in its ECO, a trim stage of Vt swaps on
+the final routes, truer partition views, and the BIST controller in the
+centre fence. Each figure below names its run.
 
 ## Targets and results
 
@@ -45,29 +41,29 @@ the RTL of commit d38dccd and the flow of commit 80da638.
 | Subband time at LANES = 2 (multiply-accumulate lanes per partition) | 1,600 cycles | 1,304 | bench, workload | met |
 | Orthonormalization | 160 cycles | 150 | bench, workload | met |
 | BIST run, launch to done | 10,000 cycles | 5,135 on RTL; through the TAP on the signoff-4 netlists, the clean run, five engine faults, the five faults of the `bist` case alone and all five together pass (12 of 12), the worked example of doc/interface.rst compared bit by bit | bench; gate BIST on signoff-4 netlists | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the rebuilt partition with the memory keep-out | signoff-5 (route-p7) | met |
-| Setup at SS, partition (func, bist / shift, capture) | 0 ps | +38.9 / +1,393.9 | signoff-5 | met |
-| Hold at SS, TT and FF, partition | 0 ps | +22.7, +14.6 and +7.3 in every mode | signoff-5 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clean clone, which has no locked set beside it; `signoff lock` passes in the main checkout) | signoff-6 | met |
+| Setup at SS, partition (func, bist / shift, capture) | 0 ps | +36.5 / +1,407.5 | signoff-6 | met |
+| Hold at SS, TT and FF, partition | 0 ps | +22.1, +12.0 and +3.6 in every mode | signoff-6 | met |
 | Setup at SS, top (func, bist / shift, capture) | 0 ps | -2.8 on 1 endpoint (the scan hop from `u_part0/scan_out[7]` into `u_axi_regs/write_data[7]_reg/SI`) / +478.4; met at TT and FF | signoff-4 | open |
 | Hold at SS, TT and FF, top | 0 ps | +21.3, +12.8 and +7.1 in every mode | signoff-4 | met |
 | Slew and capacitance, top | Liberty's | slew over on 5 pins at SS, worst 0.338 ns against 0.32; TT, FF and capacitance met | signoff-4 | open |
 | Clock slew and port-register skew, top | 60 ps; 5% of the period | met | signoff-4 | met |
-| Partition utilization | 53% | 52.8% routed | signoff-5 | met |
+| Partition utilization | 53% | 52.8% routed | signoff-6 | met |
 | Plain channels | at most 12 um | 11.88 um (u_part0 to u_part1, u_part2 to u_part3) | route-t5 | met |
-| Scan chains | 32, within 2% of the mean | 32 of 1,728 to 1,734 flops (0.21%), 79 lockup latches; partition segments 1,496 to 1,497 | route-t5, eco-p1 | met |
-| Scan hops | at most 30 um off partition boundaries | top 27.8 um (route-t5); partition 27.0 um (route-p7) | route-t5, route-p7 | met |
-| Scan shift on the final netlists | every chain flushes | partition 8 of 8 from the STIL file, every one of 11,970 scan cells in place (route-p7); tracker 32 of 32 (signoff-4) | route-p7, signoff-4 | met |
+| Scan chains | 32, within 2% of the mean | 32 of 1,728 to 1,734 flops (0.21%), 79 lockup latches; partition segments 1,496 to 1,497 (signoff-6) | route-t5, signoff-6 | met |
+| Scan hops | at most 30 um off partition boundaries | top 27.8 um (route-t5); partition 27.0 um (signoff-6) | route-t5, signoff-6 | met |
+| Scan shift on the final netlists | every chain flushes | partition 8 of 8 from the STIL file, every one of 11,970 scan cells in place (signoff-6); tracker 32 of 32 (signoff-4) | signoff-6, signoff-4 | met |
 | SE pins from `scan_en` through buffers only | every scan flop | partition 11,970 of 11,970 (route-p7); top 7,533 of 7,533 (signoff-4 netlist) | route-p7, signoff-4 | met |
 | clk skew across the hierarchy | 100 ps | 90.9 ps at SS (flops 627.2 to 718.1 ps) and 81.2 ps at FF, in every mode; the 72 lockup latches on clk are listed apart and not judged | flat timing, signoff-4 | met |
 | Flat setup and hold across the hierarchy | 0 ps | setup +39.7 ps (func and bist, SS) and +485.8 ps (shift); hold +21.3 ps at SS and +7.1 ps at FF | flat timing, signoff-4 | met |
-| Clock skew inside each level, SS | - | partition 61.2 ps with 268 ps latency (signoff-5); top 183.1 ps with 652 ps latency, lockup latches included | signoff-4 | - |
+| Clock skew inside each level, SS | - | partition 62.5 ps with 268.5 ps latency (signoff-6); top 183.1 ps with 652 ps latency, lockup latches included | signoff-4 | - |
 | Hold buffers | under 10% of cell area | 4.32% over the tracker (31,360 buffers) | check_cells, signoff-4 | met |
 | SLVT share | at most 35% of cells | 2.7% over the tracker | check_cells, signoff-4 | met |
 | Static IR drop at 1.25 x power | 3% per rail | VDD 1.25 x (0.53% + 1.22%) = 2.19%, VSS 1.50%; the top alone 1.22% and 0.67% against its 1.8% | check_ir_drop, signoff-4 | met |
-| Four-state reset simulation | no control output unknown | 0 of 46 outputs unknown over 600 cycles | `make fourstate`, signoff-3; passed again in signoff-4 | met |
-| Coverage, lines and branches | 90% | partition 99.3% and 98.3%; top 97.7% and 95.9% | signoff-4 | met |
-| Mutants caught (all, control) | 85% and 70% | partition 30 of 30 and 18 of 20; top 27 of 30 and 19 of 20 (survivors explained in `doc/verification.rst`) | signoff-4 | met |
-| DRC and LVS | no error beyond a stock block's | partition 0 on 57 of 285 windows, with the 14 rules that stock blocks also break not judged, and connectivity clean (the kit has no LVS deck) (signoff-5); top 0 on 310 of its 1,548 windows and connectivity clean (signoff-4) | signoff-5, signoff-4 | met |
+| Four-state reset simulation | no control output unknown | 0 of 46 outputs unknown over 600 cycles | `make fourstate`, signoff-6 | met |
+| Coverage, lines and branches | 90% | partition 99.3% and 98.3% (signoff-6); top 97.7% and 95.9% (signoff-4) | signoff-6, signoff-4 | met |
+| Mutants caught (all, control) | 85% and 70% | partition 30 of 30 and 18 of 20 (signoff-6); top 27 of 30 and 19 of 20 (signoff-4); survivors explained in `doc/verification.rst` | signoff-6, signoff-4 | met |
+| DRC and LVS | no error beyond a stock block's | partition 0 on 57 of 285 windows, with the 14 rules that stock blocks also break not judged, and connectivity clean (the kit has no LVS deck) (signoff-6); top 0 on 310 of its 1,548 windows and connectivity clean (signoff-4) | signoff-6, signoff-4 | met |
 | Synthesized cells, partition | about 26,000 (ceiling 52,000) | 68,758 (63,673 logic) | signoff-4 | over the plan, inside the size bar |
 
 Outlines (now locked as die area limits of 25,750 and 151,730 um2): the partition's die is 183.384 x 140.4 um,
@@ -107,37 +103,43 @@ timing.
 
 Open:
 
-- Sign-off of both levels on this commit. The RTL changed after its freeze
-  at commit d38dccd (the TAP fault below), and the flow changed, so every
-  figure of run signoff-4 is from an older design. One `make signoff` on a
-  clean checkout is the next step.
+- The top's sign-off on this flow. Run signoff-6 is one `make signoff` on
+  a clean checkout; its partition passed, and its top was still in layout
+  when this README was written. Release 1.0 (issue "Hand-off to chip
+  integration and release 1.0") waits for it.
 - Top setup, -2.8 ps in run signoff-4 on the hop from `u_part0/scan_out[7]`
   into `u_axi_regs/write_data[7]_reg/SI`. The cause was the partition's
-  view, whose clk-to-`scan_out` arcs had no `test_mode` condition; the view
+  view, whose clk-to-`scan_out` arcs had no `test_mode` condition. The view
   now carries it, and with it the hop is untimed in func and every hop
-  keeps its shift slack (run views-1). Not yet through a top sign-off run.
+  keeps its shift slack (run views-1).
 - Top slew: five pins over 0.32 ns in run signoff-4, and 87 pins up to
   0.74 ns once the partition's inputs carry the kit's limit (run views-1).
-  The flow now places a repeater every 100 um on the top's long nets and
-  sizes the ECO's remaining slew drivers (runs views-1 and groute-t6). Not
-  yet through a top sign-off run.
+  The flow now places a repeater every 100 um on the top's long nets, sizes
+  the ECO's remaining slew drivers, and gives the drivers still near the
+  limit on the final routes a faster Vt (runs groute-t6, route-t6 and
+  trim-t1).
+- The top's ECO routes the whole level again after its repairs, so the
+  final routes are not those it repaired against. On the routed top of run
+  route-t6, the flow's extraction and the sign-off command's agreed to
+  0.1 ps, and func setup stood at -71.2 ps before the ECO. The new trim
+  stage swaps cells on the final routes to faster or slower flavours of
+  themselves, which keeps every wire; on that database it reached +14.5 ps
+  with 139 swaps (run trim-t1). Hold misses larger than a few picoseconds
+  after the ECO's route still need new buffers and another route.
+- The top's `clk` window. In run route-t6 the BIST controller's flops in
+  the west column were the latest of the tree, 400 um from the root, and
+  the ECO delayed 736 leaf groups and the partition pins into a window
+  that ended at 937 ps at SS. Before that ECO, flat timing with the
+  sign-off command's extraction gave 201.6 ps of clk skew across the
+  hierarchy at SS. The BIST controller now sits in the centre fence
+  (doc/floorplan.rst, "Regions and keep-outs"); the clean run shows the
+  new window.
 - The top's fences guide global placement only, because detailed placement
-  cannot legalize the fenced groups (run place-t6); every later stage
-  reports the fenced units against the fences instead.
-- The west column puts the AXI slave and the BIST controller up to 800 um
-  from `u_part3`. Routed and extracted, those paths stood at -55.4 ps, and
-  the ECO's new setup repair brought them to +6.0 ps (run route-t6), whose
-  ECO route was stopped before it finished. In run route-t6 the top's clock
-  window ends at 937 ps at SS, against 652 ps of latency in run signoff-4,
-  since the west column's flops sit far from the `clk` root and the ECO
-  delays every other top group and the partition pins into that window.
-  On the routed database of run route-t6 before its ECO, flat timing with
-  the sign-off command's extraction gave 201.6 ps of clk skew across the
-  hierarchy at SS (top flops 681.4 to 882.9 ps, partition flops 720.0 to
-  807.1 ps), which the ECO's correction has to bring within 100 ps.
-- Top slew on the fenced top of run route-t6: one driver was over the
-  ECO's target. The ECO sized it from 325.2 to 265.1 ps, but its route did
-  not finish. The worst partition input was 246.4 ps.
+  cannot legalize the fenced groups (run place-t6); the placement and tree
+  stages report the fenced units against the fences instead.
+- Partition hold at FF is +3.6 ps in run signoff-6 against +7.3 ps in run
+  signoff-5, from the ECO's new route. Flat timing judges it inside the
+  top.
 - `BIST_DIAG` and `BIST_STATUS` after `rst_n`: the TAP now keeps its own
   copy of each. A read in the two `tck` cycles after `rst_n` returns the
   finished run's status with `DONE`, before `DONE` falls. The sweep does not
@@ -146,12 +148,12 @@ Open:
   correction on it, not the trunk first drawn in the specification's plan
   (doc/specification.rst, "Clock distribution").
 - The detailed router can't keep existing wires in an ECO, so each ECO
-  routes its level again in full (57 minutes for the partition on 10
-  threads in run route-p7, 26 for the top in route-t5).
+  routes its level again in full (68 minutes for the partition on 10
+  threads in run signoff-6).
 - Cell counts are well over the plan (doc/floorplan.rst), which is why the
   top's outline grew from the plan's channels and bands.
-- The partition's router needs up to 31 GB and the machine has 47 GB, so
-  only the top's flow or a sign-off run may go beside it on this machine.
+- The partition's router needs up to 32 GB (run signoff-6) and this machine
+  has 47 GB, so only the top's flow or a sign-off run may go beside it.
 
 ## Using the repository
 
