@@ -2,18 +2,18 @@ name,figure,value
 csi_partition,bench_bist_cycles,5135
 csi_partition,bench_ortho_cycles,150
 csi_partition,bench_subband_cycles,1304
-csi_partition,cell_area_um2,11465
+csi_partition,cell_area_um2,11465.2
 csi_partition,core_area_um2,25052.4
 csi_partition,die_area_um2,25747.1
 csi_partition,excepted_endpoints,0
 csi_partition,exceptions,6
-csi_partition,hold_slack_ns,0.007158
+csi_partition,hold_slack_ns,0.003554
 csi_partition,period_ns,1.176
-csi_partition,power_mw,40.1223
-csi_partition,setup_slack_ns,0.039656
+csi_partition,power_mw,40.1211
+csi_partition,setup_slack_ns,0.036544
 csi_partition,synth_cells,68758
 csi_partition,timed_endpoints,97468
-csi_partition,wire_length_um,458987
+csi_partition,wire_length_um,459360
 csi_tracker,bench_bist_cycles,5135
 csi_tracker,bench_ortho_cycles,150
 csi_tracker,bench_subband_cycles,1304
