@@ -8,6 +8,7 @@
 # partitions (run groute-t1). The north band went from 8 to 10 um when the
 # ingest slice above u_part3 overflowed with its hold buffers (run groute-t3).
 set west_column 18.0
+set bist_width 60.0
 set channel 12.0
 set centre 80.0
 set north_band 10.0
@@ -123,14 +124,19 @@ set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
 place_pin -pin_name clk -layer M5 -location [list $middle 0.096] -pin_size {0.024 0.192}
 place_pins -hor_layers M4 -ver_layers M5 -exclude right:*
 
-# Fences: the west column for the AXI slave, the TAP and the aclk reset, and
-# the centre for the PMI search with the metric BIST, the BIST controller, the
-# report slice and the clk reset beside it. The BIST controller runs on clk
-# alone and talks to the four partitions' engines and the metric BIST; in the
-# west column its flops were the latest of the top's clk tree, 400 um from the
-# root, and its paths to u_part3 ran 800 um (run route-t6). With the TAP's
-# tck copies of its status, the west column also no longer held it at global
-# placement's cell padding (GPL-0301, 107%). Each fence is one rectangle, since
+# Fences: the west column for the AXI slave, the TAP and the aclk reset, the
+# centre for the PMI search with the metric BIST, the report slice and the clk
+# reset beside it, and the south band just west of the centre for the BIST
+# controller. The BIST controller runs on clk alone and talks to the four
+# partitions' engines, whose pins face the south band, and to the metric BIST.
+# In the west column its flops were the latest of the top's clk tree, 400 um
+# from the root, and its paths to u_part3 ran 800 um (run route-t6), and with
+# the TAP's tck copies of its status the column no longer held it at global
+# placement's cell padding (GPL-0301, 107%). In the centre fence its status
+# and diagnosis words to the TAP took the 10 um north band over u_part1, which
+# then overflowed by 180 gcells (run signoff-6). From the south band they run
+# to the west column along the 24 um band that carries the partitions' BIST
+# wires. Each fence is one rectangle, since
 # global placement spreads a group over the bounding box of its region. Both
 # are exclusive, and each keeps 2 um clear along the die edge for port buffers
 # and the scan_out gates. They guide global placement, which releases them
@@ -157,10 +163,15 @@ if {$::env(FENCES)} {
     dict set fences west_column boxes [list \
         [list [site_above [expr {$margin + $edge_clearance}]] $core_bottom \
             [site_below [expr {[lindex $part_x 0] - $part_clearance}]] $core_top]]
-    dict set fences pmi_centre members {u_pmi u_metric_bist u_bist_ctrl u_report_slice u_clk_reset}
+    dict set fences pmi_centre members {u_pmi u_metric_bist u_report_slice u_clk_reset}
     dict set fences pmi_centre boxes [list \
         [list [site_above [expr {$centre_left + $part_clearance}]] [row_above [expr {$core_bottom + $edge_clearance}]] \
             [site_below [expr {$centre_right - $part_clearance}]] $core_top]]
+    dict set fences bist_south members {u_bist_ctrl}
+    dict set fences bist_south boxes [list \
+        [list [site_above [expr {$centre_left - $bist_width}]] [row_above [expr {$core_bottom + $edge_clearance}]] \
+            [site_below [expr {$centre_left - $part_clearance}]] \
+            [expr {$row_height * floor(($part_y - $part_clearance) / $row_height + 1e-9)}]]]
 
     foreach name [dict keys $fences] {
         set region [odb::dbRegion_create $block $name]
