@@ -8,7 +8,11 @@
 # partitions (run groute-t1). The north band went from 8 to 10 um when the
 # ingest slice above u_part3 overflowed with its hold buffers (run groute-t3).
 set west_column 18.0
-set bist_width 60.0
+# Global placement takes the same 1,919.7 um2 of fixed cells off the free
+# area of every fence, wherever those cells lie (GPL-0017), so a fence needs
+# that much area above its cells' own, or its utilization turns negative and
+# placement diverges (GPL-0305 with a 60 um fence, run signoff-6)
+set bist_width 120.0
 set channel 12.0
 set centre 80.0
 set north_band 10.0
