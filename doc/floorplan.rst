@@ -118,27 +118,42 @@ overflowed with its hold buffers (run groute-t3).
 Regions and keep-outs
 ---------------------
 
-Two exclusive fences place the top's units where the strip plans them. The
-west column fence takes ``u_axi_regs``, ``u_tap`` and ``u_aclk_reset``
-beside their ports, and the centre fence takes ``u_pmi``,
-``u_metric_bist``, ``u_bist_ctrl``, ``u_report_slice`` and ``u_clk_reset``.
-Each fence is one rectangle with its edges on the site and row grid, 2 um
-clear of the die edge for the port buffers and 0.5 um clear of the
-partitions. In run place-t6 the west column was 19% full of synthesized
-cells and the centre 37%, so both are placed at the partition's density of
-0.62.
+Three exclusive fences place the top's units where the strip plans them.
+The west column fence takes ``u_axi_regs``, ``u_tap`` and ``u_aclk_reset``
+beside their ports, the centre fence takes ``u_pmi``, ``u_metric_bist``,
+``u_report_slice`` and ``u_clk_reset``, and a fence in the south band just
+west of the centre, 120 um wide, takes ``u_bist_ctrl``. Each fence is one
+rectangle with its edges on the site and row grid, 2 um clear of the die
+edge for the port buffers and 0.5 um clear of the partitions. Global
+placement takes the same 1,919.7 um2 of fixed cells off the free area of
+every fence (GPL-0017 prints it for each), so each fence has that much area
+above its own cells' need.
 
 The BIST controller was first planned in the west column beside the TAP. It
-runs on ``clk`` alone and talks to the four partitions' BIST engines and the
-metric BIST, and only its request, status and diagnosis words cross to the
-TAP, under the crossing constraints. In the west column its flops were the
-latest of the top's ``clk`` tree (881 to 926 ps at SS before the ECO, 400 um
-from the root), so the ECO delayed 736 other leaf groups to meet them, and
-its paths to ``u_part3`` ran 800 um (run route-t6). Once the TAP took its
-own ``tck`` copies of the status and diagnosis word (commit 5aa09c8), the
-west column no longer held its four units at global placement's cell
-padding (GPL-0301, 107% of the free area, in the clean run). It now sits in
-the centre fence, which is 38% full with it.
+runs on ``clk`` alone and talks to the four partitions' BIST engines, whose
+pins face the south band, and to the metric BIST, and only its request,
+status and diagnosis words cross to the TAP, under the crossing
+constraints. It moved twice in run signoff-6:
+
+- In the west column its flops were the latest of the top's ``clk`` tree
+  (881 to 926 ps at SS before the ECO, 400 um from the root), so the ECO
+  delayed 736 other leaf groups to meet them, and its paths to ``u_part3``
+  ran 800 um (run route-t6). Once the TAP took its own ``tck`` copies of the
+  status and diagnosis word (commit 5aa09c8), the column no longer held its
+  four units either: ``[ERROR GPL-0301] Utilization 107.453 % exceeds
+  100%``.
+- In the centre fence its status and diagnosis words to the TAP took the
+  10 um north band over ``u_part1``, since the partitions block M2 to M6 for
+  the top. The full global route after the repairs then ended with 180
+  gcells over on M2, M4 and M6 around x = 276 um, beside the ingest slice of
+  carrier 1 (``[ERROR GRT-0116]``).
+
+In the south band those words run to the west column along the 24 um band
+that carries the partitions' BIST wires, and the controller's flops sit 30
+to 150 um from the ``clk`` root. A first fence of 60 um (1,268 um2) got a
+negative utilization from the fixed-cell deduction above, and placement
+diverged (GPL-0305). No layout with the 120 um fence had been through
+global routing when these notes were written.
 
 The fences guide global placement only. Detailed placement in this
 OpenROAD could not legalize the fenced groups. It stopped on PMI cells near

@@ -687,42 +687,18 @@ never skipped.
 Open items
 ----------
 
-The partition is signed off (SIGNOFF PASS in run signoff-4) and the top is
-not. The rows of ``signoff/pending`` are below with their figures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure in run signoff-4
-     - Since then
-   * - Top setup at SS, func and bist
-     - -2.8 ps on one endpoint, the scan hop from ``u_part0/scan_out[7]``
-       into ``u_axi_regs/write_data[7]_reg/SI``. Flat timing has every
-       ``aclk`` endpoint at +175 ps or more, and the hop has +478 ps in
-       shift.
-     - The conditioned view removes the path (run views-1). The top has not
-       been through sign-off on it.
-   * - Top slew at SS
-     - 5 pins over 0.32 ns, worst 0.338 ns at ``place5670/Y``, none at TT or
-       FF. They are RVT BUFx3 drivers of ``cfg_*`` pins of ``u_part2`` and
-       ``u_part3`` across the band, which the ECO stage's
-       ``repair_design`` left as they were.
-     - Repair now leaves no wire of the top longer than 100 um without a
-       repeater (``REPAIR_MAX_WIRE`` in the Makefile), and the views carry
-       the input slew limit. Neither has been through sign-off.
-   * - Memory keep-out after global placement
-     - One cell within 1 um of ``u_ingest_ram`` and one of ``u_bank0`` in
-       the partition (run route-p6). Legalization moves them clear, and the
-       final database passes.
-     - The flow now sets a 2 um keep-out around every memory. The
-       partition rebuilt with it passes the check after global placement
-       and gives SIGNOFF PASS (runs route-p7 and signoff-5).
-
-The layout of run signoff-4 also predates the top's fences, which are now on
-by default. The next ``make signoff`` builds both levels with the fences,
-the keep-out and the repeater pitch, and the layout figures in these notes
-can move with it.
+The partition is signed off in run signoff-6, the clean ``make signoff``,
+and its views in ``build/`` are those of that run. The top is not: in that
+run its global route stopped with 180 gcells over in the north band, where
+the BIST controller's status and diagnosis words to the TAP ran beside the
+ingest slice of carrier 1, and the flow now places the BIST controller in
+the south band. ``signoff/pending`` is empty, since its two rows of run
+signoff-4 (a -2.8 ps scan hop that the conditioned view removes, and slew
+on five pins that the repeaters and the ECO's sizing address) were taken
+off before the clean run. The top's figures in these notes are therefore
+still those of run signoff-4, on an older RTL and flow, until a top
+sign-off on this flow replaces them. ``make handoff`` has not been run on
+the clean run, since it needs the top's final database.
 
 The remaining items of the README's open list affect how the block is
 handled rather than its views:
@@ -730,14 +706,15 @@ handled rather than its views:
 - The top's levels check failed in run signoff-4 only on its own stale
   pending row. The row is gone, and ``signoff run --only levels`` passes.
 - The ``clk`` tree is the tree builder's, with the balancing stage and the
-  ECO's correction on it, not the trunk that the plan first drew. It meets
-  the 100 ps limit.
+  ECO's correction on it, not the trunk that the plan first drew. It met
+  the 100 ps limit in flat timing in run signoff-4.
 - The detailed router can't keep existing wires in an ECO, so every ECO
-  routes its level again in full (39 minutes for the partition and 26 for
-  the top). A late change asked of either level costs a full route.
+  routes its level again in full (68 minutes for the partition on 10
+  threads in run signoff-6). A late change asked of either level costs a
+  full route.
 - Cell counts are well over the plan (68,758 synthesized partition cells
   against about 26,000), which is why the top's outline grew from the
-  plan's channels and bands. The outlines stand as die area goals in the
-  limits files.
-- The partition's router needs up to 33 GB, so nothing large can run beside
-  it on the 47 GB build machine.
+  plan's channels and bands. The outlines are locked as die area limits
+  (25,750 and 151,730 um2).
+- The partition's router needs up to 32 GB (run signoff-6), so nothing
+  large can run beside it on the 47 GB build machine.

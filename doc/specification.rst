@@ -442,8 +442,9 @@ row at 25.11 um from the south edge, on a 0.432 um grid so that their pins
 land on the top's tracks in both orientations. ``u_part2`` and ``u_part3``
 are mirrored, so that the result pins of all four face the centre. The
 regions below are set by the floorplan script. The BIST controller moved
-from the west column to the centre after run route-t6, for the reasons in
-"Sizes and floorplan", section "Regions and keep-outs".
+from the west column to a fence of its own in the south band, west of the
+centre, in run signoff-6, for the reasons in "Sizes and floorplan", section
+"Regions and keep-outs".
 
 .. list-table:: Regions of the top, west to east
    :header-rows: 1
@@ -453,15 +454,13 @@ from the west column to the centre after run route-t6, for the reasons in
      - Contents
    * - West column
      - 0 to 19.44
-     - ``u_axi_regs``, ``u_tap``, ``u_aclk_reset`` (``u_bist_ctrl`` until
-       the clean run, now in the centre)
+     - ``u_axi_regs``, ``u_tap``, ``u_aclk_reset``
    * - ``u_part0``, ``u_part1``
      - 19.44 to 202.82, 214.70 to 398.09
      - partitions in R0, with an 11.88 um plain channel between them
    * - Centre
      - 398.09 to 478.22
-     - ``u_pmi``, ``u_metric_bist``, ``u_bist_ctrl``, ``u_report_slice``,
-       ``u_clk_reset``,
+     - ``u_pmi``, ``u_metric_bist``, ``u_report_slice``, ``u_clk_reset``,
        and ``u_metric0`` above ``u_metric1`` at the east side, pins facing
        west
    * - ``u_part2``, ``u_part3``
@@ -469,7 +468,9 @@ from the west column to the centre after run route-t6, for the reasons in
      - partitions mirrored (MY), with an 11.88 um plain channel
 
 A 24 um band along the south edge carries the partitions' result,
-configuration, scan and BIST wires to the centre and the west column, and a
+configuration, scan and BIST wires to the centre and the west column, and
+holds the BIST controller under the east end of ``u_part1`` (x = 278.1 to
+397.5 um). A
 10 um band along the north edge carries each ingest stream to its partition
 and holds the ingest register slices. The ``clk``, ``rst_n`` and report ports
 are at the middle of the south edge, the ingest ports on the north edge at

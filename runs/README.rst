@@ -415,6 +415,19 @@ clocks before the tree. Func is the same with both controls held low.
      - 0 (drc), lvs clean
      - SIGNOFF PASS, 29 checks (the first try failed drc and lvs on a stale GDS)
 
+   * - signoff-6
+     - both
+     - ``make signoff`` on a clean checkout; partition signed off, top
+       stopped in global routing (GRT-0116, 180 gcells over in the north
+       band) and restarted with the BIST controller in the south band
+     - partition +36.5 (func, SS); top after its global-route repair
+       -456.6 (11 endpoints)
+     - -
+     - partition +3.6 (FF)
+     - top 180 after the repairs
+     - partition 0 (drc), lvs clean
+     - partition SIGNOFF PASS, 27 checks
+
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the
 record says otherwise.

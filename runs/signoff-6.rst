@@ -34,10 +34,23 @@ except the 28 s final stage.
        was stopped too.
    * - 3
      - 0e3b6b3
-     - The BIST controller moved to the centre fence (doc/floorplan.rst,
-       "Regions and keep-outs"), which left the west column at 77%. Every
-       partition stage up to date; the top from its floorplan on, and the
-       partition's sign-off run again.
+     - The BIST controller moved to the centre fence, which left the west
+       column at 77%. Every partition stage up to date; the partition's
+       sign-off ran again and passed again (1,763 s). The top's global
+       route stage failed (below).
+   * - 4
+     - a496197
+     - The BIST controller in a fence of its own, 60 um wide, in the south
+       band west of the centre. ``make gds-top NUM_THREADS=14``; global
+       placement diverged (``[ERROR GPL-0305] RePlAce diverged``), since
+       the fence's utilization came out negative (-39.2%): global placement
+       takes the same 1,919.7 um2 of fixed cells off every fence's free
+       area, and the fence had 1,268 um2.
+   * - 5
+     - 9f283f7
+     - The same fence 120 um wide (2,548 um2, 40.6% as global placement
+       counts it). ``make gds-top NUM_THREADS=14`` was in global placement
+       when this record was written.
 
 Partition
 ---------
@@ -125,7 +138,61 @@ differs from run to run with the repairs before it. Flat timing found a
 partition's hold a few ps worse inside the top than alone in earlier runs,
 so the flat check is where this margin is judged.
 
-Top
----
+Top, start 3
+------------
 
-The top's layout was still running when this record was written.
+.. list-table:: Stages, on 10 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - floorplan, grid
+     - 25 s
+     - fences: west column 16% of its area in cells, centre 37% with the
+       BIST controller
+   * - global placement, placement
+     - 536 and 79 s
+     - func setup -63.7 ps on ideal clocks (run place-t6: -111.9 ps, with
+       the BIST controller in the west column); 3 of 3,404 west column
+       cells outside it by at most 0.4 um, 19 of 33,196 centre cells by at
+       most 1.5 um
+   * - scan, clock split, tree
+     - 55, 15 and 1,362 s
+     -
+   * - clock balancing
+     - 308 s
+     - 1,064 buffers in chains; ``clk`` groups 774.9 to 961.6 ps, median
+       791.5 ps, against the partitions' flops at 788.7 ps; the first pass
+       measured 5.3 ps a chain buffer where later passes measured 24 to
+       28 ps, and put ``u_part0``'s pin at 561.2 ps against 396 to 401 ps
+       for the others
+   * - global route
+     - 4,513 s, failed
+     - see below
+
+The first global route took 8 minutes and 47 extra iterations to end
+without overflow. Design repair then added 2,108 buffers on 1,785 nets
+(1,745 long wires, 141 slew misses). Setup repair started from -1,525.9 ps
+on ``g_carrier[1].u_ingest_slice/m_data[33]_reg/D``, a path from the
+``ingest1_data[33]`` port that placement's estimate had at +397.8 ps; we
+did not trace why the global routes' estimate differed so much. It ended
+at -456.6 ps on 11 endpoints, the worst ``u_tap/diag_held[49]_reg/D``,
+behind the BIST controller's diagnosis word. Hold repair started from
+-84.5 ps on 1,646 endpoints. The full global route of the repaired
+database then stopped::
+
+   M2   10 / 0 / 27     M4   11 / 0 / 68     M6   12 / 0 / 69     Total 34 / 7 / 180
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every congested gcell lay in the north band around x = 276 um, over
+``u_part1``, and the nets through them were the ingest slice of carrier 1,
+its clock balancing chains, and some hundred ``u_tap/net*`` nets: the
+BIST controller's status and diagnosis words on their way from the centre
+to the TAP. The partitions block M2 to M6 for the top, so those words can
+only take the north or the south band, and the 10 um north band was full.
+The fix gives the BIST controller a fence in the 24 um south band (starts
+4 and 5).
+
+Left open by this run: the top's layout and sign-off, flat timing, the
+top's chains on the final netlist, the gate-level BIST and the hand-off.

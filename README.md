@@ -22,17 +22,21 @@ route-p7, with the 2 um keep-out clear around its three memories, is in
 `doc/images/csi_partition_route.png`.*
 
 **The top is not signed off on this commit.** One `make signoff` on a
-clean checkout (run signoff-6, started at commit b233e96 and restarted
-twice in the same build, at c5779c1 and 0e3b6b3) gave the partition
-SIGNOFF PASS with every own check of the partition passing. The top's
-layout on the present flow was still running when this README was written,
-so its last sign-off figures are those of run signoff-4, on an older RTL and
-flow. Since signoff-4 the RTL changed once after its freeze (a reset fault
-in the TAP's BIST status capture, found by the new reset sweep), and the
-top's flow gained the fences, the memory keep-out, repeaters on its long
-nets, setup repair and slew sizing in its ECO, a trim stage of Vt swaps on
-the final routes, truer partition views, and the BIST controller in the
-centre fence. Each figure below names its run.
+clean checkout (run signoff-6, started at commit b233e96 and restarted in
+the same build at c5779c1 and 0e3b6b3) gave the partition SIGNOFF PASS,
+with every own check of the partition passing. The top stopped in global
+routing: with the BIST controller in the centre fence, its status and
+diagnosis words to the TAP filled the 10 um north band, and the full route
+after the repairs ended with 180 gcells over (GRT-0116). The BIST
+controller now has a fence of its own in the 24 um south band, and the
+top's layout from its floorplan on was running again (commit 9f283f7) when
+this README was written. The top's last sign-off figures are therefore
+those of run signoff-4, on an older RTL and flow. Since signoff-4 the RTL
+changed once after its freeze (a reset fault in the TAP's BIST status
+capture, found by the new reset sweep), and the top's flow gained the
+fences, the memory keep-out, repeaters on its long nets, setup repair and
+slew sizing in its ECO, a trim stage of Vt swaps on the final routes, and
+truer partition views. Each figure below names its run.
 
 ## Targets and results
 
@@ -104,9 +108,14 @@ timing.
 Open:
 
 - The top's sign-off on this flow. Run signoff-6 is one `make signoff` on
-  a clean checkout; its partition passed, and its top was still in layout
-  when this README was written. Release 1.0 (issue "Hand-off to chip
-  integration and release 1.0") waits for it.
+  a clean checkout. Its partition passed; its top stopped in global
+  routing with 180 gcells over in the north band (GRT-0116), and its
+  setup repair on the global routes ended at -456.6 ps on 11 endpoints
+  behind the BIST controller's diagnosis word. The BIST controller now
+  sits in a 120 um fence in the south band; no layout with it had reached
+  global routing at this commit. Flat timing, the top's chains and shift
+  on the final netlist, the gate-level BIST and `make handoff` wait for
+  the top. Release 1.0 waits for all of them.
 - Top setup, -2.8 ps in run signoff-4 on the hop from `u_part0/scan_out[7]`
   into `u_axi_regs/write_data[7]_reg/SI`. The cause was the partition's
   view, whose clk-to-`scan_out` arcs had no `test_mode` condition. The view
@@ -131,12 +140,15 @@ Open:
   the ECO delayed 736 leaf groups and the partition pins into a window
   that ended at 937 ps at SS. Before that ECO, flat timing with the
   sign-off command's extraction gave 201.6 ps of clk skew across the
-  hierarchy at SS. The BIST controller now sits in the centre fence
-  (doc/floorplan.rst, "Regions and keep-outs"); the clean run shows the
-  new window.
+  hierarchy at SS. The BIST controller now sits in the south band 30 to
+  150 um from the root (doc/floorplan.rst, "Regions and keep-outs"); no
+  routed top shows the new window yet.
 - The top's fences guide global placement only, because detailed placement
   cannot legalize the fenced groups (run place-t6); the placement and tree
-  stages report the fenced units against the fences instead.
+  stages report the fenced units against the fences instead. Global
+  placement takes the same 1,919.7 um2 of fixed cells off every fence's
+  free area, so a fence must be that much larger than its cells need
+  (GPL-0301 and GPL-0305 in run signoff-6).
 - Partition hold at FF is +3.6 ps in run signoff-6 against +7.3 ps in run
   signoff-5, from the ECO's new route. Flat timing judges it inside the
   top.
