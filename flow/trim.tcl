@@ -101,11 +101,13 @@ proc net_slew {net} {
 # flavour of itself, a round at a time. repair_timing's own Vt swap stops
 # the session here (a segmentation fault in the global router's callback on
 # swapMaster), where replace_cell does not.
-proc faster {cell} {
+# The next flavour of a cell in one direction, or "" at the end of the
+# range: order is {R L L SL SL ""} to go faster, {SL L L R R ""} to go slower
+proc next_flavour {cell order} {
     if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [get_name $cell] -> base vt]} {
         return ""
     }
-    set next [dict get {R L L SL SL ""} $vt]
+    set next [dict get $order $vt]
     if {$next eq ""} {
         return ""
     }
@@ -145,7 +147,7 @@ proc trim_setup {margin rounds} {
             if {![llength $cell]} {
                 continue
             }
-            set next [faster $cell]
+            set next [next_flavour $cell {R L L SL SL ""}]
             if {$next ne ""} {
                 replace_cell $inst $next
                 incr changed
@@ -173,21 +175,6 @@ puts [format "trim: func setup %.1f ps before, %.1f ps after" $setup_before $set
 
 # Hold: each cell after the start of a path that misses hold takes the next
 # slower flavour of itself, where the setup slack at its output leaves room
-proc slower {cell} {
-    if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [get_name $cell] -> base vt]} {
-        return ""
-    }
-    set next [dict get {SL L L R R ""} $vt]
-    if {$next eq ""} {
-        return ""
-    }
-    set other [get_lib_cells -quiet */${base}_ASAP7_75t_$next]
-    if {![llength $other] || [get_property [lindex $other 0] dont_use]} {
-        return ""
-    }
-    return [lindex $other 0]
-}
-
 proc trim_hold {room rounds} {
     set swaps {}
     for {set round 0} {$round < $rounds} {incr round} {
@@ -201,7 +188,7 @@ proc trim_hold {room rounds} {
             if {![llength $cell] || [llength $output] != 1} {
                 continue
             }
-            set next [slower $cell]
+            set next [next_flavour $cell {SL L L R R ""}]
             set slack [get_property $output slack_max]
             if {$next eq "" || ![string is double -strict $slack] || $slack < $room} {
                 continue
