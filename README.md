@@ -31,7 +31,11 @@ after the repairs ended with 180 gcells over (GRT-0116). The BIST
 controller now has a fence of its own in the 24 um south band, and the
 top's layout from its floorplan on was running again (commit 9f283f7) when
 this README was written. The top's last sign-off figures are therefore
-those of run signoff-4, on an older RTL and flow. Since signoff-4 the RTL
+those of run signoff-4, on the RTL of commit d38dccd and the flow of commit
+80da638. The partition's figures of run signoff-6 come from the RTL of
+commit 5aa09c8 and the partition flow of commit b233e96. Its final stage
+ran again at c5779c1 and wrote the same DEF, and no later commit changes a
+partition stage's inputs. Since signoff-4 the RTL
 changed once after its freeze (a reset fault in the TAP's BIST status
 capture, found by the new reset sweep), and the top's flow gained the
 fences, the memory keep-out, repeaters on its long nets, setup repair and
