@@ -196,11 +196,12 @@ locked limits with the locked set beside the checkout. Where that set is
 absent, as in a clone elsewhere, `signoff lock` reports N/A and compares
 nothing, and the step passes.
 
-A run of `make ci` on a fresh clone of commit b233e96, with an empty HOME
-as `.ci/run` sets it, passed 16 of 16 steps in 19.4 minutes beside a layout
-run on 10 threads. The longest chain, the partition's placement with its
-checks (874, 2 and 288 s), set the time, and the top's mutants took 13.4
-minutes.
+`.ci/run` on a fresh clone of commit e4437c2, with an empty HOME, passed
+16 of 16 steps in 16.7 minutes beside the top's tree on 14 threads. A
+new user's `make ci` on a fresh clone of commit b233e96 passed 16 of 16 in
+19.4 minutes beside a layout run on 10 threads; there the partition's
+placement with its checks (874, 2 and 288 s) set the time, and the top's
+mutants took 13.4 minutes.
 
 The project needs GNU make, git, bc and coreutils, Yosys with read_slang
 (0.69 here), OpenROAD and OpenSTA (26Q2), Verilator (5.046), Icarus Verilog
