@@ -49,8 +49,16 @@ except the 28 s final stage.
    * - 5
      - 9f283f7
      - The same fence 120 um wide (2,548 um2, 40.6% as global placement
-       counts it). ``make gds-top NUM_THREADS=14`` was in global placement
-       when this record was written.
+       counts it), with ``make gds-top NUM_THREADS=14``. Placement left no
+       west column cell outside its fence and one BIST controller cell
+       0.3 um outside; func setup -98.2 ps on ideal clocks
+       (``u_axi_regs/hysteresis[22]_reg`` to ``u_pmi/chosen[5]_reg``). The
+       clock balancing again put ``u_part0``'s pin late (574.2 ps against
+       440.8 to 504.0 ps). Setup repair on the global routes started from
+       -615.1 ps on 65 endpoints and stopped the stage inside the
+       incremental global route: ``[ERROR GRT-0228] Horizontal edge usage
+       exceeds the maximum allowed. (569, 291) usage=65534 limit=3300``,
+       a usage that has wrapped below zero.
 
 Partition
 ---------
