@@ -115,9 +115,12 @@ Open:
   a clean checkout. Its partition passed; its top stopped in global
   routing with 180 gcells over in the north band (GRT-0116), and its
   setup repair on the global routes ended at -456.6 ps on 11 endpoints
-  behind the BIST controller's diagnosis word. The BIST controller now
-  sits in a 120 um fence in the south band; no layout with it had reached
-  global routing at this commit. Flat timing, the top's chains and shift
+  behind the BIST controller's diagnosis word. With the BIST controller in
+  a 120 um fence in the south band, the top's setup repair on the global
+  routes then stopped inside the incremental global route
+  (`[ERROR GRT-0228] ... usage=65534`, a usage wrapped below zero; run
+  signoff-6, start 5). The top has no global-routed database on this
+  flow. Flat timing, the top's chains and shift
   on the final netlist, the gate-level BIST and `make handoff` wait for
   the top. Release 1.0 waits for all of them.
 - Top setup, -2.8 ps in run signoff-4 on the hop from `u_part0/scan_out[7]`
