@@ -232,6 +232,13 @@ build/$(TOP)/clock_balance.odb: build/$(TOP)/cts.odb $(call block_views,$(TOP)) 
 		flow/clock_procs.tcl flow/csi_tracker_clock_balance.tcl,$@,MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS,\
 		openroad -exit -no_init flow/csi_tracker_clock_balance.tcl)
 
+# The top's global route repairs setup and hold on placement estimates
+# (flow/csi_tracker_groute.tcl gives why)
+build/$(TOP)/groute.odb: build/$(TOP)/$(GROUTE_INPUT_$(TOP)).odb $(call block_views,$(TOP)) FORCE
+	$(call stage,$(TOP),groute,$< $(call sdc_files,$(TOP)) $(call block_views,$(TOP)) $(FLOW_COMMON) flow/csi_tracker_groute.tcl,$@,\
+		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS MAX_UTILIZATION GROUTE_REPAIR GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN REPAIR_SLEW_MARGIN REPAIR_MAX_WIRE GROUTE_INPUT,\
+		openroad -exit -no_init flow/csi_tracker_groute.tcl)
+
 build/%/groute.odb: build/%/$$(GROUTE_INPUT_$$*).odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,groute,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/groute.tcl,$@,\
 		MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS MAX_UTILIZATION GROUTE_REPAIR GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN REPAIR_SLEW_MARGIN REPAIR_MAX_WIRE GROUTE_INPUT,\
