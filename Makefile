@@ -228,7 +228,7 @@ build/%/cts.odb: build/%/$$(CTS_INPUT_$$*).odb $$(call block_views,$$*) FORCE
 		MAX_UTILIZATION CTS_SETUP_MARGIN HOLD_MARGIN MAX_FANOUT CTS_INPUT CTS_BUFFER_DISTANCE,openroad -exit -no_init flow/cts.tcl)
 
 build/$(TOP)/clock_balance.odb: build/$(TOP)/cts.odb $(call block_views,$(TOP)) FORCE
-	$(call stage,$(TOP),clock_balance,$< $(call sdc_files,$(TOP)) $(call block_views,$(TOP)) $(FLOW_COMMON) \
+	$(call stage,$(TOP),clock_balance,$< build/$(TOP)/scan.v $(call sdc_files,$(TOP)) $(call block_views,$(TOP)) $(FLOW_COMMON) \
 		flow/clock_procs.tcl flow/csi_tracker_clock_balance.tcl,$@,MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS,\
 		openroad -exit -no_init flow/csi_tracker_clock_balance.tcl)
 

@@ -19,6 +19,108 @@ set ::clock_tree_built 1
 load_checkpoint $build/cts.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Memory clock pins. The tree stage hangs each memory's clock buffer on the
+# input of the leaf buffer nearest to it, on whichever tree that leaf is. In
+# run signoff-6 (start 6) the nearest leaf to u_pmi/u_metric0.u_macro was on
+# the gated tree of u_pmi/u_eval.store_clk, and the sign-off command's
+# equivalence check failed on that memory's clk. Here each memory clock must
+# reach, through buffers only, the net that the scan netlist gives its pin;
+# where it does not, its buffer moves to the nearest leaf that does.
+proc buffered_root {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+proc scan_netlist_net {text inst_name pin_name} {
+    set start [string first "\\$inst_name " $text]
+    if {$start < 0} {
+        set start [string first " $inst_name " $text]
+    }
+    if {$start < 0} {
+        error "clock balance: $inst_name is not in the scan netlist"
+    }
+    set body [string range $text $start [string first ";" $text $start]]
+    if {![regexp "\\.$pin_name\\(\\s*(\\S+?)\\s*\\)" $body -> net_name]} {
+        error "clock balance: no $pin_name on $inst_name in the scan netlist"
+    }
+    return [string trimleft $net_name "\\"]
+}
+set file [open $build/scan.v]
+set scan_text [read $file]
+close $file
+set leaf_roots {}
+foreach net [$block getNets] {
+    set driver ""
+    set clocks_flops 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
+            set clocks_flops 1
+        }
+    }
+    if {$driver ne "" && $clocks_flops} {
+        lappend leaf_roots $driver [buffered_root $net]
+    }
+}
+set moved_memories 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] || $master ni $kit_macros} {
+        continue
+    }
+    foreach pin_name [lsort -unique [lmap port [get_lib_pins -quiet -filter "is_clock" */$master/*] {get_name $port}]] {
+        set iterm [$inst findITerm $pin_name]
+        set wanted [scan_netlist_net $scan_text [$inst getName] $pin_name]
+        set root [buffered_root [$iterm getNet]]
+        if {$root eq $wanted} {
+            continue
+        }
+        set buffer ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set buffer [$other getInst]
+            }
+        }
+        if {$buffer eq "" || ![string match clkbuf_memory_* [$buffer getName]]} {
+            error "clock balance: [$inst getName]/$pin_name on $root, not $wanted, and no memory buffer to move"
+        }
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set best_distance Inf
+        foreach {driver leaf_root} $leaf_roots {
+            if {$leaf_root ne $wanted} {
+                continue
+            }
+            lassign [$driver getLocation] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $best_distance} {
+                set best $driver
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "clock balance: no leaf on $wanted for [$inst getName]/$pin_name"
+        }
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [[$best findITerm A] getNet]
+        puts "clock balance: [$inst getName]/$pin_name moved from a leaf on $root to [$best getName] on $wanted"
+        incr moved_memories
+    }
+}
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
