@@ -136,7 +136,7 @@ proc path_cells {paths skip} {
 }
 
 proc trim_setup {margin rounds} {
-    set swapped 0
+    set swaps {}
     for {set round 0} {$round < $rounds} {incr round} {
         set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
             -endpoint_path_count 1 -slack_max $margin]
@@ -149,6 +149,7 @@ proc trim_setup {margin rounds} {
             }
             set next [next_flavour $cell {R L L SL SL ""}]
             if {$next ne ""} {
+                lappend swaps [list $name [get_name $cell]]
                 replace_cell $inst $next
                 incr changed
             }
@@ -157,9 +158,39 @@ proc trim_setup {margin rounds} {
         if {!$changed} {
             break
         }
-        incr swapped $changed
     }
-    return $swapped
+    return $swaps
+}
+
+# Swaps on the cells of paths whose hold slack fell below the worst before
+# are undone, a round at a time
+proc undo_on_hold_paths {swaps floor} {
+    set undone 0
+    for {set round 0} {$round < 4} {incr round} {
+        set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $floor]
+        set on_paths [dict create]
+        foreach name [path_cells $paths 0] {
+            dict set on_paths $name 1
+        }
+        set changed 0
+        set kept {}
+        foreach swap $swaps {
+            lassign $swap name cell
+            if {[dict exists $on_paths $name]} {
+                replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+                incr changed
+            } else {
+                lappend kept $swap
+            }
+        }
+        set swaps $kept
+        incr undone $changed
+        if {!$changed} {
+            break
+        }
+    }
+    return $undone
 }
 
 trim_slew [expr {0.95 * $kit_max_transition}]
@@ -168,7 +199,17 @@ trim_slew [expr {0.95 * $kit_max_transition}]
 set scan_controls [get_ports -quiet {scan_en test_mode}]
 set_case_analysis 0 $scan_controls
 set setup_before [worst max]
-trim_setup $::env(TRIM_SETUP_MARGIN) 4
+set setup_swaps [trim_setup $::env(TRIM_SETUP_MARGIN) 4]
+unset_case_analysis $scan_controls
+# A faster cell can make a short path of the same cells miss hold: in run
+# signoff-6 (start 6) the 160 setup swaps took hold from -20.4 to -20.7 ps,
+# and the whole trim was undone for it. Only the swaps on such paths go back.
+set floor [expr {min(0.0, $hold_before)}]
+if {[worst min] < $floor} {
+    set undone [undo_on_hold_paths $setup_swaps $floor]
+    puts [format "trim: %d setup swaps undone on paths below %.1f ps of hold" $undone $floor]
+}
+set_case_analysis 0 $scan_controls
 set setup_after [worst max]
 unset_case_analysis $scan_controls
 puts [format "trim: func setup %.1f ps before, %.1f ps after" $setup_before $setup_after]
@@ -205,12 +246,15 @@ proc trim_hold {room rounds} {
     return $swaps
 }
 
+set hold_held_before [worst min]
 set hold_swaps [trim_hold 30.0 4]
 set_case_analysis 0 $scan_controls
 set setup_held [worst max]
 unset_case_analysis $scan_controls
-if {[llength $hold_swaps] && $setup_held < min(0.0, $setup_after)} {
-    puts [format "trim: func setup fell to %.1f ps, so the %d hold swaps are undone" $setup_held [llength $hold_swaps]]
+set hold_held [worst min]
+if {[llength $hold_swaps] && ($setup_held < min(0.0, $setup_after) || $hold_held < min(0.0, $hold_held_before))} {
+    puts [format "trim: func setup %.1f ps and hold %.1f ps after the hold swaps, so the %d hold swaps are undone" \
+        $setup_held $hold_held [llength $hold_swaps]]
     foreach swap [lreverse $hold_swaps] {
         lassign $swap name cell
         replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
