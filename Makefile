@@ -264,7 +264,7 @@ build/%/eco.odb: build/%/route.odb $$(call block_views,$$*) $$(call block_clocks
 		MAX_UTILIZATION ECO_REPAIR ECO_HOLD_MARGIN ECO_SETUP_MARGIN MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,openroad -exit -no_init flow/eco.tcl)
 
 build/%/trim.odb: build/%/eco.odb $$(call block_views,$$*) FORCE
-	$(call stage,$*,trim,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/trim.tcl,$@,\
+	$(call stage,$*,trim,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/write_spef.tcl flow/trim.tcl,$@,\
 		TRIM_SETUP_MARGIN,openroad -exit -no_init flow/trim.tcl)
 
 build/%/final.odb: build/%/$$(FINAL_INPUT_$$*).odb $$(call block_views,$$*) FORCE

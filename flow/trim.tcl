@@ -10,8 +10,10 @@ set ::clock_tree_built 1
 load_checkpoint $build/eco.odb
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/trim.spef
+# Extracted in a session of its own, which leaves this session's wires as the
+# router wrote them (flow/write_spef.tcl gives why)
+exec env SPEF_INPUT=$build/eco.odb SPEF_OUTPUT=$build/trim.spef \
+    openroad -exit -no_init $flow_dir/write_spef.tcl >@ stdout 2>@ stderr
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $build/trim.spef
 }
