@@ -159,3 +159,26 @@ foreach clock {clk aclk} {
     }
     puts [format "eco clock: %s, %d early groups given chains, %d of them short of the window" $clock $chained $short]
 }
+
+# Hold of the west column's flops, with a margin for the new route. The ECO
+# routes the whole level again after its repairs, and in run signoff-6
+# (start 6) that new route moved the clk leaves of the west column, 400 um
+# from the root, by -15 to +34 ps at SS: nine u_axi_regs endpoints that the
+# repair had left at +8 ps then missed hold by up to 20.4 ps at FF. Elsewhere
+# the worst miss was 4.9 ps. So the flops of the west column get 25 ps more
+# hold uncertainty for a repair of their own here, which is taken off again
+# before the ECO's repairs of the whole level.
+set west_extra 25.0
+set west_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[regexp {^(u_axi_regs|u_tap|u_aclk_reset)/} [get_full_name $pin]]} {
+        lappend west_pins $pin
+    }
+}
+if {![llength $west_pins]} {
+    error "eco clock: no register of the west column"
+}
+set_clock_uncertainty -hold [expr {8.0 + $west_extra}] $west_pins
+puts "eco clock: [llength $west_pins] west column clock pins with [expr {8.0 + $west_extra}] ps of hold uncertainty for their repair"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+unset_clock_uncertainty -hold $west_pins
