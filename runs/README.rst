@@ -427,6 +427,19 @@ clocks before the tree. Func is the same with both controls held low.
      - top 180 after the repairs
      - partition 0 (drc), lvs clean
      - partition SIGNOFF PASS, 27 checks
+   * - signoff-6, start 6
+     - top
+     - the top from global route to GDS and its sign-off, on the top-only
+       global route script
+     - top -23.6 (func, SS; trim undone)
+     - -
+     - top -20.4 (FF, 28 endpoints) and -9.7 (SS)
+     - 0 at global route
+     - top: the trimmed wires lost their minimum-area patches (routing
+       and drc fail), 8 shapes missing from the GDS
+     - top SIGNOFF FAIL: a memory clock on a gated tree (equiv, rtl,
+       gatesim, power, ir), routing, drc, lvs, slack, clock slew, slew;
+       causes and fixes in the record
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the

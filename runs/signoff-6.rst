@@ -59,6 +59,17 @@ except the 28 s final stage.
        incremental global route: ``[ERROR GRT-0228] Horizontal edge usage
        exceeds the maximum allowed. (569, 291) usage=65534 limit=3300``,
        a usage that has wrapped below zero.
+   * - 6
+     - 1055eac
+     - ``make signoff NUM_THREADS=10 SIGNOFF_FLAGS=--record`` again. The
+       top's global route now has a script of its own
+       (``flow/csi_tracker_groute.tcl``), which repairs setup and hold on
+       placement estimates and then routes in full. The partition's sign-off
+       ran again and passed again (1,849 s). The top reached GDS and its
+       sign-off failed in seven groups (below). The make was stopped after
+       the top's sign-off had started, to rerun the top from its clock
+       balancing with the fixes that this start showed; the sign-off run
+       itself was left to finish.
 
 Partition
 ---------
@@ -204,3 +215,130 @@ The fix gives the BIST controller a fence in the 24 um south band (starts
 
 Left open by this run: the top's layout and sign-off, flat timing, the
 top's chains on the final netlist, the gate-level BIST and the hand-off.
+
+Top, start 6
+------------
+
+.. list-table:: Stages, on 10 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - global route
+     - 966 s
+     - first full route without overflow; design repair 1,247 buffers on
+       1,132 nets; setup repair on placement estimates from -615 ps;
+       2,065 hold buffers; the full route after the repairs ended without
+       overflow (16.42% of the capacity in use); func setup -24.5 ps on 8
+       endpoints and hold -11.6 ps on the global routes' estimate; 56,434
+       cells, 75.6%
+   * - detailed route
+     - 1,982 s
+     - passes 0 and 1 only (870 violations left for the ECO), peak 22.5 GB
+   * - ECO
+     - 2,607 s
+     - clock window 902.4 to 997.4 ps at SS; partition pins at 557.3 to
+       576.1 ps, each given 4 or 5 chain buffers; 771 clk and 24 aclk
+       groups given chains; 1,981 hold endpoints within 8 ps before the
+       repairs; 85 cells resized for setup; 2,372 hold buffers; 6,524 new
+       or resized cells; 56,642 nets routed again to 0 violations. After
+       the new route: func setup -23.6 ps (6 endpoints), hold -20.4 ps
+       (50 endpoints)
+   * - trim
+     - about 6 minutes
+     - 160 setup swaps took func setup to +2.2 ps, and the hold swaps took
+       failing hold paths from 39 to 29, but hold fell from -20.4 to
+       -20.7 ps, so the stage undid every swap: func setup stayed at
+       -23.6 ps
+   * - final, GDS
+     - 1 minute
+     -
+
+The top's chain check passed: 32 chains of 1,712 to 1,737 flops (1.13% off
+the mean), longest hop 28.0 um, 69 lockup latches, no scan flop off the
+chains.
+
+The sign-off run of the top failed these groups (the tool's lines,
+shortened):
+
+.. code-block:: text
+
+   FAIL  equiv   fail macros: 1 of 570 macro inputs differ from the synthesised netlist: u_pmi.u_metric0.u_macro/clk
+   FAIL  rtl     fail macros: 1 of 570 macro inputs differ from the RTL: u_pmi.u_metric0.u_macro/clk
+   FAIL  gatesim 12 of 24 items passed: every bench run of the final netlist fails
+                 (report words, BIST_DIAG of memory 12, the eigenvalue word)
+   FAIL  lvs     fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS: on M2 at 286.134 22.257 um ...
+   FAIL  electrical  slew/func/SS: 2 pins over; worst u_part3/cfg_bwp_size[3] 0.4452 ns (at most 0.32), u_part3/cfg_step[0] 0.361 ns
+   FAIL  slack   setup/func/SS: -0.023588 ns, u_part3/sts_subband_cycles[1] to u_axi_regs/s_axi_rdata[1]_reg/D; 6 of 8490 endpoints miss
+                 hold/func/SS: -0.009668 ns, u_pmi/u_eval.e2_index[5]_reg/QN to u_pmi/u_eval.store[5][54]_reg/SI; 16 of 16043 endpoints miss
+                 hold/func/FF: -0.020369 ns, u_axi_regs/slots[0][1]_reg/QN to u_axi_regs/slots[0][3]_reg/D; 28 of 16043 endpoints miss
+   FAIL  clocks  slew/func/TT: 91.947 ps (at most 60), u_axi_regs/slots[3][11]_reg/CLK; 5 of 7970 pins over
+   FAIL  routing 5 of 19 items passed: Min_Area/M2 24,620, Corner_Spacing/M3 2,635, Corner_Spacing/M4 719,
+                 Min_Area/M4 1,478, Min_Area/M3 1,404 and smaller counts
+   FAIL  drc     2 of 8 items passed: V1.M2.EN.2 51,805, M3.S.6 2,155, M2.S.6 237, V1.S.3 10, M4.S.2 6,
+                 and the same 8 shapes missing from the GDS
+   ERROR power   error run: the workload test=workload fails on the final netlist: BENCH FAIL carrier 0 report word 2
+   ERROR ir      (the same)
+   SIGNOFF FAIL csi_tracker (not signed off): 17 passed; failed: gatesim, equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical
+
+Causes found, and the fixes that the rerun of the top (start 7) carries:
+
+- **Memory clock (equiv, rtl, gatesim, power, IR drop).** The tree stage hangs each memory's
+  clock buffer on the input of the leaf buffer nearest to the memory,
+  whatever tree that leaf is on. With the fences, the leaf nearest to
+  ``u_pmi/u_metric0.u_macro`` was on the gated tree of
+  ``u_pmi/u_eval.store_clk`` (behind ``u_pmi/u_eval.u_store_gate.u_icg``),
+  so the memory was clocked only while the store gate was open. Every
+  bench run fails on the report words or the BIST diagnosis of that
+  memory (memory 12). Fix (commit 375e924): the top's clock balancing
+  traces each memory clock through buffers to its net in the scan netlist
+  and moves a buffer that ends elsewhere to the nearest leaf that reaches
+  that net. Trial cb-x on this start's tree database: ``clock balance:
+  u_pmi/u_metric0.u_macro/clk moved from a leaf on u_pmi/u_eval.store_clk
+  to clkbuf_leaf_53_clk_regs on clk``. The tree stage itself is shared with
+  the partition, whose memories passed both checks, so it was left as it
+  is.
+- **Routing and DRC.** The trim stage extracted its database and then wrote it.
+  Extraction orders each net's wire, and the ordered wire has lost the
+  detailed router's minimum-area patches: the DEF of the trimmed database
+  had 225,158 wire segments where the ECO's had 1,170,396 (net
+  ``net10896``: 25 lines in the ECO's DEF, 5 in the trim's, without the
+  ``RECT`` patches). Fix (commit 17b74fd): extraction in a session of its
+  own (``flow/write_spef.tcl``). Trial trim-x: the trimmed database keeps
+  all 2,443,816 wire entries of the ECO database. The 8 shapes missing
+  from the GDS lie in the same layout; whether they come from the same
+  cause is for the next sign-off to show.
+- **Setup.** The trim undid its setup swaps for 0.3 ps of hold. Fix
+  (commit 52618b3): a hold loss undoes only the swaps on the paths that
+  lost it. Trial trim-x on this start's ECO database: func setup -23.6 ps
+  to +2.2 ps, hold -20.4 ps before and -20.3 ps after.
+- **Hold.** The ECO's new route moved the clk leaves of the west column,
+  400 um from the root, by -15 to +34 ps at SS (``u_axi_regs/slots[0][4]``
+  946.3 to 931.0 ps, ``slots[0][6]`` 964.6 to 998.6 ps, ``slots[0][3]``
+  997.2 to 1,031.3 ps, run route against run ECO). At FF the capture leaf
+  ``clkbuf_leaf_0_clk_regs`` came 134 ps after the launch leaf
+  ``clkbuf_leaf_481_clk_regs``; the repeater ``wire15450`` before it went
+  from 47.2 to 72.0 ps. Nine u_axi_regs endpoints that the repair had left
+  at +8 ps missed by up to 20.4 ps. Fix (commit 6383180): the west
+  column's 699 clock pins get 25 ps more hold uncertainty for a repair of
+  their own in the ECO. Trial eco-x on this start's routed database:
+  3,340 hold buffers in that pass (2,372 in the whole ECO before), no
+  endpoint within 8 ps after it. The misses of up to 9.7 ps at SS in
+  ``u_pmi`` and up to 4.9 ps at FF in ``u_bist_ctrl`` have the same cause
+  and no fix yet; a level-wide margin of 15 ps would have covered 2,464
+  endpoints and of 30 ps 11,438 on the ECO's database, so the margin was
+  not raised.
+- **Slew.** ``u_part3/cfg_bwp_size[3]`` is driven by ``wire11601``
+  (BUFx16f) at x = 508.7 um across 259 um to the pin at x = 767.5 um,
+  where the top's repeater pitch is 100 um. Not fixed in start 7.
+- **Clock slew** on 5 u_axi_regs clock pins at TT (92 ps against 60) was
+  not traced.
+
+A detailed route that keeps the other nets' wires was tried for a last hold
+and slew patch after the trim (trial patch-x: 61 hold buffers and 2 slew
+repairs on this start's trimmed database, 124 nets cleared, incremental
+global route). The detailed router routed the whole level again over the
+kept wires and stood at 153,205 violations at 20% of its first pass, both
+with every net's guides and with the guides of the kept nets cleared. It
+was stopped, and no such stage was added.
