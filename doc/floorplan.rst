@@ -325,7 +325,13 @@ The ECO stage at both levels then works on the same extraction. It
 repairs slew and capacitance, sizes the drivers of nets that are still near
 the slew limit (above), repairs setup with ``scan_en`` and ``test_mode``
 held low, to a margin of 5 ps in the partition and 15 ps at the top, and
-repairs hold to a margin of 8 ps. The setup
+repairs hold to a margin of 8 ps. At the top it first puts repeaters at
+the 100 um pitch on the routed nets, since the final route of run signoff-6
+(start 6) left ``u_part3/cfg_bwp_size[3]`` 259 um from its last repeater
+at 445 ps of slew, and repairs the west column's hold with 25 ps more
+uncertainty on its 699 clock pins, since that route moved the west
+column's clk leaves, 400 um from the root, by -15 to +34 ps at SS and left
+nine ``u_axi_regs`` endpoints at up to -20.4 ps of hold. The setup
 repair came with the fenced top, whose paths between the west column and
 ``u_part3`` run 800 um. On the extracted parasitics of run route-t6 they
 stood at -55.4 ps, and the repair brought them to +6.0 ps with 37 cells
@@ -355,7 +361,22 @@ stage gives each slew driver over 95% of the limit a faster flavour, swaps
 every cell on a func path within 2 ps of failing to its next faster flavour
 a round at a time, and slows cells on failing hold paths where their setup
 slack leaves 30 ps. It stops with an error if a swap changed a footprint,
-and undoes its swaps if they made hold or setup worse. On the routed top of
+and undoes the swaps on the paths whose hold fell below the worst before
+(the setup swaps) or the hold swaps as a whole where they made setup or
+hold worse. On the routed top of
 run route-t6 before its ECO it took func setup from -71.2 to +14.5 ps with
 139 swaps, and its hold step took 81 failing hold endpoints to 66 (run trim-t1). The flow's extraction and the
-sign-off command's gave that path the same slack to 0.1 ps there.
+sign-off command's gave that path the same slack to 0.1 ps there. The
+stage extracts in a session of its own (``flow/write_spef.tcl``):
+extraction orders each net's wire and drops the router's minimum-area
+patches, and the trimmed top of run signoff-6 (start 6), written after
+extracting, failed the sign-off routing and DRC checks with 24,620 M2
+minimum-area and 51,805 V1 enclosure markers.
+
+The detailed router could not patch the final routes either. A last stage
+that added 61 hold buffers and repaired 2 slew nets on the trimmed top,
+cleared only the 124 nets that they touched and routed them with the
+incremental global route, had the router stand at 153,205 violations at
+20% of its first pass, with or without the kept nets' guides (trial
+patch-x, in the record of run signoff-6). So the ECO's hold and slew
+repairs have to leave margin for its own new route.

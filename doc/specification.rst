@@ -525,7 +525,13 @@ Clock distribution
 flow, with sink clustering and BUFx4 to BUFx12 buffers in the clock Vt. Each
 memory clock pin gets a buffer of its own beside it, fed from the input of
 the nearest leaf buffer, so that the memory is clocked like that leaf's
-flops.
+flops. At the top the nearest leaf can be on a gated tree: in run signoff-6
+(start 6) the leaf nearest to ``u_pmi/u_metric0.u_macro`` was behind the
+clock gate of ``u_pmi/u_eval.store_clk``, and the sign-off command's
+equivalence check failed on that memory's ``clk``. The top's clock balancing
+therefore traces each memory clock through buffers to its net in the scan
+netlist, and moves a buffer that ends elsewhere to the nearest leaf that
+reaches that net (``flow/csi_tracker_clock_balance.tcl``).
 
 In the partition the tree starts at the ``clk`` pin. Its flops sit 221.9 to
 272.5 ps after the pin in late arrival at SS (run route-p7). The partition's
