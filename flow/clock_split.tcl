@@ -21,7 +21,17 @@ foreach inst [$block getInsts] {
 }
 
 # Registers and lockup latches above it on clk, each with the partition
-# nearest below it
+# nearest below it. Registers beyond the row's outer edges are the west
+# column's: in run signoff-6 (start 6) five u_axi_regs flops at the top of
+# the column, 10 um west of u_part0, joined u_part0's net, and the leaf that
+# the tree builder gave them ran 98 um to them, at 92 ps of clock slew at TT
+# against the limit of 60.
+set row_left Inf
+set row_right -Inf
+foreach partition $partitions {
+    set row_left [expr {min($row_left, [[$partition getBBox] xMin])}]
+    set row_right [expr {max($row_right, [[$partition getBBox] xMax])}]
+}
 set clock [$block findNet clk]
 set groups [dict create]
 foreach iterm [$clock getITerms] {
@@ -30,7 +40,7 @@ foreach iterm [$clock getITerms] {
         continue
     }
     lassign [$inst getLocation] x y
-    if {$y <= $band_bottom} {
+    if {$y <= $band_bottom || $x < $row_left || $x > $row_right} {
         continue
     }
     set nearest ""
