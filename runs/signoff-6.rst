@@ -332,8 +332,15 @@ Causes found, and the fixes that the rerun of the top (start 7) carries:
 - **Slew.** ``u_part3/cfg_bwp_size[3]`` is driven by ``wire11601``
   (BUFx16f) at x = 508.7 um across 259 um to the pin at x = 767.5 um,
   where the top's repeater pitch is 100 um. Not fixed in start 7.
-- **Clock slew** on 5 u_axi_regs clock pins at TT (92 ps against 60) was
-  not traced.
+- **Clock slew** on 5 u_axi_regs clock pins at TT (92 ps against 60).
+  The clock split puts every clk register above the partitions' top edge on
+  the net of the partition nearest below it. Five ``u_axi_regs`` flops at
+  the top of the west column (x = 9.8 to 13.8 um, y = 166 um) were taken
+  onto ``u_part0``'s net, and the tree builder's leaf for them,
+  ``clkbuf_4_0_0_clknet_north_u_part0`` at x = 108.2 um, ran 98 um to
+  them. Fix (commit cdeecb8, after start 7 had passed the clock split):
+  registers beyond the row's outer edges stay on the main tree. Trial cs-x:
+  134 registers over each partition, where u_part0 had 139.
 
 A detailed route that keeps the other nets' wires was tried for a last hold
 and slew patch after the trim (trial patch-x: 61 hold buffers and 2 slew
