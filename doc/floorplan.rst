@@ -325,10 +325,12 @@ The ECO stage at both levels then works on the same extraction. It
 repairs slew and capacitance, sizes the drivers of nets that are still near
 the slew limit (above), repairs setup with ``scan_en`` and ``test_mode``
 held low, to a margin of 5 ps in the partition and 15 ps at the top, and
-repairs hold to a margin of 8 ps. At the top it first puts repeaters at
-the 100 um pitch on the routed nets, since the final route of run signoff-6
-(start 6) left ``u_part3/cfg_bwp_size[3]`` 259 um from its last repeater
-at 445 ps of slew, and repairs the west column's hold with 25 ps more
+repairs hold to a margin of 8 ps. At the top it first splits routed runs over 200 um with a repeater, since
+the final route of run signoff-6 (start 6) left ``u_part3/cfg_bwp_size[3]``
+259 um from its last repeater at 445 ps of slew (at the level's 100 um
+pitch, in start 7, the step split 149 nets with BUFx2 cells between the
+existing repeaters of the 800 um paths and cost them over 100 ps of
+setup), and repairs the west column's hold with 25 ps more
 uncertainty on its 699 clock pins, since that route moved the west
 column's clk leaves, 400 um from the root, by -15 to +34 ps at SS and left
 nine ``u_axi_regs`` endpoints at up to -20.4 ps of hold. The setup

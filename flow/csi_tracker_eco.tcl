@@ -160,11 +160,14 @@ foreach clock {clk aclk} {
     puts [format "eco clock: %s, %d early groups given chains, %d of them short of the window" $clock $chained $short]
 }
 
-# Repeater pitch on the routed nets. In run signoff-6 (start 6) the final
-# route left u_part3/cfg_bwp_size[3] 259 um from its last repeater, where the
-# pitch is 100 um, and its slew at 445 ps against the limit of 320. On that
-# start's routed database this adds 161 buffers on 149 nets (trial eco-x).
-repair_design -max_wire_length $::env(REPAIR_MAX_WIRE) -max_utilization $::env(MAX_UTILIZATION)
+# Runs left far from a repeater on the routed nets. In run signoff-6 (start
+# 6) the final route left u_part3/cfg_bwp_size[3] 259 um from its last
+# repeater and its slew at 445 ps against the limit of 320. At the level's
+# pitch of 100 um this step split 149 routed nets with 161 BUFx2 cells, many
+# of them between the BUFx16f repeaters of the 800 um paths from u_part3 to
+# u_axi_regs, and cost those paths over 100 ps of setup (start 7). At 200 um
+# it splits 7 nets with 9 buffers on the same database (trial eco-x3).
+repair_design -max_wire_length 200 -max_utilization $::env(MAX_UTILIZATION)
 
 # Hold of the west column's flops, with a margin for the new route. The ECO
 # routes the whole level again after its repairs, and in run signoff-6

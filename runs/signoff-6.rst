@@ -70,6 +70,16 @@ except the 28 s final stage.
        the top's sign-off had started, to rerun the top from its clock
        balancing with the fixes that this start showed; the sign-off run
        itself was left to finish.
+   * - 7
+     - 257a920
+     - ``make gds-top NUM_THREADS=10`` in the same build, from the top's
+       clock balancing on, with the memory clock trace (375e924), the trim
+       fixes (52618b3, 17b74fd) and the ECO's repeater step and west column
+       hold repair (257a920), each pulled in before its stage started; then
+       ``make signoff-top SIGNOFF_CORES=12``. The make had read the Makefile
+       of commit 375e924, so the trim stage's stamp lacks
+       ``flow/write_spef.tcl`` among its inputs and the stage runs again
+       under a newer make.
 
 Partition
 ---------
@@ -349,3 +359,58 @@ global route). The detailed router routed the whole level again over the
 kept wires and stood at 153,205 violations at 20% of its first pass, both
 with every net's guides and with the guides of the kept nets cleared. It
 was stopped, and no such stage was added.
+
+Top, start 7
+------------
+
+.. list-table:: Stages, on 10 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - clock balancing
+     - 285 s
+     - ``u_pmi/u_metric0.u_macro/clk`` moved to ``clkbuf_leaf_53_clk_regs``
+       on ``clk``; 2,000 chain buffers; clk groups 798.3 to 1,053.6 ps at
+       SS on global routes
+   * - global route, detailed route
+     - 956 and 2,060 s
+     - as in start 6 (func setup -24.5 ps and hold -11.6 ps on the global
+       routes, no overflow)
+   * - ECO
+     - 2,779 s, peak 26.1 GB
+     - the same clock window (902.9 to 997.9 ps); repeaters at the 100 um
+       pitch added 161 buffers on 149 nets; the west column's hold repair
+       (699 clock pins at 33 ps of uncertainty) and the level's repair
+       together added hold buffers until no endpoint was within 8 ps;
+       7,598 new or resized cells; 56,627 nets routed again to 0
+       violations. After the new route: func setup -238.8 ps (44
+       endpoints), hold -17.5 ps (23 endpoints), no u_axi_regs endpoint
+       among the hold misses
+   * - trim
+     - 209 s
+     - 427 setup swaps: func setup -238.8 to -104.7 ps (18 endpoints); 16
+       hold swaps: hold -17.5 to -13.3 ps (15 endpoints); no slew driver
+       over 95% of the limit; every wire kept
+   * - final, GDS
+     - 46 s
+     - 63,946 cells, 76.1%
+
+What the fixes did:
+
+- The west column's hold misses are gone. The worst hold misses left are
+  ``u_bist_ctrl/diag_word[83]`` to ``diag_word[59]`` (-13.3 ps at SS),
+  ``u_pmi/u_eval.e2_index[5]`` to ``u_eval.store[5][54]`` (-11.5 ps at FF)
+  and ``u_tap/state[13]`` to ``u_tap/ir_shift[0]`` on tck (-7.9 ps at SS).
+- No net is over the slew limit on the final routes.
+- The repeaters cost setup. repair_design at the 100 um pitch on the routed
+  parasitics split the routed runs between the existing BUFx16f repeaters
+  of the 800 um paths from ``u_part3`` to ``u_axi_regs`` with BUFx2 cells:
+  the worst path, ``u_part3/sts_slot_done`` to
+  ``u_axi_regs/slots[3][8]_reg/D``, runs through five of them
+  (``wire23048`` to ``wire23080``, 44 to 65 ps each, slews up to 124 ps)
+  and ends at -104.7 ps after the trim. Commit of this record: the step
+  now splits only routed runs over 200 um, which on the same routed
+  database adds 9 buffers on 7 nets (trial eco-x3); no ECO has run with it
+  yet.
