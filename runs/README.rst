@@ -440,6 +440,17 @@ clocks before the tree. Func is the same with both controls held low.
      - top SIGNOFF FAIL: a memory clock on a gated tree (equiv, rtl,
        gatesim, power, ir), routing, drc, lvs, slack, clock slew, slew;
        causes and fixes in the record
+   * - signoff-6, start 7
+     - top
+     - the top from clock balancing to GDS with the fixes of start 6, and
+       its sign-off
+     - top -104.7 (func, SS; ECO repeaters)
+     - -
+     - top -13.3 (SS) and -11.5 (FF), u_bist_ctrl scan paths
+     - 0
+     - top: drc, routing and lvs pass
+     - top SIGNOFF FAIL, 26 passed; failed: slack, clocks (5 pins at
+       101.5 ps, TT), record
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the

@@ -414,3 +414,35 @@ What the fixes did:
   now splits only routed runs over 200 um, which on the same routed
   database adds 9 buffers on 7 nets (trial eco-x3); no ECO has run with it
   yet.
+
+The sign-off run of start 7 (``make signoff-top SIGNOFF_CORES=12``, 3,582 s)
+gave:
+
+.. code-block:: text
+
+   PASS  equiv 6 of 6, gatesim 24 of 24, rtl 6 of 6, lvs 7 of 7, power 5 of 5, ir 2 of 2,
+         routing 6 of 6, drc 3 of 3, electrical 25 of 25, and every other group but these:
+   FAIL  slack   setup/func/SS: -0.10466 ns, u_part3/sts_slot_done to u_axi_regs/slots[3][8]_reg/D; 18 of 8490 endpoints miss
+                 hold/func/SS: -0.013256 ns, u_bist_ctrl/diag_word[92]_reg/QN to u_bist_ctrl/diag_word[94]_reg/SI; 5 of 16043 endpoints miss
+                 hold/func/FF: -0.011522 ns, u_bist_ctrl/diag_word[83]_reg/QN to u_bist_ctrl/diag_word[59]_reg/SI; 20 of 16043 endpoints miss
+                 (the same in bist, shift and capture)
+   FAIL  clocks  slew/func/TT: 101.49 ps (at most 60), u_axi_regs/slots[3][11]_reg/CLK; 5 of 7970 pins over
+   FAIL  record  cell_area_um2 9115.2, recorded as 7074.9; power_mw 198.4, recorded as 188.86;
+                 setup_slack_ns -0.10466; wire_length_um 6.1245e+05; excepted_endpoints 2154
+   SIGNOFF FAIL csi_tracker (not signed off): 26 passed; failed: slack, clocks, record
+
+So the memory clock, the trim's wires and the slew are closed on this
+layout, and three groups are open:
+
+- **Setup**, -104.7 ps on 18 endpoints: the ECO's BUFx2 repeaters (above).
+  Main now splits only runs over 200 um; not yet run through an ECO.
+- **Hold**, -13.3 ps at SS and -11.5 ps at FF, all on scan paths inside
+  ``u_bist_ctrl``'s diagnosis word in the south band fence: the same move of
+  the clock by the ECO's new route that the west column had, in the other
+  fence far from the root. Not fixed; the next try is the west column's
+  treatment for that fence's flops.
+- **Clock slew**, 101.5 ps at TT on the five west column flops of
+  ``u_part0``'s north net: fixed in main by commit cdeecb8, which the next
+  start runs from the clock split.
+- **Record** compares with the top's row of run signoff-4 in
+  runs/signoff.csv; it passes once a passing run is recorded.
