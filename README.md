@@ -22,25 +22,36 @@ route-p7, with the 2 um keep-out clear around its three memories, is in
 `doc/images/csi_partition_route.png`.*
 
 **The top is not signed off on this commit.** One `make signoff` on a
-clean checkout (run signoff-6, started at commit b233e96 and restarted in
-the same build at c5779c1 and 0e3b6b3) gave the partition SIGNOFF PASS,
-with every own check of the partition passing. The top stopped in global
-routing: with the BIST controller in the centre fence, its status and
-diagnosis words to the TAP filled the 10 um north band, and the full route
-after the repairs ended with 180 gcells over (GRT-0116). The BIST
-controller now has a fence of its own in the 24 um south band, and the
-top's layout from its floorplan on was running again (commit 9f283f7) when
-this README was written. The top's last sign-off figures are therefore
-those of run signoff-4, on the RTL of commit d38dccd and the flow of commit
-80da638. The partition's figures of run signoff-6 come from the RTL of
-commit 5aa09c8 and the partition flow of commit b233e96. Its final stage
-ran again at c5779c1 and wrote the same DEF, and no later commit changes a
-partition stage's inputs. Since signoff-4 the RTL
-changed once after its freeze (a reset fault in the TAP's BIST status
-capture, found by the new reset sweep), and the top's flow gained the
-fences, the memory keep-out, repeaters on its long nets, setup repair and
-slew sizing in its ECO, a trim stage of Vt swaps on the final routes, and
-truer partition views. Each figure below names its run.
+clean checkout (run signoff-6, started at commit b233e96 and continued in
+the same build on newer commits) gave the partition SIGNOFF PASS, with
+every own check of the partition passing. The top reached GDS in its sixth
+start (commit 1055eac) and failed sign-off in eleven groups. Their causes
+were found and fixed one by one (runs/signoff-6.rst, "Top, start 6"): a
+memory clock hung on a gated tree (equivalence, gate-level simulation,
+power and IR drop), the trim stage's database written after extraction,
+which drops the router's minimum-area patches (routing and DRC), the trim
+undoing its setup swaps for 0.3 ps of hold, clk leaves of the west column
+moved by the ECO's new route (hold), a net left 259 um from its last
+repeater (slew) and five west-column flops on a north-band clock net (clock
+slew). The seventh start (flow of commit 257a920) took the top from its clock
+balancing to GDS with those fixes, and its sign-off passed 26 groups,
+equivalence, gate-level simulation, routing, DRC, LVS, power, IR drop and
+the electrical limits among them, and failed three: setup (-104.7 ps on 18
+endpoints, from the ECO's new repeaters, now limited to runs over 200 um),
+hold (-13.3 ps at SS on scan paths inside the BIST controller's diagnosis
+word, in its south band fence) and clock slew (the five west column flops,
+fixed in the flow after that start had passed its clock split); the
+record check fails with them. The top's last sign-off figures
+are therefore those of run signoff-4, on the RTL of commit d38dccd and the
+flow of commit 80da638, except where a row names signoff-6. The partition's
+figures of run signoff-6 come from the RTL of commit 5aa09c8 and the
+partition flow of commit b233e96, and no later commit changes a partition
+stage's inputs. Since signoff-4 the RTL changed once after its freeze (a
+reset fault in the TAP's BIST status capture, found by the new reset
+sweep), and the top's flow gained the fences, the memory keep-out,
+repeaters on its long nets, setup repair and slew sizing in its ECO, a trim
+stage of Vt swaps on the final routes, truer partition views and the fixes
+above. Each figure below names its run.
 
 ## Targets and results
 
@@ -52,13 +63,13 @@ truer partition views. Each figure below names its run.
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clean clone, which has no locked set beside it; `signoff lock` passes in the main checkout) | signoff-6 | met |
 | Setup at SS, partition (func, bist / shift, capture) | 0 ps | +36.5 / +1,407.5 | signoff-6 | met |
 | Hold at SS, TT and FF, partition | 0 ps | +22.1, +12.0 and +3.6 in every mode | signoff-6 | met |
-| Setup at SS, top (func, bist / shift, capture) | 0 ps | -2.8 on 1 endpoint (the scan hop from `u_part0/scan_out[7]` into `u_axi_regs/write_data[7]_reg/SI`) / +478.4; met at TT and FF | signoff-4 | open |
-| Hold at SS, TT and FF, top | 0 ps | +21.3, +12.8 and +7.1 in every mode | signoff-4 | met |
-| Slew and capacitance, top | Liberty's | slew over on 5 pins at SS, worst 0.338 ns against 0.32; TT, FF and capacitance met | signoff-4 | open |
-| Clock slew and port-register skew, top | 60 ps; 5% of the period | met | signoff-4 | met |
+| Setup at SS, top (func, bist) | 0 ps | -104.7 on 18 endpoints (`u_part3/sts_slot_done` to `u_axi_regs/slots[3][8]_reg/D`, through the ECO's BUFx2 repeaters); -2.8 on 1 endpoint in signoff-4 | signoff-6 start 7 | open |
+| Hold at SS, TT and FF, top | 0 ps | -13.3, -10.4 and -11.5 in every mode, on 5, 4 and 20 scan paths inside `u_bist_ctrl`'s diagnosis word; +21.3, +12.8 and +7.1 in signoff-4 | signoff-6 start 7 | open |
+| Slew and capacitance, top | Liberty's | met at every corner and mode (electrical 25 of 25) | signoff-6 start 7 | met |
+| Clock slew and port-register skew, top | 60 ps; 5% of the period | clock slew 101.5 ps at TT on 5 west column flops of `u_part0`'s north clock net (fixed in the flow by commit cdeecb8, not yet run); port-register skew met | signoff-6 start 7 | open |
 | Partition utilization | 53% | 52.8% routed | signoff-6 | met |
 | Plain channels | at most 12 um | 11.88 um (u_part0 to u_part1, u_part2 to u_part3) | route-t5 | met |
-| Scan chains | 32, within 2% of the mean | 32 of 1,728 to 1,734 flops (0.21%), 79 lockup latches; partition segments 1,496 to 1,497 (signoff-6) | route-t5, signoff-6 | met |
+| Scan chains | 32, within 2% of the mean | 32 of 1,712 to 1,737 flops (1.13%), 69 lockup latches, no scan flop off the chains (signoff-6 start 6); partition segments 1,496 to 1,497 (signoff-6) | signoff-6 | met |
 | Scan hops | at most 30 um off partition boundaries | top 27.8 um (route-t5); partition 27.0 um (signoff-6) | route-t5, signoff-6 | met |
 | Scan shift on the final netlists | every chain flushes | partition 8 of 8 from the STIL file, every one of 11,970 scan cells in place (signoff-6); tracker 32 of 32 (signoff-4) | signoff-6, signoff-4 | met |
 | SE pins from `scan_en` through buffers only | every scan flop | partition 11,970 of 11,970 (route-p7); top 7,533 of 7,533 (signoff-4 netlist) | route-p7, signoff-4 | met |
@@ -71,7 +82,7 @@ truer partition views. Each figure below names its run.
 | Four-state reset simulation | no control output unknown | 0 of 46 outputs unknown over 600 cycles | `make fourstate`, signoff-6 | met |
 | Coverage, lines and branches | 90% | partition 99.3% and 98.3% (signoff-6); top 97.7% and 95.9% (signoff-4) | signoff-6, signoff-4 | met |
 | Mutants caught (all, control) | 85% and 70% | partition 30 of 30 and 18 of 20 (signoff-6); top 27 of 30 and 19 of 20 (signoff-4); survivors explained in `doc/verification.rst` | signoff-6, signoff-4 | met |
-| DRC and LVS | no error beyond a stock block's | partition 0 on 57 of 285 windows, with the 14 rules that stock blocks also break not judged, and connectivity clean (the kit has no LVS deck) (signoff-6); top 0 on 310 of its 1,548 windows and connectivity clean (signoff-4) | signoff-6, signoff-4 | met |
+| DRC and LVS | no error beyond a stock block's | partition 0 on 57 of 285 windows, with the 14 rules that stock blocks also break not judged, and connectivity clean (the kit has no LVS deck) (signoff-6); top drc 3 of 3, routing 6 of 6 and connectivity clean (signoff-6 start 7) | signoff-6 | met |
 | Synthesized cells, partition | about 26,000 (ceiling 52,000) | 68,758 (63,673 logic) | signoff-4 | over the plan, inside the size bar |
 
 Outlines (now locked as die area limits of 25,750 and 151,730 um2): the partition's die is 183.384 x 140.4 um,
@@ -99,8 +110,8 @@ passing its twelve runs at the top and eleven at the partition (the new
 `reset_sweep` run is the top's) and the mutant and coverage bars met in CI, the constraints of all
 four modes with their exceptions' reasons and proofs (the SI false path now
 backed by a check that every SE pin reaches `scan_en` through buffers
-only), and the flow of both levels from synthesis to GDS (the top last
-reached GDS in run signoff-4, before the fences and the ECO's new repairs). In run signoff-4
+only), and the flow of both levels from synthesis to GDS (the top reached GDS
+again in run signoff-6, starts 6 and 7, with the fences and the ECO's new repairs). In run signoff-4
 the partition gave SIGNOFF PASS, and flat timing met setup, hold and the
 100 ps clk skew across the hierarchy in every mode at both corners. The
 chains meet the balance and hop targets and flush on the final netlists
@@ -112,17 +123,35 @@ timing.
 Open:
 
 - The top's sign-off on this flow. Run signoff-6 is one `make signoff` on
-  a clean checkout. Its partition passed; its top stopped in global
-  routing with 180 gcells over in the north band (GRT-0116), and its
-  setup repair on the global routes ended at -456.6 ps on 11 endpoints
-  behind the BIST controller's diagnosis word. With the BIST controller in
-  a 120 um fence in the south band, the top's setup repair on the global
-  routes then stopped inside the incremental global route
-  (`[ERROR GRT-0228] ... usage=65534`, a usage wrapped below zero; run
-  signoff-6, start 5). The top has no global-routed database on this
-  flow. Flat timing, the top's chains and shift
-  on the final netlist, the gate-level BIST and `make handoff` wait for
-  the top. Release 1.0 waits for all of them.
+  a clean checkout; its partition passed and its top failed sign-off in
+  start 6 (above). In start 7 it passed 26 groups and failed slack, clocks and record (runs/signoff-6.rst, "Top, start 7"). Commits cdeecb8 and 20b9139 are not yet run. Flat timing across the hierarchy, the
+  top's shift simulation and gate-level BIST on the final netlist and
+  `make handoff` wait for a top that passes. Release 1.0 waits for all of
+  them.
+- Hold after the ECO's new route. The ECO repairs on the routes it found
+  and then routes the whole level again, and that route moves clock
+  arrivals: in start 6 the west column's clk leaves moved by -15 to +34 ps
+  at SS. The west column now gets 25 ps more hold uncertainty for its
+  repair, but misses of up to 9.7 ps at SS in `u_pmi` scan paths and
+  4.9 ps at FF in `u_bist_ctrl` came from the same cause elsewhere, and a
+  level-wide margin of 15 or 30 ps would have repaired 2,464 or 11,438
+  endpoints. A detailed route of only the changed nets, which would avoid
+  the move, did not work here: the router routed every net again over the
+  kept wires (trial patch-x, 153,205 violations at 20% of its first pass).
+- clk skew across the hierarchy on the new flow. On start 6's ECO database
+  the top's clk flops spanned 861.2 to 1,031.3 ps at SS (the flow's
+  extraction), against the partitions' pins at 634 to 681 ps plus 221 to
+  273 ps inside, so the 100 ps target would not be met there; flat timing
+  has not been run on this flow.
+- The clock split fix (commit cdeecb8) came after start 7 had passed that
+  stage, so start 7 still has the five west-column flops on `u_part0`'s
+  north net and its 92 ps clock slew at TT.
+- Copies kept on purpose, since the shared file is an input of the
+  partition's stages and a change to it would run the partition again:
+  `flow/csi_tracker_groute.tcl` copies `flow/groute.tcl` but for its
+  repair step, the memory-leaf search of the top's clock balancing copies
+  the one in `flow/cts.tcl`, and `flow/trim.tcl` copies `net_slew` from
+  `flow/eco.tcl`.
 - Top setup, -2.8 ps in run signoff-4 on the hop from `u_part0/scan_out[7]`
   into `u_axi_regs/write_data[7]_reg/SI`. The cause was the partition's
   view, whose clk-to-`scan_out` arcs had no `test_mode` condition. The view
@@ -199,8 +228,11 @@ locked limits with the locked set beside the checkout. Where that set is
 absent, as in a clone elsewhere, `signoff lock` reports N/A and compares
 nothing, and the step passes.
 
-`.ci/run` on a fresh clone of commit e4437c2, with an empty HOME, passed
-16 of 16 steps in 16.7 minutes beside the top's tree on 14 threads. A
+`.ci/run` on a fresh clone of commit cbb6f0e, with an empty HOME and at
+low priority, passed 16 of 16 steps in 25.7 minutes beside the top's ECO
+route on 10 threads (the partition's placement took 1,260 s there); on a
+fresh clone of commit e4437c2 it passed 16 of 16 in 16.7 minutes beside
+the top's tree on 14 threads. A
 new user's `make ci` on a fresh clone of commit b233e96 passed 16 of 16 in
 19.4 minutes beside a layout run on 10 threads; there the partition's
 placement with its checks (874, 2 and 288 s) set the time, and the top's
