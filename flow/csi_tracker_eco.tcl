@@ -176,18 +176,23 @@ repair_design -max_wire_length 200 -max_utilization $::env(MAX_UTILIZATION)
 # repair had left at +8 ps then missed hold by up to 20.4 ps at FF. Elsewhere
 # the worst miss was 4.9 ps. So the flops of the west column get 25 ps more
 # hold uncertainty for a repair of their own here, which is taken off again
-# before the ECO's repairs of the whole level.
+# before the ECO's repairs of the whole level. With that, start 7's only
+# hold misses were scan paths inside the BIST controller's diagnosis word,
+# in its fence in the south band (-13.3 ps at SS, -11.5 ps at FF), so its
+# flops get the same treatment: 964 clock pins and 3,729 hold buffers in this
+# pass on start 6's routed database (trial eco-x), where the west column
+# alone took 699 and 3,340.
 set west_extra 25.0
 set west_pins {}
 foreach pin [all_registers -clock_pins] {
-    if {[regexp {^(u_axi_regs|u_tap|u_aclk_reset)/} [get_full_name $pin]]} {
+    if {[regexp {^(u_axi_regs|u_tap|u_aclk_reset|u_bist_ctrl)/} [get_full_name $pin]]} {
         lappend west_pins $pin
     }
 }
 if {![llength $west_pins]} {
-    error "eco clock: no register of the west column"
+    error "eco clock: no register of the west column or the BIST controller"
 }
 set_clock_uncertainty -hold [expr {8.0 + $west_extra}] $west_pins
-puts "eco clock: [llength $west_pins] west column clock pins with [expr {8.0 + $west_extra}] ps of hold uncertainty for their repair"
+puts "eco clock: [llength $west_pins] west column and BIST controller clock pins with [expr {8.0 + $west_extra}] ps of hold uncertainty for their repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 unset_clock_uncertainty -hold $west_pins

@@ -439,8 +439,10 @@ layout, and three groups are open:
 - **Hold**, -13.3 ps at SS and -11.5 ps at FF, all on scan paths inside
   ``u_bist_ctrl``'s diagnosis word in the south band fence: the same move of
   the clock by the ECO's new route that the west column had, in the other
-  fence far from the root. Not fixed; the next try is the west column's
-  treatment for that fence's flops.
+  fence far from the root. Main now gives the BIST controller's flops the
+  west column's treatment (964 clock pins and 3,729 hold buffers in that
+  pass on start 6's routed database, trial eco-x, against 699 and 3,340
+  for the west column alone); not yet run through an ECO.
 - **Clock slew**, 101.5 ps at TT on the five west column flops of
   ``u_part0``'s north net: fixed in main by commit cdeecb8, which the next
   start runs from the clock split.

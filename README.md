@@ -132,8 +132,9 @@ Open:
   and then routes the whole level again, and that route moves clock
   arrivals: in start 6 the west column's clk leaves moved by -15 to +34 ps
   at SS. The west column now gets 25 ps more hold uncertainty for its
-  repair, but misses of up to 9.7 ps at SS in `u_pmi` scan paths and
-  4.9 ps at FF in `u_bist_ctrl` came from the same cause elsewhere, and a
+  repair, which cleared its misses in start 7, but misses of up to 13.3 ps
+  at SS in `u_bist_ctrl` scan paths remained there (and 9.7 ps in `u_pmi`
+  in start 6); the BIST controller's flops now get the same treatment, and a
   level-wide margin of 15 or 30 ps would have repaired 2,464 or 11,438
   endpoints. A detailed route of only the changed nets, which would avoid
   the move, did not work here: the router routed every net again over the
@@ -143,9 +144,12 @@ Open:
   extraction), against the partitions' pins at 634 to 681 ps plus 221 to
   273 ps inside, so the 100 ps target would not be met there; flat timing
   has not been run on this flow.
-- The clock split fix (commit cdeecb8) came after start 7 had passed that
-  stage, so start 7 still has the five west-column flops on `u_part0`'s
-  north net and its 92 ps clock slew at TT.
+- Not yet run through a layout: the clock split fix (commit cdeecb8,
+  which start 7 had passed; its five west-column flops on `u_part0`'s
+  north net gave 101.5 ps of clock slew at TT), the ECO's repeaters only on
+  runs over 200 um (20b9139) and the west column's hold treatment for the
+  BIST controller's flops too. The next start runs the top from its clock
+  split.
 - Copies kept on purpose, since the shared file is an input of the
   partition's stages and a change to it would run the partition again:
   `flow/csi_tracker_groute.tcl` copies `flow/groute.tcl` but for its
