@@ -119,7 +119,7 @@ sdc_files = $(SDC_$(1)) $(wildcard $(basename $(SDC_$(1)))_common.sdc)
 block_chains = $(foreach block,$(BLOCKS_$(1)),build/$(block)/scan_chains.txt)
 block_netlists = $(foreach block,$(BLOCKS_$(1)),build/$(block)/scan.v)
 block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block).lef $(foreach corner,$(CORNERS),build/$(block)/$(block)_$(corner).lib))
-block_clocks = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block)_SS_clock.txt)
+block_clocks = $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block)_SS_clock.txt build/$(block)/$(block)_FF_clock.txt)
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$(SDC_$(1)) BLOCKS="$(BLOCKS_$(1))" \
 	MAX_UTILIZATION=$(MAX_UTILIZATION_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOP_LAYER=$(MAX_ROUTING_LAYER_$(1)) \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" RTL_FILES="$(RTL_FILES)" CTS_BUFFER_DISTANCE="$(CTS_BUFFER_DISTANCE_$(1))" CTS_INPUT="$(CTS_INPUT_$(1))" REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN_$(1)) REPAIR_MAX_WIRE=$(REPAIR_MAX_WIRE_$(1)) GROUTE_INPUT=$(GROUTE_INPUT_$(1)) \
@@ -260,11 +260,12 @@ build/%/route.odb: build/%/groute.odb $$(call block_views,$$*) FORCE
 
 build/%/eco.odb: build/%/route.odb $$(call block_views,$$*) $$(call block_clocks,$$*) FORCE
 	$(call stage,$*,eco,$< $(call sdc_files,$*) $(call block_views,$*) $(call block_clocks,$*) $(FLOW_COMMON) \
-		flow/eco.tcl $(wildcard flow/$*_eco.tcl) $(if $(wildcard flow/$*_eco.tcl),flow/clock_procs.tcl),$@,\
+		flow/eco.tcl $(wildcard flow/$*_eco.tcl) $(if $(wildcard flow/$*_eco.tcl),flow/clock_procs.tcl flow/clock_window.tcl),$@,\
 		MAX_UTILIZATION ECO_REPAIR ECO_HOLD_MARGIN ECO_SETUP_MARGIN MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,openroad -exit -no_init flow/eco.tcl)
 
-build/%/trim.odb: build/%/eco.odb $$(call block_views,$$*) FORCE
-	$(call stage,$*,trim,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/write_spef.tcl flow/trim.tcl,$@,\
+build/%/trim.odb: build/%/eco.odb $$(call block_views,$$*) $$(call block_clocks,$$*) FORCE
+	$(call stage,$*,trim,$< $(call sdc_files,$*) $(call block_views,$*) $(call block_clocks,$*) $(FLOW_COMMON) \
+		flow/write_spef.tcl flow/clock_window.tcl flow/trim.tcl,$@,\
 		TRIM_SETUP_MARGIN,openroad -exit -no_init flow/trim.tcl)
 
 build/%/final.odb: build/%/$$(FINAL_INPUT_$$*).odb $$(call block_views,$$*) FORCE

@@ -5,6 +5,7 @@
 # again, so its final parasitics are not the ones it repaired against.
 source [file dirname [info script]]/common.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/clock_window.tcl
 
 set ::clock_tree_built 1
 load_checkpoint $build/eco.odb
@@ -289,6 +290,16 @@ if {$hold_after < min(0.0, $hold_before)} {
     set swapped 0
 }
 puts [format "trim: %d cells swapped; hold %.1f ps before, %.1f ps after" $swapped $hold_before [worst min]]
+
+# clk across the hierarchy, as flat timing will measure it: the top's flops
+# and each partition's flops as the window after its clk pin that its latency
+# file gives (about 2 ps early against flat timing, run skew-t1)
+foreach corner [dict keys $corners] {
+    lassign [clk_spread $corner [view_window [file dirname $build]/csi_partition/csi_partition_[dict get $corners $corner]_clock.txt]] \
+        earliest latest first last
+    puts [format "trim: clk across the hierarchy at %s, %.1f to %.1f ps, spread %.1f ps (%s to %s)" $corner \
+        $earliest $latest [expr {$latest - $earliest}] $first $last]
+}
 
 write_db $build/trim.odb
 file delete $build/trim.spef
