@@ -296,20 +296,31 @@ routes, and the routed parasitics spread them again, so that ``u_part0``'s
 flops were clocked 19 to 44 ps after the other partitions' (medians at SS
 and FF). The ECO stage therefore corrects the tree on the routed database
 (``flow/csi_tracker_eco.tcl``, sourced by ``flow/eco.tcl``). It extracts the
-parasitics, reads the late arrival of every flop at SS, and fits every flop
-into one window of 95 ps that ends at the latest top flop. That is about
-90 ps of the midway latency that the skew limit counts. Nothing in the ECO
-can make a top flop earlier, so the window ends there.
+parasitics and reads every flop's midway latency, between early and late
+arrival, at SS and at FF, as flat timing measures it. It then fits every
+``clk`` and ``aclk`` flop into one window at each corner, the narrowest
+from 60 ps up that both corners allow. Nothing in the ECO can make a top
+flop earlier, so each window ends at or after the latest flop.
 
 - The partitions' flops follow from their pin arrival and the partition's
-  own flop latency after the pin, which its view session writes to
-  ``csi_partition_SS_clock.txt`` (222.3 to 274.1 ps late at SS in run
-  eco-p1, 221.9 to 272.5 ps in run route-p7). Each pin goes to the arrival
-  that puts the partition's earliest flop at the window's start. A late pin
-  loses BUFx12 buffers of its balancing chain, and an early one gains
+  own flop latency after the pin, which its view sessions write to
+  ``csi_partition_SS_clock.txt`` and ``csi_partition_FF_clock.txt``. A late
+  pin loses BUFx12 buffers of its balancing chain, and an early one gains
   some.
-- Each top leaf group whose earliest flop lies before the window gets a chain
-  of BUFx4 ahead of its driver, as far as its latest flop stays inside.
+- Each top leaf group gets a chain of BUFx4 ahead of its driver.
+- A chain mixes the tree's LVT buffers with SLVT ones of the same size.
+  Their delays are measured on the balancing stage's own chains, the SLVT
+  ones by swapping those chains for a moment: 25.9 and 22.0 ps at SS, 15.0
+  and 14.0 ps at FF for the BUFx4 of start 8's route (run skew-t1). The two
+  ratios of FF to SS delay, 0.58 and 0.64, let a chain add more at FF for
+  the same delay at SS. Each element takes the mix that puts it nearest the
+  middle of both windows.
+
+Up to run signoff-6, start 7, the window was 95 ps of late arrival at SS
+alone. That start's flops then spread over 119.8 ps at SS and 140.3 ps at
+FF in flat timing: the west column's flops, on long wire-bound branches,
+keep 0.68 of their SS latency at FF, the chains of LVT cells 0.58, and the
+ECO's new route moved the partition pins apart again (run skew-t1).
 
 In run route-t5 the routed partition pins lay 33 ps apart, where the
 balancing had put them within 4 ps on its estimates. The correction took one
@@ -318,8 +329,11 @@ buffer from the chains of ``u_part0`` and ``u_part1``, added one to
 flops within 90.9 ps at SS (627.2 to 718.1 ps) and 81.2 ps at FF (run
 signoff-4). On the fenced top the west column's flops end the window much
 later, and the correction delays everything else towards them (run
-route-t6, given in "Clock distribution" of the specification). That top has
-not been through flat timing yet.
+route-t6, given in "Clock distribution" of the specification). With the
+window at both corners, flat timing on the top of run signoff-6, start 9,
+found the flops within 108.2 ps at SS and 102.8 ps at FF: the ECO's new
+route, after the correction, widened its 65 ps window by about 40 ps (run
+skew-t1).
 
 The ECO stage at both levels then works on the same extraction. It
 repairs slew and capacitance, sizes the drivers of nets that are still near

@@ -205,12 +205,12 @@ SS).
      - 138.5 / 162.2 / 176.0
      - 119.6 / 141.8 / 153.8
 
-The top balances its tree against the SS file. Its ECO stage
+The top balances its tree against the SS and FF files. Its ECO stage
 (``flow/csi_tracker_eco.tcl``) reads the routed arrival at each partition's
-``clk`` pin, adds the partition's latency from the file, and moves the pin by
-BUFx12 chain buffers until the partition's earliest flop starts a window of
-95 ps that ends at the latest top flop. Early top groups get BUFx4 chains
-into the same window. The balancing stage before global routing
+``clk`` pin at both corners, adds the partition's latency from the files,
+and moves the pin by BUFx12 chain buffers until the partition's flops fit a
+window at SS and one at FF, each ending at or after the latest top flop.
+Top groups get BUFx4 chains into the same windows. The balancing stage before global routing
 (``flow/csi_tracker_clock_balance.tcl``) does the same on estimates, from the
 views' clock tree paths. A new partition layout changes the files, so the
 top's ECO stage must run again on the new views before the top is timed. The

@@ -567,12 +567,15 @@ buffers at most 60 um apart, with three corrections on measured arrivals:
    partitions' mean flop latency.
 3. The ECO stage corrects the tree on the routed database with extracted
    parasitics (``flow/csi_tracker_eco.tcl``). It fits all ``clk`` and
-   ``aclk`` flops into one window of 95 ps in late arrival at SS, which ends
-   at the latest top flop because nothing there can make a top flop
-   earlier. Each partition pin loses or gains BUFx12 chain buffers until
-   the partition's earliest flop, read from its SS latency file, starts the
-   window, and each top group whose earliest flop is early gets a BUFx4
-   chain.
+   ``aclk`` flops into one window at SS and one at FF, on the midway
+   latency that flat timing measures, the narrowest from 60 ps up that both
+   corners allow. Nothing there can make a top flop earlier, so each window
+   ends at or after the latest flop. Each partition pin loses or gains
+   BUFx12 chain buffers, with the partition's flops read from its SS and FF
+   latency files, and each top group gets a BUFx4 chain. A chain mixes LVT
+   and SLVT buffers of the same size, whose FF delay is 0.58 and 0.64 of
+   their SS delay, so that it can add more at one corner than at the other
+   (run skew-t1).
 
 .. list-table:: The top's clock tree, planned and built
    :header-rows: 1
@@ -606,9 +609,13 @@ buffers at most 60 um apart, with three corrections on measured arrivals:
        Run signoff-3, before the correction, found ``u_part0``'s flops 19
        to 44 ps after the other partitions'.
    * - The partition's insertion delay per corner
-     - The SS figures alone, in chains of the tree's own buffer types
-     - The corners track, since the chains use the tree's cells. The flops
-       spread over 90.9 ps at SS and 81.2 ps at FF (run signoff-4).
+     - The SS and FF figures, in chains of the tree's own buffer types in
+       two flavours
+     - Without fences the corners tracked: the flops spread over 90.9 ps at
+       SS and 81.2 ps at FF (run signoff-4). With the west column fenced
+       430 um from the root, its flops' wire-bound branches keep 0.68 of
+       their SS latency at FF, the LVT chains 0.58, and a window at SS alone
+       left 140.3 ps at FF (run skew-t1).
 
 The ECO's correction on the routed top moved with the fences, since the
 west column's flops sit about 430 um from the ``clk`` root and the latest
@@ -634,9 +641,12 @@ top flop ends the window:
      - 29 of ``clk``
      - 736 of ``clk`` and 22 of ``aclk``
 
-The derates act on that longer latency. Whether hold, setup and the 100 ps
-skew still close on the fenced top is for its first sign-off run to show,
-since run route-t6 ended before its final route.
+The derates act on that longer latency. On the fenced top, flat timing
+found 119.8 ps of clk skew at SS and 140.3 ps at FF with the window at SS
+alone (run signoff-6, start 7), and 108.2 ps and 102.8 ps with the window
+at both corners (start 9), against the limit of 100 ps; the ECO's new route
+after its correction takes about 40 ps of it (run skew-t1). The skew target
+is not met.
 
 On the unfenced top of run signoff-4 the tree met the specification's
 100 ps of ``clk`` skew across the hierarchy. Flat timing reads both levels'

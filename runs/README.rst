@@ -451,6 +451,30 @@ clocks before the tree. Func is the same with both controls held low.
      - top: drc, routing and lvs pass
      - top SIGNOFF FAIL, 26 passed; failed: slack, clocks (5 pins at
        101.5 ps, TT), record
+   * - signoff-6, start 9
+     - both
+     - the top's ECO with the clock window at both corners, to GDS, both
+       sign-offs and every own check, in one ``make signoff``
+     - top +2.0 (func, SS); flat -71.3 (through a slow net)
+     - -
+     - top -28.2 (SS) and -30.3 (FF), 79 endpoints
+     - 0
+     - top 0 (drc), lvs and routing pass
+     - partition SIGNOFF PASS; top SIGNOFF FAIL, 26 passed; failed: slack,
+       electrical (2 pins at 328.5 ps); flat clk skew 108.2 and 102.8 ps
+   * - skew-t1
+     - top
+     - flat timing on start 7 of run signoff-6; trials of clock Vt swaps
+       after the ECO (tune-x1), repeaters on long clock nets (rep-x1) and
+       the ECO's correction at both corners (win-x1), scratch builds
+     - -107.3 (func, SS, flat)
+     - -
+     - -13.3 (SS) and -11.5 (FF), flat
+     - -
+     - -
+     - clk skew 119.8 ps at SS and 140.3 ps at FF across the hierarchy;
+       tune-x1 116.0 and 133.0; rep-x1 dropped; win-x1 a 65 ps window at
+       both corners, 9,215 chain buffers
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the

@@ -448,3 +448,158 @@ layout, and three groups are open:
   start runs from the clock split.
 - **Record** compares with the top's row of run signoff-4 in
   runs/signoff.csv; it passes once a passing run is recorded.
+
+Top, start 8
+------------
+
+``make gds-top NUM_THREADS=10`` at commit b76e93e, with the clock split,
+the tree and the clock balancing of the previous session kept by their
+stamps:
+
+.. list-table:: Stages, on 10 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - clock split, tree, clock balancing
+     - 12, 1,292 and 269 s
+     - no west column register on a north-band net; the memory clock on
+       ``clkbuf_leaf_51_clk_regs``; 1,234 chain buffers; clk groups 774.1
+       to 1,034.9 ps at SS on global routes (median 786.5, target 788.3),
+       46 groups late of the target
+   * - global route, detailed route
+     - 841 and 1,860 s
+     - no overflow; 0 violations
+   * - ECO
+     - stopped by hand after 27 minutes
+     -
+
+Before the ECO had finished, flat timing on start 7's sign-off results
+found clk skew of 119.8 ps at SS and 140.3 ps at FF across the hierarchy,
+and start 8's routed database showed the cause again: the west column's
+flops 200 ps behind the centre's at SS, on wire-bound branches that fall
+less from SS to FF than the ECO's chains (run skew-t1). The ECO's
+correction at one corner could not close that, so the make was stopped and
+the correction changed to fit both corners (commit 8f197c0).
+
+Top, start 9
+------------
+
+``make signoff NUM_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` at
+commit 8f197c0: the partition's stages and the top's stages up to the
+detailed route were up to date; the partition's sign-off ran beside the
+top's ECO.
+
+.. list-table:: Stages, on 10 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - ECO
+     - 3,262 s beside the partition's sign-off, peak 26.4 GB
+     - window 65 ps at both corners (902.1 to 967.1 ps at SS, 564.1 to
+       629.1 ps at FF), 803 chains of 9,215 buffers; the west column and
+       BIST controller pass (964 clock pins at 33 ps of hold uncertainty)
+       found 5,151 hold endpoints and inserted 7,076 hold buffers; func
+       setup -280.7 to -35.8 ps before the new route; 16,583 new or
+       resized cells; 54,580 nets routed again to 0 violations in
+       36.8 minutes; 110 hold endpoints failing after the new route
+   * - trim
+     - 181 s
+     - 80 setup swaps: func setup -39.2 to +2.0 ps; 126 hold swaps: hold
+       -30.7 to -30.3 ps (80 endpoints); two slew drivers already the
+       fastest BUFx16f left at 323.8 and 328.5 ps (``u_part3/cfg_enable``
+       and ``cfg_rank[0]``, limit 320); clk across the hierarchy 881.1 to
+       991.2 ps at SS (110.1 ps) and 557.0 to 660.2 ps at FF (103.2 ps)
+   * - final, GDS
+     - 30 and 16 s
+     - 70,661 cells, 76.5%
+   * - partition sign-off
+     - 1,345 s
+     - SIGNOFF PASS, 27 checks, the same figures as before
+
+The top's sign-off in the same make (``signoff-top``, 12 cores, 3,043 s
+to its last group):
+
+.. code-block:: text
+
+   PASS  equiv 6 of 6, gatesim 24 of 24, rtl 6 of 6, lvs 7 of 7, power 5 of 5, ir 2 of 2,
+         routing 6 of 6, drc 3 of 3, clocks 38 of 38, and every other group but these:
+   FAIL  electrical  slew/func/SS: 2 pins over; worst u_part3/cfg_rank[0] 0.3285 ns (at most 0.32),
+                     u_part3/cfg_enable 0.3238 ns (at most 0.32); the same in every mode, 1 pin at TT and FF
+   FAIL  slack       hold/func/SS: -0.028243 ns, g_carrier[0].u_result_slice/m_data[55]_reg/QN to
+                     g_carrier[0].u_result_slice/m_data[58]_reg/SI; 10 of 16043 endpoints miss
+                     hold/func/FF: -0.030342 ns, the same path; 79 of 16043 endpoints miss
+                     removal/shift/FF: -0.003496 ns, rst_n to u_clk_reset/stage1_reg/RESETN
+                     (hold the same in bist, shift and capture)
+   SIGNOFF FAIL csi_tracker (not signed off): 26 passed; failed: slack, electrical
+
+Figures of the run: func setup +2.0 ps at SS, +210.6 ps at TT, +289.1 ps
+at FF; shift and capture setup +433.4 ps at SS; hold -28.2, -28.4 and
+-30.3 ps at SS, TT and FF; clock slew 34.2 ps, clock skew inside the top
+180.9 ps with 956.8 ps latency; power 208.7 mW (clock 27.3 mW); IR drop
+1.222%; 70,661 cells, 76.5%; wire 627,999 um; 0 router violations; DRC 0
+markers judged on 310 of 1,548 windows.
+
+Against start 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Start 7
+     - Start 9
+     - Cause of the change
+   * - func setup, SS
+     - -104.7 ps, 18 endpoints
+     - +2.0 ps
+     - repeaters only on routed runs over 200 um (commit 20b9139)
+   * - clock slew
+     - 101.5 ps at TT, 5 pins
+     - 34.2 ps
+     - west column flops off the north nets (commit cdeecb8)
+   * - slew
+     - met
+     - 328.5 ps on ``u_part3/cfg_rank[0]``, 323.8 ps on ``cfg_enable``
+     - the same 200 um step leaves two 800 um nets from the west column
+       with runs near 200 um, on BUFx16f SLVT drivers already
+   * - hold
+     - -13.3 ps at SS (``u_bist_ctrl``)
+     - -30.3 ps at FF (``g_carrier[0].u_result_slice``), 79 endpoints, 55
+       of them ``u_pmi`` ``q_buffer`` to correlator paths up to -11.3 ps
+     - the BIST controller's misses are gone; the ECO's new route moved
+       the clocks again, now with 9,215 chain buffers of the two-corner
+       window and 7,076 hold buffers of the west column pass in it
+   * - clk across the hierarchy (flow extraction, after trim)
+     - 119.8 ps at SS, 140.3 ps at FF (flat timing)
+     - 110.1 ps at SS, 103.2 ps at FF
+     - the two-corner window of 65 ps, widened again by the new route
+
+Patch trial
+-----------
+
+A detailed route of only the changed nets, tried again on start 9's
+trimmed database (a scratch build, 12 threads, script not committed),
+following the ECO recipe of the sign-off command's closing notes: an
+incremental global route around the edits, the unchanged cells locked
+while the new ones are legalized, and the routes of the changed nets
+cleared. The edits: ``repair_design`` against 95% of the slew limit,
+which changed nothing (the two slow nets' drivers are already the largest
+buffers), and ``repair_timing -hold`` to a 4 ps margin, which found 198
+endpoints and gave 284 new or resized cells on 566 nets. Those nets had
+lost their routes when the resizer reconnected them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route
+     - This trial
+     - The ECO's full route of start 9
+   * - violations after the 0th iteration
+     - 793 (13.9 minutes)
+     - 12,149
+   * - violations after the 1st iteration
+     - 193
+     - -

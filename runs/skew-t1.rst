@@ -183,10 +183,64 @@ In both the latest flops are ``u_axi_regs``'s (SS 859.9 to 911.1 ps after
 the route, against 662 to 698 ps for the centre), which the ECO's window
 then follows.
 
+Trial win-x1: the ECO's correction at both corners
+---------------------------------------------------
+
+The correction of ``flow/csi_tracker_eco.tcl`` as of commit 8f197c0, run
+alone on start 8's routed database with the flow's extraction (a scratch
+build, 4 threads, 10 s):
+
+.. code-block:: text
+
+   eco clock: group chain buffer BUFx4_ASAP7_75t_L 25.9 ps at SS, 15.0 ps at FF
+   eco clock: group chain buffer BUFx4_ASAP7_75t_SL 22.0 ps at SS, 14.0 ps at FF
+   eco clock: pin chain buffer BUFx12_ASAP7_75t_L 24.7 ps at SS, 14.9 ps at FF
+   eco clock: pin chain buffer BUFx12_ASAP7_75t_SL 21.4 ps at SS, 14.0 ps at FF
+   eco clock: no window of 60 ps at both corners; u_part3 does not fit
+   eco clock: window 65 ps, 902.1 to 967.1 ps at SS and 564.1 to 629.1 ps at FF (latest flops 911.1 and 625.1 ps); 0 groups without a driver to delay
+   eco clock: u_part0, 4 + 6 chain buffers added (227.1 ps at SS, 143.7 at FF)
+   eco clock: u_part1, 4 + 5 chain buffers added (205.7 ps at SS, 129.7 at FF)
+   eco clock: u_part2, 2 + 7 chain buffers added (199.1 ps at SS, 128.0 at FF)
+   eco clock: u_part3, 6 + 1 chain buffers added (169.6 ps at SS, 103.3 at FF)
+   eco clock: 803 chains of 9215 buffers added
+
+The window's 35 ps below the limit are for the ECO's new route, which in
+start 7 widened the spread by about 30 ps at SS. Start 9 of run signoff-6
+runs this correction.
+
+Start 9 of run signoff-6
+------------------------
+
+The window of trial win-x1 in a full ECO (the same numbers: 65 ps at both
+corners, 803 chains of 9,215 buffers), then the ECO's new route and the
+trim. The trim's own report on the final routes, and flat timing on the
+sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - SS
+     - FF
+   * - trim, flow extraction
+     - 881.1 to 991.2 ps (110.1 ps)
+     - 557.0 to 660.2 ps (103.2 ps)
+   * - flat timing, func
+     - 108.2 ps; partition flops 883.0 to 954.8 ps, top flops 911.5 to
+       991.2 ps
+     - 102.8 ps; partition flops 557.4 to 618.9 ps, top flops 567.4 to
+       660.2 ps
+
+Against start 7 the spread fell by 11.6 ps at SS and 37.5 ps at FF; the
+new route widened the 65 ps window by about 40 ps at both corners. The
+trim's figures stand up to 1.9 ps wider than flat timing's, from the partition
+windows that the latency files give.
+
 Left open
 ---------
 
-The top's clk distribution needs branches of equal wire to the west
-column, the centre and the partitions' pins, so that the corners track,
-and a correction after the ECO's last route. Neither is in the flow; the
-skew item stays open with the figures above.
+The top's clk distribution needs a correction after the ECO's last route,
+which only a detailed route of the changed nets can keep, and branches of
+more equal wire to the west column, the centre and the partitions' pins,
+so that the corners track without 9,215 chain buffers. Neither is in the
+flow; the skew item stays open with the figures above.
