@@ -389,10 +389,17 @@ patches, and the trimmed top of run signoff-6 (start 6), written after
 extracting, failed the sign-off routing and DRC checks with 24,620 M2
 minimum-area and 51,805 V1 enclosure markers.
 
-The detailed router could not patch the final routes either. A last stage
-that added 61 hold buffers and repaired 2 slew nets on the trimmed top,
-cleared only the 124 nets that they touched and routed them with the
-incremental global route, had the router stand at 153,205 violations at
-20% of its first pass, with or without the kept nets' guides (trial
-patch-x, in the record of run signoff-6). So the ECO's hold and slew
-repairs have to leave margin for its own new route.
+A first try at patching the final routes failed: a last stage that added
+61 hold buffers and repaired 2 slew nets on the trimmed top, cleared the
+124 nets that they touched and routed them with the incremental global
+route, had the router stand at 153,205 violations at 20% of its first
+pass (trial patch-x, in the record of run signoff-6). A second try on the
+trimmed top of start 9 (trial patch-x2, "Patch trial" in the same record)
+cleared nothing but the nets that the hold repair reconnected, kept the
+incremental global route's guides, and locked the unchanged cells while
+the new ones were legalized. The router then kept the other wires and
+finished clean in five iterations (2,024 s), hold went from -30.3 to
++2.9 ps in the flow's extraction, and the clock arrivals moved by 0.5 ps.
+That is the way to the last repairs; the flow has no such stage yet, so
+the ECO's hold and slew repairs still have to leave margin for its own
+new route.

@@ -689,16 +689,13 @@ Open items
 
 The partition is signed off in run signoff-6, the clean ``make signoff``,
 and its views in ``build/`` are those of that run. The top is not: in that
-run its global route stopped with 180 gcells over in the north band, where
-the BIST controller's status and diagnosis words to the TAP ran beside the
-ingest slice of carrier 1, and the flow now places the BIST controller in
-the south band. ``signoff/pending`` is empty, since its two rows of run
-signoff-4 (a -2.8 ps scan hop that the conditioned view removes, and slew
-on five pins that the repeaters and the ECO's sizing address) were taken
-off before the clean run. The top's figures in these notes are therefore
-still those of run signoff-4, on an older RTL and flow, until a top
-sign-off on this flow replaces them. ``make handoff`` has not been run on
-the clean run, since it needs the top's final database.
+run's ninth start (commit 8f197c0) the top reached GDS and passed 26 of
+the sign-off command's 28 groups, and failed hold (-30.3 ps at FF on 79
+endpoints) and slew (two 800 um nets into ``u_part3`` at up to 328.5 ps);
+flat timing found 108.2 ps of clk skew at SS and 102.8 ps at FF. The top's
+figures in these notes are those of run signoff-4, on an older RTL and
+flow, except where they name signoff-6. ``make handoff`` has not been run,
+since it is to package a signed-off top.
 
 The remaining items of the README's open list affect how the block is
 handled rather than its views:
@@ -707,11 +704,13 @@ handled rather than its views:
   pending row. The row is gone, and ``signoff run --only levels`` passes.
 - The ``clk`` tree is the tree builder's, with the balancing stage and the
   ECO's correction on it, not the trunk that the plan first drew. It met
-  the 100 ps limit in flat timing in run signoff-4.
-- The detailed router can't keep existing wires in an ECO, so every ECO
-  routes its level again in full (68 minutes for the partition on 10
-  threads in run signoff-6). A late change asked of either level costs a
-  full route.
+  the 100 ps limit in flat timing in run signoff-4, on the unfenced top,
+  and misses it on the fenced top (108.2 ps at SS and 102.8 ps at FF in
+  run signoff-6, start 9).
+- Every ECO stage of the flow routes its level again in full (68 minutes
+  for the partition on 10 threads in run signoff-6). A detailed route of
+  only the changed nets kept the other wires in a trial on the top (run
+  signoff-6, "Patch trial", 2,024 s), but no stage uses it yet.
 - Cell counts are well over the plan (68,758 synthesized partition cells
   against about 26,000), which is why the top's outline grew from the
   plan's channels and bands. The outlines are locked as die area limits

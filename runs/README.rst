@@ -462,6 +462,17 @@ clocks before the tree. Func is the same with both controls held low.
      - top 0 (drc), lvs and routing pass
      - partition SIGNOFF PASS; top SIGNOFF FAIL, 26 passed; failed: slack,
        electrical (2 pins at 328.5 ps); flat clk skew 108.2 and 102.8 ps
+   * - patch-x2
+     - top
+     - hold repair on start 9's trimmed database with a detailed route of
+       only the changed nets, scratch build
+     - +2.0 (func, SS) before and after
+     - -
+     - -30.3 before, +2.9 after (FF, flow extraction)
+     - -
+     - 0 after 5 router iterations, 2,024 s
+     - 284 new or resized cells; clk arrivals moved by 0.5 ps; wires of
+       the other nets kept
    * - skew-t1
      - top
      - flat timing on start 7 of run signoff-6; trials of clock Vt swaps

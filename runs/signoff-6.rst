@@ -594,12 +594,39 @@ lost their routes when the resizer reconnected them.
 .. list-table::
    :header-rows: 1
 
-   * - Detailed route
-     - This trial
-     - The ECO's full route of start 9
-   * - violations after the 0th iteration
-     - 793 (13.9 minutes)
-     - 12,149
-   * - violations after the 1st iteration
-     - 193
-     - -
+   * - Figure
+     - Start 9 after the trim
+     - After the patch trial
+   * - detailed route
+     - the ECO's full route: 12,149 violations after the 0th iteration,
+       0 after 36.8 minutes on 10 threads
+     - 793, 193, 189, 2 and 0 violations after the 0th to 4th iterations,
+       2,024 s on 12 threads, peak 27.3 GB
+   * - wire length
+     - 627,999 um
+     - 628,788 um
+   * - hold, flow extraction (worst of every mode)
+     - -28.2 ps at SS, -30.3 ps at FF
+     - +5.8 ps at SS, +2.9 ps at FF
+   * - func setup at SS
+     - +2.0 ps
+     - +2.0 ps
+   * - slew over 320 ps
+     - ``u_part3/cfg_rank[0]`` 328.5 ps, ``u_part3/cfg_enable`` 323.8 ps
+     - the same (no edit for them)
+   * - clk across the hierarchy, flow extraction
+     - 110.1 ps at SS, 103.2 ps at FF
+     - 110.4 ps at SS, 103.7 ps at FF
+
+So the router kept the other nets' wires: the clock arrivals moved by
+half a picosecond, where the ECO's full route moves them by tens, and the
+hold repair on the final routes held. The trial of the previous session
+(patch-x) had cleared every net's wires and the guides of the kept ones;
+this one cleared nothing but the reconnected nets and kept the
+incremental global route's guides. Each iteration of the router still
+sweeps the whole die, so the patch costs about as long as a full route.
+
+Next: a patch stage after the trim, with a repeater midway on the last
+run of each slow net (``insert_buffer -location``), the hold repair, and
+chain buffers where the clock window on the final routes needs them, all
+routed this way; then ``make signoff`` again.

@@ -12,14 +12,16 @@ its 14 SRAMs and an IEEE 1149.1 TAP.
 
 ![Routed top level](doc/images/csi_tracker_route.png)
 
-*The top level as routed in run route-t5 (die 858.0 x 176.9 um), drawn by
-`flow/layout_picture.py` with a key of the units. That layout predates the
-fences: the AXI slave, the TAP and the BIST controller sit along the south
-band, and the PMI search spills out of the centre. Run place-t6 shows the
-fenced placement that the flow now makes
-(`doc/images/csi_tracker_place_t6.png`). The routed partition of run
-route-p7, with the 2 um keep-out clear around its three memories, is in
-`doc/images/csi_partition_route.png`.*
+*The top level of run signoff-6, start 9 (die 858.0 x 176.9 um), drawn by
+`openroad -python -exit flow/layout_picture.py build/csi_tracker/final.odb
+PNG 1600` with a key of the units: the west column (AXI registers, TAP,
+reset synchronizers) at the left edge, the PMI search with the metric
+memories and their BIST in the centre, the BIST controller and the report
+slice in the south band, the ingest slices above the partitions and the
+result slices below. The clock tree's buffers and loads are drawn black;
+most of them are the ECO's balancing chains in the centre. The routed
+partition of run route-p7, with the 2 um keep-out clear around its three
+memories, is in `doc/images/csi_partition_route.png`.*
 
 **The top is not signed off.** One `make signoff` on a clean checkout
 (run signoff-6, started at commit b233e96 and continued in the same build
@@ -36,13 +38,16 @@ channels, floorplan, chains, the SE trace, the shift simulation of all 32
 chains and gate-level BIST through the TAP (12 of 12) pass; flat timing
 fails: clk skew across the hierarchy 108.2 ps at SS and 102.8 ps at FF
 against 100, setup -71.3 ps on a path through one of the two slow nets,
-and the same hold misses. Every miss left comes from the ECO's full new
-route, which moves clocks and wires after the ECO has repaired against the
-first route (runs/signoff-6.rst, "Top, start 9"; runs/skew-t1.rst). A
-detailed route of only the changed nets, which failed in the previous
-session, kept the other wires in a trial on start 9's trimmed database
-(run signoff-6, "Patch trial"), so the next step is a patch stage after the
-trim. The top's figures below are those of run signoff-6, start 9, on the
+and the same hold misses. The hold misses and the skew come from the
+ECO's full new route, which moves clocks and wires after the ECO has
+repaired against the first route, and the two slow nets from its repeater
+step, which splits only routed runs over 200 um (runs/signoff-6.rst, "Top,
+start 9"; runs/skew-t1.rst). A detailed route of only the changed nets,
+which failed in trial patch-x, kept the other wires in a trial on start 9's trimmed database: a
+hold repair there took hold from -30.3 to +2.9 ps in the flow's
+extraction while setup and the clock arrivals stayed within 0.5 ps (run
+signoff-6, "Patch trial"). The next step is a patch stage after the trim
+built on it. The top's figures below are those of run signoff-6, start 9, on the
 RTL of commit 5aa09c8 and the flow of commit 8f197c0, except where a row
 names another run; the partition's come from the same run, on the
 partition flow of commit b233e96, which no later commit changes.
@@ -130,8 +135,10 @@ Open:
   start 9"). The trim's Vt swaps mended setup (-39.2 to +2.0 ps) but not
   these. The fix planned is a patch stage after the trim: hold buffers,
   repeaters on the slow nets and chain buffers for the clock window, with a
-  detailed route of only the changed nets (see "Patch trial" in the same
-  record).
+  detailed route of only the changed nets. Its trial closed hold on start
+  9's database (-30.3 to +2.9 ps at FF in the flow's extraction, 2,024 s of
+  routing) and moved the clocks by 0.5 ps; the slew and window edits are
+  not written yet ("Patch trial" in the same record).
 - clk skew across the hierarchy: 108.2 ps at SS and 102.8 ps at FF in
   flat timing on start 9, against 100 (runs/skew-t1.rst). The west
   column's flops sit 430 um from the `clk` port on wire-bound branches,
