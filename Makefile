@@ -93,12 +93,14 @@ export ECO_SETUP_MARGIN ?= 5
 # The top's ECO routes the whole level again after its repairs, so its final
 # parasitics are not those it repaired against. It repairs setup with more
 # margin, and the trim stage then takes the last setup and slew misses on the
-# final routes by Vt swaps alone, which keep every wire.
+# final routes by Vt swaps alone, which keep every wire. The patch stage
+# repairs what is left, hold and slew, and routes only the nets it changed.
 ECO_SETUP_MARGIN_$(PARTITION) ?= $(ECO_SETUP_MARGIN)
 ECO_SETUP_MARGIN_$(TOP) ?= 15
 export TRIM_SETUP_MARGIN ?= 2
+export PATCH_HOLD_MARGIN ?= 4
 FINAL_INPUT_$(PARTITION) ?= eco
-FINAL_INPUT_$(TOP) ?= trim
+FINAL_INPUT_$(TOP) ?= patch
 
 # Per level
 SDC_$(PARTITION) ?= constraints/$(PARTITION).sdc
@@ -267,6 +269,12 @@ build/%/trim.odb: build/%/eco.odb $$(call block_views,$$*) $$(call block_clocks,
 	$(call stage,$*,trim,$< $(call sdc_files,$*) $(call block_views,$*) $(call block_clocks,$*) $(FLOW_COMMON) \
 		flow/write_spef.tcl flow/clock_window.tcl flow/trim.tcl,$@,\
 		TRIM_SETUP_MARGIN,openroad -exit -no_init flow/trim.tcl)
+
+build/%/patch.odb: build/%/trim.odb $$(call block_views,$$*) $$(call block_clocks,$$*) FORCE
+	$(call stage,$*,patch,$< $(call sdc_files,$*) $(call block_views,$*) $(call block_clocks,$*) $(FLOW_COMMON) \
+		flow/write_spef.tcl flow/clock_window.tcl flow/patch.tcl,$@,\
+		MAX_UTILIZATION PATCH_HOLD_MARGIN MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,\
+		openroad -exit -no_init flow/patch.tcl)
 
 build/%/final.odb: build/%/$$(FINAL_INPUT_$$*).odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,final,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/final.tcl,\

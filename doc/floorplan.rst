@@ -400,6 +400,14 @@ incremental global route's guides, and locked the unchanged cells while
 the new ones were legalized. The router then kept the other wires and
 finished clean in five iterations (2,024 s), hold went from -30.3 to
 +2.9 ps in the flow's extraction, and the clock arrivals moved by 0.5 ps.
-That is the way to the last repairs; the flow has no such stage yet, so
-the ECO's hold and slew repairs still have to leave margin for its own
-new route.
+The top's patch stage (``flow/patch.tcl``, between the trim and the final
+stage) is built on it: on the trimmed routes it puts a BUFx16f repeater
+midway on the last run of each net over 95% of the slew limit, whose
+driver is that buffer already, repairs hold to a margin of 4 ps, locks the
+unchanged cells while the new ones are legalized, clears the wires of the
+nets whose pins changed, and routes those alone. It then reports the clk
+spread across the hierarchy on a new extraction. On the trimmed top of run
+signoff-6, start 9, it added 2 repeaters and 297 hold buffers and routed
+593 nets clean in 28 minutes; the flow's extraction then gave func setup
++2.3 ps, hold +2.7 ps and no slew miss (trial patch-x3). No sign-off has
+run on its output yet.

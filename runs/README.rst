@@ -473,6 +473,17 @@ clocks before the tree. Func is the same with both controls held low.
      - 0 after 5 router iterations, 2,024 s
      - 284 new or resized cells; clk arrivals moved by 0.5 ps; wires of
        the other nets kept
+   * - patch-x3
+     - top
+     - the patch stage (``flow/patch.tcl``) on start 9's trimmed database,
+       scratch build
+     - +2.3 (func, SS, flow extraction)
+     - 0
+     - +2.7 (flow extraction), 0 endpoints failing
+     - -
+     - 0 after 5 router iterations, 1,679 s
+     - 2 repeaters on the slow nets (no pin over the slew limit), 297 hold
+       buffers; clk spread 110.1 ps at SS and 103.7 ps at FF, unchanged
    * - skew-t1
      - top
      - flat timing on start 7 of run signoff-6; trials of clock Vt swaps

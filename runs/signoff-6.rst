@@ -630,3 +630,24 @@ Next: a patch stage after the trim, with a repeater midway on the last
 run of each slow net (``insert_buffer -location``), the hold repair, and
 chain buffers where the clock window on the final routes needs them, all
 routed this way; then ``make signoff`` again.
+
+The patch stage itself (``flow/patch.tcl``, commit of this record) was then
+run on the same trimmed database in a scratch build, 12 threads, with
+``PATCH_HOLD_MARGIN=4``:
+
+.. code-block:: text
+
+   patch: u_part3/cfg_rank[0] at 328.4 ps, a repeater at (684.2, 23.4) um, placed at (684.2, 23.4) um
+   patch: u_part3/cfg_enable at 323.8 ps, a repeater at (684.4, 23.8) um, placed at (684.4, 23.8) um
+   [INFO RSZ-0046] Found 198 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 297 hold buffers.
+   patch: 2 repeaters, 299 new or resized cells, 0 moved, 593 nets to route, 294 wires cleared
+   (router: 992, 184, 184, 3 and 0 violations, 27 minutes 59 s, peak 27.5 GB)
+   patch: clk across the hierarchy at ss, 881.5 to 991.6 ps, spread 110.1 ps
+   patch: clk across the hierarchy at ff, 557.1 to 660.8 ps, spread 103.7 ps
+
+Its stage report, on the flow's extraction: func setup +2.3 ps, hold
++2.7 ps with no endpoint failing, no pin over the slew limit, 70,960
+cells, 76.5%. The make of this commit runs it between the trim and the
+final stage; no sign-off has run on its output yet, and the clock window
+(the skew item) is not among its edits.

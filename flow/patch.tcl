@@ -1,0 +1,164 @@
+# Last repairs on the final routes of the top, routed without moving the
+# other wires. The ECO repairs on the routes it finds and then routes the
+# whole level again, which moves clock and data wires: after it, start 9 of
+# run signoff-6 missed hold by up to 30.3 ps on 79 endpoints and left two
+# 800 um nets at 328.5 ps of slew against 320. Here the edits are made
+# inside an incremental global route, the unchanged cells stay locked while
+# the new ones are legalized, and only the nets that the edits reconnected
+# lose their wires, so that the detailed router routes those alone: on that
+# start's trimmed database a hold repair so routed took hold from -30.3 to
+# +2.9 ps and moved the clock arrivals by 0.5 ps (run signoff-6, "Patch
+# trial").
+source [file dirname [info script]]/common.tcl
+source $flow_dir/reports.tcl
+source $flow_dir/clock_window.tcl
+
+set ::clock_tree_built 1
+load_checkpoint $build/trim.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extracted in a session of its own, which leaves this session's wires as the
+# router wrote them (flow/write_spef.tcl gives why)
+exec env SPEF_INPUT=$build/trim.odb SPEF_OUTPUT=$build/patch_trim.spef \
+    openroad -exit -no_init $flow_dir/write_spef.tcl >@ stdout 2>@ stderr
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/patch_trim.spef
+}
+set_propagated_clock [all_clocks]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    if {[lsearch -exact {M2 M3 M4 M5 M6 M7} $layer] <= [lsearch -exact {M2 M3 M4 M5 M6 M7} $::env(TOP_LAYER)]} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+global_route -start_incremental
+
+# Slew: a load pin over 95% of the limit gets a repeater of the largest
+# buffer midway on the run from its driver. repair_design changes nothing on
+# these nets, whose drivers are that buffer already (run signoff-6, start 9).
+set_max_transition [expr {0.95 * $kit_max_transition}] [current_design]
+set repeater [lindex [get_lib_cells */BUFx16f_ASAP7_75t_SL] 0]
+set repeated 0
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition $kit_max_transition [current_design]
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+        continue
+    }
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "patch: slew pin $pin_name not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || ![$iterm isInputSignal]} {
+        continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found lx ly
+    set x [expr {($dx + $lx) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly) / 2.0 / $dbu}]
+    incr repeated
+    insert_buffer -buffer_cell $repeater -load_pins [list $pin] \
+        -location [list $x $y] -buffer_name patch_repeater_$repeated -net_name patch_repeater_net_$repeated
+    set new_driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set new_driver [$other getInst] }
+    }
+    if {$new_driver eq "" || [[$new_driver getMaster] getName] ne [get_name $repeater]} {
+        error "patch: no repeater drives $pin_name after insert_buffer"
+    }
+    lassign [$new_driver getLocation] px py
+    puts [format "patch: %s at %.1f ps, a repeater at (%.1f, %.1f) um, placed at (%.1f, %.1f) um" $pin_name $slew \
+        $x $y [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+}
+
+# Hold, on the final routes
+repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+
+# Only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } elseif {![[$inst getMaster] isBlock]} {
+        lappend changed $inst
+    }
+}
+legalize
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_connect
+
+# Nets of new, resized or moved cells lose their wires; the resizer has
+# already taken those of the nets it reconnected
+set nets [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set touched [expr {$inst in $changed}]
+    if {!$touched && [dict exists $before $name]} {
+        lassign [dict get $before $name] master x y
+        if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+            set touched 1
+            incr moved
+        }
+    }
+    if {!$touched} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+set cleared 0
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "patch: $repeated repeaters, [llength $changed] new or resized cells, $moved moved, [dict size $nets] nets to route, $cleared wires cleared"
+global_route -end_incremental
+detailed_route -output_drc $reports/patch_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $reports/patch_antenna.rpt
+write_db $build/patch.odb
+file delete $build/patch_trim.spef
+
+# Timing and clk across the hierarchy on a new extraction, in a session of
+# its own as above
+exec env SPEF_INPUT=$build/patch.odb SPEF_OUTPUT=$build/patch.spef \
+    openroad -exit -no_init $flow_dir/write_spef.tcl >@ stdout 2>@ stderr
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/patch.spef
+}
+foreach corner [dict keys $corners] {
+    lassign [clk_spread $corner [view_window [file dirname $build]/csi_partition/csi_partition_[dict get $corners $corner]_clock.txt]] \
+        earliest latest first last
+    puts [format "patch: clk across the hierarchy at %s, %.1f to %.1f ps, spread %.1f ps (%s to %s)" $corner \
+        $earliest $latest [expr {$latest - $earliest}] $first $last]
+}
+file delete $build/patch.spef
+stage_reports patch

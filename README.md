@@ -46,8 +46,8 @@ start 9"; runs/skew-t1.rst). A detailed route of only the changed nets,
 which failed in trial patch-x, kept the other wires in a trial on start 9's trimmed database: a
 hold repair there took hold from -30.3 to +2.9 ps in the flow's
 extraction while setup and the clock arrivals stayed within 0.5 ps (run
-signoff-6, "Patch trial"). The next step is a patch stage after the trim
-built on it. The top's figures below are those of run signoff-6, start 9, on the
+signoff-6, "Patch trial"). The flow's new patch stage, built on it, also
+mended the two slow nets in its trial; the next `make signoff` runs it. The top's figures below are those of run signoff-6, start 9, on the
 RTL of commit 5aa09c8 and the flow of commit 8f197c0, except where a row
 names another run; the partition's come from the same run, on the
 partition flow of commit b233e96, which no later commit changes.
@@ -133,12 +133,12 @@ Open:
   that route moved clock and data wires, and left 110 hold endpoints and
   the two slow nets that the ECO had repaired (runs/signoff-6.rst, "Top,
   start 9"). The trim's Vt swaps mended setup (-39.2 to +2.0 ps) but not
-  these. The fix planned is a patch stage after the trim: hold buffers,
-  repeaters on the slow nets and chain buffers for the clock window, with a
-  detailed route of only the changed nets. Its trial closed hold on start
-  9's database (-30.3 to +2.9 ps at FF in the flow's extraction, 2,024 s of
-  routing) and moved the clocks by 0.5 ps; the slew and window edits are
-  not written yet ("Patch trial" in the same record).
+  these. The flow now has a patch stage after the trim (`flow/patch.tcl`):
+  a repeater midway on each slow net's last run and a hold repair, with a
+  detailed route of only the changed nets. Run on start 9's trimmed
+  database it gave func setup +2.3 ps, hold +2.7 ps and no slew miss in
+  the flow's extraction, and moved no clock (trial patch-x3, "Patch trial"
+  in the same record); no sign-off has run on its output yet.
 - clk skew across the hierarchy: 108.2 ps at SS and 102.8 ps at FF in
   flat timing on start 9, against 100 (runs/skew-t1.rst). The west
   column's flops sit 430 um from the `clk` port on wire-bound branches,
@@ -148,7 +148,8 @@ Open:
   attempts are on record: the window at SS alone (start 7, 119.8 and
   140.3 ps), Vt swaps of clock buffers after the ECO (trial tune-x1, 116.0
   and 133.0 ps, bound by hold) and the window at both corners (start 9).
-  The same patch stage would correct the window on the final routes. A
+  A correction of the window in the patch stage, with chain buffers
+  routed the same way, is the next attempt; it is not written yet. A
   clock branch to the west column with as much wire as the others would
   also cut the 9,215 chain buffers that the ECO now adds (clock power
   27.3 mW of the top's 208.7 mW).
@@ -164,7 +165,9 @@ Open:
   `flow/csi_tracker_groute.tcl` copies `flow/groute.tcl` but for its
   repair step, the memory-leaf search of the top's clock balancing copies
   the one in `flow/cts.tcl`, and `flow/trim.tcl` copies `net_slew` from
-  `flow/eco.tcl`.
+  `flow/eco.tcl`. `flow/patch.tcl` opens like `flow/trim.tcl` (the
+  checkpoint and the extraction in a session of its own, 7 lines), kept
+  apart so that a change to one does not run the other again.
 - The top's fences guide global placement only, because detailed placement
   cannot legalize the fenced groups (run place-t6); the placement and tree
   stages report the fenced units against the fences instead. Global
