@@ -543,6 +543,22 @@ at FF; shift and capture setup +433.4 ps at SS; hold -28.2, -28.4 and
 1.222%; 70,661 cells, 76.5%; wire 627,999 um; 0 router violations; DRC 0
 markers judged on 310 of 1,548 windows.
 
+The project's own checks in the same make, on the final databases and
+netlists of start 9: IR drop per rail (VDD 1.25 x (0.532% + 1.222%) =
+2.192%, VSS 1.515%), cell mix (tracker 5.3% SLVT, hold buffers 5.02% of
+the cell area), channels (11.88 um), the final floorplan (21 of 21), the
+top's chains (32 of 1,712 to 1,737 flops, 1.13%, hop 28.0 um, 69 lockup
+latches, none off the chains), the SE trace (7,531 of 7,531 through
+buffers), the shift simulation (32 of 32 chains, 55,411 scan cells, from
+the STIL file) and gate-level BIST through the TAP (12 of 12) pass. Flat
+timing fails in every mode: clk skew 108.2 ps at SS and 102.8 ps at FF,
+hold -28.3 ps at SS and -30.3 ps at FF, and in func and bist setup
+-71.3 ps at SS (``u_axi_regs/cfg_rank[6]_reg`` through the slow net into
+``u_part3/u_ingest/port_rank[0]_reg``, where the net's 328 ps slew slows
+the partition's input buffer to 195 ps); shift and capture setup pass
+(+903.9 ps at FF). The make took 8,826 s: 14 of its 16 steps passed, and
+``signoff-top`` (3,055 s) and ``flat-timing`` (2,276 s) failed.
+
 Against start 7:
 
 .. list-table::
