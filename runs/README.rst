@@ -462,6 +462,16 @@ clocks before the tree. Func is the same with both controls held low.
      - top 0 (drc), lvs and routing pass
      - partition SIGNOFF PASS; top SIGNOFF FAIL, 26 passed; failed: slack,
        electrical (2 pins at 328.5 ps); flat clk skew 108.2 and 102.8 ps
+   * - signoff-6, start 10
+     - top
+     - the patch stage in ``make signoff``, to GDS and the top's sign-off
+     - +2.3 (func, SS)
+     - -
+     - +1.7 (SS), -2.2 (FF, 6 input port endpoints); removal -3.2 (shift,
+       FF)
+     - 0
+     - 0 (drc), lvs, routing and electrical pass
+     - top SIGNOFF FAIL, 27 passed; failed: slack
    * - patch-x2
      - top
      - hold repair on start 9's trimmed database with a detailed route of

@@ -667,3 +667,33 @@ Its stage report, on the flow's extraction: func setup +2.3 ps, hold
 cells, 76.5%. The make of this commit runs it between the trim and the
 final stage; no sign-off has run on its output yet, and the clock window
 (the skew item) is not among its edits.
+
+Top, start 10
+-------------
+
+``make signoff NUM_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` at
+commit 079f249, the same clone and build: only the top's patch, final and
+GDS stages ran (gds-top 3,094 s beside the partition's sign-off, which
+passed again in 1,619 s). The patch stage gave the same log as trial
+patch-x3 (2 repeaters, 297 hold buffers, 593 nets routed to 0 violations;
+clk across the hierarchy 110.1 ps at SS and 103.7 ps at FF in the flow's
+extraction). The top's sign-off:
+
+.. code-block:: text
+
+   PASS  every group but slack, among them electrical 25 of 25 (slew now met), clocks,
+         equiv, gatesim 24 of 24, lvs, routing, drc 3 of 3, power, ir
+   FAIL  slack  hold/func/FF: -0.002245 ns, ingest3_data[55] to g_carrier[3].u_ingest_slice/m_data[55]_reg/D;
+                6 of 16043 endpoints miss, by 0.006334 ns in all (the same in bist, shift and capture)
+                removal/shift/FF: -0.003196 ns, rst_n to u_clk_reset/stage1_reg/RESETN (and in capture)
+   SIGNOFF FAIL csi_tracker (not signed off): 27 passed; failed: slack
+
+Figures: func setup +2.3 / +210.2 / +288.8 ps at SS / TT / FF; hold +1.7
+and +2.6 ps at SS and TT, -2.2 ps at FF; shift setup +436.1 ps at SS;
+clock slew 34.2 ps; clock skew inside the top 180.4 ps with 956.9 ps
+latency; power 208.7 mW; IR drop 1.222%; 70,960 cells, 76.5%; wire
+628,799 um; 0 DRC markers judged. The hold misses left are input port
+paths and the ``rst_n`` removal, which the flow's constraints time with
+about 5 to 14 ps more slack than the sign-off modes (the patch stage's
+4 ps margin did not reach them). The project's own checks of this start
+had not finished when this record was written.

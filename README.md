@@ -23,7 +23,14 @@ most of them are the ECO's balancing chains in the centre. The routed
 partition of run route-p7, with the 2 um keep-out clear around its three
 memories, is in `doc/images/csi_partition_route.png`.*
 
-**The top is not signed off.** One `make signoff` on a clean checkout
+**The top is not signed off.** In start 10 of run signoff-6 (commit
+079f249, with the new patch stage) the top's sign-off passed 27 of 28
+groups, slew among them, and failed only slack: hold -2.2 ps at FF on 6
+input port paths (`ingest3_data[55]` to `g_carrier[3].u_ingest_slice`)
+and removal -3.2 ps on `rst_n` in shift and capture at FF
+(runs/signoff-6.rst, "Top, start 10"); its own checks had not finished when
+this was written, and the figures below are still those of start 9.
+One `make signoff` on a clean checkout
 (run signoff-6, started at commit b233e96 and continued in the same build
 on newer commits) gave the partition SIGNOFF PASS, with every own check of
 the partition passing. Its ninth start (commit 8f197c0) took the top from
