@@ -693,7 +693,9 @@ and +2.6 ps at SS and TT, -2.2 ps at FF; shift setup +436.1 ps at SS;
 clock slew 34.2 ps; clock skew inside the top 180.4 ps with 956.9 ps
 latency; power 208.7 mW; IR drop 1.222%; 70,960 cells, 76.5%; wire
 628,799 um; 0 DRC markers judged. The hold misses left are input port
-paths and the ``rst_n`` removal, which the flow's constraints time with
-about 5 to 14 ps more slack than the sign-off modes (the patch stage's
-4 ps margin did not reach them). The project's own checks of this start
+paths and the ``rst_n`` removal. The flow's constraints give them more
+slack than the sign-off modes do: the patch stage's hold repair to a 4 ps
+margin left the port paths alone, so the flow had them at 4 ps or more,
+and the trim of start 9 had the removal at +10.1 ps where sign-off found
+-3.5 ps. The cause of the difference was not looked into. The project's own checks of this start
 had not finished when this record was written.
