@@ -94,11 +94,15 @@ export ECO_SETUP_MARGIN ?= 5
 # parasitics are not those it repaired against. It repairs setup with more
 # margin, and the trim stage then takes the last setup and slew misses on the
 # final routes by Vt swaps alone, which keep every wire. The patch stage
-# repairs what is left, hold and slew, and routes only the nets it changed.
+# repairs what is left, clk across the hierarchy, slew, setup and hold, and
+# routes only the nets it changed. Its clock window leaves 12 ps of the
+# specification's 100 for the new routes and flat timing (flow/clock_patch.tcl).
 ECO_SETUP_MARGIN_$(PARTITION) ?= $(ECO_SETUP_MARGIN)
 ECO_SETUP_MARGIN_$(TOP) ?= 15
 export TRIM_SETUP_MARGIN ?= 2
 export PATCH_HOLD_MARGIN ?= 4
+export PATCH_SETUP_MARGIN ?= 2
+export PATCH_CLOCK_WINDOW ?= 88
 FINAL_INPUT_$(PARTITION) ?= eco
 FINAL_INPUT_$(TOP) ?= patch
 
@@ -272,8 +276,8 @@ build/%/trim.odb: build/%/eco.odb $$(call block_views,$$*) $$(call block_clocks,
 
 build/%/patch.odb: build/%/trim.odb $$(call block_views,$$*) $$(call block_clocks,$$*) FORCE
 	$(call stage,$*,patch,$< $(call sdc_files,$*) $(call block_views,$*) $(call block_clocks,$*) $(FLOW_COMMON) \
-		flow/write_spef.tcl flow/clock_window.tcl flow/patch.tcl,$@,\
-		MAX_UTILIZATION PATCH_HOLD_MARGIN MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,\
+		flow/write_spef.tcl flow/clock_procs.tcl flow/clock_window.tcl flow/clock_patch.tcl flow/patch.tcl,$@,\
+		MAX_UTILIZATION PATCH_HOLD_MARGIN PATCH_SETUP_MARGIN PATCH_CLOCK_WINDOW MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,\
 		openroad -exit -no_init flow/patch.tcl)
 
 build/%/final.odb: build/%/$$(FINAL_INPUT_$$*).odb $$(call block_views,$$*) FORCE

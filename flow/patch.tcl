@@ -8,13 +8,18 @@
 # lose their wires, so that the detailed router routes those alone: on that
 # start's trimmed database a hold repair so routed took hold from -30.3 to
 # +2.9 ps and moved the clock arrivals by 0.5 ps (run signoff-6, "Patch
-# trial").
+# trial"). So clk is also brought into one window here, at both corners,
+# by a few chain buffers more or less (flow/clock_patch.tcl), and the setup
+# that this costs is repaired before hold.
 source [file dirname [info script]]/common.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/clock_procs.tcl
 source $flow_dir/clock_window.tcl
+source $flow_dir/clock_patch.tcl
 
 set ::clock_tree_built 1
-load_checkpoint $build/trim.odb
+read_libs
+read_db $build/trim.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -25,6 +30,18 @@ exec env SPEF_INPUT=$build/trim.odb SPEF_OUTPUT=$build/patch_trim.spef \
 foreach corner [dict keys $corners] {
     read_spef -corner $corner $build/patch_trim.spef
 }
+
+# The SDC comes after the parasitics. Its port budgets count from the
+# register nearest the mean clock arrival, picked when the SDC is read; read
+# first, as load_checkpoint does, that pick was made on unextracted clock
+# nets. Start 10 of run signoff-6 then missed hold at FF by 2.2 ps on six
+# ingest port paths and removal by 3.2 ps on rst_n, which this stage had
+# timed at +11.0 and +10.1 ps; read after the SPEF, the same database gives
+# -1.5 and -2.4 ps here (run signoff-6, "Top, start 10").
+read_sdc $::env(SDC_FILE)
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+set_dont_use_cells
+set_parasitic_rc
 set_propagated_clock [all_clocks]
 
 set before [dict create]
@@ -87,6 +104,23 @@ foreach line [split $slew_report \n] {
         $x $y [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
 }
 
+# clk across the hierarchy into one window at SS and FF (flow/clock_patch.tcl)
+set partition_clock_files [lmap scene {ss ff} {
+    string cat [file dirname $build]/csi_partition/csi_partition_[dict get $corners $scene]_clock.txt
+}]
+lassign [patch_clock_window $::env(PATCH_CLOCK_WINDOW) {ss ff} \
+    [list [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt] [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]] \
+    [list [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt] [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]] \
+    $partition_clock_files] clock_added clock_removed clock_nets
+
+# Setup, with the scan controls held low as func holds them. The clock edits
+# move whole groups by 13 to 26 ps: on start 10's database a window of 88 ps
+# took two u_axi_regs read-data endpoints to -5.3 ps at SS.
+set scan_controls [get_ports -quiet {scan_en test_mode}]
+set_case_analysis 0 $scan_controls
+repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+unset_case_analysis $scan_controls
+
 # Hold, on the final routes
 repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 
@@ -132,6 +166,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach name $clock_nets {
+    dict set nets $name [$block findNet $name]
+}
 set cleared 0
 dict for {name net} $nets {
     set wire [$net getWire]
@@ -140,7 +177,7 @@ dict for {name net} $nets {
         incr cleared
     }
 }
-puts "patch: $repeated repeaters, [llength $changed] new or resized cells, $moved moved, [dict size $nets] nets to route, $cleared wires cleared"
+puts "patch: $repeated repeaters, $clock_added clock buffers added and $clock_removed removed, [llength $changed] new or resized cells, $moved moved, [dict size $nets] nets to route, $cleared wires cleared"
 global_route -end_incremental
 detailed_route -output_drc $reports/patch_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/patch_antenna.rpt

@@ -174,7 +174,10 @@ Open:
   the one in `flow/cts.tcl`, and `flow/trim.tcl` copies `net_slew` from
   `flow/eco.tcl`. `flow/patch.tcl` opens like `flow/trim.tcl` (the
   checkpoint and the extraction in a session of its own, 7 lines), kept
-  apart so that a change to one does not run the other again.
+  apart so that a change to one does not run the other again, and
+  `patch_chain_ahead` in `flow/clock_patch.tcl` copies the ECO's
+  `chain_ahead` (`flow/csi_tracker_eco.tcl`) with the patch's own chain
+  names, since a change to the ECO's file would run the top's ECO again.
 - The top's fences guide global placement only, because detailed placement
   cannot legalize the fenced groups (run place-t6); the placement and tree
   stages report the fenced units against the fences instead. Global
