@@ -94,9 +94,10 @@ export ECO_SETUP_MARGIN ?= 5
 # parasitics are not those it repaired against. It repairs setup with more
 # margin, and the trim stage then takes the last setup and slew misses on the
 # final routes by Vt swaps alone, which keep every wire. The patch stage
-# repairs what is left, clk across the hierarchy, slew, setup and hold, and
-# routes only the nets it changed. Its clock window leaves 12 ps of the
-# specification's 100 for the new routes and flat timing (flow/clock_patch.tcl).
+# repairs what is left, clk across the hierarchy, slew and hold, and routes
+# only the nets it changed. Its clock window leaves 12 ps of the
+# specification's 100 for the new routes and flat timing, and its clock edits
+# leave each group of flops this setup margin (flow/clock_patch.tcl).
 ECO_SETUP_MARGIN_$(PARTITION) ?= $(ECO_SETUP_MARGIN)
 ECO_SETUP_MARGIN_$(TOP) ?= 15
 export TRIM_SETUP_MARGIN ?= 2

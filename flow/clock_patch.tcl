@@ -78,10 +78,37 @@ proc master_steps {master scenes} {
     return $steps
 }
 
+# Setup slack at SS that an element's flops leave for a later clock (the
+# worst path that they launch) and for an earlier one (the worst that they
+# capture), in ps, over the signal pins of the given instances
+proc setup_room {insts} {
+    set launch Inf
+    set capture Inf
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF ANALOG}} continue
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack]} {
+                error "clock patch: no setup slack at [$inst getName]/[[$iterm getMTerm] getName]: $slack"
+            }
+            if {[$iterm isOutputSignal]} {
+                set launch [expr {min($launch, $slack)}]
+            } else {
+                set capture [expr {min($capture, $slack)}]
+            }
+        }
+    }
+    return [list $launch $capture]
+}
+
 # The choices of an element: {edits label dss dff}, with up to most_removed
 # of its chain's buffers removed (keeping keep of them) or up to most_added
-# buffers of the two masters added
-proc patch_choices {chain keep steps_0 steps_1 scenes} {
+# buffers of the two masters added; none that moves its flops by more than
+# the setup slack they leave, less the margin, at the first scene
+proc patch_choices {chain keep steps_0 steps_1 scenes room margin} {
+    lassign $room launch capture
     set most_removed 4
     set most_added 4
     set result [list [list 0 none 0.0 0.0]]
@@ -101,7 +128,13 @@ proc patch_choices {chain keep steps_0 steps_1 scenes} {
                 [expr {$a * [lindex $steps_0 1] + $b * [lindex $steps_1 1]}]]
         }
     }
-    return [lsort -integer -index 0 $result]
+    set allowed {}
+    foreach choice $result {
+        set dss [lindex $choice 2]
+        if {($dss > 0 && $dss > $launch - $margin) || ($dss < 0 && -$dss > $capture - $margin)} continue
+        lappend allowed $choice
+    }
+    return [lsort -integer -index 0 $allowed]
 }
 
 # The choice with the fewest edits that puts an element inside both windows,
@@ -128,7 +161,7 @@ proc patch_fit {figures choices ss_end ff_end width} {
 # Fits clk into windows of the given width at the two scenes, with the
 # fewest edits. Returns the number of buffers added and removed, and the
 # names of the nets whose wires the removals left incomplete.
-proc patch_clock_window {width scenes pin_masters group_masters partition_clock_files} {
+proc patch_clock_window {width scenes pin_masters group_masters partition_clock_files setup_margin} {
     set block [ord::get_db_block]
     foreach scene $scenes file $partition_clock_files {
         set view($scene) [view_window $file]
@@ -147,7 +180,7 @@ proc patch_clock_window {width scenes pin_masters group_masters partition_clock_
             lassign $view($scene) low high
             lappend figures [expr {$time + $low}] [expr {$time + $high}]
         }
-        lappend elements [list [$inst getName] $iterm 1 $pin_masters $figures]
+        lappend elements [list [$inst getName] $iterm 1 $pin_masters $figures [setup_room [list $inst]]]
     }
     set groups [dict create]
     foreach pin [all_registers -clock_pins -clock clk] {
@@ -166,7 +199,8 @@ proc patch_clock_window {width scenes pin_masters group_masters partition_clock_
             set times [lmap pin $pins {mid_arrival $pin $scene}]
             lappend figures [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
         }
-        lappend elements [list $name $driver 0 $group_masters $figures]
+        set flops [lmap pin $pins {sta::sta_to_db_inst [$pin instance]}]
+        lappend elements [list $name $driver 0 $group_masters $figures [setup_room $flops]]
     }
     set ss_first [tcl::mathfunc::min {*}[lmap element $elements {lindex $element 4 0}]]
     set ss_last [tcl::mathfunc::max {*}[lmap element $elements {lindex $element 4 1}]]
@@ -196,14 +230,15 @@ proc patch_clock_window {width scenes pin_masters group_masters partition_clock_
     # their choices worked out and are tried at each end
     set edge {}
     foreach element $elements {
-        lassign $element name iterm keep masters figures
+        lassign $element name iterm keep masters figures room
         lassign $figures a b c d
         if {$a >= $ss_last + 10 - $width && $b <= $ss_last - 45 && $c >= $ff_last + 10 - $width && $d <= $ff_last - 45} {
             continue
         }
         set chain [patch_chain_ahead $iterm]
         lappend edge [list $name $iterm $masters $chain $figures \
-            [patch_choices $chain $keep $steps([[lindex $masters 0] getName]) $steps([[lindex $masters 1] getName]) $scenes]]
+            [patch_choices $chain $keep $steps([[lindex $masters 0] getName]) $steps([[lindex $masters 1] getName]) \
+                $scenes $room $setup_margin] $room]
     }
 
     # Ends from 45 ps below the latest flop to 10 above, at each scene
@@ -240,14 +275,14 @@ proc patch_clock_window {width scenes pin_masters group_masters partition_clock_
     set removed 0
     set nets {}
     foreach element $edge {
-        lassign $element name iterm masters chain figures choices
+        lassign $element name iterm masters chain figures choices room
         set choice [patch_fit $figures $choices $ss_end $ff_end $width]
         lassign $choice edits label dss dff
         if {$edits == 0} continue
         lassign $figures a b c d
-        puts [format "clock patch: %s, %s (%+.1f ps at %s, %+.1f ps at %s): %.1f-%.1f to %.1f-%.1f and %.1f-%.1f to %.1f-%.1f ps" \
+        puts [format "clock patch: %s, %s (%+.1f ps at %s, %+.1f ps at %s): %.1f-%.1f to %.1f-%.1f and %.1f-%.1f to %.1f-%.1f ps; setup slack %.1f ps launched, %.1f ps captured" \
             $name $label $dss [lindex $scenes 0] $dff [lindex $scenes 1] \
-            $a $b [expr {$a + $dss}] [expr {$b + $dss}] $c $d [expr {$c + $dff}] [expr {$d + $dff}]]
+            $a $b [expr {$a + $dss}] [expr {$b + $dss}] $c $d [expr {$c + $dff}] [expr {$d + $dff}] {*}$room]
         if {[lindex $label 0] eq "remove"} {
             foreach inst [lrange $chain 0 [expr {$edits - 1}]] {
                 set input [[$inst findITerm A] getNet]

@@ -9,8 +9,8 @@
 # start's trimmed database a hold repair so routed took hold from -30.3 to
 # +2.9 ps and moved the clock arrivals by 0.5 ps (run signoff-6, "Patch
 # trial"). So clk is also brought into one window here, at both corners,
-# by a few chain buffers more or less (flow/clock_patch.tcl), and the setup
-# that this costs is repaired before hold.
+# by a few chain buffers more or less where the setup slack allows them
+# (flow/clock_patch.tcl).
 source [file dirname [info script]]/common.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/clock_procs.tcl
@@ -104,21 +104,23 @@ foreach line [split $slew_report \n] {
         $x $y [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
 }
 
-# clk across the hierarchy into one window at SS and FF (flow/clock_patch.tcl)
+# clk across the hierarchy into one window at SS and FF (flow/clock_patch.tcl),
+# judged with the scan controls held low as func holds them. No edit moves
+# a group of flops by more than the setup slack it leaves, less the margin:
+# start 11 of run signoff-6 delayed u_part3's clk pin by 22.9 ps at SS and
+# took its read-data paths into u_axi_regs to -24.4 ps after routing. A
+# setup repair after the edits, as there, does not help: the nets that it
+# changes lose their extracted parasitics in this session, so it judged those
+# paths at +2.5 ps without their 800 um of wire.
 set partition_clock_files [lmap scene {ss ff} {
     string cat [file dirname $build]/csi_partition/csi_partition_[dict get $corners $scene]_clock.txt
 }]
+set scan_controls [get_ports -quiet {scan_en test_mode}]
+set_case_analysis 0 $scan_controls
 lassign [patch_clock_window $::env(PATCH_CLOCK_WINDOW) {ss ff} \
     [list [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt] [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]] \
     [list [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt] [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]] \
-    $partition_clock_files] clock_added clock_removed clock_nets
-
-# Setup, with the scan controls held low as func holds them. The clock edits
-# move whole groups by 13 to 26 ps: on start 10's database a window of 88 ps
-# took two u_axi_regs read-data endpoints to -5.3 ps at SS.
-set scan_controls [get_ports -quiet {scan_en test_mode}]
-set_case_analysis 0 $scan_controls
-repair_timing -setup -setup_margin $::env(PATCH_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+    $partition_clock_files $::env(PATCH_SETUP_MARGIN)] clock_added clock_removed clock_nets
 unset_case_analysis $scan_controls
 
 # Hold, on the final routes

@@ -699,3 +699,81 @@ margin left the port paths alone, so the flow had them at 4 ps or more,
 and the trim of start 9 had the removal at +10.1 ps where sign-off found
 -3.5 ps. The cause of the difference was not looked into. The project's own checks of this start
 had not finished when this record was written.
+
+The gap between the flow and sign-off on these paths
+----------------------------------------------------
+
+Read after start 10, on its patched database (``build/csi_tracker/patch.odb``)
+with the sign-off command's extraction of the final layout, in scratch
+OpenROAD sessions (4 threads each) that load the flow's libraries and
+time one port path and one removal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - reference register picked for clk
+     - ``ingest3_data[55]`` hold at FF
+     - ``rst_n`` removal at FF
+   * - sign-off command, func and shift at FF (its reports)
+     - ``u_metric_bist/u_march_metric0.diagnosis[93]_reg``
+     - -2.2 ps
+     - -3.2 ps (shift)
+   * - flow SDC read before the SPEF (the patch stage's order), SS and FF
+     - ``u_pmi/corr_eig[30]_reg``
+     - +11.0 ps
+     - +10.1 ps
+   * - shift SDC read before the SPEF, FF alone
+     - ``g_carrier[0].u_result_slice/m_data[33]_reg``
+     - +10.4 ps
+     - +9.5 ps
+   * - flow SDC read after the SPEF, SS and FF
+     - ``u_pmi/eval_state[1]_reg``
+     - -1.5 ps
+     - -2.4 ps
+
+Cause: the port budgets count from ``at_mean_arrival``, which picks the
+register nearest the mean clock arrival when the SDC is read. The flow's
+``load_checkpoint`` reads the SDC before the stage reads its SPEF, so the
+pick was made on unextracted clock nets, and that register's arrival at FF
+with the routed parasitics is about 13 ps later than the sign-off's
+reference: the input data arrive later and the hold check reads 13 ps
+better. Read after the SPEF, the flow's pick (nearest the mean at both
+corners at once) lies within 0.8 ps of the sign-off's figures. The patch
+stage now reads the SDC after its extraction (commit a6f8c33); its hold
+repair to 4 ps then reaches these paths.
+
+Clock patch trial, cp-x1
+------------------------
+
+Same scratch sessions, on start 10's patched database with the sign-off
+extraction: ``patch_clock_window`` of the new ``flow/clock_patch.tcl``
+with a window of 88 ps, then the setup repair and the hold repair that
+the patch stage runs after it (no routing; the edited clock nets have no
+parasitics in this session):
+
+.. code-block:: text
+
+   clock patch: 781 clk elements, 0 nets of flops without a buffer or gate to edit; 881.5 to 991.6 ps (110.1) at ss, 557.1 to 660.8 ps (103.7) at ff
+   clock patch: BUFx12_ASAP7_75t_L 22.9 ps at ss, 13.9 ps at ff
+   clock patch: BUFx12_ASAP7_75t_SL 19.8 ps at ss, 13.0 ps at ff
+   clock patch: BUFx4_ASAP7_75t_L 26.2 ps at ss, 15.2 ps at ff
+   clock patch: BUFx4_ASAP7_75t_SL 21.1 ps at ss, 13.4 ps at ff
+   clock patch: window 88 ps, 887.0 to 975.0 ps at ss and 564.0 to 652.0 ps at ff, 9 edits on 568 of 781 elements near the ends
+   clock patch: u_part1, add 1 0 (+22.9 ps at ss, +13.9 ps at ff)
+   clock patch: u_part3, add 1 0 (+22.9 ps at ss, +13.9 ps at ff)
+   clock patch: clknet_leaf_0_clk_regs, clknet_leaf_2_clk_regs, clknet_leaf_5_clk_regs, clknet_leaf_split_48,
+                clknet_leaf_split_49, clknet_leaf_split_50 (west column), clknet_leaf_split_407: remove 1 each
+   after: ss 889.0 to 974.7 spread 85.6 (u_part0 flops to u_pmi/u_eval.store[13][10]_reg/CLK)
+   after: ff 567.7 to 651.8 spread 84.1 (u_pmi/q_buffer[13][56]_reg/CLK to u_axi_regs/cfg_perf_clear[0]_reg/CLK)
+   func setup: +2.3 ps before, -5.3 ps after the edits (u_axi_regs/s_axi_rdata[9]_reg/D at SS),
+               +2.5 ps after repair_timing -setup (1 Vt swap, 4 pin swaps, 36 s)
+   hold: -2.4 ps before, +4.0 ps after repair_timing -hold (58 buffers, 29 s)
+
+The spread is the flow's measure (``clk_spread``: each top flop and each
+partition's window after its clk pin, midway latency), which read 110.1
+and 103.7 ps where flat timing read 108.2 and 102.8 ps on start 9. A
+window of 92 ps took 6 edits (90.4 and 91.7 ps). The 12 ps left under the
+specification's 100 are for the new routes of the edited nets and the
+difference between the flow's measure and flat timing. These edits, the
+setup repair and the SDC order are the patch stage of commit a6f8c33.
