@@ -104,6 +104,7 @@ export TRIM_SETUP_MARGIN ?= 2
 export PATCH_HOLD_MARGIN ?= 4
 export PATCH_SETUP_MARGIN ?= 2
 export PATCH_CLOCK_WINDOW ?= 88
+export PATCH_PARTITION_SLEW ?= 80
 FINAL_INPUT_$(PARTITION) ?= eco
 FINAL_INPUT_$(TOP) ?= patch
 
@@ -278,7 +279,7 @@ build/%/trim.odb: build/%/eco.odb $$(call block_views,$$*) $$(call block_clocks,
 build/%/patch.odb: build/%/trim.odb $$(call block_views,$$*) $$(call block_clocks,$$*) FORCE
 	$(call stage,$*,patch,$< $(call sdc_files,$*) $(call block_views,$*) $(call block_clocks,$*) $(FLOW_COMMON) \
 		flow/write_spef.tcl flow/clock_procs.tcl flow/clock_window.tcl flow/clock_patch.tcl flow/patch.tcl,$@,\
-		MAX_UTILIZATION PATCH_HOLD_MARGIN PATCH_SETUP_MARGIN PATCH_CLOCK_WINDOW MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,\
+		MAX_UTILIZATION PATCH_HOLD_MARGIN PATCH_SETUP_MARGIN PATCH_CLOCK_WINDOW PATCH_PARTITION_SLEW MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,\
 		openroad -exit -no_init flow/patch.tcl)
 
 build/%/final.odb: build/%/$$(FINAL_INPUT_$$*).odb $$(call block_views,$$*) FORCE
@@ -342,10 +343,18 @@ signoff-top:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --out build/signoff/$(TOP) $(SIGNOFF_FLAGS)
 
 # Flat timing and clk skew across the hierarchy, from the sign-off runs'
-# netlists and parasitics, one session a mode
+# netlists and parasitics, one session a mode and corner (scripts/flat_timing.tcl
+# gives why), FLAT_JOBS of them side by side; each session's lines follow
+# in turn
+FLAT_RUNS := func/SS func/FF bist/SS bist/FF shift/SS shift/FF capture/SS capture/FF
+FLAT_JOBS ?= 4
 flat-timing:
-	status=0; for mode in func bist shift capture; do \
-		MODE=$$mode FLAT_OUT=build/checks/flat/$$mode sta -no_init -exit scripts/flat_timing.tcl || status=1; \
+	@mkdir -p build/checks/flat
+	@status=0; printf '%s\n' $(FLAT_RUNS) | xargs -P $(FLAT_JOBS) -I{} sh -c \
+		'MODE=$${1%/*} FLAT_CORNER=$${1#*/} FLAT_OUT=build/checks/flat/$$1 \
+		sta -no_init -exit scripts/flat_timing.tcl > build/checks/flat/$${1%/*}_$${1#*/}.log 2>&1' sh {} || status=1; \
+	for run in $(FLAT_RUNS); do \
+		echo "flat timing $$run"; cat build/checks/flat/$${run%/*}_$${run#*/}.log; \
 	done; exit $$status
 
 # The shift simulations read the STIL files that the hand-off delivers

@@ -152,6 +152,17 @@ arc and the gated clock stops, so the script reads copies of the sequential
 libraries, written to ``build/checks/flat/liberty``, with the condition
 removed.
 
+Each session times one corner (``FLAT_CORNER``), as the sign-off command
+does; ``make flat-timing`` runs the eight sessions of four modes and two
+corners, four side by side. With the SS and FF libraries both read and a
+scene for each, this OpenSTA times the min paths of the SS scene with the
+FF data of every cell whose arcs carry conditions: an XOR2x2 read 24.4 ps
+at SS in a two-cell test where the SS library alone gives 49.2 ps, while
+buffers and max paths took the SS data. On start 11 of run signoff-6 the
+two-corner session so read hold at SS at -12.5 ps, on a ``u_pmi`` path
+through an XOR2x2 that the flow, with the SS library alone, has at
++13.2 ps.
+
 Setup is judged at SS and hold at SS and FF, for the mode given. Setup at FF
 is printed only. For skew, the ``clk`` latency of every flop (midway
 between early and late) is split into partition flops (under ``u_part0`` to
@@ -168,7 +179,8 @@ used a procedure that prints each path's tag, and with the top's SI
 exceptions every tag names thousands of pins, which would have taken hours
 on the flat design. ``FLAT_SKEW_MOST_PS`` can tighten the limit, never widen
 it. The worst paths and the earliest and latest sinks go to
-``build/checks/flat/MODE_*.rpt``.
+``build/checks/flat/MODE/CORNER/MODE_*.rpt``, and each session's lines to
+``build/checks/flat/MODE_CORNER.log``.
 
 The inputs default to what the sign-off runs write, and can be named by
 environment variables:
@@ -180,6 +192,8 @@ environment variables:
      - Default
    * - ``MODE``
      - none, one of ``func``, ``bist``, ``shift``, ``capture``
+   * - ``FLAT_CORNER``
+     - none, one of ``SS``, ``FF``
    * - ``FLAT_PARTITION_NETLIST``
      - ``build/signoff/csi_partition/layout/final.v``
    * - ``FLAT_TOP_NETLIST``

@@ -104,6 +104,40 @@ foreach line [split $slew_report \n] {
         $x $y [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
 }
 
+# Partition inputs. The partition's view times its input arcs from the pin
+# and does not see how a slow edge at the pin slows the input buffer behind
+# it: on start 11 of run signoff-6 a BUFx2 repair buffer drove
+# u_part3's cfg_bwp_size pin through 30 fF at 151 ps of slew, the
+# partition's hold buffer behind the pin then took 108 ps, and flat timing
+# had that path at -32.6 ps where the view gave it room. So each weak buffer
+# (BUFx2 to BUFx4) that drives a partition input at more than
+# PATCH_PARTITION_SLEW ps at SS becomes a BUFx12f.
+set partition_slew $::env(PATCH_PARTITION_SLEW)
+set strong [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0]
+set strengthened 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "csi_partition"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $partition_slew} continue
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            set driver [$other getInst]
+            set master [[$driver getMaster] getName]
+            if {![regexp {^BUFx[234](f)?_ASAP7_75t_} $master]} continue
+            replace_cell [sta::find_instance [$driver getName]] $strong
+            incr strengthened
+            puts [format "patch: %s at %.1f ps, its driver %s from %s to %s" [get_full_name $pin] $slew \
+                [$driver getName] $master [get_name $strong]]
+        }
+    }
+}
+puts "patch: $strengthened drivers of partition inputs strengthened"
+
 # clk across the hierarchy into one window at SS and FF (flow/clock_patch.tcl),
 # judged with the scan controls held low as func holds them. No edit moves
 # a group of flops by more than the setup slack it leaves, less the margin:

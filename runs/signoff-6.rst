@@ -777,3 +777,57 @@ window of 92 ps took 6 edits (90.4 and 91.7 ps). The 12 ps left under the
 specification's 100 are for the new routes of the edited nets and the
 difference between the flow's measure and flat timing. These edits, the
 setup repair and the SDC order are the patch stage of commit a6f8c33.
+
+Top, start 11
+-------------
+
+``make signoff NUM_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` at
+commit a6f8c33, the same clone and build: only the top's patch, final and
+GDS stages ran (gds-top 3,222 s beside the partition's sign-off, which
+passed again in 1,719 s). The patch stage's clock window made the 9 edits
+of trial cp-x1 (``u_part1`` and ``u_part3`` one BUFx12 later, seven groups
+one chain buffer earlier), the setup repair after them changed 1 Vt and
+swapped 5 pins, the hold repair inserted 326 buffers, and 660 nets routed
+to 0 violations. The stage report on the new extraction:
+
+.. code-block:: text
+
+   patch: clk across the hierarchy at ss, 889.0 to 974.7 ps, spread 85.6 ps (u_part0 flops to u_pmi/u_eval.store[13][10]_reg/CLK)
+   patch: clk across the hierarchy at ff, 567.7 to 651.8 ps, spread 84.1 ps (u_pmi/q_buffer[13][56]_reg/CLK to u_axi_regs/cfg_perf_clear[0]_reg/CLK)
+   hold WNS       2.8 ps
+   func setup WNS -24.4 ps    (u_part3/sts_subband_cycles[9] to u_axi_regs/s_axi_rdata[9]_reg/D at SS)
+
+The setup miss is the clock edit's: ``u_part3`` launches 22.9 ps later at
+SS, and its 800 um read-data paths into ``u_axi_regs`` had +2.3 ps. The
+setup repair judged them at +2.5 ps after its swaps because the nets that
+it changes lose their extracted parasitics in the session and are timed
+without their wire. The top's sign-off was stopped 15 minutes in, since
+it would fail on that path; the stage now edits only where the moved
+flops' setup slack allows, and has no setup repair (commit 14cd61e, start
+12).
+
+Flat timing ran on start 11's sign-off netlists and parasitics (copied
+aside, func, both corners in one session as the script then did):
+
+.. code-block:: text
+
+   pass skew/func/SS: 83.3 ps (at most 100.0); 47880 partition flops from 891.4 to 963.2 ps, 7314 top flops from 912.5 to 974.7 ps
+   pass skew/func/FF: 84.1 ps (at most 100.0); 47880 partition flops from 571.4 to 627.6 ps, 7314 top flops from 567.7 to 651.8 ps
+   FAIL setup/func/SS: -32.6 ps
+   FAIL hold/func/SS: -12.5 ps
+   FAIL hold/func/FF: -0.0 ps
+
+clk across the hierarchy is inside the specification's 100 ps at both
+corners for the first time on the fenced top (start 9: 108.2 and
+102.8 ps). The hold at SS is the script's error, not the design's: its
+worst path (``u_pmi/u_correlator.imag_high[6]_reg`` to
+``u_pmi/u_eval.store[15][10]_reg``) runs through an XOR2x2 that it timed
+at 31.9 ps, where an OpenROAD session with the SS libraries alone gives
+56.3 ps on the same netlist and SPEF (+15.0 ps of slack on that path, and
++2.8 ps the worst). A two-cell test in this OpenSTA gave the cause: with
+the SS and FF libraries both read and a scene each, the min paths of the
+SS scene take the FF data of cells whose arcs carry conditions (XOR2x2:
+24.4 ps against 49.2 ps with the SS library alone), while buffers and max
+paths take the SS data. The script now times one corner a session
+(``FLAT_CORNER``), and ``make flat-timing`` runs the eight sessions, four
+side by side.

@@ -1,5 +1,12 @@
 # Flat timing and clk skew of the tracker, with the partition netlist linked under the top four times
-# Run from the repository root as: MODE=func sta -no_init -exit scripts/flat_timing.tcl
+# Run from the repository root as: MODE=func FLAT_CORNER=SS sta -no_init -exit scripts/flat_timing.tcl
+#
+# One corner a session. With the SS and FF libraries both read and a scene
+# for each, this OpenSTA times the min paths of the SS scene with the FF
+# data of cells whose arcs carry conditions (XOR2x2 among them: 24.4 ps
+# where the SS library alone gives 49.2), while max paths and unconditioned
+# cells take the SS data. Start 11 of run signoff-6 so read hold at SS at
+# -12.5 ps on a path that the SS library alone puts at +13.2 ps.
 
 set root [pwd]
 proc setting {name default} {
@@ -18,7 +25,11 @@ set ideal [setting FLAT_IDEAL 0]
 set out [setting FLAT_OUT build/checks/flat]
 file mkdir $out
 
-set corners {SS FF}
+set corner_name [setting FLAT_CORNER ""]
+if {$corner_name ni {SS FF}} {
+    error "FLAT_CORNER is '$corner_name', not one of SS FF"
+}
+set corners [list $corner_name]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 
 # Inputs, all of them before the long library reads
@@ -190,23 +201,73 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 # Slack
-# Setup is judged at SS and hold at both corners. An endless slack means that
+# Setup is judged at SS and hold at both corners, a session each. An endless slack means that
 # no path was timed, which is a failure too.
+#
+# Paths from and to the top's ports are printed, not judged. Their budgets
+# count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read: the sign-off command, with the partitions as views, takes
+# the mean over the top's registers, and this flat session over the
+# partitions' flops too, so the two budgets differ (on start 11 of run
+# signoff-6 the ingest ports' hold read 15 ps lower here than in the flow's
+# session). Port budgets are the sign-off command's check; this one judges
+# the paths between registers and memories, across the hierarchy.
+# Every failing path, up to 20 to an endpoint, and the 2,000 worst of each
+# group for the figures
+proc worst_inside {corner side} {
+    set inside Inf
+    set inside_end ""
+    set outside Inf
+    set outside_end ""
+    foreach filter {{-slack_max 0 -group_path_count 1000000 -endpoint_path_count 20} {-group_path_count 2000 -endpoint_path_count 4}} {
+        foreach end [sta::find_timing_paths -path_delay $side -scenes [list $corner] -unique_paths_to_endpoint \
+                -sort_by_slack {*}$filter] {
+            set slack [sta::time_ui_sta [get_property $end slack]]
+            set start [get_property $end startpoint]
+            set stop [get_property $end endpoint]
+            set label "[get_full_name $start] to [get_full_name $stop]"
+            if {[$start is_top_level_port] || [$stop is_top_level_port]} {
+                if {$slack < $outside} { set outside $slack; set outside_end $label }
+            } elseif {$slack < $inside} {
+                set inside $slack
+                set inside_end $label
+            }
+        }
+        if {$inside_end ne ""} break
+    }
+    return [list $inside $inside_end $outside $outside_end]
+}
 foreach corner $corners {
     foreach {kind side} {setup max hold min} {
         set slack [sta::worst_slack_scene $corner $side]
         set timed [expr {abs($slack) < 1e-3}]
-        set text [expr {$timed ? "[ps $slack] ps" : "no path was timed"}]
+        if {!$timed} {
+            item $kind/$mode/$corner false "no path was timed"
+            continue
+        }
+        lassign [worst_inside $corner $side] reg_slack reg_end port_slack port_end
+        if {$port_end ne ""} {
+            puts "note: $kind/$mode/$corner port paths [ps $port_slack] ps at worst ($port_end), judged by the sign-off command"
+        }
+        # No failing path between registers, and none among the worst read:
+        # every such path has positive slack, by an amount not read here
+        if {$reg_end eq ""} {
+            set text "no failing path between registers; none among the 2000 worst of each group"
+            set good 1
+        } else {
+            set text "[ps $reg_slack] ps ($reg_end)"
+            set good [expr {$reg_slack >= 0}]
+        }
         if {$kind eq "setup" && $corner eq "FF"} {
             puts "note: $kind/$mode/$corner $text"
             continue
         }
-        item $kind/$mode/$corner [expr {$timed && $slack >= 0}] $text
+        item $kind/$mode/$corner $good $text
     }
 }
-report_checks -path_delay max -scenes SS -group_path_count 20 -format end > $out/${mode}_setup_SS.rpt
-report_checks -path_delay min -scenes {SS FF} -group_path_count 20 -format end > $out/${mode}_hold.rpt
-report_checks -path_delay min_max -scenes {SS FF} -fields {slew capacitance fanout} > $out/${mode}_paths.rpt
+report_checks -path_delay max -scenes $corners -group_path_count 20 -format end > $out/${mode}_setup_$corner_name.rpt
+report_checks -path_delay min -scenes $corners -group_path_count 20 -format end > $out/${mode}_hold.rpt
+report_checks -path_delay min_max -scenes $corners -fields {slew capacitance fanout} > $out/${mode}_paths.rpt
 
 # Skew across the hierarchy
 # The clk latency of every flop, midway between early and late, is split into

@@ -134,12 +134,15 @@ def flat_timing(tally, folder):
     netlist = os.path.join(folder, "empty.v")
     with open(netlist, "w") as file:
         file.write("module csi_partition ();\nendmodule\n")
-    missing = {"MODE": "func", "FLAT_PARTITION_NETLIST": os.path.join(folder, "none.v"), "FLAT_OUT": folder}
+    missing = {"MODE": "func", "FLAT_CORNER": "SS", "FLAT_PARTITION_NETLIST": os.path.join(folder, "none.v"), "FLAT_OUT": folder}
     tally.expect("flat_timing/no_netlist", command, True, "none.v does not exist", code=1, environment=missing)
-    no_spef = {"MODE": "func", "FLAT_PARTITION_NETLIST": netlist, "FLAT_TOP_NETLIST": netlist,
+    no_spef = {"MODE": "func", "FLAT_CORNER": "SS", "FLAT_PARTITION_NETLIST": netlist, "FLAT_TOP_NETLIST": netlist,
                "FLAT_PARTITION_PARASITICS": folder, "FLAT_TOP_PARASITICS": folder, "FLAT_OUT": folder}
     tally.expect("flat_timing/no_parasitics", command, True, "SS.spef does not exist", code=1, environment=no_spef)
     tally.expect("flat_timing/bad_mode", command, True, "MODE is 'scan'", code=1, environment={"MODE": "scan", "FLAT_OUT": folder})
+    # Both corners in one session are refused (scripts/flat_timing.tcl gives why)
+    tally.expect("flat_timing/bad_corner", command, True, "FLAT_CORNER is 'SS FF'", code=1,
+                 environment={"MODE": "func", "FLAT_CORNER": "SS FF", "FLAT_OUT": folder})
 
 
 def fourstate(tally):
