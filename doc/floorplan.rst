@@ -409,5 +409,27 @@ nets whose pins changed, and routes those alone. It then reports the clk
 spread across the hierarchy on a new extraction. On the trimmed top of run
 signoff-6, start 9, it added 2 repeaters and 297 hold buffers and routed
 593 nets clean in 28 minutes; the flow's extraction then gave func setup
-+2.3 ps, hold +2.7 ps and no slew miss (trial patch-x3). No sign-off has
-run on its output yet.
++2.3 ps, hold +2.7 ps and no slew miss (trial patch-x3). Its sign-off in
+start 10 passed slew and missed hold by 2.2 ps on input port paths and
+removal by 3.2 ps on ``rst_n``: the stage read the SDC before its SPEF, so
+the port budgets counted from a register picked on unextracted clock nets,
+13 ps later at FF than the sign-off's. It now reads the SDC after the SPEF,
+as the ECO does.
+
+The stage then has three more steps, each from a run that showed the need.
+A weak buffer (BUFx2 to BUFx4) that drives a partition input at more than
+80 ps of slew at SS becomes a BUFx12f: the partition's view times its input
+arcs from the pin and misses how a slow edge slows the buffer behind it,
+and flat timing of start 11 had a ``cfg_bwp_size`` path into ``u_part3`` at
+-32.6 ps behind a BUFx2 at 151 ps. clk is fitted into one window of 88 ps
+at SS and FF (``flow/clock_patch.tcl``): each partition's clk pin (with its
+flops' window from the latency file) and each net of top flops that lies
+outside the window gains or loses a chain buffer, the fewest edits that fit
+every element, and none that moves a group of flops by more than the setup
+slack it leaves, less 2 ps. On start 10's database it made 9 edits and took
+the flow's clk spread from 110.1 and 103.7 ps to 85.6 and 84.1 ps (trial
+cp-x1), and flat timing of start 11 read 83.3 ps at SS and 84.1 ps at FF.
+Start 11 had no setup guard and delayed ``u_part3`` by 22.9 ps, which took
+its read-data paths into ``u_axi_regs`` to -24.4 ps; a setup repair after
+the edits did not see it, because the nets that a repair changes lose their
+extracted parasitics in the session. The hold repair comes last.

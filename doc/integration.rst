@@ -708,9 +708,9 @@ handled rather than its views:
   and misses it on the fenced top (108.2 ps at SS and 102.8 ps at FF in
   run signoff-6, start 9).
 - Every ECO stage of the flow routes its level again in full (68 minutes
-  for the partition on 10 threads in run signoff-6). A detailed route of
-  only the changed nets kept the other wires in a trial on the top (run
-  signoff-6, "Patch trial", 2,024 s), but no stage uses it yet.
+  for the partition on 10 threads in run signoff-6). The top's last stage,
+  the patch after the trim, routes only the nets it changed (run
+  signoff-6, "Patch trial" and starts 10 to 13); the ECOs do not yet.
 - Cell counts are well over the plan (68,758 synthesized partition cells
   against about 26,000), which is why the top's outline grew from the
   plan's channels and bands. The outlines are locked as die area limits

@@ -472,6 +472,41 @@ clocks before the tree. Func is the same with both controls held low.
      - 0
      - 0 (drc), lvs, routing and electrical pass
      - top SIGNOFF FAIL, 27 passed; failed: slack
+   * - signoff-6, start 11
+     - top
+     - the patch stage with the SDC read after the SPEF and an 88 ps clock
+       window, to GDS; its sign-off stopped; flat timing (func) aside
+     - -24.4 (func, SS, flow): the clock edit on ``u_part3``; flat -32.6
+       (a weak buffer into ``u_part3``)
+     - -
+     - +2.8 (flow extraction)
+     - 0
+     - 0 after the patch's route
+     - sign-off stopped 15 minutes in; flat clk skew 83.3 ps (SS) and
+       84.1 ps (FF), within 100 for the first time on the fenced top
+   * - signoff-6, start 12
+     - top
+     - the patch stage with setup-guarded clock edits
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the patch's router was killed for memory 20% into its first pass,
+       beside the partition's sign-off and two flat timing sessions; the
+       make was stopped
+   * - cp-x1
+     - top
+     - the clock window of ``flow/clock_patch.tcl`` (88 ps), a setup and
+       a hold repair on start 10's patched database, scratch session, no
+       routing
+     - +2.3 before, -5.3 after the edits, +2.5 after the repair (the
+       repair's figure is not true, see start 11)
+     - -
+     - -2.4 before, +4.0 after
+     - -
+     - -
+     - 9 edits; clk spread 110.1 and 103.7 ps to 85.6 and 84.1 ps (flow)
    * - patch-x2
      - top
      - hold repair on start 9's trimmed database with a detailed route of

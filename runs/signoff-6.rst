@@ -831,3 +831,15 @@ SS scene take the FF data of cells whose arcs carry conditions (XOR2x2:
 paths take the SS data. The script now times one corner a session
 (``FLAT_CORNER``), and ``make flat-timing`` runs the eight sessions, four
 side by side.
+
+Top, start 12
+-------------
+
+The same command at commit 14cd61e (clock edits guarded by setup slack,
+no setup repair). The patch stage made 14 edits (``u_part1`` one BUFx12
+later, thirteen groups one chain buffer earlier; the worst setup slack
+left by a moved group was 59.5 ps) and its router was then killed for
+memory 20% into its first pass, beside the partition's sign-off and two
+flat timing sessions of 5 GB each that had been started by hand. The
+make's later steps ran on start 11's final database and were stopped. No
+figure of this start is used. Since then nothing runs beside the router.
