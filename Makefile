@@ -101,7 +101,10 @@ export ECO_SETUP_MARGIN ?= 5
 ECO_SETUP_MARGIN_$(PARTITION) ?= $(ECO_SETUP_MARGIN)
 ECO_SETUP_MARGIN_$(TOP) ?= 15
 export TRIM_SETUP_MARGIN ?= 2
-export PATCH_HOLD_MARGIN ?= 4
+# Start 13 of run signoff-6 missed hold at FF by 0.03 ps in sign-off on a
+# u_pmi path that the patch's own extraction had at +2.9 ps or more, with
+# this margin at 4 ps
+export PATCH_HOLD_MARGIN ?= 8
 export PATCH_SETUP_MARGIN ?= 2
 export PATCH_CLOCK_WINDOW ?= 88
 export PATCH_PARTITION_SLEW ?= 80

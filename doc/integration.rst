@@ -689,10 +689,12 @@ Open items
 
 The partition is signed off in run signoff-6, the clean ``make signoff``,
 and its views in ``build/`` are those of that run. The top is not: in that
-run's ninth start (commit 8f197c0) the top reached GDS and passed 26 of
-the sign-off command's 28 groups, and failed hold (-30.3 ps at FF on 79
-endpoints) and slew (two 800 um nets into ``u_part3`` at up to 328.5 ps);
-flat timing found 108.2 ps of clk skew at SS and 102.8 ps at FF. The top's
+run's thirteenth start (commit 99e4de2) the top reached GDS and passed 27
+of the sign-off command's 28 groups, and failed hold at FF by 0.025 ps on
+one ``u_pmi`` endpoint; flat timing found clk skew of 85.0 ps at SS and
+84.1 ps at FF, inside the 100 ps limit, and setup at SS 41.1 ps short on
+configuration paths into ``u_part3`` whose last run and the partition's
+input buffer the view does not show. The top's
 figures in these notes are those of run signoff-4, on an older RTL and
 flow, except where they name signoff-6. ``make handoff`` has not been run,
 since it is to package a signed-off top.
@@ -703,10 +705,12 @@ handled rather than its views:
 - The top's levels check failed in run signoff-4 only on its own stale
   pending row. The row is gone, and ``signoff run --only levels`` passes.
 - The ``clk`` tree is the tree builder's, with the balancing stage and the
-  ECO's correction on it, not the trunk that the plan first drew. It met
-  the 100 ps limit in flat timing in run signoff-4, on the unfenced top,
-  and misses it on the fenced top (108.2 ps at SS and 102.8 ps at FF in
-  run signoff-6, start 9).
+  ECO's correction and the patch stage's window on it, not the trunk that
+  the plan first drew. It met the 100 ps limit in flat timing in run
+  signoff-4, on the unfenced top, and meets it on the fenced top since the
+  patch stage fits clk into an 88 ps window on the final routes (85.0 ps
+  at SS and 84.1 ps at FF in run signoff-6, start 13; 108.2 and 102.8 ps
+  in start 9).
 - Every ECO stage of the flow routes its level again in full (68 minutes
   for the partition on 10 threads in run signoff-6). The top's last stage,
   the patch after the trim, routes only the nets it changed (run

@@ -645,8 +645,11 @@ The derates act on that longer latency. On the fenced top, flat timing
 found 119.8 ps of clk skew at SS and 140.3 ps at FF with the window at SS
 alone (run signoff-6, start 7), and 108.2 ps and 102.8 ps with the window
 at both corners (start 9), against the limit of 100 ps; the ECO's new route
-after its correction takes about 40 ps of it (run skew-t1). The skew target
-is not met.
+after its correction takes about 40 ps of it (run skew-t1). The patch stage
+after the trim now fits clk into an 88 ps window at SS and FF on the final
+routes, a chain buffer more or less on the few elements outside it, and
+routes only those nets: flat timing of start 13 found 85.0 ps at SS and
+84.1 ps at FF in every mode, and the skew target is met there.
 
 On the unfenced top of run signoff-4 the tree met the specification's
 100 ps of ``clk`` skew across the hierarchy. Flat timing reads both levels'

@@ -484,6 +484,18 @@ clocks before the tree. Func is the same with both controls held low.
      - 0 after the patch's route
      - sign-off stopped 15 minutes in; flat clk skew 83.3 ps (SS) and
        84.1 ps (FF), within 100 for the first time on the fenced top
+   * - signoff-6, start 13
+     - top
+     - the patch stage with the partition-input step, to GDS, the top's
+       sign-off and every own check (flat timing one corner a session)
+     - +1.5 (func, SS); flat -41.1 (cfg paths into ``u_part3``)
+     - -
+     - -0.025 (FF, 1 endpoint, every mode); flat -0.03 (FF), +5.7 (SS)
+     - 0
+     - 0 (drc), lvs, routing and electrical pass
+     - top SIGNOFF FAIL, 27 passed; failed: slack; flat clk skew 85.0 ps
+       (SS) and 84.1 ps (FF) in every mode; cells, channels, floorplan,
+       chains, SE, scan shift, gate BIST 12 of 12 and IR drop pass
    * - signoff-6, start 12
      - top
      - the patch stage with setup-guarded clock edits

@@ -843,3 +843,87 @@ memory 20% into its first pass, beside the partition's sign-off and two
 flat timing sessions of 5 GB each that had been started by hand. The
 make's later steps ran on start 11's final database and were stopped. No
 figure of this start is used. Since then nothing runs beside the router.
+
+Top, start 13
+-------------
+
+``make signoff NUM_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` at
+commit 99e4de2 (the patch stage of start 12 with the partition-input step
+and the flat timing script of one corner a session), the same clone and
+build. Only the top's patch, final and GDS stages ran (gds-top 2,343 s,
+the router 28 min 53 s at a peak of 26.2 GB, beside the partition's
+sign-off, which passed again in 1,279 s). The patch stage:
+
+.. code-block:: text
+
+   patch: u_part3/cfg_rank[0] at 328.4 ps, a repeater ...; u_part3/cfg_enable at 323.8 ps, a repeater ...
+   patch: u_part3/cfg_bwp_size[3] at 174.0 ps, its driver wire21614 from BUFx2_ASAP7_75t_SL to BUFx12f_ASAP7_75t_SL
+   patch: u_part3/cfg_bwp_size[7] at 227.6 ps, its driver wire21613 from BUFx2_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL
+   clock patch: window 88 ps, 880.0 to 968.0 ps at ss and 564.0 to 652.0 ps at ff, 14 edits on 545 of 781 elements near the ends
+   clock patch: 1 chain buffers added, 13 removed   (u_part1 one BUFx12 later; 13 groups one buffer earlier,
+                                                      the least setup slack left by a moved group 59.5 ps)
+   [INFO RSZ-0032] Inserted 323 hold buffers.
+   patch: 2 repeaters, 1 clock buffers added and 13 removed, 328 new or resized cells, 0 moved, 664 nets to route, 338 wires cleared
+   (router: 1002, 191, ..., 3 and 0 violations)
+   patch: clk across the hierarchy at ss, 880.7 to 967.6 ps, spread 86.9 ps
+   patch: clk across the hierarchy at ff, 567.7 to 651.8 ps, spread 84.1 ps
+
+Stage report on the flow's extraction: func setup +1.5 ps, hold +2.9 ps
+with no endpoint failing, 70,974 cells, 76.5%.
+
+The project's own checks of group 4 were started by hand on this start's
+outputs while the top's sign-off ran (``make check-cells check-channels
+check-floorplan-final check-scan-final scan-sim-final-top``, ``make
+gate-bist`` and ``make flat-timing FLAT_JOBS=2`` with ``FLAT_*`` naming
+copies of the sign-off runs' netlists and parasitics):
+
+.. code-block:: text
+
+   check-cells: top SLVT 16.4% of 70,974 cells, hold buffers 9.12% of cell area; tracker 5.3% and 5.06%   PASS
+   check-channels: 11.88 um between u_part0 and u_part1 and between u_part2 and u_part3                  PASS
+   check-floorplan-final: 22 and 21 items                                                                PASS
+   check-scan-final: 32 chains of 1,712 to 1,737 flops (1.13%), hop 28.0 um, 69 lockup latches,
+                     0 scan flops off the chains; 7,531 of 7,531 SE pins through buffers only             PASS
+   scan-sim-final-top: 32 of 32 chains flush, 55,411 scan flops compared, 0 wrong                        PASS
+   gate-bist: gate-level BIST through the TAP, 12 of 12 runs                                            PASS
+   flat timing, every mode:
+     skew/MODE/SS: 85.0 ps (partition flops 882.6 to 963.2 ps, top flops 912.5 to 967.6 ps)           pass
+     skew/MODE/FF: 84.1 ps (partition flops 571.4 to 619.0 ps, top flops 567.7 to 651.8 ps)           pass
+     hold/MODE/SS: +5.7 ps (u_pmi/u_metric0.u_macro/rd_out[55] to u_pmi/read_data[55]_reg/D)          pass
+     setup/func and bist/SS: -41.1 ps (u_axi_regs/cfg_step[9]_reg/QN to u_part3/u_ingest/port_step[0]_reg/D)   FAIL
+     hold/func and bist/FF: -0.03 ps (u_pmi/q_buffer[4][49]_reg/QN to u_pmi/u_correlator.c_sum[1][62]_reg/D)   FAIL
+     setup/shift/SS: +3,570.7 ps                                                                       pass
+     port paths (noted, not judged): hold at SS -11.1 ps (ingest2_data[19]), setup at FF +354.2 ps
+
+clk skew across the hierarchy now meets the specification's 100 ps in
+every mode at both corners (start 9: 108.2 and 102.8 ps). Flat setup at SS
+still fails on the configuration paths from ``u_axi_regs`` into
+``u_part3`` (800 um band nets): the last run from a BUFx16f repeater to
+the partition's pin and the partition's own hold buffer behind the pin
+take 77.9 ps together, which the partition's view does not show; the
+driver is no weak buffer, so the patch's new step left it. Flat hold at
+FF misses by 0.03 ps on a ``u_pmi`` path that the flow's extraction has
+at +2.9 ps or more.
+
+The top's sign-off of start 13 (2,965 s on 12 cores):
+
+.. code-block:: text
+
+   FAIL  slack  86 of 90 items passed
+         fail hold/func/FF: -2.5e-05 ns (at least 0), u_pmi/q_buffer[4][49]_reg/QN to u_pmi/u_correlator.c_sum[1][62]_reg/D;
+              1 of 16043 endpoints miss, by 2.5e-05 ns in all (the same in bist, shift and capture)
+   PASS  every other group: equiv, gatesim, rtl, lvs, routing, drc (0 judged on 310 of 1,548 windows),
+         electrical, clocks, power, ir, crossings, exceptions, sdc, constrained, corners, parasitics,
+         macros, mutants, coverage, size, placement, structure, design, grid, bench, levels, goals
+   SIGNOFF FAIL csi_tracker (not signed off): 27 passed; failed: slack
+
+Figures: func setup +1.5 / +211.0 / +289.6 ps at SS / TT / FF; shift
++434.5 ps at SS; hold +5.7 / +7.0 / -0.025 ps; clock slew 34.2 ps; clock
+skew inside the top 175.0 ps with 956.9 ps latency; power 208.7 mW (clock
+27.3 mW); IR drop 1.222%; 70,974 cells, 76.5%; wire 628,753 um; 0 router
+violations. ``make check-ir`` on the two reports: VDD 1.25 x (0.532% +
+1.222%) = 2.192%, VSS 1.516%, pass. Start 10's port hold and ``rst_n``
+removal misses are gone. The one miss left is a ``u_pmi`` hold path that
+the patch stage's extraction had at +2.9 ps or more against its 4 ps
+repair margin; the margin is now 8 ps (the Makefile after this record), not
+yet run.

@@ -23,78 +23,63 @@ most of them are the ECO's balancing chains in the centre. The routed
 partition of run route-p7, with the 2 um keep-out clear around its three
 memories, is in `doc/images/csi_partition_route.png`.*
 
-**The top is not signed off.** In start 10 of run signoff-6 (commit
-079f249, with the new patch stage) the top's sign-off passed 27 of 28
-groups, slew among them, and failed only slack: hold -2.2 ps at FF on 6
-input port paths (`ingest3_data[55]` to `g_carrier[3].u_ingest_slice`)
-and removal -3.2 ps on `rst_n` in shift and capture at FF
-(runs/signoff-6.rst, "Top, start 10"); its own checks had not finished when
-this was written, and the figures below are still those of start 9.
-One `make signoff` on a clean checkout
-(run signoff-6, started at commit b233e96 and continued in the same build
-on newer commits) gave the partition SIGNOFF PASS, with every own check of
-the partition passing. Its ninth start (commit 8f197c0) took the top from
-its ECO to GDS and through sign-off and every own check: the sign-off
-command passed 26 groups (equivalence, gate-level simulation, routing, DRC,
-LVS, power, IR drop, clocks and setup among them) and failed two, slack
-(hold -30.3 ps at FF on 79 endpoints, the worst a scan hop inside
-`g_carrier[0].u_result_slice`, and removal -3.5 ps on `rst_n` in shift at
-FF) and electrical (slew 328.5 ps against 320 on two 800 um nets into
-`u_part3`). Of the project's own checks on that layout, IR drop, cell mix,
-channels, floorplan, chains, the SE trace, the shift simulation of all 32
-chains and gate-level BIST through the TAP (12 of 12) pass; flat timing
-fails: clk skew across the hierarchy 108.2 ps at SS and 102.8 ps at FF
-against 100, setup -71.3 ps on a path through one of the two slow nets,
-and the same hold misses. The hold misses and the skew come from the
-ECO's full new route, which moves clocks and wires after the ECO has
-repaired against the first route, and the two slow nets from its repeater
-step, which splits only routed runs over 200 um (runs/signoff-6.rst, "Top,
-start 9"; runs/skew-t1.rst). A detailed route of only the changed nets,
-which failed in trial patch-x, kept the other wires in a trial on start 9's trimmed database: a
-hold repair there took hold from -30.3 to +2.9 ps in the flow's
-extraction while setup and the clock arrivals stayed within 0.5 ps (run
-signoff-6, "Patch trial"). The flow's new patch stage, built on it, also
-mended the two slow nets in its trial; the next `make signoff` runs it. The top's figures below are those of run signoff-6, start 9, on the
-RTL of commit 5aa09c8 and the flow of commit 8f197c0, except where a row
-names another run; the partition's come from the same run, on the
-partition flow of commit b233e96, which no later commit changes.
-
+**The top is not signed off.** Start 13 of run signoff-6 (commit 99e4de2,
+one `make signoff` on a clean checkout, continued in the same build on
+newer commits with unchanged stages reused by content hash) took the top
+through its new patch stage to GDS and sign-off. The sign-off command passed 27 of 28 groups (equivalence, gate-level simulation, routing, DRC, LVS, electrical, clocks, power, IR drop and setup among them) and failed slack on one hold endpoint at FF by 0.025 ps in every mode (`u_pmi/q_buffer[4][49]_reg` to `u_pmi/u_correlator.c_sum[1][62]_reg`). The
+project's own checks on that layout pass but for flat timing: IR drop,
+cell mix, channels, floorplan, chains, the SE trace, the shift simulation
+of all 32 chains and gate-level BIST through the TAP (12 of 12) pass, and
+clk skew across the hierarchy is now 85.0 ps at SS and 84.1 ps at FF in
+every mode, inside the specification's 100 ps for the first time on the
+fenced top (start 9: 108.2 and 102.8 ps). Flat timing still fails setup at
+SS by 41.1 ps on configuration paths from `u_axi_regs` into `u_part3`
+(the last 800 um band run into the partition's pin and the partition's own
+input hold buffer, which its view does not show) and hold at FF by 0.03 ps
+on one `u_pmi` path (runs/signoff-6.rst, "Top, start 13"). The partition is
+signed off (SIGNOFF PASS in run signoff-6, again in start 13). The top's
+figures below are those of start 13, on the RTL of commit 5aa09c8 and the
+flow of commit 99e4de2, except where a row names another run; the
+partition's come from the same run, on the partition flow of commit
+b233e96, which no later commit changes. Main is one flow setting ahead of
+those figures: the patch stage's hold margin is 8 ps, from 4, after start
+13's 0.03 ps miss; no run has used it yet.
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Subband time at LANES = 2 (multiply-accumulate lanes per partition) | 1,600 cycles | 1,304 | bench, workload | met |
 | Orthonormalization | 160 cycles | 150 | bench, workload | met |
-| BIST run, launch to done | 10,000 cycles | 5,135 on RTL; through the TAP on the final netlists of signoff-6 start 9, the clean run, five engine faults, the five faults of the `bist` case alone and all five together pass (12 of 12), the worked example of doc/interface.rst compared bit by bit on the signoff-4 netlists | bench; gate BIST, signoff-6 start 9 | met |
+| BIST run, launch to done | 10,000 cycles | 5,135 on RTL; through the TAP on the final netlists of signoff-6 start 13, the clean run, five engine faults, the five faults of the `bist` case alone and all five together pass (12 of 12), the worked example of doc/interface.rst compared bit by bit on the signoff-4 netlists | bench; gate BIST, signoff-6 start 13 | met |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clean clone, which has no locked set beside it; `signoff lock` passes in the main checkout) | signoff-6 | met |
 | Setup at SS, partition (func, bist / shift, capture) | 0 ps | +36.5 / +1,407.5 | signoff-6 | met |
 | Hold at SS, TT and FF, partition | 0 ps | +22.1, +12.0 and +3.6 in every mode | signoff-6 | met |
-| Setup at SS, top (func, bist / shift, capture) | 0 ps | +2.0 / +433.4 (+210.6 and +289.1 at TT and FF) | signoff-6 start 9 | met |
-| Hold at SS, TT and FF, top | 0 ps | -28.2, -28.4 and -30.3 in every mode, on 10, 1 and 79 endpoints: the worst a scan hop inside `g_carrier[0].u_result_slice` (`m_data[55]` to `m_data[58]`), 55 of them `u_pmi` paths from `q_buffer` to the correlator up to -11.3 at FF; removal -3.5 on `rst_n` in shift at FF | signoff-6 start 9 | open |
-| Slew and capacitance, top | Liberty's | slew 328.5 and 323.8 ps at SS on `u_part3/cfg_rank[0]` and `u_part3/cfg_enable` (at most 320), 1 pin at TT and FF; capacitance met | signoff-6 start 9 | open |
-| Clock slew and port-register skew, top | 60 ps; 5% of the period | clock slew 34.2 ps; port-register skew met | signoff-6 start 9 | met |
+| Setup at SS, top (func, bist / shift, capture) | 0 ps | +1.5 / +434.5 (+211.0 and +289.6 at TT and FF) | signoff-6 start 13 | met |
+| Hold at SS, TT and FF, top | 0 ps | +5.7, +7.0 and -0.025 in every mode: one endpoint at FF, `u_pmi/q_buffer[4][49]_reg` to `u_pmi/u_correlator.c_sum[1][62]_reg`, which the flow's extraction had at +2.9 or more (start 9: -30.3 on 79 endpoints; start 10: -2.2 on input ports and removal -3.2 on `rst_n`, both gone) | signoff-6 start 13 | open |
+| Slew and capacitance, top | Liberty's | met at every corner (electrical 25 of 25; start 9 had two pins at 328.5 and 323.8 ps against 320) | signoff-6 start 13 | met |
+| Clock slew and port-register skew, top | 60 ps; 5% of the period | clock slew 34.2 ps; port-register skew met | signoff-6 start 13 | met |
 | Partition utilization | 53% | 52.8% routed | signoff-6 | met |
-| Plain channels | at most 12 um | 11.88 um (u_part0 to u_part1, u_part2 to u_part3) | check_channels, signoff-6 start 9 | met |
-| Scan chains | 32, within 2% of the mean | 32 of 1,712 to 1,737 flops (1.13%), 69 lockup latches, no scan flop off the chains (signoff-6 start 9); partition segments 1,496 to 1,497 (signoff-6) | signoff-6 | met |
-| Scan hops | at most 30 um off partition boundaries | top 28.0 um (signoff-6 start 9); partition 27.0 um (signoff-6) | signoff-6 | met |
-| Scan shift on the final netlists | every chain flushes | partition 8 of 8 from the STIL file, every one of 11,970 scan cells in place; tracker 32 of 32, every one of 55,411 scan cells in place | signoff-6 start 9 | met |
-| SE pins from `scan_en` through buffers only | every scan flop | partition 11,970 of 11,970 (route-p7); top 7,531 of 7,531 and the partitions' 4 `scan_en` pins (signoff-6 start 9) | route-p7, signoff-6 start 9 | met |
-| clk skew across the hierarchy | 100 ps | 108.2 ps at SS (partition flops 883.0 to 954.8 ps, top flops 911.5 to 991.2 ps) and 102.8 ps at FF, func; the 67 lockup latches on clk are listed apart and not judged | flat timing, signoff-6 start 9 | open |
-| Flat setup and hold across the hierarchy | 0 ps | setup -71.3 ps (func and bist, SS) from `u_axi_regs/cfg_rank[6]_reg` through the slow net into `u_part3/cfg_rank[0]`; hold -28.3 ps at SS and -30.3 ps at FF, the sign-off command's misses | flat timing, signoff-6 start 9 | open |
-| Clock skew inside each level, SS | - | partition 62.5 ps with 268.5 ps latency (signoff-6); top 180.9 ps with 956.8 ps latency, lockup latches included (signoff-6 start 9) | signoff-6 | - |
-| Hold buffers | under 10% of cell area | 5.02% over the tracker (38,250 buffers); the top alone 8.90% (11,874) | check_cells, signoff-6 start 9 | met |
-| SLVT share | at most 35% of cells | 5.3% over the tracker; the top alone 16.5% | check_cells, signoff-6 start 9 | met |
-| Static IR drop at 1.25 x power | 3% per rail | VDD 1.25 x (0.532% + 1.222%) = 2.192%, VSS 1.515%; the top alone 1.222% and 0.686% against its 1.8% | check_ir_drop, signoff-6 start 9 | met |
+| Plain channels | at most 12 um | 11.88 um (u_part0 to u_part1, u_part2 to u_part3) | check_channels, signoff-6 start 13 | met |
+| Scan chains | 32, within 2% of the mean | 32 of 1,712 to 1,737 flops (1.13%), 69 lockup latches, no scan flop off the chains (signoff-6 start 13); partition segments 1,496 to 1,497 (signoff-6) | signoff-6 | met |
+| Scan hops | at most 30 um off partition boundaries | top 28.0 um (signoff-6 start 13); partition 27.0 um (signoff-6) | signoff-6 | met |
+| Scan shift on the final netlists | every chain flushes | partition 8 of 8 from the STIL file, every one of 11,970 scan cells in place; tracker 32 of 32, every one of 55,411 scan cells in place | signoff-6 start 13 | met |
+| SE pins from `scan_en` through buffers only | every scan flop | partition 11,970 of 11,970 (route-p7); top 7,531 of 7,531 and the partitions' 4 `scan_en` pins (signoff-6 start 13) | route-p7, signoff-6 start 13 | met |
+| clk skew across the hierarchy | 100 ps | 85.0 ps at SS (partition flops 882.6 to 963.2 ps, top flops 912.5 to 967.6 ps) and 84.1 ps at FF, in every mode; the 67 lockup latches on clk are listed apart and not judged (start 9: 108.2 and 102.8 ps) | flat timing, signoff-6 start 13 | met |
+| Flat setup and hold across the hierarchy | 0 ps | setup -41.1 ps (func and bist, SS) from `u_axi_regs/cfg_step[9]_reg` into `u_part3/u_ingest/port_step[0]_reg` (the last run into the partition's pin and the partition's input hold buffer take 77.9 ps, which its view does not show); hold +5.7 ps at SS and -0.03 ps at FF (`u_pmi/q_buffer[4][49]_reg` to `u_pmi/u_correlator.c_sum[1][62]_reg`, func and bist); shift setup +3,570.7 ps; port paths left to the sign-off command's port budgets | flat timing, signoff-6 start 13 | open |
+| Clock skew inside each level, SS | - | partition 62.5 ps with 268.5 ps latency (signoff-6); top 175.0 ps with 956.9 ps latency, lockup latches included (signoff-6 start 13) | signoff-6 | - |
+| Hold buffers | under 10% of cell area | 5.06% over the tracker (38,573 buffers); the top alone 9.12% (12,197) | check_cells, signoff-6 start 13 | met |
+| SLVT share | at most 35% of cells | 5.3% over the tracker; the top alone 16.4% | check_cells, signoff-6 start 13 | met |
+| Static IR drop at 1.25 x power | 3% per rail | VDD 1.25 x (0.532% + 1.222%) = 2.192%, VSS 1.516%; the top alone 1.222% and 0.686% against its 1.8% | check_ir_drop, signoff-6 start 13 | met |
 | Four-state reset simulation | no control output unknown | 0 of 46 outputs unknown over 600 cycles | `make fourstate`, signoff-6 | met |
-| Coverage, lines and branches | 90% | partition 99.3% and 98.3%; top 97.7% and 96.2% | signoff-6, start 9 for the top | met |
-| Mutants caught (all, control) | 85% and 70% | partition 30 of 30 and 18 of 20; top 90% and 95%; survivors explained in `doc/verification.rst` | signoff-6, start 9 for the top | met |
-| DRC and LVS | no error beyond a stock block's | partition 0 on 57 of 285 windows, with the 14 rules that stock blocks also break not judged, and connectivity clean (the kit has no LVS deck) (signoff-6); top 0 on 310 of 1,548 windows, routing 6 of 6 and connectivity clean (signoff-6 start 9) | signoff-6 | met |
+| Coverage, lines and branches | 90% | partition 99.3% and 98.3%; top 97.7% and 96.2% | signoff-6, start 13 for the top | met |
+| Mutants caught (all, control) | 85% and 70% | partition 30 of 30 and 18 of 20; top 90% and 95%; survivors explained in `doc/verification.rst` | signoff-6, start 13 for the top | met |
+| DRC and LVS | no error beyond a stock block's | partition 0 on 57 of 285 windows, with the 14 rules that stock blocks also break not judged, and connectivity clean (the kit has no LVS deck) (signoff-6); top 0 on 310 of 1,548 windows, routing 6 of 6 and connectivity clean (signoff-6 start 13) | signoff-6 | met |
 | Synthesized cells, partition | about 26,000 (ceiling 52,000) | 68,758 (63,673 logic) | signoff-4 | over the plan, inside the size bar |
 
 Outlines (now locked as die area limits of 25,750 and 151,730 um2): the partition's die is 183.384 x 140.4 um,
 **25,747 um2** (core 181.2 x 138.2 um at 53% utilization once grown by 20%),
 and the top's die is 857.952 x 176.85 um, **151,729 um2**. The workload's
-power is 208.7 mW at the top (signoff-6 start 9) and 40.1 mW in one partition (signoff-6).
+power is 208.7 mW at the top (signoff-6 start 13) and 40.1 mW in one partition (signoff-6).
 
 ## RTL freeze
 
@@ -118,14 +103,16 @@ four modes with their exceptions' reasons and proofs (the SI false path now
 backed by a check that every SE pin reaches `scan_en` through buffers
 only), and the flow of both levels from synthesis to GDS (the top reached GDS
 in run signoff-6, starts 6, 7 and 9, with the fences and the ECO's new
-repairs). The partition is signed off (SIGNOFF PASS in run signoff-6, once
-more in its start 9). On the top of start 9 the sign-off command passes
-26 of 28 groups, among them equivalence, gate-level simulation, DRC, LVS,
-routing, power, IR drop, clocks and setup, and the project's checks of IR
-drop, cell mix, channels, floorplan, chains and SE pins pass; its 32 chains
-flush on the final netlists from the STIL file that the hand-off delivers,
-and memory BIST through the TAP passes 12 of 12 runs on the same
-netlists. (On the unfenced top of run signoff-4, flat timing met setup,
+repairs, and the patch stage after the trim). The partition is signed off
+(SIGNOFF PASS in run signoff-6, again in its start 13). On the top of
+start 13 the sign-off command passes 27 of 28 groups, among them
+equivalence, gate-level simulation, DRC, LVS, routing, electrical, power,
+IR drop, clocks and setup, and the project's checks of IR drop, cell mix,
+channels, floorplan, chains and SE pins pass; clk skew across the
+hierarchy is 85.0 ps at SS and 84.1 ps at FF in flat timing, inside the
+specification's 100 ps; the 32 chains flush on the final netlists from
+the STIL file that the hand-off delivers, and memory BIST through the TAP
+passes 12 of 12 runs on the same netlists. (On the unfenced top of run signoff-4, flat timing met setup,
 hold and the 100 ps clk skew in every mode at both corners.) `make signoff` runs every
 level's sign-off and every check of the project's own, and `make handoff`
 writes the integrator's package and checks the top's view against flat
@@ -133,40 +120,27 @@ timing.
 
 Open:
 
-- The top's sign-off: hold (-30.3 ps at FF, 79 endpoints; removal -3.5 ps
-  on `rst_n` in shift at FF) and slew (two 800 um nets into `u_part3` at
-  323.8 and 328.5 ps against 320) in run signoff-6, start 9. The ECO
-  repairs on the routes it finds and then routes the whole level again;
-  that route moved clock and data wires, and left 110 hold endpoints and
-  the two slow nets that the ECO had repaired (runs/signoff-6.rst, "Top,
-  start 9"). The trim's Vt swaps mended setup (-39.2 to +2.0 ps) but not
-  these. The flow now has a patch stage after the trim (`flow/patch.tcl`):
-  a repeater midway on each slow net's last run and a hold repair, with a
-  detailed route of only the changed nets. Run on start 9's trimmed
-  database it gave func setup +2.3 ps, hold +2.7 ps and no slew miss in
-  the flow's extraction, and moved no clock (trial patch-x3, "Patch trial"
-  in the same record); no sign-off has run on its output yet.
-- clk skew across the hierarchy: 108.2 ps at SS and 102.8 ps at FF in
-  flat timing on start 9, against 100 (runs/skew-t1.rst). The west
-  column's flops sit 430 um from the `clk` port on wire-bound branches,
-  whose latency falls less from SS to FF than a chain of cells. The ECO
-  now fits every flop into a 65 ps window at both corners with chains of
-  LVT and SLVT buffers, and its new route widened that to 108 ps. Three
-  attempts are on record: the window at SS alone (start 7, 119.8 and
-  140.3 ps), Vt swaps of clock buffers after the ECO (trial tune-x1, 116.0
-  and 133.0 ps, bound by hold) and the window at both corners (start 9).
-  A correction of the window in the patch stage, with chain buffers
-  routed the same way, is the next attempt; it is not written yet. A
-  clock branch to the west column with as much wire as the others would
-  also cut the 9,215 chain buffers that the ECO now adds (clock power
-  27.3 mW of the top's 208.7 mW).
-- Flat setup, -71.3 ps at SS on `u_axi_regs/cfg_rank[6]_reg` into
-  `u_part3/u_ingest/port_rank[0]_reg`, through one of the two slow nets:
-  its 328 ps slew at the partition's pin slows the partition's input
-  buffer to 195 ps, which the partition's view does not model; the
-  sign-off command, timing the top against that view, shows +2.0 ps.
+- The top's sign-off: hold at FF misses by 0.025 ps on one endpoint in every mode (`u_pmi/q_buffer[4][49]_reg` to `u_pmi/u_correlator.c_sum[1][62]_reg`) in start 13 of run signoff-6; every other group passes. The flow's own extraction had
+  every hold endpoint at +2.9 ps or more against its repair margin of 4 ps;
+  the margin is now 8 ps in the Makefile (not yet run). Start 10's misses
+  on input port paths and the `rst_n` removal are gone: the patch stage read
+  its SDC before its SPEF, so the port budgets counted from a register
+  picked on unextracted clock nets (runs/signoff-6.rst, "The gap between
+  the flow and sign-off on these paths").
+- Flat setup at SS, -41.1 ps in func and bist, from `u_axi_regs/cfg_step[9]_reg`
+  into `u_part3/u_ingest/port_step[0]_reg` (start 13). The configuration
+  nets run 800 um along the band with BUFx16f repeaters; the last run into
+  the partition's pin and the partition's input hold buffer behind it take
+  77.9 ps, which the partition's view does not show, so the sign-off
+  command has these paths in its margin. The patch stage now makes weak
+  buffers on partition inputs strong (two nets in start 13; start 11's
+  worst, -32.6 ps behind a BUFx2, is no longer among the misses); a repeater near the partition
+  pin on each long configuration net, or a view that models the input
+  edge, is the next step.
+- Flat hold at FF, -0.03 ps on the same `u_pmi` path as the sign-off
+  command's miss (func, bist, shift and capture).
 - runs/signoff.csv keeps the top's figures of run signoff-4: the
-  `--record` of start 9, a failing run, was not committed.
+  `--record` of starts 9 to 13, failing runs, was not committed.
 - Copies kept on purpose, since the shared file is an input of the
   partition's stages and a change to it would run the partition again:
   `flow/csi_tracker_groute.tcl` copies `flow/groute.tcl` but for its
