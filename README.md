@@ -44,6 +44,7 @@ partition's come from the same run, on the partition flow of commit
 b233e96, which no later commit changes. Main is one flow setting ahead of
 those figures: the patch stage's hold margin is 8 ps, from 4, after start
 13's 0.03 ps miss; no run has used it yet.
+
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run | State |
