@@ -164,7 +164,14 @@ through an XOR2x2 that the flow, with the SS library alone, has at
 +13.2 ps.
 
 Setup is judged at SS and hold at SS and FF, for the mode given. Setup at FF
-is printed only. For skew, the ``clk`` latency of every flop (midway
+is printed only. The judged paths are those between registers and memories,
+across the hierarchy: every failing path is read (up to 20 to an endpoint),
+and paths from or to the top's ports are printed as notes. Port budgets
+count from the register nearest the mean clock arrival, picked when the SDC
+is read; the sign-off command, with the partitions as views, takes the mean
+over the top's registers and this flat session over the partitions' flops
+too, so the budgets differ (ingest hold read 15 ps lower here on start 11
+of run signoff-6). Port budgets are the sign-off command's check. For skew, the ``clk`` latency of every flop (midway
 between early and late) is split into partition flops (under ``u_part0`` to
 ``u_part3``) and top flops, and the spread between the earliest and the
 latest of all of them must be within 100 ps at each corner, which is how the
