@@ -108,6 +108,13 @@ export PATCH_HOLD_MARGIN ?= 8
 export PATCH_SETUP_MARGIN ?= 2
 export PATCH_CLOCK_WINDOW ?= 88
 export PATCH_PARTITION_SLEW ?= 80
+# Band chains laid straight (flow/band_patch.tcl): those with setup slack at
+# SS under 80 ps whose hops run over 1.1 times their way along the band, set
+# 3 um off the partitions' edge. The view's optimism on a partition input
+# behind a slow edge reached 43 ps on start 13 of run signoff-6.
+export PATCH_BAND_SLACK ?= 80
+export PATCH_BAND_DETOUR ?= 1.1
+export PATCH_BAND_OFFSET ?= 3
 FINAL_INPUT_$(PARTITION) ?= eco
 FINAL_INPUT_$(TOP) ?= patch
 
@@ -281,8 +288,8 @@ build/%/trim.odb: build/%/eco.odb $$(call block_views,$$*) $$(call block_clocks,
 
 build/%/patch.odb: build/%/trim.odb $$(call block_views,$$*) $$(call block_clocks,$$*) FORCE
 	$(call stage,$*,patch,$< $(call sdc_files,$*) $(call block_views,$*) $(call block_clocks,$*) $(FLOW_COMMON) \
-		flow/write_spef.tcl flow/clock_procs.tcl flow/clock_window.tcl flow/clock_patch.tcl flow/patch.tcl,$@,\
-		MAX_UTILIZATION PATCH_HOLD_MARGIN PATCH_SETUP_MARGIN PATCH_CLOCK_WINDOW PATCH_PARTITION_SLEW MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,\
+		flow/write_spef.tcl flow/clock_procs.tcl flow/clock_window.tcl flow/clock_patch.tcl flow/band_patch.tcl flow/patch.tcl,$@,\
+		MAX_UTILIZATION PATCH_HOLD_MARGIN PATCH_SETUP_MARGIN PATCH_CLOCK_WINDOW PATCH_PARTITION_SLEW PATCH_BAND_SLACK PATCH_BAND_DETOUR PATCH_BAND_OFFSET MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,\
 		openroad -exit -no_init flow/patch.tcl)
 
 build/%/final.odb: build/%/$$(FINAL_INPUT_$$*).odb $$(call block_views,$$*) FORCE

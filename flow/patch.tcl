@@ -16,6 +16,7 @@ source $flow_dir/reports.tcl
 source $flow_dir/clock_procs.tcl
 source $flow_dir/clock_window.tcl
 source $flow_dir/clock_patch.tcl
+source $flow_dir/band_patch.tcl
 
 set ::clock_tree_built 1
 read_libs
@@ -157,14 +158,26 @@ lassign [patch_clock_window $::env(PATCH_CLOCK_WINDOW) {ss ff} \
     $partition_clock_files $::env(PATCH_SETUP_MARGIN)] clock_added clock_removed clock_nets
 unset_case_analysis $scan_controls
 
+# Repeater chains of the band nets laid straight where setup is short
+# (flow/band_patch.tcl), after the clock edits, whose setup guard then
+# judges the extracted wires. Start 13 of run signoff-6: flat timing -41.1 ps
+# at SS on u_part3's cfg_step[0] behind 1,067 um of hops for an 856 um way.
+set band_moved [band_straighten $::env(PATCH_BAND_SLACK) $::env(PATCH_BAND_DETOUR) $::env(PATCH_BAND_OFFSET)]
+set band_names [dict create]
+foreach inst $band_moved {
+    dict set band_names [$inst getName] 1
+}
+
 # Hold, on the final routes
 repair_timing -hold -hold_margin $::env(PATCH_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 
-# Only new and resized cells move
+# Only new, resized and band chain cells move
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $band_names $name]} {
+        lappend changed $inst
+    } elseif {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
@@ -213,7 +226,7 @@ dict for {name net} $nets {
         incr cleared
     }
 }
-puts "patch: $repeated repeaters, $clock_added clock buffers added and $clock_removed removed, [llength $changed] new or resized cells, $moved moved, [dict size $nets] nets to route, $cleared wires cleared"
+puts "patch: $repeated repeaters, [llength $band_moved] band chain buffers moved, $clock_added clock buffers added and $clock_removed removed, [expr {[llength $changed] - [llength $band_moved]}] new or resized cells, $moved moved, [dict size $nets] nets to route, $cleared wires cleared"
 global_route -end_incremental
 detailed_route -output_drc $reports/patch_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 check_antennas -report_file $reports/patch_antenna.rpt
