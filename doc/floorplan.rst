@@ -403,7 +403,7 @@ finished clean in five iterations (2,024 s), hold went from -30.3 to
 The top's patch stage (``flow/patch.tcl``, between the trim and the final
 stage) is built on it: on the trimmed routes it puts a BUFx16f repeater
 midway on the last run of each net over 95% of the slew limit, whose
-driver is that buffer already, repairs hold to a margin of 4 ps, locks the
+driver is that buffer already, repairs hold (to a margin of 4 ps then, 8 now), locks the
 unchanged cells while the new ones are legalized, clears the wires of the
 nets whose pins changed, and routes those alone. It then reports the clk
 spread across the hierarchy on a new extraction. On the trimmed top of run
@@ -432,4 +432,21 @@ cp-x1), and flat timing of start 11 read 83.3 ps at SS and 84.1 ps at FF.
 Start 11 had no setup guard and delayed ``u_part3`` by 22.9 ps, which took
 its read-data paths into ``u_axi_regs`` to -24.4 ps; a setup repair after
 the edits did not see it, because the nets that a repair changes lose their
-extracted parasitics in the session. The hold repair comes last.
+extracted parasitics in the session. After the clock edits, the band
+nets' repeater chains are laid straight where setup is short
+(``flow/band_patch.tcl``). Those nets were buffered after global
+placement on Steiner routes across the partitions, and the repeaters went
+to the nearest free sites, in the north band, the channels and the centre:
+the chain from ``u_axi_regs`` to ``u_part3``'s ``cfg_step[0]`` pin ran
+1,069 um of hops for an 856 um way along the south band, its last run of
+84 um reached the pin at 82.7 ps of slew, and flat timing of start 13 had
+the path at -41.1 ps at SS where the partition's view, timed from a sharp
+edge at the pin, gave +1.5 ps. Each chain of single-load buffers between a
+partition pin and its far end whose setup slack at SS is under 80 ps and
+whose hops run over 1.1 times the way (down or up the far end's column,
+along the band 3 um off the partitions' edge, into the pin) gets its
+buffers set at even steps along that way; none is added or removed. On
+start 13's trimmed database that is 36 chains (502 buffers, into
+``u_part2`` and ``u_part3`` and from ``u_part3``), legalized with at most
+10.7 um of displacement. The hold repair comes last, to 8 ps of margin
+since start 13 missed by 0.025 ps at FF with 4.

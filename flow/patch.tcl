@@ -228,7 +228,48 @@ dict for {name net} $nets {
 }
 puts "patch: $repeated repeaters, [llength $band_moved] band chain buffers moved, $clock_added clock buffers added and $clock_removed removed, [expr {[llength $changed] - [llength $band_moved]}] new or resized cells, $moved moved, [dict size $nets] nets to route, $cleared wires cleared"
 global_route -end_incremental
-detailed_route -output_drc $reports/patch_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# The router may rip up nets that no edit touched and stop on one of their
+# pins without an access point (DRT-1231): start 14 of run signoff-6 stopped
+# so in its third pass, on u_bist_ctrl/metric_bist_skip_shift_reg/SI, whose
+# net had its wires and whose access point the database held. As the kit's
+# notes advise, each such net loses its wires too and is routed again: its
+# pin is connected anew inside an incremental global route, which gives it
+# guides, and the router starts over.
+proc patch_detailed_route {attempts} {
+    global block reports
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/patch_drc.rpt \
+            -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$pins eq "" || $attempt >= $attempts} {
+            error "patch: detailed route stopped in attempt $attempt: $message"
+        }
+        global_route -start_incremental
+        foreach {line name} $pins {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} {
+                error "patch: pin $name of DRT-1231 not found"
+            }
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            $iterm disconnect
+            $iterm connect $net
+            puts "patch: detailed route attempt $attempt stopped at $name without an access point;\
+                its net [$net getName] is routed again"
+        }
+        global_route -end_incremental
+    }
+}
+patch_detailed_route 3
 check_antennas -report_file $reports/patch_antenna.rpt
 write_db $build/patch.odb
 file delete $build/patch_trim.spef
