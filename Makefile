@@ -320,8 +320,10 @@ build/$(PARTITION)/$(PARTITION)_%.lib build/$(PARTITION)/$(PARTITION)_%_clock.tx
 # ---------------------------------------------------------------------------
 # Sign-off (make signoff): both levels to GDS, the sign-off command on each,
 # and the project's own checks on the final databases and netlists. Steps on
-# one line run side by side; every step runs, and the target fails when any
-# step failed. Logs and results go to build/signoff-steps/.
+# one line run side by side, the lines in order, and the target fails when
+# any step failed. A line after a failed step does not run: start 14 of run
+# signoff-6 otherwise signed off the previous start's top after its own patch
+# stage had failed. Logs and results go to build/signoff-steps/.
 
 SIGNOFF_LOGS := build/signoff-steps
 SIGNOFF_CORES ?= 7
@@ -340,7 +342,7 @@ gds-top: build/$(TOP)/final.gds
 # partition's run and the scan simulations it was killed for want of memory
 # (47 GB).
 signoff:
-	@bash .ci/steps $(SIGNOFF_LOGS) \
+	@STEPS_STOP_ON_FAILURE=1 bash .ci/steps $(SIGNOFF_LOGS) \
 		"gds-partition" \
 		"gds-top signoff-partition+scan-sim-final-partition+check-scan-partition fourstate" \
 		"check-scan-top signoff-top" \
