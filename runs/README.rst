@@ -496,6 +496,30 @@ clocks before the tree. Func is the same with both controls held low.
      - top SIGNOFF FAIL, 27 passed; failed: slack; flat clk skew 85.0 ps
        (SS) and 84.1 ps (FF) in every mode; cells, channels, floorplan,
        chains, SE, scan shift, gate BIST 12 of 12 and IR drop pass
+   * - bc-x1
+     - top
+     - the band chain step of ``flow/band_patch.tcl`` on start 13's
+       trimmed database, scratch session, no routing
+     - guide only: 760.9 ps to 604.6 ps on the worst chain's data path
+       (extraction before, global-route parasitics after)
+     - -
+     - -
+     - -
+     - -
+     - 39 chains (545 buffers) set straight, legalized within 10.7 um
+   * - signoff-6, start 14
+     - top
+     - the patch stage with the band chains laid straight (36 chains, 502
+       buffers) and a hold margin of 8 ps
+     - -
+     - -
+     - -
+     - -
+     - the router stopped in its third pass (DRT-1231, a pin without an
+       access point on an untouched net) after 7,659 and 329 violations
+     - patch stage failed after 1,928 s; the make then ran the top's
+       sign-off on start 13's layout, which was stopped (make signoff now
+       stops after a failed line)
    * - signoff-6, start 12
      - top
      - the patch stage with setup-guarded clock edits
