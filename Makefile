@@ -288,9 +288,10 @@ build/%/trim.odb: build/%/eco.odb $$(call block_views,$$*) $$(call block_clocks,
 
 build/%/patch.odb: build/%/trim.odb $$(call block_views,$$*) $$(call block_clocks,$$*) FORCE
 	$(call stage,$*,patch,$< $(call sdc_files,$*) $(call block_views,$*) $(call block_clocks,$*) $(FLOW_COMMON) \
-		flow/write_spef.tcl flow/clock_procs.tcl flow/clock_window.tcl flow/clock_patch.tcl flow/band_patch.tcl flow/patch.tcl,$@,\
+		flow/write_spef.tcl flow/clock_procs.tcl flow/clock_window.tcl flow/clock_patch.tcl flow/band_patch.tcl flow/patch.tcl \
+		flow/patch_attempts.sh,$@,\
 		MAX_UTILIZATION PATCH_HOLD_MARGIN PATCH_SETUP_MARGIN PATCH_CLOCK_WINDOW PATCH_PARTITION_SLEW PATCH_BAND_SLACK PATCH_BAND_DETOUR PATCH_BAND_OFFSET MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,\
-		openroad -exit -no_init flow/patch.tcl)
+		bash flow/patch_attempts.sh)
 
 build/%/final.odb: build/%/$$(FINAL_INPUT_$$*).odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,final,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/final.tcl,\

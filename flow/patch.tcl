@@ -226,50 +226,60 @@ dict for {name net} $nets {
         incr cleared
     }
 }
+# Pins at which an earlier attempt of this stage stopped (DRT-1231, below):
+# their nets lose their wires and are connected anew, so that the global
+# route gives them guides
+set unroute_file $build/patch_unroute.txt
+set unrouted 0
+if {[file exists $unroute_file]} {
+    set stream [open $unroute_file]
+    set names [lsort -unique [split [string trim [read $stream]] \n]]
+    close $stream
+    foreach name $names {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            error "patch: pin $name of an earlier attempt not found"
+        }
+        set net [$iterm getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        $iterm disconnect
+        $iterm connect $net
+        incr unrouted
+        puts "patch: $name stopped an earlier attempt's router; its net [$net getName] is routed again"
+    }
+}
 puts "patch: $repeated repeaters, [llength $band_moved] band chain buffers moved, $clock_added clock buffers added and $clock_removed removed, [expr {[llength $changed] - [llength $band_moved]}] new or resized cells, $moved moved, [dict size $nets] nets to route, $cleared wires cleared"
 global_route -end_incremental
 
 # The router may rip up nets that no edit touched and stop on one of their
-# pins without an access point (DRT-1231): start 14 of run signoff-6 stopped
-# so in its third pass, on u_bist_ctrl/metric_bist_skip_shift_reg/SI, whose
-# net had its wires and whose access point the database held. As the kit's
-# notes advise, each such net loses its wires too and is routed again: its
-# pin is connected anew inside an incremental global route, which gives it
-# guides, and the router starts over.
-proc patch_detailed_route {attempts} {
-    global block reports
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/patch_drc.rpt \
-            -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {$pins eq "" || $attempt >= $attempts} {
-            error "patch: detailed route stopped in attempt $attempt: $message"
-        }
-        global_route -start_incremental
+# pins without an access point (DRT-1231): starts 14 and 15 of run signoff-6
+# stopped so in the router's third pass, on
+# u_bist_ctrl/metric_bist_skip_shift_reg/SI, whose net had its wires and
+# whose access point the database held. As the kit's notes advise, such a
+# net loses its wires too and the stage runs again: the pins go to
+# $build/patch_unroute.txt, which flow/patch_attempts.sh reads to decide on a
+# new attempt and which the next attempt clears above. Routing again in the
+# same session does not serve: start 15 did so and its router ended with
+# 301 violations, spacing of clock root nets to the rails among them.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/patch_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$pins ne ""} {
+        set stream [open $unroute_file a]
         foreach {line name} $pins {
-            set iterm [$block findITerm $name]
-            if {$iterm eq "NULL"} {
-                error "patch: pin $name of DRT-1231 not found"
-            }
-            set net [$iterm getNet]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            $iterm disconnect
-            $iterm connect $net
-            puts "patch: detailed route attempt $attempt stopped at $name without an access point;\
-                its net [$net getName] is routed again"
+            puts $stream $name
         }
-        global_route -end_incremental
+        close $stream
     }
+    error "patch: detailed route stopped: $message"
 }
-patch_detailed_route 3
+file delete $unroute_file
 check_antennas -report_file $reports/patch_antenna.rpt
 write_db $build/patch.odb
 file delete $build/patch_trim.spef
