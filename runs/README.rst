@@ -507,6 +507,17 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - 39 chains (545 buffers) set straight, legalized within 10.7 um
+   * - signoff-6, start 15
+     - top
+     - the patch stage routing again in the same session after DRT-1231
+     - -
+     - -
+     - -
+     - -
+     - 301 after 40 passes of the second router run (spacing and shorts,
+       clock root nets against the rails among them)
+     - not signed off; the sign-off that the make started on it was
+       stopped; the retry now runs in a new session
    * - signoff-6, start 14
      - top
      - the patch stage with the band chains laid straight (36 chains, 502
