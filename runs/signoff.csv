@@ -17,16 +17,16 @@ csi_partition,wire_length_um,459360
 csi_tracker,bench_bist_cycles,5135
 csi_tracker,bench_ortho_cycles,150
 csi_tracker,bench_subband_cycles,1304
-csi_tracker,cell_area_um2,7074.86
+csi_tracker,cell_area_um2,9779.32
 csi_tracker,core_area_um2,149498
 csi_tracker,die_area_um2,151729
-csi_tracker,excepted_endpoints,1906
+csi_tracker,excepted_endpoints,2154
 csi_tracker,exceptions,18
-csi_tracker,hold_slack_ns,0.007129
+csi_tracker,hold_slack_ns,0.004156
 csi_tracker,max_delays_ns,1.176
 csi_tracker,period_ns,1.176
-csi_tracker,power_mw,188.859
-csi_tracker,setup_slack_ns,-0.002849
-csi_tracker,synth_cells,39363
-csi_tracker,timed_endpoints,48582
-csi_tracker,wire_length_um,445553
+csi_tracker,power_mw,208.718
+csi_tracker,setup_slack_ns,0.007396
+csi_tracker,synth_cells,39897
+csi_tracker,timed_endpoints,48948
+csi_tracker,wire_length_um,625156
