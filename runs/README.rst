@@ -507,6 +507,19 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - 39 chains (545 buffers) set straight, legalized within 10.7 um
+   * - signoff-6, start 16
+     - both
+     - the patch stage with the band chains, the hold margin of 8 ps and the
+       retry of DRT-1231 in a new session, to GDS, both sign-offs and every
+       own check
+     - top +7.4 (func, SS); flat -19.9 (1 endpoint, cfg into ``u_part3``)
+     - -
+     - top +4.9 (SS), +4.2 (FF); flat +10.9 (SS), +3.7 (FF)
+     - 0
+     - 0 (drc), lvs, routing and electrical pass
+     - partition SIGNOFF PASS; top SIGNOFF PASS, 28 passed; flat clk skew
+       88.6 ps (SS) and 77.9 ps (FF); every own check passes but flat
+       setup
    * - signoff-6, start 15
      - top
      - the patch stage routing again in the same session after DRT-1231
