@@ -4,8 +4,8 @@ Target checks
 The sign-off command judges each level of the tracker on its own: the
 partition with its own constraints, and the top with the partition as a
 Liberty and LEF abstract. Some targets of the specification are not figures
-of that command, and some only make sense with both levels together, so we
-measure them with a few short scripts of our own. Each script reads what the
+of that command, and some only make sense with both levels together, so a
+few short scripts of the project's own measure them. Each script reads what the
 flow or the sign-off runs left in ``build/``, prints one line per item with
 ``pass`` or ``FAIL``, and exits non-zero on a miss. A missing database,
 report, figure or parasitics file is a failure, never a skipped item.

@@ -55,8 +55,8 @@ asynchronous to both, and meets ``clk`` only through the synchronizers
 described under Exceptions.
 
 On-chip variation is a 5% derate, early and late, on every cell and net. The
-fakeram_256x64 and fakeregfile_128x64 macros have a typical view only, so we
-give their cells a 10% derate each way. Timing through them is an estimate.
+fakeram_256x64 and fakeregfile_128x64 macros have a typical view only, so their
+cells get a 10% derate each way. Timing through them is an estimate.
 
 Modes
 -----
@@ -154,7 +154,7 @@ Partition budget
 Every partition port except ``clk``, ``scan_en``, ``test_mode`` and the scan
 data goes straight to a flop or comes straight from one. A path between a
 partition and the top therefore has one wire across the boundary and logic
-on one side only, and we split the period between the two levels:
+on one side only, and the period is split between the two levels:
 
 .. list-table::
    :header-rows: 1

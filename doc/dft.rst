@@ -309,8 +309,8 @@ Scan enable
 The func and bist constraints declare the setup paths into the ``SI`` pins
 false within one clock (Timing constraints, Exceptions). That holds only if
 every scan flop's ``SE`` follows ``scan_en``, which both modes hold low. The
-repair steps of the flow buffer the ``scan_en`` net like any other, so we
-check the final netlist of each level rather than the stitched one.
+repair steps of the flow buffer the ``scan_en`` net like any other, so the
+check reads the final netlist of each level rather than the stitched one.
 
 ``scripts/check_scan_enable.py`` reads a level's Verilog netlist and the
 kit's Liberty files, for the pin directions, and walks back from the ``SE``

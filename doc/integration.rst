@@ -563,8 +563,8 @@ The top's timing view against flat timing
 -----------------------------------------
 
 The top's Liberty view times each partition through the partition's own
-view. To see how far that takes it from the partition's netlist, we wrote
-the top's view twice at SS and at FF with ``scripts/check_view.tcl`` and
+view. To see how far that takes it from the partition's netlist, the
+top's view was written twice at SS and at FF with ``scripts/check_view.tcl`` and
 compared the two arc by arc with ``scripts/compare_views.py``. The
 hierarchical view reads the top's netlist, the partition's view and the
 top's parasitics, as ``flow/abstract.tcl`` does. The flat view reads the
@@ -635,14 +635,14 @@ the top registers itself to 0.02 ps. The differences are on the
 ``scan_out`` ports behind the partitions and on three inputs that reach
 into all four partitions over the top's long nets. Besides ``test_mode``,
 these are ``rst_n`` and ``scan_en``, whose setup differs by 17.8 ps and
-11.7 ps at SS. On the ``test_mode`` path that we traced, the difference
+11.7 ps at SS. On the ``test_mode`` path that was traced, the difference
 comes from the slew at the partition's pin. The partition's view is written
 with an ideal transition at its inputs, and its tables depend on the output
 load alone. The top's ``test_mode`` net, though, reaches
 ``u_part3/test_mode`` with up to 400 ps of slew at SS, and the partition's
 first cells are slower with that slew in flat timing. The
-falling-edge arcs to ``scan_out`` differ by up to 6.2 ps, which we have not
-traced further. On all these ports the view is optimistic in setup and
+falling-edge arcs to ``scan_out`` differ by up to 6.2 ps, which has not
+been traced further. On all these ports the view is optimistic in setup and
 delay and pessimistic in hold. ``test_mode`` and ``scan_en`` are held
 static in functional use, while ``rst_n`` is bounded by one ``clk`` period,
 so its 17.8 ps counts there.
@@ -660,9 +660,9 @@ that the view doesn't show. Note also that the order of the session
 matters. Read with the parasitics before the constraints, the same files
 gave output arcs up to 35 ps longer at SS (``scan_out[7]``, and 17 ps for
 the registered outputs) in both views alike, so the differences between
-the two views stayed as in the table. On the one path that we traced
+the two views stayed as in the table. On the one path that was traced
 (``s_axi_rresp[1]``), the whole change was in the stage that drives the
-port. We have not found which order the timer gets right, and
+port. Which order the timer gets right has not been found, and
 ``flow/abstract.tcl`` reads the constraints first. TT was not
 compared.
 

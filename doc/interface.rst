@@ -662,7 +662,7 @@ BIST again.
 Worked example
 ~~~~~~~~~~~~~~
 
-We take memory 12 (``u_pmi/u_metric0``) with bit 62 of address 255 stuck
+Take memory 12 (``u_pmi/u_metric0``) with bit 62 of address 255 stuck
 at 0, one of the five faults of the bench's ``bist`` run, and follow the
 steps above with ``SKIP`` 0. The block lists every scan from the launch to
 the end of the diagnosis read. Each heading gives the ``tck`` cycles of

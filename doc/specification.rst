@@ -483,7 +483,7 @@ one rectangle each, which are on by default (``FENCES`` = 1). The centre's
 fence also takes the metric memories. The fence edges lie on the site and
 row grid, and each fence keeps 2 um clear along the die edge for the port
 buffers and the ``scan_out`` gates. The fences guide global placement only.
-Detailed placement could not legalize the fenced groups in any form that we
+Detailed placement could not legalize the fenced groups in any form that was
 tried (run place-t6), so the global placement stage records each fence in a
 block property and removes the regions. The placement and tree stages then
 report every fenced unit's cells against the recorded fence. Without the

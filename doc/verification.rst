@@ -413,7 +413,7 @@ diagnosis differs.
        and the TAP's synchronized ``DONE`` follows two ``tck`` edges
        later, up to 34 periods.
 
-We read the positions in the last column in a scratch build with probes on
+The positions in the last column were read in a scratch build with probes on
 the synchronizers, with a reset that leaves the transfer alone (``trst_n``
 for the AXI transfers, ``aresetn`` for the others).
 
@@ -635,7 +635,7 @@ every run above still passes with it.
        Between ``rst_n`` and the first start it can also be high while the
        unit is idle, but that orthonormalization starts as soon as its
        update ends, and the next update needs at least 94 cycles of
-       accumulation and scaling first. We measured the figures at
+       accumulation and scaling first. The figures were measured at
        ``LANES`` = 2 with a probe in a scratch build, where a stalled result
        port with two-subband slots let updates start early without V
        changing before its last load.

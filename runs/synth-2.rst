@@ -2,7 +2,7 @@ synth-2: register arrays mapped word by word
 ============================================
 
 Run signoff-p3 failed the partition's rtl check on 3,984 registers. The names
-told the cause. Our netlist had ``u_ortho.q_re[0][16]_reg`` to
+told the cause. The netlist had ``u_ortho.q_re[0][16]_reg`` to
 ``q_re[11][31]_reg``, twelve words of 32 bits, where the check's reading of
 the RTL has ``q_re[0][0]`` to ``q_re[23][15]``, 24 words of 16 bits. Yosys's
 memory passes in the coarse synthesis had merged the two lanes' write ports

@@ -4,7 +4,7 @@ trim-t1: Vt swaps on the routed top
 The top's ECO repairs setup and hold on the routes that it finds, then
 clears every wire and routes the level again. Its final parasitics are
 therefore not the ones it repaired against, and nothing after it mends a
-path that the new routes make slower. We checked first whether the flow's
+path that the new routes make slower. The first check was whether the flow's
 extraction and the sign-off command's disagree. On the routed top of run
 route-t6 before its ECO, both gave the same worst func path at SS to the
 tenth of a picosecond, and the same slew at the two worst pins::
