@@ -434,16 +434,20 @@ handoff: build/$(PARTITION)/final.gds build/$(TOP)/final.gds $(call block_views,
 		cp build/$$level/scan_chains.txt $(HANDOFF)/$$level/$${level}_chains.txt && \
 		python3 scripts/write_stil.py build/$$level/scan_chains.txt --netlist build/$$level/final.v \
 			--output $(HANDOFF)/$$level/$$level.stil && \
-		cmp $(HANDOFF)/$$level/$$level.stil build/$$level/$$level.stil && \
-		for corner in SS FF; do \
-			cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
-		done || exit 1; \
+		cmp $(HANDOFF)/$$level/$$level.stil build/$$level/$$level.stil || exit 1; \
 	done
 	cp $(call block_views,$(TOP)) $(foreach corner,$(CORNERS),build/$(PARTITION)/$(PARTITION)_$(corner)_clock.txt) \
 		$(HANDOFF)/$(PARTITION)/
 	for view in lef SS FF; do \
 		$(call level_env,$(TOP)) ABSTRACT_SOURCE=final VIEW=$$view VIEW_DIR=$(HANDOFF)/$(TOP) \
 			openroad -exit -no_init flow/abstract.tcl > $(HANDOFF)/$(TOP)/abstract_$$view.log 2>&1 || exit 1; \
+	done
+	# The parasitics go in after the views: flow/abstract.tcl extracts into
+	# the view folder under the same name and deletes its file afterwards
+	for level in $(PARTITION) $(TOP); do \
+		for corner in SS FF; do \
+			cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+		done; \
 	done
 	for mode in $(MODES); do \
 		cp constraints/$(TOP)_$$mode.sdc $(HANDOFF)/$(TOP)/ && \
