@@ -183,7 +183,7 @@ Open:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, as `.ci/run` calls it: the lock, design and bench checks and the mutants at both levels, coverage over the whole RTL from the top's bench, the unit testbenches, the project's own checks on bad inputs, the partition through global placement with the floorplan check, and the early sign-off checks (the partition on its global placement, the top on its synthesized netlist without the partition's Liberty) |
-| `make signoff` | Both levels to GDS, the sign-off command on each, and every check of the project's own on the final databases and netlists (hours) |
+| `make signoff` | Both levels to GDS, the sign-off command on each, and every check of the project's own on the final databases and netlists (hours); no line of steps runs after a failed one, so that nothing judges a stale layout |
 | `make handoff` | The integrator's package of both levels into `build/handoff/` (GDS, netlists, LEF, Liberty and SPEF at SS and FF, the SDC of every mode, STIL chains, clock latency files, the interface and integration notes and a manifest with sizes and SHA-256), and the check of the top's view against flat timing, after `make signoff` (doc/integration.rst) |
 | `make gds-partition` | The partition through routing, its ECO, fill and GDS |
 | `make gds-top` | The top through routing, its ECO, fill and GDS, after the partition's final database and views |
