@@ -23,7 +23,9 @@ most of them are the ECO's balancing chains in the centre. The routed
 partition of the same run, with the 2 um keep-out clear around its three
 memories, is in `doc/images/csi_partition_route.png`.*
 
-**Both levels are signed off; one own check is open.** Start 16 of run
+**SIGNOFF PASS at both levels; the design is not signed off in full.**
+One target of the specification, setup in flat timing across the
+hierarchy, misses by 19.9 ps after three attempts. Start 16 of run
 signoff-6 (commit 07e581b, `make signoff` on a clean checkout, continued in
 the same build on newer commits with unchanged stages reused by content
 hash) gave SIGNOFF PASS for `csi_partition` (27 checks) and for
@@ -41,6 +43,37 @@ those of start 16, on the RTL of commit 5aa09c8 and the flow of commit
 07e581b, except where a row names another run; the partition's come from
 the same run, on the partition flow of commit b233e96, which no later
 commit changes.
+
+## Release 1.0
+
+Release 1.0 is the layout of start 16 of run signoff-6: the flow of commit
+07e581b on the RTL of commit 5aa09c8, with `runs/signoff.csv` renewed from
+that start at commit 166d47c and the open item above in `signoff/pending`
+at commit 4f74268.
+
+| Level | `signoff run ... --release` | Checks |
+|---|---|---|
+| `csi_partition` | SIGNOFF PASS | 29 passed (lock and record among them); not applicable: frozen, antenna, rebuilt, levels, faults |
+| `csi_tracker` | SIGNOFF PASS | 30 passed (lock, record, levels and goals among them); not applicable: frozen, antenna, rebuilt, faults |
+
+Both release runs were made in the build of that start (a clone of the
+repository with the locked limits beside it, so that the lock check ran),
+with `--out build/signoff-release/NAME`: the partition's on the clone at
+commit 07e581b, the top's at commit 4f74268 (the same flow, with the top's
+record and the pending row). `make handoff` wrote the
+integrator's package from the same build: 40 files, 795.5 MB, listed with
+sizes and SHA-256 in `build/handoff/MANIFEST.txt`: both levels' GDS
+(110.7 and 212.7 MB), scan-inserted final netlists, chain files and STIL
+chains, the partition's LEF, Liberty at SS, TT and FF and clock latency
+files, the top's LEF and Liberty at SS and FF written one corner a session,
+SPEF at SS and FF of both levels from the sign-off runs, the SDC of all
+four modes with the files they source, and `doc/interface.rst` and
+`doc/integration.rst`. The top's view against flat timing differs by
+24.4 ps at most at SS and 17.5 ps at FF (doc/integration.rst).
+
+What the release leaves open is the open list below, first of all flat setup at SS, -19.9 ps
+on one configuration path into `u_part3`, which the sign-off command,
+timing the partition through its view, passes at +7.4 ps.
 
 ## Targets and results
 
