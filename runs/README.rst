@@ -507,6 +507,18 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - 39 chains (545 buffers) set straight, legalized within 10.7 um
+   * - signoff-6, start 16, release
+     - both
+     - ``signoff run --release`` on each level and ``make handoff`` on
+       start 16's build
+     - as start 16
+     - -
+     - as start 16
+     - 0
+     - as start 16
+     - partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks);
+       package 40 files, 795.5 MB; view against flat 24.4 ps (SS) and
+       17.5 ps (FF) at most
    * - signoff-6, start 16
      - both
      - the patch stage with the band chains, the hold margin of 8 ps and the
