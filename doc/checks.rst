@@ -339,13 +339,9 @@ without ``aresetn``. Scratch files go to ``build/checks/``.
 Results so far
 --------------
 
-The figures below come from the routed databases of runs eco-p1 (partition)
-and route-t5 (top), with the steps of ``make signoff`` run one by one (run
-signoff-4). The partition was then built again with the memory keep-out
-(run route-p7) and signed off in run signoff-5, and its own checks ran by
-hand on that database. The top has not been through these checks since
-run signoff-4, so every figure of the tracker or of the top below is of the
-unfenced top, and the next ``make signoff`` renews them.
+The figures below come from start 16 of run signoff-6 (commit 07e581b),
+the release layout: the steps of ``make signoff`` on both levels' final
+databases and netlists, in its fourth line of steps.
 
 .. list-table::
    :header-rows: 1
@@ -354,51 +350,49 @@ unfenced top, and the next ``make signoff`` renews them.
      - Run
      - Result
    * - Cell mix (``make check-cells``)
-     - signoff-4
-     - pass: 2.7% SLVT over the 358,190 cells of the tracker; hold buffers
-       4.32% of cell area over the tracker (31,360 buffers)
+     - signoff-6 start 16
+     - pass: 5.3% SLVT over the 381,031 cells of the tracker (the top alone
+       16.4% of 71,335); hold buffers 5.10% of cell area over the tracker
+       (38,934 buffers), the top alone 9.36%, the partition 4.19%
    * - Channels (``make check-channels``)
-     - signoff-4
+     - signoff-6 start 16
      - pass: 11.88 um between ``u_part0`` and ``u_part1`` and between
        ``u_part2`` and ``u_part3``
    * - Floorplan on the final databases (``make check-floorplan-final``)
-     - signoff-4 and signoff-5
-     - pass at both levels; the partition of run route-p7 passes 22 of 22
-   * - Chains (``make check-scan-partition``, ``check-scan-top``)
-     - signoff-4
-     - pass: partition 8 segments of 1,496 to 1,497 flops; top 32 chains of
-       1,728 to 1,734 flops (0.21%), longest hop 27.8 um, 79 lockup latches
-   * - Chains with the ``SE`` trace, partition of run route-p7
-     - signoff-5
-     - pass: 8 segments of 1,496 to 1,497 flops, longest hop 27.0 um, every
-       one of 11,970 ``SE`` pins reaching ``scan_en`` through 2 to 7 buffers
-   * - Scan shift on the final netlists
-     - signoff-4
+     - signoff-6 start 16
+     - pass at both levels
+   * - Chains with the ``SE`` trace (``make check-scan-final``)
+     - signoff-6 start 16
+     - pass: partition 8 segments of 1,496 to 1,497 flops, longest hop
+       27.0 um, 11,970 of 11,970 ``SE`` pins through 2 to 7 buffers; top 32
+       chains of 1,712 to 1,737 flops (1.13%), longest hop 28.0 um, 69
+       lockup latches, no scan flop off the chains, 7,531 of 7,531 ``SE``
+       pins through 5 to 24 buffers
+   * - Scan shift from the STIL file on the final netlists
+     - signoff-6 start 16
      - pass: 8 of 8 partition chains and 32 of 32 tracker chains with the
-       four partitions
-   * - Scan shift from the STIL file, partition of run route-p7
-     - signoff-5
-     - pass: 8 of 8 chains flush, every scan cell in place
+       four partitions (55,411 scan cells)
    * - BIST through the TAP on the final netlists (``make gate-bist``)
-     - signoff-4
-     - pass: the clean run and five fault runs
+     - signoff-6 start 16
+     - pass: 12 of 12 runs (the clean run, five engine faults, the five
+       faults of the ``bist`` case alone and all five together)
    * - Four-state reset simulation
-     - signoff-4
+     - signoff-6 start 16
      - pass: 0 of 46 outputs unknown over 600 cycles
    * - Flat timing and skew (``make flat-timing``)
-     - signoff-4
-     - pass in every mode: every driver annotated but those with no load;
-       setup +39.7 ps in func and bist and +485.8 ps in shift and capture at
-       SS; hold +21.3 ps at SS and +7.1 ps at FF; clk skew 90.9 ps at SS
-       (flops from 627.2 to 718.1 ps) and 81.2 ps at FF across 47,880
-       partition and 7,314 top flops, with the 72 lockup latches listed
-       apart (704.2 to 810.3 ps at SS)
+     - signoff-6 start 16
+     - FAIL: setup at SS -19.9 ps in func and bist on one endpoint
+       (``u_axi_regs/cfg_bwp_size[29]_reg`` to
+       ``u_part3/u_ingest/port_size[2]_reg``); pass: hold +10.9 ps at SS
+       and +3.7 ps at FF in every mode, setup +3,562.8 ps in shift and
+       capture, clk skew 88.6 ps at SS (flops from 876.9 to 965.5 ps) and
+       77.9 ps at FF across 47,880 partition and 7,314 top flops, with the
+       67 lockup latches listed apart
    * - IR drop (``make check-ir``)
-     - signoff-4
-     - pass: VDD 1.25 x (0.532% + 1.217%) = 2.19% and VSS
-       1.25 x (0.526% + 0.673%) = 1.50%, against 3%
+     - signoff-6 start 16
+     - pass: VDD 1.25 x (0.532% + 1.222%) = 2.192% and VSS
+       1.25 x (0.526% + 0.686%) = 1.516%, against 3%
 
-No run of ``make handoff`` with the view comparison is recorded. The
-comparison was run by hand on the databases of run signoff-4, and its
-figures are in the integration notes ("The top's timing view against flat
-timing").
+``make handoff`` on the same build compared the top's view with flat
+timing; its figures are in the integration notes ("The top's timing view
+against flat timing").
