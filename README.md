@@ -236,7 +236,9 @@ locked limits with the locked set beside the checkout. Where that set is
 absent, as in a clone elsewhere, `signoff lock` reports N/A and compares
 nothing, and the step passes.
 
-`.ci/run` on a fresh clone of commit 8f197c0, with an empty HOME and at
+`.ci/run` on a fresh clone of commit 04b3f87 (release 1.0's README), with
+an empty HOME and nothing else running, passed 16 of 16 steps in 13.5
+minutes (808 s). On a fresh clone of commit 8f197c0, with an empty HOME and at
 low priority, passed 16 of 16 steps in 22.4 minutes beside a detailed
 route trial on 10 threads, which the kernel stopped for want of memory
 during CI's compiles (the router alone held 24.6 GB). On a fresh clone of
