@@ -16,6 +16,17 @@
 # along the band, into the pin), its buffers are set at even steps along that
 # way. Nothing is added or removed; the moved buffers are legalized and
 # their nets routed again with the patch's other edits.
+#
+# Behind a partition input, the first buffer stays beside the cell that
+# drives the chain and the others follow at even steps from there. Start 16
+# set it at the first of n + 1 steps instead: u_axi_regs/_2892_ (BUFx10) went
+# 52 um from its driver u_axi_regs/_1547_, an INVx1 with two other loads,
+# which then reached it at 104.9 ps of slew (49.8 ps for the inverter and
+# 78.9 ps for the buffer), and flat timing had that path into u_part3 at
+# -19.9 ps at SS. The moved buffers also take their SLVT twins: these
+# chains are the paths under the slack limit, and in start 16 five of that
+# chain's 17 buffers were RVT at 50 to 63 ps a hop against 33 to 46 ps for
+# the SLVT ones on like hops.
 
 # The buffers of the chain behind a partition input, from the pin back, and
 # the pin that drives the first of them
@@ -72,6 +83,19 @@ proc band_repeater {inst} {
     set master [$inst getMaster]
     return [expr {[regexp {^BUFx[0-9]+f?_ASAP7_75t_} [$master getName]] && ![$inst isDoNotTouch] && \
         [$inst getPlacementStatus] eq "PLACED"}]
+}
+
+# The SLVT twin of a buffer's master, or the master itself
+proc band_fast_master {master} {
+    set name [$master getName]
+    if {![regsub {_(R|L)$} $name {_SL} fast]} {
+        return $master
+    }
+    set twin [[ord::get_db] findMaster $fast]
+    if {$twin eq "NULL"} {
+        error "patch: no SLVT twin $fast of $name"
+    }
+    return $twin
 }
 
 proc band_input {inst} {
@@ -160,12 +184,14 @@ proc band_straighten {slack_limit detour_limit offset} {
             if {[$iterm isInputSignal]} {
                 lassign [band_chain_in $iterm] chain far
                 if {$far eq ""} continue
+                set far_end $far
                 set far_xy [band_xy $far]
                 set chain [lreverse $chain]
             } elseif {[$iterm isOutputSignal]} {
                 lassign [band_chain_out $iterm] chain loads
                 if {[llength $loads] == 0} continue
-                set far_xy [band_xy [lindex $loads 0]]
+                set far_end [lindex $loads 0]
+                set far_xy [band_xy $far_end]
             } else {
                 continue
             }
@@ -201,17 +227,33 @@ proc band_straighten {slack_limit detour_limit offset} {
             }
             incr chains
             set n [llength $chain]
+            if {[$iterm isInputSignal]} {
+                set far_hop [band_length [lrange $hops 0 1]]
+            } else {
+                set far_hop [band_length [lrange $hops end-1 end]]
+            }
             set k 0
+            set swapped 0
             foreach buffer $chain {
                 incr k
-                lassign [band_point $way [expr {$length * $k / ($n + 1.0)}]] bx by
-                set master [$buffer getMaster]
+                if {[$iterm isInputSignal]} {
+                    set s [expr {$length * ($k - 1) / double($n)}]
+                } else {
+                    set s [expr {$length * $k / ($n + 1.0)}]
+                }
+                lassign [band_point $way $s] bx by
+                set master [band_fast_master [$buffer getMaster]]
+                if {$master ne [$buffer getMaster]} {
+                    replace_cell [sta::find_instance [$buffer getName]] [lindex [get_lib_cells */[$master getName]] 0]
+                    incr swapped
+                }
                 $buffer setLocation [expr {round($bx * $dbu - [$master getWidth] / 2.0)}] \
                     [expr {round($by * $dbu - [$master getHeight] / 2.0)}]
                 lappend moved $buffer
             }
-            puts [format "patch: band chain of %s at %.1f ps, %d buffers, %.0f um of hops for a %.0f um way along y %.1f um" \
-                $pin_name $slack $n $run $length $band_y]
+            set far_cell [[$far_end getInst] getName]
+            puts [format "patch: band chain of %s at %.1f ps, %d buffers (%d to SLVT), %.0f um of hops for a %.0f um way along y %.1f um; far end %s (%s) %.1f um from its buffer before" \
+                $pin_name $slack $n $swapped $run $length $band_y $far_cell [[[$far_end getInst] getMaster] getName] $far_hop]
         }
     }
     puts "patch: $chains band chains laid straight ([llength $moved] buffers), $skipped skipped"
