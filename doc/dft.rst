@@ -73,8 +73,9 @@ These flops are left off the chains:
 * the first stage of each ``csi_sync`` (``u_bist_ctrl/u_sync_request``, two
   flops), since a scan path from a first stage would make it drive more than
   its second stage. The floorplan's scan swap leaves them plain
-  ``DFFHQNx1``, so no scan flop stands off a chain. Run signoff-4 predates
-  that and still had them as ``SDFHx1`` with ``SI`` tied low.
+  ``DFFHQNx1``, so no scan flop stands off a chain (run signoff-6; run
+  signoff-4 predates that and still had them as ``SDFHx1`` with ``SI`` tied
+  low).
 
 Placement order and balance
 ---------------------------
@@ -444,24 +445,23 @@ held value differs from what its testbench applies.
 Results
 -------
 
-The top's chains were stitched in its flow in run route-t5, with the
-abstract and chain file of the partition of run eco-p1. Its ECO added hold
-and clock buffers but touched no scan cell. The chain checks ran on its chain
-file, and the shift simulation on its final netlist with four copies of the
-partition's netlist below it (run signoff-4). The scan enable check, the
-STIL file and the shift simulation from it were run by hand on the same
-final netlists and chain files. The partition was stitched again in run
-route-p7, with the memory keep-out, and its checks ran on that final
-netlist and chain file (runs route-p7 and signoff-5). The fenced top of run
-groute-t6 was stitched too, and no check of its chains is recorded.
+The figures below come from ``make signoff`` of run signoff-6, start 16
+(commit 07e581b): the chain check and the SE check on each level's final
+netlist and chain file (``make check-scan-final``), and the shift
+simulation from the STIL file that the hand-off delivers, on the top's final
+netlist with four copies of the partition's netlist below it
+(``make scan-sim-final-top``) and on the partition's own
+(``make scan-sim-final-partition``). The scan stages of both levels were
+not run again after start 16, so the chain files and scan cells of the
+later starts are the same.
 
 .. list-table:: Scan results
    :header-rows: 1
 
    * - Item
      - Target
-     - Partition (run route-p7)
-     - Top (run signoff-4)
+     - Partition (run signoff-6)
+     - Top (run signoff-6)
    * - Scan flops
      -
      - 11,970
@@ -469,35 +469,31 @@ groute-t6 was stitched too, and no check of its chains is recorded.
    * - Scan flops off the chains
      - none
      - none
-     - 2 (``u_sync_request`` first stage, as ``SDFHx1``; plain flops in the
-       flow since)
+     - none (the synchronizers' first stages are plain flops)
    * - Chain lengths
      - within 2% of the mean
-     - 1,496 to 1,497
-     - 1,728 to 1,734 (0.21%)
+     - 1,496 to 1,497 (0.05%)
+     - 1,712 to 1,737 (1.13%)
    * - Longest hop
      - 30 um
      - 27.0 um
-     - 27.8 um
+     - 28.0 um
    * - Lockup latches
      -
      - 8
-     - 79 (47 in the top: 32 into the partitions, 9 at clock changes and 6
-       at the ends of tails)
+     - 69 (37 in the top: 32 at the ends of the top segments, 4 at the
+       ends of tails and 1 at a clock change; 32 at the ends of the
+       partition segments, 8 in each copy)
    * - Tails
      -
      -
-     - 6
-   * - Shift simulation
-     - every chain flushes
-     - 8 of 8, from the STIL file
-     - 32 of 32
+     - 4
    * - ``SE`` pins reaching ``scan_en`` through buffers only
      - every scan flop
-     - 11,970 of 11,970, 2 to 7 buffers deep
-     - 7,533 of 7,533 (the 2 synchronizer stages included), 3 to 18 buffers
-       deep, and the 4 partitions' ``scan_en`` pins, 3 to 14 deep
+     - 11,970 of 11,970, 2 to 7 cells deep
+     - 7,531 of 7,531, 5 to 24 cells deep, and the 4 partitions'
+       ``scan_en`` pins, 5 to 15 deep
    * - Shift simulation from the STIL file
      - every chain flushes, every flop in place
      - 8 of 8, every one of 11,970 flops in place
-     - 32 of 32, 55,411 flops compared
+     - 32 of 32, 55,411 flops compared, 0 wrong

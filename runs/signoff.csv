@@ -22,11 +22,11 @@ csi_tracker,core_area_um2,149498
 csi_tracker,die_area_um2,151729
 csi_tracker,excepted_endpoints,2154
 csi_tracker,exceptions,18
-csi_tracker,hold_slack_ns,0.004156
+csi_tracker,hold_slack_ns,0.003327
 csi_tracker,max_delays_ns,1.176
 csi_tracker,period_ns,1.176
-csi_tracker,power_mw,208.718
-csi_tracker,setup_slack_ns,0.007396
+csi_tracker,power_mw,208.743
+csi_tracker,setup_slack_ns,0.011837
 csi_tracker,synth_cells,39897
 csi_tracker,timed_endpoints,48948
-csi_tracker,wire_length_um,625156
+csi_tracker,wire_length_um,625252
