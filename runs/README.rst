@@ -507,6 +507,31 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - 39 chains (545 buffers) set straight, legalized within 10.7 um
+   * - signoff-6, start 17
+     - both
+     - the band step with each input chain's first buffer beside its driver
+       and the chain in SLVT, to GDS (``make gds-top``), both sign-offs and
+       every own check (``make signoff``)
+     - top +11.8 (func, SS); flat +4.9 (SS)
+     - -
+     - top +6.9 (SS), +3.3 (FF); flat +10.9 (SS), +3.3 (FF)
+     - 0
+     - 0 (drc), lvs, routing and electrical pass
+     - partition SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed;
+       every own check passes (flat clk skew 90.9 ps at SS and 80.5 ps at
+       FF); signoff/pending empty
+   * - bc-x2
+     - top
+     - both band steps on start 16's trimmed database, scratch sessions,
+       global route of the moved nets only
+     - guide only: the flat miss's chain -71.9 to -5.6 ps at its partition
+       pin on global-route parasitics
+     - -
+     - -
+     - -
+     - -
+     - each of 39 chains gains 4.8 to 245.3 ps; worst buffer input slew on
+       that chain 126.2 to 64.4 ps
    * - signoff-6, start 16, release
      - both
      - ``signoff run --release`` on each level and ``make handoff`` on

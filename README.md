@@ -12,7 +12,7 @@ its 14 SRAMs and an IEEE 1149.1 TAP.
 
 ![Routed top level](doc/images/csi_tracker_route.png)
 
-*The top level of run signoff-6, start 16 (die 858.0 x 176.9 um), drawn by
+*The top level of run signoff-6, start 17 (die 858.0 x 176.9 um), drawn by
 `openroad -python -exit flow/layout_picture.py build/csi_tracker/final.odb
 PNG 1600` with a key of the units: the west column (AXI registers, TAP,
 reset synchronizers) at the left edge, the PMI search with the metric
@@ -23,26 +23,25 @@ most of them are the ECO's balancing chains in the centre. The routed
 partition of the same run, with the 2 um keep-out clear around its three
 memories, is in `doc/images/csi_partition_route.png`.*
 
-**SIGNOFF PASS at both levels; the design is not signed off in full.**
-One target of the specification, setup in flat timing across the
-hierarchy, misses by 19.9 ps after three attempts. Start 16 of run
-signoff-6 (commit 07e581b, `make signoff` on a clean checkout, continued in
-the same build on newer commits with unchanged stages reused by content
-hash) gave SIGNOFF PASS for `csi_partition` (27 checks) and for
-`csi_tracker` (28 checks, every slack met at SS, TT and FF in all four
-modes: setup +7.4 ps, hold +4.2 ps at worst). Every check of the
-project's own passes on that layout but one: flat timing across the
-hierarchy misses setup at SS by 19.9 ps on one endpoint in func and bist,
-`u_axi_regs/cfg_bwp_size[29]_reg` to `u_part3/u_ingest/port_size[2]_reg`
-(start 13: -41.1 ps on 16 endpoints), which stands in signoff/pending with
-its cause. Flat hold (+10.9 ps at SS, +3.7 ps at FF), clk skew across the
-hierarchy (88.6 and 77.9 ps), IR drop, cell mix, channels, floorplan,
-chains, the SE trace, the shift of all 32 chains on the final netlists and
-gate-level BIST through the TAP (12 of 12) pass. The figures below are
-those of start 16, on the RTL of commit 5aa09c8 and the flow of commit
-07e581b, except where a row names another run; the partition's come from
-the same run, on the partition flow of commit b233e96, which no later
-commit changes.
+**Signed off: SIGNOFF PASS at both levels, every check of the project's
+own passes, and `signoff/pending` is empty.** Start 17 of run signoff-6
+(commit e24a99d, `make signoff` on a clean checkout, continued in the same
+build on newer commits with unchanged stages reused by content hash) gave
+SIGNOFF PASS for `csi_partition` (28 checks) and for `csi_tracker` (29
+checks, every slack met at SS, TT and FF in all four modes: setup +11.8 ps,
+hold +3.3 ps at worst), and every check of the project's own passed on
+that layout: flat timing across the hierarchy (setup +4.9 ps at SS, hold
++10.9 ps at SS and +3.3 ps at FF, clk skew 90.9 and 80.5 ps), IR drop, cell
+mix, channels, floorplan, chains, the SE trace, the shift of all 32 chains
+on the final netlists and gate-level BIST through the TAP (12 of 12). The
+last miss, flat setup at SS (-19.9 ps in start 16), closed with the fourth
+attempt on it: the patch stage's band step now keeps each input chain's
+first repeater beside its driver and moves the chain to SLVT. What stays
+open is in the list below; first of all, the run is not one uninterrupted
+`make signoff` from an empty build. The figures below are those of start
+17, on the RTL of commit 5aa09c8 and the flow of commit e24a99d, except
+where a row names another run; the partition's come from the same run, on
+the partition flow of commit b233e96, which no later commit changes.
 
 ## Release 1.0
 
@@ -81,37 +80,37 @@ timing the partition through its view, passes at +7.4 ps.
 |---|---|---|---|---|
 | Subband time at LANES = 2 (multiply-accumulate lanes per partition) | 1,600 cycles | 1,304 | bench, workload | met |
 | Orthonormalization | 160 cycles | 150 | bench, workload | met |
-| BIST run, launch to done | 10,000 cycles | 5,135 on RTL; through the TAP on the final netlists of signoff-6 start 16, the clean run, five engine faults, the five faults of the `bist` case alone and all five together pass (12 of 12), the worked example of doc/interface.rst compared bit by bit on the signoff-4 netlists | bench; gate BIST, signoff-6 start 16 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clean clone, which has no locked set beside it; `signoff lock` passes in the main checkout) | signoff-6, start 16 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock not applicable in the clean clone, as above) | signoff-6 start 16 | met |
+| BIST run, launch to done | 10,000 cycles | 5,135 on RTL; through the TAP on the final netlists of signoff-6 start 17, the clean run, five engine faults, the five faults of the `bist` case alone and all five together pass (12 of 12), the worked example of doc/interface.rst compared bit by bit on the signoff-4 netlists | bench; gate BIST, signoff-6 start 17 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock among them: the clone had the locked set beside it; record not applicable in a `--record` run) | signoff-6, start 17 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock, levels and goals among them; record as above) | signoff-6 start 17 | met |
 | Setup at SS, partition (func, bist / shift, capture) | 0 ps | +36.5 / +1,407.5 | signoff-6 | met |
 | Hold at SS, TT and FF, partition | 0 ps | +22.1, +12.0 and +3.6 in every mode | signoff-6 | met |
-| Setup at SS, top (func, bist / shift, capture) | 0 ps | +7.4 / +437.3 (+225.7 and +328.1 at TT and FF in func and bist) | signoff-6 start 16 | met |
-| Hold at SS, TT and FF, top | 0 ps | +4.9, +8.1 and +4.2 in every mode (start 13: -0.025 at FF on one `u_pmi` endpoint; start 9: -30.3 on 79 endpoints; start 10: -2.2 on input ports and removal -3.2 on `rst_n`) | signoff-6 start 16 | met |
-| Slew and capacitance, top | Liberty's | met at every corner (electrical 25 of 25; start 9 had two pins at 328.5 and 323.8 ps against 320) | signoff-6 start 16 | met |
-| Clock slew and port-register skew, top | 60 ps; 5% of the period | clock slew 34.3 ps; port-register skew met (clocks 38 of 38) | signoff-6 start 16 | met |
+| Setup at SS, top (func, bist / shift, capture) | 0 ps | +11.8 / +442.3 (+221.7 and +328.4 at TT and FF in func and bist; start 16: +7.4) | signoff-6 start 17 | met |
+| Hold at SS, TT and FF, top | 0 ps | +6.9, +8.1 and +3.3 in every mode (start 13: -0.025 at FF on one `u_pmi` endpoint; start 9: -30.3 on 79 endpoints; start 10: -2.2 on input ports and removal -3.2 on `rst_n`) | signoff-6 start 17 | met |
+| Slew and capacitance, top | Liberty's | met at every corner (electrical 25 of 25; start 9 had two pins at 328.5 and 323.8 ps against 320) | signoff-6 start 17 | met |
+| Clock slew and port-register skew, top | 60 ps; 5% of the period | clock slew 33.5 ps; port-register skew met (clocks 38 of 38) | signoff-6 start 17 | met |
 | Partition utilization | 53% | 52.8% routed | signoff-6 | met |
-| Plain channels | at most 12 um | 11.88 um (u_part0 to u_part1, u_part2 to u_part3) | check_channels, signoff-6 start 16 | met |
-| Scan chains | 32, within 2% of the mean | 32 of 1,712 to 1,737 flops (1.13%), 69 lockup latches, no scan flop off the chains (signoff-6 start 16); partition segments 1,496 to 1,497 (signoff-6) | signoff-6 | met |
-| Scan hops | at most 30 um off partition boundaries | top 28.0 um (signoff-6 start 16); partition 27.0 um (signoff-6) | signoff-6 | met |
-| Scan shift on the final netlists | every chain flushes | partition 8 of 8 from the STIL file, every one of 11,970 scan cells in place; tracker 32 of 32, every one of 55,411 scan cells in place | signoff-6 start 16 | met |
-| SE pins from `scan_en` through buffers only | every scan flop | partition 11,970 of 11,970; top 7,531 of 7,531 and the partitions' 4 `scan_en` pins (signoff-6 start 16) | signoff-6 start 16 | met |
-| clk skew across the hierarchy | 100 ps | 88.6 ps at SS (partition flops 876.9 to 960.5 ps, top flops 903.4 to 965.5 ps) and 77.9 ps at FF, in every mode; the 67 lockup latches on clk are listed apart and not judged (start 9: 108.2 and 102.8 ps) | flat timing, signoff-6 start 16 | met |
-| Flat setup and hold across the hierarchy | 0 ps | setup -19.9 ps (func and bist, SS) on one endpoint, `u_axi_regs/cfg_bwp_size[29]_reg` into `u_part3/u_ingest/port_size[2]_reg`: the patch's band step set the chain's first buffer 52 um from its INVx1 driver, and the partition's view does not show the slower edge that remains at the pin (start 13: -41.1 ps on 16 endpoints); hold +10.9 ps at SS and +3.7 ps at FF in every mode; shift setup +3,562.8 ps; port paths left to the sign-off command's port budgets | flat timing, signoff-6 start 16 | open |
-| Clock skew inside each level, SS | - | partition 62.5 ps with 268.5 ps latency (signoff-6); top 183.8 ps with 957.0 ps latency, lockup latches included (signoff-6 start 16) | signoff-6 | - |
-| Hold buffers | under 10% of cell area | 5.10% over the tracker (38,934 buffers); the top alone 9.36% (12,558) | check_cells, signoff-6 start 16 | met |
-| SLVT share | at most 35% of cells | 5.3% over the tracker; the top alone 16.4% | check_cells, signoff-6 start 16 | met |
-| Static IR drop at 1.25 x power | 3% per rail | VDD 1.25 x (0.532% + 1.222%) = 2.192%, VSS 1.516%; the top alone 1.222% and 0.686% against its 1.8% | check_ir_drop, signoff-6 start 16 | met |
+| Plain channels | at most 12 um | 11.88 um (u_part0 to u_part1, u_part2 to u_part3) | check_channels, signoff-6 start 17 | met |
+| Scan chains | 32, within 2% of the mean | 32 of 1,712 to 1,737 flops (1.13%), 69 lockup latches, no scan flop off the chains (signoff-6 start 17); partition segments 1,496 to 1,497 (signoff-6) | signoff-6 | met |
+| Scan hops | at most 30 um off partition boundaries | top 28.0 um (signoff-6 start 17); partition 27.0 um (signoff-6) | signoff-6 | met |
+| Scan shift on the final netlists | every chain flushes | partition 8 of 8 from the STIL file, every one of 11,970 scan cells in place; tracker 32 of 32, every one of 55,411 scan cells in place | signoff-6 start 17 | met |
+| SE pins from `scan_en` through buffers only | every scan flop | partition 11,970 of 11,970; top 7,531 of 7,531 and the partitions' 4 `scan_en` pins (signoff-6 start 17) | signoff-6 start 17 | met |
+| clk skew across the hierarchy | 100 ps | 90.9 ps at SS (partition flops 876.5 to 960.4 ps, top flops 903.3 to 967.4 ps) and 80.5 ps at FF, in every mode; the 67 lockup latches on clk are listed apart and not judged (start 9: 108.2 and 102.8 ps) | flat timing, signoff-6 start 17 | met |
+| Flat setup and hold across the hierarchy | 0 ps | setup +4.9 ps at SS in func and bist (a scan hop from `scan_chain0_lockup` into `u_part0`; no configuration path among the 20 worst `clk` endpoints, the 20th at +29.2 ps; start 16's miss now +125.9 ps); start 16: -19.9 ps on one configuration path into `u_part3`, behind a band chain whose first repeater the patch had set 52 um from its INVx1 driver; start 13: -41.1 ps on 16 endpoints; hold +10.9 ps at SS and +3.3 ps at FF in every mode; shift setup +3,564.2 ps; port paths left to the sign-off command's port budgets | flat timing, signoff-6 start 17 | met |
+| Clock skew inside each level, SS | - | partition 62.5 ps with 268.5 ps latency (signoff-6); top 183.9 ps with 957.0 ps latency, lockup latches included (signoff-6 start 17) | signoff-6 | - |
+| Hold buffers | under 10% of cell area | 5.10% over the tracker (38,934 buffers); the top alone 9.36% (12,558) | check_cells, signoff-6 start 17 | met |
+| SLVT share | at most 35% of cells | 5.4% over the tracker; the top alone 16.8% | check_cells, signoff-6 start 17 | met |
+| Static IR drop at 1.25 x power | 3% per rail | VDD 1.25 x (0.532% + 1.222%) = 2.192%, VSS 1.517%; the top alone 1.222% and 0.688% against its 1.8% | check_ir_drop, signoff-6 start 17 | met |
 | Four-state reset simulation | no control output unknown | 0 of 46 outputs unknown over 600 cycles | `make fourstate`, signoff-6 | met |
-| Coverage, lines and branches | 90% | partition 99.3% and 98.3%; top 97.7% and 96.2% | signoff-6, start 16 for the top | met |
-| Mutants caught (all, control) | 85% and 70% | partition 30 of 30 and 18 of 20; top 90% and 95%; survivors explained in `doc/verification.rst` | signoff-6, start 16 for the top | met |
-| DRC and LVS | no error beyond a stock block's | partition 0 on 57 of 285 windows, with the 14 rules that stock blocks also break not judged, and connectivity clean (the kit has no LVS deck) (signoff-6); top 0 on 310 of 1,548 windows, routing 6 of 6 and connectivity clean (signoff-6 start 16) | signoff-6 | met |
+| Coverage, lines and branches | 90% | partition 99.3% and 98.3%; top 97.7% and 96.2% | signoff-6, start 17 for the top | met |
+| Mutants caught (all, control) | 85% and 70% | partition 30 of 30 and 18 of 20; top 90% and 95%; survivors explained in `doc/verification.rst` | signoff-6, start 17 for the top | met |
+| DRC and LVS | no error beyond a stock block's | partition 0 on 57 of 285 windows, with the 14 rules that stock blocks also break not judged, and connectivity clean (the kit has no LVS deck) (signoff-6); top 0 on 310 of 1,548 windows, routing 6 of 6 and connectivity clean (signoff-6 start 17) | signoff-6 | met |
 | Synthesized cells, partition | about 26,000 (ceiling 52,000) | 68,758 (63,673 logic) | signoff-4 | over the plan, inside the size bar |
 
 Outlines (now locked as die area limits of 25,750 and 151,730 um2): the partition's die is 183.384 x 140.4 um,
 **25,747 um2** (core 181.2 x 138.2 um at 53% utilization once grown by 20%),
 and the top's die is 857.952 x 176.85 um, **151,729 um2**. The workload's
-power is 208.7 mW at the top (signoff-6 start 16) and 40.1 mW in one partition (signoff-6).
+power is 208.7 mW at the top (signoff-6 start 17) and 40.1 mW in one partition (signoff-6).
 
 ## RTL freeze
 
@@ -136,36 +135,28 @@ backed by a check that every SE pin reaches `scan_en` through buffers
 only), and the flow of both levels from synthesis to GDS (the top reached GDS
 in run signoff-6, starts 6, 7 and 9, with the fences and the ECO's new
 repairs, and the patch stage after the trim). Both levels are signed off:
-SIGNOFF PASS for the partition and the top in start 16 of run signoff-6,
+SIGNOFF PASS for the partition and the top in start 17 of run signoff-6,
 every slack met at SS, TT and FF in all four modes, DRC, LVS, routing,
 electrical, clocks, power, IR drop, equivalence and gate-level simulation
-among the checks; `runs/signoff.csv` holds that run's figures. The
-project's checks of IR drop, cell mix, channels, floorplan, chains and SE
-pins pass on that layout; clk skew across the hierarchy is 88.6 ps at SS
-and 77.9 ps at FF in flat timing, and flat hold passes at both corners;
-the 32 chains flush on the final netlists from the STIL file that the
-hand-off delivers, and memory BIST through the TAP passes 12 of 12 runs on
-the same netlists. `make signoff` runs every level's sign-off and every
+among the checks; `runs/signoff.csv` holds that run's figures. Every check
+of the project's own passes on that layout: flat timing across the
+hierarchy (setup +4.9 ps at SS, hold +10.9 ps at SS and +3.3 ps at FF,
+clk skew 90.9 ps at SS and 80.5 ps at FF), IR drop, cell mix, channels,
+floorplan, chains and SE pins; the 32 chains flush on the final netlists
+from the STIL file that the hand-off delivers, and memory BIST through the
+TAP passes 12 of 12 runs on the same netlists. `signoff/pending` is empty.
+The last item to close was flat setup at SS on the configuration paths
+into `u_part2` and `u_part3` (start 13: -41.1 ps on 16 endpoints, start
+16: -19.9 ps on one): their repeater chains had been buffered across the
+partitions after global placement, and the patch stage now lays them
+straight along the band with the first repeater beside its driver and the
+chain in SLVT (`flow/band_patch.tcl`, runs/signoff-6.rst, "Band chains,
+trial bc-x2" and "Top, start 17"). `make signoff` runs every level's sign-off and every
 check of the project's own, and `make handoff` writes the integrator's
 package and checks the top's view against flat timing.
 
 Open:
 
-- Flat setup at SS, -19.9 ps in func and bist on one endpoint,
-  `u_axi_regs/cfg_bwp_size[29]_reg` into `u_part3/u_ingest/port_size[2]_reg`
-  (start 16; signoff/pending). The sign-off command, which times the
-  partition through its view, has the path at +7.4 ps. Start 13 missed by
-  41.1 ps on 16 such configuration paths: their repeater chains ran up to
-  1.3 times their way (buffered across the partitions after global
-  placement), and their last runs reached the partition pins at 80 to
-  100 ps of slew, which the view, timed from a sharp edge, does not show.
-  The patch stage now lays such chains straight along the band
-  (`flow/band_patch.tcl`, 36 chains), and 15 of the 16 paths pass; at the
-  pin of the one left the slew fell to 33.1 ps. On the one left, the step moved the chain's
-  first buffer 52 um from its INVx1 driver (104.9 ps). Next: keep a
-  chain's first buffer beside a driver that is no repeater. Three attempts
-  are on record: a slew repeater on the last run (start 10), strong
-  drivers on partition inputs (start 13), the straight chains (start 16).
 - Copies kept on purpose, since the shared file is an input of the
   partition's stages and a change to it would run the partition again:
   `flow/csi_tracker_groute.tcl` copies `flow/groute.tcl` but for its
@@ -185,7 +176,7 @@ Open:
   (GPL-0301 and GPL-0305 in run signoff-6).
 - Partition hold at FF is +3.6 ps in run signoff-6 against +7.3 ps in run
   signoff-5, from the ECO's new route. Flat timing judges it inside the
-  top: +3.7 ps at FF on start 16.
+  top: +3.3 ps at FF on start 17.
 - `BIST_DIAG` and `BIST_STATUS` after `rst_n`: the TAP now keeps its own
   copy of each. A read in the two `tck` cycles after `rst_n` returns the
   finished run's status with `DONE`, before `DONE` falls. The sweep does not
