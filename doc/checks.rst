@@ -339,8 +339,8 @@ without ``aresetn``. Scratch files go to ``build/checks/``.
 Results so far
 --------------
 
-The figures below come from start 16 of run signoff-6 (commit 07e581b),
-the release layout: the steps of ``make signoff`` on both levels' final
+The figures below come from start 17 of run signoff-6 (commit e24a99d),
+the signed-off layout: the steps of ``make signoff`` on both levels' final
 databases and netlists, in its fourth line of steps.
 
 .. list-table::
@@ -350,48 +350,49 @@ databases and netlists, in its fourth line of steps.
      - Run
      - Result
    * - Cell mix (``make check-cells``)
-     - signoff-6 start 16
-     - pass: 5.3% SLVT over the 381,031 cells of the tracker (the top alone
-       16.4% of 71,335); hold buffers 5.10% of cell area over the tracker
+     - signoff-6 start 17
+     - pass: 5.4% SLVT over the 381,031 cells of the tracker (the top alone
+       16.8% of 71,335); hold buffers 5.10% of cell area over the tracker
        (38,934 buffers), the top alone 9.36%, the partition 4.19%
    * - Channels (``make check-channels``)
-     - signoff-6 start 16
+     - signoff-6 start 17
      - pass: 11.88 um between ``u_part0`` and ``u_part1`` and between
        ``u_part2`` and ``u_part3``
    * - Floorplan on the final databases (``make check-floorplan-final``)
-     - signoff-6 start 16
+     - signoff-6 start 17
      - pass at both levels
    * - Chains with the ``SE`` trace (``make check-scan-final``)
-     - signoff-6 start 16
+     - signoff-6 start 17
      - pass: partition 8 segments of 1,496 to 1,497 flops, longest hop
        27.0 um, 11,970 of 11,970 ``SE`` pins through 2 to 7 buffers; top 32
        chains of 1,712 to 1,737 flops (1.13%), longest hop 28.0 um, 69
        lockup latches, no scan flop off the chains, 7,531 of 7,531 ``SE``
        pins through 5 to 24 buffers
    * - Scan shift from the STIL file on the final netlists
-     - signoff-6 start 16
+     - signoff-6 start 17
      - pass: 8 of 8 partition chains and 32 of 32 tracker chains with the
        four partitions (55,411 scan cells)
    * - BIST through the TAP on the final netlists (``make gate-bist``)
-     - signoff-6 start 16
+     - signoff-6 start 17
      - pass: 12 of 12 runs (the clean run, five engine faults, the five
        faults of the ``bist`` case alone and all five together)
    * - Four-state reset simulation
-     - signoff-6 start 16
+     - signoff-6 start 17
      - pass: 0 of 46 outputs unknown over 600 cycles
    * - Flat timing and skew (``make flat-timing``)
-     - signoff-6 start 16
-     - FAIL: setup at SS -19.9 ps in func and bist on one endpoint
-       (``u_axi_regs/cfg_bwp_size[29]_reg`` to
-       ``u_part3/u_ingest/port_size[2]_reg``); pass: hold +10.9 ps at SS
-       and +3.7 ps at FF in every mode, setup +3,562.8 ps in shift and
-       capture, clk skew 88.6 ps at SS (flops from 876.9 to 965.5 ps) and
-       77.9 ps at FF across 47,880 partition and 7,314 top flops, with the
-       67 lockup latches listed apart
+     - signoff-6 start 17
+     - pass: setup +4.9 ps at SS in func and bist (a scan hop from
+       ``scan_chain0_lockup`` into ``u_part0``; start 16 failed at
+       -19.9 ps on ``u_axi_regs/cfg_bwp_size[29]_reg`` to
+       ``u_part3/u_ingest/port_size[2]_reg``, now +125.9 ps), setup
+       +3,564.2 ps in shift and capture, hold +10.9 ps at SS and +3.3 ps at
+       FF in every mode, clk skew 90.9 ps at SS (flops from 876.5 to
+       967.4 ps) and 80.5 ps at FF across 47,880 partition and 7,314 top
+       flops, with the 67 lockup latches listed apart
    * - IR drop (``make check-ir``)
-     - signoff-6 start 16
+     - signoff-6 start 17
      - pass: VDD 1.25 x (0.532% + 1.222%) = 2.192% and VSS
-       1.25 x (0.526% + 0.686%) = 1.516%, against 3%
+       1.25 x (0.526% + 0.688%) = 1.517%, against 3%
 
 ``make handoff`` on the same build compared the top's view with flat
 timing; its figures are in the integration notes ("The top's timing view

@@ -10,9 +10,8 @@ The last column names the test or check that covers each finding and the
 run in which it last passed. The testbench runs are those of
 ``design.json``, and their cases are described in the verification plan.
 Every testbench run named below passed the bench check on the RTL and the
-gatesim check on the partition's final netlist in run signoff-5, on the RTL
-that stands frozen now. They passed the same checks at both levels in run
-signoff-4, on the RTL before the TAP's status fix.
+gatesim check on the final netlists of both levels in run signoff-6, start
+17, on the RTL that stands frozen now (commit 5aa09c8).
 
 First review
 ------------
@@ -94,14 +93,14 @@ First review
      - scan_out gated by test_mode at the west edge, constant in func and
        bist.
      - The slack check in func and shift. The partition met it in run
-       signoff-5 (+38.9 ps in func and +1,393.9 ps in shift at SS). At the
-       top shift was met in run signoff-4 (worst +478.4 ps, a path to
-       ``scan_out[29]``), and func failed there by 2.8 ps on a hop that the
-       partition's view timed without its ``test_mode`` condition. The
-       view now carries it (run views-1), which no top sign-off run has
-       used yet. The scan shift simulation flushed 32 of 32 chains on the
-       top's final netlist (run signoff-4) and 8 of 8 from the partition's
-       STIL file (run route-p7).
+       signoff-6 (+36.5 ps in func and +1,407.5 ps in shift at SS). At the
+       top shift was met in run signoff-6, start 17 (worst +442.3 ps at SS,
+       a path to ``scan_out[31]``), and func at +11.8 ps, with the
+       partition's view carrying its ``test_mode`` condition (run views-1;
+       in run signoff-4 func failed by 2.8 ps on a hop that the view then
+       timed without it). The scan shift simulation from the STIL files
+       flushed 32 of 32 chains on the top's final netlist and 8 of 8 on the
+       partition's (run signoff-6, start 17).
    * - DR-10
      - The partition's own tree adds 200 to 250 ps after its clk pin, so a
        south-band register slice is clocked up to 210 ps before the
@@ -113,9 +112,9 @@ First review
        on the routed database, both aimed at the SS figures (the
        specification, "Clock distribution").
      - Flat timing (``make flat-timing``): ``clk`` skew over the flops
-       90.9 ps at SS and 81.2 ps at FF in run signoff-4. The fenced top,
-       whose clock window ends at 937.3 ps at SS (run route-t6), has not
-       been measured.
+       90.9 ps at SS and 80.5 ps at FF in every mode on the fenced top
+       (run signoff-6, start 17; 90.9 and 81.2 ps on the unfenced top of
+       run signoff-4).
 
 Second review
 -------------

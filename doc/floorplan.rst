@@ -449,7 +449,12 @@ buffers set at even steps along that way; none is added or removed. On
 start 13's trimmed database that is 36 chains (502 buffers, into
 ``u_part2`` and ``u_part3`` and from ``u_part3``), legalized with at most
 10.7 um of displacement. The hold repair comes last, to 8 ps of margin
-since start 13 missed by 0.025 ps at FF with 4. On start 16 (the signed-off
-layout) flat timing had one of the 16 paths left, at -19.9 ps: the step
-had set that chain's first buffer 52 um from its INVx1 driver, whose edge
-then took 104.9 ps; the pin's slew was 33.1 ps.
+since start 13 missed by 0.025 ps at FF with 4. On start 16 flat timing
+had one of the 16 paths left, at -19.9 ps: the step had set that chain's
+first buffer 52 um from its INVx1 driver, whose edge then took 104.9 ps;
+the pin's slew was 33.1 ps. Since commit e24a99d the first buffer behind a
+partition input stays beside the chain's driver, the others follow at even
+steps from there, and the moved buffers take their SLVT twins (294 of the
+502 on start 17). On start 17, the signed-off layout, that path is at
++125.9 ps in flat timing, and the worst flat setup at SS is +4.9 ps, on a
+scan hop (run signoff-6, "Band chains, trial bc-x2" and "Top, start 17").
