@@ -734,20 +734,21 @@ Open items
 ----------
 
 Both levels are signed off in run signoff-6, the clean ``make signoff``:
-in its sixteenth start (commit 07e581b) the sign-off command gave SIGNOFF
-PASS for the partition and for the top, and the views in ``build/`` and
-the package of ``make handoff`` are those of that start. One check of the
-project's own is open: flat timing misses setup at SS by 19.9 ps on one
-configuration path into ``u_part3`` (``u_axi_regs/cfg_bwp_size[29]_reg``
-to ``u_part3/u_ingest/port_size[2]_reg``), which the sign-off command,
-timing the partition through its view, has at +7.4 ps. The view is timed
-from a sharp edge at each input pin (see above), and this path's chain
-starts from a weak driver; an integrator who times the top flat sees the
-miss, and one who times it through the views does not. Flat hold
-(+10.9 ps at SS, +3.7 ps at FF) and clk skew across the hierarchy (88.6 ps
-at SS, 77.9 ps at FF) pass in every mode. The top's figures in these notes
-are those of run signoff-4, on an older RTL and flow, except where they
-name signoff-6.
+in its seventeenth start (commit e24a99d) the sign-off command gave
+SIGNOFF PASS for the partition and for the top, every check of the
+project's own passed, and ``signoff/pending`` is empty; the views in
+``build/`` and the package of ``make handoff`` are those of that start.
+Flat timing across the hierarchy passes in every mode: setup +4.9 ps at SS
+(a scan hop into ``u_part0``), hold +10.9 ps at SS and +3.3 ps at FF, clk
+skew 90.9 ps at SS and 80.5 ps at FF. Start 16 had missed flat setup at SS
+by 19.9 ps on one configuration path into ``u_part3``, which the sign-off
+command, timing the partition through its view, had at +7.4 ps: the view
+is timed from a sharp edge at each input pin (see above), so an integrator
+who times the top through the views sees less of a slow edge at a
+partition input than one who times it flat. The patch stage's band step
+now keeps such edges short (that path: +125.9 ps flat in start 17). The
+top's figures in these notes are those of run signoff-4, on an older RTL
+and flow, except where they name signoff-6.
 
 The remaining items of the README's open list affect how the block is
 handled rather than its views:
@@ -758,13 +759,13 @@ handled rather than its views:
   ECO's correction and the patch stage's window on it, not the trunk that
   the plan first drew. It met the 100 ps limit in flat timing in run
   signoff-4, on the unfenced top, and meets it on the fenced top since the
-  patch stage fits clk into an 88 ps window on the final routes (88.6 ps
-  at SS and 77.9 ps at FF in run signoff-6, start 16; 108.2 and 102.8 ps
+  patch stage fits clk into an 88 ps window on the final routes (90.9 ps
+  at SS and 80.5 ps at FF in run signoff-6, start 17; 108.2 and 102.8 ps
   in start 9).
 - Every ECO stage of the flow routes its level again in full (68 minutes
   for the partition on 10 threads in run signoff-6). The top's last stage,
   the patch after the trim, routes only the nets it changed (run
-  signoff-6, "Patch trial" and starts 10 to 16); the ECOs do not yet.
+  signoff-6, "Patch trial" and starts 10 to 17); the ECOs do not yet.
 - Cell counts are well over the plan (68,758 synthesized partition cells
   against about 26,000), which is why the top's outline grew from the
   plan's channels and bands. The outlines are locked as die area limits
