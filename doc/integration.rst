@@ -630,7 +630,7 @@ less delay, or asks for less setup or hold, than the partition's netlist.
      - 0.0
      - ``clk``
 
-.. list-table:: Hierarchical view against flat view, run signoff-6 start 16 (``make handoff``)
+.. list-table:: Hierarchical view against flat view, run signoff-6 start 17 (``make handoff``)
    :header-rows: 1
 
    * - Arcs
@@ -640,13 +640,13 @@ less delay, or asks for less setup or hold, than the partition's netlist.
      - Largest at
    * - Input setup
      - 362
-     - -24.4
-     - -17.5
+     - -24.3
+     - -17.4
      - ``scan_en`` against ``clk``
    * - Input hold
      - 360
-     - +7.9
-     - +4.7
+     - +7.8
+     - +4.6
      - ``scan_en`` (SS), ``test_mode`` (FF) against ``clk``
    * - Clock to output
      - 104
@@ -655,26 +655,26 @@ less delay, or asks for less setup or hold, than the partition's netlist.
      - every output
    * - Falling ``clk`` or ``aclk`` edge to ``scan_out``
      - 33
-     - -6.3
-     - -4.4
-     - ``scan_out[4]`` from ``clk``
+     - -6.0
+     - -4.3
+     - ``scan_out[7]`` (SS), ``scan_out[4]`` (FF) from ``clk``
    * - ``test_mode`` to ``scan_out``
      - 32
-     - -22.3
-     - -17.2
+     - -22.2
+     - -17.1
      - ``scan_out[26]`` (SS), ``scan_out[25]`` (FF)
    * - Late clock insertion delay (not judged)
      - 4
-     - -308.6
+     - -308.4
      - 0.0
      - ``clk`` (SS)
 
-On the release's layout (``make handoff`` on start 16 of run signoff-6,
+On the signed-off layout (``make handoff`` on start 17 of run signoff-6,
 ``build/checks/view/compare_SS.rpt`` and ``compare_FF.rpt``) the same 899
 arcs were compared at each corner, none left out; the largest difference
-that the comparer judges is 24.4 ps at SS and 17.5 ps at FF, inside its
-75 ps limit, on the same ports as before. The late clock insertion arcs are
-listed and not judged, for the reason below.
+that the comparer judges is 24.3 ps at SS and 17.4 ps at FF, inside its
+75 ps limit, on the same ports as in start 16 (24.4 and 17.5 ps). The late
+clock insertion arcs are listed and not judged, for the reason below.
 
 Output transitions agree to 0.01 ps, and every other arc of the ports that
 the top registers itself to 0.02 ps. The differences are on the

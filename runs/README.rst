@@ -507,6 +507,19 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - 39 chains (545 buffers) set straight, legalized within 10.7 um
+   * - signoff-6, start 17, release
+     - both
+     - ``signoff run --release`` on each level and ``make handoff`` on
+       start 17's build
+     - as start 17
+     - -
+     - as start 17
+     - 0
+     - as start 17
+     - partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks; a
+       first try beside CI's compiles was killed for memory); package 40
+       files, 795.4 MB; view against flat 24.3 ps (SS) and 17.4 ps (FF) at
+       most
    * - signoff-6, start 17
      - both
      - the band step with each input chain's first buffer beside its driver

@@ -43,12 +43,11 @@ open is in the list below; first of all, the run is not one uninterrupted
 where a row names another run; the partition's come from the same run, on
 the partition flow of commit b233e96, which no later commit changes.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of start 16 of run signoff-6: the flow of commit
-07e581b on the RTL of commit 5aa09c8, with `runs/signoff.csv` renewed from
-that start at commit 166d47c and the open item above in `signoff/pending`
-at commit 4f74268.
+Release 1.1 is the layout of start 17 of run signoff-6: the flow of commit
+e24a99d on the RTL of commit 5aa09c8, with `runs/signoff.csv` renewed from
+that start and `signoff/pending` emptied at commit 47ceeb5.
 
 | Level | `signoff run ... --release` | Checks |
 |---|---|---|
@@ -58,21 +57,23 @@ at commit 4f74268.
 Both release runs were made in the build of that start (a clone of the
 repository with the locked limits beside it, so that the lock check ran),
 with `--out build/signoff-release/NAME`: the partition's on the clone at
-commit 07e581b, the top's at commit 4f74268 (the same flow, with the top's
-record and the pending row). `make handoff` wrote the
-integrator's package from the same build: 40 files, 795.5 MB, listed with
-sizes and SHA-256 in `build/handoff/MANIFEST.txt`: both levels' GDS
-(110.7 and 212.7 MB), scan-inserted final netlists, chain files and STIL
-chains, the partition's LEF, Liberty at SS, TT and FF and clock latency
-files, the top's LEF and Liberty at SS and FF written one corner a session,
-SPEF at SS and FF of both levels from the sign-off runs, the SDC of all
-four modes with the files they source, and `doc/interface.rst` and
-`doc/integration.rst`. The top's view against flat timing differs by
-24.4 ps at most at SS and 17.5 ps at FF (doc/integration.rst).
+commit 47ceeb5 (1,721 s to its last check), the top's at commit 5bcc302
+(documents only since 47ceeb5; 3,357 s). A first top release run, beside
+the partition's and a CI run's compiles, was killed by the kernel for
+memory and is not counted. `make handoff` wrote the integrator's package
+from the same build: 40 files, 795.4 MB, listed with sizes and SHA-256 in
+`build/handoff/MANIFEST.txt`: both levels' GDS (110.7 and 212.6 MB),
+scan-inserted final netlists, chain files and STIL chains, the partition's
+LEF, Liberty at SS, TT and FF and clock latency files, the top's LEF and
+Liberty at SS and FF written one corner a session, SPEF at SS and FF of
+both levels from the sign-off runs, the SDC of all four modes with the
+files they source, and `doc/interface.rst` and `doc/integration.rst`. The
+top's view against flat timing differs by 24.3 ps at most at SS and
+17.4 ps at FF (doc/integration.rst).
 
-What the release leaves open is the open list below, first of all flat setup at SS, -19.9 ps
-on one configuration path into `u_part3`, which the sign-off command,
-timing the partition through its view, passes at +7.4 ps.
+Release 1.0 (start 16, flow commit 07e581b, record commit 166d47c) passed
+the same release runs with flat setup at SS open at -19.9 ps; release 1.1
+replaces it.
 
 ## Targets and results
 
