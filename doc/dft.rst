@@ -445,15 +445,14 @@ held value differs from what its testbench applies.
 Results
 -------
 
-The figures below come from ``make signoff`` of run signoff-6, start 16
-(commit 07e581b): the chain check and the SE check on each level's final
+The figures below come from ``make signoff`` of run signoff-6, start 17
+(commit e24a99d, the signed-off layout): the chain check and the SE check on each level's final
 netlist and chain file (``make check-scan-final``), and the shift
 simulation from the STIL file that the hand-off delivers, on the top's final
 netlist with four copies of the partition's netlist below it
 (``make scan-sim-final-top``) and on the partition's own
-(``make scan-sim-final-partition``). The scan stages of both levels were
-not run again after start 16, so the chain files and scan cells of the
-later starts are the same.
+(``make scan-sim-final-partition``). Start 16 gave the same figures: the
+scan stages of both levels ran in earlier starts and were reused by both.
 
 .. list-table:: Scan results
    :header-rows: 1

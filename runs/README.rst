@@ -507,6 +507,17 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - 39 chains (545 buffers) set straight, legalized within 10.7 um
+   * - signoff-7
+     - both
+     - ``make signoff`` from an empty build as one command, commit 5bcc302;
+       not finished in its first session
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition synthesis to detailed route byte for byte the same as
+       signoff-6; its ECO was routing when the session ended
    * - signoff-6, start 17, release
      - both
      - ``signoff run --release`` on each level and ``make handoff`` on

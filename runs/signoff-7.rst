@@ -1,0 +1,60 @@
+signoff-7: one make signoff from an empty build
+===============================================
+
+``make signoff NUM_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` in a
+fresh clone of main at commit 5bcc302 (the flow of commit e24a99d, on which
+release 1.1 was signed off in start 17 of run signoff-6), with ``build/`` a
+link to an empty folder and the locked limits beside the clone, started on
+2026-12-28 at 03:07 as one command. Run signoff-6 reached its signed-off
+layout over 17 starts on newer commits, each reusing the stages whose
+inputs had not changed; this run asks whether one command on one commit
+gives the same.
+
+The clone is not pulled while the run lasts. A session that ends before the
+run does stops it; the next session starts the same command in the same
+clone and build, and the stages that had finished are kept (their stamps
+hold the content hashes of their inputs).
+
+Stage outputs against run signoff-6
+-----------------------------------
+
+Each stage's output files were compared with those of run signoff-6's
+build by SHA-256 (a scratch script over both build folders) as they were
+written:
+
+.. code-block:: text
+
+   csi_partition  synth.v  floorplan.odb  pdn.odb  gplace.odb  place.odb  scan.odb  scan.v
+                  cts.odb  groute.odb  route.odb                                   same as signoff-6
+
+Progress
+--------
+
+.. list-table:: Partition stages, 10 threads (signoff-6's start 1 for comparison)
+   :header-rows: 1
+
+   * - Stage
+     - signoff-7
+     - signoff-6
+   * - synthesis, floorplan, grid
+     - 54, 23 and 3 s
+     - 68 and 33 s (floorplan and grid)
+   * - global placement
+     - 449 s
+     - 665 s
+   * - placement, scan, tree, global route
+     - 77, 35, 173 and 169 s
+     - 94, 39, 211 and 211 s
+   * - detailed route
+     - 2,900 s
+     - 3,817 s
+   * - ECO
+     - running at the end of the session (its router in its third pass,
+       30.3 GB)
+     - 4,568 s
+
+The stage times are shorter than signoff-6's, whose first start ran beside
+other work; the outputs are the same bytes. When this session ended
+(about 3 hours into the run), the partition's ECO was routing; the
+partition's final database and views, the top's 13 layout stages, both
+sign-off runs and the project's own checks were still to come.

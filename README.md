@@ -196,12 +196,18 @@ Open:
   that no edit touched. The stage now ends on it, records the pin in
   `build/csi_tracker/patch_unroute.txt` and runs again in a new session
   with that net cleared (`flow/patch_attempts.sh`); on a fresh build the
-  first attempt of start 16's inputs stops after about 30 minutes.
-- The run is not one uninterrupted `make signoff` from an empty build: the
-  partition's stages date from start 1 of run signoff-6 (commit b233e96)
-  and the top's from starts 7 to 16, reused by content hash on each newer
-  commit; in start 16 the top's layout stages ran alone (`make gds-top`)
-  after the first try lost the patch's router to the memory killer.
+  first attempt of start 16's and start 17's inputs may stop so, after
+  about 30 minutes (both starts began with start 15's pin already listed).
+- The signed-off layout does not come from one uninterrupted
+  `make signoff` from an empty build: run signoff-6's partition stages date
+  from its start 1 (commit b233e96) and the top's from starts 7 to 17,
+  reused by content hash on each newer commit; in starts 16 and 17 the
+  top's layout stages ran alone (`make gds-top`) before the same
+  `make signoff`. Run signoff-7 is that one command, on commit 5bcc302 from
+  an empty build, started in this session and not finished: it takes about
+  seven hours on this machine, longer than a session (runs/signoff-7.rst
+  gives how far it got and which stage outputs equal signoff-6's byte for
+  byte).
 
 ## Using the repository
 
@@ -230,7 +236,10 @@ nothing, and the step passes.
 
 `.ci/run` on a fresh clone of commit 04b3f87 (release 1.0's README), with
 an empty HOME and nothing else running, passed 16 of 16 steps in 13.5
-minutes (808 s). On a fresh clone of commit 8f197c0, with an empty HOME and at
+minutes (808 s). On a fresh clone of commit 6521d9c (start 17's records), with an empty
+HOME, beside the two release sign-off runs, it passed 16 of 16 in 17.5
+minutes (1,048 s); the top's release run beside it was killed for memory
+and run again alone. On a fresh clone of commit 8f197c0, with an empty HOME and at
 low priority, passed 16 of 16 steps in 22.4 minutes beside a detailed
 route trial on 10 threads, which the kernel stopped for want of memory
 during CI's compiles (the router alone held 24.6 GB). On a fresh clone of
