@@ -61,7 +61,8 @@ commit 47ceeb5 (1,721 s to its last check), the top's at commit 5bcc302
 (documents only since 47ceeb5; 3,357 s). A first top release run, beside
 the partition's and a CI run's compiles, was killed by the kernel for
 memory and is not counted. `make handoff` wrote the integrator's package
-from the same build: 40 files, 795.4 MB, listed with sizes and SHA-256 in
+from the same build (run again on commit 8048489, so that the package's
+integration notes carry this release's view table): 40 files, 795.4 MB, listed with sizes and SHA-256 in
 `build/handoff/MANIFEST.txt`: both levels' GDS (110.7 and 212.6 MB),
 scan-inserted final netlists, chain files and STIL chains, the partition's
 LEF, Liberty at SS, TT and FF and clock latency files, the top's LEF and
