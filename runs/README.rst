@@ -516,8 +516,9 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - -
-     - partition synthesis to detailed route byte for byte the same as
-       signoff-6; its ECO was routing when the session ended
+     - the partition from synthesis to its views byte for byte the same as
+       signoff-6, the top's synthesis and floorplan too; the top's layout
+       and both sign-offs still running
    * - signoff-6, start 17, release
      - both
      - ``signoff run --release`` on each level and ``make handoff`` on

@@ -25,7 +25,9 @@ written:
 .. code-block:: text
 
    csi_partition  synth.v  floorplan.odb  pdn.odb  gplace.odb  place.odb  scan.odb  scan.v
-                  cts.odb  groute.odb  route.odb                                   same as signoff-6
+                  cts.odb  groute.odb  route.odb  eco.odb  final.odb  final.def  final.v
+                  csi_partition.lef  csi_partition_SS.lib  _TT.lib  _FF.lib          same as signoff-6
+   csi_tracker    synth.v  floorplan.odb                                           same as signoff-6
 
 Progress
 --------
@@ -49,12 +51,17 @@ Progress
      - 2,900 s
      - 3,817 s
    * - ECO
-     - running at the end of the session (its router in its third pass,
-       30.3 GB)
+     - 3,716 s
      - 4,568 s
+   * - final, GDS
+     - 27 and 8 s
+     - 28 and 9 s
 
 The stage times are shorter than signoff-6's, whose first start ran beside
-other work; the outputs are the same bytes. When this session ended
-(about 3 hours into the run), the partition's ECO was routing; the
-partition's final database and views, the top's 13 layout stages, both
-sign-off runs and the project's own checks were still to come.
+other work; the outputs are the same bytes, the partition's views for the
+top included. At 05:20, 2 hours 13 minutes into the run, the partition was
+finished and its sign-off running beside the top's layout stages, of which
+synthesis and floorplan had given signoff-6's bytes too; the top's other
+layout stages, its sign-off and the project's own checks were still to
+come. The session's end stops the run; its figures will be added here
+when it has finished.
