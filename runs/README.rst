@@ -509,16 +509,17 @@ clocks before the tree. Func is the same with both controls held low.
      - 39 chains (545 buffers) set straight, legalized within 10.7 um
    * - signoff-7
      - both
-     - ``make signoff`` from an empty build as one command, commit 5bcc302;
-       not finished in its first session
-     - -
-     - -
-     - -
-     - -
-     - -
-     - the partition from synthesis to its views byte for byte the same as
-       signoff-6, the top's synthesis and floorplan too; the top's layout
-       and both sign-offs still running
+     - ``make signoff`` from an empty build on commit 5bcc302, one command
+       started three times in the same clone and build (session end;
+       partition sign-off stopped for memory beside the patch's router)
+     - +11.8 (func, SS), as start 17; flat +4.9
+     - 0
+     - +3.3 (FF); flat +10.9 (SS), +3.3 (FF)
+     - 0
+     - 0 (drc), lvs, routing and electrical pass
+     - SIGNOFF PASS at both levels (28 and 29 checks), 16 of 16 steps, every
+       own check passing; every stage output of both levels byte for byte
+       that of signoff-6 start 17 (GDS and SPEF but for dates)
    * - signoff-6, start 17, release
      - both
      - ``signoff run --release`` on each level and ``make handoff`` on

@@ -24,24 +24,25 @@ partition of the same run, with the 2 um keep-out clear around its three
 memories, is in `doc/images/csi_partition_route.png`.*
 
 **Signed off: SIGNOFF PASS at both levels, every check of the project's
-own passes, and `signoff/pending` is empty.** Start 17 of run signoff-6
-(commit e24a99d, `make signoff` on a clean checkout, continued in the same
-build on newer commits with unchanged stages reused by content hash) gave
-SIGNOFF PASS for `csi_partition` (28 checks) and for `csi_tracker` (29
-checks, every slack met at SS, TT and FF in all four modes: setup +11.8 ps,
-hold +3.3 ps at worst), and every check of the project's own passed on
-that layout: flat timing across the hierarchy (setup +4.9 ps at SS, hold
-+10.9 ps at SS and +3.3 ps at FF, clk skew 90.9 and 80.5 ps), IR drop, cell
-mix, channels, floorplan, chains, the SE trace, the shift of all 32 chains
-on the final netlists and gate-level BIST through the TAP (12 of 12). The
-last miss, flat setup at SS (-19.9 ps in start 16), closed with the fourth
-attempt on it: the patch stage's band step now keeps each input chain's
-first repeater beside its driver and moves the chain to SLVT. What stays
-open is in the list below; first of all, the run is not one uninterrupted
-`make signoff` from an empty build. The figures below are those of start
-17, on the RTL of commit 5aa09c8 and the flow of commit e24a99d, except
-where a row names another run; the partition's come from the same run, on
-the partition flow of commit b233e96, which no later commit changes.
+own passes, and `signoff/pending` is empty, from one `make signoff` on a
+clean checkout.** Run signoff-7 ran `make signoff NUM_THREADS=10
+SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` on a fresh clone of commit 5bcc302
+with an empty `build/` (started three times in the same clone and build:
+a session's end and a memory stop, runs/signoff-7.rst) and gave SIGNOFF
+PASS for `csi_partition` (28 checks) and for `csi_tracker` (29 checks,
+every slack met at SS, TT and FF in all four modes: setup +11.8 ps, hold
++3.3 ps at worst), with 16 of 16 steps passing: flat timing across the
+hierarchy (setup +4.9 ps at SS, hold +10.9 ps at SS and +3.3 ps at FF, clk
+skew 90.9 and 80.5 ps), IR drop, cell mix, channels, floorplan, chains, the
+SE trace, the shift of all 32 chains on the final netlists and gate-level
+BIST through the TAP (12 of 12). Every stage output of both levels is the
+same bytes as those of start 17 of run signoff-6, which reached the layout
+over 17 starts reusing stages by content hash and is released as 1.1
+(the GDS files and the ECO's SPEF differ in their date records only). The
+figures below are those of signoff-7 and start 17 alike, on the RTL of
+commit 5aa09c8 and the flow of commit e24a99d (the partition's flow of
+commit b233e96, which no later commit changes), except where a row names
+another run. What stays open is in the list below.
 
 ## Release 1.1
 
@@ -137,9 +138,10 @@ backed by a check that every SE pin reaches `scan_en` through buffers
 only), and the flow of both levels from synthesis to GDS (the top reached GDS
 in run signoff-6, starts 6, 7 and 9, with the fences and the ECO's new
 repairs, and the patch stage after the trim). Both levels are signed off:
-SIGNOFF PASS for the partition and the top in start 17 of run signoff-6,
-every slack met at SS, TT and FF in all four modes, DRC, LVS, routing,
-electrical, clocks, power, IR drop, equivalence and gate-level simulation
+SIGNOFF PASS for the partition and the top from one `make signoff` on a
+clean checkout of commit 5bcc302 with an empty build (run signoff-7), the
+same layout byte for byte as start 17 of run signoff-6, every slack met
+at SS, TT and FF in all four modes, DRC, LVS, routing, electrical, clocks, power, IR drop, equivalence and gate-level simulation
 among the checks; `runs/signoff.csv` holds that run's figures. Every check
 of the project's own passes on that layout: flat timing across the
 hierarchy (setup +4.9 ps at SS, hold +10.9 ps at SS and +3.3 ps at FF,
@@ -197,18 +199,24 @@ Open:
   that no edit touched. The stage now ends on it, records the pin in
   `build/csi_tracker/patch_unroute.txt` and runs again in a new session
   with that net cleared (`flow/patch_attempts.sh`); on a fresh build the
-  first attempt of start 16's and start 17's inputs may stop so, after
-  about 30 minutes (both starts began with start 15's pin already listed).
-- The signed-off layout does not come from one uninterrupted
-  `make signoff` from an empty build: run signoff-6's partition stages date
-  from its start 1 (commit b233e96) and the top's from starts 7 to 17,
-  reused by content hash on each newer commit; in starts 16 and 17 the
-  top's layout stages ran alone (`make gds-top`) before the same
-  `make signoff`. Run signoff-7 is that one command, on commit 5bcc302 from
-  an empty build, started in this session and not finished: it takes about
-  seven hours on this machine, longer than a session (runs/signoff-7.rst
-  gives how far it got and which stage outputs equal signoff-6's byte for
-  byte).
+  first attempt of start 16's and start 17's inputs stops so, after about
+  30 minutes (both starts began with start 15's pin already listed; run
+  signoff-7's first attempt stopped after about 34 minutes on the same pin,
+  and its second routed clean).
+- A restarted `make signoff` runs the partition's sign-off (about 16 GB)
+  again beside the top's layout step, since its steps keep no stamps. From
+  an empty build that step meets the top's early stages only; in run
+  signoff-7's restart it met the patch stage's router (25 GB), the machine
+  fell to 3 GB free and a scratch guard stopped the partition's sign-off,
+  so the command had to be started a third time (runs/signoff-7.rst). On
+  restarts, a step that needs more memory than is free beside the running
+  layout is not held back.
+- `make signoff` from an empty build takes about six hours of wall time on
+  this machine (run signoff-7: 4 h 2 min to the top's trim stage, the patch
+  stage with its one failed attempt 69 minutes, the top's sign-off 44
+  minutes and the own checks 13 minutes after it), as long as the time in
+  which a session lands its work, so a run from an empty build spans two
+  sessions.
 
 ## Using the repository
 
