@@ -190,6 +190,15 @@ ci-place: build/$(PARTITION)/reports/checks.rpt
 cells: build/$(PARTITION)/synth.v build/$(TOP)/synth.v
 	python3 flow/cell_count.py $^
 
+# Worst path of each west-edge port of the top (AXI, TAP, scan) on one of its
+# databases, with its length and slack (runs/place-t8.rst); not a sign-off step
+PORT_PATHS_DB ?= build/$(TOP)/groute.odb
+PORT_PATHS_OUT ?= $(basename $(PORT_PATHS_DB))_port_paths.rpt
+.PHONY: port-paths
+port-paths:
+	$(call level_env,$(TOP)) PORT_PATHS_DB=$(PORT_PATHS_DB) PORT_PATHS_OUT=$(PORT_PATHS_OUT) \
+		openroad -exit -no_init flow/port_paths.tcl
+
 # Stages
 .SECONDEXPANSION:
 build/%/synth.v: FORCE

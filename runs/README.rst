@@ -369,6 +369,17 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - -
      - fences kept by global placement; legalization only without the groups; 10 of 4,107 west-column cells outside by at most 1.2 um
+   * - place-t7
+     - top
+     - placement to detailed route with fenced legalization, scratch clone;
+       ECO stopped by the session's end
+     - func -31.1 at global route (release build -48.1), 14 endpoints
+     - -
+     - -1.6 (release build -5.9)
+     - 0
+     - -
+     - every fenced cell in its fence and no other logic in a fence from
+       placement to global route; script and build not kept
    * - route-p7
      - partition
      - GDS, hold ECO, memory keep-out
