@@ -380,6 +380,18 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - every fenced cell in its fence and no other logic in a fence from
        placement to global route; script and build not kept
+   * - place-t8
+     - top
+     - placement to global route with flow/fenced_legalize.tcl, scratch
+       clone; clock balancing failed with GRT-0116, finished with
+       congestion allowed
+     - func -172.0 at global route (baseline -48.1), 14 endpoints
+     - -339.2
+     - -95.1 (baseline -5.9)
+     - 0
+     - -
+     - every fenced cell in its fence and no other logic in a fence in 17
+       legalizations; AXI and TAP port paths unchanged
    * - route-p7
      - partition
      - GDS, hold ECO, memory keep-out

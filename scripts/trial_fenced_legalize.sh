@@ -24,12 +24,14 @@ git fetch -q "$repo" "$commit"
 git checkout -qf "$commit"
 ln -sfn ../build build
 
+# The legalizer goes into flow/common.tcl itself, not by a source line, so
+# that the stage stamps (content hashes of their inputs) follow its content.
 python3 - <<'PY'
 path = "flow/common.tcl"
 text = open(path).read()
 stock = "proc legalize {} {\n    detailed_placement\n}\n"
-fenced = ("source [file dirname [info script]]/fenced_legalize.tcl\n"
-          "proc legalize {} {\n    fenced_legalize\n}\n")
+fenced = (open("flow/fenced_legalize.tcl").read() +
+          "\nproc legalize {} {\n    fenced_legalize\n}\n")
 if text.count(stock) != 1:
     raise SystemExit("trial: flow/common.tcl has no single stock legalize to replace")
 open(path, "w").write(text.replace(stock, fenced))

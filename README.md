@@ -174,7 +174,17 @@ Open:
   names, since a change to the ECO's file would run the top's ECO again.
 - The top's fences guide global placement only, because detailed placement
   cannot legalize the fenced groups (run place-t6); the placement and tree
-  stages report the fenced units against the fences instead. Global
+  stages report the fenced units against the fences instead, and plain
+  legalization leaves 4 cells of the PMI fence outside it (110.8 um at
+  most) and lets result-slice cells stand inside the fences. A legalizer
+  that keeps the regions (`flow/fenced_legalize.tcl`, three kinds of
+  `detailed_placement` pass behind hard blockages) kept every fenced cell
+  in its fence from placement to global route in runs place-t7 and place-t8
+  (scratch clones, `scripts/trial_fenced_legalize.sh`), with the AXI and
+  TAP port paths unchanged, but in place-t8 the clock balancing stage's
+  first incremental route then ended in congestion (GRT-0116) and global
+  route came out 124 ps worse in func setup and 89 ps in hold than plain
+  legalization; the cause is not found and it is not in the flow. Global
   placement takes the same 1,919.7 um2 of fixed cells off every fence's
   free area, so a fence must be that much larger than its cells need
   (GPL-0301 and GPL-0305 in run signoff-6).
@@ -245,7 +255,9 @@ nothing, and the step passes.
 
 `.ci/run` on a fresh clone of commit 04b3f87 (release 1.0's README), with
 an empty HOME and nothing else running, passed 16 of 16 steps in 13.5
-minutes (808 s). On a fresh clone of commit 6521d9c (start 17's records), with an empty
+minutes (808 s). On a replaced machine (build folder lost), on a
+fresh clone of commit 2d31779 with an empty HOME, it passed 16 of 16 in
+18.2 minutes beside the top's tree stage of run place-t8 on 10 threads. On a fresh clone of commit 6521d9c (start 17's records), with an empty
 HOME, beside the two release sign-off runs, it passed 16 of 16 in 17.5
 minutes (1,048 s); the top's release run beside it was killed for memory
 and run again alone. On a fresh clone of commit 8f197c0, with an empty HOME and at
