@@ -110,9 +110,16 @@ a chain, that only adds delay, cannot mend, and 324 stayed late. The
 partition pins' arrivals that the step reads were measured on the first
 incremental route, the congested one (328.1 to 403.5 ps in place-t8
 against 359.4 to 403.3 ps in the baseline, as its first pass prints them). Why the
-fenced legalization leaves that route congested was not found: locking
+fenced legalization leaves that route congested was not found. Locking
 the other cells FIRM in place of LOCKED (a second scratch run of the stage)
-gave the same congestion and the same passes, line for line. place-t7
+gave the same congestion and the same passes, line for line. On the tree
+stage's database, with the stage's layers and adjustments, a full global
+route followed by an incremental one in which nothing changed, in which
+the fence boxes were made placement blockages and removed again, or in
+which the fenced legalization ran, ended without congestion all three
+times (openroad sessions of their own, 4 threads each): neither the
+blockages nor the passes congest a route by themselves, and the cause lies
+with the cells that the balancing stage adds or moves before that route. place-t7
 passed the same stage; its script legalized the fences' logic in one pass
 with the core outside every fence blocked, and how it locked cells is not on
 record.

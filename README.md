@@ -176,7 +176,8 @@ Open:
   cannot legalize the fenced groups (run place-t6); the placement and tree
   stages report the fenced units against the fences instead, and plain
   legalization leaves 4 cells of the PMI fence outside it (110.8 um at
-  most) and lets result-slice cells stand inside the fences. A legalizer
+  most) and leaves cells of other units inside the fences (the fenced
+  legalization below set 224 out of them at placement). A legalizer
   that keeps the regions (`flow/fenced_legalize.tcl`, three kinds of
   `detailed_placement` pass behind hard blockages) kept every fenced cell
   in its fence from placement to global route in runs place-t7 and place-t8
