@@ -11,9 +11,10 @@ legalizer from ``flow/common.tcl``, so that an edit of the legalizer alone
 left the stage stamps current; the script now writes the legalizer into
 ``flow/common.tcl`` itself (and stops when it finds no stock
 ``legalize`` to replace, as on a second application). The partition views and the top's global placement
-come from this session's build of commit 728aead from an empty folder
-(``make place-top NUM_THREADS=10``, then ``make
-build/csi_tracker/groute.odb`` as the baseline). Its top stages gave the
+come from this session's build in the checkout, from an empty folder
+(``make place-top NUM_THREADS=10`` started on commit a38d17e, then ``make
+build/csi_tracker/groute.odb`` on commit 2d31779 as the baseline; the
+stage inputs of the two commits are the same). Its top stages gave the
 release build's figures (run signoff-6, start 17): placement func -98.2 ps
 (23 endpoints), tree -369.2 ps (30), clk groups after balancing 774.1 to
 1,034.9 ps with 1,234 chain buffers, global route func -48.1 ps (10), hold
