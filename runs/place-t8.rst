@@ -125,6 +125,14 @@ passed the same stage; its script legalized the fences' logic in one pass
 with the core outside every fence blocked, and how it locked cells is not on
 record.
 
+The global-routed top of this run, drawn by ``openroad -python -exit
+flow/layout_picture.py groute.odb PNG 1600``, colours each cell by the unit
+in its name, so the repeaters and repair buffers that carry their driver's
+unit (free cells, which may stand anywhere) show outside the fences, along
+the south band and the channels:
+
+.. image:: ../doc/images/csi_tracker_groute_t8.png
+
 West-edge ports
 ---------------
 
