@@ -14,6 +14,7 @@
     "rtl/csi_cmac_lane.sv",
     "rtl/csi_sram_2p_128x64.sv",
     "rtl/csi_ingest.sv",
+    "rtl/csi_ingest_check.sv",
     "rtl/csi_inv_sqrt.sv",
     "rtl/csi_metric_bist.sv",
     "rtl/csi_orthonormalizer.sv",
@@ -87,7 +88,12 @@
       "+test=handshake",
       "+test=axi",
       "+test=bist +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0",
-    "+test=reset_sweep +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0"
+      "+test=reset_sweep +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0",
+      "+test=bist_capture +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0",
+      "+test=bist_launch",
+      "+test=cfg_port",
+      "+test=tap_update",
+      "+test=status_clock"
     ]
   },
   "spec": "doc/specification.rst",

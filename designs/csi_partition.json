@@ -38,6 +38,7 @@
       "rtl/csi_sync.sv",
       "rtl/csi_bist_ctrl.sv",
       "rtl/csi_candidate_eval.sv",
+      "rtl/csi_ingest_check.sv",
       "rtl/csi_metric_bist.sv",
       "rtl/csi_report.sv",
       "rtl/csi_pmi_search.sv",

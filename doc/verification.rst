@@ -326,7 +326,10 @@ that cannot read its files fails.
      - none
      - Register map, reset values, ``SLVERR``, strobes, RW1C, a write
        meeting a read on one address, ``SLOTS`` cleared by ``rst_n``, and
-       ``ORTHO_CYCLES`` of every carrier while the result port is stalled
+       ``ORTHO_CYCLES`` of every carrier while the result port is stalled.
+       Reads and writes of 1 to ``STATUS`` are offered from 8 ``aclk``
+       cycles before to 15 after the beat that sets ``LENGTH_ERROR``, and
+       must meet the same-cycle rules of the interface description.
    * - ``bist``
      - ``bist``
      - ``BIST_STATUS``, ``BIST_DIAG`` of every memory with ``SKIP`` 0 and
@@ -337,6 +340,53 @@ that cannot read its files fails.
      - Each reset alone and all three together, at their minimum lengths,
        across the cycles of every transfer between clocks, with the
        ``bist`` run's faults (section "Reset sweeps")
+   * - ``bist_capture``
+     - ``bist``
+     - ``BIST_STATUS`` captured every 5 ``clk`` cycles from 5,600 to 5,700
+       cycles after the Update-DR of ``RUN`` = 1, each run started as at
+       power-up (``rst_n`` and ``trst_n`` together), so that one capture
+       meets the ``tck`` cycle in which ``DONE`` first reads 1. Every
+       capture must read 0 or the whole status. ``BIST_DIAG`` is captured
+       the same way every 6 cycles from 470 to 620 cycles after an
+       Update-DR, the memory changing each time, and ``VALID`` must come
+       with the new memory's word.
+   * - ``bist_launch``
+     - none
+     - BIST launched in traffic. A record header held by ``report_ready``
+       stays on the port through the launch, and the run waits for it.
+       Launches 1,085 to 1,165 cycles after the last beat of a rank-4
+       slot, while its results are in transfer, and 1,090 to 1,110 cycles
+       after a one-subband slot, near its last result. Four launches at
+       random points of four-carrier traffic with records waiting. Each
+       launch must take every ``ingestN_ready`` low within 6 cycles of the
+       Update-DR, keep it low for the test, offer no new record during it,
+       and give the clean status. Afterwards ``SLOTS`` must match the
+       records, every slot must give its record and no record may come
+       without a slot.
+   * - ``cfg_port``
+     - none
+     - Carrier 3's slots alternate between two ``CFG`` values while
+       carriers 0 to 2 and a half-rate ``report_ready`` hold up its ingest.
+       The ``CFG`` write for the next slot is offered as the port takes a
+       first beat, and carrier 3's records must equal those of a run
+       without the race. A second pass alternates ``BWP_SIZE`` as well.
+       Under the same load, ``STATUS`` of carrier 3 is read continuously:
+       ``IN_SLOT`` must follow the port's first and last beats within 8
+       cycles, and ``LENGTH_ERROR`` or ``CONFIG_ERROR`` must be set 8 cycles
+       after the port takes the beat that shows the error (short,
+       over-long, and a slot taken with ``BWP_SIZE`` 0 whose ``CFG`` is
+       made valid at once).
+   * - ``tap_update``
+     - none
+     - ``trst_n`` 4, 6 and 8 ``clk`` cycles after the Update-DR of
+       ``RUN`` = 1 must leave a run that completes. ``rst_n`` for 8 cycles,
+       released 1, 3 or 5 cycles after that Update-DR, must give no run.
+   * - ``status_clock``
+     - none
+     - ``aclk`` held low while ``rst_n`` clears the error bits, while
+       short, over-long and invalid slots set them, and ``aresetn``
+       leaving them set. The read and write-of-1 probes of the ``axi`` run
+       repeated for ``CONFIG_ERROR``.
 
 The testbench's own description of each run, with its plusargs and any
 checks beyond this table, is kept with the testbench.
@@ -440,9 +490,9 @@ After each reset the run checks these points:
   write read back, a BIST run with its status (and the diagnosis fetched
   at ``DONE``), or a diagnosis fetch of another memory.
 
-``RUN`` may rise anywhere in Update-DR: at the falling ``tck`` edge (offset
-8.5) as IEEE 1149.1 has it, or at the rising edge that leaves the state
-(offset 17) as this TAP does. A launch must follow the ``RUN`` write when
+``RUN`` rises at the falling ``tck`` edge in Update-DR (offset 8.5), as
+IEEE 1149.1 has it, but the sweep accepts a rise as late as the rising edge
+that leaves the state (offset 17). A launch must follow the ``RUN`` write when
 the reset is ``aresetn``, when ``rst_n`` is asserted at offset -6 or less
 (it has then ended 5 periods or more before offset 8.5), and when
 ``trst_n`` comes at offset 21 or more (``RUN`` has been high for about 4

@@ -25,6 +25,7 @@ LEVELS = {
             ("Metric memory BIST (u_metric_bist)", (230, 90, 180), [r"u_metric_bist"]),
             ("Report slice (u_report_slice)", (175, 175, 0), [r"u_report_slice"]),
             ("Ingest slices (g_carrier[0-3].u_ingest_slice)", (40, 160, 60), [r"g_carrier\[\d\]\.u_ingest_slice"]),
+            ("Ingest port checks (g_carrier[0-3].u_ingest_check)", (120, 200, 40), [r"g_carrier\[\d\]\.u_ingest_check"]),
             ("Result slices (g_carrier[0-3].u_result_slice)", (150, 90, 60), [r"g_carrier\[\d\]\.u_result_slice"]),
         ],
         "blocks": [

@@ -1,6 +1,7 @@
 // AXI4-Lite slave and the register map, on aclk. Status, performance and
 // slot counts belong to the clk domain and are read directly, since aclk is
-// clk divided by two and the paths are ordinary synchronous paths.
+// clk divided by two and the paths are ordinary synchronous paths. aclk may
+// stop between transfers, so nothing of the clk domain waits for it.
 module csi_axi_regs (
     input  logic         aclk,
     input  logic         aresetn,
@@ -147,39 +148,70 @@ module csi_axi_regs (
     end
 
     // sticky status
-    // A clk pulse is held one more clk cycle, so exactly one aclk edge sees
-    // it whichever clk edge it starts at. The set wins over a write of 1 that
-    // lands on the same aclk edge. rst_n clears the bits and aresetn does not.
-    logic [3:0] length_held;
-    logic [3:0] config_held;
+    // The bits are clk flops, so that they are set and cleared by rst_n with
+    // aclk stopped. A write clears at the clk edge that ends its aclk cycle,
+    // and a set in either clk cycle of that aclk cycle wins over it. A read
+    // sees the bits as they were at the start of its aclk cycle.
+    logic       write_seen;
+    logic       write_edge;
     logic [3:0] length_error;
     logic [3:0] config_error;
+    logic [3:0] length_set;
+    logic [3:0] config_set;
+    logic [3:0] length_before;
+    logic [3:0] config_before;
+    logic [3:0] length_read;
+    logic [3:0] config_read;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            length_held <= '0;
-            config_held <= '0;
+            write_seen <= 1'b0;
         end
         else begin
-            length_held <= sts_length_error;
-            config_held <= sts_config_error;
+            write_seen <= write_now && !write_seen;
         end
     end
 
-    always_ff @(posedge aclk) begin
+    assign write_edge = write_now && write_seen;
+
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             length_error <= '0;
             config_error <= '0;
+            length_set <= '0;
+            config_set <= '0;
+            length_before <= '0;
+            config_before <= '0;
         end
         else begin
+            length_set <= sts_length_error;
+            config_set <= sts_config_error;
+            length_before <= length_error;
+            config_before <= config_error;
             for (int carrier = 0; carrier < 4; carrier++) begin
                 logic clear_length;
                 logic clear_config;
-                clear_length = write_status[carrier] && write_strobe[0] && write_data[0];
-                clear_config = write_status[carrier] && write_strobe[0] && write_data[1];
-                length_error[carrier] <= (length_error[carrier] && !clear_length) || sts_length_error[carrier] || length_held[carrier];
-                config_error[carrier] <= (config_error[carrier] && !clear_config) || sts_config_error[carrier] || config_held[carrier];
+                clear_length = write_edge && write_status[carrier] && write_strobe[0] && write_data[0] && !length_set[carrier];
+                clear_config = write_edge && write_status[carrier] && write_strobe[0] && write_data[1] && !config_set[carrier];
+                length_error[carrier] <= (length_error[carrier] && !clear_length) || sts_length_error[carrier];
+                config_error[carrier] <= (config_error[carrier] && !clear_config) || sts_config_error[carrier];
             end
+        end
+    end
+
+    assign length_read = (length_before & length_set) | (length_error & ~length_set);
+    assign config_read = (config_before & config_set) | (config_error & ~config_set);
+
+    // IN_SLOT comes from the ingest ports at the far end of the north band,
+    // so it is registered here before the read multiplexer.
+    logic [3:0] in_slot;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            in_slot <= '0;
+        end
+        else begin
+            in_slot <= sts_in_slot;
         end
     end
 
@@ -207,7 +239,7 @@ module csi_axi_regs (
         end
     end
 
-    // completed slots, cleared by rst_n and by a BIST launch
+    // completed slots, held at zero by rst_n and through a BIST run
     logic [15:0] slots [4];
 
     always_ff @(posedge clk) begin
@@ -244,7 +276,7 @@ module csi_axi_regs (
         else if ((read_address[11:7] == 5'd0) && read_address[4]) begin
             case (read_address[3:2])
                 2'd0: read_value = {7'd0, cfg[carrier]};
-                2'd1: read_value = {23'd0, sts_in_slot[carrier], 6'd0, config_error[carrier], length_error[carrier]};
+                2'd1: read_value = {23'd0, in_slot[carrier], 6'd0, config_read[carrier], length_read[carrier]};
                 2'd2: read_value = {8'd0, sts_ortho_cycles[8*carrier +: 8], 4'd0, sts_subband_cycles[12*carrier +: 12]};
                 default: read_value = {16'd0, slots[carrier]};
             endcase

@@ -1,9 +1,10 @@
 // BIST controller, clk side of the TAP's BIST registers.
 // A launch, taken only when the request was seen low since reset or the last
-// launch, shifts the skip count into every engine, starts them and counts
-// cycles until the last one is done. One turn of every diagnosis chain then
-// collects the fail flags. A diagnosis fetch also turns the chains once and
-// keeps the selected memory's 150 bits, and one asked for during a run is
+// launch, stops the trackers, shifts the skip count into every engine, waits
+// until the report unit has no record under way, starts the engines and
+// counts cycles until the last one is done. One turn of every diagnosis chain
+// then collects the fail flags. A diagnosis fetch also turns the chains once
+// and keeps the selected memory's 150 bits, and one asked for during a run is
 // served by the turn at its end.
 module csi_bist_ctrl #(
     // register stages added by the top on each direction of every engine link
@@ -20,6 +21,9 @@ module csi_bist_ctrl #(
     output logic         diag_ack,
     output logic [31:1]  bist_status,
     output logic [149:0] diag_word,
+
+    input  logic         quiet,
+    output logic         stop,
 
     output logic [3:0]   part_bist_start,
     output logic [3:0]   part_bist_skip_in,
@@ -131,6 +135,7 @@ module csi_bist_ctrl #(
 
     assign launch = state == IDLE && synced && request_seen_low && request_sync;
     assign fetch_waiting = synced && diag_request_sync && !diag_ack;
+    assign stop = state == SKIP || state == START;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -168,7 +173,8 @@ module csi_bist_ctrl #(
                 request_seen_low <= 1'b1;
             end
 
-            if ((state == SKIP || state == START || state == RUN) && cycles != 16'hffff) begin
+            // The wait for a record under way is not counted
+            if ((state == SKIP || (state == START && quiet) || state == RUN) && cycles != 16'hffff) begin
                 cycles <= cycles + 16'd1;
             end
 
@@ -210,9 +216,11 @@ module csi_bist_ctrl #(
                 end
 
                 START: begin
-                    start <= 1'b1;
-                    engine_busy_seen <= '0;
-                    state <= RUN;
+                    if (quiet) begin
+                        start <= 1'b1;
+                        engine_busy_seen <= '0;
+                        state <= RUN;
+                    end
                 end
 
                 // An engine counts as done only after its done was seen low.

@@ -4,11 +4,15 @@
 // subband is still being evaluated; the candidate evaluation then feeds the
 // read-modify-write of the wideband sums in the carrier's metric memory.
 // After a slot's last subband we choose i1 with the hysteresis rule and hand
-// the record to the report unit, which reads the subbands' words back.
+// the record to the report unit, which reads the subbands' words back. While
+// a BIST launch stops the tracker we take no more results and hand over no
+// record, and quiet tells the launch when the record under way has gone.
 module csi_pmi_search (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         stop,
     input  logic         clear,
+    output logic         quiet,
     input  logic         scan_en,
     input  logic [23:0]  hysteresis,
 
@@ -39,7 +43,7 @@ module csi_pmi_search (
     output logic [63:0]  metric1_bist_rdata
 );
 
-    // A BIST launch clears the search like a reset
+    // A BIST run holds the search in reset
     logic run_n;
 
     assign run_n = rst_n && !clear;
@@ -80,8 +84,8 @@ module csi_pmi_search (
         end
     end
 
-    assign res_ready = capturing ? (4'b0001 << owner) : 4'b0000;
-    assign take = capturing && res_valid[owner];
+    assign res_ready = (capturing && !stop) ? (4'b0001 << owner) : 4'b0000;
+    assign take = capturing && !stop && res_valid[owner];
     assign take_last = take && res_last[owner];
 
     always_ff @(posedge clk) begin
@@ -92,7 +96,7 @@ module csi_pmi_search (
             buffer_full <= 1'b0;
         end
         else begin
-            if (!capturing && !buffer_full && !bist_busy && found) begin
+            if (!capturing && !buffer_full && !bist_busy && !stop && found) begin
                 capturing <= 1'b1;
                 owner <= choice;
             end
@@ -481,6 +485,7 @@ module csi_pmi_search (
     logic [5:0]  chosen;
     logic        kept;
     logic        record_ready;
+    logic        record_take;
     logic [3:0]  chosen_second;
 
     always_ff @(posedge clk) begin
@@ -522,7 +527,7 @@ module csi_pmi_search (
                     eval_state <= EV_RECORD;
                 end
                 default: begin
-                    if (record_ready) begin
+                    if (record_take) begin
                         eval_state <= EV_IDLE;
                     end
                 end
@@ -531,6 +536,9 @@ module csi_pmi_search (
     end
 
     // record hand-off: the chosen beams become the carrier's previous beams
+    assign record_take = (eval_state == EV_RECORD) && record_ready && !stop;
+    assign quiet = record_ready;
+
     assign chosen_second = (eval_rank == 2'd0) ? chosen[3:0]
                          : (eval_rank == 2'd1) ? chosen[3:0] + {chosen[5:4], 2'b00}
                          : chosen[3:0] + {chosen[5:4], 2'b00} + 4'd4;
@@ -543,7 +551,7 @@ module csi_pmi_search (
                 slot_count[carrier] <= '0;
             end
         end
-        else if (eval_state == EV_RECORD && record_ready) begin
+        else if (record_take) begin
             history_valid[eval_carrier] <= 1'b1;
             parity[eval_carrier] <= !parity[eval_carrier];
             slot_count[eval_carrier] <= slot_count[eval_carrier] + 16'd1;
@@ -551,7 +559,7 @@ module csi_pmi_search (
     end
 
     always_ff @(posedge clk) begin
-        if (eval_state == EV_RECORD && record_ready) begin
+        if (record_take) begin
             history_first[eval_carrier] <= chosen[3:0];
             history_second[eval_carrier] <= chosen_second;
         end
@@ -560,7 +568,7 @@ module csi_pmi_search (
     csi_report u_report (
         .clk              (clk),
         .rst_n            (run_n),
-        .record_valid     (eval_state == EV_RECORD),
+        .record_valid     ((eval_state == EV_RECORD) && !stop),
         .record_ready     (record_ready),
         .record_carrier   (eval_carrier),
         .record_slot      (slot_count[eval_carrier]),

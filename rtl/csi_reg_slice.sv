@@ -1,6 +1,7 @@
 // Register slice for a valid/ready link, every output from a flop. DEPTH 2
 // runs at full throughput; DEPTH 1 takes a word every other cycle, which is
-// all a partition's result port offers.
+// all a partition's result port offers. m_next is the word that m_data will
+// hold in the next cycle.
 module csi_reg_slice #(
     parameter int WIDTH = 64,
     parameter int DEPTH = 2
@@ -13,7 +14,8 @@ module csi_reg_slice #(
     input  logic [WIDTH-1:0] s_data,
     output logic             m_valid,
     input  logic             m_ready,
-    output logic [WIDTH-1:0] m_data
+    output logic [WIDTH-1:0] m_data,
+    output logic [WIDTH-1:0] m_next
 );
 
     logic take;
@@ -37,10 +39,10 @@ module csi_reg_slice #(
             end
         end
 
+        assign m_next = take ? s_data : m_data;
+
         always_ff @(posedge clk) begin
-            if (take) begin
-                m_data <= s_data;
-            end
+            m_data <= m_next;
         end
     end
     else begin : g_skid
@@ -79,8 +81,10 @@ module csi_reg_slice #(
         assign keep_output = !main_free;
         assign skid_load = !main_free && !skid_valid;
 
+        assign m_next = ({WIDTH{from_input}} & s_data) | ({WIDTH{from_skid}} & skid_data) | ({WIDTH{keep_output}} & m_data);
+
         always_ff @(posedge clk) begin
-            m_data <= ({WIDTH{from_input}} & s_data) | ({WIDTH{from_skid}} & skid_data) | ({WIDTH{keep_output}} & m_data);
+            m_data <= m_next;
             skid_data <= ({WIDTH{skid_load}} & s_data) | ({WIDTH{!skid_load}} & skid_data);
         end
     end

@@ -211,7 +211,8 @@ module csi_tap (
         end
     end
 
-    always_ff @(posedge tck or negedge trst_n) begin
+    // Parallel outputs change on the falling edge in Update-IR and Update-DR
+    always_ff @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             instruction <= IDCODE;
         end
@@ -247,9 +248,10 @@ module csi_tap (
     );
 
     // BIST_STATUS is taken into the tck domain once, as the synchronized done
-    // flag rises. rst_n clears the status and the flag together on the clk
-    // side, and the flag reaches here two tck edges later, so a capture in
-    // between read DONE with a cleared status.
+    // flag rises, and DONE is read from done_seen, which rises on the same
+    // edge. rst_n clears the status on the clk side two tck edges before the
+    // flag falls here, and the flag alone would pair DONE with the copy from
+    // before the run in the cycle it rises.
     logic [31:1] status_held;
     logic        done_seen;
 
@@ -287,7 +289,7 @@ module csi_tap (
             case (instruction)
                 IDCODE:      dr[31:0] <= IDCODE_VALUE;
                 BIST_CTRL:   dr[12:0] <= control;
-                BIST_STATUS: dr[31:0] <= {done_sync ? status_held : 31'd0, done_sync};
+                BIST_STATUS: dr[31:0] <= {done_seen ? status_held : 31'd0, done_seen};
                 BIST_DIAG:   dr <= {diag_valid, bist_memory, diag_valid ? diag_held : 150'd0};
                 default:     dr[0] <= 1'b0;
             endcase
@@ -306,7 +308,7 @@ module csi_tap (
     // BIST_CTRL
     // SKIP is passed on only while RUN is low, so that it is stable whenever
     // the request is high and takes the value written with the rising RUN.
-    always_ff @(posedge tck or negedge trst_n) begin
+    always_ff @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             control <= '0;
             bist_skip <= '0;

@@ -78,9 +78,15 @@ module csi_tracker (
     assign scan_out = '0;
 
     // BIST launch and hold
-    // The trackers stay stopped from the launch until every engine reports
-    // done. The partitions' done flags answer the launch a few cycles late,
-    // so they are not trusted until the guard count has run out.
+    // The trackers stop as the controller takes the request: the ingest ports
+    // close and the PMI search takes no more results. The engines start once
+    // the report unit has no record under way, and from then until every
+    // engine reports done the PMI search, the result slices and the slot
+    // counts are held clear. The partitions' done flags answer the start a
+    // few cycles late, so they are not trusted until the guard count has run
+    // out.
+    logic       bist_stopping;
+    logic       bist_quiet;
     logic       bist_launch;
     logic       bist_hold;
     logic [2:0] bist_guard;
@@ -88,6 +94,7 @@ module csi_tracker (
     logic       metric_bist_done;
     logic       metric_bist_active;
     logic       tracker_stop;
+    logic       bist_clear;
     logic       flush_n;
 
     always_ff @(posedge clk) begin
@@ -109,8 +116,9 @@ module csi_tracker (
         end
     end
 
-    assign tracker_stop = bist_launch || bist_hold;
-    assign flush_n = clk_rst_n && !bist_launch;
+    assign tracker_stop = bist_stopping || bist_launch || bist_hold;
+    assign bist_clear = bist_launch || bist_hold;
+    assign flush_n = clk_rst_n && !bist_clear;
 
     // north edge: ingest ports
     logic [3:0]   port_valid;
@@ -119,6 +127,8 @@ module csi_tracker (
     logic [3:0]   ingest_valid;
     logic [3:0]   ingest_ready;
     logic [259:0] ingest_data;
+    logic [75:0]  ingest_cfg;
+    logic [3:0]   ingest_enable;
 
     assign port_valid = {ingest3_valid, ingest2_valid, ingest1_valid, ingest0_valid};
     assign port_data = {ingest3_last, ingest3_data, ingest2_last, ingest2_data, ingest1_last, ingest1_data, ingest0_last, ingest0_data};
@@ -164,19 +174,61 @@ module csi_tracker (
     logic [7:0]   res_rank;
 
     for (genvar p = 0; p < 4; p++) begin : g_carrier
+        logic [18:0] slot_cfg;
+        logic [84:0] slice_data;
+        logic [84:0] slice_next;
+        logic        slot_epoch;
+
+        // Beats accepted before a launch carry the old epoch, and the
+        // partition sees their slot as disabled, so it is discarded up to its
+        // last beat. Each carrier keeps its own copy beside its slice.
+        always_ff @(posedge clk) begin
+            if (!clk_rst_n) begin
+                slot_epoch <= 1'b0;
+            end
+            else if (bist_launch) begin
+                slot_epoch <= !slot_epoch;
+            end
+        end
+
+        csi_ingest_check u_ingest_check (
+            .clk              (clk),
+            .rst_n            (clk_rst_n),
+            .cfg_enable       (cfg_enable[p]),
+            .cfg_rank         (cfg_rank[2*p +: 2]),
+            .cfg_step         (cfg_step[3*p +: 3]),
+            .cfg_bwp_offset   (cfg_bwp_offset[4*p +: 4]),
+            .cfg_bwp_size     (cfg_bwp_size[9*p +: 9]),
+            .beat_take        (port_valid[p] && port_ready[p]),
+            .beat_last        (port_data[65*p+64]),
+            .slot_cfg         (slot_cfg),
+            .sts_length_error (sts_length_error[p]),
+            .sts_config_error (sts_config_error[p]),
+            .sts_in_slot      (sts_in_slot[p])
+        );
+
+        // beat: {epoch, configuration, last, data}
         csi_reg_slice #(
-            .WIDTH (65)
+            .WIDTH (85)
         ) u_ingest_slice (
             .clk     (clk),
             .rst_n   (clk_rst_n),
             .hold    (tracker_stop),
             .s_valid (port_valid[p]),
             .s_ready (port_ready[p]),
-            .s_data  (port_data[65*p +: 65]),
+            .s_data  ({slot_epoch, slot_cfg, port_data[65*p +: 65]}),
             .m_valid (ingest_valid[p]),
             .m_ready (ingest_ready[p]),
-            .m_data  (ingest_data[65*p +: 65])
+            .m_data  (slice_data),
+            .m_next  (slice_next)
         );
+
+        // The partition samples its configuration in the cycle before it
+        // takes a slot's first beat, so it is given the configuration of the
+        // beat that the slice offers next.
+        assign ingest_data[65*p +: 65] = slice_data[64:0];
+        assign ingest_cfg[19*p +: 19] = slice_next[83:65];
+        assign ingest_enable[p] = slice_next[65] && (slice_next[84] == slot_epoch);
 
         // result word: {rank, slot_last, subband, last, data}, one entry
         // since the partition offers a word every other cycle at most
@@ -192,7 +244,8 @@ module csi_tracker (
             .s_data  (part_res_word[73*p +: 73]),
             .m_valid (res_valid[p]),
             .m_ready (res_ready[p]),
-            .m_data  (res_word[73*p +: 73])
+            .m_data  (res_word[73*p +: 73]),
+            .m_next  ()
         );
 
         assign res_data[64*p +: 64] = res_word[73*p +: 64];
@@ -216,15 +269,15 @@ module csi_tracker (
         .res_subband        (part_res_word[69:65]),
         .res_slot_last      (part_res_word[70]),
         .res_rank           (part_res_word[72:71]),
-        .cfg_enable         (cfg_enable[0]),
-        .cfg_rank           (cfg_rank[1:0]),
-        .cfg_step           (cfg_step[2:0]),
-        .cfg_bwp_offset     (cfg_bwp_offset[3:0]),
-        .cfg_bwp_size       (cfg_bwp_size[8:0]),
+        .cfg_enable         (ingest_enable[0]),
+        .cfg_rank           (ingest_cfg[2:1]),
+        .cfg_step           (ingest_cfg[5:3]),
+        .cfg_bwp_offset     (ingest_cfg[9:6]),
+        .cfg_bwp_size       (ingest_cfg[18:10]),
         .cfg_perf_clear     (cfg_perf_clear[0]),
-        .sts_length_error   (sts_length_error[0]),
-        .sts_config_error   (sts_config_error[0]),
-        .sts_in_slot        (sts_in_slot[0]),
+        .sts_length_error   (),
+        .sts_config_error   (),
+        .sts_in_slot        (),
         .sts_slot_done      (sts_slot_done[0]),
         .sts_subband_cycles (sts_subband_cycles[11:0]),
         .sts_ortho_cycles   (sts_ortho_cycles[7:0]),
@@ -255,15 +308,15 @@ module csi_tracker (
         .res_subband        (part_res_word[142:138]),
         .res_slot_last      (part_res_word[143]),
         .res_rank           (part_res_word[145:144]),
-        .cfg_enable         (cfg_enable[1]),
-        .cfg_rank           (cfg_rank[3:2]),
-        .cfg_step           (cfg_step[5:3]),
-        .cfg_bwp_offset     (cfg_bwp_offset[7:4]),
-        .cfg_bwp_size       (cfg_bwp_size[17:9]),
+        .cfg_enable         (ingest_enable[1]),
+        .cfg_rank           (ingest_cfg[21:20]),
+        .cfg_step           (ingest_cfg[24:22]),
+        .cfg_bwp_offset     (ingest_cfg[28:25]),
+        .cfg_bwp_size       (ingest_cfg[37:29]),
         .cfg_perf_clear     (cfg_perf_clear[1]),
-        .sts_length_error   (sts_length_error[1]),
-        .sts_config_error   (sts_config_error[1]),
-        .sts_in_slot        (sts_in_slot[1]),
+        .sts_length_error   (),
+        .sts_config_error   (),
+        .sts_in_slot        (),
         .sts_slot_done      (sts_slot_done[1]),
         .sts_subband_cycles (sts_subband_cycles[23:12]),
         .sts_ortho_cycles   (sts_ortho_cycles[15:8]),
@@ -294,15 +347,15 @@ module csi_tracker (
         .res_subband        (part_res_word[215:211]),
         .res_slot_last      (part_res_word[216]),
         .res_rank           (part_res_word[218:217]),
-        .cfg_enable         (cfg_enable[2]),
-        .cfg_rank           (cfg_rank[5:4]),
-        .cfg_step           (cfg_step[8:6]),
-        .cfg_bwp_offset     (cfg_bwp_offset[11:8]),
-        .cfg_bwp_size       (cfg_bwp_size[26:18]),
+        .cfg_enable         (ingest_enable[2]),
+        .cfg_rank           (ingest_cfg[40:39]),
+        .cfg_step           (ingest_cfg[43:41]),
+        .cfg_bwp_offset     (ingest_cfg[47:44]),
+        .cfg_bwp_size       (ingest_cfg[56:48]),
         .cfg_perf_clear     (cfg_perf_clear[2]),
-        .sts_length_error   (sts_length_error[2]),
-        .sts_config_error   (sts_config_error[2]),
-        .sts_in_slot        (sts_in_slot[2]),
+        .sts_length_error   (),
+        .sts_config_error   (),
+        .sts_in_slot        (),
         .sts_slot_done      (sts_slot_done[2]),
         .sts_subband_cycles (sts_subband_cycles[35:24]),
         .sts_ortho_cycles   (sts_ortho_cycles[23:16]),
@@ -333,15 +386,15 @@ module csi_tracker (
         .res_subband        (part_res_word[288:284]),
         .res_slot_last      (part_res_word[289]),
         .res_rank           (part_res_word[291:290]),
-        .cfg_enable         (cfg_enable[3]),
-        .cfg_rank           (cfg_rank[7:6]),
-        .cfg_step           (cfg_step[11:9]),
-        .cfg_bwp_offset     (cfg_bwp_offset[15:12]),
-        .cfg_bwp_size       (cfg_bwp_size[35:27]),
+        .cfg_enable         (ingest_enable[3]),
+        .cfg_rank           (ingest_cfg[59:58]),
+        .cfg_step           (ingest_cfg[62:60]),
+        .cfg_bwp_offset     (ingest_cfg[66:63]),
+        .cfg_bwp_size       (ingest_cfg[75:67]),
         .cfg_perf_clear     (cfg_perf_clear[3]),
-        .sts_length_error   (sts_length_error[3]),
-        .sts_config_error   (sts_config_error[3]),
-        .sts_in_slot        (sts_in_slot[3]),
+        .sts_length_error   (),
+        .sts_config_error   (),
+        .sts_in_slot        (),
         .sts_slot_done      (sts_slot_done[3]),
         .sts_subband_cycles (sts_subband_cycles[47:36]),
         .sts_ortho_cycles   (sts_ortho_cycles[31:24]),
@@ -380,7 +433,9 @@ module csi_tracker (
     csi_pmi_search u_pmi (
         .clk                (clk),
         .rst_n              (clk_rst_n),
-        .clear              (bist_launch),
+        .stop               (tracker_stop),
+        .clear              (bist_clear),
+        .quiet              (bist_quiet),
         .scan_en            (scan_en),
         .hysteresis         (hysteresis),
         .res_valid          (res_valid),
@@ -409,18 +464,21 @@ module csi_tracker (
     );
 
     // south edge: report port
+    // A BIST launch waits for the record under way, so the slice drains it
+    // whatever the launch does.
     csi_reg_slice #(
         .WIDTH (65)
     ) u_report_slice (
         .clk     (clk),
-        .rst_n   (flush_n),
-        .hold    (tracker_stop),
+        .rst_n   (clk_rst_n),
+        .hold    (1'b0),
         .s_valid (search_valid),
         .s_ready (search_ready),
         .s_data  ({search_last, search_data}),
         .m_valid (report_valid),
         .m_ready (report_ready),
-        .m_data  ({report_last, report_data})
+        .m_data  ({report_last, report_data}),
+        .m_next  ()
     );
 
     // west edge: registers
@@ -429,7 +487,7 @@ module csi_tracker (
         .aresetn            (aclk_rst_n),
         .clk                (clk),
         .rst_n              (clk_rst_n),
-        .clear              (bist_launch),
+        .clear              (bist_clear),
         .s_axi_awvalid      (s_axi_awvalid),
         .s_axi_awready      (s_axi_awready),
         .s_axi_awaddr       (s_axi_awaddr),
@@ -504,6 +562,8 @@ module csi_tracker (
         .diag_ack               (diag_ack),
         .bist_status            (bist_status),
         .diag_word              (diag_word),
+        .quiet                  (bist_quiet),
+        .stop                   (bist_stopping),
         .part_bist_start        (part_bist_start),
         .part_bist_skip_in      (part_bist_skip_in),
         .part_bist_skip_shift   (part_bist_skip_shift),

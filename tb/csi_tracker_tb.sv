@@ -172,14 +172,18 @@ module csi_tracker_tb;
 
     // clock generation
     // aclk toggles on every clk rising edge, so its rising edges fall on every
-    // second clk rising edge. tck runs from an odd offset to stay asynchronous.
+    // second clk rising edge. aclk_stop holds it low from its next falling
+    // edge, and it rises again at the first clk rising edge after the stop is
+    // withdrawn. tck runs from an odd offset to stay asynchronous.
+    bit aclk_stop = 1'b0;
+
     initial begin
         string text;
         if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
         forever begin
             #(period_ns / 2.0);
             clk = 1'b1;
-            aclk = ~aclk;
+            if (aclk || !aclk_stop) aclk = ~aclk;
             #(period_ns / 2.0);
             clk = 1'b0;
         end
@@ -200,6 +204,7 @@ module csi_tracker_tb;
     string  case_name = "";
     string  case_root = "tests/cases";
     int     errors = 0;
+    int     fail_lines = 40;
     int     notes = 0;
     longint seed_state = 64'h2545_f491_4f6c_dd1d;
     bit     structure_on = 1'b0;
@@ -222,7 +227,7 @@ module csi_tracker_tb;
 
     task automatic fail(string text);
         errors++;
-        if (errors <= 40) $display("BENCH FAIL %s (at %0t ns, clk cycle %0d)", text, $realtime, cycle);
+        if (errors <= fail_lines) $display("BENCH FAIL %s (at %0t ns, clk cycle %0d)", text, $realtime, cycle);
     endtask
 
     task automatic wait_cycles(int count);
@@ -1210,33 +1215,86 @@ module csi_tracker_tb;
         register_write(cfg_address(n), 32'h0);
     endtask
 
-    // One status probe after a short slot: the clk cycle of the last beat's
-    // acceptance is the reference for the tick at which the access is taken.
+    // One status probe after a short slot, or with probe_config after a
+    // one-beat slot of size zero. The beat that shows the error is held back
+    // and offered 8 ticks before to 15 ticks after the access, and the clk
+    // cycle of its acceptance is the reference for the access.
+    bit probe_config = 1'b0;
+
     task automatic do_status_probe(bit write_probe, int delay, output int relative, output bit result);
         logic [31:0] data;
         logic [1:0]  response;
         bit          ok;
         longint      accepted;
-        longint      last_cycle;
+        int          beats;
+        int          lead;
+        beats = probe_config ? 1 : 6;
+        lead = delay - 8;
         pulse_rst_n(8);
         wait_cycles(30);
         streams_restart();
-        own_slot(0, 6);
-        beat_limit[0] = 6;
-        while (beat_pointer[0] < 6) @(negedge clk);
-        last_cycle = last_accept_cycle[0];
+        own_slot(0, beats);
+        beat_limit[0] = beats - 1;
+        while (beat_pointer[0] < beats - 1) @(negedge clk);
+        wait_cycles(4);
         u_axi.lock();
-        for (int i = 0; i < delay; i++) u_axi.tick();
-        if (write_probe) u_axi.write_raw(status_address(0), 32'h1, 4'b0001, 1'b0, response, ok, accepted);
-        else u_axi.read_raw(status_address(0), 1'b0, data, response, ok, accepted);
+        u_axi.tick();
+        if (lead >= 0) begin
+            beat_limit[0] = beats;
+            for (int i = 0; i < lead; i++) u_axi.tick();
+        end
+        fork
+            begin
+                if (write_probe) u_axi.write_raw(status_address(0), probe_config ? 32'h2 : 32'h1, 4'b0001, 1'b1, response, ok, accepted);
+                else u_axi.read_raw(status_address(0), 1'b1, data, response, ok, accepted);
+            end
+            begin
+                if (lead < 0) begin
+                    for (int i = 0; i < -lead; i++) u_axi.tick();
+                    beat_limit[0] = beats;
+                end
+            end
+        join
         u_axi.unlock();
-        relative = int'(accepted - last_cycle);
+        while (beat_pointer[0] < beats) @(negedge clk);
+        relative = int'(accepted - last_accept_cycle[0]);
         if (write_probe) begin
             wait_cycles(20);
             register_read(status_address(0), data);
         end
-        result = data[0];
+        result = probe_config ? data[1] : data[0];
         wait_cycles(10);
+    endtask
+
+    // Reads fix the tick at which the bit is set (the last read that returns
+    // zero is taken at that tick), and each write of one then clears the bit
+    // only if taken after it.
+    task automatic status_set_probes(string field);
+        int read_relative [24];
+        bit read_result [24];
+        int write_relative [24];
+        bit write_result [24];
+        int set_edge;
+        bit collision_seen;
+        for (int i = 0; i < probe_count; i++) status_probe(1'b0, i, read_relative[i], read_result[i]);
+        for (int i = 0; i < probe_count; i++) status_probe(1'b1, i, write_relative[i], write_result[i]);
+        set_edge = -1000;
+        for (int i = 0; i < probe_count; i++) begin
+            if (!read_result[i] && read_relative[i] > set_edge) set_edge = read_relative[i];
+        end
+        for (int i = 0; i < probe_count; i++) begin
+            if (read_result[i] && read_relative[i] <= set_edge) fail($sformatf("STATUS reads of %s are not monotonic around the set (read at %0d)", field, read_relative[i]));
+        end
+        if (set_edge == -1000 || !read_result[23]) fail($sformatf("the status probes did not bracket the %s set", field));
+        collision_seen = 1'b0;
+        for (int i = 0; i < probe_count; i++) begin
+            if (write_relative[i] == set_edge) collision_seen = 1'b1;
+            if (write_result[i] !== (write_relative[i] <= set_edge)) begin
+                fail($sformatf("W1C taken %0d clk cycles after the last beat (set at %0d) leaves %s %b", write_relative[i], set_edge, field, write_result[i]));
+            end
+        end
+        if (!collision_seen) fail($sformatf("no W1C write was taken in the cycle of the %s set", field));
+        $display("%s: %s set %0d clk cycles after the last beat", test_name, field, set_edge);
     endtask
 
     task automatic test_axi();
@@ -1247,12 +1305,6 @@ module csi_tracker_tb;
         logic [1:0]  response;
         bit          ok;
         longint      accepted;
-        int          read_relative [24];
-        bit          read_result [24];
-        int          write_relative [24];
-        bit          write_result [24];
-        int          set_edge;
-        bit          collision_seen;
 
         // identifier and reset values
         register_expect(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID");
@@ -1386,29 +1438,8 @@ module csi_tracker_tb;
         for (int n = 0; n < carriers; n++) ortho_stall_sweep(n);
 
         // W1C against the hardware set
-        // Reads fix the tick at which LENGTH_ERROR is set (the last read that
-        // returns zero is taken at that tick), and each write of one then
-        // clears the bit only if taken after it.
         register_write(cfg_address(0), 32'h0001_0001);
-        for (int i = 0; i < probe_count; i++) status_probe(1'b0, i, read_relative[i], read_result[i]);
-        for (int i = 0; i < probe_count; i++) status_probe(1'b1, i, write_relative[i], write_result[i]);
-        set_edge = -1000;
-        for (int i = 0; i < probe_count; i++) begin
-            if (!read_result[i] && read_relative[i] > set_edge) set_edge = read_relative[i];
-        end
-        for (int i = 0; i < probe_count; i++) begin
-            if (read_result[i] && read_relative[i] <= set_edge) fail($sformatf("STATUS reads are not monotonic around the set (read at %0d)", read_relative[i]));
-        end
-        if (set_edge == -1000 || !read_result[23]) fail("the status probes did not bracket the LENGTH_ERROR set");
-        collision_seen = 1'b0;
-        for (int i = 0; i < probe_count; i++) begin
-            if (write_relative[i] == set_edge) collision_seen = 1'b1;
-            if (write_result[i] !== (write_relative[i] <= set_edge)) begin
-                fail($sformatf("W1C taken %0d clk cycles after the last beat (set at %0d) leaves LENGTH_ERROR %b", write_relative[i], set_edge, write_result[i]));
-            end
-        end
-        if (!collision_seen) fail("no W1C write was taken in the cycle of the hardware set");
-        $display("axi: LENGTH_ERROR set %0d clk cycles after the last beat", set_edge);
+        status_set_probes("LENGTH_ERROR");
         register_write(cfg_address(0), 32'h0);
 
         // SLOTS after rst_n
@@ -2584,12 +2615,1006 @@ module csi_tracker_tb;
         $display("reset_sweep: %0d samples, %0d BIST launches, %0d notes", sweep_samples, launches_seen, sweep_notes);
     endtask
 
+    // Slots and records followed at the ports
+    // Slots are taken from the ingest handshakes and records from the report
+    // handshakes at the rising clk edges. A slot counts as after the run when
+    // its first beat is accepted once the trackers have resumed.
+    bit          port_watch = 1'b0;
+    bit          run_over = 1'b1;
+    bit          launch_active = 1'b0;
+    longint      launch_cycle = 0;
+    longint      record_end_cycle = 0;
+    bit          port_open [4];
+    bit          port_after [4];
+    int          port_beat [4];
+    int          port_slots [4];
+    longint      port_first_edge [4];
+    longint      port_last_edge [4];
+    int          slots_after [4];
+    int          records_after [4];
+    logic [64:0] record_log [4][$];
+    longint      slot_first_log [4][$];
+    longint      slot_last_log [4][$];
+    bit          watch_in_record = 1'b0;
+    int          watch_carrier = 0;
+    bit          header_offered = 1'b0;
+    longint      header_edge = 0;
+    string       watch_what = "";
+    int          error_slot = -1;
+    int          error_beat = 0;
+    longint      error_edge = -1;
+
+    task automatic port_watch_restart();
+        watch_in_record = 1'b0;
+        header_offered = 1'b0;
+        for (int n = 0; n < carriers; n++) begin
+            port_open[n] = 1'b0;
+            port_after[n] = 1'b0;
+            port_beat[n] = 0;
+            port_slots[n] = 0;
+            slots_after[n] = 0;
+            records_after[n] = 0;
+            record_log[n].delete();
+            slot_first_log[n].delete();
+            slot_last_log[n].delete();
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (port_watch && rst_n) begin
+            for (int n = 0; n < 4; n++) begin
+                if (ingest_valid[n] === 1'b1 && ingest_ready[n] === 1'b1) begin
+                    if (!port_open[n]) begin
+                        port_open[n] = 1'b1;
+                        port_after[n] = run_over;
+                        port_beat[n] = 0;
+                        port_slots[n]++;
+                        port_first_edge[n] = cycle + 1;
+                        slot_first_log[n].push_back(cycle + 1);
+                    end
+                    port_beat[n]++;
+                    if (n == 3 && port_slots[n] - 1 == error_slot && port_beat[n] == error_beat) error_edge = cycle + 1;
+                    if (ingest_last[n]) begin
+                        port_open[n] = 1'b0;
+                        port_last_edge[n] = cycle + 1;
+                        slot_last_log[n].push_back(cycle + 1);
+                        if (port_after[n]) slots_after[n]++;
+                    end
+                end
+            end
+
+            // A new record may be offered up to the sixth cycle after the
+            // Update-DR of RUN 1, and none after that until the run is over.
+            if (report_valid === 1'b1 && !watch_in_record && !header_offered) begin
+                header_offered = 1'b1;
+                if (launch_active && !run_over && cycle > launch_cycle + 6) begin
+                    fail($sformatf("%s: a record of carrier %0d offered %0d clk cycles after the Update-DR of RUN 1, during the run", watch_what, report_data[1:0], cycle - launch_cycle));
+                end
+            end
+            if (report_valid === 1'b1 && report_ready === 1'b1) begin
+                int n;
+                if (!watch_in_record) begin
+                    watch_in_record = 1'b1;
+                    header_offered = 1'b0;
+                    header_edge = cycle + 1;
+                    watch_carrier = int'(report_data[1:0]);
+                    if (launch_active && run_over && records_after[watch_carrier] >= slots_after[watch_carrier]) begin
+                        fail($sformatf("%s: carrier %0d sent a record (header 0x%016h) with %0d slots completed since the run and %0d records", watch_what,
+                                       watch_carrier, report_data, slots_after[watch_carrier], records_after[watch_carrier]));
+                    end
+                end
+                n = watch_carrier;
+                if (launch_active && (report_data === 64'hAAAA_AAAA_AAAA_AAAA || report_data === 64'h5555_5555_5555_5555)) begin
+                    fail($sformatf("%s: carrier %0d sent the BIST test pattern 0x%016h as a report word", watch_what, n, report_data));
+                end
+                record_log[n].push_back({report_last, report_data});
+                if (launch_active && !run_over) record_end_cycle = cycle + 1;
+                if (report_last) begin
+                    watch_in_record = 1'b0;
+                    if (run_over) records_after[n]++;
+                end
+            end
+        end
+    end
+
+    // BIST in traffic
+    // A clean run's status from the interface description: CYCLES of 5,135
+    // and no fail flags
+    localparam logic [31:0] CLEAN_STATUS = 32'h140F_0001;
+
+    // Update-DR falling edge, 10 ns after the rising edge that enters it
+    realtime launch_time = 0.0;
+    longint  resume_cycle = 0;
+
+    function automatic logic [24:0] cfg_value(int rank, int step, int offset, int size);
+        return 25'({9'(size), 6'd0, 4'(offset), 3'(step), 2'(rank - 1), 1'b1});
+    endfunction
+
+    task automatic append_slot(int n, int beats);
+        for (int i = 0; i < beats; i++) begin
+            logic [63:0] data;
+            data = {32'(random_below(1 << 30)), 32'(random_below(1 << 30))};
+            own_beats[n].push_back({3'b000, (i == beats - 1), data});
+        end
+    endtask
+
+    task automatic own_restart();
+        stream_use_case = 1'b0;
+        streams_restart();
+        for (int n = 0; n < carriers; n++) begin
+            own_beats[n].delete();
+            beat_limit[n] = 0;
+            compare_on[n] = 1'b0;
+        end
+        streams_run = 1'b1;
+    endtask
+
+    // rst_n pulse with the streams idle, then a fresh count
+    task automatic fresh_start();
+        pulse_rst_n(8);
+        wait_cycles(30);
+        port_watch_restart();
+        own_restart();
+    endtask
+
+    // BIST_CTRL with RUN low and the wait that lets its fetch end
+    task automatic run_low();
+        logic [12:0] previous;
+        tap_bist_ctrl(1'b0, 0, 0, previous);
+        u_tap.idle(40);
+        if (u_tap.instruction != IR_BIST_CTRL) tap_ir(IR_BIST_CTRL);
+    endtask
+
+    // RUN high with its Update-DR falling edge at the first tck falling edge
+    // at or after the target time
+    task automatic run_high_at(realtime target, int memory = 0);
+        logic [12:0] previous;
+        if (u_tap.instruction != IR_BIST_CTRL) tap_ir(IR_BIST_CTRL);
+        do @(posedge tck); while ($realtime + UPDATE_DR_NS + 10.0 < target);
+        tap_bist_ctrl(1'b1, memory, 0, previous);
+    endtask
+
+    // Follows one launch from its Update-DR to the trackers' resumption.
+    // Every ingest ready must be low 6 clk cycles after the Update-DR and
+    // stay low through the memory test, whose March C- alone takes 5,120
+    // cycles after any record under way has left.
+    task automatic launch_watch(int updates, string what);
+        longint floor_cycle;
+        wait (u_tap.update_dr_count != updates);
+        #10.0;
+        launch_time = $realtime;
+        launch_cycle = cycle;
+        record_end_cycle = cycle;
+        run_over = 1'b0;
+        launch_active = 1'b1;
+        for (int n = 0; n < carriers; n++) port_after[n] = 1'b0;
+        repeat (6) @(posedge clk);
+        @(negedge clk);
+        if (ingest_ready !== 4'b0000) fail($sformatf("%s: ingest ready %b 6 clk cycles after the Update-DR of RUN 1", what, ingest_ready));
+        while (ingest_ready !== 4'b0000 && cycle < launch_cycle + 2000) @(negedge clk);
+        while (ingest_ready === 4'b0000 && cycle < launch_cycle + 40000) @(negedge clk);
+        resume_cycle = cycle;
+        floor_cycle = ((record_end_cycle > launch_cycle) ? record_end_cycle : launch_cycle) + 5000;
+        if (ingest_ready === 4'b0000) fail($sformatf("%s: the trackers did not resume within 40,000 clk cycles of the launch", what));
+        else if (resume_cycle < floor_cycle) fail($sformatf("%s: ingest ready %b %0d clk cycles after the Update-DR of RUN 1, before the memory test could have ended", what, ingest_ready, resume_cycle - launch_cycle));
+        if (watch_in_record) fail($sformatf("%s: a record was incomplete when the trackers resumed", what));
+        watch_in_record = 1'b0;
+        for (int n = 0; n < carriers; n++) begin
+            expected_slot_count[n] = 0;
+            slots_after[n] = 0;
+            records_after[n] = 0;
+        end
+        run_over = 1'b1;
+    endtask
+
+    // Polls BIST_STATUS until DONE and checks the run's status
+    task automatic wait_done(logic [31:0] expected, string what);
+        logic [31:0] status;
+        int          polls;
+        polls = 0;
+        do begin
+            u_tap.idle(20);
+            tap_status(status);
+            polls++;
+        end while (status[0] !== 1'b1 && polls < 16);
+        if (status !== expected) fail($sformatf("%s: BIST_STATUS 0x%08h after %0d polls, expected 0x%08h", what, status, polls, expected));
+    endtask
+
+    task automatic wait_records(int n, int count, int limit, string what);
+        longint start;
+        start = cycle;
+        while (records_after[n] < count && cycle < start + limit) @(negedge clk);
+        if (records_after[n] < count) fail($sformatf("%s: carrier %0d sent %0d records since the run within %0d clk cycles, expected %0d", what, n, records_after[n], limit, count));
+    endtask
+
+    task automatic slots_expect(string what);
+        for (int n = 0; n < carriers; n++) register_expect(slots_address(n), 32'hffff, 32'(records_after[n]), $sformatf("%s: SLOTS of carrier %0d", what, n));
+    endtask
+
+    // Releases the next slot of stream n, holding its last beat back until
+    // ready has been high for 8 cycles, and then releasing it at the clk
+    // rising edge that puts its acceptance the given number of clk cycles
+    // before a tck falling edge, give or take half a cycle.
+    task automatic release_slot_before_tck(int n, int beats, int cycles_before);
+        int steady;
+        beat_limit[n] += beats - 1;
+        steady = 0;
+        while (beat_pointer[n] < beat_limit[n] || steady < 8) begin
+            @(negedge clk);
+            steady = (ingest_ready[n] === 1'b1) ? steady + 1 : 0;
+        end
+        forever begin
+            real fraction;
+            @(posedge clk);
+            fraction = $realtime + period_ns * real'(1 + cycles_before) - 27.3;
+            fraction = fraction - 20.0 * $floor(fraction / 20.0);
+            if (fraction < 0.5 * period_ns || fraction > 20.0 - 0.5 * period_ns) break;
+        end
+        beat_limit[n] += 1;
+    endtask
+
+    // The held word, until report_ready rises
+    task automatic held_word_watch(int updates, logic [64:0] held, string what);
+        wait (u_tap.update_dr_count != updates);
+        while (report_hold) begin
+            @(negedge clk);
+            if (report_hold && (report_valid !== 1'b1 || {report_last, report_data} !== held)) begin
+                fail($sformatf("%s: report_valid %b with word 0x%016h %0d clk cycles after the Update-DR of RUN 1, header 0x%016h not yet accepted",
+                               what, report_valid, report_data, int'(($realtime - launch_time) / period_ns), held[63:0]));
+                break;
+            end
+        end
+    endtask
+
+    // A launch while report_ready holds a record header: the header stays,
+    // the run waits for the record, and only that record comes out
+    task automatic launch_record_held();
+        string       what;
+        logic [64:0] held;
+        logic [31:0] status;
+        longint      first_valid;
+        int          updates;
+        int          carrier;
+        int          records_before;
+        what = "launch with a record held by report_ready";
+        watch_what = what;
+        fresh_start();
+        for (int n = 0; n < carriers; n++) register_write(cfg_address(n), 32'(cfg_value(2, 1, 0, 40)));
+        wait_cycles(CFG_WAIT);
+        run_low();
+        report_hold = 1'b1;
+        for (int n = 0; n < carriers; n++) begin
+            append_slot(n, 480);
+            beat_limit[n] = 480;
+        end
+        first_valid = cycle;
+        while (report_valid !== 1'b1 && cycle < first_valid + 20000) @(negedge clk);
+        if (report_valid !== 1'b1) begin
+            fail($sformatf("%s: no record offered", what));
+            report_hold = 1'b0;
+            return;
+        end
+        first_valid = cycle;
+        wait_cycles(3000);
+        held = {report_last, report_data};
+        carrier = int'(held[1:0]);
+        records_before = records_seen[carrier];
+        updates = u_tap.update_dr_count;
+        fork
+            launch_watch(updates, what);
+            held_word_watch(updates, held, what);
+        join_none
+        run_high_at($realtime);
+
+        // the run waits while the record is held
+        while ($realtime < launch_time + 7000.0 * period_ns) @(negedge clk);
+        tap_status(status);
+        if (status[0] !== 1'b0) fail($sformatf("%s: BIST_STATUS 0x%08h 7,000 clk cycles after the Update-DR with the record still held", what, status));
+        report_hold = 1'b0;
+        wait_done(CLEAN_STATUS, what);
+        wait (run_over);
+        if (records_seen[carrier] != records_before + 1) fail($sformatf("%s: the record of header 0x%016h did not complete (%0d records of carrier %0d since)", what, held[63:0], records_seen[carrier] - records_before, carrier));
+
+        // no other record, ever, and every carrier back in service
+        wait_cycles(3000);
+        slots_expect($sformatf("%s, after the run", what));
+        for (int n = 0; n < carriers; n++) begin
+            append_slot(n, 480);
+            beat_limit[n] += 480;
+        end
+        for (int n = 0; n < carriers; n++) wait_records(n, 1, 20000, what);
+        wait_cycles(500);
+        slots_expect($sformatf("%s, after one more slot", what));
+        launch_active = 1'b0;
+    endtask
+
+    // A launch at a set clk offset from the last beat of carrier 0's second
+    // slot, while the partition sends that slot's results, then a slot on
+    // each carrier
+    logic [67:0] launch_beats [$];
+
+    task automatic launch_after_slot(int carrier, logic [24:0] cfg, int beats, int offset, bit first_slot, string case_text);
+        string   what;
+        realtime last_time;
+        longint  release_cycle;
+        int      updates;
+        what = $sformatf("%s, Update-DR %0d clk cycles after the slot's last beat", case_text, offset);
+        watch_what = what;
+        fresh_start();
+        for (int n = 0; n < carriers; n++) register_write(cfg_address(n), (n == carrier || n == (carrier ^ 1)) ? 32'(cfg) : 32'h0);
+        wait_cycles(CFG_WAIT);
+        if (launch_beats.size() != beats) begin
+            launch_beats.delete();
+            for (int i = 0; i < beats; i++) launch_beats.push_back({3'b000, (i == beats - 1), {32'(random_below(1 << 30)), 32'(random_below(1 << 30))}});
+        end
+        if (first_slot) begin
+            foreach (launch_beats[i]) own_beats[carrier].push_back(launch_beats[i]);
+            beat_limit[carrier] = beats;
+            wait_records(carrier, 1, 20000, $sformatf("%s, first slot", what));
+            $display("%s: first record %0d clk cycles after its last beat", what, header_edge - port_last_edge[carrier]);
+        end
+        run_low();
+        foreach (launch_beats[i]) own_beats[carrier].push_back(launch_beats[i]);
+        release_slot_before_tck(carrier, beats, offset);
+        release_cycle = cycle;
+        last_time = $realtime + period_ns;
+        updates = u_tap.update_dr_count;
+        fork
+            launch_watch(updates, what);
+        join_none
+        run_high_at(last_time + period_ns * (real'(offset) - 0.5));
+        if (port_last_edge[carrier] != release_cycle + 2) fail($sformatf("%s: last beat taken at clk edge %0d, planned for %0d", what, port_last_edge[carrier], release_cycle + 2));
+        wait_done(CLEAN_STATUS, what);
+        wait (run_over);
+        wait_cycles(200);
+        slots_expect($sformatf("%s, after the run", what));
+
+        // a slot on each carrier of the pair gives its record
+        for (int n = 0; n < carriers; n++) begin
+            if (n != carrier && n != (carrier ^ 1)) continue;
+            foreach (launch_beats[i]) own_beats[n].push_back(launch_beats[i]);
+            beat_limit[n] = own_beats[n].size();
+        end
+        wait_records(carrier ^ 1, 1, 8000, what);
+        wait_records(carrier, 1, 8000, what);
+        wait_cycles(500);
+        slots_expect($sformatf("%s, after one more slot", what));
+        launch_active = 1'b0;
+    endtask
+
+    // Launches at random moments of four-carrier traffic with records waiting
+    task automatic launch_in_traffic(int sample);
+        string  what;
+        int     updates;
+        int     sizes [4];
+        longint start;
+        bit     done;
+        what = $sformatf("launch in traffic, sample %0d", sample);
+        watch_what = what;
+        fresh_start();
+        sizes[0] = 48;
+        sizes[1] = 40;
+        sizes[2] = 14;
+        sizes[3] = 32;
+        register_write(cfg_address(0), 32'(cfg_value(4, 2, 0, 48)));
+        register_write(cfg_address(1), 32'(cfg_value(2, 1, 0, 40)));
+        register_write(cfg_address(2), 32'(cfg_value(1, 0, 1, 14)));
+        register_write(cfg_address(3), 32'(cfg_value(4, 2, 0, 32)));
+        wait_cycles(CFG_WAIT);
+        run_low();
+        valid_percent = 70;
+        ready_percent = 50;
+        for (int n = 0; n < carriers; n++) begin
+            for (int s = 0; s < 8; s++) append_slot(n, 12 * sizes[n]);
+            beat_limit[n] = own_beats[n].size();
+        end
+        wait_cycles(1500 + random_below(5000));
+        updates = u_tap.update_dr_count;
+        fork
+            launch_watch(updates, what);
+        join_none
+        run_high_at($realtime);
+        wait_done(CLEAN_STATUS, what);
+        wait (run_over);
+        start = cycle;
+        do begin
+            @(negedge clk);
+            done = all_sent();
+            for (int n = 0; n < carriers; n++) begin
+                if (port_open[n] || records_after[n] < slots_after[n]) done = 1'b0;
+            end
+        end while (!done && cycle < start + 80000);
+        wait_cycles(500);
+        for (int n = 0; n < carriers; n++) begin
+            if (records_after[n] != slots_after[n] || !all_sent()) begin
+                fail($sformatf("%s: carrier %0d sent %0d records for %0d slots taken after the run (beats %0d of %0d)", what, n, records_after[n], slots_after[n], beat_pointer[n], beat_limit[n]));
+            end
+        end
+        valid_percent = 100;
+        ready_percent = 100;
+        wait_cycles(20);
+        slots_expect(what);
+        launch_active = 1'b0;
+    endtask
+
+    task automatic test_bist_launch();
+        logic [31:0] status;
+        int          hang_first;
+        int          hang_last;
+        int          count_first;
+        int          count_last;
+        int          traffic_samples;
+        int          hang_step;
+        int          count_step;
+        hang_step = 20;
+        count_step = 5;
+        hang_first = 1085;
+        hang_last = 1165;
+        count_first = 1090;
+        count_last = 1110;
+        traffic_samples = 4;
+        void'($value$plusargs("hang_first=%d", hang_first));
+        void'($value$plusargs("hang_last=%d", hang_last));
+        void'($value$plusargs("count_first=%d", count_first));
+        void'($value$plusargs("count_last=%d", count_last));
+        void'($value$plusargs("traffic_samples=%d", traffic_samples));
+        port_watch = 1'b1;
+
+        // reference run without traffic
+        bist_run(0, status);
+        if (status !== CLEAN_STATUS) fail($sformatf("BIST without traffic: BIST_STATUS 0x%08h, expected 0x%08h", status, CLEAN_STATUS));
+
+        void'($value$plusargs("hang_step=%d", hang_step));
+        void'($value$plusargs("count_step=%d", count_step));
+        if (!$test$plusargs("skip_held")) launch_record_held();
+        for (int offset = hang_first; offset <= hang_last; offset += hang_step) begin
+            launch_after_slot(0, cfg_value(4, 2, 0, 32), 384, offset, 1'b1, "launch during a result transfer");
+        end
+        for (int offset = count_first; offset <= count_last; offset += count_step) begin
+            launch_after_slot(1, cfg_value(1, 0, 1, 14), 168, offset, $test$plusargs("count_first_slot"), "launch before a slot's last result");
+        end
+        for (int sample = 0; sample < traffic_samples; sample++) launch_in_traffic(sample);
+        port_watch = 1'b0;
+    endtask
+
+    // BIST_STATUS and BIST_DIAG captured as DONE and VALID rise
+    // Each status sample starts as at power-up, with rst_n and trst_n
+    // together, so the TAP holds no status from an earlier run.
+    task automatic status_capture_sample(int offset, logic [31:0] expected, inout int seen_low, inout int seen_high);
+        logic [31:0] status;
+        realtime     capture_time;
+        int          realized;
+        int          polls;
+        @(negedge clk);
+        rst_n = 1'b0;
+        trst_n = 1'b0;
+        u_tap.tms = 1'b1;
+        #(40.0);
+        rst_n = 1'b1;
+        trst_n = 1'b1;
+        slot_counts_cleared();
+        u_tap.instruction = IR_IDCODE;
+        u_tap.idle(1);
+        run_low();
+        run_high_at($realtime);
+        launch_time = u_tap.update_dr_time + 10.0;
+        tap_ir(IR_BIST_STATUS);
+        do @(posedge tck); while ($realtime + CAPTURE_NS < launch_time + real'(offset) * period_ns);
+        capture_time = $realtime + CAPTURE_NS;
+        tap_status(status);
+        realized = int'((capture_time - launch_time) / period_ns);
+        if (status[0] === 1'b1) seen_high++;
+        else seen_low++;
+        if (status !== 32'h0 && status !== expected) begin
+            fail($sformatf("BIST_STATUS captured %0d clk cycles after the Update-DR of RUN 1 reads 0x%08h, expected 0x00000000 or 0x%08h", realized, status, expected));
+        end
+        polls = 0;
+        do begin
+            u_tap.idle(20);
+            tap_status(status);
+            polls++;
+        end while (status[0] !== 1'b1 && polls < 10);
+        if (status !== expected) fail($sformatf("BIST_STATUS 0x%08h after the run, expected 0x%08h", status, expected));
+    endtask
+
+    task automatic diag_capture_sample(int offset, int memory, logic [149:0] expected, inout int seen_low, inout int seen_high);
+        logic [12:0]  previous;
+        logic [154:0] diag;
+        realtime      capture_time;
+        int           realized;
+        run_high_at($realtime, memory);
+        launch_time = u_tap.update_dr_time + 10.0;
+        tap_ir(IR_BIST_DIAG);
+        do @(posedge tck); while ($realtime + CAPTURE_NS < launch_time + real'(offset) * period_ns);
+        capture_time = $realtime + CAPTURE_NS;
+        tap_diag(diag);
+        realized = int'((capture_time - launch_time) / period_ns);
+        if (diag[154] === 1'b1) begin
+            seen_high++;
+            if (diag[153:150] !== 4'(memory) || diag[149:0] !== expected) begin
+                fail($sformatf("BIST_DIAG captured %0d clk cycles after the Update-DR selecting memory %0d reads VALID with memory %0d and 0x%038h, expected 0x%038h",
+                               realized, memory, diag[153:150], diag[149:0], expected));
+            end
+        end
+        else begin
+            seen_low++;
+            if (diag[149:0] !== 150'h0) fail($sformatf("BIST_DIAG captured %0d clk cycles after the Update-DR reads 0x%038h without VALID", realized, diag[149:0]));
+        end
+    endtask
+
+    task automatic test_bist_capture();
+        logic [31:0]  status_file [1];
+        logic [149:0] diag_file [14];
+        logic [31:0]  expected;
+        int           first;
+        int           last;
+        int           step;
+        int           seen_low;
+        int           seen_high;
+        int           fault_memories [4];
+
+        if (!$test$plusargs("memfault0=")) fail("bist_capture needs the faults of the bist case (+memfault0 to +memfault4)");
+        load_file_check({case_root, "/bist/status.hex"});
+        load_file_check({case_root, "/bist/diag_skip0.hex"});
+        if (errors != 0) return;
+        status_file[0] = 'x;
+        for (int m = 0; m < memories; m++) diag_file[m] = 'x;
+        $readmemh({case_root, "/bist/status.hex"}, status_file);
+        $readmemh({case_root, "/bist/diag_skip0.hex"}, diag_file);
+        expected = {CLEAN_STATUS[31:16], status_file[0][15:1], 1'b1};
+
+        // DONE's rise, a capture every five clk cycles
+        first = 5600;
+        last = 5700;
+        step = 5;
+        void'($value$plusargs("capture_first=%d", first));
+        void'($value$plusargs("capture_last=%d", last));
+        seen_low = 0;
+        seen_high = 0;
+        for (int offset = first; offset <= last; offset += step) status_capture_sample(offset, expected, seen_low, seen_high);
+        $display("bist_capture: %0d status captures before DONE, %0d with DONE", seen_low, seen_high);
+        if (seen_low == 0 || seen_high == 0) fail("the status captures did not straddle the rise of DONE");
+
+        // VALID's rise, cycling through the failing memories so that each
+        // fetch replaces another word
+        fault_memories[0] = 7;
+        fault_memories[1] = 0;
+        fault_memories[2] = 13;
+        fault_memories[3] = 12;
+        for (int m = 0; m < 4; m++) begin
+            if ($isunknown(diag_file[fault_memories[m]])) fail($sformatf("diag_skip0.hex has no line for memory %0d", fault_memories[m]));
+        end
+        if (errors != 0) return;
+        first = 470;
+        last = 620;
+        step = 6;
+        seen_low = 0;
+        seen_high = 0;
+        for (int i = 0; first + step * i <= last; i++) begin
+            int m;
+            m = fault_memories[i % 4];
+            diag_capture_sample(first + step * i, m, diag_file[m], seen_low, seen_high);
+        end
+        $display("bist_capture: %0d diagnosis captures before VALID, %0d with VALID", seen_low, seen_high);
+        if (seen_low == 0 || seen_high == 0) fail("the diagnosis captures did not straddle the rise of VALID");
+    endtask
+
+    // BIST_CTRL loads on the falling tck edge in Update-DR
+    task automatic test_tap_update();
+        logic [31:0] status;
+        int          updates;
+        string       what;
+
+        // trst_n just after the Update-DR of RUN 1: the run goes on
+        for (int delay = 4; delay <= 8; delay += 2) begin
+            what = $sformatf("trst_n %0d clk cycles after the Update-DR of RUN 1", delay);
+            run_low();
+            updates = u_tap.update_dr_count;
+            fork
+                run_high_at($realtime);
+                begin
+                    wait (u_tap.update_dr_count != updates);
+                    #(10.0 + real'(delay) * period_ns);
+                    trst_n = 1'b0;
+                    #(40.0);
+                    u_tap.tms = 1'b1;
+                    trst_n = 1'b1;
+                end
+            join
+            u_tap.instruction = IR_IDCODE;
+            wait_cycles(20);
+            if (ingest_ready !== 4'b0000) fail($sformatf("%s: ingest ready %b, the trackers were not stopped", what, ingest_ready));
+            u_tap.idle(1);
+            wait_done(CLEAN_STATUS, what);
+            wait_cycles(600);
+        end
+
+        // rst_n across the Update-DR of RUN 1: RUN was already high when
+        // the clk side left its reset
+        for (int release_delay = 1; release_delay <= 5; release_delay += 2) begin
+            what = $sformatf("rst_n from %0d clk cycles before to %0d after the Update-DR of RUN 1", 8 - release_delay, release_delay);
+            run_low();
+            updates = u_tap.update_dr_count;
+            fork
+                run_high_at($realtime);
+                begin
+                    wait (u_tap.update_dr_count != updates);
+                    #(10.0 - real'(8 - release_delay) * period_ns);
+                    rst_n = 1'b0;
+                    #(8.0 * period_ns);
+                    rst_n = 1'b1;
+                    slot_counts_cleared();
+                end
+            join
+            check_ready_steady(7000, what);
+            tap_status(status);
+            if (status !== 32'h0) fail($sformatf("%s: BIST_STATUS 0x%08h, a run was launched", what, status));
+        end
+    endtask
+
+    // STATUS error bits with aclk stopped
+    task automatic aclk_halt();
+        u_axi.lock();
+        aclk_stop = 1'b1;
+        wait_cycles(4);
+    endtask
+
+    task automatic aclk_resume();
+        aclk_stop = 1'b0;
+        wait_cycles(4);
+        u_axi.unlock();
+    endtask
+
+    task automatic test_status_clock();
+        string       what;
+        logic [31:0] data;
+        longint      start;
+        bit          done;
+        port_watch = 1'b1;
+
+        // rst_n clears the error bits with aclk stopped
+        for (int length = 8; length <= 20; length += 12) begin
+            what = $sformatf("rst_n of %0d clk cycles with aclk stopped", length);
+            fresh_start();
+            for (int n = 0; n < carriers; n++) register_write(cfg_address(n), 32'(cfg_value(1, 0, 0, 16)));
+            wait_cycles(CFG_WAIT);
+            for (int n = 0; n < carriers; n++) begin
+                append_slot(n, 6);
+                beat_limit[n] = 6;
+            end
+            wait_cycles(3000);
+            for (int n = 0; n < carriers; n++) register_write(cfg_address(n), 32'h0000_0001);
+            wait_cycles(CFG_WAIT);
+            for (int n = 0; n < carriers; n++) begin
+                append_slot(n, 2);
+                beat_limit[n] = 8;
+            end
+            wait_cycles(200);
+            for (int n = 0; n < carriers; n++) register_expect(status_address(n), 32'h3, 32'h3, $sformatf("%s: STATUS of carrier %0d before the reset", what, n));
+            aclk_halt();
+            @(negedge clk);
+            rst_n = 1'b0;
+            #(real'(length) * period_ns);
+            rst_n = 1'b1;
+            slot_counts_cleared();
+            wait_cycles(20);
+            aclk_resume();
+            for (int n = 0; n < carriers; n++) begin
+                register_expect(status_address(n), 32'h3, 32'h0, $sformatf("%s: STATUS of carrier %0d", what, n));
+                register_expect(slots_address(n), 32'hffff, 32'h0, $sformatf("%s: SLOTS of carrier %0d", what, n));
+                register_expect(perf_address(n), 32'h00ff_0fff, 32'h0, $sformatf("%s: PERF of carrier %0d", what, n));
+            end
+        end
+
+        // length errors with aclk stopped
+        what = "length errors with aclk stopped";
+        fresh_start();
+        for (int n = 0; n < carriers; n++) register_write(cfg_address(n), 32'(cfg_value(2 + n % 2, 1, 0, n[0] ? 40 : 32)));
+        wait_cycles(CFG_WAIT);
+        aclk_halt();
+        for (int n = 0; n < carriers; n++) begin
+            if (n % 2 == 0) begin
+                append_slot(n, 100);
+                append_slot(n, 384);
+                append_slot(n, 384);
+            end
+            else begin
+                append_slot(n, 480);
+                append_slot(n, 480);
+                append_slot(n, 510);
+            end
+            beat_limit[n] = own_beats[n].size();
+        end
+        start = cycle;
+        do begin
+            @(negedge clk);
+            done = all_sent();
+            for (int n = 0; n < carriers; n++) if (records_after[n] < 3) done = 1'b0;
+        end while (!done && cycle < start + 60000);
+        if (!done) fail($sformatf("%s: slots or records incomplete", what));
+        wait_cycles(100);
+        aclk_resume();
+        for (int n = 0; n < carriers; n++) begin
+            register_expect(status_address(n), 32'h3, 32'h1, $sformatf("%s: STATUS of carrier %0d", what, n));
+            register_expect(slots_address(n), 32'hffff, 32'h3, $sformatf("%s: SLOTS of carrier %0d", what, n));
+            register_read(perf_address(n), data);
+            if (data[11:0] == 12'h0 || data[23:16] == 8'h0) fail($sformatf("%s: PERF of carrier %0d reads 0x%08h", what, n, data));
+        end
+
+        // aresetn leaves them
+        axi_drop_allowed = 1'b1;
+        pulse_aresetn(4);
+        axi_drop_allowed = 1'b0;
+        wait_cycles(20);
+        for (int n = 0; n < carriers; n++) register_expect(status_address(n), 32'h3, 32'h1, $sformatf("STATUS of carrier %0d after aresetn", n));
+
+        // configuration errors with aclk stopped
+        what = "configuration errors with aclk stopped";
+        for (int n = 0; n < carriers; n++) begin
+            register_write(status_address(n), 32'h3);
+            register_write(cfg_address(n), 32'h0000_0001);
+        end
+        wait_cycles(CFG_WAIT);
+        aclk_halt();
+        for (int n = 0; n < carriers; n++) begin
+            append_slot(n, 12);
+            beat_limit[n] = own_beats[n].size();
+        end
+        wait_cycles(300);
+        aclk_resume();
+        for (int n = 0; n < carriers; n++) register_expect(status_address(n), 32'h3, 32'h2, $sformatf("%s: STATUS of carrier %0d", what, n));
+
+        // the same-cycle rules for CONFIG_ERROR, as the axi run has them for LENGTH_ERROR
+        for (int n = 1; n < carriers; n++) register_write(cfg_address(n), 32'h0);
+        probe_config = 1'b1;
+        status_set_probes("CONFIG_ERROR");
+        probe_config = 1'b0;
+        register_write(cfg_address(0), 32'h0);
+        port_watch = 1'b0;
+    endtask
+
+    // CFG, IN_SLOT and the error bits act at the port
+    // Carriers 0 to 2 load the PMI search so that carrier 3's beats wait at
+    // the port. Each pass repeats carrier 3's slots with the same beats.
+    localparam int RACE_SLOTS = 10;
+
+    logic [67:0] race_beats [$];
+    logic [64:0] race_reference [$];
+
+    task automatic background_traffic();
+        register_write(cfg_address(0), 32'(cfg_value(4, 2, 0, 48)));
+        register_write(cfg_address(1), 32'(cfg_value(4, 1, 0, 48)));
+        register_write(cfg_address(2), 32'(cfg_value(3, 2, 0, 48)));
+        wait_cycles(CFG_WAIT);
+        for (int n = 0; n < 3; n++) begin
+            for (int s = 0; s < 8; s++) append_slot(n, 576);
+            beat_limit[n] = own_beats[n].size();
+        end
+        valid_percent = 70;
+        ready_percent = 50;
+    endtask
+
+    // Carrier 3 may have slots that give no record
+    task automatic traffic_drain(string what, int records_missing = 0);
+        longint start;
+        bit     done;
+        start = cycle;
+        do begin
+            @(negedge clk);
+            done = all_sent();
+            for (int n = 0; n < carriers; n++) if (records_after[n] < slots_after[n] - ((n == 3) ? records_missing : 0) || port_open[n]) done = 1'b0;
+        end while (!done && cycle < start + 100000);
+        if (!done) fail($sformatf("%s: traffic incomplete", what));
+        valid_percent = 100;
+        ready_percent = 100;
+        wait_cycles(200);
+    endtask
+
+    // Carrier 3's slots alternate between two configurations of the given
+    // sizes. In the race, each CFG write for the next slot is offered as soon
+    // as the port takes a slot's first beat, and the next first beat waits
+    // until 20 clk cycles after the write response.
+    task automatic cfg_race_pass(logic [24:0] first_cfg, logic [24:0] second_cfg, bit race, string what);
+        logic [31:0] data;
+        $display("cfg_port: %s from clk cycle %0d", what, cycle);
+        fresh_start();
+        watch_what = what;
+        if (race) background_traffic();
+        foreach (race_beats[i]) own_beats[3].push_back(race_beats[i]);
+        register_write(cfg_address(3), 32'(first_cfg));
+        wait_cycles(CFG_WAIT);
+        for (int s = 0; s < RACE_SLOTS; s++) begin
+            logic [24:0] next_cfg;
+            int          size;
+            int          start_pointer;
+            longint      response_cycle;
+            size = int'((s % 2 == 0) ? first_cfg[24:16] : second_cfg[24:16]);
+            next_cfg = (s % 2 == 0) ? second_cfg : first_cfg;
+            start_pointer = beat_pointer[3];
+            beat_limit[3] += 12 * size;
+            if (race) begin
+                while (beat_pointer[3] == start_pointer) @(negedge clk);
+                register_write(cfg_address(3), 32'(next_cfg));
+                response_cycle = cycle;
+                while (beat_pointer[3] < beat_limit[3] || cycle < response_cycle + CFG_WAIT) @(negedge clk);
+            end
+            else begin
+                while (beat_pointer[3] < beat_limit[3]) @(negedge clk);
+                register_write(cfg_address(3), 32'(next_cfg));
+                wait_cycles(CFG_WAIT);
+            end
+        end
+        traffic_drain(what);
+        if (records_after[3] != RACE_SLOTS) fail($sformatf("%s: carrier 3 sent %0d records for %0d slots", what, records_after[3], RACE_SLOTS));
+        register_read(status_address(3), data);
+        if (data[1:0] !== 2'b00) fail($sformatf("%s: STATUS of carrier 3 reads 0x%08h", what, data));
+    endtask
+
+    task automatic cfg_race(logic [24:0] first_cfg, logic [24:0] second_cfg, string what);
+        int mismatches_seen;
+        race_beats.delete();
+        for (int s = 0; s < RACE_SLOTS; s++) begin
+            int size;
+            size = int'((s % 2 == 0) ? first_cfg[24:16] : second_cfg[24:16]);
+            for (int i = 0; i < 12 * size; i++) race_beats.push_back({3'b000, (i == 12 * size - 1), {32'(random_below(1 << 30)), 32'(random_below(1 << 30))}});
+        end
+        cfg_race_pass(first_cfg, second_cfg, 1'b0, $sformatf("%s, reference", what));
+        race_reference = record_log[3];
+        cfg_race_pass(first_cfg, second_cfg, 1'b1, what);
+        mismatches_seen = 0;
+        for (int i = 0; i < race_reference.size() || i < record_log[3].size(); i++) begin
+            if (i >= race_reference.size() || i >= record_log[3].size() || record_log[3][i] !== race_reference[i]) begin
+                if (mismatches_seen < 3) begin
+                    fail($sformatf("%s: carrier 3 report word %0d is 0x%017h, 0x%017h without the race", what, i,
+                                   (i < record_log[3].size()) ? record_log[3][i] : 65'h0, (i < race_reference.size()) ? race_reference[i] : 65'h0));
+                end
+                mismatches_seen++;
+            end
+        end
+        if (mismatches_seen > 3) fail($sformatf("%s: %0d report words of carrier 3 differ in all", what, mismatches_seen));
+    endtask
+
+    // IN_SLOT and the error bits of carrier 3, read over and over
+    bit     poll_on = 1'b0;
+    bit     error_pending = 1'b0;
+    int     error_bit = 0;
+    string  error_what = "";
+    int     in_slot_failures = 0;
+
+    task automatic status_poller();
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          ok;
+        longint      accepted;
+        bit          late_reported;
+        late_reported = 1'b0;
+        while (poll_on) begin
+            bit must_one;
+            bit must_zero;
+            u_axi.lock();
+            u_axi.read_raw(status_address(3), 1'b0, data, response, ok, accepted);
+            u_axi.unlock();
+            wait_cycles(3);
+
+            // IN_SLOT from the slots seen at the port, with 8 cycles of margin
+            must_one = 1'b0;
+            must_zero = 1'b1;
+            for (int i = 0; i < slot_first_log[3].size(); i++) begin
+                longint first;
+                longint last;
+                first = slot_first_log[3][i];
+                last = (i < slot_last_log[3].size()) ? slot_last_log[3][i] : 64'h0100_0000_0000_0000;
+                if (first + 8 <= accepted && accepted <= last) must_one = 1'b1;
+                if (first <= accepted + 8 && accepted < last + 8) must_zero = 1'b0;
+            end
+            if ((must_one && data[8] !== 1'b1) || (must_zero && data[8] !== 1'b0)) begin
+                in_slot_failures++;
+                if (in_slot_failures <= 3) fail($sformatf("IN_SLOT of carrier 3 reads %b at clk edge %0d, slot %0d first beat at %0d, last beat at %0d",
+                                                          data[8], accepted, slot_first_log[3].size() - 1, slot_first_log[3][$], (slot_last_log[3].size() == slot_first_log[3].size()) ? slot_last_log[3][$] : -1));
+            end
+
+            // the error bit of the beat that shows the error
+            if (error_pending) begin
+                if (error_edge >= 0 && accepted >= error_edge + 8) begin
+                    if (data[error_bit] !== 1'b1) begin
+                        if (!late_reported) fail($sformatf("%s: %s reads 0 %0d clk cycles after the port took the beat that shows the error", error_what, error_bit ? "CONFIG_ERROR" : "LENGTH_ERROR", accepted - error_edge));
+                        late_reported = 1'b1;
+                        if (accepted > error_edge + 20000) error_pending = 1'b0;
+                    end
+                    else begin
+                        if (late_reported) $display("note: %s: the bit was set %0d clk cycles after the beat", error_what, accepted - error_edge);
+                        u_axi.lock();
+                        u_axi.write_raw(status_address(3), 32'h3, 4'hf, 1'b0, response, ok, accepted);
+                        u_axi.unlock();
+                        error_pending = 1'b0;
+                        late_reported = 1'b0;
+                    end
+                end
+                else if ((error_edge < 0 || accepted <= error_edge) && data[1:0] !== 2'b00) begin
+                    fail($sformatf("%s: STATUS of carrier 3 reads 0x%08h before the port took the beat that shows the error", error_what, data));
+                    error_pending = 1'b0;
+                end
+            end
+            else if (data[1:0] !== 2'b00) begin
+                fail($sformatf("STATUS of carrier 3 reads 0x%08h with no error beat taken (after %s)", data, error_what));
+                u_axi.lock();
+                u_axi.write_raw(status_address(3), 32'h3, 4'hf, 1'b0, response, ok, accepted);
+                u_axi.unlock();
+            end
+        end
+    endtask
+
+    // kind 0 whole, 1 short, 2 over-long, 3 taken with an invalid CFG that
+    // is made valid again as the port takes its first beat
+    task automatic port_slot(int kind, logic [24:0] cfg);
+        int     size;
+        int     beats;
+        int     start_pointer;
+        longint start;
+        size = int'(cfg[24:16]);
+        beats = (kind == 1) ? 30 : (kind == 2) ? 12 * size + 12 : 12 * size;
+        if (kind == 3) begin
+            register_write(cfg_address(3), 32'h0000_0001);
+            wait_cycles(CFG_WAIT);
+        end
+        append_slot(3, beats);
+        if (kind != 0) begin
+            error_slot = port_slots[3];
+            error_beat = (kind == 1) ? 30 : (kind == 2) ? 12 * size : 1;
+            error_bit = (kind == 3) ? 1 : 0;
+            error_edge = -1;
+            error_what = (kind == 1) ? "short slot" : (kind == 2) ? "over-long slot" : "slot taken with BWP_SIZE 0";
+            error_pending = 1'b1;
+        end
+        start_pointer = beat_pointer[3];
+        beat_limit[3] += beats;
+        if (kind == 3) begin
+            while (beat_pointer[3] == start_pointer) @(negedge clk);
+            register_write(cfg_address(3), 32'(cfg));
+        end
+        while (beat_pointer[3] < beat_limit[3]) @(negedge clk);
+        start = cycle;
+        while (error_pending && cycle < start + 30000) @(negedge clk);
+        error_pending = 1'b0;
+        wait_cycles(CFG_WAIT);
+    endtask
+
+    task automatic test_cfg_port();
+        logic [24:0] cfg;
+        port_watch = 1'b1;
+        cfg_race(cfg_value(2, 5, 10, 7), cfg_value(3, 2, 10, 7), "CFG written as the port takes a first beat");
+        cfg_race(cfg_value(2, 5, 10, 7), cfg_value(3, 2, 10, 6), "CFG with another BWP_SIZE written as the port takes a first beat");
+
+        // IN_SLOT and the error bits under the same load
+        cfg = cfg_value(2, 5, 10, 7);
+        $display("cfg_port: error bits at the port from clk cycle %0d", cycle);
+        fresh_start();
+        watch_what = "error bits at the port";
+        error_what = "no error slot yet";
+        background_traffic();
+        ready_percent = 25;
+        register_write(cfg_address(3), 32'(cfg));
+        wait_cycles(CFG_WAIT);
+        in_slot_failures = 0;
+        poll_on = 1'b1;
+        fork
+            status_poller();
+        join_none
+        for (int s = 0; s < 12; s++) port_slot((s % 3 == 2) ? 1 + (s / 3) % 3 : 0, cfg);
+        poll_on = 1'b0;
+        traffic_drain("error bits at the port", 1);
+        if (in_slot_failures > 3) fail($sformatf("IN_SLOT of carrier 3 read wrong %0d times in all", in_slot_failures));
+        error_slot = -1;
+        port_watch = 1'b0;
+    endtask
+
     // watchdog
     initial begin
         real   limit_us;
         string name;
         limit_us = 500.0;
-        if ($value$plusargs("test=%s", name) && (name == "handshake" || name == "bist")) limit_us = 1000.0;
+        if ($value$plusargs("test=%s", name) && (name == "handshake" || name == "bist" || name == "bist_capture" || name == "tap_update")) limit_us = 1000.0;
+        if (name == "bist_launch" || name == "cfg_port") limit_us = 2000.0;
         if (name == "reset_sweep") limit_us = $test$plusargs("sweep_full") ? 400000.0 : 3000.0;
         void'($value$plusargs("watchdog_us=%f", limit_us));
         #(limit_us * 1000.0);
@@ -2605,6 +3630,7 @@ module csi_tracker_tb;
         void'($value$plusargs("case=%s", case_name));
         void'($value$plusargs("case_root=%s", case_root));
         debug = $test$plusargs("debug");
+        void'($value$plusargs("fail_lines=%d", fail_lines));
         if ($value$plusargs("seed=%d", seed)) seed_state = 64'h9e37_79b9_7f4a_7c15 * longint'(seed + 1);
         for (int i = 0; i < 4; i++) void'(random_below(2));
         $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
@@ -2631,6 +3657,11 @@ module csi_tracker_tb;
             "axi":          test_axi();
             "bist":         test_bist();
             "reset_sweep":  test_reset_sweep();
+            "bist_capture": test_bist_capture();
+            "bist_launch":  test_bist_launch();
+            "cfg_port":     test_cfg_port();
+            "tap_update":   test_tap_update();
+            "status_clock": test_status_clock();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -28,7 +28,9 @@ module csi_pmi_search_tb;
     csi_pmi_search u_dut (
         .clk                (clk),
         .rst_n              (rst_n),
+        .stop               (1'b0),
         .clear              (clear),
+        .quiet              (),
         .scan_en            (1'b0),
         .hysteresis         (hysteresis),
         .res_valid          (res_valid),

@@ -70,6 +70,8 @@ module csi_tap_tb;
         .diag_ack               (diag_ack),
         .bist_status            (bist_status),
         .diag_word              (diag_word),
+        .quiet                  (1'b1),
+        .stop                   (),
         .part_bist_start        (part_start),
         .part_bist_skip_in      (part_skip_in),
         .part_bist_skip_shift   (part_skip_shift),
