@@ -388,12 +388,14 @@ Configuration
 
 A carrier is configured by its ``CFG`` register: enable, rank, Oja step,
 bandwidth-part offset and size. The value in effect when a slot's first beat
-is accepted holds for the whole slot, so software can change a carrier's
-rank or bandwidth part at any time. To be sure a change applies to a given
-slot, the write must complete at least 16 ``clk`` cycles before that slot's
-first beat. The report header carries the rank that each slot was computed
+is accepted at the port holds for the whole slot, so software can change a
+carrier's rank or bandwidth part at any time. To be sure a change applies to
+a given slot, its ``bvalid`` must rise at least 16 ``clk`` cycles before that
+slot's first beat is accepted. The report header carries the rank that each slot was computed
 at. ``HYSTERESIS`` sets how much better a new precoder must be, in wideband
-metric, before the report leaves the previous one; zero turns hysteresis off.
+metric, before the report leaves the previous one. At zero the previous
+beams are still kept on a tie, and header bit 31 is set whenever they are
+chosen.
 
 A step of 2 to 4 suits slowly varying channels. A larger step forgets the
 previous slot's subspace more slowly.
@@ -404,9 +406,10 @@ Memory BIST
 BIST runs from the TAP at full speed on ``clk``, in functional clocking:
 
 1. Scan ``BIST_CTRL`` with ``RUN`` = 0, then with ``RUN`` = 1 and the wanted
-   ``SKIP`` (normally 0). The launch stops every tracker.
-2. Poll ``BIST_STATUS`` until ``DONE`` is 1 (about 5,150 ``clk`` cycles, or
-   6 us). ``FAIL`` and the per-memory flags give the result, and bits 31:16
+   ``SKIP`` (normally 0). The launch closes every ingest port at once,
+   lets a record under way finish and then stops every tracker.
+2. Poll ``BIST_STATUS`` until ``DONE`` is 1 (about 5,600 ``clk`` cycles, or
+   6.6 us). ``FAIL`` and the per-memory flags give the result, and bits 31:16
    give the run's length in cycles.
 3. For each failing memory, scan ``BIST_CTRL`` with its number in
    ``MEMORY`` and read ``BIST_DIAG`` once ``VALID`` is set. The diagnosis
@@ -418,6 +421,9 @@ BIST runs from the TAP at full speed on ``clk``, in functional clocking:
 
 After BIST the trackers resume on their own, starting each subband from the
 identity, and each carrier's next report restarts its slot count at zero.
+Slots whose records had not started at the launch give none, and the rest
+of a slot cut by the launch is discarded up to its ``ingestN_last``
+(interface description, "Memory BIST").
 
 Scan
 ----

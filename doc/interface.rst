@@ -80,7 +80,12 @@ earlier than the second and no later than the twentieth ``clk`` cycle after
 ``aresetn`` falling and stay low while it is low, and the first transfer
 after ``aresetn`` rises is accepted within eight ``aclk`` cycles. After
 ``rst_n``, ``BIST_STATUS.DONE`` reads 0 until the next run ends, from the
-third ``tck`` edge on, since ``DONE`` crosses a two-flop synchronizer.
+fourth ``tck`` edge on, since ``DONE`` crosses a two-flop synchronizer and
+is then taken together with the status.
+
+``aclk`` may stop, held low, between AXI transfers. Nothing in the ``clk``
+domain waits for it: the tracker keeps setting the status bits and counting
+slots, and ``rst_n`` clears them, with ``aclk`` stopped.
 
 After ``rst_n`` the first accepted beat of each stream starts a slot. If the
 estimator was in the middle of a slot, that slot is seen as a length error
@@ -109,8 +114,9 @@ Ingest streams (north edge)
      - in
      - Last beat of a slot.
 
-Stream N feeds carrier N. The stream may have gaps, and ``ingestN_ready`` may
-fall at any time. A slot is a sequence of beats ending with ``ingestN_last``.
+Stream N feeds carrier N. The stream may have gaps, ``ingestN_ready`` may
+fall at any time, and ``ingestN_valid`` may fall, and the data change, before
+a beat is accepted. A slot is a sequence of beats ending with ``ingestN_last``.
 Its beats are ordered by PRB, then by receive antenna (0 to 3), and each
 snapshot (one PRB on one antenna) is three beats. A snapshot holds the
 channel of the eight CSI-RS ports as eight complex values of 24 bits, port p
@@ -119,10 +125,11 @@ beat0 is sent first. Each complex value has the in-phase part in its bits
 11:0 and the quadrature part in its bits 23:12, both two's complement.
 
 A slot has exactly ``12 * BWP_SIZE`` beats. The configuration of a slot
-(``CFG``, below) is taken when its first beat is accepted. The write that
-changes it applies to a slot if its write response came at least 16 ``clk``
+(``CFG``, below) is taken when the port accepts its first beat, however long
+the tracker then holds the beat before processing it. The write that
+changes it applies to a slot if its ``bvalid`` rose at least 16 ``clk``
 cycles before that slot's first beat was accepted, and to a later slot if it
-came after; in between either is possible.
+rose after; in between either is possible.
 
 Length errors. A slot whose ``ingestN_last`` comes before its
 ``12 * BWP_SIZE`` th beat is completed with zero beats, and a slot that
@@ -132,11 +139,18 @@ the next ``ingestN_last``. Both set
 ``LENGTH_ERROR`` in the carrier's status. A slot taken while the carrier is
 disabled, or with an invalid configuration (``BWP_SIZE`` of zero, or
 ``BWP_OFFSET + BWP_SIZE`` over 304), is discarded up to its
-``ingestN_last``; the invalid case sets ``CONFIG_ERROR``.
+``ingestN_last``; an invalid slot of an enabled carrier sets
+``CONFIG_ERROR``. The checks also act at the port: ``IN_SLOT`` changes one
+``clk`` cycle after the port accepts a slot's first or last beat, and
+``LENGTH_ERROR`` or ``CONFIG_ERROR`` is set two ``clk`` cycles after the
+port accepts the beat that shows the error (the first beat of an invalid
+slot, an early ``ingestN_last``, or the ``12 * BWP_SIZE`` th beat of an
+over-long slot).
 
-A BIST launch empties the ingest buffers. Beats that arrive after it for a
-slot that had started before it are discarded up to the slot's
-``ingestN_last``.
+A BIST launch drops every slot whose first beat was accepted before
+``ingestN_ready`` fell for the launch and whose record had not started
+(section "Memory BIST"). Beats of such a slot accepted after the run are
+discarded up to its ``ingestN_last``.
 
 Report stream (south edge)
 --------------------------
@@ -162,10 +176,11 @@ Report stream (south edge)
      - Last word of a record.
 
 Once ``report_valid`` is high it stays high, with ``report_data`` and
-``report_last`` unchanged, until the word is accepted. The tracker can send
-one word per cycle. Low ``report_ready`` stalls the PMI search, which in
-turn stalls the partitions and then the ingest streams, and nothing is
-lost.
+``report_last`` unchanged, until the word is accepted. Each eigenvalue word
+is sent only after its metric-memory read returns, so a record's words leave
+at most one every five ``clk`` cycles, and word 1 waits for the best-i2 reads
+of every subband. Low ``report_ready`` stalls the PMI search, which in turn
+stalls the partitions and then the ingest streams, and nothing is lost.
 
 One record is sent per enabled carrier and slot, as ``K + 2`` words, where K
 is the slot's subband count. Records are never interleaved. Records of one
@@ -235,7 +250,8 @@ A write and a read accepted in the same ``aclk`` cycle to one address: the
 read returns the value from before the write. A read in the cycle in which
 the hardware sets a status bit returns the value from before that cycle. A
 write of 1 to a status bit in the same cycle as the hardware sets it leaves
-the bit set. Reserved bits read as zero.
+the bit set. A read accepted in a later ``aclk`` cycle than a write returns
+the written value. Reserved bits read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -267,21 +283,27 @@ the bit set. Reserved bits read as zero.
      - RW1C
      - 0
      - 0 ``LENGTH_ERROR``; 1 ``CONFIG_ERROR`` (both sticky, write 1 to
-       clear); 8 ``IN_SLOT`` (read only)
+       clear); 8 ``IN_SLOT`` (read only), 1 from a slot's first beat to its
+       ``ingestN_last``, discarded beats included (disabled and invalid
+       slots, and the tail of an over-long slot)
    * - 0x018 + 0x20 N
      - ``PERF`` of carrier N
      - RO, write clears
      - 0
      - 11:0 ``SUBBAND_CYCLES``, longest interval in ``clk`` cycles between
-       the store write-backs of consecutive subbands, saturating; 23:16
-       ``ORTHO_CYCLES``, longest time from the update's last result of a
-       subband to its last normalized column written to the store,
-       saturating. Any write clears both.
+       the store write-backs of consecutive subbands of one slot,
+       saturating; 23:16 ``ORTHO_CYCLES``, longest time from the update's
+       last result of a subband to its last normalized column written to
+       the store, saturating, including any wait for the result port to
+       send the previous subband. Any write and a BIST run clear both. An
+       interval that ends in the cycle a write clears them is lost, so a
+       write never leaves the maximum from before it.
    * - 0x01C + 0x20 N
      - ``SLOTS`` of carrier N
      - RO
      - 0
-     - 15:0 slots completed since ``rst_n`` or a BIST run
+     - 15:0 slots completed since ``rst_n`` or a BIST run (disabled and
+       invalid slots are not counted)
 
 Status and performance fields are in the ``clk`` domain and are cleared by
 ``rst_n``; ``aresetn`` does not clear them. Reads of them are exact, because
@@ -318,7 +340,8 @@ The TAP lets a tester run the memory BIST and read its results with only
      - TAP reset, active low, asynchronous
 
 The instruction register is 4 bits long and captures 4'b0101, so every IR
-scan shifts out 1, 0, 1, 0. Test-Logic-Reset and ``trst_n`` select
+scan shifts out 1, 0, 1, 0. A new instruction takes effect on the falling
+edge of ``tck`` in Update-IR. Test-Logic-Reset and ``trst_n`` select
 ``IDCODE``. Every register shifts least significant bit first: the n-th bit
 shifted, counting from 0, is bit n both on ``tdi`` and on ``tdo``. Bits
 shifted into a read-only register are dropped.
@@ -385,9 +408,9 @@ shifted into a read-only register are dropped.
      - 1
 
 ``BIST_CTRL`` is the only register that is written. Capture-DR loads its
-present value, so a write shifts out what was there before, and Update-DR
-loads the new value. Only ``trst_n`` resets it. Test-Logic-Reset reached
-through ``tms`` leaves it, and a run, alone.
+present value, so a write shifts out what was there before, and the falling
+edge of ``tck`` in Update-DR loads the new value. Only ``trst_n`` resets it.
+Test-Logic-Reset reached through ``tms`` leaves it, and a run, alone.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +424,8 @@ through ``tms`` leaves it, and a run, alone.
      - 0
      - BIST request, a level. BIST is launched when ``RUN`` is 1 and the
        ``clk`` side has seen it at 0 since ``rst_n`` or its last launch, so
-       a rerun writes 0 and then 1.
+       a rerun writes 0 and then 1. ``RUN`` written 0 and then 1 during a
+       run launches again once that run and its fetch have ended.
    * - 4:1
      - ``MEMORY``
      - 0
@@ -416,9 +440,10 @@ through ``tms`` leaves it, and a run, alone.
        ``SKIP`` written while ``RUN`` stays 1 reads back but is not used.
 
 ``BIST_STATUS`` is cleared by ``rst_n``. Bits 31:1 read 0 while ``DONE`` is
-0. The TAP keeps its own copy of bits 31:1, taken once as ``DONE`` rises, so
-a read while ``DONE`` is 1 returns the finished run's status whole, also in
-the two ``tck`` cycles after ``rst_n`` before ``DONE`` reads 0. The diagnosis
+0. The TAP keeps its own copy of bits 31:1, taken as ``DONE`` rises, and
+reads ``DONE`` from the flag set on the same ``tck`` edge, so a read while
+``DONE`` is 1 returns the finished run's status whole, also in the three
+``tck`` cycles after ``rst_n`` before ``DONE`` reads 0. The diagnosis
 word of ``BIST_DIAG`` is likewise the copy taken as ``VALID`` is set.
 
 .. list-table::
@@ -439,8 +464,8 @@ word of ``BIST_DIAG`` is likewise the copy taken as ``VALID`` is set.
      - Bit 2 + m is set when memory m had a failing read
    * - 31:16
      - ``CYCLES``
-     - ``clk`` cycles from the launch to the last engine's done, saturating
-       at 65,535
+     - ``clk`` cycles from the launch to the last engine's done, leaving
+       out any wait for a record under way, saturating at 65,535
 
 ``BIST_DIAG`` holds the diagnosis of one memory, fetched from the ``clk``
 side. Its diagnosis bits read 0 while ``VALID`` is 0.
@@ -544,11 +569,27 @@ and bit 3 of address 200 stuck at 0, which give 10 failing reads. With
 in element 2, and with ``SKIP`` 9 address 37 in element 5 with the
 checkerboard, the last failing read.
 
-A launch stops every tracker: the ingest buffers are emptied, ``ingestN_ready``
-and ``report_valid`` stay low until every engine is done, and afterwards
-every subband counts as unwritten, the PMI search's beam history and slot
-counts are cleared, and normal operation resumes. The memories then hold
-test patterns, which are never read as data.
+A launch stops every tracker in two steps. As the ``clk`` side takes the
+request (the launch), every ``ingestN_ready`` falls one ``clk`` cycle
+later, 3 to 4 cycles after the Update-DR of ``RUN`` = 1 when no diagnosis
+fetch is under way, and stays low until the run ends. The PMI search
+then takes no more subband results and starts no new record. A record
+already under way is sent whole, each word held on the report port until it
+is accepted, and the engines start once the report unit has handed its last
+word to the port. While ``report_ready`` holds that record back, the run
+waits, and so does ``DONE``. Without a record under way the engines start 9
+``clk`` cycles after the request is taken, once ``SKIP`` has been shifted.
+
+At the start of the engines every slot whose first beat was accepted before
+``ingestN_ready`` fell, and whose record had not started, is dropped. It
+gives no record and is not counted, and its beats accepted after the run are
+discarded up to its ``ingestN_last``. Its ``IN_SLOT``, ``LENGTH_ERROR`` and
+``CONFIG_ERROR`` follow its beats at the port as usual. ``report_valid``
+stays low from the record's last accepted word until the run ends, and
+``SLOTS`` reads 0 from the start of the engines. Afterwards every subband
+counts as unwritten, the PMI search's beam history and slot counts are
+cleared, and normal operation resumes. The memories then hold test
+patterns, which are never read as data.
 
 Run time
 ~~~~~~~~
@@ -571,7 +612,17 @@ diagnosis chains has collected the fail flags.
    * - Update-DR of ``RUN`` = 1 to the launch (synchronizer)
      - 2 to 3
      - 3.5 ns at most
-   * - Wait for a diagnosis fetch under way, if any
+   * - Launch to ``ingestN_ready`` low
+     - 1
+     - 1.2 ns
+   * - Wait for a record under way, if any, with ``report_ready`` high
+       (four ``clk`` cycles a best-i2 read and five an eigenvalue word, by
+       the report unit's read schedule; longer while the PMI search
+       finishes a subband in the same metric memory)
+     - about 180 for K = 19
+     - about 0.21 us
+   * - Wait for a diagnosis fetch under way, if any (also one that
+       ``trst_n`` abandoned, which the ``clk`` side finishes)
      - up to 455
      - 0.54 us at most
    * - Launch to the last engine's done (``CYCLES``)
@@ -584,7 +635,7 @@ diagnosis chains has collected the fail flags.
      - 5,589
      - 6.58 us
 
-The TAP sees ``DONE`` two ``tck`` cycles after it rises. A tester that
+The TAP sees ``DONE`` three ``tck`` cycles after it rises. A tester that
 writes ``RUN`` = 0 and then ``RUN`` = 1 straight away, as below, meets the
 fetch that the first write started, which delays the launch by up to 0.54
 us. Waiting 40 ``tck`` cycles between the two writes avoids that.

@@ -132,9 +132,9 @@ Eigenvalue estimates. For each column j below r, with n_j from step 3,
 ``G = n_j - 2^28`` if positive, else zero. G is about 2^(1-s) times the
 layer's eigenvalue of R' at scale 2^28, so the eigenvalue of R is about
 ``G * 2^(s + e - 12)``. It is coded in 16 bits as ``{E5, M}``: with p the
-position of G's leading one, M is the 11 bits of G from bit p down (bit 10
-of M is the leading one) and ``E5 = p + s + e - 14``. The estimate stands for
-``M * 2^(E5 - 8)``. It is zero if G is zero or E5 is below 1, and 0xFFFF if
+position of G's leading one, M is the 11 bits of G from bit p down, with
+zeros below bit 0 (bit 10 of M is the leading one), and
+``E5 = p + s + e - 14``. The estimate stands for ``M * 2^(E5 - 8)``. It is zero if G is zero or E5 is below 1, and 0xFFFF if
 E5 is above 31. Columns at or above r give zero. Two subbands whose samples
 differ by a factor of 4 thus give estimates 16 times apart.
 
@@ -142,7 +142,10 @@ Note that G also holds the square of the update, so the estimate reads high
 by a factor of about 1 + 2^-(s+1) times the layer's eigenvalue of R' (3.7
 at step 0 with a strong rank-1 channel, 1.65 at step 2). Software that
 needs the eigenvalue itself can correct for it, since it knows s. With
-e = 12 or more at steps 0 and 1 the estimate saturates at 0xFFFF.
+e = 12 at steps 0 and 1 the codes reach the top of the range without
+saturating: a converged rank-one channel at full scale (``|re| = |im| =
+2,047`` on every port) gives E5 = 31, code 0xFDEC, at step 1, and weaker
+channels with e = 12 give 0xDxxx to 0xFxxx.
 
 The unit-column rule keeps a layer alive, but such a column is not
 orthogonal to the earlier ones until the next slot's update.
@@ -153,8 +156,8 @@ and i + 1 of column j as ``{im Q[i+1][j], re Q[i+1][j], im Q[i][j],
 re Q[i][j]}`` in 16-bit fields from bit 63 down, and word 16 holds the four
 eigenvalue estimates, layer j in bits 16j+15:16j. Words 17 to 23 are
 unused. Each subband has a written flag in flops. Every flag is cleared by
-``rst_n``, by a BIST run, and at the first slot a carrier takes enabled after
-a slot it took disabled (or after reset). A subband whose flag is clear
+``rst_n``, by a BIST run, and at the first valid slot a carrier takes
+enabled after a slot it took disabled (or after reset). A subband whose flag is clear
 starts from Q = I (column j is e_j); otherwise its 16 Q words are read from
 its bank. Only ``ENABLE`` decides whether a slot is taken disabled, so a slot
 with an invalid configuration leaves the flags alone.
@@ -167,6 +170,12 @@ every write-back to its bank has ended. Orthonormalization and write-back of
 subband k overlap the accumulation of subband k + 1. At ``LANES`` = 2 a full
 subband takes 1,152 accumulation cycles and 128 update cycles, and the
 orthonormalization must end within 160 cycles of the update's last result.
+The orthonormalizer starts only when the result port has sent the previous
+subband, so ``ORTHO_CYCLES`` includes that wait. With full subbands and the
+result stream flowing it reads 33, 72, 111 and 150 for ranks 1 to 4, and
+the bound holds there. When the stream is held up (low ``report_ready``, or
+four carriers of one-PRB slots at ranks 2 to 4 keeping the PMI search busy)
+it reaches 255.
 Short subbands can stall their successor, which costs time but never
 changes a result.
 
@@ -176,14 +185,23 @@ eigenvalue word), with ``res_subband`` (k), ``res_slot_last`` (the slot's
 last subband) and ``res_rank`` (r - 1 as the slot was taken) held for all
 17, and ``res_last`` on the 17th.
 
-Slots. The configuration (``CFG``) is taken when a slot's first beat is
-accepted and holds for the whole slot. Length errors, disabled carriers and
-invalid configurations are handled at the ingest write side, so the
-processing behind the ingest buffer always sees whole slots of
-``12 * BWP_SIZE`` beats, zero-padded where the slot was short. A slot's
-``IN_SLOT`` flag (the write side has accepted the first but not the last
-beat of a slot) survives a BIST run, so that the rest of an interrupted slot
-is discarded.
+Slots. The configuration (``CFG``) is taken when the top's port accepts a
+slot's first beat and holds for the whole slot. The ingest register slice
+between the port and the partition can hold beats for thousands of cycles
+while the partition is busy, so ``csi_ingest_check`` at each port takes the
+configuration there, and it travels through the slice with the beats. The
+partition samples its ``cfg_*`` pins in the cycle before it takes a slot's
+first beat, so the top drives them with the configuration of the beat that
+the slice offers next. ``csi_ingest_check`` also keeps ``IN_SLOT`` and
+makes the length and configuration checks at the port, by the same rules as
+the partition's ingest write side, whose own status outputs the top leaves
+unconnected. Length errors, disabled carriers and invalid configurations
+are handled at the ingest write side, so the processing behind the ingest
+buffer always sees whole slots of ``12 * BWP_SIZE`` beats, zero-padded where
+the slot was short. The partition's own slot flag survives a BIST run, so
+that the rest of an interrupted slot is discarded, and a beat that was in
+the slice at a launch carries the epoch from before it, which the top turns
+into a disabled slot for the partition.
 
 PMI search
 ----------
@@ -251,7 +269,9 @@ and 4 to c = l1 + 16 (d / 4 - 1) if d is 4, 8 or 12. At rank 1 l2 equals
 l1. If the mapping exists and the wideband sum of c* does not exceed that of
 the mapped candidate by more than ``HYSTERESIS``, the mapped candidate is
 chosen and header bit 31 is set; otherwise c* is chosen. The chosen
-candidate's beams become the carrier's previous beams.
+candidate's beams become the carrier's previous beams. ``HYSTERESIS`` is
+read when i1 is chosen, after the slot's last subband, so a write or
+``aresetn`` before then applies to that slot.
 
 Header bit 31 is set whenever the mapped candidate is chosen, even when it
 is also c*. The slot count in the header counts this carrier's records
@@ -274,7 +294,11 @@ a flop, an output comes straight from one). Handshakes that cross the
 boundary therefore see the other side's ``ready`` one cycle late: an
 output stream sends at most one word every two cycles, and the ingest buffer
 keeps ``ingest_ready`` high only while it has room for every beat that can
-still be in flight.
+still be in flight. The result port offers a word in one cycle of two and
+sees its acceptance a cycle late, so ``res_ready`` low in exactly those
+cycles never takes a word. ``res_ready``, once high, therefore stays high
+until a word is taken, except when a BIST run holds the top's result slice
+in reset, which the partition's own run follows.
 
 .. list-table::
    :header-rows: 1
@@ -296,16 +320,18 @@ still be in flight.
    * - ``cfg_enable``, ``cfg_rank[1:0]``, ``cfg_step[2:0]``,
        ``cfg_bwp_offset[3:0]``, ``cfg_bwp_size[8:0]``
      - in
-     - The carrier's ``CFG`` fields, from the ``aclk`` registers
+     - The carrier's ``CFG`` fields as taken at the top's port, sampled in
+       the cycle before a slot's first beat is taken
    * - ``cfg_perf_clear``
      - in
      - One-cycle pulse: clear the performance maxima
    * - ``sts_length_error``, ``sts_config_error``
      - out
-     - One-cycle pulses that set the sticky status bits
+     - One-cycle pulses of the partition's own length and configuration
+       checks (left unconnected by the top, which checks at its port)
    * - ``sts_in_slot``
      - out
-     - ``IN_SLOT``
+     - The partition's slot flag (left unconnected by the top)
    * - ``sts_slot_done``
      - out
      - One-cycle pulse per completed slot (the top counts ``SLOTS``)
@@ -769,9 +795,22 @@ matching the wrapper's, with its ``rdata``. ``csi_metric_bist``'s chain is
 ``csi_pmi_search`` (top, holds ``u_metric0`` and ``u_metric1`` and the
 report unit) takes four result streams with the partition's ``res_*``
 signals, gives a report stream ``report_valid``, ``report_ready``,
-``report_data[63:0]``, ``report_last`` at full rate, and has inputs
-``hysteresis[23:0]``, ``clear`` (one cycle at a BIST launch) and
-``scan_en`` (for its clock gates), and one BIST port per metric memory.
+``report_data[63:0]``, ``report_last``, and has inputs
+``hysteresis[23:0]``, ``stop`` (take no result and start no record),
+``clear`` (held in reset while a BIST run is under way) and ``scan_en``
+(for its clock gates), an output ``quiet`` (the report unit has no record
+under way), and one BIST port per metric memory.
+
+``csi_bist_ctrl`` also has the input ``quiet`` and the output ``stop``,
+high from the taking of a launch request to the start of the engines. The
+engines start once ``quiet`` is high and ``SKIP`` has been shifted. From
+the start to the last engine's done the top holds the PMI search, the
+result slices and the slot counts clear.
+
+``csi_ingest_check`` (top, one per carrier) takes the carrier's ``CFG``
+fields through two register stages, and gives the slot's configuration
+(``slot_cfg[18:0]``) to the ingest slice together with ``IN_SLOT`` and the
+status pulses, from each beat that the port accepts.
 
 Top ports. Every top output except ``scan_out`` comes straight from a flop.
 Data inputs go straight to a flop. The handshake inputs (``report_ready``,
