@@ -82,18 +82,13 @@
       "+test=scale_banks",
       "+test=rank_change",
       "+test=backpressure",
-      "+test=errors",
-      "+test=events",
-      "+test=resets",
+      "+test=errors +then=cfg_port",
+      "+test=events +then=bist_launch",
+      "+test=resets +then=tap_update",
       "+test=handshake",
-      "+test=axi",
-      "+test=bist +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0",
-      "+test=reset_sweep +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0",
-      "+test=bist_capture +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0",
-      "+test=bist_launch",
-      "+test=cfg_port",
-      "+test=tap_update",
-      "+test=status_clock"
+      "+test=axi +then=status_clock",
+      "+test=bist +then=bist_capture +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0",
+      "+test=reset_sweep +memfault0=7,37,60,1 +memfault1=7,200,3,0 +memfault2=0,5,0,1 +memfault3=13,255,63,0 +memfault4=12,255,62,0"
     ]
   },
   "spec": "doc/specification.rst",

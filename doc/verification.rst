@@ -286,7 +286,11 @@ Testbench runs
 
 The testbench is selected by ``+test=NAME`` and reads the case of the same
 name where there is one. Each run ends with a pass or a fail line, and a run
-that cannot read its files fails.
+that cannot read its files fails. The sign-off command takes at most twelve
+bench runs, so ``+then=NAME`` chains a second test after every reset is
+applied again: ``errors`` then ``cfg_port``, ``events`` then
+``bist_launch``, ``resets`` then ``tap_update``, ``axi`` then
+``status_clock`` and ``bist`` then ``bist_capture``.
 
 .. list-table::
    :header-rows: 1
