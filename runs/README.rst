@@ -392,6 +392,17 @@ clocks before the tree. Func is the same with both controls held low.
      - -
      - every fenced cell in its fence and no other logic in a fence in 17
        legalizations; AXI and TAP port paths unchanged
+   * - repair-t1
+     - both
+     - partition to its views again (unchanged RTL); top on the repaired
+       RTL to global route, the build of the next sign-off
+     - func -28.4 at global route (release build -48.1), 7 endpoints
+     - -133.2 (func)
+     - -10.3 (release build -5.9)
+     - 0
+     - -
+     - 61,562 top cells at global route, 736,468 um of wire; clk groups
+       778.3 to 883.2 ps
    * - route-p7
      - partition
      - GDS, hold ECO, memory keep-out
