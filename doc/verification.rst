@@ -664,7 +664,10 @@ runs above. A mutant that survives gets a better test, and the RTL is never
 changed to remove one. Where a survivor changes nothing that can be seen at
 the ports, the registers, the TAP or the report stream, the table says why.
 Each of those was also planted by hand in a scratch copy of the RTL, and
-every run above still passes with it.
+every run above still passes with it. The numbers are those of the
+mutants drawn from the RTL of commit 89037dc (CI's run on it); the file
+``rtl/csi_ingest_check.sv``, new there, moved two of the top's survivors up
+by one from the numbers that the release's RTL gave them.
 
 .. list-table::
    :header-rows: 1
@@ -704,14 +707,14 @@ every run above still passes with it.
        ``ORTHO_CYCLES`` while the result port is stalled, which catches the
        same inversion on the increment (209 to 206 read as 213, 216, 211
        and 206).
-   * - top 18
+   * - top 19
      - ``csi_sram_2p_128x64`` of ``u_part3.u_ingest``, ``ren`` stuck at 1
        in ``macro_ren``
      - Not observable. The buffer is then read at the read pointer in every
        cycle. The ingest uses the read data only in the cycle after a read
        that it issued (a padding beat replaces it with zero), and BIST has
        its own read enable, so the extra reads are never used.
-   * - top 24
+   * - top 25
      - ``csi_reset_sync`` of ``u_tap``, ``stage2`` stuck at 1
      - Not observable. The TAP's synchronizers of the BIST done flag and the
        diagnosis acknowledge are then not cleared by ``trst_n``. They follow

@@ -23,9 +23,22 @@ most of them are the ECO's balancing chains in the centre. The routed
 partition of the same run, with the 2 um keep-out clear around its three
 memories, is in `doc/images/csi_partition_route.png`.*
 
-**Signed off: SIGNOFF PASS at both levels, every check of the project's
-own passes, and `signoff/pending` is empty, from one `make signoff` on a
-clean checkout.** Run signoff-7 ran `make signoff NUM_THREADS=10
+**The RTL at this commit is not the signed-off RTL.** The top's RTL now
+repairs five defects that release 1.1 carries (section "RTL freeze"):
+`BIST_STATUS` could read `DONE` with the status from before the run, a BIST
+launch in traffic could cut a report record, hang the tracker, send test
+patterns as a record and miscount `SLOTS`, `CFG` was taken when the
+partition took a slot's first beat instead of when the port accepted it,
+the TAP updated its instruction and `BIST_CTRL` half a `tck` period late,
+and the `STATUS` error bits were held on `aclk`. The partition's RTL is
+unchanged. The repaired RTL passes the testbench and the early sign-off
+checks on its synthesized netlist (figures in "RTL freeze"), but its top
+has not been laid out or signed off yet; every layout and sign-off figure
+below is of release 1.1, on the RTL of commit 5aa09c8.
+
+**Release 1.1 is signed off: SIGNOFF PASS at both levels, every check of the
+project's own passes, and `signoff/pending` is empty, from one `make
+signoff` on a clean checkout.** Run signoff-7 ran `make signoff NUM_THREADS=10
 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` on a fresh clone of commit 5bcc302
 with an empty `build/` (started three times in the same clone and build:
 a session's end and a memory stop, runs/signoff-7.rst) and gave SIGNOFF
@@ -123,16 +136,30 @@ a reason from a report, a review or a failing test. One has come since, at
 commit 5aa09c8: the bench run `reset_sweep` found that `rst_n` 1 to 34 clk
 cycles before a Capture-DR of `BIST_STATUS` read `DONE` with a cleared
 status, so the TAP now takes the status, and the diagnosis word, into the
-`tck` domain once (doc/verification.rst, "Reset sweeps"). The RTL stands
-frozen again at that commit.
+`tck` domain once (doc/verification.rst, "Reset sweeps"). A second came
+from cases that break the interface description and IEEE 1149.1, each now
+a bench run that fails on the RTL of release 1.1 and passes on the repaired
+RTL (doc/verification.rst):
+
+| Defect in release 1.1 | Repair | Bench run |
+|---|---|---|
+| A Capture-DR of `BIST_STATUS` in the `tck` cycle in which the synchronized done flag rose read `DONE` with the status from before the run | `DONE` is read from the flag set on the same edge as the TAP's copy of the status | `bist_capture` |
+| A BIST launch in traffic cut the report record under way, could leave a stray result word that hung the PMI search or made a record of test patterns, and counted in `SLOTS` slots whose records never came | The launch closes the ingest ports and stops the PMI search at once, the engines start once the record under way has gone, and the PMI search, the result slices and `SLOTS` are held clear through the run; beats accepted before the launch carry an epoch that turns their slot into a disabled one for the partition | `bist_launch` |
+| `CFG`, `IN_SLOT` and the length and configuration checks acted when the partition took a beat, which the ingest slice can hold for thousands of cycles | `csi_ingest_check` takes the configuration and makes the checks at the port, and the configuration travels with the beats | `cfg_port` |
+| The instruction and `BIST_CTRL` were updated on the rising `tck` edge that leaves Update-IR and Update-DR | Both load on the falling edge in Update-IR and Update-DR | `tap_update` |
+| `LENGTH_ERROR` and `CONFIG_ERROR` were `aclk` flops, so with `aclk` stopped the tracker could not set them and `rst_n` could not clear them | They are `clk` flops, with the documented same-cycle rules for a read and for a write of 1 | `status_clock` |
+
+The partition's RTL is unchanged. The top's repaired RTL is the RTL of this
+commit; it is not yet laid out or signed off (list below).
 
 ## What is closed and what is open
 
 Closed: the specification and interface description (now with the TAP and
 BIST register map for a tester, checked bit for bit on the gates), the
 reference model and its cases, the RTL of every unit with the testbench
-passing its twelve runs at the top and eleven at the partition (the new
-`reset_sweep` run is the top's) and the mutant and coverage bars met in CI, the constraints of all
+passing its twelve runs at the top, five of which chain a second test for
+the repairs (the sign-off command allows twelve runs), and eleven at the
+partition, and the mutant and coverage bars met in CI, the constraints of all
 four modes with their exceptions' reasons and proofs (the SI false path now
 backed by a check that every SE pin reaches `scan_en` through buffers
 only), and the flow of both levels from synthesis to GDS (the top reached GDS
@@ -161,6 +188,16 @@ package and checks the top's view against flat timing.
 
 Open:
 
+- The top's layout and sign-off on the repaired RTL. Its partition
+  (unchanged RTL, so the same netlist) was laid out again on this machine
+  and the top taken to global route (run repair-t1: func setup -28.4 ps on
+  7 endpoints and hold -10.3 ps at SS, no overflow, against -48.1 ps and
+  -5.9 ps for the release's build). Detailed route, ECO, patch, the
+  sign-off runs and the project's own checks on that layout have not run:
+  a `make signoff` from an empty build takes about six hours, longer than
+  the time that was left. Until then every sign-off figure here is of
+  release 1.1 and its RTL, and the patch stage's scripts are those of
+  release 1.1's layout.
 - Copies kept on purpose, since the shared file is an input of the
   partition's stages and a change to it would run the partition again:
   `flow/csi_tracker_groute.tcl` copies `flow/groute.tcl` but for its
@@ -172,6 +209,11 @@ Open:
   `patch_chain_ahead` in `flow/clock_patch.tcl` copies the ECO's
   `chain_ahead` (`flow/csi_tracker_eco.tcl`) with the patch's own chain
   names, since a change to the ECO's file would run the top's ECO again.
+  `rtl/csi_ingest_check.sv` repeats the slot length and configuration
+  checks of the partition's ingest write side (`rtl/csi_ingest.sv`) at the
+  top's ports, because a change to the partition's RTL would lay the
+  partition out again, and the partition's own outputs of those checks are
+  left unconnected.
 - The top's fences guide global placement only, because detailed placement
   cannot legalize the fenced groups (run place-t6); the placement and tree
   stages report the fenced units against the fences instead, and plain
@@ -253,6 +295,13 @@ also writes to `build/ci/summary`, and each step's log is
 locked limits with the locked set beside the checkout. Where that set is
 absent, as in a clone elsewhere, `signoff lock` reports N/A and compares
 nothing, and the step passes.
+
+`.ci/run` on a fresh clone of commit 89037dc (the repaired RTL, on a
+replaced machine), with an empty HOME, passed 16 of 16 steps in 22.5
+minutes, the last minutes beside the top's detailed route on 10 threads,
+with the top's mutants at 90% and 95% and coverage at 97.8% of lines and
+96.2% of branches. The commit before it had failed the top's design check,
+since the sign-off command allows at most twelve bench runs and it had 17.
 
 `.ci/run` on a fresh clone of commit 04b3f87 (release 1.0's README), with
 an empty HOME and nothing else running, passed 16 of 16 steps in 13.5
