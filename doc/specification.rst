@@ -142,10 +142,10 @@ Note that G also holds the square of the update, so the estimate reads high
 by a factor of about 1 + 2^-(s+1) times the layer's eigenvalue of R' (3.7
 at step 0 with a strong rank-1 channel, 1.65 at step 2). Software that
 needs the eigenvalue itself can correct for it, since it knows s. With
-e = 12 at steps 0 and 1 the codes reach the top of the range without
-saturating: a converged rank-one channel at full scale (``|re| = |im| =
-2,047`` on every port) gives E5 = 31, code 0xFDEC, at step 1, and weaker
-channels with e = 12 give 0xDxxx to 0xFxxx.
+e = 12 at steps 0 and 1 the rule gives codes near the top of the range:
+a converged rank-one channel at full scale (``|re| = |im| = 2,047`` on
+every port) gives E5 = 31, code 0xFDEC, at step 1, and weaker channels
+with e = 12 give 0xDxxx to 0xFxxx.
 
 The unit-column rule keeps a layer alive, but such a column is not
 orthogonal to the earlier ones until the next slot's update.
@@ -297,8 +297,9 @@ keeps ``ingest_ready`` high only while it has room for every beat that can
 still be in flight. The result port offers a word in one cycle of two and
 sees its acceptance a cycle late, so ``res_ready`` low in exactly those
 cycles never takes a word. ``res_ready``, once high, therefore stays high
-until a word is taken, except when a BIST run holds the top's result slice
-in reset, which the partition's own run follows.
+until a word is taken. The one exception is a BIST launch, at which the top
+holds its result slice in reset and the partition's own engine then resets
+the result port.
 
 .. list-table::
    :header-rows: 1
