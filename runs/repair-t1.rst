@@ -81,5 +81,10 @@ placement, 44.2 um at most).
    ``build/csi_tracker/groute.odb``. The port checks stand beside their
    ingest slices in the north band and the channels.
 
-Not run here: detailed route, ECO, patch, sign-off and the project's own
-checks on the repaired RTL's layout.
+The route stage then ran too (1,951 s, peak 21.0 GB): 11,249 router
+violations after the 0th iteration and 1,004 after the 1st, where the
+stage stops and the ECO's full route takes over, as in the release's flow
+(run signoff-6: 12,149 and 793). Antenna: 0 nets and 0 pins.
+
+Not run here: the ECO with its full route, the patch, sign-off and the
+project's own checks on the repaired RTL's layout.

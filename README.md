@@ -192,8 +192,10 @@ Open:
   (unchanged RTL, so the same netlist) was laid out again on this machine
   and the top taken to global route (run repair-t1: func setup -28.4 ps on
   7 endpoints and hold -10.3 ps at SS, no overflow, against -48.1 ps and
-  -5.9 ps for the release's build). Detailed route, ECO, patch, the
-  sign-off runs and the project's own checks on that layout have not run:
+  -5.9 ps for the release's build), and its route stage ended as the
+  release's does, with 1,004 router violations left for the ECO's full
+  route. The ECO, patch, the sign-off runs and the project's own checks on
+  that layout have not run:
   a `make signoff` from an empty build takes about six hours, longer than
   the time that was left. Until then every sign-off figure here is of
   release 1.1 and its RTL, and the patch stage's scripts are those of
