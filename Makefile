@@ -115,8 +115,14 @@ export PATCH_PARTITION_SLEW ?= 80
 export PATCH_BAND_SLACK ?= 80
 export PATCH_BAND_DETOUR ?= 1.1
 export PATCH_BAND_OFFSET ?= 3
+# The top's last hold misses on the patched routes, mended by delay buffers
+# at their endpoints (flow/fix.tcl): endpoints under FIX_HOLD_BELOW ps, to
+# FIX_HOLD_MARGIN ps, and at most FIX_MAX_ENDPOINTS of them
+export FIX_HOLD_BELOW ?= 2
+export FIX_HOLD_MARGIN ?= 8
+export FIX_MAX_ENDPOINTS ?= 20
 FINAL_INPUT_$(PARTITION) ?= eco
-FINAL_INPUT_$(TOP) ?= patch
+FINAL_INPUT_$(TOP) ?= fix
 
 # Per level
 SDC_$(PARTITION) ?= constraints/$(PARTITION).sdc
@@ -301,6 +307,12 @@ build/%/patch.odb: build/%/trim.odb $$(call block_views,$$*) $$(call block_clock
 		flow/patch_attempts.sh,$@,\
 		MAX_UTILIZATION PATCH_HOLD_MARGIN PATCH_SETUP_MARGIN PATCH_CLOCK_WINDOW PATCH_PARTITION_SLEW PATCH_BAND_SLACK PATCH_BAND_DETOUR PATCH_BAND_OFFSET MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS,\
 		bash flow/patch_attempts.sh)
+
+build/%/fix.odb: build/%/patch.odb $$(call block_views,$$*) FORCE
+	$(call stage,$*,fix,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) \
+		flow/write_spef.tcl flow/fix.tcl flow/fix_attempts.sh,$@,\
+		FIX_HOLD_BELOW FIX_HOLD_MARGIN FIX_MAX_ENDPOINTS MIN_ROUTING_LAYER TOP_LAYER LAYER_ADJUSTMENTS ROUTE_ITERATIONS MAX_FANOUT,\
+		bash flow/fix_attempts.sh)
 
 build/%/final.odb: build/%/$$(FINAL_INPUT_$$*).odb $$(call block_views,$$*) FORCE
 	$(call stage,$*,final,$< $(call sdc_files,$*) $(call block_views,$*) $(FLOW_COMMON) flow/final.tcl,\
