@@ -699,6 +699,16 @@ clocks before the tree. Func is the same with both controls held low.
      - clk skew 119.8 ps at SS and 140.3 ps at FF across the hierarchy;
        tune-x1 116.0 and 133.0; rep-x1 dropped; win-x1 a 65 ps window at
        both corners, 9,215 chain buffers
+   * - signoff-8
+     - both
+     - the repaired RTL (issue 27) from repair-t1's build: top ECO, trim,
+       patch and the new fix stage, sign-off of both levels, two invocations
+     - +2.1 (func, SS); flat +2.1
+     - 0
+     - +3.4 (FF); flat +7.1 (SS), +0.7 (FF)
+     - 0
+     - 0 (drc), lvs, routing and electrical pass
+     - SIGNOFF PASS at both levels (28 and 29 checks); own checks pass
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the

@@ -17,16 +17,16 @@ csi_partition,wire_length_um,459360
 csi_tracker,bench_bist_cycles,5135
 csi_tracker,bench_ortho_cycles,150
 csi_tracker,bench_subband_cycles,1304
-csi_tracker,cell_area_um2,9779.32
+csi_tracker,cell_area_um2,9516.51
 csi_tracker,core_area_um2,149498
 csi_tracker,die_area_um2,151729
 csi_tracker,excepted_endpoints,2154
 csi_tracker,exceptions,18
-csi_tracker,hold_slack_ns,0.003327
+csi_tracker,hold_slack_ns,0.003403
 csi_tracker,max_delays_ns,1.176
 csi_tracker,period_ns,1.176
-csi_tracker,power_mw,208.743
-csi_tracker,setup_slack_ns,0.011837
-csi_tracker,synth_cells,39897
-csi_tracker,timed_endpoints,48948
-csi_tracker,wire_length_um,625252
+csi_tracker,power_mw,198.39
+csi_tracker,setup_slack_ns,0.002051
+csi_tracker,synth_cells,41668
+csi_tracker,timed_endpoints,51562
+csi_tracker,wire_length_um,628808

@@ -12,50 +12,38 @@ its 14 SRAMs and an IEEE 1149.1 TAP.
 
 ![Routed top level](doc/images/csi_tracker_route.png)
 
-*The top level of run signoff-6, start 17 (die 858.0 x 176.9 um), drawn by
+*The top level of run signoff-8 (die 858.0 x 176.9 um), drawn by
 `openroad -python -exit flow/layout_picture.py build/csi_tracker/final.odb
 PNG 1600` with a key of the units: the west column (AXI registers, TAP,
 reset synchronizers) at the left edge, the PMI search with the metric
 memories and their BIST in the centre, the BIST controller and the report
-slice in the south band, the ingest slices above the partitions and the
-result slices below. The clock tree's buffers and loads are drawn black;
-most of them are the ECO's balancing chains in the centre. The routed
-partition of the same run, with the 2 um keep-out clear around its three
-memories, is in `doc/images/csi_partition_route.png`.*
+slice in the south band, the ingest slices and their port checks above the
+partitions and the result slices below. The clock tree's buffers and loads
+are drawn black; most of them are the ECO's balancing chains in the
+centre. The routed partition, with the 2 um keep-out clear around its
+three memories, is in `doc/images/csi_partition_route.png` (run
+signoff-6; run signoff-8's partition is the same netlist laid out again by
+the same flow).*
 
-**The RTL at this commit is not the signed-off RTL.** The top's RTL now
-repairs five defects that release 1.1 carries (section "RTL freeze"):
-`BIST_STATUS` could read `DONE` with the status from before the run, a BIST
-launch in traffic could cut a report record, hang the tracker, send test
-patterns as a record and miscount `SLOTS`, `CFG` was taken when the
-partition took a slot's first beat instead of when the port accepted it,
-the TAP updated its instruction and `BIST_CTRL` half a `tck` period late,
-and the `STATUS` error bits were held on `aclk`. The partition's RTL is
-unchanged. The repaired RTL passes the testbench and the early sign-off
-checks on its synthesized netlist (figures in "RTL freeze"), but its top
-has not been laid out or signed off yet; every layout and sign-off figure
-below is of release 1.1, on the RTL of commit 5aa09c8.
-
-**Release 1.1 is signed off: SIGNOFF PASS at both levels, every check of the
-project's own passes, and `signoff/pending` is empty, from one `make
-signoff` on a clean checkout.** Run signoff-7 ran `make signoff NUM_THREADS=10
-SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` on a fresh clone of commit 5bcc302
-with an empty `build/` (started three times in the same clone and build:
-a session's end and a memory stop, runs/signoff-7.rst) and gave SIGNOFF
-PASS for `csi_partition` (28 checks) and for `csi_tracker` (29 checks,
-every slack met at SS, TT and FF in all four modes: setup +11.8 ps, hold
-+3.3 ps at worst), with 16 of 16 steps passing: flat timing across the
-hierarchy (setup +4.9 ps at SS, hold +10.9 ps at SS and +3.3 ps at FF, clk
-skew 90.9 and 80.5 ps), IR drop, cell mix, channels, floorplan, chains, the
-SE trace, the shift of all 32 chains on the final netlists and gate-level
-BIST through the TAP (12 of 12). Every stage output of both levels is the
-same bytes as those of start 17 of run signoff-6, which reached the layout
-over 17 starts reusing stages by content hash and is released as 1.1
-(the GDS files and the ECO's SPEF differ in their date records only). The
-figures below are those of signoff-7 and start 17 alike, on the RTL of
-commit 5aa09c8 and the flow of commit e24a99d (the partition's flow of
-commit b233e96, which no later commit changes), except where a row names
-another run. What stays open is in the list below.
+**The RTL at this commit, with the five repairs of issue 27, is signed off:
+SIGNOFF PASS at both levels and every check of the project's own passing,
+in run signoff-8 on commit 287ad71.** The run continued the build that run
+repair-t1 began from an empty folder on this machine (`make` with
+`NUM_THREADS=10` and `SIGNOFF_FLAGS=--record`, every stage rerun only where
+the content of its inputs changed) and took two invocations: the first
+gave SIGNOFF PASS for `csi_partition` (28 checks) and failed the top on
+one scan hop into `u_pmi` at -6.3 ps of hold at SS; the new fix stage
+(`flow/fix.tcl`, between patch and final) gave that endpoint one delay
+buffer and routed only its nets, and the second gave SIGNOFF PASS for
+`csi_tracker` (29 checks, every slack met at SS, TT and FF in all
+four modes: setup +2.1 ps, hold +3.4 ps at worst), with the project's own
+checks passing on that layout: flat timing across the hierarchy (setup +2.1 ps at SS, hold +7.1 ps at SS and +0.7 ps at FF, clk skew 93.8 ps at SS and 74.2 ps at FF),
+IR drop, cell mix, channels, floorplan, chains, the SE trace, the shift of
+all 32 chains on the final netlists and gate-level BIST through the TAP
+(12 of 12 runs; 32 of 32 chains flush, 55,844 scan cells). The figures below are those of run signoff-8 except where a
+row names another run (runs/signoff-8.rst). The release runs and `make
+handoff` have not been run on this layout, so release 1.1 (below) is
+still the last release. What stays open is in the list below.
 
 ## Release 1.1
 
@@ -150,7 +138,7 @@ RTL (doc/verification.rst):
 | `LENGTH_ERROR` and `CONFIG_ERROR` were `aclk` flops, so with `aclk` stopped the tracker could not set them and `rst_n` could not clear them | They are `clk` flops, with the documented same-cycle rules for a read and for a write of 1 | `status_clock` |
 
 The partition's RTL is unchanged. The top's repaired RTL is the RTL of this
-commit; it is not yet laid out or signed off (list below).
+commit, signed off in run signoff-8.
 
 ## What is closed and what is open
 
@@ -188,18 +176,27 @@ package and checks the top's view against flat timing.
 
 Open:
 
-- The top's layout and sign-off on the repaired RTL. Its partition
-  (unchanged RTL, so the same netlist) was laid out again on this machine
-  and the top taken to global route (run repair-t1: func setup -28.4 ps on
-  7 endpoints and hold -10.3 ps at SS, no overflow, against -48.1 ps and
-  -5.9 ps for the release's build), and its route stage ended as the
-  release's does, with 1,004 router violations left for the ECO's full
-  route. The ECO, patch, the sign-off runs and the project's own checks on
-  that layout have not run:
-  a `make signoff` from an empty build takes about six hours, longer than
-  the time that was left. Until then every sign-off figure here is of
-  release 1.1 and its RTL, and the patch stage's scripts are those of
-  release 1.1's layout.
+- The release runs (`signoff run ... --release`) and `make handoff` have
+  not been run on run signoff-8's layout, so release 1.1 (RTL of commit
+  5aa09c8) is still the last release and its integrator's package and view
+  check are the latest; the repaired layout is signed off but not released.
+- Run signoff-8 was made in two invocations: the first signed off the
+  partition and failed the top on one hold endpoint, which the new fix
+  stage (`flow/fix.tcl`) mended; the second ran the fix stage and the steps
+  of `make signoff` that judge the top, and did not run the partition's
+  sign-off, scan shift and chain check again, since its layout had not
+  changed (runs/signoff-8.rst). No single `make signoff` from an empty
+  build has run on the flow with the fix stage.
+- The top's func setup at SS is +2.1 ps on run signoff-8 (release 1.1:
+  +11.8 ps), on a port-check path from `u_axi_regs` to
+  `g_carrier[0].u_ingest_check`, and its clk port-register skew at SS is
+  57.7 ps of the 58.8 ps allowed (invocation 1); flat hold at FF is +0.7 ps
+  on an ingest slice path into `u_part0`: the margins are small.
+- The Targets table below still holds release 1.1's figures (run
+  signoff-6 start 17) in the rows that do not name run signoff-8; the
+  session ended before they were all written again. Run signoff-8's
+  figures are in this section, in runs/signoff-8.rst and in
+  `runs/signoff.csv`; the other documents' figures name their runs.
 - Copies kept on purpose, since the shared file is an input of the
   partition's stages and a change to it would run the partition again:
   `flow/csi_tracker_groute.tcl` copies `flow/groute.tcl` but for its
@@ -211,6 +208,10 @@ Open:
   `patch_chain_ahead` in `flow/clock_patch.tcl` copies the ECO's
   `chain_ahead` (`flow/csi_tracker_eco.tcl`) with the patch's own chain
   names, since a change to the ECO's file would run the top's ECO again.
+  `flow/fix.tcl` repeats the patch stage's handling of a router stop on a
+  pin without an access point (`DRT-1231`), and `flow/fix_attempts.sh` is
+  `flow/patch_attempts.sh` for the fix stage, since a change to the patch
+  stage's files would run that stage again (about 70 minutes).
   `rtl/csi_ingest_check.sv` repeats the slot length and configuration
   checks of the partition's ingest write side (`rtl/csi_ingest.sv`) at the
   top's ports, because a change to the partition's RTL would lay the
@@ -257,7 +258,10 @@ Open:
   first attempt of start 16's and start 17's inputs stops so, after about
   30 minutes (both starts began with start 15's pin already listed; run
   signoff-7's first attempt stopped after about 34 minutes on the same pin,
-  and its second routed clean).
+  and its second routed clean). On run signoff-8's layout the first
+  attempt stopped on `u_pmi/q_buffer[0][20]_reg/SI` and the second routed
+  clean (4,084 s for both). The fix stage has the same retry; its one
+  attempt in run signoff-8 routed clean.
 - A restarted `make signoff` runs the partition's sign-off (about 16 GB)
   again beside the top's layout step, since its steps keep no stamps. From
   an empty build that step meets the top's early stages only; in run
@@ -269,9 +273,9 @@ Open:
 - `make signoff` from an empty build takes about six hours of wall time on
   this machine (run signoff-7: 4 h 2 min to the top's trim stage, the patch
   stage with its one failed attempt 69 minutes, the top's sign-off 44
-  minutes and the own checks 13 minutes after it), as long as the time in
-  which a session lands its work, so a run from an empty build spans two
-  sessions.
+  minutes and the own checks 13 minutes after it), and the fix stage adds
+  about 35 minutes (run signoff-8), longer than the time in which a session
+  lands its work, so a run from an empty build spans two sessions.
 
 ## Using the repository
 
@@ -281,7 +285,7 @@ Open:
 | `make signoff` | Both levels to GDS, the sign-off command on each, and every check of the project's own on the final databases and netlists (hours); no line of steps runs after a failed one, so that nothing judges a stale layout |
 | `make handoff` | The integrator's package of both levels into `build/handoff/` (GDS, netlists, LEF, Liberty and SPEF at SS and FF, the SDC of every mode, STIL chains, clock latency files, the interface and integration notes and a manifest with sizes and SHA-256), and the check of the top's view against flat timing, after `make signoff` (doc/integration.rst) |
 | `make gds-partition` | The partition through routing, its ECO, fill and GDS |
-| `make gds-top` | The top through routing, its ECO, fill and GDS, after the partition's final database and views |
+| `make gds-top` | The top through routing, its ECO, trim, patch and hold fix stages, fill and GDS, after the partition's final database and views |
 | `make place-partition` | The partition through placement |
 | `make place-top` | The top through placement, after the partition has been taken to its final database and views (hours, and the partition router's memory); a bare `make` runs this |
 | `make check-scan-partition`, `make check-scan-top` | The chain checks on each level's chain file |
