@@ -570,9 +570,10 @@ in element 2, and with ``SKIP`` 9 address 37 in element 5 with the
 checkerboard, the last failing read.
 
 A launch stops every tracker in two steps. As the ``clk`` side takes the
-request (the launch), every ``ingestN_ready`` falls, 4 to 5 ``clk`` cycles
-after the Update-DR of ``RUN`` = 1 when no diagnosis fetch is under way,
-and stays low until the run ends. The PMI search
+request (the launch), every ``ingestN_ready`` falls, 3 to 4 ``clk`` cycles
+after the Update-DR of ``RUN`` = 1 when no diagnosis fetch is under way (the
+fourth rising ``clk`` edge after the falling ``tck`` edge, at which a beat
+can still be accepted), and stays low until the run ends. The PMI search
 then takes no more subband results and starts no new record. A record
 already under way is sent whole, each word held on the report port until it
 is accepted, and the engines start once the report unit has handed its last
@@ -612,11 +613,11 @@ diagnosis chains has collected the fail flags.
    * - Update-DR of ``RUN`` = 1 to the launch (synchronizer)
      - 2 to 3
      - 3.5 ns at most
-   * - Update-DR of ``RUN`` = 1 to ``ingestN_ready`` low (the fifth
-       rising ``clk`` edge after the falling ``tck`` edge, measured in the
-       bench's ``bist_launch`` test)
-     - 4 to 5
-     - 5.9 ns at most
+   * - Update-DR of ``RUN`` = 1 to ``ingestN_ready`` low (the fourth
+       rising ``clk`` edge after the falling ``tck`` edge, at which a beat
+       can still be accepted)
+     - 3 to 4
+     - 4.7 ns at most
    * - Wait for a record under way, if any, with ``report_ready`` high
        (four ``clk`` cycles a best-i2 read and five an eigenvalue word, by
        the report unit's read schedule; longer while the PMI search

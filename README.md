@@ -237,10 +237,10 @@ Open:
 - Partition hold at FF is +3.6 ps in run signoff-6 against +7.3 ps in run
   signoff-5, from the ECO's new route. Flat timing judges it inside the
   top: +3.3 ps at FF on start 17.
-- `BIST_DIAG` and `BIST_STATUS` after `rst_n`: the TAP now keeps its own
-  copy of each. A read in the two `tck` cycles after `rst_n` returns the
-  finished run's status with `DONE`, before `DONE` falls. The sweep does not
-  model metastability or a reset released close to a clock edge.
+- `BIST_DIAG` and `BIST_STATUS` after `rst_n`: the TAP keeps its own copy
+  of each, and what a read returns after `rst_n` is given in
+  doc/interface.rst ("TAP"). The sweep does not model metastability
+  or a reset released close to a clock edge.
 - The clk tree is the tree builder's, with the balancing stage and the ECO's
   correction on it, not the trunk first drawn in the specification's plan
   (doc/specification.rst, "Clock distribution").
