@@ -340,10 +340,11 @@ Results so far
 --------------
 
 The figures below come from start 17 of run signoff-6 (commit e24a99d),
-the signed-off layout: the steps of ``make signoff`` on both levels' final
-databases and netlists, in its fourth line of steps. Run signoff-7 (one
-``make signoff`` on commit 5bcc302 from an empty build, the same stage
-outputs byte for byte) gave the same figures in every row.
+the layout of release 1.1 on the RTL before the repairs of issue 27: the
+steps of ``make signoff`` on both levels' final databases and netlists, in
+its fourth line of steps. On the repaired design's layout every one of
+these checks passed in run signoff-8 (runs/signoff-8.rst gives its
+figures).
 
 .. list-table::
    :header-rows: 1

@@ -10,8 +10,8 @@ The last column names the test or check that covers each finding and the
 run in which it last passed. The testbench runs are those of
 ``design.json``, and their cases are described in the verification plan.
 Every testbench run named below passed the bench check on the RTL and the
-gatesim check on the final netlists of both levels in run signoff-6, start
-17, on the RTL that stands frozen now (commit 5aa09c8).
+gatesim check on the final netlists of both levels in run signoff-8, on the
+repaired RTL of the README's "RTL freeze".
 
 First review
 ------------

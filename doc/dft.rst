@@ -446,8 +446,10 @@ Results
 -------
 
 The figures below come from ``make signoff`` of run signoff-6, start 17
-(commit e24a99d, the signed-off layout), and the same again from run
-signoff-7 (one ``make signoff`` on commit 5bcc302 from an empty build): the chain check and the SE check on each level's final
+(commit e24a99d, the layout of release 1.1 on the RTL before the repairs of
+issue 27; on the repaired design's layout run signoff-8 had 32 chains of
+1,728 to 1,748 flops, 73 lockup latches, a longest hop of 27.9 um and
+55,844 scan cells flushed): the chain check and the SE check on each level's final
 netlist and chain file (``make check-scan-final``), and the shift
 simulation from the STIL file that the hand-off delivers, on the top's final
 netlist with four copies of the partition's netlist below it

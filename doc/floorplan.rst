@@ -455,6 +455,6 @@ first buffer 52 um from its INVx1 driver, whose edge then took 104.9 ps;
 the pin's slew was 33.1 ps. Since commit e24a99d the first buffer behind a
 partition input stays beside the chain's driver, the others follow at even
 steps from there, and the moved buffers take their SLVT twins (294 of the
-502 on start 17). On start 17, the signed-off layout, that path is at
+502 on start 17). On start 17, the layout of release 1.1, that path is at
 +125.9 ps in flat timing, and the worst flat setup at SS is +4.9 ps, on a
 scan hop (run signoff-6, "Band chains, trial bc-x2" and "Top, start 17").

@@ -739,39 +739,34 @@ never skipped.
 Open items
 ----------
 
-Both levels are signed off in run signoff-6, the clean ``make signoff``:
-in its seventeenth start (commit e24a99d) the sign-off command gave
-SIGNOFF PASS for the partition and for the top, every check of the
-project's own passed, and ``signoff/pending`` is empty; the views in
-``build/`` and the package of ``make handoff`` are those of that start.
-Flat timing across the hierarchy passes in every mode: setup +4.9 ps at SS
-(a scan hop into ``u_part0``), hold +10.9 ps at SS and +3.3 ps at FF, clk
-skew 90.9 ps at SS and 80.5 ps at FF. Start 16 had missed flat setup at SS
-by 19.9 ps on one configuration path into ``u_part3``, which the sign-off
-command, timing the partition through its view, had at +7.4 ps: the view
-is timed from a sharp edge at each input pin (see above), so an integrator
-who times the top through the views sees less of a slow edge at a
-partition input than one who times it flat. The patch stage's band step
-now keeps such edges short (that path: +125.9 ps flat in start 17). The
-top's figures in these notes are those of run signoff-4, on an older RTL
-and flow, except where they name signoff-6.
+The package of ``make handoff`` and the view figures above are those of
+release 1.1 (start 17 of run signoff-6), on the RTL before the repairs of
+issue 27; ``make handoff`` has not been run on the repaired design, whose
+sign-off state the README gives. On release 1.1 flat timing across the
+hierarchy passed in every mode (setup +4.9 ps at SS, hold +10.9 ps at SS
+and +3.3 ps at FF, clk skew 90.9 ps at SS and 80.5 ps at FF); on the
+repaired design, run signoff-8, it passes with setup +2.1 ps at SS, hold
++7.1 ps at SS and +0.7 ps at FF, and clk skew 93.8 ps at SS and 74.2 ps at
+FF. The sign-off command times the partitions through their views, each
+from a sharp edge at its input pins (see above), so an integrator who
+times the top through the views sees less of a slow edge at a partition
+input than one who times it flat. The patch stage's band step keeps such
+edges short. The top's figures in these notes are those of run signoff-4,
+on an older RTL and flow, except where they name a later run.
 
 The remaining items of the README's open list affect how the block is
 handled rather than its views:
 
-- The top's levels check failed in run signoff-4 only on its own stale
-  pending row. The row is gone, and ``signoff run --only levels`` passes.
 - The ``clk`` tree is the tree builder's, with the balancing stage and the
   ECO's correction and the patch stage's window on it, not the trunk that
   the plan first drew. It met the 100 ps limit in flat timing in run
   signoff-4, on the unfenced top, and meets it on the fenced top since the
-  patch stage fits clk into an 88 ps window on the final routes (90.9 ps
-  at SS and 80.5 ps at FF in run signoff-6, start 17; 108.2 and 102.8 ps
-  in start 9).
+  patch stage fits clk into an 88 ps window on the final routes (93.8 ps
+  at SS and 74.2 ps at FF in run signoff-8).
 - Every ECO stage of the flow routes its level again in full (68 minutes
   for the partition on 10 threads in run signoff-6). The top's last stage,
-  the patch after the trim, routes only the nets it changed (run
-  signoff-6, "Patch trial" and starts 10 to 17); the ECOs do not yet.
+  the patch after the trim, and the fix stage after it route only the nets
+  they changed; the ECOs do not yet.
 - Cell counts are well over the plan (68,758 synthesized partition cells
   against about 26,000), which is why the top's outline grew from the
   plan's channels and bands. The outlines are locked as die area limits
