@@ -667,7 +667,10 @@ Each of those was also planted by hand in a scratch copy of the RTL, and
 every run above still passes with it. The numbers are those of the
 mutants drawn from the RTL of commit 89037dc (CI's run on it); the file
 ``rtl/csi_ingest_check.sv``, new there, moved two of the top's survivors up
-by one from the numbers that the release's RTL gave them.
+by one from the numbers that the release's RTL gave them. The partition's
+survivors are those of the sign-off run of run signoff-9 (29 of 30 and 17
+of 20 caught); partition 12 and 93 were not planted by hand, and the
+reason given for them was read from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -676,6 +679,21 @@ by one from the numbers that the release's RTL gave them.
    * - Mutant
      - Location
      - Finding
+   * - partition 12
+     - ``csi_partition``, ``sts_config_error`` inverted in the reset
+       branch of the status port registers
+     - Not observable. The partition's ``sts_config_error`` and
+       ``sts_length_error`` outputs are left unconnected in every copy at
+       the top, since ``csi_ingest_check`` makes the slot checks at the
+       ingest port (README, "RTL freeze"), and the mutant changes nothing
+       but that output. The bench can reach the partition only through the
+       top's ports, and ``CONFIG_ERROR`` comes from the port check.
+   * - partition 93
+     - ``csi_ingest``, ``next_valid`` inverted in ``!next_valid``, in the
+       logic of ``sts_config_error``
+     - Not observable, for the same reason: the mutant acts only on the
+       ingest's configuration-error flag, whose one reader is the
+       partition's unconnected ``sts_config_error`` output.
    * - partition 94
      - ``csi_ingest``, ``!bist_active`` stuck at 1 in ``slot_start``
      - Not observable. During BIST the slot state is held by its own

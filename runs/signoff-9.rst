@@ -1,0 +1,52 @@
+signoff-9: one make signoff from an empty build
+===============================================
+
+``make signoff NUM_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record``,
+run once on a clean clone of commit 0f5770d, with ``build`` a link to an
+empty folder, on a replaced machine (15 cores, 47 GB), started at
+2026-12-30 20:21. The command takes both levels from synthesis to GDS,
+runs the sign-off command on each and every check of the project's own on
+the final databases and netlists, in the four lines of steps of the
+Makefile's ``signoff`` target. The commits after 0f5770d change
+documents and run records only (``git diff --stat 0f5770d``).
+``scripts/gate_bist_sim.py`` reads the worked example of
+``doc/interface.rst``, and the text changed there since lies outside it.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Step
+     - Result
+   * - 1
+     - ``gds-partition``: synthesis 54 s, then floorplan, grid, global
+       placement, placement, scan, tree, global route, route (20:37 to
+       21:31), ECO (21:31 to 22:34), final and GDS
+     - pass, 8,059 s
+   * - 2
+     - ``signoff-partition``, then ``scan-sim-final-partition`` and
+       ``check-scan-partition``
+     - SIGNOFF PASS (27 checks passed; not applicable: lock, since no
+       locked set stands beside the clone, frozen, antenna, rebuilt,
+       levels, faults, and record in a ``--record`` run), 1,088 s; scan
+       shift 8 of 8 chains, 11,970 scan flops compared, 0 wrong (180 s);
+       chain check pass
+   * - 2
+     - ``fourstate``
+     - pass: 0 of 46 outputs unknown over 600 cycles (7 s)
+
+The partition's sign-off wrote the same 15 figures to ``runs/signoff.csv``
+as run signoff-8 had (no line of the file changed).
+
+Partition figures (``build/signoff/csi_partition/report.json``): setup
++36.5 ps at SS in func and bist, +2,773.5 ps in shift and capture; hold
++22.1, +12.0 and +3.6 ps at SS, TT and FF in every mode; clock slew
+29.4 ps, port-register skew 22.6 ps at SS, skew 62.5 ps at 268.5 ps mean
+latency; utilization 52.8%; IR drop 0.532% (VDD) and 0.526% (VSS); power
+40.1 mW; DRC 0 on 57 of 285 windows (19,189 markers in 14 rules that stock
+blocks break too, not judged); 0 shorts, 0 of 76,518 nets open; coverage
+99.3% of lines and 98.3% of branches; mutants 29 of 30 and 17 of 20
+(control) caught, survivors 12, 93, 94 and 107 (``doc/verification.rst``).
