@@ -80,8 +80,8 @@ been run on the repaired design.
 | SLVT share | at most 35% of cells | 3.7% of the tracker's 377,202 cells | check_cells, signoff-8 | met |
 | Static IR drop at 1.25 x power | 3% per rail | check passed; the top alone VDD 1.22% and VSS 1.45% against its 1.8% | check_ir_drop, signoff-8 | met |
 | Four-state reset simulation | no control output unknown | pass | `make fourstate`, signoff-8 | met |
-| Coverage, lines and branches | 90% | partition 99.3% and 98.3%; top 97.8% and 96.2% | CI, commit 89037dc | met |
-| Mutants caught (all, control) | 85% and 70% | partition 30 of 30 and 18 of 20; top 90% and 95%; survivors explained in `doc/verification.rst` | CI, commit 89037dc | met |
+| Coverage, lines and branches | 90% | partition 99.3% and 98.3% (signoff-9); top 97.8% and 96.2% (CI, commit 89037dc) | signoff-9; CI | met |
+| Mutants caught (all, control) | 85% and 70% | partition 96.7% (29 of 30) and 85% (17 of 20) (signoff-9); top 90% and 95% (CI, commit 89037dc); survivors explained in `doc/verification.rst` | signoff-9; CI | met |
 | DRC and LVS | no error beyond a stock block's | DRC, LVS and routing checks passed at both levels | signoff-8 | met |
 | Synthesized cells | partition about 26,000 (ceiling 52,000) | partition 68,758 (63,673 logic); top 41,668 | signoff-8 | over the plan, inside the size bar |
 
