@@ -35,6 +35,14 @@ Steps
        shift 8 of 8 chains, 11,970 scan flops compared, 0 wrong (180 s);
        chain check pass
    * - 2
+     - ``gds-top``: the partition's views, then the top's synthesis (to
+       22:38), floorplan, grid, global placement (22:41 to 22:51, beside
+       the partition's sign-off), placement, scan, clock split, tree (22:53
+       to 23:18), clock balancing (to 23:23), global route (to 23:41),
+       route (to 00:10), ECO (to 00:50), trim (to 00:54), patch (to 01:51,
+       two attempts), fix (to 02:19), final and GDS (02:20)
+     - pass, 13,472 s
+   * - 2
      - ``fourstate``
      - pass: 0 of 46 outputs unknown over 600 cycles (7 s)
 
@@ -50,3 +58,27 @@ latency; utilization 52.8%; IR drop 0.532% (VDD) and 0.526% (VSS); power
 blocks break too, not judged); 0 shorts, 0 of 76,518 nets open; coverage
 99.3% of lines and 98.3% of branches; mutants 29 of 30 and 17 of 20
 (control) caught, survivors 12, 93, 94 and 107 (``doc/verification.rst``).
+
+Top layout
+----------
+
+Each stage report of the top that was compared gave run signoff-8's
+figures: global route func setup -28.4 ps on 10 endpoints and hold
+-10.3 ps with 61,562 cells (run repair-t1), ECO func setup -19.9 ps and
+hold -13.7 ps, patch func setup +2.7 ps and hold -6.3 ps on one endpoint,
+fix func setup +2.1 ps and hold +3.4 ps. The patch stage's first attempt
+stopped on ``DRT-1231`` at ``u_pmi/q_buffer[0][20]_reg/SI`` and the second
+routed clean, as in run signoff-8:
+
+.. code-block:: text
+
+   patch: 0 drivers of partition inputs strengthened
+   clock patch: within 88 ps at both scenes, no edit
+   patch: 3 band chains laid straight (37 buffers), 2 skipped
+   patch: attempt 1 stopped on DRT-1231 at 1 pins, which the next attempt routes again
+   fix: u_pmi/u_eval.store[2][39]_reg/SI hold -6.3 ps, 1 delay buffers, 13.7 ps before routing; setup none in func
+   fix: u_pmi/u_eval.store[2][39]_reg/SI hold 17.5 ps after routing
+
+``flow/layout_picture.py`` drew ``build/csi_tracker/final.odb`` into a PNG
+file byte for byte equal to run signoff-8's
+(``doc/images/csi_tracker_route.png``).
