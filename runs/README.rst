@@ -709,6 +709,16 @@ clocks before the tree. Func is the same with both controls held low.
      - 0
      - 0 (drc), lvs, routing and electrical pass
      - SIGNOFF PASS at both levels (28 and 29 checks); own checks pass
+   * - signoff-9
+     - both
+     - one ``make signoff`` on a clean clone of commit 0f5770d from an empty
+       build, 25,843 s
+     - +2.1 (func, SS); flat +2.1
+     - 0
+     - +3.4 (FF); flat +7.1 (SS), +0.7 (FF)
+     - 0
+     - 0 (drc), lvs, routing and electrical pass
+     - SIGNOFF PASS at both levels (27 and 28 checks); own checks pass
 
 Runs are started with make from a clean checkout, for example
 ``make place-partition``, and the settings in the Makefile apply unless the

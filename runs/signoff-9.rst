@@ -3,14 +3,17 @@ signoff-9: one make signoff from an empty build
 
 ``make signoff NUM_THREADS=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record``,
 run once on a clean clone of commit 0f5770d, with ``build`` a link to an
-empty folder, on a replaced machine (15 cores, 47 GB), started at
-2026-12-30 20:21. The command takes both levels from synthesis to GDS,
+empty folder, on a replaced machine (15 cores, 47 GB), from 2026-12-30
+20:21 to 2026-12-31 03:31 (25,843 s, "16 passed, 0 failed", exit 0). The command takes both levels from synthesis to GDS,
 runs the sign-off command on each and every check of the project's own on
 the final databases and netlists, in the four lines of steps of the
 Makefile's ``signoff`` target. The commits after 0f5770d change
 documents and run records only (``git diff --stat 0f5770d``).
 ``scripts/gate_bist_sim.py`` reads the worked example of
 ``doc/interface.rst``, and the text changed there since lies outside it.
+
+Result: **SIGNOFF PASS at both levels (partition 27 checks, top 28) and
+every check of the project's own passing, in one invocation.**
 
 Steps
 -----
@@ -82,3 +85,42 @@ routed clean, as in run signoff-8:
 ``flow/layout_picture.py`` drew ``build/csi_tracker/final.odb`` into a PNG
 file byte for byte equal to run signoff-8's
 (``doc/images/csi_tracker_route.png``).
+
+Sign-off and own checks
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Step
+     - Result
+   * - 3
+     - ``check-scan-top``, ``signoff-top``
+     - chain check pass (6 s); SIGNOFF PASS, 28 checks passed, not
+       applicable: lock, frozen, antenna, rebuilt, faults, record (3,281 s)
+   * - 4
+     - ``flat-timing`` (671 s), ``check-ir``, ``check-cells``,
+       ``check-channels``, ``check-floorplan-final``, ``check-scan-final``,
+       ``scan-sim-final-top`` (897 s), ``gate-bist`` (1,031 s)
+     - every step passes
+
+.. code-block:: text
+
+   top slack: setup +2.1 ps func SS (u_axi_regs/cfg_step[0]_reg to
+     g_carrier[0].u_ingest_check/port_cfg[3]_reg), +423.3 ps shift SS;
+     hold +7.1 SS, +7.9 TT, +3.4 FF in every mode
+   top clocks: slew 56.0 ps (TT); clk port skew 57.4 of 58.8 ps (SS); skew 189.2 ps
+   top IR: VDD 1.221%, VSS 1.452% (limit 1.8); power 198.4 mW
+   top DRC 0 on 310 of 1,548 windows; 0 shorts, 0 of 67,662 nets open
+   top coverage 97.8% / 96.2%; mutants 27 of 30, 19 of 20 (survivors 2, 19, 25, 95)
+   flat: setup +2.1 ps SS, +3,575.3 ps shift; hold +7.1 ps SS, +0.7 ps FF;
+     clk skew 93.8 ps SS, 74.2 ps FF (47,880 partition and 7,755 top flops)
+   IR rails: VDD 2.191%, VSS 2.473% (limit 3%)
+   cells: SLVT 3.7% of 377,202; hold buffers 5.05% (38,385); top alone 8.1%, 9.20%
+   channels 11.88 um; chains 32 of 1,728 to 1,748 flops (0.98%), 73 lockups,
+     hop 27.9 um, SE 7,964 of 7,964 (top) and 11,970 of 11,970 (partition)
+   scan shift 32 of 32 chains, 55,844 scan cells; gate BIST 12 of 12 runs
+
+``runs/signoff.csv``, renewed by both ``--record`` runs, is the file of
+commit 0f5770d line for line.

@@ -12,7 +12,7 @@ its 14 SRAMs and an IEEE 1149.1 TAP.
 
 ![Routed top level](doc/images/csi_tracker_route.png)
 
-*The top level of run signoff-8 (die 858.0 x 176.9 um), drawn by
+*The top level of run signoff-9 (die 858.0 x 176.9 um), drawn by
 `openroad -python -exit flow/layout_picture.py build/csi_tracker/final.odb
 PNG 1600` with a key of the units: the west column (AXI registers, TAP,
 reset synchronizers) at the left edge, the PMI search with the metric
@@ -22,23 +22,19 @@ partitions and the result slices below. The clock tree's buffers and loads
 are drawn black; most of them are the ECO's balancing chains in the
 centre. The routed partition, with the 2 um keep-out clear around its
 three memories, is in `doc/images/csi_partition_route.png` (run
-signoff-6; run signoff-8's partition is the same netlist laid out again by
+signoff-6; run signoff-9's partition is the same netlist laid out again by
 the same flow).*
 
-**The repaired design at this commit is not signed off.** The requirements
-sign the design off when one `make signoff` from a clean checkout, with an
-empty build, gives SIGNOFF PASS at every level and the project's own checks
-pass. No such run has yet passed on the RTL of this commit (the top's RTL
-with the five repairs of issue 27, listed under "RTL freeze"). The best
-result is run signoff-8 (runs/signoff-8.rst): SIGNOFF PASS for
-`csi_partition` (28 checks) and for `csi_tracker` (29 checks) and every
-check of the project's own passing on commit 287ad71, whose build and
-design files are those of this commit. That run continued the build of run
-repair-t1 in two invocations, and its second ran only the steps that judge
-the top, so it is not the single run the requirements ask for. The figures
-below are run signoff-8's except where a row names another run; a row says
-where run signoff-8 left a figure unrecorded. Release 1.1, on the RTL
-before the repairs, is the last release that was signed off.
+**The design at this commit is signed off: one `make signoff` on a clean
+checkout of commit 0f5770d with an empty build (run signoff-9,
+runs/signoff-9.rst) gave SIGNOFF PASS for `csi_partition` (27
+checks) and for `csi_tracker` (28 checks), and every check of the
+project's own passed.** The commits since 0f5770d change documents and run
+records only. The RTL is the top's RTL with the five repairs of issue 27
+(listed under "RTL freeze") and the partition's RTL of release 1.1. Every
+figure in the Targets table below comes from run signoff-9. The release
+runs and `make handoff` have not been run on this layout, so release 1.1,
+on the RTL before the repairs, is the last release.
 
 ## Release 1.1
 
@@ -55,40 +51,45 @@ been run on the repaired design.
 
 ## Targets and results
 
-| Target (specification) | Limit | Measured | Run | State |
+All figures are run signoff-9's: the sign-off command's reports
+(`build/signoff/LEVEL/report.json`) and the logs of the project's own
+checks (`build/signoff-steps/`).
+
+| Target (specification) | Limit | Measured | Source in run signoff-9 | State |
 |---|---|---|---|---|
-| Subband time at LANES = 2 (multiply-accumulate lanes per partition) | 1,600 cycles | 1,304 | bench, signoff-8 | met |
-| Orthonormalization | 160 cycles | 150 | bench, signoff-8 | met |
-| BIST run, launch to done | 10,000 cycles | 5,135 on RTL; through the TAP on the final netlists 12 of 12 runs pass (the clean run, five engine faults, the five faults of the `bist` case alone and all five together) | bench; gate BIST, signoff-8 | met |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-8 | met, not in a single run |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-8 | met, not in a single run |
-| Setup at SS, partition (func, bist / shift, capture) | 0 ps | +36.5 / +1,407.5 | signoff-8 | met |
-| Hold at SS, TT and FF, partition | 0 ps | +22.1, +12.0 and +3.6 in every mode | signoff-8 | met |
-| Setup at SS, top (func, bist / shift, capture) | 0 ps | func +2.1 (`u_axi_regs/cfg_step[0]_reg` to `g_carrier[0].u_ingest_check/port_cfg[3]_reg`); shift and capture not recorded | signoff-8 | met |
-| Hold at SS, TT and FF, top | 0 ps | +7.1, +7.9 and +3.4 | signoff-8 | met |
-| Slew and capacitance, top | Liberty's | no violation (electrical check passed) | signoff-8 | met |
-| Clock slew and port-register skew, top | 60 ps; 5% of the period | clock slew 56.0 ps; clk port-register skew 57.7 ps at SS against 58.8 ps | signoff-8 | met |
-| Partition utilization | 53% | 52.8% routed | signoff-8 | met |
-| Plain channels | at most 12 um | check passed; width not recorded | check_channels, signoff-8 | met |
-| Scan chains | 32, within 2% of the mean | 32 of 1,728 to 1,748 flops (0.98%), 73 lockup latches; partition segments 1,496 to 1,497 | signoff-8 | met |
-| Scan hops | at most 30 um off partition boundaries | top 27.9 um; partition 27.0 um | signoff-8 | met |
-| Scan shift on the final netlists | every chain flushes | partition 8 of 8, 11,970 scan cells; tracker 32 of 32, 55,844 scan cells | signoff-8 | met |
-| SE pins from `scan_en` through buffers only | every scan flop | check passed at both levels (partition 11,970 of 11,970); top count not recorded | signoff-8 | met |
-| clk skew across the hierarchy | 100 ps | 93.8 ps at SS (partition flops 729.0 to 802.6 ps, top flops 708.8 to 796.0 ps) and 74.2 ps at FF, in every mode; lockup latches listed apart | flat timing, signoff-8 | met |
-| Flat setup and hold across the hierarchy | 0 ps | setup +2.1 ps at SS; hold +7.1 ps at SS and +0.7 ps at FF (`g_carrier[0].u_ingest_slice/m_data[64]_reg` to `u_part0/u_ingest/beat_last_reg`); shift setup +3,575.3 ps | flat timing, signoff-8 | met |
-| Hold buffers | under 10% of cell area | 5.05% over the tracker (38,385 buffers) | check_cells, signoff-8 | met |
-| SLVT share | at most 35% of cells | 3.7% of the tracker's 377,202 cells | check_cells, signoff-8 | met |
-| Static IR drop at 1.25 x power | 3% per rail | check passed; the top alone VDD 1.22% and VSS 1.45% against its 1.8% | check_ir_drop, signoff-8 | met |
-| Four-state reset simulation | no control output unknown | pass | `make fourstate`, signoff-8 | met |
-| Coverage, lines and branches | 90% | partition 99.3% and 98.3% (signoff-9); top 97.8% and 96.2% (CI, commit 89037dc) | signoff-9; CI | met |
-| Mutants caught (all, control) | 85% and 70% | partition 96.7% (29 of 30) and 85% (17 of 20) (signoff-9); top 90% and 95% (CI, commit 89037dc); survivors explained in `doc/verification.rst` | signoff-9; CI | met |
-| DRC and LVS | no error beyond a stock block's | DRC, LVS and routing checks passed at both levels | signoff-8 | met |
-| Synthesized cells | partition about 26,000 (ceiling 52,000) | partition 68,758 (63,673 logic); top 41,668 | signoff-8 | over the plan, inside the size bar |
+| Subband time at LANES = 2 (multiply-accumulate lanes per partition) | 1,600 cycles | 1,304 | bench check, both levels | met |
+| Orthonormalization | 160 cycles | 150 | bench check, both levels | met |
+| BIST run, launch to done | 10,000 cycles | 5,135 on RTL; through the TAP on the final netlists 12 of 12 runs pass (the clean run, five engine faults, the five faults of the `bist` case alone and all five together) | bench check; `make gate-bist` | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed; not applicable: lock (no locked set beside the clone), frozen, antenna, rebuilt, levels, faults, and record in a `--record` run | `signoff run`, partition | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed (levels and goals among them); not applicable: lock, frozen, antenna, rebuilt, faults, record | `signoff run`, top | met |
+| Setup at SS, partition (func, bist / shift, capture) | 0 ps | +36.5 / +2,773.5 (TT +228.3 and FF +266.9 in func and bist) | slack check, partition | met |
+| Hold at SS, TT and FF, partition | 0 ps | +22.1, +12.0 and +3.6 in every mode | slack check, partition | met |
+| Setup at SS, top (func, bist / shift, capture) | 0 ps | +2.1 / +423.3 (`u_axi_regs/cfg_step[0]_reg` to `g_carrier[0].u_ingest_check/port_cfg[3]_reg`; TT +208.3 and FF +297.6 in func and bist) | slack check, top | met |
+| Hold at SS, TT and FF, top | 0 ps | +7.1, +7.9 and +3.4 in every mode | slack check, top | met |
+| Slew and capacitance | Liberty's | 0 pins over at any corner; worst slew 251.6 ps in the partition (limit 320) and 258.7 ps at the top | electrical check, both levels | met |
+| Clock slew and port-register skew | 60 ps; 5% of the period | partition 29.4 ps and 22.6 ps at SS; top 56.0 ps at TT and clk 57.4 ps at SS against 58.8 ps (aclk 4.5 ps against 117.6 ps) | clocks check, both levels | met |
+| Partition utilization | 53% | 52.8% routed | placement check, partition | met |
+| Plain channels | at most 12 um | 11.88 um (u_part0 to u_part1, u_part2 to u_part3) | `make check-channels` | met |
+| Scan chains | 32, within 2% of the mean | 32 of 1,728 to 1,748 flops (0.98%), 73 lockup latches, no scan flop off the chains; partition segments 1,496 to 1,497 flops, 8 lockup latches | `make check-scan-final` | met |
+| Scan hops | at most 30 um off partition boundaries | top 27.9 um; partition 27.0 um | `make check-scan-final` | met |
+| Scan shift on the final netlists | every chain flushes | partition 8 of 8, 11,970 scan cells compared, 0 wrong; tracker 32 of 32, 55,844 scan cells compared, 0 wrong | `make scan-sim-final-partition`, `make scan-sim-final-top` | met |
+| SE pins from `scan_en` through buffers only | every scan flop | partition 11,970 of 11,970 (2 to 7 cells deep); top 7,964 of 7,964 (6 to 26 cells deep) | `make check-scan-final` | met |
+| clk skew across the hierarchy | 100 ps | 93.8 ps at SS (47,880 partition flops from 729.0 to 802.6 ps, 7,755 top flops from 708.8 to 796.0 ps) and 74.2 ps at FF, in every mode | `make flat-timing` | met |
+| Flat setup and hold across the hierarchy | 0 ps | setup +2.1 ps at SS in func and bist, +3,575.3 ps in shift and capture; hold +7.1 ps at SS and +0.7 ps at FF (`g_carrier[0].u_ingest_slice/m_data[64]_reg` to `u_part0/u_ingest/beat_last_reg`) in every mode; port paths left to the sign-off command | `make flat-timing` | met |
+| Clock skew inside each level, SS | - | partition 62.5 ps with 268.5 ps mean latency; top 189.2 ps with 797.2 ps mean latency, lockup latches included | clocks check, both levels | - |
+| Hold buffers | under 10% of cell area | 5.05% over the tracker (38,385 buffers); partition 4.19%, the top alone 9.20% (12,009) | `make check-cells` | met |
+| SLVT share | at most 35% of cells | 3.7% of the tracker's 377,202 cells; partition 2.8%, the top alone 8.1% | `make check-cells` | met |
+| Static IR drop at 1.25 x power | 3% per rail | VDD 1.25 x (0.532% + 1.221%) = 2.191%, VSS 1.25 x (0.526% + 1.452%) = 2.473%; the top alone 1.221% and 1.452% against its 1.8% | `make check-ir` | met |
+| Four-state reset simulation | no control output unknown | 0 of 46 outputs unknown over 600 cycles | `make fourstate` | met |
+| Coverage, lines and branches | 90% | partition 99.3% and 98.3%; top 97.8% and 96.2% | coverage check, both levels | met |
+| Mutants caught (all, control) | 85% and 70% | partition 96.7% (29 of 30) and 85% (17 of 20); top 90% (27 of 30) and 95% (19 of 20); survivors explained in `doc/verification.rst` | mutants check, both levels | met |
+| DRC and LVS | no error beyond a stock block's | partition 0 on 57 of 285 windows, 19,189 markers in the 14 rules that stock blocks also break not judged, 0 shorts and 0 of 76,518 nets open (the kit has no LVS deck); top 0 on 310 of 1,548 windows (560,157 markers in 21 stock rules not judged), 0 shorts and 0 of 67,662 nets open, routing 6 of 6 | drc, lvs and routing checks, both levels | met |
+| Synthesized cells | partition about 26,000 in the plan | partition 68,758 (63,673 logic; the size check plans 52,000 and allows 78,000); top 41,668 (38,913 logic; 32,000 planned, 48,000 allowed) | size check, both levels | over the plan, inside the size bar |
 
 The die of the partition is 183.384 x 140.4 um, **25,747 um2** against the
 locked 25,750 (core 181.2 x 138.2 um at 53% utilization once grown by 20%),
 and the top's die is 857.952 x 176.85 um, **151,729 um2** against 151,730.
-The workload's power at the top is 198.4 mW (run signoff-8).
+The workload's power at the top is 198.4 mW and in one partition 40.1 mW (run signoff-9).
 
 ## RTL freeze
 
@@ -125,27 +126,23 @@ mutant and coverage bars met in CI, the constraints of all four modes with
 their exceptions' reasons and proofs (the SI false path backed by a check
 that every SE pin reaches `scan_en` through buffers only), and the flow of
 both levels from synthesis to GDS with the top's ECO, trim, patch and fix
-stages. `make signoff` runs every level's sign-off and every check of the
+stages. Both levels are signed off by run signoff-9 (the top of this
+file). `make signoff` runs every level's sign-off and every check of the
 project's own, and `make handoff` writes the integrator's package and checks
 the top's view against flat timing. `signoff/pending` is empty.
 
 Open:
 
-- Sign-off of the repaired design: no single `make signoff` from a clean
-  checkout with an empty build has passed on it (see the top of this
-  file). From an empty build the command takes about seven hours on this
-  machine (run signoff-7's times with run signoff-8's top stages: the
-  partition to GDS about 2 h 10 min, the top to GDS about 4 h 10 min with
-  the patch stage's failed first attempt, the top's sign-off about 50
-  minutes and the own checks about 20 minutes after it).
+- `make signoff` from an empty build took 7 h 11 min (25,843 s) on this machine (run
+  signoff-9), longer than the time in which a session lands its work.
 - The release runs (`signoff run ... --release`) and `make handoff` have
   not been run on the repaired design; its integrator's package and the
   check of the top's view against flat timing are release 1.1's.
 - The margins are small: the top's func setup at SS is +2.1 ps, on a
   port-check path from `u_axi_regs` to `g_carrier[0].u_ingest_check`, its
-  clk port-register skew at SS 57.7 ps of the 58.8 ps allowed, and flat
-  hold at FF +0.7 ps on an ingest slice path into `u_part0` (run
-  signoff-8); the partition's own hold at FF is +3.6 ps.
+  clk port-register skew at SS 57.4 ps of the 58.8 ps allowed, and flat
+  hold at FF +0.7 ps on an ingest slice path into `u_part0`; the
+  partition's own hold at FF is +3.6 ps (run signoff-9).
 - Copies kept on purpose, since the shared file is an input of the
   partition's stages and a change to it would run the partition again:
   `flow/csi_tracker_groute.tcl` copies `flow/groute.tcl` but for its
@@ -199,7 +196,7 @@ Open:
   touched, after about 34 minutes. The stage records the pin in
   `build/csi_tracker/patch_unroute.txt` and runs again in a new session
   with that net cleared (`flow/patch_attempts.sh`), and the second attempt
-  routes clean (run signoff-8). The fix stage has the same retry.
+  routes clean (runs signoff-8 and signoff-9). The fix stage has the same retry.
 - A restarted `make signoff` runs the partition's sign-off (about 16 GB)
   again beside the top's layout step, since its steps keep no stamps. From
   an empty build that step meets the top's early stages only; in a restart
