@@ -343,7 +343,7 @@ The figures below come from start 17 of run signoff-6 (commit e24a99d),
 the layout of release 1.1 on the RTL before the repairs of issue 27: the
 steps of ``make signoff`` on both levels' final databases and netlists, in
 its fourth line of steps. On the repaired design's layout every one of
-these checks passed in run signoff-8 (runs/signoff-8.rst gives its
+these checks passed in run signoff-9 (runs/signoff-9.rst gives its
 figures).
 
 .. list-table::

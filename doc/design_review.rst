@@ -10,7 +10,7 @@ The last column names the test or check that covers each finding and the
 run in which it last passed. The testbench runs are those of
 ``design.json``, and their cases are described in the verification plan.
 Every testbench run named below passed the bench check on the RTL and the
-gatesim check on the final netlists of both levels in run signoff-8, on the
+gatesim check on the final netlists of both levels in run signoff-9, on the
 repaired RTL of the README's "RTL freeze".
 
 First review

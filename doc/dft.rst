@@ -447,7 +447,7 @@ Results
 
 The figures below come from ``make signoff`` of run signoff-6, start 17
 (commit e24a99d, the layout of release 1.1 on the RTL before the repairs of
-issue 27; on the repaired design's layout run signoff-8 had 32 chains of
+issue 27; on the repaired design's layout run signoff-9 had 32 chains of
 1,728 to 1,748 flops, 73 lockup latches, a longest hop of 27.9 um and
 55,844 scan cells flushed): the chain check and the SE check on each level's final
 netlist and chain file (``make check-scan-final``), and the shift

@@ -745,7 +745,7 @@ issue 27; ``make handoff`` has not been run on the repaired design, whose
 sign-off state the README gives. On release 1.1 flat timing across the
 hierarchy passed in every mode (setup +4.9 ps at SS, hold +10.9 ps at SS
 and +3.3 ps at FF, clk skew 90.9 ps at SS and 80.5 ps at FF); on the
-repaired design, run signoff-8, it passes with setup +2.1 ps at SS, hold
+repaired design, run signoff-9 (one ``make signoff`` from an empty build), it passes with setup +2.1 ps at SS, hold
 +7.1 ps at SS and +0.7 ps at FF, and clk skew 93.8 ps at SS and 74.2 ps at
 FF. The sign-off command times the partitions through their views, each
 from a sharp edge at its input pins (see above), so an integrator who
@@ -762,7 +762,7 @@ handled rather than its views:
   the plan first drew. It met the 100 ps limit in flat timing in run
   signoff-4, on the unfenced top, and meets it on the fenced top since the
   patch stage fits clk into an 88 ps window on the final routes (93.8 ps
-  at SS and 74.2 ps at FF in run signoff-8).
+  at SS and 74.2 ps at FF in run signoff-9).
 - Every ECO stage of the flow routes its level again in full (68 minutes
   for the partition on 10 threads in run signoff-6). The top's last stage,
   the patch after the trim, and the fix stage after it route only the nets

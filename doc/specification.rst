@@ -678,7 +678,7 @@ routes, a chain buffer more or less on the few elements outside it, and
 routes only those nets: flat timing found 85.0 ps at SS and 84.1 ps at FF
 in every mode on start 13, 88.6 ps and 77.9 ps on start 16, and 90.9 ps
 and 80.5 ps on start 17 (release 1.1), and 93.8 ps and 74.2 ps on the
-repaired design's layout of run signoff-8, so the skew target is met there.
+repaired design's layout of run signoff-9, so the skew target is met there.
 
 On the unfenced top of run signoff-4 the tree met the specification's
 100 ps of ``clk`` skew across the hierarchy. Flat timing reads both levels'
